@@ -1,10 +1,11 @@
 # FFT, spectra store, estimator and spectrum validity
 
 FFT_RTL := rtl/fft128.v rtl/fft128_stage.v rtl/fft128_rotate.v
-STORE_RTL := rtl/spectra_store.v rtl/spectra_bank.v rtl/estimator.v rtl/spectrum_validity.v
+STORE_RTL := rtl/spectra_store.v rtl/spectra_bank.v rtl/estimator.v rtl/spectrum_validity.v \
+	rtl/common/fanout_register.v
 SPECTRA_RTL := $(FFT_RTL) $(STORE_RTL)
 
-RTL_SOURCES += $(SPECTRA_RTL)
+RTL_SOURCES += $(filter-out rtl/common/%,$(SPECTRA_RTL))
 MODEL_SOURCES += model/fft128.cpp model/spectra.cpp
 MODEL_TESTS += model/tests/test_fft128.cpp model/tests/test_spectra.cpp
 COSIM_TESTS += cosim-fft128 cosim-spectra

@@ -1,6 +1,8 @@
 // Clocks and resets
 
-module clock_reset (
+module clock_reset #(
+    parameter SAMPLE_COPIES = 1
+) (
     input  wire       sample_clk_pad,
     input  wire       usb_clk_pad,
     input  wire       audio_clk_pad,
@@ -16,6 +18,7 @@ module clock_reset (
     output wire       clk_audio,
 
     output wire       rst_sample,
+    output wire [SAMPLE_COPIES-1:0] rst_sample_copies,
     output wire       rst_sdram,
     output wire       rst_usb,
     output wire       rst_audio,
@@ -220,9 +223,29 @@ module clock_reset (
     end
 
     // Synchronize domain resets
-    reset_sync sample_reset (
-        .clk(clk_sample), .rst_in(!lock_sample || request_active[0]), .rst_out(rst_sample)
+    // The last stage of the sample reset is built once per unit, so each
+    // copy asserts and releases on the same edge as rst_sample and can be
+    // placed next to its own unit.
+    wire sample_reset_early;
+    wire sample_reset_request = !lock_sample || request_active[0];
+
+    reset_sync #(.STAGES(2)) sample_reset (
+        .clk(clk_sample), .rst_in(sample_reset_request), .rst_out(sample_reset_early)
     );
+
+    reset_stage sample_reset_main (
+        .clk(clk_sample), .rst_in(sample_reset_request), .d(sample_reset_early), .q(rst_sample)
+    );
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < SAMPLE_COPIES; copy = copy + 1) begin : sample_reset_copies
+            reset_stage stage (
+                .clk(clk_sample), .rst_in(sample_reset_request), .d(sample_reset_early),
+                .q(rst_sample_copies[copy])
+            );
+        end
+    endgenerate
 
     reset_sync sdram_reset (
         .clk(clk_sdram), .rst_in(!lock_sdram || request_active[1]), .rst_out(rst_sdram)

@@ -79,12 +79,41 @@ module flow_monitor_top (
     wire [2:0] pll_locked;
     wire [5:0] software_reset;
 
+    // Sample-domain reset copies, one per unit
+    localparam RESET_ADC_SLICE      = 0;
+    localparam RESET_TIMER_SLICE    = 1;
+    localparam RESET_NOTCH_SLICE    = 2;
+    localparam RESET_CAPTURE_SLICE  = 3;
+    localparam RESET_SPECTRA_SLICE  = 4;
+    localparam RESET_PROFILE_SLICE  = 5;
+    localparam RESET_EVENT_SLICE    = 6;
+    localparam RESET_ADC_LEFT       = 7;
+    localparam RESET_ADC_RIGHT      = 8;
+    localparam RESET_ADC_CONTROL    = 9;
+    localparam RESET_TIMER          = 10;
+    localparam RESET_PROBE          = 11;
+    localparam RESET_COLLECTOR      = 19;
+    localparam RESET_NOTCH          = 20;
+    localparam RESET_MEMORY         = 21;
+    localparam RESET_FFT            = 22;
+    localparam RESET_SPECTRA        = 23;
+    localparam RESET_PROFILE        = 24;
+    localparam RESET_EVENT_SETTINGS = 25;
+    localparam RESET_EVENTS         = 26;
+    localparam RESET_AUDIO          = 27;
+    localparam RESET_HOST           = 28;
+    localparam RESET_DECODER        = 29;
+    localparam RESET_GLOBAL         = 30;
+    localparam RESET_COPIES         = 31;
+
+    wire [RESET_COPIES-1:0] rst_unit;
+
     // Reorder the RESET register bits (sample, adc left, adc right, sdram,
     // usb, audio) into the reset controller order
     wire [5:0] reset_request = {software_reset[2], software_reset[1], software_reset[5],
                                 software_reset[4], software_reset[3], software_reset[0]};
 
-    clock_reset clocks (
+    clock_reset #(.SAMPLE_COPIES(RESET_COPIES)) clocks (
         .sample_clk_pad(sample_clk),
         .usb_clk_pad(usb_clk),
         .audio_clk_pad(audio_clk),
@@ -95,6 +124,7 @@ module flow_monitor_top (
         .clk_usb(clk_usb),
         .clk_audio(clk_audio),
         .rst_sample(rst_sample),
+        .rst_sample_copies(rst_unit),
         .rst_sdram(rst_sdram),
         .rst_usb(rst_usb),
         .rst_audio(rst_audio),
@@ -132,7 +162,7 @@ module flow_monitor_top (
     wire [31:0] adc_bus_wdata, adc_bus_rdata;
 
     register_slice adc_slice (
-        .clk(clk_sample), .rst(rst_sample),
+        .clk(clk_sample), .rst(rst_unit[RESET_ADC_SLICE]),
         .up_stb(unit_stb[UNIT_ADC]), .up_we(reg_we), .up_addr(reg_addr), .up_wdata(reg_wdata),
         .up_ack(unit_ack[UNIT_ADC]), .up_rdata(unit_rdata[UNIT_ADC]),
         .down_stb(adc_bus_stb), .down_we(adc_bus_we), .down_addr(adc_bus_addr),
@@ -144,7 +174,7 @@ module flow_monitor_top (
     wire [31:0] timer_bus_wdata, timer_bus_rdata;
 
     register_slice timer_slice (
-        .clk(clk_sample), .rst(rst_sample),
+        .clk(clk_sample), .rst(rst_unit[RESET_TIMER_SLICE]),
         .up_stb(unit_stb[UNIT_TIMER]), .up_we(reg_we), .up_addr(reg_addr), .up_wdata(reg_wdata),
         .up_ack(unit_ack[UNIT_TIMER]), .up_rdata(unit_rdata[UNIT_TIMER]),
         .down_stb(timer_bus_stb), .down_we(timer_bus_we), .down_addr(timer_bus_addr),
@@ -156,7 +186,7 @@ module flow_monitor_top (
     wire [31:0] notch_bus_wdata, notch_bus_rdata;
 
     register_slice notch_slice (
-        .clk(clk_sample), .rst(rst_sample),
+        .clk(clk_sample), .rst(rst_unit[RESET_NOTCH_SLICE]),
         .up_stb(unit_stb[UNIT_NOTCH]), .up_we(reg_we), .up_addr(reg_addr), .up_wdata(reg_wdata),
         .up_ack(unit_ack[UNIT_NOTCH]), .up_rdata(unit_rdata[UNIT_NOTCH]),
         .down_stb(notch_bus_stb), .down_we(notch_bus_we), .down_addr(notch_bus_addr),
@@ -168,7 +198,7 @@ module flow_monitor_top (
     wire [31:0] capture_bus_wdata, capture_bus_rdata;
 
     register_slice capture_slice (
-        .clk(clk_sample), .rst(rst_sample),
+        .clk(clk_sample), .rst(rst_unit[RESET_CAPTURE_SLICE]),
         .up_stb(unit_stb[UNIT_CAPTURE]), .up_we(reg_we), .up_addr(reg_addr), .up_wdata(reg_wdata),
         .up_ack(unit_ack[UNIT_CAPTURE]), .up_rdata(unit_rdata[UNIT_CAPTURE]),
         .down_stb(capture_bus_stb), .down_we(capture_bus_we), .down_addr(capture_bus_addr),
@@ -180,7 +210,7 @@ module flow_monitor_top (
     wire [31:0] spectra_bus_wdata, spectra_bus_rdata;
 
     register_slice spectra_slice (
-        .clk(clk_sample), .rst(rst_sample),
+        .clk(clk_sample), .rst(rst_unit[RESET_SPECTRA_SLICE]),
         .up_stb(unit_stb[UNIT_SPECTRA]), .up_we(reg_we), .up_addr(reg_addr), .up_wdata(reg_wdata),
         .up_ack(unit_ack[UNIT_SPECTRA]), .up_rdata(unit_rdata[UNIT_SPECTRA]),
         .down_stb(spectra_bus_stb), .down_we(spectra_bus_we), .down_addr(spectra_bus_addr),
@@ -192,7 +222,7 @@ module flow_monitor_top (
     wire [31:0] profile_bus_wdata, profile_bus_rdata;
 
     register_slice profile_slice (
-        .clk(clk_sample), .rst(rst_sample),
+        .clk(clk_sample), .rst(rst_unit[RESET_PROFILE_SLICE]),
         .up_stb(unit_stb[UNIT_PROFILE]), .up_we(reg_we), .up_addr(reg_addr), .up_wdata(reg_wdata),
         .up_ack(unit_ack[UNIT_PROFILE]), .up_rdata(unit_rdata[UNIT_PROFILE]),
         .down_stb(profile_bus_stb), .down_we(profile_bus_we), .down_addr(profile_bus_addr),
@@ -204,7 +234,7 @@ module flow_monitor_top (
     wire [31:0] event_bus_wdata, event_bus_rdata;
 
     register_slice event_slice (
-        .clk(clk_sample), .rst(rst_sample),
+        .clk(clk_sample), .rst(rst_unit[RESET_EVENT_SLICE]),
         .up_stb(unit_stb[UNIT_EVENT]), .up_we(reg_we), .up_addr(reg_addr), .up_wdata(reg_wdata),
         .up_ack(unit_ack[UNIT_EVENT]), .up_rdata(unit_rdata[UNIT_EVENT]),
         .down_stb(event_bus_stb), .down_we(event_bus_we), .down_addr(event_bus_addr),
@@ -229,7 +259,7 @@ module flow_monitor_top (
         .lane_in(adc_left_lane),
         .rst_adc_request(rst_adc_left_request),
         .clk_sample(clk_sample),
-        .rst_sample(rst_sample),
+        .rst_sample(rst_unit[RESET_ADC_LEFT]),
         .sample_word(left_words),
         .sample_started(left_started),
         .phase_count(left_phase),
@@ -248,7 +278,7 @@ module flow_monitor_top (
         .lane_in(adc_right_lane),
         .rst_adc_request(rst_adc_right_request),
         .clk_sample(clk_sample),
-        .rst_sample(rst_sample),
+        .rst_sample(rst_unit[RESET_ADC_RIGHT]),
         .sample_word(right_words),
         .sample_started(right_started),
         .phase_count(right_phase),
@@ -263,7 +293,7 @@ module flow_monitor_top (
 
     adc_registers adc_control (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_ADC_CONTROL]),
         .reg_stb(adc_bus_stb),
         .reg_we(adc_bus_we),
         .reg_addr(adc_bus_addr),
@@ -298,7 +328,7 @@ module flow_monitor_top (
 
     pulse_timer timer (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_TIMER]),
         .reg_stb(timer_bus_stb),
         .reg_we(timer_bus_we),
         .reg_addr(timer_bus_addr),
@@ -355,7 +385,7 @@ module flow_monitor_top (
             wire        probe_up_ack;
 
             register_slice probe_slice (
-                .clk(clk_sample), .rst(rst_sample),
+                .clk(clk_sample), .rst(rst_unit[RESET_PROBE + probe]),
                 .up_stb(unit_stb[UNIT_FRONT] && (receive_hit || transmit_hit)), .up_we(reg_we),
                 .up_addr(reg_addr), .up_wdata(reg_wdata),
                 .up_ack(probe_up_ack), .up_rdata(probe_up_rdata),
@@ -371,7 +401,7 @@ module flow_monitor_top (
 
             rx_front_end receive (
                 .clk(clk_sample),
-                .rst(rst_sample),
+                .rst(rst_unit[RESET_PROBE + probe]),
                 .fire(fire),
                 .pulse_parity(pulse_number[0]),
                 .interval_start(interval_start),
@@ -396,7 +426,7 @@ module flow_monitor_top (
 
             tx_sequencer transmit (
                 .clk(clk_sample),
-                .rst(rst_sample),
+                .rst(rst_unit[RESET_PROBE + probe]),
                 .fire(fire),
                 .interval_start(interval_start),
                 .mode_load(mode_load[probe]),
@@ -435,7 +465,7 @@ module flow_monitor_top (
 
     gate_collector collector (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_COLLECTOR]),
         .fire(fire),
         .pulse_number(pulse_number),
         .read_enable(read_enable),
@@ -471,7 +501,7 @@ module flow_monitor_top (
 
     clutter_notch notch (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_NOTCH]),
         .gate_valid(gate_valid),
         .gate_slot(gate_slot),
         .gate_i(gate_i),
@@ -532,7 +562,7 @@ module flow_monitor_top (
 
     corner_turn memory (
         .clk_sample(clk_sample),
-        .rst_sample(rst_sample),
+        .rst_sample(rst_unit[RESET_MEMORY]),
         .clk_sdram(clk_sdram),
         .rst_sdram(rst_sdram),
         .clk_usb(clk_usb),
@@ -594,7 +624,7 @@ module flow_monitor_top (
 
     fft128 fft (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_FFT]),
         .win_valid(win_valid),
         .win_slot(win_slot),
         .win_interval(win_interval),
@@ -611,7 +641,7 @@ module flow_monitor_top (
 
     spectra_store spectra (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_SPECTRA]),
         .interval_start(interval_start),
         .fft_valid(fft_valid),
         .fft_bin(fft_bin),
@@ -652,7 +682,7 @@ module flow_monitor_top (
 
     profile_fit profile (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_PROFILE]),
         .interval_start(interval_start),
         .mode_load(mode_load),
         .pulse_number(pulse_number),
@@ -704,7 +734,7 @@ module flow_monitor_top (
 
     host_registers event_settings (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_EVENT_SETTINGS]),
         .interval_start(interval_start),
         .reg_stb(event_bus_stb),
         .reg_we(event_bus_we),
@@ -739,7 +769,7 @@ module flow_monitor_top (
     // Event detector
     event_detector events (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_EVENTS]),
         .interval_start(interval_start),
         .mode_load(mode_load),
         .pulse_number(pulse_number),
@@ -776,7 +806,7 @@ module flow_monitor_top (
 
     audio_output audio (
         .clk_sample(clk_sample),
-        .rst_sample(rst_sample),
+        .rst_sample(rst_unit[RESET_AUDIO]),
         .clk_audio(clk_audio),
         .rst_audio(rst_audio),
         .fire(fire),
@@ -816,7 +846,7 @@ module flow_monitor_top (
         .clk_usb(clk_usb),
         .rst_usb(rst_usb),
         .clk_sample(clk_sample),
-        .rst_sample(rst_sample),
+        .rst_sample(rst_unit[RESET_HOST]),
         .usb_data_in(usb_data_in),
         .usb_data_out(usb_data_out),
         .usb_be_out(usb_be_out),
@@ -856,7 +886,7 @@ module flow_monitor_top (
 
     register_decoder decoder (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_DECODER]),
         .bus_ready(bus_ready),
         .bus_stb(bus_stb),
         .bus_we(bus_we),
@@ -877,7 +907,7 @@ module flow_monitor_top (
 
     global_registers global_control (
         .clk(clk_sample),
-        .rst(rst_sample),
+        .rst(rst_unit[RESET_GLOBAL]),
         .reg_stb(unit_stb[UNIT_GLOBAL]),
         .reg_we(reg_we),
         .reg_addr(reg_addr),
