@@ -16,6 +16,11 @@ mkdir -p "$out"
 echo "pnr: grade $grade, seed $seed, $placer placer, floorplan ${floorplan:-none}, writing $out"
 
 # Place and route with the floorplan
+# A missed clock makes nextpnr exit with an error after it has written the
+# routed design and the report, so the exit status is kept and the report is
+# judged by flow/pnr_summary.py, which fails on every miss.
+rm -f "$out/report.json"
+status=0
 PLACEMENT_DUMP="$out/placement.txt" nextpnr-ecp5 --85k --package CABGA756 --speed "$grade" \
     --json "$netlist" --lpf "$lpf" \
     --placer "$placer" --router router2 --threads 8 --seed "$seed" \
@@ -23,8 +28,13 @@ PLACEMENT_DUMP="$out/placement.txt" nextpnr-ecp5 --85k --package CABGA756 --spee
     ${floorplan:+--pre-place "$floorplan"} \
     --pre-route flow/placement_dump.py \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/routed.config" \
-    --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
+    --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
 
 grep "^floorplan:" "$out/nextpnr.out" || true
+grep "^ERROR" "$out/nextpnr.out" || true
 
-echo "pnr: routed, report in $out/report.json"
+if [ ! -s "$out/report.json" ] || ! grep -q "Routing complete" "$out/nextpnr.log"; then
+    echo "pnr: FAIL no routed result (nextpnr exit status $status)" >&2
+    exit 1
+fi
+echo "pnr: routed with nextpnr exit status $status, report in $out/report.json"

@@ -5,7 +5,9 @@ TOP_BUILD := $(BUILD)/top
 LPF := constraints/flow_monitor.lpf
 PNR_SEED := 1
 PNR_SEEDS_MORE := 2 3 4
-PNR_FLOORPLAN ?= flow/floorplan.py
+# The regions of flow/floorplan.py did not legalise at this size, so runs
+# place without them unless PNR_FLOORPLAN names the script.
+PNR_FLOORPLAN ?=
 PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.v))
 
 RTL_SOURCES += rtl/flow_monitor_top.v rtl/clock_reset.v rtl/io_output_register.v \
