@@ -53,8 +53,21 @@ module clutter_notch (
 );
 
     // ------------------------------------------------------------------
-    // Settings
+    // Settings store
 
+    localparam [15:0] RESET_POLE      = 16'd62259;
+    localparam [15:0] RESET_GAIN      = 16'd1024;
+    localparam [3:0]  RESET_SMOOTHING = 4'd4;
+    localparam [2:0]  RESET_WINDOW    = 3'd2;
+    localparam [15:0] RESET_PROXIMAL  = 16'h1000;
+    localparam [15:0] RESET_DISTAL    = 16'h3000;
+    localparam        RESET_FOLLOW    = 1'b1;
+    localparam [7:0]  RESET_SETTLING  = 8'd135;
+    localparam [3:0]  RESET_SHIFT     = 4'd8;
+
+    // Every setting lives in distributed RAM indexed by probe. The shadow has
+    // one copy for the boundary copy and one for host reads, so that each
+    // memory has a single read port.
     reg [15:0] shadow_pole      [0:7];
     reg [15:0] shadow_gain      [0:7];
     reg [3:0]  shadow_smoothing [0:7];
@@ -65,18 +78,22 @@ module clutter_notch (
     reg [7:0]  shadow_settling  [0:7];
     reg [3:0]  shadow_shift     [0:7];
 
-    reg [15:0] active_pole      [0:7];
-    reg [15:0] active_gain      [0:7];
-    reg [3:0]  active_smoothing [0:7];
-    reg [2:0]  active_window    [0:7];
-    reg [7:0]  active_settling  [0:7];
-    reg [3:0]  active_shift     [0:7];
-    reg [15:0] working_proximal [0:7];
-    reg [15:0] working_distal   [0:7];
+    reg [15:0] readback_pole      [0:7];
+    reg [15:0] readback_gain      [0:7];
+    reg [3:0]  readback_smoothing [0:7];
+    reg [2:0]  readback_window    [0:7];
+    reg [15:0] readback_proximal  [0:7];
+    reg [15:0] readback_distal    [0:7];
+    reg        readback_follow    [0:7];
+    reg [7:0]  readback_settling  [0:7];
+    reg [3:0]  readback_shift     [0:7];
 
-    reg        locator_present  [0:7];
-    reg [15:0] locator_proximal [0:7];
-    reg [15:0] locator_distal   [0:7];
+    // pole, gain, smoothing, window, shift
+    reg [42:0] active_settings [0:7];
+    // distal, proximal
+    reg [31:0] working_walls   [0:7];
+    reg [31:0] readback_walls  [0:7];
+    reg [7:0]  active_settling [0:7];
 
     // ------------------------------------------------------------------
     // Record entry
@@ -107,52 +124,99 @@ module clutter_notch (
         pulse1 <= gate_pulse;
     end
 
-    // load the working settings at the interval boundary
-    always @(posedge clk) begin : load_settings
-        integer k;
+    // Sweep the reset values into the shadow after reset, then copy them
+    reg [3:0]  setup;
+    reg        setup_copy;
+    reg        settings_ready;
+    wire       setup_sweep = !setup[3];
+    wire [2:0] setup_probe = setup[2:0];
+
+    // Copy one probe per cycle from the boundary on. The copy address rests
+    // at probe 0, so probe 0 is written at the boundary edge itself and is in
+    // place when the boundary record reaches stage 2.
+    reg        copying;
+    reg [2:0]  copy_probe;
+    wire       copy_write = boundary || setup_copy || copying;
+
+    always @(posedge clk) begin
         if (rst) begin
-            for (k = 0; k < 8; k = k + 1) begin
-                active_pole[k] <= 16'd62259;
-                active_gain[k] <= 16'd1024;
-                active_smoothing[k] <= 4'd4;
-                active_window[k] <= 3'd2;
-                active_settling[k] <= 8'd135;
-                active_shift[k] <= 4'd8;
-                working_proximal[k] <= 16'h1000;
-                working_distal[k] <= 16'h3000;
-            end
-        end else if (boundary) begin
-            for (k = 0; k < 8; k = k + 1) begin
-                active_pole[k] <= shadow_pole[k];
-                active_gain[k] <= shadow_gain[k];
-                active_smoothing[k] <= shadow_smoothing[k];
-                active_window[k] <= shadow_window[k];
-                active_settling[k] <= shadow_settling[k];
-                active_shift[k] <= shadow_shift[k];
-                if (shadow_follow[k] && locator_present[k]) begin
-                    working_proximal[k] <= locator_proximal[k];
-                    working_distal[k] <= locator_distal[k];
-                end else begin
-                    working_proximal[k] <= shadow_proximal[k];
-                    working_distal[k] <= shadow_distal[k];
-                end
+            setup <= 4'd0;
+            setup_copy <= 1'b0;
+            settings_ready <= 1'b0;
+            copying <= 1'b0;
+            copy_probe <= 3'd0;
+        end else begin
+            if (setup_sweep)
+                setup <= setup + 4'd1;
+            setup_copy <= setup == 4'd7;
+            if (setup[3] && !setup_copy && !copying)
+                settings_ready <= 1'b1;
+            if (copy_write) begin
+                copy_probe <= copy_probe + 3'd1;
+                copying <= copy_probe != 3'd7;
             end
         end
     end
 
-    // take wall locator results
-    always @(posedge clk) begin : take_locator
+    // Wall locator results. Each probe has two entries. A result goes to the
+    // entry that the current snapshot does not use, so a result that arrives
+    // while the copy runs never reaches the copy of this boundary.
+    reg [31:0] locator_walls [0:15];
+    reg [7:0]  live_present, live_entry;
+    reg [7:0]  snapshot_present, snapshot_entry;
+
+    wire wall_entry = !(boundary ? live_entry[wall_probe] : snapshot_entry[wall_probe]);
+
+    always @(posedge clk)
+        if (wall_valid)
+            locator_walls[{wall_entry, wall_probe}] <= {wall_distal, wall_proximal};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            live_present <= 8'd0;
+            live_entry <= 8'd0;
+            snapshot_present <= 8'd0;
+            snapshot_entry <= 8'd0;
+        end else begin
+            if (boundary) begin
+                snapshot_present <= live_present;
+                snapshot_entry <= live_entry;
+            end
+            if (wall_valid) begin
+                live_present[wall_probe] <= 1'b1;
+                live_entry[wall_probe] <= wall_entry;
+            end
+        end
+    end
+
+    // Probe 0 is copied in the boundary cycle, before the snapshot is taken
+    wire        copy_first = copy_probe == 3'd0;
+    wire        locator_entry = copy_first ? live_entry[0] : snapshot_entry[copy_probe];
+    wire        locator_present = copy_first ? live_present[0] : snapshot_present[copy_probe];
+    wire [31:0] locator_result = locator_walls[{locator_entry, copy_probe}];
+    wire        use_locator = settings_ready && shadow_follow[copy_probe] && locator_present;
+    wire [31:0] copy_walls = use_locator ? locator_result
+                                         : {shadow_distal[copy_probe], shadow_proximal[copy_probe]};
+
+    // load the working settings
+    always @(posedge clk) begin
+        if (copy_write) begin
+            active_settings[copy_probe] <= {shadow_pole[copy_probe], shadow_gain[copy_probe],
+                                            shadow_smoothing[copy_probe], shadow_window[copy_probe],
+                                            shadow_shift[copy_probe]};
+            working_walls[copy_probe] <= copy_walls;
+            readback_walls[copy_probe] <= copy_walls;
+        end
+    end
+
+    // settling counts stay in flip-flops for the parallel output
+    always @(posedge clk) begin : load_settling
         integer k;
         if (rst) begin
-            for (k = 0; k < 8; k = k + 1) begin
-                locator_present[k] <= 1'b0;
-                locator_proximal[k] <= 16'd0;
-                locator_distal[k] <= 16'd0;
-            end
-        end else if (wall_valid) begin
-            locator_present[wall_probe] <= 1'b1;
-            locator_proximal[wall_probe] <= wall_proximal;
-            locator_distal[wall_probe] <= wall_distal;
+            for (k = 0; k < 8; k = k + 1)
+                active_settling[k] <= RESET_SETTLING;
+        end else if (copy_write) begin
+            active_settling[copy_probe] <= shadow_settling[copy_probe];
         end
     end
 
@@ -207,13 +271,8 @@ module clutter_notch (
         q2 <= q1;
         status2 <= status1;
         pulse2 <= pulse1;
-        pole2 <= active_pole[probe1];
-        gain2 <= active_gain[probe1];
-        smoothing2 <= active_smoothing[probe1];
-        shift2 <= active_shift[probe1];
-        window2 <= active_window[probe1];
-        proximal2 <= working_proximal[probe1];
-        distal2 <= working_distal[probe1];
+        {pole2, gain2, smoothing2, window2, shift2} <= active_settings[probe1];
+        {distal2, proximal2} <= working_walls[probe1];
         coef_proximal2 <= coef_proximal[probe1];
         coef_distal2 <= coef_distal[probe1];
     end
@@ -704,8 +763,11 @@ module clutter_notch (
     reg  [2:0]  control;
     reg  [REQUEST_BITS-1:0] request;
     reg         request_refresh;
-    reg  [23:0] theta_proximal [0:7];
-    reg  [23:0] theta_distal   [0:7];
+    reg  [15:0] frequency_proximal [0:7];
+    reg  [15:0] frequency_distal   [0:7];
+    // distal, proximal
+    reg  [47:0] theta_engine   [0:7];
+    reg  [47:0] theta_readback [0:7];
     reg  [31:0] old_frequency  [0:7];
     reg  [15:0] old_interval   [0:7];
 
@@ -748,6 +810,11 @@ module clutter_notch (
                      CONTROL_START    = 3'd5,
                      CONTROL_WAIT     = 3'd6;
 
+    wire        theta_write = control == CONTROL_WAIT && (proximal_done || proximal_done_seen)
+                              && (distal_done || distal_done_seen);
+    wire [23:0] proximal_next = proximal_done ? proximal_theta : theta_proximal_result;
+    wire [23:0] distal_next = distal_done ? distal_theta : theta_distal_result;
+
     always @(posedge clk) begin : tracker_control
         integer k;
         engine_start <= 1'b0;
@@ -759,8 +826,8 @@ module clutter_notch (
             refresh_pending <= 8'hFF;
             request_pending <= 8'd0;
             for (k = 0; k < 8; k = k + 1) begin
-                theta_proximal[k] <= 24'd0;
-                theta_distal[k] <= 24'd0;
+                frequency_proximal[k] <= 16'd0;
+                frequency_distal[k] <= 16'd0;
                 old_frequency[k] <= 32'd0;
                 old_interval[k] <= 16'd0;
             end
@@ -770,7 +837,7 @@ module clutter_notch (
 
             case (control)
                 CONTROL_IDLE: begin
-                    if (refresh_pending[serve] || request_pending[serve]) begin
+                    if (!setup_sweep && (refresh_pending[serve] || request_pending[serve])) begin
                         request_refresh <= refresh_pending[serve];
                         refresh_pending[serve] <= 1'b0;
                         if (!(last_gate6 && slot6[8:6] == serve))
@@ -857,16 +924,16 @@ module clutter_notch (
                         proximal_done_seen <= 1'b1;
                     if (distal_done)
                         distal_done_seen <= 1'b1;
-                    if ((proximal_done || proximal_done_seen) && (distal_done || distal_done_seen)) begin
-                        theta_proximal[serve] <= proximal_done ? proximal_theta : theta_proximal_result;
-                        theta_distal[serve] <= distal_done ? distal_theta : theta_distal_result;
+                    if (theta_write) begin
+                        frequency_proximal[serve] <= proximal_next[23:8];
+                        frequency_distal[serve] <= distal_next[23:8];
                         coef_we <= 1'b1;
                         coef_waddr <= serve;
                         track_valid <= !request_refresh;
                         track_probe <= serve;
                         track_pulse <= request_pulse;
-                        track_proximal <= proximal_done ? proximal_theta : theta_proximal_result;
-                        track_distal <= distal_done ? distal_theta : theta_distal_result;
+                        track_proximal <= proximal_next;
+                        track_distal <= distal_next;
                         serve <= serve + 3'd1;
                         control <= CONTROL_IDLE;
                     end
@@ -874,6 +941,17 @@ module clutter_notch (
 
                 default: control <= CONTROL_IDLE;
             endcase
+        end
+    end
+
+    // clear the phases during the setup sweep, which the controller waits for
+    always @(posedge clk) begin
+        if (setup_sweep) begin
+            theta_engine[setup_probe] <= 48'd0;
+            theta_readback[setup_probe] <= 48'd0;
+        end else if (theta_write) begin
+            theta_engine[serve] <= {distal_next, proximal_next};
+            theta_readback[serve] <= {distal_next, proximal_next};
         end
     end
 
@@ -894,14 +972,16 @@ module clutter_notch (
         coef_wdata_distal = coef_distal_result;
     end
 
-    wire [15:0] engine_pole = request_refresh ? active_pole[serve] : request_pole;
+    // A refresh only runs after reset, before any boundary, so the active pole is its reset value
+    wire [15:0] engine_pole = request_refresh ? RESET_POLE : request_pole;
+    wire [47:0] engine_theta = theta_engine[serve];
     wire [3:0]  engine_smoothing = request_refresh ? 4'd0 : request_smoothing;
 
     notch_tracker proximal_tracker (
         .clk(clk), .rst(rst),
         .start(engine_start), .mode(engine_mode),
         .correlation_re(request_proximal_re), .correlation_im(request_proximal_im),
-        .theta_in(theta_proximal[serve]), .ratio(quotient),
+        .theta_in(engine_theta[23:0]), .ratio(quotient),
         .pole(engine_pole), .smoothing(engine_smoothing),
         .done(proximal_done), .theta_out(proximal_theta),
         .zero_re(proximal_zero_re), .zero_im(proximal_zero_im),
@@ -912,7 +992,7 @@ module clutter_notch (
         .clk(clk), .rst(rst),
         .start(engine_start), .mode(engine_mode),
         .correlation_re(request_distal_re), .correlation_im(request_distal_im),
-        .theta_in(theta_distal[serve]), .ratio(quotient),
+        .theta_in(engine_theta[47:24]), .ratio(quotient),
         .pole(engine_pole), .smoothing(engine_smoothing),
         .done(distal_done), .theta_out(distal_theta),
         .zero_re(distal_zero_re), .zero_im(distal_zero_im),
@@ -923,14 +1003,14 @@ module clutter_notch (
     always @(posedge clk) begin
         if (rst)
             ready <= 1'b0;
-        else if (!sweeping && refresh_pending == 8'd0 && control == CONTROL_IDLE)
+        else if (!sweeping && settings_ready && refresh_pending == 8'd0 && control == CONTROL_IDLE)
             ready <= 1'b1;
     end
 
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : outputs
-            assign wall_frequency[g*32 +: 32] = {theta_distal[g][23:8], theta_proximal[g][23:8]};
+            assign wall_frequency[g*32 +: 32] = {frequency_distal[g], frequency_proximal[g]};
             assign settling_count[g*8 +: 8] = active_settling[g];
         end
     endgenerate
@@ -938,91 +1018,189 @@ module clutter_notch (
     // ------------------------------------------------------------------
     // Register port
 
-    wire       echo_window = reg_addr[19:12] == 8'h22;
-    wire [2:0] reg_probe = reg_addr[10:8];
-    wire [7:0] reg_offset = reg_addr[7:0];
+    localparam FIELD_POLE           = 0,
+               FIELD_GAIN           = 1,
+               FIELD_SMOOTHING      = 2,
+               FIELD_WINDOW         = 3,
+               FIELD_PROXIMAL       = 4,
+               FIELD_DISTAL         = 5,
+               FIELD_CONTROL        = 6,
+               FIELD_SETTLING       = 7,
+               FIELD_SHIFT          = 8,
+               FIELD_WALLS          = 9,
+               FIELD_TRACK_PROXIMAL = 10,
+               FIELD_TRACK_DISTAL   = 11,
+               FIELD_INTERVAL       = 12,
+               FIELD_COUNT          = 13,
+               FIELD_POWER          = 14,
+               FIELDS               = 15;
 
+    // decode the strobe into one field and a probe
+    wire       echo_window = reg_addr[19:12] == 8'h22;
+    wire [7:0] reg_offset = reg_addr[7:0];
+    reg  [FIELDS-1:0] decode;
+
+    always @(*) begin
+        decode = {FIELDS{1'b0}};
+        decode[FIELD_POLE]           = !echo_window && reg_offset == 8'h30;
+        decode[FIELD_GAIN]           = !echo_window && reg_offset == 8'h31;
+        decode[FIELD_SMOOTHING]      = !echo_window && reg_offset == 8'h32;
+        decode[FIELD_WINDOW]         = !echo_window && reg_offset == 8'h33;
+        decode[FIELD_PROXIMAL]       = !echo_window && reg_offset == 8'h34;
+        decode[FIELD_DISTAL]         = !echo_window && reg_offset == 8'h35;
+        decode[FIELD_CONTROL]        = !echo_window && reg_offset == 8'h36;
+        decode[FIELD_SETTLING]       = !echo_window && reg_offset == 8'h37;
+        decode[FIELD_SHIFT]          = !echo_window && reg_offset == 8'h38;
+        decode[FIELD_WALLS]          = !echo_window && reg_offset == 8'h3A;
+        decode[FIELD_TRACK_PROXIMAL] = !echo_window && reg_offset == 8'h3C;
+        decode[FIELD_TRACK_DISTAL]   = !echo_window && reg_offset == 8'h3D;
+        decode[FIELD_INTERVAL]       = echo_window && reg_addr[11:0] == 12'h200;
+        decode[FIELD_COUNT]          = echo_window && reg_addr[11:3] == 9'h041;
+        decode[FIELD_POWER]          = echo_window && reg_addr[11:9] == 3'd0;
+    end
+
+    reg              access_pending;
+    reg              access_we;
+    reg [FIELDS-1:0] access_field;
+    reg [2:0]        access_probe;
+    reg [8:0]        access_slot;
+    reg [15:0]       access_data;
+
+    // Writes wait while the copy runs, so every probe is copied from the
+    // shadow as it stood in the boundary cycle.
+    wire access_go = access_pending && settings_ready && !(access_we && copy_write);
+    wire write_go = access_go && access_we;
+    wire echo_go = access_go && !access_we && access_field[FIELD_POWER] && block_present;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            access_pending <= 1'b0;
+            access_field <= {FIELDS{1'b0}};
+        end else if (reg_stb) begin
+            access_pending <= 1'b1;
+            access_field <= decode;
+        end else if (access_go) begin
+            access_pending <= 1'b0;
+        end
+        if (reg_stb) begin
+            access_we <= reg_we;
+            access_probe <= reg_addr[10:8];
+            access_slot <= reg_addr[8:0];
+            access_data <= reg_wdata[15:0];
+        end
+    end
+
+    // shadow write port, shared by the reset sweep and the host
+    wire [2:0] shadow_address = setup_sweep ? setup_probe : access_probe;
+    wire [8:0] shadow_write = setup_sweep ? 9'h1FF : (write_go ? access_field[8:0] : 9'h000);
+
+    always @(posedge clk) begin
+        if (shadow_write[FIELD_POLE]) begin
+            shadow_pole[shadow_address] <= setup_sweep ? RESET_POLE : access_data;
+            readback_pole[shadow_address] <= setup_sweep ? RESET_POLE : access_data;
+        end
+        if (shadow_write[FIELD_GAIN]) begin
+            shadow_gain[shadow_address] <= setup_sweep ? RESET_GAIN : access_data;
+            readback_gain[shadow_address] <= setup_sweep ? RESET_GAIN : access_data;
+        end
+        if (shadow_write[FIELD_SMOOTHING]) begin
+            shadow_smoothing[shadow_address] <= setup_sweep ? RESET_SMOOTHING : access_data[3:0];
+            readback_smoothing[shadow_address] <= setup_sweep ? RESET_SMOOTHING : access_data[3:0];
+        end
+        if (shadow_write[FIELD_WINDOW]) begin
+            shadow_window[shadow_address] <= setup_sweep ? RESET_WINDOW : access_data[2:0];
+            readback_window[shadow_address] <= setup_sweep ? RESET_WINDOW : access_data[2:0];
+        end
+        if (shadow_write[FIELD_PROXIMAL]) begin
+            shadow_proximal[shadow_address] <= setup_sweep ? RESET_PROXIMAL : access_data;
+            readback_proximal[shadow_address] <= setup_sweep ? RESET_PROXIMAL : access_data;
+        end
+        if (shadow_write[FIELD_DISTAL]) begin
+            shadow_distal[shadow_address] <= setup_sweep ? RESET_DISTAL : access_data;
+            readback_distal[shadow_address] <= setup_sweep ? RESET_DISTAL : access_data;
+        end
+        if (shadow_write[FIELD_CONTROL]) begin
+            shadow_follow[shadow_address] <= setup_sweep ? RESET_FOLLOW : access_data[0];
+            readback_follow[shadow_address] <= setup_sweep ? RESET_FOLLOW : access_data[0];
+        end
+        if (shadow_write[FIELD_SETTLING]) begin
+            shadow_settling[shadow_address] <= setup_sweep ? RESET_SETTLING : access_data[7:0];
+            readback_settling[shadow_address] <= setup_sweep ? RESET_SETTLING : access_data[7:0];
+        end
+        if (shadow_write[FIELD_SHIFT]) begin
+            shadow_shift[shadow_address] <= setup_sweep ? RESET_SHIFT : access_data[3:0];
+            readback_shift[shadow_address] <= setup_sweep ? RESET_SHIFT : access_data[3:0];
+        end
+    end
+
+    // select each field on its own
+    reg        select_valid;
+    reg [15:0] select_pole, select_gain, select_proximal, select_distal;
+    reg [3:0]  select_smoothing, select_shift;
+    reg [2:0]  select_window;
+    reg        select_follow;
+    reg [7:0]  select_settling;
+    reg [31:0] select_walls, select_interval;
+    reg [23:0] select_track_proximal, select_track_distal;
+    reg [5:0]  select_count;
+
+    wire [47:0] readback_theta = theta_readback[access_probe];
+
+    always @(posedge clk) begin
+        select_valid <= !rst && access_go && !echo_go;
+        select_pole <= access_field[FIELD_POLE] ? readback_pole[access_probe] : 16'd0;
+        select_gain <= access_field[FIELD_GAIN] ? readback_gain[access_probe] : 16'd0;
+        select_smoothing <= access_field[FIELD_SMOOTHING] ? readback_smoothing[access_probe] : 4'd0;
+        select_window <= access_field[FIELD_WINDOW] ? readback_window[access_probe] : 3'd0;
+        select_proximal <= access_field[FIELD_PROXIMAL] ? readback_proximal[access_probe] : 16'd0;
+        select_distal <= access_field[FIELD_DISTAL] ? readback_distal[access_probe] : 16'd0;
+        select_follow <= access_field[FIELD_CONTROL] && readback_follow[access_probe];
+        select_settling <= access_field[FIELD_SETTLING] ? readback_settling[access_probe] : 8'd0;
+        select_shift <= access_field[FIELD_SHIFT] ? readback_shift[access_probe] : 4'd0;
+        select_walls <= access_field[FIELD_WALLS] ? readback_walls[access_probe] : 32'd0;
+        select_track_proximal <= access_field[FIELD_TRACK_PROXIMAL] ? readback_theta[23:0] : 24'd0;
+        select_track_distal <= access_field[FIELD_TRACK_DISTAL] ? readback_theta[47:24] : 24'd0;
+        select_interval <= access_field[FIELD_INTERVAL] ? block_interval : 32'd0;
+        select_count <= access_field[FIELD_COUNT] && block_present ? block_count[access_slot[2:0]] : 6'd0;
+    end
+
+    // echo reads wait for the stream and for accumulation on the same bank
     reg        host_echo_pending;
     reg        host_echo_wait;
     reg        host_echo_bank;
+    reg        echo_answer;
+    reg [31:0] echo_word;
 
-    always @(posedge clk) begin : register_port
-        integer k;
-        reg_ack <= 1'b0;
+    always @(posedge clk) begin
         host_echo_issue <= 1'b0;
         if (rst) begin
             host_echo_pending <= 1'b0;
             host_echo_wait <= 1'b0;
-            for (k = 0; k < 8; k = k + 1) begin
-                shadow_pole[k] <= 16'd62259;
-                shadow_gain[k] <= 16'd1024;
-                shadow_smoothing[k] <= 4'd4;
-                shadow_window[k] <= 3'd2;
-                shadow_proximal[k] <= 16'h1000;
-                shadow_distal[k] <= 16'h3000;
-                shadow_follow[k] <= 1'b1;
-                shadow_settling[k] <= 8'd135;
-                shadow_shift[k] <= 4'd8;
-            end
+            echo_answer <= 1'b0;
         end else begin
-            if (reg_stb && reg_we) begin
-                reg_ack <= 1'b1;
-                if (!echo_window)
-                    case (reg_offset)
-                        8'h30: shadow_pole[reg_probe] <= reg_wdata[15:0];
-                        8'h31: shadow_gain[reg_probe] <= reg_wdata[15:0];
-                        8'h32: shadow_smoothing[reg_probe] <= reg_wdata[3:0];
-                        8'h33: shadow_window[reg_probe] <= reg_wdata[2:0];
-                        8'h34: shadow_proximal[reg_probe] <= reg_wdata[15:0];
-                        8'h35: shadow_distal[reg_probe] <= reg_wdata[15:0];
-                        8'h36: shadow_follow[reg_probe] <= reg_wdata[0];
-                        8'h37: shadow_settling[reg_probe] <= reg_wdata[7:0];
-                        8'h38: shadow_shift[reg_probe] <= reg_wdata[3:0];
-                        default: ;
-                    endcase
-            end else if (reg_stb) begin
-                if (echo_window && reg_addr[11:9] == 3'd0 && block_present) begin
-                    host_echo_pending <= 1'b1;
-                    host_echo_addr <= reg_addr[8:0];
-                end else begin
-                    reg_ack <= 1'b1;
-                    reg_rdata <= 32'd0;
-                    if (echo_window) begin
-                        if (reg_addr[11:0] == 12'h200)
-                            reg_rdata <= block_interval;
-                        else if (reg_addr[11:3] == 9'h041 && block_present)
-                            reg_rdata <= {26'd0, block_count[reg_addr[2:0]]};
-                    end else
-                        case (reg_offset)
-                            8'h30: reg_rdata <= {16'd0, shadow_pole[reg_probe]};
-                            8'h31: reg_rdata <= {16'd0, shadow_gain[reg_probe]};
-                            8'h32: reg_rdata <= {28'd0, shadow_smoothing[reg_probe]};
-                            8'h33: reg_rdata <= {29'd0, shadow_window[reg_probe]};
-                            8'h34: reg_rdata <= {16'd0, shadow_proximal[reg_probe]};
-                            8'h35: reg_rdata <= {16'd0, shadow_distal[reg_probe]};
-                            8'h36: reg_rdata <= {31'd0, shadow_follow[reg_probe]};
-                            8'h37: reg_rdata <= {24'd0, shadow_settling[reg_probe]};
-                            8'h38: reg_rdata <= {28'd0, shadow_shift[reg_probe]};
-                            8'h3A: reg_rdata <= {working_distal[reg_probe], working_proximal[reg_probe]};
-                            8'h3C: reg_rdata <= {8'd0, theta_proximal[reg_probe]};
-                            8'h3D: reg_rdata <= {8'd0, theta_distal[reg_probe]};
-                            default: ;
-                        endcase
-                end
+            if (echo_go) begin
+                host_echo_pending <= 1'b1;
+                host_echo_addr <= access_slot;
             end
-
-            // echo reads wait for the stream and for accumulation on the same bank
             if (host_echo_pending && !stream_active && !(v6 && bank6 == block_bank)) begin
                 host_echo_pending <= 1'b0;
                 host_echo_issue <= 1'b1;
                 host_echo_bank <= block_bank;
             end
             host_echo_wait <= host_echo_issue;
-            if (host_echo_wait) begin
-                reg_ack <= 1'b1;
-                reg_rdata <= host_echo_bank ? echo_out1 : echo_out0;
-            end
+            echo_answer <= host_echo_wait;
         end
+        echo_word <= !host_echo_wait ? 32'd0 : host_echo_bank ? echo_out1 : echo_out0;
+    end
+
+    // merge the fields into the answer
+    always @(posedge clk) begin
+        reg_ack <= !rst && (select_valid || echo_answer);
+        reg_rdata <= {16'd0, select_pole} | {16'd0, select_gain} | {28'd0, select_smoothing}
+                   | {29'd0, select_window} | {16'd0, select_proximal} | {16'd0, select_distal}
+                   | {31'd0, select_follow} | {24'd0, select_settling} | {28'd0, select_shift}
+                   | select_walls | {8'd0, select_track_proximal} | {8'd0, select_track_distal}
+                   | select_interval | {26'd0, select_count} | echo_word;
     end
 
 endmodule

@@ -74,6 +74,24 @@ module clutter_notch_fourstate;
 
     integer pulse, slot;
 
+    task access;
+        input        write;
+        input [19:0] address;
+        input [31:0] data;
+        begin
+            @(posedge clk);
+            reg_stb <= 1'b1;
+            reg_we <= write;
+            reg_addr <= address;
+            reg_wdata <= data;
+            @(posedge clk);
+            reg_stb <= 1'b0;
+            reg_we <= 1'b0;
+            while (reg_ack !== 1'b1)
+                @(posedge clk);
+        end
+    endtask
+
     initial begin
         $display("reset");
         repeat (5) @(posedge clk);
@@ -84,6 +102,15 @@ module clutter_notch_fourstate;
         reg_addr <= 20'h22005;
         @(posedge clk);
         reg_stb <= 1'b0;
+        wait (reg_ack === 1'b1);
+
+        // a write, then reads of the settings, the working walls and a tracker
+        access(1'b1, 20'h01231, 32'd700);
+        access(1'b0, 20'h01231, 32'd0);
+        $display("gain of probe 2 reads %0d", reg_rdata);
+        access(1'b0, 20'h0123A, 32'd0);
+        access(1'b0, 20'h0173D, 32'd0);
+        access(1'b0, 20'h22208, 32'd0);
 
         wait (ready === 1'b1);
         $display("ready after %0d cycles", cycles);

@@ -74,6 +74,12 @@ public:
     uint32_t read_expected = 0;
     uint32_t read_address = 0;
 
+    // A write reaches the shadow one cycle after its strobe, so the model
+    // takes it after the record of the next cycle.
+    bool model_write = false;
+    uint32_t model_write_address = 0, model_write_data = 0;
+    bool access_open = false;
+
     void fail(const std::string &what) {
         if (failures < 20)
             std::printf("MISMATCH cycle %llu: %s\n", (unsigned long long)cycle, what.c_str());
@@ -109,7 +115,7 @@ public:
         top->wall_proximal = wall_proximal;
         top->wall_distal = wall_distal;
 
-        // the model sees the same cycle: record first, then the writes
+        // the model sees the same cycle: record first, then the writes of the cycle before
         if (drive_record && record_to_model && !top->rst) {
             NotchedRecord out;
             if (model.process(record, out)) {
@@ -125,8 +131,16 @@ public:
                 expected_blocks.push_back(block);
         }
         if (!top->rst) {
-            if (drive_write)
-                model.write_register(register_address, register_data);
+            if (model_write)
+                model.write_register(model_write_address, model_write_data);
+            model_write = drive_write;
+            model_write_address = register_address;
+            model_write_data = register_data;
+            if (drive_write || drive_read) {
+                if (access_open)
+                    fail("bench strobed a second access before the answer");
+                access_open = true;
+            }
             if (drive_read) {
                 read_pending = true;
                 read_address = register_address;
@@ -134,6 +148,9 @@ public:
             }
             if (drive_wall)
                 model.wall_result(wall_probe, wall_proximal, wall_distal);
+        } else {
+            model_write = false;
+            access_open = false;
         }
         drive_record = drive_write = drive_read = drive_wall = false;
 
@@ -218,6 +235,9 @@ public:
             }
         }
         if (top->reg_ack) {
+            if (!access_open)
+                fail("register answer with no access open");
+            access_open = false;
             if (read_pending) {
                 read_pending = false;
                 if (top->reg_rdata != read_expected) {
@@ -505,7 +525,7 @@ void random_traffic(Bench &bench, uint32_t &pulse, int pulses) {
             bench.drive_record = true;
             bench.record = r;
             // registers and wall results land on record cycles too
-            if (coin(bench.random) < 1) {
+            if (!bench.access_open && coin(bench.random) < 1) {
                 bench.drive_write = true;
                 const int probe = coin(bench.random) % 8;
                 const uint32_t offset = offsets[coin(bench.random) % 9];
@@ -544,10 +564,6 @@ void boundary_collisions(Bench &bench, uint32_t &pulse) {
 
     // the boundary record of this pulse shares its cycle with a write and a wall result
     auto records = scene_pulse(scene, pulse++, status, bench.random);
-    bench.drive_write = true;
-    bench.register_address = probe_register(1, kNotchGain);
-    bench.register_data = 300;
-    bench.step();
     for (size_t n = 0; n < records.size(); ++n) {
         bench.drive_record = true;
         bench.record = records[n];
@@ -618,6 +634,116 @@ void reset_mid_pulse(Bench &bench, uint32_t &pulse) {
     bench.compare_quiet_state();
 }
 
+// a legal value for each writable register, random otherwise
+uint32_t register_value(uint32_t offset, std::mt19937 &random) {
+    std::uniform_int_distribution<uint32_t> word(0, 0xFFFFFFFFu);
+    const uint32_t r = word(random);
+    switch (offset) {
+    case kNotchPole: return 55000 + r % 8000;
+    case kNotchGain: return 256 + r % 3800;
+    case kNotchWallProximal: return 0x0800 + r % 0x1000;
+    case kNotchWallDistal: return 0x2800 + r % 0x1000;
+    default: return r;
+    }
+}
+
+void copy_window(Bench &bench, uint32_t &pulse) {
+    std::printf("directed: host writes and wall results from 3 cycles before to 9 after the boundary record\n");
+    uint16_t status[8];
+    all_status(status, kValid);
+    const Scene scene = make_scene(bench.random);
+    const uint32_t fields[] = {kNotchGain,  kNotchWallProximal, kNotchSettling,  kNotchPole,   kNotchWindow,
+                               kNotchWallDistal, kNotchEchoShift, kNotchSmoothing, kNotchControl};
+    std::uniform_int_distribution<uint32_t> word(0, 0xFFFFFFFFu);
+    int round = 0;
+    for (int offset = -3; offset <= 9; ++offset, ++round) {
+        while (pulse % 32 != 0)
+            bench.pulse(scene_pulse(scene, pulse++, status, bench.random), 0, Bench::kAnywhere);
+        const auto records = scene_pulse(scene, pulse++, status, bench.random);
+        const int probe = (round * 3) % 8;
+        const uint32_t field = fields[round % 9];
+        const int wall = (round * 5 + 1) % 8;
+        const uint64_t start = std::max(bench.window + 4, bench.cycle + 4);
+        bench.idle(int(start - 4 - bench.cycle));
+
+        // record n goes in step n, the accesses in steps offset to offset + 2
+        for (int n = -4; n < 512; ++n) {
+            if (n >= 0) {
+                bench.drive_record = true;
+                bench.record = records[n];
+            }
+            if (n == offset) {
+                bench.drive_write = true;
+                bench.register_address = probe_register(probe, field);
+                bench.register_data = register_value(field, bench.random);
+            }
+            if (n >= offset && n <= offset + 2) {
+                bench.drive_wall = true;
+                bench.wall_probe = n == offset + 1 ? (wall + 1) % 8 : wall;
+                bench.wall_proximal = uint16_t(0x0600 + word(bench.random) % 0x1400);
+                bench.wall_distal = uint16_t(0x2400 + word(bench.random) % 0x1400);
+            }
+            bench.step();
+        }
+        bench.window = std::max(bench.window + bench.interval, bench.cycle);
+        bench.pulse(scene_pulse(scene, pulse++, status, bench.random), 0, Bench::kEarly);
+        bench.drain();
+        bench.idle(300);
+        bench.compare_quiet_state();
+    }
+}
+
+void register_sweep(Bench &bench) {
+    std::printf("directed: every register of every probe, each read right after its write\n");
+    for (int probe = 0; probe < 8; ++probe)
+        for (uint32_t offset = 0x30; offset < 0x40; ++offset) {
+            const uint32_t address = probe_register(probe, offset);
+            bench.read(address);
+            bench.write(address, register_value(offset, bench.random));
+            bench.read(address);
+        }
+    for (int probe = 0; probe < 8; ++probe)
+        for (uint32_t offset : {0x00u, 0x2Fu, 0x40u, 0xFFu})
+            bench.read(probe_register(probe, offset));
+    bench.write(kEchoIntervalAddress, 0x12345678u);
+    bench.write(kEchoPowerBase + 5u, 0x12345678u);
+    for (uint32_t address : {kEchoIntervalAddress, kEchoIntervalAddress + 1u, kEchoCountAddress - 1u,
+                             kEchoCountAddress + 8u, kEchoPowerBase + 0x3FFu, kEchoPowerBase + 0x400u,
+                             kEchoPowerBase + 0xFFFu})
+        bench.read(address);
+    for (int probe = 0; probe < 8; ++probe)
+        bench.read(kEchoCountAddress + uint32_t(probe));
+    for (uint32_t slot : {0u, 63u, 64u, 300u, 511u})
+        bench.read(kEchoPowerBase + slot);
+}
+
+void reset_accesses(Bench &bench, uint32_t &pulse) {
+    std::printf("directed: a write and a wall result in the first cycle after reset, read back at once\n");
+    bench.reset(3);
+    bench.drive_wall = true;
+    bench.wall_probe = 5;
+    bench.wall_proximal = 0x0A40;
+    bench.wall_distal = 0x2C80;
+    bench.write(probe_register(4, kNotchPole), 60001);
+    bench.read(probe_register(4, kNotchPole));
+    bench.read(probe_register(5, kNotchActiveWalls));
+    bench.write(probe_register(6, kNotchGain), 777);
+    bench.read(probe_register(6, kNotchGain));
+    bench.read(probe_register(6, kNotchTrackDistal));
+    bench.wait_ready();
+
+    uint16_t status[8];
+    all_status(status, kValid);
+    const Scene scene = make_scene(bench.random);
+    bench.window = bench.cycle;
+    for (int n = 0; n < 40; ++n, ++pulse)
+        bench.pulse(scene_pulse(scene, pulse, status, bench.random), 0,
+                    n % 2 == 0 ? Bench::kLate : Bench::kEarly);
+    bench.drain();
+    bench.idle(300);
+    bench.compare_quiet_state();
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -633,9 +759,12 @@ int main(int argc, char **argv) {
     uint32_t pulse = 0;
     directed_clutter(bench, pulse);
     directed_mode_change(bench, pulse);
+    register_sweep(bench);
     random_traffic(bench, pulse, 150);
     boundary_collisions(bench, pulse);
+    copy_window(bench, pulse);
     reset_mid_pulse(bench, pulse);
+    reset_accesses(bench, pulse);
     random_traffic(bench, pulse, 60);
 
     const bool clean = bench.finished_cleanly();
