@@ -62,26 +62,39 @@ as 0 and the interval number as 0xFFFFFFFF.
 Answer times and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register access is answered in the cycle after its strobe. A read of an echo
-power word is answered 4 cycles after its strobe, or later if the unit is
-streaming a finished block to the wall locator (up to 514 cycles) or summing a
-record into the same bank. The longest answer time is therefore about 520
-cycles, far inside the bridge timeout.
+A register access is answered in the third cycle after its strobe. The unit
+decodes the strobe in the first cycle, selects the field in the second and
+merges the fields into ``reg_rdata`` in the third. A write that would reach the
+shadow during the eight cycles of the boundary copy waits for the copy, and is
+answered up to 8 cycles later. An access strobed in the first 17 cycles after
+``rst`` falls waits for the reset values to be loaded, and is answered at the
+latest 19 cycles after its strobe.
+
+A read of an echo power word is answered in the sixth cycle after its strobe,
+or later if the unit is streaming a finished block to the wall locator (up to
+514 cycles) or summing a record into the same bank. The longest answer time is
+therefore about 520 cycles, far inside the bridge timeout.
 
 The outcome when two requests meet is fixed:
 
-* A register write in the same cycle as the boundary record misses that
-  boundary and is used from the next one. A write one cycle earlier is used.
-* A wall locator result in the same cycle as the boundary record is likewise
-  used from the next boundary.
-* An echo read that is made in the cycle in which the block changes returns
-  the old block. A read of several words can therefore span two blocks, so
-  read the interval number before and after the words if you need one block.
+* A register write strobed in the boundary cycle or in the cycle before misses
+  that boundary and is used from the next one. A write strobed two cycles
+  before the boundary cycle is used.
+* A wall locator result in the boundary cycle is likewise used from the next
+  boundary, and a result one cycle earlier is used. Results that arrive during
+  the copy are all kept, and the latest result of each probe is used at the
+  next boundary.
+* An ``ACTIVE_WALLS`` read strobed within 8 cycles after the boundary cycle can
+  return the old or the new walls of the probe.
+* An echo read strobed in the cycle in which the block changes, or up to two
+  cycles earlier, can return the old or the new block. A read of several words
+  can therefore span two blocks, so read the interval number before and after
+  the words if you need one block.
 * A record that arrives while the unit starts after a reset is dropped, and
   so is every record up to the next record of slot 0.
 * An access strobed while ``rst`` is asserted is not answered, and the bridge
   times it out. An access in the first cycle after ``rst`` falls is answered
-  normally, with the reset values.
+  with the reset values once they are loaded.
 
 Ports
 ~~~~~

@@ -195,15 +195,45 @@ next interval completes.
 Settings, reset and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every register of the unit is a processing setting. Its shadow is copied to the
-working copy when the record of slot 0 of a pulse whose number is a multiple of
-32 enters the unit. A register write strobed in that same cycle misses the
-copy and is loaded at the next boundary. The locator results are taken in the
-same way.
+Every register of the unit is a processing setting. A host write reaches the
+shadow one cycle after its strobe, and the shadow is copied to the working
+copy when the record of slot 0 of a pulse whose number is a multiple of 32
+enters the unit (the boundary cycle). A write strobed in the boundary cycle or
+in the cycle before misses the copy and is loaded at the next boundary. A write
+strobed two cycles before the boundary is used. A wall locator result is taken
+in its own cycle, so a result in the boundary cycle is used from the next
+boundary and a result one cycle earlier is used.
+
+The settings are held in distributed RAM indexed by probe, so that no setting
+passes through a wide multiplexer. The shadow is kept twice, one copy for the
+boundary copy and one for host reads. The working settings are read by the
+record pipeline at the probe of the record in stage 1, and the working walls
+are kept once more for host reads. The copy runs one probe per cycle. Its
+read address rests at probe 0, so probe 0 is written on the boundary edge and
+is in place when the boundary record reaches stage 2 on the next edge. Probes
+1 to 7 follow on the next seven edges. The first record of probe ``k`` enters
+at least ``64 k`` cycles after the boundary record, so no record is processed
+with settings that are not yet copied.
+
+The copy must act as if every probe were copied in the boundary cycle. A host
+write that would reach the shadow during the eight copy cycles therefore waits
+until the copy has ended, which delays its answer by up to 8 cycles. A wall
+locator result cannot wait, because its port has no handshake. The locator
+results are held in two entries per probe instead. At the boundary the unit
+takes a snapshot of which entry holds the latest result of each probe, and a
+result that arrives later is written to the other entry. The copy reads the
+snapshot entry, so any number of results during the copy is kept for the next
+boundary and none reaches this one. The settling counts stay in flip-flops
+because ``settling_count`` is a parallel output, and each probe's count is
+loaded in its copy cycle.
 
 After a reset the unit clears the notch state of all 512 slots, one slot per
 cycle, and writes the coefficients of the 16 trackers from ``theta = 0``. This
-takes about 520 cycles. Records that arrive before it ends are dropped, and so
+takes about 520 cycles. Distributed RAM cannot be reset, so in the first 8
+cycles the unit also writes the reset values into every shadow entry and
+clears the tracker phases, and in the next 8 cycles it copies the shadow to
+the working settings. Register accesses strobed in these 17 cycles wait until
+they end. Records that arrive before the start-up ends are dropped, and so
 are the records after it up to the next record of slot 0, so the unit always
 starts at the head of a pulse. A reset of ``clk_sample`` restarts the whole
 stream at pulse 0, and the first gate records come at least one pulse later.

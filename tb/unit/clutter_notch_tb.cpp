@@ -79,6 +79,9 @@ public:
     bool model_write = false;
     uint32_t model_write_address = 0, model_write_data = 0;
     bool access_open = false;
+    bool access_echo = false;
+    uint64_t access_cycle = 0;
+    int fastest_answer[2] = {1 << 30, 1 << 30}, slowest_answer[2] = {0, 0};
 
     void fail(const std::string &what) {
         if (failures < 20)
@@ -140,6 +143,9 @@ public:
                 if (access_open)
                     fail("bench strobed a second access before the answer");
                 access_open = true;
+                access_cycle = cycle;
+                access_echo = drive_read && (register_address & 0xFF000) == kEchoPowerBase &&
+                              (register_address & 0xFFF) < 512;
             }
             if (drive_read) {
                 read_pending = true;
@@ -238,6 +244,9 @@ public:
             if (!access_open)
                 fail("register answer with no access open");
             access_open = false;
+            const int delay = int(cycle - access_cycle);
+            fastest_answer[access_echo] = std::min(fastest_answer[access_echo], delay);
+            slowest_answer[access_echo] = std::max(slowest_answer[access_echo], delay);
             if (read_pending) {
                 read_pending = false;
                 if (top->reg_rdata != read_expected) {
@@ -776,6 +785,9 @@ int main(int argc, char **argv) {
                 (unsigned long long)bench.echo_words_compared,
                 (unsigned long long)bench.registers_compared, (unsigned long long)bench.cycle, seconds);
     std::printf("longest gate 63 to tracker report: %d cycles (limit 448)\n", bench.worst_report_delay);
+    std::printf("register answers %d to %d cycles after the strobe, echo power reads %d to %d\n",
+                bench.fastest_answer[0], bench.slowest_answer[0], bench.fastest_answer[1],
+                bench.slowest_answer[1]);
     if (bench.worst_report_delay > 440)
         bench.fail("tracker update too slow for back to back pulses");
     std::printf("clutter_notch_tb: %s\n", bench.failures == 0 && clean ? "passed" : "FAILED");
