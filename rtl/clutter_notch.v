@@ -768,8 +768,8 @@ module clutter_notch (
     // distal, proximal
     reg  [47:0] theta_engine   [0:7];
     reg  [47:0] theta_readback [0:7];
-    reg  [31:0] old_frequency  [0:7];
-    reg  [15:0] old_interval   [0:7];
+    // pulse interval and frequency word at the last rescale of each probe
+    reg  [47:0] old_mode       [0:7];
 
     reg  [47:0] product_new, product_old;
     reg  [47:0] multiplicand_new, multiplicand_old;
@@ -828,8 +828,6 @@ module clutter_notch (
             for (k = 0; k < 8; k = k + 1) begin
                 frequency_proximal[k] <= 16'd0;
                 frequency_distal[k] <= 16'd0;
-                old_frequency[k] <= 32'd0;
-                old_interval[k] <= 16'd0;
             end
         end else begin
             if (last_gate6)
@@ -851,9 +849,9 @@ module clutter_notch (
                     product_new <= 48'd0;
                     product_old <= 48'd0;
                     multiplicand_new <= {16'd0, frequency_now};
-                    multiplicand_old <= {16'd0, old_frequency[serve]};
+                    multiplicand_old <= {16'd0, old_mode[serve][31:0]};
                     interval_new_bits <= pulse_interval;
-                    interval_old_bits <= old_interval[serve];
+                    interval_old_bits <= old_mode[serve][47:32];
                     count <= 5'd0;
                     control <= CONTROL_START;
                     if (!request_refresh && request_ram[serve][52])
@@ -876,8 +874,6 @@ module clutter_notch (
                 end
 
                 CONTROL_CHECK: begin
-                    old_frequency[serve] <= frequency_now;
-                    old_interval[serve] <= pulse_interval;
                     remainder <= {5'd0, product_new};
                     quotient <= 20'd0;
                     count <= 5'd0;
@@ -944,7 +940,7 @@ module clutter_notch (
         end
     end
 
-    // clear the phases during the setup sweep, which the controller waits for
+    // clear the phases and the old modes during the setup sweep, which the controller waits for
     always @(posedge clk) begin
         if (setup_sweep) begin
             theta_engine[setup_probe] <= 48'd0;
@@ -953,6 +949,13 @@ module clutter_notch (
             theta_engine[serve] <= {distal_next, proximal_next};
             theta_readback[serve] <= {distal_next, proximal_next};
         end
+    end
+
+    always @(posedge clk) begin
+        if (setup_sweep)
+            old_mode[setup_probe] <= 48'd0;
+        else if (control == CONTROL_CHECK)
+            old_mode[serve] <= {pulse_interval, frequency_now};
     end
 
     // hold each engine's result until both are done
