@@ -118,7 +118,7 @@ In `heat_congestion_by_net_1.csv`, summed over the nets of each source signal, t
 | `reg_addr` | 736 | 0 |
 | `locator_present` | 551 | 0 |
 | `theta_distal`, `theta_proximal` | 916 | 0 |
-| `shadow_*` (pole, gain, walls, follow) | 1,873 | 28 |
+| `shadow_*`, every field | 2,187 | 235 |
 | `working_proximal` | 348 | 0 |
 | `block_present` | 426 | 2 |
 | `echo_first_pulse` | 298 | 11 |
@@ -127,7 +127,7 @@ In `heat_congestion_by_net_1.csv`, summed over the nets of each source signal, t
 | `frequency_now` | 602 | 307 |
 | all settings and register nets | 11,205 | 1,209 |
 | all nets | 37,145 | 25,118 |
-| tracker engine nets (`engine_start`, `*_tracker.*`) | 7,205 | 6,447 |
+| tracker engine nets (`engine_start`, `*_tracker.*`) | 10,642 | 9,965 |
 
 ## Not checked
 
