@@ -115,12 +115,11 @@ module notch_tracker (
     wire signed [26:0] re_top = {{3{re[39]}}, re[39:16]};
     wire signed [26:0] im_top = {{3{im[39]}}, im[39:16]};
 
-    wire [5:0] norm_step = 6'd32 >> step;
     wire [31:0] re_sign_run = re[38:7] ^ {32{re[39]}};
     wire [31:0] im_sign_run = im[38:7] ^ {32{im[39]}};
     reg shift_allowed;
 
-    // the top norm_step + 1 bits of both words equal their sign bits
+    // the top 2^(5 - step) + 1 bits of both words equal their sign bits
     always @(*) begin
         case (step)
             5'd0: shift_allowed = (re_sign_run | im_sign_run) == 32'd0;
@@ -129,6 +128,22 @@ module notch_tracker (
             5'd3: shift_allowed = (re_sign_run[31:28] | im_sign_run[31:28]) == 4'd0;
             5'd4: shift_allowed = (re_sign_run[31:30] | im_sign_run[31:30]) == 2'd0;
             default: shift_allowed = re_sign_run[31] == 1'b0 && im_sign_run[31] == 1'b0;
+        endcase
+    end
+
+    // Select the six normalization shifts by a case on the step, because a
+    // general shift by 32 >> step builds a six-level shifter on the critical path.
+    reg signed [39:0] re_normalized, im_normalized;
+
+    always @(*) begin
+        case (step)
+            5'd0: begin re_normalized = re <<< 32; im_normalized = im <<< 32; end
+            5'd1: begin re_normalized = re <<< 16; im_normalized = im <<< 16; end
+            5'd2: begin re_normalized = re <<< 8;  im_normalized = im <<< 8;  end
+            5'd3: begin re_normalized = re <<< 4;  im_normalized = im <<< 4;  end
+            5'd4: begin re_normalized = re <<< 2;  im_normalized = im <<< 2;  end
+            5'd5: begin re_normalized = re <<< 1;  im_normalized = im <<< 1;  end
+            default: begin re_normalized = re; im_normalized = im; end
         endcase
     end
 
@@ -166,8 +181,8 @@ module notch_tracker (
                 // normalize by 32, 16, 8, 4, 2 and 1 while both keep their sign
                 NORMALIZE: begin
                     if (shift_allowed) begin
-                        re <= re <<< norm_step;
-                        im <= im <<< norm_step;
+                        re <= re_normalized;
+                        im <= im_normalized;
                     end
                     step <= step + 5'd1;
                     if (step == 5'd5)
