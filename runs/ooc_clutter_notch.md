@@ -74,40 +74,48 @@ Only the default seed was run. Hold time was not analysed separately, and the un
 
 The whole design placed at grade 8 but router2 did not converge, and its congestion map put most of the overuse on nets inside the notch: the host read multiplexer of the shadow registers, the 8:1 probe multiplexers of stage 2, the locator and shadow registers, `reg_we` and the register bus. Every setting of eight probes was held in flip-flops, read through wide multiplexers by the host, by stage 2 and by the tracker controller, and written from one register decode and one `boundary` net with 664 loads.
 
-The settings, the working walls, the locator results, the tracker phases and the modes of the last rescale now live in distributed RAM indexed by probe. The boundary copy runs one probe per cycle from the boundary edge on, host writes wait during those eight cycles, and the locator keeps two entries per probe so that its results need no hold. Host reads go through registered decode, field and merge stages, so a register is answered three cycles after its strobe instead of one. The records, tracker reports and echo words are unchanged, and the co-simulation matches the model word for word. The first step (`bdfdd94`) moved the settings store and the register port. The second (`a46947c`) also moved the frequency word and pulse interval of each probe's last rescale, which the tracker controller read through two more probe multiplexers.
+The settings, the working walls, the locator results and the tracker phases now live in distributed RAM indexed by probe (`bdfdd94`). The boundary copy runs one probe per cycle from the boundary edge on, host writes wait during those eight cycles, and the locator keeps two entries per probe so that its results need no hold. Host reads go through registered decode, field and merge stages, so a register is answered three cycles after its strobe instead of one. The records, tracker reports and echo words are unchanged, and the co-simulation matches the model word for word. The frequency word and pulse interval of each probe's last rescale followed into RAM (`a46947c`), which took two more probe multiplexers off the tracker controller.
 
-| Figure | Before (`afee845`) | Settings store (`bdfdd94`) | Final (`a46947c`) |
-|---|---|---|---|
-| LUT4 (yosys) | 7,423 | 5,532 | 5,310 |
-| CCU2C (yosys) | 979 | 979 | 979 |
-| TRELLIS_COMB (nextpnr) | 10,263 | 8,978 | 8,828 |
-| TRELLIS_FF | 7,908 | 6,575 | 6,191 |
-| TRELLIS_DPR16X4 | 90 | 191 | 203 |
-| DP16KD | 4 | 4 | 4 |
-| MULT18X18D | 16 | 16 | 16 |
-| Loads of `boundary` | 664 | 22 | 22 |
-| Fmax, `make ooc-clutter-notch` (router1) | 97.14 MHz | 102.06 MHz | 95.90 MHz |
-| Fmax, router2 | 82.97 MHz (fail) | 86.69 MHz | 81.65 MHz (fail) |
-| Router2 iteration with no overuse | 32 | 24 | 22 |
+Router2 still failed out of context after these steps, at 81.65 MHz, on the normalization of the tracker engine. The shift by `32 >> step` was a general shift by up to 63 bits, six multiplexer levels deep, although only six shift amounts occur. A case on the step selects the six shifts directly (`4059275`), and router2 then passes.
 
-The final run of `make ooc-clutter-notch` passes, again on a CORDIC micro-rotation of a tracker engine:
+| Figure | Before (`afee845`) | Settings store (`bdfdd94`) | Rescale modes (`a46947c`) | Final (`4059275`) |
+|---|---|---|---|---|
+| LUT4 (yosys) | 7,423 | 5,532 | 5,310 | 4,989 |
+| CCU2C (yosys) | 979 | 979 | 979 | 979 |
+| TRELLIS_COMB (nextpnr) | 10,263 | 8,978 | 8,828 | 8,507 |
+| TRELLIS_FF | 7,908 | 6,575 | 6,191 | 6,191 |
+| TRELLIS_DPR16X4 | 90 | 191 | 203 | 203 |
+| DP16KD | 4 | 4 | 4 | 4 |
+| MULT18X18D | 16 | 16 | 16 | 16 |
+| Loads of `boundary` | 664 | 22 | 22 | 22 |
+| Fmax, `make ooc-clutter-notch` (router1) | 97.14 MHz | 102.06 MHz | 95.90 MHz | 96.48 MHz |
+| Fmax, router2 | 82.97 MHz (fail) | 86.69 MHz | 81.65 MHz (fail) | 86.19 MHz |
+| Router2 iteration with no overuse | 32 | 24 | 22 | 27 |
+
+The final run of `make ooc-clutter-notch` passes on a CORDIC micro-rotation, and the router2 run on the normalization enable:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source distal_tracker.y_TRELLIS_FF_Q_24.Q
-Info:      setup  0.00  10.43 Source distal_tracker.x_TRELLIS_FF_Q_22.DI
-Info: 3.33 ns logic, 7.09 ns routing
-Info: Max frequency for clock 'clk': 95.90 MHz (PASS at 85.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source proximal_tracker.x_TRELLIS_FF_Q_12.Q
+Info:      setup  0.00  10.36 Source proximal_tracker.y_TRELLIS_FF_Q_24.DI
+Info: 3.14 ns logic, 7.22 ns routing
+Info: Max frequency for clock 'clk': 96.48 MHz (PASS at 85.00 MHz)
+
+Info:   clk-to-q  0.46  0.46 Source distal_tracker.step_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  11.60 Source distal_tracker.im_TRELLIS_FF_Q_22.CE
+Info: 2.33 ns logic, 9.27 ns routing
+Info: Max frequency for clock 'clk': 86.19 MHz (PASS at 85.00 MHz)
 ```
 
 ## Congestion before and after
 
-The congestion was measured on the same netlists, placed with the static placer as above and routed with `--router router2 --router2-heatmap`. The overused wires of the first iterations fall by about a third:
+The congestion was measured on the same netlists, placed with the static placer as above and routed with `--router router2 --router2-heatmap`. The overused wires of the first iterations fall by a quarter to a third. The last two columns differ by placement as much as by logic:
 
 | Router2 iteration | 1 | 2 | 5 | 10 | 15 |
 |---|---|---|---|---|---|
 | Before | 12,725 | 7,272 | 1,159 | 147 | 30 |
 | Settings store | 9,991 | 5,337 | 880 | 100 | 19 |
-| Final | 8,971 | 5,020 | 761 | 75 | 7 |
+| Rescale modes | 8,971 | 5,020 | 761 | 75 | 7 |
+| Final | 9,264 | 4,989 | 860 | 97 | 24 |
 
 In `heat_congestion_by_net_1.csv`, summed over the nets of each source signal, the settings and register nets disappear. The tracker engines now lead the list (the `engine_start` nets are LUT chains of the CORDIC adders that ABC named after one input):
 
@@ -118,17 +126,17 @@ In `heat_congestion_by_net_1.csv`, summed over the nets of each source signal, t
 | `reg_addr` | 736 | 0 |
 | `locator_present` | 551 | 0 |
 | `theta_distal`, `theta_proximal` | 916 | 0 |
-| `shadow_*`, every field | 2,187 | 235 |
+| `shadow_*`, every field | 2,187 | 282 |
 | `working_proximal` | 348 | 0 |
-| `block_present` | 426 | 2 |
-| `echo_first_pulse` | 298 | 11 |
-| `boundary` | 140 | 9 |
-| `old_frequency`, `old_interval`, `interval_old_bits` | 1,527 | 13 |
-| `frequency_now` | 602 | 307 |
-| all settings and register nets | 11,205 | 1,209 |
-| all nets | 37,145 | 25,118 |
-| tracker engine nets (`engine_start`, `*_tracker.*`) | 10,642 | 9,965 |
+| `block_present` | 426 | 3 |
+| `echo_first_pulse` | 298 | 213 |
+| `boundary` | 140 | 16 |
+| `old_frequency`, `old_interval`, `interval_old_bits` | 1,527 | 17 |
+| `frequency_now` | 602 | 348 |
+| all settings and register nets | 11,205 | 1,617 |
+| tracker engine nets (`engine_start`, `*_tracker.*`) | 10,642 | 10,595 |
+| all nets | 37,145 | 27,020 |
 
 ## Not checked
 
-Router2 fails 85 MHz out of context before and after the change, at 82.97 and 81.65 MHz, on the same tracker path from the iteration count through the variable shift of `x` or `y` into the other adder (2.12 ns logic, 10.12 ns routing after the change). The whole design routes with router2, so this path can limit it there. Only the default seed was run, and the unit was not placed and routed inside the whole design, where the register bus and the record stream arrive from other units.
+Router2 passes out of context with 1.4 % to spare, on a path that is 80 % routing, so another seed or the placement inside the whole design can lose it. Only the default seed was run. The unit was not placed and routed inside the whole design, where the register bus and the record stream arrive from other units, so the effect on the whole-design congestion is not measured here. `echo_first_pulse`, `frequency_now` (the 8:1 selection of the input frequency word by the served probe) and the tracker engines keep their congestion.
