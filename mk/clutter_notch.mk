@@ -30,6 +30,14 @@ ooc-clutter-notch: $(CLUTTER_NOTCH_RTL)
 		--json $(CLUTTER_NOTCH_DIR)/ooc/clutter_notch.json --freq 85 \
 		--report $(CLUTTER_NOTCH_DIR)/ooc/report.json -l $(CLUTTER_NOTCH_DIR)/ooc/pnr.log
 
+# the same placement routed by router2, with its congestion map per iteration
+.PHONY: congestion-clutter-notch
+congestion-clutter-notch: ooc-clutter-notch
+	@mkdir -p $(CLUTTER_NOTCH_DIR)/congestion
+	$(NEXTPNR) --85k --package CABGA756 --speed 7 --out-of-context --placer static \
+		--json $(CLUTTER_NOTCH_DIR)/ooc/clutter_notch.json --freq 85 --router router2 \
+		--router2-heatmap $(CLUTTER_NOTCH_DIR)/congestion/heat_ -l $(CLUTTER_NOTCH_DIR)/congestion/pnr.log
+
 # four-state run: no unknown output after reset
 CLUTTER_NOTCH_FOURSTATE := $(CLUTTER_NOTCH_DIR)/fourstate/sim
 

@@ -108,7 +108,7 @@ Info: Max frequency for clock 'clk': 86.19 MHz (PASS at 85.00 MHz)
 
 ## Congestion before and after
 
-The congestion was measured on the same netlists, placed with the static placer as above and routed with `--router router2 --router2-heatmap`. The overused wires of the first iterations fall by a quarter to a third. The last two columns differ by placement as much as by logic:
+The congestion was measured on the same netlists, placed with the static placer as above and routed with `--router router2 --router2-heatmap`. You rerun it with `make congestion-clutter-notch`. The overused wires of the first iterations fall by a quarter to a third. The last two columns differ by placement as much as by logic:
 
 | Router2 iteration | 1 | 2 | 5 | 10 | 15 |
 |---|---|---|---|---|---|
