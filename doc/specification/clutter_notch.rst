@@ -231,9 +231,10 @@ After a reset the unit clears the notch state of all 512 slots, one slot per
 cycle, and writes the coefficients of the 16 trackers from ``theta = 0``. This
 takes about 520 cycles. Distributed RAM cannot be reset, so in the first 8
 cycles the unit also writes the reset values into every shadow entry and
-clears the tracker phases, and in the next 8 cycles it copies the shadow to
-the working settings. Register accesses strobed in these 17 cycles wait until
-they end. Records that arrive before the start-up ends are dropped, and so
+clears the tracker phases and the frequency words and pulse intervals of the
+last rescale. In the next 8 cycles it copies the shadow to the working
+settings. A register access strobed in the first 17 cycles after reset waits
+until the copy has ended. Records that arrive before the start-up ends are dropped, and so
 are the records after it up to the next record of slot 0, so the unit always
 starts at the head of a pulse. A reset of ``clk_sample`` restarts the whole
 stream at pulse 0, and the first gate records come at least one pulse later.
