@@ -6,8 +6,9 @@ LPF := constraints/flow_monitor.lpf
 PNR_SEED := 1
 PNR_SEEDS_MORE := 2 3 4
 # The regions of flow/floorplan.py did not legalise at this size, so runs
-# place without them unless PNR_FLOORPLAN names the script.
-PNR_FLOORPLAN ?=
+# only fix the spectra bank's block RAMs unless PNR_FLOORPLAN names another
+# script or none.
+PNR_FLOORPLAN ?= flow/ram_placement.py
 PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.v))
 
 RTL_SOURCES += rtl/flow_monitor_top.v rtl/clock_reset.v rtl/io_output_register.v \
@@ -51,7 +52,7 @@ $(TOP_BUILD)/pack.stamp: FORCE $(TOP_BUILD)/$(TOP).json
 
 $(TOP_BUILD)/pnr.stamp: FORCE $(TOP_BUILD)/$(TOP).json
 	@mkdir -p $(dir $@)
-	@python3 flow/stamp.py $@ $(LPF) flow/floorplan.py flow/pnr.sh flow/placement_dump.py \
+	@python3 flow/stamp.py $@ $(LPF) flow/floorplan.py flow/ram_placement.py flow/pnr.sh flow/placement_dump.py \
 	    $(TOP_BUILD)/$(TOP).json floorplan=$(PNR_FLOORPLAN)
 
 # Synthesis
