@@ -193,18 +193,56 @@ moves neither clock, the slip would recur on every pulse.
 Latency
 ~~~~~~~
 
-Because the write side starts on a marked slot, the time from the window end
-of the first slot to the start of reading depends only on the arrival time of
-the ADC words against ``clk_sample``, never on the history of restarts. The
-latency then changes only when the arrival time crosses a sampling edge, by
-one cycle, or when the target offset changes, since a word at offset ``t``
-waits ``7 - t`` more bits for its window to end.
+Because the write side starts on a marked slot, the time from the pins to the
+probe words depends only on the arrival time of the ADC words against
+``clk_sample`` and on the active target offset ``t``, never on the history of
+restarts. Let ``A`` be the delay from the sampling instant of sample ``k`` to
+the first bit of its word at the pins. The word at offset ``t`` ends ``7 - t``
+bits before its window does, so a marked window ends ``A + (14 - t)`` bit
+periods after the sampling instant. The tenth slot from the marked one is
+written 92.5 bit periods later (23 ``clk_adc`` cycles and half a bit, counted
+with ``IDDRX2F`` handing over four bits at the ``clk_adc`` edge half a bit
+after the last of them, as the testbench model does). The read side needs two
+synchronizer cycles, one cycle to start and one output register, so sample
+``k`` is on the probe words from the fourth ``clk_sample`` edge after the
+instant
 
-With the testbench timing (3.0 ns from the sampling instant of a sample to the
-first bit of its word at the pins, target offset 3), sample ``k`` is on the
-probe word after the ``clk_sample`` edge 18.5 sample periods after its
-sampling instant (286 ns after its first bit reaches the pins). Every start
-reproduces this latency within one cycle.
+    ``A + (106.5 - t)`` bit periods after its sampling instant.
+
+Every later sample follows one cycle behind the one before it. One bit period
+is 1/7 of a sample period (2.232 ns).
+
+An offset step moves this instant by one bit period, so the eight offsets
+span exactly one sample period and give two latencies one cycle apart. Offsets
+0 and 7 differ by exactly one cycle for every arrival time. Where the step
+falls depends on the arrival time. In the testbench the ``clk_sample`` edges
+coincide with the sampling instants, and the latency is 19 sample periods when
+``A`` lies at least ``t - 1.5`` bit periods after the sampling instant and 18
+sample periods otherwise (down to ``t - 8.5`` bit periods). The testbench
+delay is 3.0 ns plus the phase of its ADC model, which drifts within 0.70 to
+1.15 ns, so ``A`` lies 3.70 to 4.15 ns after the sampling instant.
+
+======  ==============================  ======================  =============
+Offset  Instant less ``A``              Latency is 19 periods   Testbench
+                                        when ``A`` is at least  latency
+======  ==============================  ======================  =============
+0       237.7 ns (15.21 periods)        \-3.35 ns               19
+1       235.5 ns (15.07 periods)        \-1.12 ns               19
+2       233.3 ns (14.93 periods)        1.12 ns                 19
+3       231.0 ns (14.79 periods)        3.35 ns                 19
+4       228.8 ns (14.64 periods)        5.58 ns                 18
+5       226.6 ns (14.50 periods)        7.81 ns                 18
+6       224.3 ns (14.36 periods)        10.04 ns                18
+7       222.1 ns (14.21 periods)        12.28 ns                18
+======  ==============================  ======================  =============
+
+At offset 3, the testbench arrival clears the step by 0.35 ns. Every start
+with the same offset and arrival time reproduces the latency exactly, unless
+the instant falls in the setup and hold window of the pointer synchronizer,
+where either of the two cycles can result. Every start after the first since
+a reset of ``clk_sample`` increments the sample-phase count, so a change of
+latency is always flagged. The count says only that the latency can have
+changed, and the rule above gives its new value.
 
 The two ADCs start by the same rule, so their probe words agree within one
 sample when their words reach the pins within one sample period (15.6 ns) of

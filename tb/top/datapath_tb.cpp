@@ -22,10 +22,7 @@
 namespace flowtb {
 
 constexpr double kSamplePeriodPs = 15625.0;
-
-// Sample k is on the probe words after the clk_sample edge 18.5 sample
-// periods after its sampling instant
-constexpr double kAdcLatencyPeriods = 18.5;
+constexpr uint32_t kLeftControl = 0x00101, kRightControl = 0x00141;
 
 constexpr uint32_t kEstimatorHeader = 0x20000;
 constexpr uint32_t kFitBase = 0x21000;
@@ -710,6 +707,8 @@ private:
             if (fired_)
                 reset_seen_ = true;
             in_reset_ = true;
+            target_ = {3, 3};
+            was_started_ = {false, false};
             return;
         }
 
@@ -728,6 +727,25 @@ private:
         }
         if (frozen_)
             return;
+
+        // target offsets as written, since a new target always restarts the FIFO after its write
+        if (r.unit_stb && r.reg_we && (r.reg_addr == kLeftControl || r.reg_addr == kRightControl))
+            target_[r.reg_addr == kRightControl] = int(r.reg_wdata & 7);
+
+        // anchor each run of an ADC's words at its start by the latency rule
+        for (int side = 0; side < 2; ++side) {
+            const bool started = side ? r.right_started : r.left_started;
+            if (started && !was_started_[size_t(side)]) {
+                const double edge = double(bench_.now());
+                const int64_t index = adc_sample_on_words(edge, arrival_ps(side), target_[size_t(side)]);
+                anchor_[size_t(side)] = index - int64_t(edges_);
+                std::printf("  %s ADC starts at %.3f us, target offset %d, arrival %.0f ps: sample %lld, "
+                            "latency %.2f periods\n",
+                            side ? "right" : "left", edge * 1e-6, target_[size_t(side)], arrival_ps(side),
+                            static_cast<long long>(index), edge / kSamplePeriodPs - double(index));
+            }
+            was_started_[size_t(side)] = started;
+        }
 
         // gate records, FFT input windows and spectra, kept for the comparison
         if (r.gate_valid) {
@@ -757,7 +775,7 @@ private:
         if (r.fire) {
             if (!fired_) {
                 const double edge = double(bench_.now());
-                const int64_t first = std::llround(edge / kSamplePeriodPs - kAdcLatencyPeriods);
+                const int64_t first = adc_sample_on_words(edge, arrival_ps(0), 3);
                 stimulus_.set_first_sample(first);
                 reference_.set_first_sample(first);
                 fired_ = true;
@@ -788,11 +806,14 @@ private:
             AdcCycle cycle;
             cycle.started = side ? r.right_started : r.left_started;
             cycle.phase = side ? r.right_phase : r.left_phase;
+            const int64_t laid_out = stimulus_.pulse_start(current_) + cycle_;
+            const int64_t index = anchor_[size_t(side)] + int64_t(edges_);
+            if (cycle.started)
+                cycle.shift = int32_t(index - laid_out);
             for (int channel = 0; channel < 4; ++channel) {
                 const uint16_t word = uint16_t(words >> (16 * channel));
                 cycle.flags[size_t(channel)] = uint8_t(word >> 14);
                 if (cycle.started && !(word >> 14)) {
-                    const int64_t index = stimulus_.pulse_start(current_) + cycle_;
                     const uint16_t driven = uint16_t(stimulus_.code(4 * side + channel, index) & 0x3FFF);
                     ++words_checked_[side];
                     if ((word & 0x3FFF) != driven && word_errors_[side]++ < 2)
@@ -804,6 +825,8 @@ private:
         }
         ++cycle_;
     }
+
+    double arrival_ps(int side) { return kAdcOutputDelayPs + bench_.adc(side).phase_ps(); }
 
     const char *name_;
     DataPathOptions setup_;
@@ -818,6 +841,9 @@ private:
     uint32_t restart_pulse_ = UINT32_MAX;
     uint32_t current_ = 0, completed_ = 0, cycle_ = 0, next_report_ = 16;
     std::array<std::vector<AdcCycle>, 2> cycles_;
+    std::array<int, 2> target_{3, 3};
+    std::array<bool, 2> was_started_{false, false};
+    std::array<int64_t, 2> anchor_{0, 0};
     std::vector<std::pair<uint32_t, uint32_t>> writes_;
     std::vector<ResultRead> reads_;
     std::map<uint32_t, std::vector<uint64_t>> gates_, notched_;

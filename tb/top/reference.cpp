@@ -2,11 +2,21 @@
 
 #include "reference.h"
 
+#include <cmath>
 #include <cstdio>
 
 #include "corner_turn.h"
 
 namespace flowtb {
+
+int64_t adc_sample_on_words(double edge_ps, double arrival_ps, int target) {
+    constexpr double kSamplePeriodPs = 15625.0;
+    constexpr double kBitPeriodPs = kSamplePeriodPs / 7.0;
+
+    // the first edge strictly after the instant is three edges before this one
+    const double instant = arrival_ps + (106.5 - target) * kBitPeriodPs;
+    return int64_t(std::ceil((edge_ps - 3.0 * kSamplePeriodPs - instant) / kSamplePeriodPs)) - 1;
+}
 
 Reference::Reference(SampleFunction samples) : samples_(std::move(samples)) {
     flowmon::SystemConfig config;
@@ -46,9 +56,8 @@ void Reference::run_pulse() {
             word.started = cycle.started;
             word.phase = cycle.phase;
             const uint16_t flags = uint16_t(cycle.flags[size_t(channel)]) << 14;
-            const uint16_t sample = cycle.started
-                                        ? uint16_t(samples_(probe, start + int64_t(c)) & 0x3FFF)
-                                        : 0;
+            const uint16_t sample =
+                cycle.started ? uint16_t(samples_(probe, start + int64_t(c) + cycle.shift) & 0x3FFF) : 0;
             word.word = uint16_t(flags | sample);
         }
         pulse_start_[number + 1] = start + int64_t(pri);

@@ -19,7 +19,14 @@ struct AdcCycle {
     bool started = false;
     uint8_t phase = 0;
     std::array<uint8_t, 4> flags{};  // bits 15:14 of each channel word
+    int32_t shift = 0;               // sample index on the words minus the pulse layout's
 };
+
+// Index of the sample on an ADC's probe words after the clk_sample edge at
+// edge_ps. Sample k is on the words from the fourth clk_sample edge after its
+// first bit reaches the pins (arrival_ps after its sampling instant k * T)
+// plus 106.5 - t bit periods, where t is the active target offset.
+int64_t adc_sample_on_words(double edge_ps, double arrival_ps, int target);
 
 // What one SDRAM address should hold, and which tile and record it belongs to
 struct ExpectedWord {

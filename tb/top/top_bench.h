@@ -45,10 +45,12 @@ inline const char *domain_names[domain_count] = {"clk_sample", "clk_sdram", "clk
 
 // ADC pin model set-up. The first bit of sample k leaves 3 ns after the
 // sample instant, plus the phase.
+constexpr double kAdcOutputDelayPs = 3000.0;
+
 inline flowmon::AdcLaneModel::Config adc_config(double phase_ps) {
     flowmon::AdcLaneModel::Config config;
     config.sample_period_ps = 15625.0;
-    config.output_delay_ps = 3000.0;
+    config.output_delay_ps = kAdcOutputDelayPs;
     config.phase_ps = phase_ps;
     return config;
 }
