@@ -3,7 +3,7 @@
 RELEASE_BUILD := $(BUILD)/release
 COVERAGE_THRESHOLD ?= 90
 
-.PHONY: coverage netlist-smoke fourstate release-checks
+.PHONY: coverage netlist-smoke netlist-primitives fourstate release-checks
 
 release-checks: coverage netlist-smoke fourstate
 
@@ -68,3 +68,64 @@ fourstate:
 	    tee $(FOURSTATE_DIR)/run.log; \
 	    echo "fourstate: $$(( $$(date +%s) - start )) s wall"
 	@grep -q "^fourstate: passed" $(FOURSTATE_DIR)/run.log || { echo "fourstate: FAIL"; exit 1; }
+
+# Smoke test of the synthesized netlist: the infrastructure run of the
+# top-level testbench on the netlist and on the RTL, with equal outcomes
+NETLIST_DIR := $(RELEASE_BUILD)/netlist
+NETLIST := $(NETLIST_DIR)/flow_monitor_top_netlist.v
+NETLIST_TB := $(NETLIST_DIR)/tb/Vflow_monitor_top
+NETLIST_TIMEOUT ?= 3600
+ECP5_CELLS := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_sim.v
+NETLIST_PRIMITIVES := tb/release/primitives/dp16kd.v tb/release/primitives/mult18x18d.v
+NETLIST_TB_SOURCES := tb/top/top_tb.cpp tb/release/netlist_datapath.cpp
+
+# Write the netlist of the committed synthesis flow as Verilog
+$(NETLIST): $(BUILD)/top/flow_monitor_top.json
+	@mkdir -p $(dir $@)
+	@echo "== write the netlist of $(TOP)"
+	$(YOSYS) -q -p "read_json $<; write_verilog -noattr $@"
+
+# The block RAM and multiplier models come before the cell library, whose
+# DP16KD is an empty black box, and Verilator keeps the first of two
+# declarations of a module. NO_INCLUDES leaves out the library's I/O cells,
+# so the project's own models of them are used.
+$(NETLIST_TB): $(NETLIST) $(NETLIST_PRIMITIVES) $(NETLIST_TB_SOURCES) tb/top/top.vlt $(BUILD)/libflowmodel.a
+	@echo "== build top-level testbench on the netlist"
+	@test -f $(ECP5_CELLS) || { echo "netlist-smoke: FAIL no cell library $(ECP5_CELLS)"; exit 1; }
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --cc --exe --build --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    --timescale 1ps/1ps --pins-inout-enables +define+NO_INCLUDES -I$(dir $(ECP5_CELLS)) \
+	    --top-module $(TOP) -Mdir $(dir $@) -o Vflow_monitor_top \
+	    -CFLAGS "-O2 -I$(CURDIR)/model -I$(CURDIR)/tb -I$(CURDIR)/tb/top -I$(CURDIR)/scenario" \
+	    -LDFLAGS "$(abspath $(BUILD)/libflowmodel.a)" \
+	    tb/top/top.vlt $(NETLIST) $(NETLIST_PRIMITIVES) $(ECP5_CELLS) $(PRIMITIVE_MODELS) \
+	    $(abspath $(NETLIST_TB_SOURCES) $(TOP_TB_MODELS)) > $(dir $@)build.log 2>&1 || \
+	    (tail -40 $(dir $@)build.log; exit 1)
+
+# Compare the block RAM and multiplier models with the RTL that synthesis
+# maps onto them, in the widths and write modes that the design uses
+PRIMITIVE_CHECK_DIR := $(RELEASE_BUILD)/primitive_check
+
+netlist-primitives: $(NETLIST_PRIMITIVES) tb/release/primitives/primitive_check.v tb/release/primitives/primitive_check_tb.v
+	@mkdir -p $(PRIMITIVE_CHECK_DIR)
+	@echo "== check the netlist primitive models against synthesis"
+	$(YOSYS) -q -p "read_verilog tb/release/primitives/primitive_check.v; synth_ecp5 -nowidelut -top primitive_check; \
+	    rename primitive_check primitive_check_netlist; write_verilog -noattr $(PRIMITIVE_CHECK_DIR)/netlist.v"
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP +define+NO_INCLUDES \
+	    -I$(dir $(ECP5_CELLS)) --top-module primitive_check_tb -Mdir $(PRIMITIVE_CHECK_DIR)/obj -o primitive_check \
+	    tb/release/primitives/primitive_check_tb.v tb/release/primitives/primitive_check.v \
+	    $(PRIMITIVE_CHECK_DIR)/netlist.v $(NETLIST_PRIMITIVES) $(ECP5_CELLS) > $(PRIMITIVE_CHECK_DIR)/build.log 2>&1 || \
+	    (tail -20 $(PRIMITIVE_CHECK_DIR)/build.log; exit 1)
+	@$(PRIMITIVE_CHECK_DIR)/obj/primitive_check | tee $(PRIMITIVE_CHECK_DIR)/run.log | grep "^primitive_check"
+	@grep -q "^primitive_check: passed" $(PRIMITIVE_CHECK_DIR)/run.log
+
+netlist-smoke: netlist-primitives $(NETLIST_TB) $(BUILD)/top/tb/Vflow_monitor_top
+	@mkdir -p $(NETLIST_DIR)/runs
+	@echo "== infrastructure run on the RTL"
+	@timeout 1800 $(BUILD)/top/tb/Vflow_monitor_top --known tb/top/known_failures.txt > $(NETLIST_DIR)/runs/rtl.log 2>&1; \
+	    echo $$? > $(NETLIST_DIR)/runs/rtl.status; tail -1 $(NETLIST_DIR)/runs/rtl.log
+	@echo "== infrastructure run on the netlist"
+	@start=$$(date +%s); timeout $(NETLIST_TIMEOUT) $(NETLIST_TB) --known tb/top/known_failures.txt 2>&1 | \
+	    tee $(NETLIST_DIR)/runs/netlist.log | sed -u "s/^/[netlist] /"; \
+	    echo "netlist-smoke: $$(( $$(date +%s) - start )) s wall"
+	python3 tb/release/compare_checks.py $(NETLIST_DIR)/runs/rtl.log $(NETLIST_DIR)/runs/netlist.log

@@ -1,0 +1,14 @@
+// Data path tests on the netlist
+
+#include <cstdio>
+
+namespace flowtb {
+
+// The data path tests read internal streams that synthesis renames, so only
+// the infrastructure run is built against the netlist
+int run_datapath(int, char **) {
+    std::printf("datapath_tb: FAIL the data path tests are not built against the netlist\n");
+    return 1;
+}
+
+}  // namespace flowtb
