@@ -12,7 +12,7 @@ SDRAM_BUILD := $(BUILD)/sdram
 RUMUR ?= rumur
 MURPHI_MODELS := ring sdram_pipeline
 
-.PHONY: lint-sdram cosim-sdram ooc-sdram $(addprefix model-,$(MURPHI_MODELS))
+.PHONY: lint-sdram cosim-sdram ooc-sdram ooc-sdram-seeds $(addprefix model-,$(MURPHI_MODELS))
 
 # model checks, run outside CI
 model: $(addprefix model-,$(MURPHI_MODELS))
@@ -53,13 +53,35 @@ lint-sdram:
 	@echo "lint-sdram: passed"
 
 # out-of-context timing on grade 7: clk_sample at 85 MHz, clk_sdram and clk_usb at 133 MHz
-ooc-sdram: $(SDRAM_RTL) $(RTL_COMMON)
-	@mkdir -p $(SDRAM_BUILD)/ooc
-	$(YOSYS) -q -l $(SDRAM_BUILD)/ooc/synth.log \
-	  -p "read_verilog $(RTL_COMMON) $(SDRAM_RTL); synth_ecp5 -nowidelut -top corner_turn -json $(SDRAM_BUILD)/ooc/corner_turn.json; stat"
+SDRAM_OOC := $(SDRAM_BUILD)/ooc
+SDRAM_SEEDS ?= 1 2 3 4
+
+$(SDRAM_OOC)/corner_turn.json: $(SDRAM_RTL) $(RTL_COMMON)
+	@mkdir -p $(SDRAM_OOC)
+	$(YOSYS) -q -l $(SDRAM_OOC)/synth.log \
+	  -p "read_verilog $(RTL_COMMON) $(SDRAM_RTL); synth_ecp5 -nowidelut -top corner_turn -json $@; stat"
 	printf 'ctx.addClock("clk_sample", 85)\nctx.addClock("clk_sdram", 133)\nctx.addClock("clk_usb", 133)\n' \
-	  > $(SDRAM_BUILD)/ooc/clocks.py
+	  > $(SDRAM_OOC)/clocks.py
+
+ooc-sdram: $(SDRAM_OOC)/corner_turn.json
 	$(NEXTPNR) --85k --package CABGA756 --speed 7 --out-of-context --placer static --seed 1 \
-	  --json $(SDRAM_BUILD)/ooc/corner_turn.json --pre-pack $(SDRAM_BUILD)/ooc/clocks.py \
-	  > $(SDRAM_BUILD)/ooc/pnr.log 2>&1
-	@grep -E "Max frequency|DP16KD|TRELLIS_COMB|MULT18" $(SDRAM_BUILD)/ooc/pnr.log
+	  --json $< --pre-pack $(SDRAM_OOC)/clocks.py > $(SDRAM_OOC)/pnr.log 2>&1
+	@grep -E "Max frequency|DP16KD|TRELLIS_COMB|MULT18" $(SDRAM_OOC)/pnr.log
+
+# Every seed runs at once, because nextpnr places and routes on one core. It
+# passes when seed 1 and at least one other seed meet every clock.
+ooc-sdram-seeds: $(SDRAM_OOC)/corner_turn.json
+	@cd $(SDRAM_OOC) && pids=""; \
+	for seed in $(SDRAM_SEEDS); do \
+	  echo "== place and route corner_turn, seed $$seed"; \
+	  $(NEXTPNR) --85k --package CABGA756 --speed 7 --out-of-context --placer static --seed $$seed \
+	    --json corner_turn.json --pre-pack clocks.py > pnr_seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	passed=""; set -- $$pids; \
+	for seed in $(SDRAM_SEEDS); do \
+	  if wait $$1; then passed="$$passed $$seed"; fi; shift; \
+	  echo "== seed $$seed"; grep "Max frequency" pnr_seed$$seed.log | tail -n 3; \
+	done; \
+	echo "seeds meeting every clock:$${passed:- none}"; \
+	case " $$passed " in *" 1 "*) ;; *) echo "ooc-sdram-seeds: seed 1 fails"; exit 1;; esac; \
+	if [ $$(echo $$passed | wc -w) -lt 2 ]; then echo "ooc-sdram-seeds: no other seed passes"; exit 1; fi

@@ -18,6 +18,7 @@ const
   CLEAR_RECENT_ON_GAP: true;
   ABORT_JOB_ON_RESET: true;
   HISTORY_ON_RELEASE: true;
+  NO_TILE_END_AFTER_DECISION: true;
 
 type
   slot_t: 0..SLOTS-1;
@@ -28,6 +29,7 @@ type
   size_t: 0..CAPTURE_LIMIT;
   buffer_state_t: enum { buffer_idle, buffer_queued, buffer_writing };
   capture_t: enum { capture_idle, capture_post, capture_frozen };
+  decision_t: enum { decided_none, decided_trigger, decided_release };
   entry_t: record
     seq: seq_t;
     slot: slot_t;
@@ -66,6 +68,13 @@ var
   reader_slot: array[tap_t] of slot_t;
   reader_intact: array[tap_t] of boolean;
 
+  -- a trigger or release decided in one cycle and applied in the next, with
+  -- the capture bounds of the cycle of the decision
+  decision: decision_t;
+  decided_first: slot_t;
+  decided_pre: 0..PRE_MAX;
+  decided_post: 1..POST_MAX;
+
   -- ghost state for the checks
   slot_fresh: array[slot_t] of boolean;
   last_bank: bank_t;
@@ -88,6 +97,14 @@ begin
   for k: tap_t do
     undefine recent[k];
   endfor;
+end;
+
+procedure clear_decision();
+begin
+  decision := decided_none;
+  undefine decided_first;
+  undefine decided_pre;
+  undefine decided_post;
 end;
 
 procedure drop_freshness();
@@ -133,6 +150,7 @@ begin
     undefine job_slot;
   endif;
   trigger_pending := false;
+  clear_decision();
   reader_active := false;
   for k: tap_t do
     undefine reader_slot[k];
@@ -266,7 +284,7 @@ begin
 end;
 
 rule "controller finishes tile write"
-  !isundefined(job_buffer)
+  !isundefined(job_buffer) & (decision = decided_none | !NO_TILE_END_AFTER_DECISION)
 ==>
 var b: buffer_t; s: slot_t; q: seq_t; successor: slot_t; pad: 0..BANKS-1;
 begin
@@ -306,6 +324,8 @@ begin
         pad := (BANKS - capture_size % BANKS) % BANKS;
       endif;
       wrap_start := (s + 1 + pad) % SLOTS;
+      assert (capture_first + capture_size - 1) % SLOTS = s
+        "capture does not end at its last post-trigger tile";
       for i: size_t do
         if i < capture_size then
           assert slot_fresh[(capture_first + i) % SLOTS] "capture holds a stale tile";
@@ -377,36 +397,51 @@ begin
 end;
 
 ruleset pre: 0..PRE_MAX; post: 1..POST_MAX do
-  rule "controller takes trigger"
-    trigger_pending
+  rule "controller decides trigger"
+    trigger_pending & decision = decided_none
   ==>
   var taken: 0..PRE_MAX; post_taken: 1..POST_MAX;
   begin
     trigger_pending := false;
-    if capture = capture_idle then
-      taken := pre;
-      if history < taken then
-        taken := history;
-      endif;
-      post_taken := post;
-      if taken + post_taken > CAPTURE_LIMIT then
-        post_taken := CAPTURE_LIMIT - taken;
-      endif;
-      if taken = 0 then
-        capture_first := next_slot;
-      else
-        capture_first := (last_slot + SLOTS - taken + 1) % SLOTS;
-      endif;
-      capture_size := taken;
-      post_left := post_taken;
-      capture := capture_post;
-      for i: size_t do
-        if i < capture_size then
-          assert slot_fresh[(capture_first + i) % SLOTS] "pre-trigger tile is stale";
-        endif;
-      endfor;
+    decision := decided_trigger;
+    taken := pre;
+    if history < taken then
+      taken := history;
     endif;
+    post_taken := post;
+    if taken + post_taken > CAPTURE_LIMIT then
+      post_taken := CAPTURE_LIMIT - taken;
+    endif;
+    if taken = 0 then
+      decided_first := next_slot;
+    else
+      decided_first := (last_slot + SLOTS - taken + 1) % SLOTS;
+    endif;
+    decided_pre := taken;
+    decided_post := post_taken;
   end;
+end;
+
+rule "controller takes trigger"
+  decision = decided_trigger
+==>
+begin
+  if capture = capture_idle then
+    if decided_pre > 0 then
+      assert (decided_first + decided_pre - 1) % SLOTS = last_slot
+        "pre-trigger tiles do not end at the last tile written";
+    endif;
+    capture_first := decided_first;
+    capture_size := decided_pre;
+    post_left := decided_post;
+    capture := capture_post;
+    for i: size_t do
+      if i < capture_size then
+        assert slot_fresh[(capture_first + i) % SLOTS] "pre-trigger tile is stale";
+      endif;
+    endfor;
+  endif;
+  clear_decision();
 end;
 
 rule "host requests release"
@@ -416,11 +451,19 @@ begin
   release_pending := true;
 end;
 
-rule "controller releases capture"
-  release_pending
+rule "controller decides release"
+  release_pending & decision = decided_none
 ==>
 begin
   release_pending := false;
+  decision := decided_release;
+end;
+
+rule "controller releases capture"
+  decision = decided_release
+==>
+begin
+  clear_decision();
   end_capture();
   if HISTORY_ON_RELEASE then
     history := 0;

@@ -201,9 +201,20 @@ module capture_ring #(
 
     wire [2:0]  window_tap = window_step[2:0] ^ {window_gate[0], 2'b00};
     wire [10:0] tap_slot = window_tap_slot[window_tap];
-    wire        window_start_ok = !busy[fill_next] && !filling[fill_next];
+
+    // A buffer is only taken by the window that fills it, and the next start
+    // uses the other buffer, so a start check one cycle old is never too late.
+    reg  [1:0]  buffer_free;
+    wire        window_start_ok = buffer_free[fill_next];
+
+    // a newer interval takes over at the window boundary before any read
+    wire        take_over = pending_valid && !(job_done && job_seq[0]) &&
+                            (!window_active || window_step == 4'd0);
     wire        window_request = window_active && window_step != 4'd8 &&
-                                 (window_step != 4'd0 || window_start_ok);
+                                 (window_step != 4'd0 || (window_start_ok && !pending_valid));
+
+    always @(posedge clk)
+        buffer_free <= ~(busy | filling);
 
     generate
         for (b = 0; b < 2; b = b + 1) begin : window_crossing
@@ -254,7 +265,14 @@ module capture_ring #(
     // reset loses none, because the stream then starts again.
     wire        stream_delivered = download_state == DOWNLOAD_DONE && staging_empty &&
                                    !stage_write && stage_pipe == 2'd0;
-    wire        download_request = download_state == DOWNLOAD_TILES && staging_empty && !usb_cross_rst;
+    reg         staging_was_empty;
+    wire        download_request = download_state == DOWNLOAD_TILES && staging_was_empty &&
+                                   !usb_cross_rst;
+
+    // Outstanding words only grow by a grant, which also fills the burst
+    // offer, so the registered flag cannot start a second burst too early.
+    always @(posedge clk)
+        staging_was_empty <= staging_empty;
     wire [31:0] total_words = {8'd0, capture_size, 13'd0} + {14'd0, capture_size, 7'd0};
 
     reg  [31:0] header_word;
@@ -280,8 +298,8 @@ module capture_ring #(
     // ------------------------------------------------------------------
     // arbiter: tile writes first, then windows, then the download
 
-    // The next burst waits in a register, so that the controller's accept
-    // and the choice of the next burst are never in one path.
+    // The next burst waits in a register, and is chosen only while that
+    // register is empty, so the controller's accept never reaches a choice.
     localparam [1:0] SOURCE_JOB = 2'd0;
     localparam [1:0] SOURCE_WINDOW = 2'd1;
     localparam [1:0] SOURCE_DOWNLOAD = 2'd2;
@@ -289,7 +307,7 @@ module capture_ring #(
     reg  [1:0]  burst_source;
     reg  [13:0] burst_fetch_base;
     wire        accept = burst_ready && burst_valid;
-    wire        load = controller_ready && (!burst_valid || accept);
+    wire        load = controller_ready && !burst_valid;
     wire        grant_job = load && job_request;
     wire        grant_window = load && !job_request && window_request;
     wire        grant_download = load && !job_request && !window_request && download_request;
@@ -300,8 +318,12 @@ module capture_ring #(
             burst_valid <= 1'b0;
         end else if (load) begin
             burst_valid <= job_request || window_request || download_request;
+        end else if (accept) begin
+            burst_valid <= 1'b0;
         end
-        if (grant_job) begin
+        // The offer is loaded whenever it is empty, and holds the download's
+        // fields when nothing is asked for, because it is then not valid.
+        if (load && job_request) begin
             burst_source <= SOURCE_JOB;
             burst_write <= 1'b1;
             burst_bank <= job_slot[1:0];
@@ -317,7 +339,7 @@ module capture_ring #(
                 burst_length <= 10'd512;
                 burst_fetch_base <= {1'b0, job_part[3:0], 9'd0};
             end
-        end else if (grant_window) begin
+        end else if (load && window_request) begin
             burst_source <= SOURCE_WINDOW;
             burst_write <= 1'b0;
             burst_bank <= tap_slot[1:0];
@@ -325,7 +347,7 @@ module capture_ring #(
             burst_column <= {window_gate[4:0], 4'd0};
             burst_length <= 10'd16;
             burst_tag <= {1'b0, fill_next, window_tap, 4'd0};
-        end else if (grant_download) begin
+        end else if (load) begin
             burst_source <= SOURCE_DOWNLOAD;
             burst_write <= 1'b0;
             burst_bank <= download_slot[1:0];
@@ -366,9 +388,20 @@ module capture_ring #(
     // through the last burst of a tile write, which keeps the wrap slot,
     // computed from the capture size, settled when the tile ends.
     reg  [2:0]  settle;
-    wire        take_trigger = trigger_pending && !job_done && !(job_active && job_accepted) &&
-                               settle == 3'd0;
-    wire        take_request = request_pending && !job_done && !take_trigger;
+    reg         take_trigger;
+    reg         take_request;
+
+    // Decide one cycle ahead, so that the ring updates read only registers.
+    // No tile write can end in the cycle after a decision, because a trigger
+    // waits through the last burst and a request through the job's last cycle.
+    wire        trigger_due = trigger_pending && !job_done && !(job_active && job_accepted) &&
+                              settle == 3'd0;
+    wire        request_due = request_pending && !job_done && !job_ending && !trigger_due;
+
+    always @(posedge clk) begin
+        take_trigger <= !rst && !cross_rst && trigger_due;
+        take_request <= !rst && !cross_rst && request_due;
+    end
 
     // capture bounds at a trigger
     reg  [10:0] pre_limit;
@@ -385,7 +418,7 @@ module capture_ring #(
         back_offset <= pre_now - 11'd1;
         back_none <= pre_now == 11'd0;
         first_back <= back_none ? next_slot : slot_back(last_slot, back_offset);
-        if (rst || job_done || take_request)
+        if (rst || job_done || request_due)
             settle <= 3'd5;
         else if (settle != 3'd0)
             settle <= settle - 3'd1;
@@ -485,16 +518,14 @@ module capture_ring #(
             end
 
             // windows: take the newest interval at a window boundary
-            if (!window_active || (window_step == 4'd0 && !grant_window)) begin
-                if (pending_valid && !(job_done && job_seq[0])) begin
-                    window_active <= 1'b1;
-                    pending_valid <= 1'b0;
-                    window_interval <= pending_interval;
-                    for (k = 0; k < 8; k = k + 1)
-                        window_tap_slot[k] <= pending_slot[k];
-                    window_gate <= 9'd0;
-                    window_step <= 4'd0;
-                end
+            if (take_over) begin
+                window_active <= 1'b1;
+                pending_valid <= 1'b0;
+                window_interval <= pending_interval;
+                for (k = 0; k < 8; k = k + 1)
+                    window_tap_slot[k] <= pending_slot[k];
+                window_gate <= 9'd0;
+                window_step <= 4'd0;
             end
             if (grant_window)
                 window_step <= window_step + 4'd1;
@@ -528,11 +559,11 @@ module capture_ring #(
             // crossing events
             if (trigger_event)
                 trigger_pending <= 1'b1;
-            else if (take_trigger)
+            else if (trigger_due)
                 trigger_pending <= 1'b0;
             if (request_event)
                 request_pending <= 1'b1;
-            else if (take_request)
+            else if (request_due)
                 request_pending <= 1'b0;
             if (take_request)
                 ack_toggle <= 1'b1;

@@ -82,6 +82,7 @@ module sdram_controller #(
 
     reg [2:0]  init_state;
     reg [15:0] init_count;
+    reg        init_match;
 
     // The power-up wait is needed once. A later reset only closes the banks
     // and reloads the mode, so refresh is not held off for 200 us.
@@ -89,6 +90,23 @@ module sdram_controller #(
     reg        powered_up = 1'b0;
     /* verilator lint_on PROCASSINIT */
     wire [15:0] wait_cycles = powered_up ? 16'd8 : INIT_CYCLES[15:0];
+
+    // The end of each step is compared one cycle ahead, because the count
+    // restarts at 0 after every step and no step is shorter than two cycles.
+    reg [15:0] init_before_end;
+
+    always @(*) begin
+        case (init_state)
+            INIT_WAIT: init_before_end = wait_cycles - 16'd2;
+            INIT_PRECHARGE: init_before_end = T_RP[15:0] - 16'd2;
+            INIT_REFRESH_1, INIT_REFRESH_2: init_before_end = T_RFC[15:0] - 16'd2;
+            default: init_before_end = T_MRD[15:0] - 16'd2;
+        endcase
+    end
+
+    always @(posedge clk)
+        init_match <= !rst && !init_match && init_state != INIT_DONE &&
+                      init_count == init_before_end;
 
     // refresh requests
     reg [10:0] refresh_timer;
@@ -109,9 +127,11 @@ module sdram_controller #(
     reg [3:0]  bank_open;
     reg [12:0] bank_row [0:3];
 
-    // Each bank's open row is compared with the burst row once, when the
-    // burst is taken, to keep the 13-bit compare out of the issue path.
-    reg [3:0]  row_match;
+    // The offered burst's row is compared with its bank's open row while the
+    // offer waits, and the controller takes an offer only after one cycle, so
+    // the 13-bit compare and the bank multiplexers stay out of the issue path.
+    reg        offer_seen;
+    reg        offer_hit;
     reg [2:0]  act_wait [0:3];
     reg [2:0]  column_wait [0:3];
     reg [2:0]  precharge_wait [0:3];
@@ -128,11 +148,20 @@ module sdram_controller #(
     reg [2:0]  rfc_next;
     reg [2:0]  turn_next;
     reg [3:0]  act_zero;
-    reg [3:0]  column_zero;
     reg [3:0]  precharge_zero;
     reg        rrd_zero;
     reg        rfc_zero;
     reg        turn_zero;
+
+    // timers of each bank below 2, and the flags of the operation's own bank
+    reg [3:0]  act_soon;
+    reg [3:0]  column_soon;
+    reg [3:0]  precharge_soon;
+    reg        op_open;
+    reg        op_hit;
+    reg        op_act_zero;
+    reg        op_column_zero;
+    reg        op_precharge_zero;
 
     // write data prefetch
     reg [31:0] fetch_queue [0:FETCH_DEPTH-1];
@@ -146,17 +175,15 @@ module sdram_controller #(
     reg [STAGES:1] return_valid;
     reg [8:0]  return_tag [1:STAGES];
 
-    assign burst_ready = ready && op == OP_NONE && refresh_owed == 4'd0;
+    assign burst_ready = ready && op == OP_NONE && refresh_owed == 4'd0 && offer_seen;
     assign idle = op == OP_NONE;
+    wire       start_burst = burst_ready && burst_valid;
 
     // choose one command
-    wire       row_hit = bank_open[op_bank] && row_match[op_bank];
     wire       data_ok = !op_write || (turn_zero && fetch_count != 3'd0);
-    wire       issue_column = op == OP_BURST && row_hit && column_zero[op_bank] && data_ok;
-    wire       issue_precharge = op == OP_BURST && bank_open[op_bank] && !row_hit &&
-                                 precharge_zero[op_bank];
-    wire       issue_activate = op == OP_BURST && !bank_open[op_bank] && act_zero[op_bank] &&
-                                rrd_zero && rfc_zero;
+    wire       issue_column = op == OP_BURST && op_hit && op_column_zero && data_ok;
+    wire       issue_precharge = op == OP_BURST && op_open && !op_hit && op_precharge_zero;
+    wire       issue_activate = op == OP_BURST && !op_open && op_act_zero && rrd_zero && rfc_zero;
 
     wire [3:0] precharge_clear;
     wire [3:0] act_clear;
@@ -220,8 +247,10 @@ module sdram_controller #(
             column_wait[u] <= rst ? 3'd0 : column_next[u];
             precharge_wait[u] <= rst ? 3'd0 : precharge_next[u];
             act_zero[u] <= rst || act_next[u] == 3'd0;
-            column_zero[u] <= rst || column_next[u] == 3'd0;
             precharge_zero[u] <= rst || precharge_next[u] == 3'd0;
+            act_soon[u] <= rst || act_next[u] <= 3'd1;
+            column_soon[u] <= rst || column_next[u] <= 3'd1;
+            precharge_soon[u] <= rst || precharge_next[u] <= 3'd1;
         end
         rrd_wait <= rst ? 3'd0 : rrd_next;
         rfc_wait <= rst ? 3'd0 : rfc_next;
@@ -229,6 +258,30 @@ module sdram_controller #(
         rrd_zero <= rst || rrd_next == 3'd0;
         rfc_zero <= rst || rfc_next == 3'd0;
         turn_zero <= rst || turn_next == 3'd0;
+    end
+
+    // Flags of the operation's bank for the next cycle. A new operation issues
+    // no command in the cycle it is taken, so its bank's timers only count down.
+    always @(posedge clk) begin
+        offer_seen <= !rst && burst_valid && !start_burst;
+        offer_hit <= bank_open[burst_bank] && bank_row[burst_bank] == burst_row;
+        if (start_burst) begin
+            op_open <= bank_open[burst_bank];
+            op_hit <= offer_hit;
+            op_act_zero <= act_soon[burst_bank];
+            op_column_zero <= column_soon[burst_bank];
+            op_precharge_zero <= precharge_soon[burst_bank];
+        end else begin
+            if (issue_activate) begin
+                op_open <= 1'b1;
+                op_hit <= 1'b1;
+            end else if (issue_precharge) begin
+                op_open <= 1'b0;
+            end
+            op_act_zero <= !issue_precharge && !issue_activate && act_soon[op_bank];
+            op_column_zero <= !issue_activate && column_soon[op_bank];
+            op_precharge_zero <= !pop && !issue_activate && precharge_soon[op_bank];
+        end
     end
 
     always @(posedge clk) begin
@@ -247,7 +300,6 @@ module sdram_controller #(
             op_fetch_left <= 10'd0;
             op_tag <= 9'd0;
             bank_open <= 4'd0;
-            row_match <= 4'd0;
             for (b = 0; b < 4; b = b + 1)
                 bank_row[b] <= 13'd0;
             fetch <= 1'b0;
@@ -279,7 +331,7 @@ module sdram_controller #(
                 init_count <= init_count + 16'd1;
             case (init_state)
                 INIT_WAIT:
-                    if (init_count == wait_cycles - 16'd1) begin
+                    if (init_match) begin
                         powered_up <= 1'b1;
                         init_state <= INIT_PRECHARGE;
                         init_count <= 16'd0;
@@ -287,13 +339,13 @@ module sdram_controller #(
                         sdram_a <= 13'h0400;
                     end
                 INIT_PRECHARGE, INIT_REFRESH_1:
-                    if (init_count == (init_state == INIT_PRECHARGE ? T_RP - 1 : T_RFC - 1)) begin
+                    if (init_match) begin
                         init_state <= init_state + 3'd1;
                         init_count <= 16'd0;
                         {sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_REFRESH;
                     end
                 INIT_REFRESH_2:
-                    if (init_count == T_RFC - 1) begin
+                    if (init_match) begin
                         init_state <= INIT_MODE;
                         init_count <= 16'd0;
                         {sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_MODE;
@@ -301,7 +353,7 @@ module sdram_controller #(
                         sdram_a <= MODE_WORD;
                     end
                 INIT_MODE:
-                    if (init_count == T_MRD - 1) begin
+                    if (init_match) begin
                         init_state <= INIT_DONE;
                         ready <= 1'b1;
                     end
@@ -321,7 +373,7 @@ module sdram_controller #(
             if (op == OP_NONE && ready) begin
                 if (refresh_owed != 4'd0) begin
                     op <= OP_REFRESH;
-                end else if (burst_valid) begin
+                end else if (burst_valid && offer_seen) begin
                     op <= OP_BURST;
                     op_write <= burst_write;
                     op_bank <= burst_bank;
@@ -330,8 +382,6 @@ module sdram_controller #(
                     op_left <= burst_length;
                     op_fetch_left <= burst_write ? burst_length : 10'd0;
                     op_tag <= burst_tag;
-                    for (b = 0; b < 4; b = b + 1)
-                        row_match[b] <= bank_row[b] == burst_row;
                 end
             end
 
@@ -360,7 +410,6 @@ module sdram_controller #(
                 sdram_a <= op_row;
                 bank_open[op_bank] <= 1'b1;
                 bank_row[op_bank] <= op_row;
-                row_match[op_bank] <= 1'b1;
             end else if (issue_precharge_all) begin
                 {sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_PRECHARGE;
                 sdram_a <= 13'h0400;

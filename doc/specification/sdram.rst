@@ -69,7 +69,9 @@ the tap order 4 to 7, then 0 to 3, so that four of the eight rows are still open
 from the previous window. The read order does not change the window order.
 
 A new interval that arrives before the last one is finished takes over at the
-next window boundary, and the rest of the old interval is not read. At 12.5 kHz
+next window boundary, and the rest of the old interval is not read. The
+reader starts no further window of the old interval once the new interval is
+there, even when the SDRAM is free at that boundary. At 12.5 kHz
 this does not happen, because an interval is read in about 1.1 ms of its
 2.56 ms.
 
@@ -87,11 +89,18 @@ where ``history`` is the number of tiles written in an unbroken sequence since
 the last release, reset of either domain of the crossing, or sequence gap. A
 capture therefore never holds a tile written before the last release or reset.
 The tile being written when the trigger is taken is the first post-trigger
-tile. A trigger is taken at the earliest five cycles after the last change of
-history or settings, and never during the status burst that ends a tile write,
-so the model must count a trigger against the tiles finished when the ring
-takes it. The defaults (782 and 781) give 1,563 tiles, one second either side at
+tile. The defaults (782 and 781) give 1,563 tiles, one second either side at
 12.5 kHz.
+
+The ring decides to take a trigger or a control request in one cycle and
+updates its state with it in the next, so that the decision reads registered
+flags only. A trigger is decided at the earliest five cycles after the last end
+of a tile write or the last decided control request, and never during the
+status burst that ends a tile write. A control request is decided only when no
+tile write ends in that cycle or the next, and a trigger goes first when both
+are due. No tile write can therefore end between a decision and its update, and
+the model must count a trigger against the tiles finished when the ring takes
+it.
 
 Once the last post-trigger tile is written the capture is frozen. The writer
 then continues in the rest of the ring and wraps back from the slot before the
@@ -137,7 +146,12 @@ SDRAM controller
 The controller issues one command per ``clk_sdram`` cycle, with a burst length
 of 1 and CAS latency 3 (mode word ``0x030``). A read or write of ``n`` words is
 ``n`` column commands in consecutive cycles. The arbiter offers one burst at a
-time, tile writes first, then window reads, then the download. Tile writes and
+time, tile writes first, then window reads, then the download. It holds the
+offer in a register and chooses the next burst only while that register is
+empty, which is in the cycle after the controller took the previous burst.
+Every burst keeps the controller busy for at least 16 cycles, so the later
+choice costs no SDRAM cycle. A download burst is requested from a flag that is
+registered one cycle after the staging buffer has become empty. Tile writes and
 downloads move one 512-word row (or one 128-word status block) per burst.
 
 A bank table holds the open row of every bank. A burst whose row is open starts

@@ -161,6 +161,7 @@ public:
     uint64_t ignored_strobes = 0;
     uint64_t dropped_strobes = 0;
     uint64_t frozen_cycles = 0;
+    uint64_t intervals_superseded = 0;
     uint64_t ready_cycles = 0;
     bool ready_now() const { return top_->sdram_ready; }
     bool frozen_now() const { return top_->capture_frozen; }
@@ -369,6 +370,14 @@ private:
             ++controller_busy;
 
         // ring events of the last cycle
+        if (root->corner_turn__DOT__ring__DOT__job_done &&
+            (root->corner_turn__DOT__ring__DOT__take_trigger ||
+             root->corner_turn__DOT__ring__DOT__take_request))
+            failures.fail("trigger or control request applied as a tile write ends, cycle " +
+                          std::to_string(sdram_cycle_));
+        if (root->corner_turn__DOT__ring__DOT__take_over &&
+            root->corner_turn__DOT__ring__DOT__window_active)
+            ++intervals_superseded;
         if (root->corner_turn__DOT__ring__DOT__job_done)
             finished_.push_back({sdram_cycle_ + 4, root->corner_turn__DOT__ring__DOT__job_seq,
                                  root->corner_turn__DOT__ring__DOT__job_slot});
@@ -754,8 +763,9 @@ int main(int argc, char **argv) {
                 (unsigned long long)bench.sdram_.activates(), (unsigned long long)bench.sdram_.reads(),
                 (unsigned long long)bench.sdram_.writes(), (unsigned long long)bench.sdram_.refreshes(),
                 (unsigned long long)bench.sdram_.longest_refresh_gap());
-    std::printf("overrun strobes %llu, bank steps checked %llu\n",
-                (unsigned long long)bench.overrun_strobes, (unsigned long long)bench.bank_steps);
+    std::printf("overrun strobes %llu, bank steps checked %llu, intervals superseded %llu\n",
+                (unsigned long long)bench.overrun_strobes, (unsigned long long)bench.bank_steps,
+                (unsigned long long)bench.intervals_superseded);
     std::printf("status: sdram_ready %llu and capture_frozen %llu clk_sample cycles; strobes: "
                 "tile_overrun %llu, trigger_ignored %llu, capture_dropped %llu\n",
                 (unsigned long long)bench.ready_cycles, (unsigned long long)bench.frozen_cycles,
