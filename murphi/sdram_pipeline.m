@@ -24,6 +24,7 @@ const
   CHECK_TRAS: true;
   CHECK_TURNAROUND: true;
   CHECK_ROW: true;
+  OP_FLAGS_SEE_WRITES: true;
 
 type
   bank_t: 0..BANKS-1;
@@ -46,6 +47,13 @@ var
   issued: index_t;
   fetched: index_t;
   waited: 0..WAIT_BOUND;
+
+  -- flags of the operation's bank, kept in registers as the RTL does
+  op_open: boolean;
+  op_hit: boolean;
+  op_act_zero: boolean;
+  op_column_zero: boolean;
+  op_precharge_zero: boolean;
 
   -- bank table and timers
   open: array[bank_t] of boolean;
@@ -103,15 +111,33 @@ begin
   issued := 0;
   fetched := 0;
   waited := 0;
+  undefine op_open;
+  undefine op_hit;
+  undefine op_act_zero;
+  undefine op_column_zero;
+  undefine op_precharge_zero;
+end;
+
+procedure load_op_flags();
+begin
+  op_open := open[burst_bank];
+  op_hit := open[burst_bank] & open_row[burst_bank] = burst_row;
+  op_act_zero := act_wait[burst_bank] = 0;
+  op_column_zero := column_wait[burst_bank] = 0;
+  op_precharge_zero := precharge_wait[burst_bank] = 0;
 end;
 
 -- One clk_sdram cycle of the issue stage with everything that moves with it
 procedure cycle();
 type command_t: enum { none, activate, precharge, precharge_all, column, refresh };
 var b: bank_t; command: command_t; in_flight: 0..FETCH_LATENCY;
+    act_before: timer_t; column_before: timer_t; precharge_before: timer_t;
 begin
   command := none;
   undefine b;
+  undefine act_before;
+  undefine column_before;
+  undefine precharge_before;
 
   -- read data returns in issue order
   if return_valid[READ_LATENCY] then
@@ -122,6 +148,12 @@ begin
   -- choose at most one command
   if op = op_burst then
     b := burst_bank;
+    assert op_open = open[b] & op_hit = (open[b] & open_row[b] = burst_row) &
+           op_act_zero = (act_wait[b] = 0) & op_column_zero = (column_wait[b] = 0) &
+           op_precharge_zero = (precharge_wait[b] = 0) "issue flags differ from the bank table";
+    act_before := act_wait[b];
+    column_before := column_wait[b];
+    precharge_before := precharge_wait[b];
     if open[b] & (open_row[b] = burst_row | !CHECK_ROW) then
       if column_wait[b] = 0 & (!burst_write | ((turn_wait = 0 | !CHECK_TURNAROUND) & fetch_count > 0)) then
         command := column;
@@ -275,6 +307,20 @@ begin
     endif;
   endif;
 
+  -- flags of the operation's bank from the old counts and the command
+  if op = op_burst then
+    op_act_zero := command != precharge & command != activate & act_before <= 1;
+    op_column_zero := command != activate & column_before <= 1;
+    op_precharge_zero := command != activate & precharge_before <= 1 &
+                         !(command = column & burst_write & OP_FLAGS_SEE_WRITES);
+    if command = activate then
+      op_open := true;
+      op_hit := true;
+    elsif command = precharge then
+      op_open := false;
+    endif;
+  endif;
+
   -- close the operation
   if op = op_burst then
     if issued = burst_length then
@@ -334,6 +380,7 @@ ruleset write: boolean; b: bank_t; r: row_t; length: length_t do
     burst_bank := b;
     burst_row := r;
     burst_length := length;
+    load_op_flags();
     cycle();
   end;
 end;

@@ -200,7 +200,8 @@ module capture_ring #(
     wire [1:0]  consumed_event;
 
     wire [2:0]  window_tap = window_step[2:0] ^ {window_gate[0], 2'b00};
-    wire [10:0] tap_slot = window_tap_slot[window_tap];
+    // The tap slots turn round so that the tap in turn is always in entry 0.
+    wire [10:0] tap_slot = window_tap_slot[0];
 
     // A buffer is only taken by the window that fills it, and the next start
     // uses the other buffer, so a start check one cycle old is never too late.
@@ -239,6 +240,7 @@ module capture_ring #(
     reg  [2:0]  download_state;
     reg  [3:0]  header_index;
     reg  [10:0] download_tile;
+    reg         download_last;
     reg  [10:0] download_slot;
     reg  [4:0]  download_part;
     reg  [9:0]  outstanding;
@@ -273,6 +275,11 @@ module capture_ring #(
     // offer, so the registered flag cannot start a second burst too early.
     always @(posedge clk)
         staging_was_empty <= staging_empty;
+
+    // The tile count moves only at a grant, and the next grant is at least
+    // three cycles later, so the last-tile compare can be registered.
+    always @(posedge clk)
+        download_last <= download_tile + 11'd1 == capture_size;
     wire [31:0] total_words = {8'd0, capture_size, 13'd0} + {14'd0, capture_size, 7'd0};
 
     reg  [31:0] header_word;
@@ -527,9 +534,16 @@ module capture_ring #(
                 window_gate <= 9'd0;
                 window_step <= 4'd0;
             end
-            if (grant_window)
+            if (grant_window) begin
                 window_step <= window_step + 4'd1;
+                for (k = 0; k < 8; k = k + 1)
+                    window_tap_slot[k] <= window_tap_slot[(k + 1) % 8];
+            end
+
+            // the next gate starts at the other half of the taps
             if (window_active && window_step == 4'd8) begin
+                for (k = 0; k < 8; k = k + 1)
+                    window_tap_slot[k] <= window_tap_slot[(k + 4) % 8];
                 filling[fill_next] <= 1'b1;
                 if (fill_next) begin
                     window_interval_1 <= {5'd0, window_interval};
@@ -731,7 +745,7 @@ module capture_ring #(
                     download_part <= 5'd0;
                     download_tile <= download_tile + 11'd1;
                     download_slot <= (download_slot == LAST_SLOT) ? 11'd0 : download_slot + 11'd1;
-                    if (download_tile + 11'd1 == capture_size)
+                    if (download_last)
                         download_state <= DOWNLOAD_DONE;
                 end else begin
                     download_part <= download_part + 5'd1;

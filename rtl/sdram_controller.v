@@ -72,6 +72,15 @@ module sdram_controller #(
         later = (value > limit) ? value : limit;
     endfunction
 
+    // zero and below-2 flags of later(down(value), limit) and of a loaded limit
+    function zero_later(input [2:0] value, input [2:0] limit);
+        zero_later = limit == 3'd0 && value <= 3'd1;
+    endfunction
+
+    function soon_later(input [2:0] value, input [2:0] limit);
+        soon_later = limit <= 3'd1 && value <= 3'd2;
+    endfunction
+
     // power-up sequence
     localparam [2:0] INIT_WAIT = 3'd0;
     localparam [2:0] INIT_PRECHARGE = 3'd1;
@@ -241,23 +250,60 @@ module sdram_controller #(
         end
     end
 
+    // The flags come from the old counts and this cycle's command, in
+    // parallel with the counts, so that no compare follows the issue decision.
+    reg [3:0]  act_zero_next;
+    reg [3:0]  act_soon_next;
+    reg [3:0]  column_soon_next;
+    reg [3:0]  precharge_zero_next;
+    reg [3:0]  precharge_soon_next;
+
+    always @(*) begin
+        for (t = 0; t < 4; t = t + 1) begin
+            act_zero_next[t] = act_wait[t] <= 3'd1;
+            act_soon_next[t] = act_wait[t] <= 3'd2;
+            column_soon_next[t] = column_wait[t] <= 3'd2;
+            precharge_zero_next[t] = precharge_wait[t] <= 3'd1;
+            precharge_soon_next[t] = precharge_wait[t] <= 3'd2;
+            if (issue_precharge_all || (issue_precharge && op_bank == t[1:0])) begin
+                act_zero_next[t] = zero_later(act_wait[t], T_RP - 1);
+                act_soon_next[t] = soon_later(act_wait[t], T_RP - 1);
+            end
+            if (issue_refresh) begin
+                act_zero_next[t] = zero_later(act_wait[t], T_RFC - 1);
+                act_soon_next[t] = soon_later(act_wait[t], T_RFC - 1);
+            end
+            if (issue_activate && op_bank == t[1:0]) begin
+                act_zero_next[t] = T_RC - 1 == 0;
+                act_soon_next[t] = T_RC - 1 <= 1;
+                column_soon_next[t] = T_RCD - 1 <= 1;
+                precharge_zero_next[t] = zero_later(precharge_wait[t], T_RAS - 1);
+                precharge_soon_next[t] = soon_later(precharge_wait[t], T_RAS - 1);
+            end
+            if (pop && op_bank == t[1:0]) begin
+                precharge_zero_next[t] = zero_later(precharge_wait[t], T_WR - 1);
+                precharge_soon_next[t] = soon_later(precharge_wait[t], T_WR - 1);
+            end
+        end
+    end
+
     always @(posedge clk) begin
         for (u = 0; u < 4; u = u + 1) begin
             act_wait[u] <= rst ? 3'd0 : act_next[u];
             column_wait[u] <= rst ? 3'd0 : column_next[u];
             precharge_wait[u] <= rst ? 3'd0 : precharge_next[u];
-            act_zero[u] <= rst || act_next[u] == 3'd0;
-            precharge_zero[u] <= rst || precharge_next[u] == 3'd0;
-            act_soon[u] <= rst || act_next[u] <= 3'd1;
-            column_soon[u] <= rst || column_next[u] <= 3'd1;
-            precharge_soon[u] <= rst || precharge_next[u] <= 3'd1;
         end
+        act_zero <= act_zero_next | {4{rst}};
+        act_soon <= act_soon_next | {4{rst}};
+        column_soon <= column_soon_next | {4{rst}};
+        precharge_zero <= precharge_zero_next | {4{rst}};
+        precharge_soon <= precharge_soon_next | {4{rst}};
         rrd_wait <= rst ? 3'd0 : rrd_next;
         rfc_wait <= rst ? 3'd0 : rfc_next;
         turn_wait <= rst ? 3'd0 : turn_next;
-        rrd_zero <= rst || rrd_next == 3'd0;
-        rfc_zero <= rst || rfc_next == 3'd0;
-        turn_zero <= rst || turn_next == 3'd0;
+        rrd_zero <= rst || (issue_activate ? T_RRD - 1 == 0 : rrd_wait <= 3'd1);
+        rfc_zero <= rst || (issue_refresh ? T_RFC - 1 == 0 : rfc_wait <= 3'd1);
+        turn_zero <= rst || (issue_column && !op_write ? T_TURN - 1 == 0 : turn_wait <= 3'd1);
     end
 
     // Flags of the operation's bank for the next cycle. A new operation issues
