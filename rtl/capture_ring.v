@@ -267,14 +267,8 @@ module capture_ring #(
     // reset loses none, because the stream then starts again.
     wire        stream_delivered = download_state == DOWNLOAD_DONE && staging_empty &&
                                    !stage_write && stage_pipe == 2'd0;
-    reg         staging_was_empty;
-    wire        download_request = download_state == DOWNLOAD_TILES && staging_was_empty &&
-                                   !usb_cross_rst;
-
-    // Outstanding words only grow by a grant, which also fills the burst
-    // offer, so the registered flag cannot start a second burst too early.
-    always @(posedge clk)
-        staging_was_empty <= staging_empty;
+    wire        download_request = download_state == DOWNLOAD_TILES && staging_empty &&
+                                   capture == CAPTURE_FROZEN && !usb_cross_rst;
 
     // The tile count moves only at a grant, and the next grant is at least
     // three cycles later, so the last-tile compare can be registered.
@@ -307,6 +301,9 @@ module capture_ring #(
 
     // The next burst waits in a register, and is chosen only while that
     // register is empty, so the controller's accept never reaches a choice.
+    // The choice reads the requests of the cycle before. Two loads are always
+    // three cycles apart, and a request can only fall between loads by a grant,
+    // except a window start when a tile write ends, which is held off here.
     localparam [1:0] SOURCE_JOB = 2'd0;
     localparam [1:0] SOURCE_WINDOW = 2'd1;
     localparam [1:0] SOURCE_DOWNLOAD = 2'd2;
@@ -315,22 +312,30 @@ module capture_ring #(
     reg  [13:0] burst_fetch_base;
     wire        accept = burst_ready && burst_valid;
     wire        load = controller_ready && !burst_valid;
-    wire        grant_job = load && job_request;
-    wire        grant_window = load && !job_request && window_request;
-    wire        grant_download = load && !job_request && !window_request && download_request;
+    reg         job_asks;
+    reg         window_asks;
+    reg         download_asks;
+    wire        grant_job = load && job_asks;
+    wire        grant_window = load && !job_asks && window_asks;
+    wire        grant_download = load && !job_asks && !window_asks && download_asks && !usb_cross_rst;
 
+    always @(posedge clk) begin
+        job_asks <= !rst && !cross_rst && job_request;
+        window_asks <= !rst && !cross_rst && window_request && !job_done;
+        download_asks <= download_request;
+    end
 
     always @(posedge clk) begin
         if (rst || cross_rst) begin
             burst_valid <= 1'b0;
         end else if (load) begin
-            burst_valid <= job_request || window_request || download_request;
+            burst_valid <= job_asks || window_asks || (download_asks && !usb_cross_rst);
         end else if (accept) begin
             burst_valid <= 1'b0;
         end
         // The offer is loaded whenever it is empty, and holds the download's
         // fields when nothing is asked for, because it is then not valid.
-        if (load && job_request) begin
+        if (load && job_asks) begin
             burst_source <= SOURCE_JOB;
             burst_write <= 1'b1;
             burst_bank <= job_slot[1:0];
@@ -346,7 +351,7 @@ module capture_ring #(
                 burst_length <= 10'd512;
                 burst_fetch_base <= {1'b0, job_part[3:0], 9'd0};
             end
-        end else if (load && window_request) begin
+        end else if (load && window_asks) begin
             burst_source <= SOURCE_WINDOW;
             burst_write <= 1'b0;
             burst_bank <= tap_slot[1:0];

@@ -150,8 +150,11 @@ time, tile writes first, then window reads, then the download. It holds the
 offer in a register and chooses the next burst only while that register is
 empty, which is in the cycle after the controller took the previous burst.
 Every burst keeps the controller busy for at least 16 cycles, so the later
-choice costs no SDRAM cycle. A download burst is requested from a flag that is
-registered one cycle after the staging buffer has become empty. Tile writes and
+choice costs no SDRAM cycle. The choice reads request flags registered in the
+cycle before, so a tile write, window or download is served at the earliest one
+cycle after it asks, and a download burst one cycle after the staging buffer
+has become empty. The controller takes an offer one cycle after it appears,
+because it compares the offered row with its bank's open row in that cycle. Tile writes and
 downloads move one 512-word row (or one 128-word status block) per burst.
 
 A bank table holds the open row of every bank. A burst whose row is open starts
