@@ -107,6 +107,116 @@ private:
     std::deque<Read> reads_;
 };
 
+// Edge-by-edge view of the ports around the end of a domain reset. Each
+// figure counts edges of the port's own clock from the release edge of its
+// reset, so 1 is the first cycle after the reset has ended.
+class ReleaseWatch {
+public:
+    void sample_edge(Vflow_monitor_top_flow_monitor_top &r) {
+        ++sample_edges_;
+        if (r.rst_sample) {
+            if (r.unit_stb)
+                ++strobes_in_reset_;
+            sample_in_reset_ = true;
+        } else {
+            if (sample_in_reset_) {
+                sample_in_reset_ = false;
+                sample_release_ = sample_edges_;
+                first_bus_ = first_unit_ = -1;
+            }
+            const int64_t cycle = int64_t(sample_edges_ - sample_release_) + 1;
+            if (r.host__DOT__crossing__DOT__bus_stb && first_bus_ < 0)
+                first_bus_ = cycle;
+            if (r.unit_stb && first_unit_ < 0)
+                first_unit_ = cycle;
+        }
+
+        // tile hand-over held by the writer's crossing reset
+        const bool writer_reset = r.memory__DOT__writer__DOT__cross_rst;
+        if (writer_reset_ && !writer_reset)
+            writer_release_ = sample_edges_;
+        if (r.memory__DOT__writer__DOT__handover_pending && writer_reset)
+            held_handover_ = true;
+        if (held_handover_ && !r.memory__DOT__writer__DOT__handover_pending) {
+            held_handover_ = false;
+            handover_sent_ = int64_t(sample_edges_ - writer_release_);
+        }
+        writer_reset_ = writer_reset;
+    }
+
+    void usb_edge(Vflow_monitor_top_flow_monitor_top &r, bool read_strobe) {
+        ++usb_edges_;
+
+        // the crossing decides at this edge on the values of the cycle before it
+        if (last_request_ && !last_pending_ && decision_edge_ < 0) {
+            decision_edge_ = int64_t(usb_edges_);
+            refused_ = last_cross_reset_;
+        }
+        const bool cross_reset = r.host__DOT__crossing__DOT__rst_cross_usb;
+        if (last_cross_reset_ && !cross_reset)
+            cross_release_ = usb_edges_;
+        last_request_ = r.host__DOT__crossing__DOT__usb_request;
+        last_pending_ = r.host__DOT__crossing__DOT__pending;
+        last_cross_reset_ = cross_reset;
+
+        // first read strobe on the USB pins after a reset of clk_usb
+        if (r.rst_usb) {
+            usb_in_reset_ = true;
+        } else {
+            if (usb_in_reset_) {
+                usb_in_reset_ = false;
+                usb_release_ = usb_edges_;
+                first_read_ = -1;
+            }
+            if (read_strobe && first_read_ < 0)
+                first_read_ = int64_t(usb_edges_ - usb_release_) + 1;
+        }
+    }
+
+    void sdram_edge(Vflow_monitor_top_flow_monitor_top &r) {
+        ++sdram_edges_;
+        if (r.rst_sdram) {
+            sdram_in_reset_ = true;
+            return;
+        }
+        if (sdram_in_reset_) {
+            sdram_in_reset_ = false;
+            sdram_release_ = sdram_edges_;
+            first_full_ = -1;
+        }
+        if (r.memory__DOT__ring__DOT__full_event && first_full_ < 0)
+            first_full_ = int64_t(sdram_edges_ - sdram_release_) + 1;
+    }
+
+    // Forget the last access decision, before a new access is sent
+    void arm() { decision_edge_ = -1; }
+    bool decided() const { return decision_edge_ >= 0; }
+    bool refused() const { return refused_; }
+    // clk_usb cycle of the decision after the crossing reset ended, 0 for the
+    // last cycle of the reset and below 0 for earlier ones
+    int64_t decision_cycle() const { return decision_edge_ - int64_t(cross_release_); }
+
+    int64_t first_bus_strobe() const { return first_bus_; }
+    int64_t first_unit_strobe() const { return first_unit_; }
+    uint64_t strobes_in_reset() const { return strobes_in_reset_; }
+    int64_t first_read() const { return first_read_; }
+    int64_t handover_sent() const { return handover_sent_; }
+    int64_t first_full_event() const { return first_full_; }
+
+private:
+    uint64_t sample_edges_ = 0, usb_edges_ = 0, sdram_edges_ = 0;
+    bool sample_in_reset_ = false, usb_in_reset_ = false, sdram_in_reset_ = false;
+    uint64_t sample_release_ = 0, usb_release_ = 0, sdram_release_ = 0, cross_release_ = 0;
+    int64_t first_bus_ = -1, first_unit_ = -1, first_read_ = -1, first_full_ = -1;
+    uint64_t strobes_in_reset_ = 0;
+    bool last_request_ = false, last_pending_ = false, last_cross_reset_ = false;
+    int64_t decision_edge_ = -1;
+    bool refused_ = false;
+    bool writer_reset_ = false, held_handover_ = false;
+    uint64_t writer_release_ = 0;
+    int64_t handover_sent_ = -1;
+};
+
 class DataPathRun {
 public:
     DataPathRun(const Options &options, const DataPathOptions &setup, const char *name)
@@ -118,6 +228,8 @@ public:
           reference_([this](int probe, int64_t index) { return stimulus_.code(probe, index); }),
           started_(std::chrono::steady_clock::now()) {
         bench_.on_sample_edge = [this] { sample_edge(); };
+        bench_.on_usb_edge = [this] { watch_.usb_edge(bench_.root(), !bench_.pins().usb_rd_n); };
+        bench_.on_sdram_edge = [this] { watch_.sdram_edge(bench_.root()); };
         bench_.sdram().on_write = [this](uint32_t address, uint32_t data) {
             writes_.push_back({address, data});
         };
@@ -133,6 +245,8 @@ public:
     uint64_t words_checked(int side) const { return words_checked_[side]; }
     const std::vector<ResultRead> &reads() const { return reads_; }
     const char *name() const { return name_; }
+    ReleaseWatch &watch() { return watch_; }
+    uint32_t last_notched() const { return last_notched_; }
 
     // Bring-up: locks, reset release, both ADCs aligned and the SDRAM set
     bool bring_up() {
@@ -397,9 +511,11 @@ public:
 
     // Tiles written from a write on, matched to the model by the sequence
     // number in their status words, for a ring that has restarted
-    std::vector<std::pair<int, uint32_t>> compare_by_sequence(size_t from, Comparison &comparison) {
+    std::vector<std::pair<int, uint32_t>> compare_by_sequence(size_t from, Comparison &comparison,
+                                                              size_t end = SIZE_MAX) {
         std::map<int, std::map<uint32_t, uint32_t>> by_slot;
-        for (size_t index = from; index < writes_.size(); ++index)
+        end = std::min(end, writes_.size());
+        for (size_t index = from; index < end; ++index)
             by_slot[sdram_place(writes_[index].first).ring_slot][writes_[index].first] =
                 writes_[index].second;
         std::vector<std::pair<int, uint32_t>> found;
@@ -701,6 +817,7 @@ public:
 private:
     void sample_edge() {
         auto &r = bench_.root();
+        watch_.sample_edge(r);
         hazards_.clock(r);
         ++edges_;
         if (r.rst_sample) {
@@ -754,6 +871,7 @@ private:
             words[r.gate_slot & 511] = pack_gate(r.gate_status, int32_t(r.gate_i), int32_t(r.gate_q));
         }
         if (r.notch_valid) {
+            last_notched_ = (r.notch_pulse << 9) | (r.notch_slot & 511);
             auto &words = notched_[r.notch_pulse];
             words.resize(512);
             words[r.notch_slot & 511] = (uint64_t(r.notch_status) << 32) |
@@ -850,6 +968,8 @@ private:
     std::map<std::pair<uint32_t, unsigned>, std::vector<uint32_t>> windows_;
     std::map<std::pair<uint32_t, unsigned>, std::vector<uint64_t>> spectra_;
     BankHazardCheck hazards_;
+    ReleaseWatch watch_;
+    uint32_t last_notched_ = 0;
     uint64_t word_errors_[2] = {0, 0}, words_checked_[2] = {0, 0};
     int host_errors_ = 0;
 };
@@ -1100,6 +1220,174 @@ void test_lane_step(const Options &options, const DataPathOptions &setup) {
     }
 }
 
+// Reset a domain through its PLL and send a command offset_ns from the
+// relock, which may come before it. The PLL model updates LOCK every 100 ns,
+// so the phase of that grid is measured on a first reset, and later holds are
+// dropped between two grid points with the relock at the next one. Returns
+// whether one response came.
+bool send_across_reset(DataPathRun &run, Domain domain, int offset_ns, const std::vector<uint32_t> &command,
+                       flowmon::Response &response, bool &sent_in_reset) {
+    constexpr uint64_t kLockGridPs = 100000;
+    static std::array<int64_t, domain_count> grid_phase{-1, -1, -1};
+    TopBench &bench = run.bench();
+    const unsigned lock_bit = domain == domain_usb ? 4 : 1;
+
+    // measure the grid phase from one relock
+    if (grid_phase[domain] < 0) {
+        bench.hold_unlock(domain, true);
+        bench.run_for_us(1.0);
+        bench.hold_unlock(domain, false);
+        const uint64_t limit = bench.now() + 2 * kLockGridPs;
+        while (!(bench.root().pll_locked & lock_bit) && bench.now() < limit)
+            bench.run_until(bench.now() + 100);
+        grid_phase[domain] = int64_t(bench.now() % kLockGridPs);
+        std::printf("  %s PLL relocks on a 100 ns grid at phase %lld ps\n", domain_names[domain],
+                    static_cast<long long>(grid_phase[domain]));
+        bench.run_for_us(20.0);
+    }
+
+    bench.hold_unlock(domain, true);
+    bench.run_for_us(1.0);
+    const uint64_t relock = (bench.now() / kLockGridPs + 2) * kLockGridPs + uint64_t(grid_phase[domain]);
+    const uint64_t release = relock - kLockGridPs / 2;
+    const uint64_t send = uint64_t(int64_t(relock) + int64_t(offset_ns) * 1000);
+    bool sent = false;
+    auto send_now = [&] {
+        auto resets = bench.resets();
+        sent_in_reset = domain == domain_usb ? resets.usb : resets.sample;
+        run.watch().arm();
+        bench.host().send(command);
+        sent = true;
+    };
+    if (send < release) {
+        bench.run_until(send);
+        send_now();
+    }
+    bench.run_until(release);
+    bench.hold_unlock(domain, false);
+    bench.run_until(relock - 2000);
+    const bool early = bench.root().pll_locked & lock_bit;
+    bench.run_until(relock + 2000);
+    if (early || !(bench.root().pll_locked & lock_bit))
+        std::printf("    the PLL did not relock within 2 ns of %.3f us\n", relock * 1e-6);
+    if (!sent) {
+        bench.run_until(send);
+        send_now();
+    }
+    if (!bench.wait_for([&] { return bench.reader().ready(); }, 50.0))
+        return false;
+    response = bench.reader().pop();
+    return true;
+}
+
+// Reads of VERSION sent from 150 ns before to 150 ns after the USB PLL
+// relocks, each across its own reset of clk_usb. A read that reaches the FIFO
+// chip during the reset waits there and is taken as the reset ends.
+void usb_release_sweep(DataPathRun &run) {
+    TopBench &bench = run.bench();
+    std::printf("reset: reads sent around the end of 34 resets of clk_usb\n");
+    int answered = 0, waiting = 0, points = 0;
+    int64_t earliest = INT64_MAX;
+    for (int offset = -150; offset <= 150; offset += 9, ++points) {
+        const uint64_t stray = bench.stray_words();
+        flowmon::Response response;
+        bool in_reset = false;
+        const bool done = send_across_reset(run, domain_usb, offset, flowmon::encode_read(0x00001, 1),
+                                            response, in_reset);
+        bench.run_for_us(2.0);
+        const bool once = !bench.reader().ready() && bench.stray_words() == stray;
+        const bool right = done && once && response.header.status == flowmon::status_done &&
+                           response.data.size() == 1 && response.data[0] == 0x00010000u;
+        answered += right;
+        if (in_reset) {
+            ++waiting;
+            earliest = std::min(earliest, run.watch().first_read());
+        }
+        if (!right || points % 8 == 0)
+            std::printf("  sent %+4d ns from the relock%s: %s, first read strobe in clk_usb cycle %lld\n",
+                        offset, in_reset ? " (in reset)" : "",
+                        right ? "VERSION" : done ? "wrong answer" : "no answer",
+                        static_cast<long long>(run.watch().first_read()));
+    }
+    std::printf("  %d of %d reads return VERSION, %d sent during the reset, first read strobe after the "
+                "reset in clk_usb cycle %lld\n",
+                answered, points, waiting, static_cast<long long>(earliest));
+    check(answered == points && waiting > 0,
+          "reset: a read sent during or just after a reset of clk_usb is answered once and returns VERSION");
+}
+
+// A read and a write of SCRATCH sent from 240 ns before to 210 ns after the
+// sample PLL relocks, each across its own reset of clk_sample. The crossing refuses an access taken while it is in reset with
+// status 3 and no effect. Any other access reaches a unit out of reset, so a
+// read returns the reset value 0 and a write takes effect.
+void sample_release_sweep(DataPathRun &run) {
+    constexpr uint32_t kScratch = 0x00005;
+    TopBench &bench = run.bench();
+    std::printf("reset: reads and writes sent around the end of 102 resets of clk_sample\n");
+    int points = 0, right = 0, refused = 0, carried = 0;
+    std::array<bool, 2> first_cycle{false, false}, last_cycle{false, false};
+    for (int step = 0; step < 102; ++step, ++points) {
+        const int offset = -240 + 9 * (step / 2);
+        const bool write = step % 2;
+        const uint32_t mark = 0x5C000000u | uint32_t(points);
+        flowmon::Response response;
+        transact(bench, flowmon::encode_write(kScratch, {mark ^ 0xFFu}), response, 50.0);
+
+        bool in_reset = false;
+        const bool done = send_across_reset(run, domain_sample, offset,
+                                            write ? flowmon::encode_write(kScratch, {mark})
+                                                  : flowmon::encode_read(kScratch, 1),
+                                            response, in_reset);
+        bench.run_for_us(2.0);
+        const bool once = done && !bench.reader().ready();
+
+        // read back once the reset is long over
+        uint32_t value = 0, status = 0;
+        const bool read_back = read_register(bench, kScratch, value, status) && status == 0;
+        const bool was_refused = run.watch().decided() && run.watch().refused();
+        bool good = false;
+        if (once && was_refused)
+            good = response.header.status == flowmon::status_timeout && value == 0 &&
+                   (write || (response.data.size() == 1 && response.data[0] == 0));
+        else if (once && run.watch().decided())
+            good = response.header.status == flowmon::status_done &&
+                   (write ? value == mark : response.data.size() == 1 && response.data[0] == 0);
+        good = good && read_back;
+        right += good;
+        refused += good && was_refused;
+        carried += good && !was_refused;
+        const int64_t cycle = run.watch().decision_cycle();
+        if (good && !was_refused && cycle == 1)
+            first_cycle[write] = true;
+        if (good && was_refused && cycle == 0)
+            last_cycle[write] = true;
+        if (!good || (cycle >= -1 && cycle <= 2)) {
+            char strobes[96] = "";
+            if (!was_refused)
+                std::snprintf(strobes, sizeof strobes, ", on the bus in clk_sample cycle %lld and at the unit in %lld",
+                              static_cast<long long>(run.watch().first_bus_strobe()),
+                              static_cast<long long>(run.watch().first_unit_strobe()));
+            std::printf("  %s sent %+4d ns from the relock%s: %s in clk_usb cycle %lld of the crossing%s, "
+                        "status %u, SCRATCH 0x%08x after%s\n",
+                        write ? "write" : "read ", offset, in_reset ? " (in reset)" : "",
+                        was_refused ? "refused" : "taken", static_cast<long long>(cycle), strobes,
+                        response.header.status, value, good ? "" : "  <- wrong");
+        }
+    }
+    std::printf("  %d of %d accesses right, %d refused and %d carried out, %llu strobes during a reset\n",
+                right, points, refused, carried,
+                static_cast<unsigned long long>(run.watch().strobes_in_reset()));
+    check(right == points && refused > 0 && carried > 0,
+          "reset: every access around the end of a clk_sample reset is refused with status 3 and no effect, "
+          "or carried out on a unit out of reset");
+    check(first_cycle[0] && first_cycle[1],
+          "reset: a read and a write taken in the first clk_usb cycle after the register crossing leaves reset "
+          "are carried out");
+    check(last_cycle[0] && last_cycle[1],
+          "reset: a read and a write taken in the last cycle of the crossing reset are refused with status 3");
+    check(run.watch().strobes_in_reset() == 0, "reset: no unit is strobed while clk_sample is in reset");
+}
+
 // R2: each domain's reset alone in mid-traffic, with an access as soon as it ends
 void test_reset(const Options &options, const DataPathOptions &setup) {
     DataPathRun run(options, setup, "reset");
@@ -1134,6 +1422,7 @@ void test_reset(const Options &options, const DataPathOptions &setup) {
     }
     run.bench().reader() = flowmon::ResponseReader();
     check(run.read_word(0x00001) == 0x00010000u, "reset: the first read after a reset of clk_usb returns VERSION");
+    usb_release_sweep(run);
 
     // clk_sdram: a reset in the middle of the tile write of pulses 32 to 47
     run.run_to(48);
@@ -1146,7 +1435,31 @@ void test_reset(const Options &options, const DataPathOptions &setup) {
     run.bench().hold_unlock(domain_sdram, false);
     run.bench().wait_for([&] { return !run.bench().resets().sdram; }, 10.0);
     std::printf("  clk_sdram out of reset after %.2f us\n", (run.bench().now() - sdram_reset_at) * 1e-6);
+
     run.run_to(100);
+    run.progress();
+
+    // clk_sdram again, from the first record of pulse 111 until the hand-over
+    // of tile 6 after its last record is held
+    run.run_to(111);
+    run.bench().wait_for([&] { return run.last_notched() >= (111u << 9); }, 100.0);
+    const size_t before_handover = run.sdram_writes();
+    std::printf("reset: clk_sdram reset from the first record of pulse 111, after %zu SDRAM writes\n",
+                before_handover);
+    run.bench().hold_unlock(domain_sdram, true);
+    const bool held = run.bench().wait_for(
+        [&] { return run.bench().root().memory__DOT__writer__DOT__handover_pending != 0; }, 200.0);
+    run.bench().run_for_us(1.0);
+    run.bench().hold_unlock(domain_sdram, false);
+    run.bench().wait_for([&] { return !run.bench().resets().sdram; }, 10.0);
+    run.bench().run_for_us(1.0);
+    std::printf("  hand-over %s, sent in clk_sample cycle %lld after the crossing reset, seen by the ring in "
+                "clk_sdram cycle %lld after the release\n",
+                held ? "held" : "never held", static_cast<long long>(run.watch().handover_sent()),
+                static_cast<long long>(run.watch().first_full_event()));
+    check(held && run.watch().handover_sent() == 1,
+          "reset: a tile hand-over held by a clk_sdram reset is sent in the first cycle after the crossing reset");
+    run.run_to(132);
     run.progress();
 
     Comparison before("SDRAM writes before the clk_sdram reset");
@@ -1156,7 +1469,7 @@ void test_reset(const Options &options, const DataPathOptions &setup) {
     before.summary();
     check(before.clean(), "reset: the tiles written across the clk_usb reset equal the model");
     Comparison after("SDRAM tiles after the clk_sdram reset");
-    auto found = run.compare_by_sequence(before_sdram, after);
+    auto found = run.compare_by_sequence(before_sdram, after, before_handover);
     after.summary();
     for (const auto &[slot, sequence] : found)
         std::printf("  ring slot %d holds tile %u\n", slot, sequence);
@@ -1164,6 +1477,13 @@ void test_reset(const Options &options, const DataPathOptions &setup) {
           "reset: the ring restarts at slot 0 after a reset of clk_sdram");
     check(after.clean() && found.size() >= 3,
           "reset: the tiles written after a reset of clk_sdram equal the model's tiles of the same number");
+    Comparison handed("SDRAM tiles after the clk_sdram reset around a hand-over");
+    auto rewritten = run.compare_by_sequence(before_handover, handed);
+    handed.summary();
+    for (const auto &[slot, sequence] : rewritten)
+        std::printf("  ring slot %d holds tile %u\n", slot, sequence);
+    check(handed.clean() && rewritten.size() >= 2 && rewritten.front() == std::make_pair(0, 6u),
+          "reset: the tile handed over at the end of a clk_sdram reset is written whole at slot 0 and equals the model");
     check(run.bench().sdram().violations().empty(),
           "reset: the SDRAM model saw no violation across the clk_sdram reset");
     for (size_t i = 0; i < run.bench().sdram().violations().size() && i < 5; ++i)
@@ -1195,6 +1515,7 @@ void test_reset(const Options &options, const DataPathOptions &setup) {
           "reset: a read sent as the clk_sample reset ends returns VERSION");
     run.bench().run_for_us(200.0);
     check(run.first_pulse_after_reset() == 0, "reset: pulses restart at 0 after a reset of clk_sample");
+    sample_release_sweep(run);
     std::printf("  %.2f ms simulated in %.0f s\n", run.bench().now() * 1e-9, run.wall_seconds());
 }
 

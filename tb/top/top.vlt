@@ -59,3 +59,13 @@ public_flat_rd -module "spectra_bank" -var "read_address"
 public_flat_rd -module "spectra_store" -var "accept_0"
 public_flat_rd -module "spectra_store" -var "host_waiting"
 public_flat_rd -module "spectra_store" -var "busy"
+
+// Accesses around the end of a domain reset
+public_flat_rd -module "register_crossing" -var "usb_request"
+public_flat_rd -module "register_crossing" -var "usb_ready"
+public_flat_rd -module "register_crossing" -var "pending"
+public_flat_rd -module "register_crossing" -var "bus_stb"
+public_flat_rd -module "tile_writer" -var "handover_pending"
+public_flat_rd -module "tile_writer" -var "cross_rst"
+public_flat_rd -module "capture_ring" -var "full_event"
+public_flat_rd -module "capture_ring" -var "cross_rst"

@@ -275,8 +275,13 @@ private:
         if (r.clk_sample && !last_.sample && on_sample_edge)
             on_sample_edge();
         count(r.clk_sample, last_.sample, edges_.sample);
-        if (r.clk_sdram && !last_.sdram)
+        if (r.clk_sdram && !last_.sdram) {
             sdram_rise_ps_ = context_->time();
+            if (on_sdram_edge)
+                on_sdram_edge();
+        }
+        if (r.clk_usb && !last_.usb && on_usb_edge)
+            on_usb_edge();
         if (r.clk_sdram_shifted && !last_shifted_ && sdram_rise_ps_)
             shifted_delay_ps_ = context_->time() - sdram_rise_ps_;
         last_shifted_ = r.clk_sdram_shifted;
@@ -299,8 +304,10 @@ public:
     flowmon::SdramModel &sdram() { return sdram_; }
     flowmon::AdcLaneModel &adc(int side) { return side ? adc_right_ : adc_left_; }
 
-    // Called after the evaluation of every rising edge of clk_sample
+    // Called after the evaluation of every rising edge of clk_sample, clk_sdram and clk_usb
     std::function<void()> on_sample_edge;
+    std::function<void()> on_sdram_edge;
+    std::function<void()> on_usb_edge;
 
 private:
     flowmon_tb::UsbHostModel host_{7};
