@@ -1,6 +1,6 @@
 # Place and route at grade 8
 
-`make pnr` runs `flow/pnr.sh 8 1`, which calls `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --seed 1` with `constraints/flow_monitor.lpf` and the floorplan of `flow/floorplan.py`, and then `flow/pnr_summary.py` and `flow/placement_png.py`. No run used `--timing-allow-fail` or `--lpf-allow-unconstrained`. The placer and the floorplan can be changed per run through `PLACER` and `FLOORPLAN`, which the runs below used to find out why placement failed.
+`make pnr` runs `flow/pnr.sh 8 1`, which calls `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --seed 1` with `constraints/flow_monitor.lpf` and the block RAM placement of `flow/ram_placement.py`, and then `flow/pnr_summary.py` and `flow/placement_png.py`. No run used `--timing-allow-fail` or `--lpf-allow-unconstrained`. The placer and the floorplan script can be changed per run through `PLACER` and `PNR_FLOORPLAN`, which runs 1 to 9 used with the regions of `flow/floorplan.py` or none to find out why placement failed.
 
 Runs 1 to 5 placed the netlist of `runs/synth_whole.md`, which holds every unit except the SDRAM path. Run 6 placed the whole design of commit abb012d, synthesized with the flow of cd8c77b. The machine was shared with other place-and-route and simulation jobs at a load of about 19 on 15 cores, so the wall times are long.
 
@@ -180,6 +180,74 @@ Those are the next causes to remove, inside the two units.
 
 ![Placement of run 9](pnr_grade8_placement_389b941.png)
 
+## Run 10, with real copies of the spectra bank's broadcast registers
+
+The spectra bank declared its broadcast registers as `(* keep *)` arrays, so that each group of four block RAMs would get its own copy of the read address, write address and write data. Yosys merges flip-flops with equal inputs regardless of that attribute, and the synthesized bank had one register per bit driving all 64 block RAMs. Commit 62a01e5 builds each copy as an instance of `fanout_register`, which keeps its hierarchy, and gives every unit its own copy of the last stage of the `clk_sample` reset synchronizer (`reset_stage`), since `rst_sample` also showed in the congestion map. The placement estimates improved to 74.30 MHz for `clk_sample` and 100.94 MHz for `clk_sdram`, but routing still stalled:
+
+```
+Info:     iter=17 wires=1312447 overused=4506 overuse=4532 archfail=NA
+Info:     iter=21 wires=1319898 overused=4994 overuse=5038 archfail=NA
+```
+
+At iteration 16 the clutter notch held 4,015 and the spectra bank 2,413 of the 9,158 overuse counts. The placement showed why the bank was so costly. The static placer had spread the four block RAMs of one read group over the whole width of the die (group 0 at columns 6, 24, 26 and 71, group 3 at 10, 13, 87 and 120), so every 4:1 return multiplexer and every write copy reached across the chip. The run was stopped at iteration 21.
+
+![Placement of run 10](pnr_grade8_placement_62a01e5.png)
+
+## Run 11, routed
+
+Two changes went into commit c61dab4. The clutter notch keeps its settings in distributed RAM indexed by probe, with a sequenced copy at the interval boundary and registered read stages for the host (`runs/ooc_clutter_notch.md`), which took its settings and register nets out of the congestion map and 2,559 LUT4 out of the design. `flow/ram_placement.py` places each quarter of the spectra bank on 16 neighbouring block RAM sites, two quarters on the EBR row at Y46 and two at Y70, between columns 22 and 93. The rest of the placement is left to the static placer.
+
+Router2 then converged in 75 iterations, with no overused wire left, and every clock met its target. Placement and routing took about 27 minutes of wall time on the shared machine, 516 s of it in router2.
+
+```
+Info:     iter=1 wires=1146794 overused=77897 overuse=92451 archfail=NA
+Info:     iter=20 wires=1213545 overused=99 overuse=99 archfail=NA
+Info:     iter=75 wires=1214160 overused=0 overuse=0 archfail=0
+Info: Max frequency for clock                 '$glbnet$clk_usb': 103.32 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_sdram': 124.44 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$audio_clk$TRELLIS_IO_IN': 126.55 MHz (PASS at 12.29 MHz)
+Info: Max frequency for clock       '$glbnet$adc_right.clk_adc': 152.79 MHz (PASS at 112.01 MHz)
+Info: Max frequency for clock        '$glbnet$adc_left.clk_adc': 151.93 MHz (PASS at 112.01 MHz)
+Info: Max frequency for clock              '$glbnet$clk_sample': 74.95 MHz (PASS at 64.00 MHz)
+```
+
+`flow/pnr_summary.py` read the log and the report:
+
+| Resource | Used | Available | Share |
+|---|---|---|---|
+| LUT4 sites (TRELLIS_COMB) | 58,263 | 83,640 | 69.7 % |
+| flip-flops | 49,689 | 83,640 | 59.4 % |
+| distributed RAM (TRELLIS_RAMW) | 411 | 10,455 | 3.9 % |
+| block RAM (DP16KD) | 179 | 208 | 86.1 % |
+| multipliers (MULT18X18D) | 57 | 156 | 36.5 % |
+| PLLs (EHXPLLL) | 3 | 4 | 75.0 % |
+| I/O cells | 260 | 365 | 71.2 % |
+
+| Clock | Target | Run 9, estimate | Run 10, estimate | Run 11, estimate | Run 11, routed |
+|---|---|---|---|---|---|
+| `clk_sample` | 64 MHz | 58.52 MHz | 74.30 MHz | 82.42 MHz | 74.95 MHz |
+| `clk_sdram` | 100 MHz | 92.65 MHz | 100.94 MHz | 101.13 MHz | 124.44 MHz |
+| `clk_usb` | 100 MHz | 113.02 MHz | 147.99 MHz | 130.58 MHz | 103.32 MHz |
+| `adc_left.clk_adc` | 112 MHz | 181.26 MHz | 189.50 MHz | 177.02 MHz | 151.93 MHz |
+| `adc_right.clk_adc` | 112 MHz | 127.11 MHz | 152.32 MHz | 122.29 MHz | 152.79 MHz |
+| `audio_clk` | 12.288 MHz | 144.86 MHz | 177.62 MHz | 149.01 MHz | 126.55 MHz |
+| placement wire length | | 439,792 | 508,908 | 438,219 | |
+| overused wires, fewest | | 1,019 | 4,506 | 0 | |
+
+nextpnr reported no hold violation. Its routed critical paths, one per clock, are mostly routing:
+
+```
+clk_sample  events.mode3 -> usable3 -> hit3 -> hits_after3 (carry) -> next_quiet[4] CE   1.91 ns logic, 11.43 ns routing
+clk_usb     memory.download_fifo.sync_write_ptr -> host.parser.bus_done CE                 2.70 ns logic, 6.98 ns routing
+clk_sdram   memory.download_fifo.write_bin -> download FIFO distributed RAM WRE            1.58 ns logic, 6.46 ns routing
+```
+
+The margin of `clk_usb` is 3.3 %, on a path from the download FIFO's synchronized write pointer into the command parser's enables. It is the first path to cut before the grade 7 run. The placement estimate of `clk_sample` was 7.5 MHz above the routed figure, so the estimate is not a safe guide at this size.
+
+The routed design packs into a bitstream, and `flow/flash_image.sh` put it at 0 (fallback) and 4 MiB (update) of the 128 Mbit flash, both found by the image check.
+
+![Placement of run 11](pnr_grade8_placement_c61dab4.png)
+
 ## Not run
 
-The grade 7 run, the three extra seeds (`make pnr-seeds`) and the flash image of the whole design were not made, because placement alone takes about 16 minutes on the shared machine and no routed result existed to build on. The flash image script was checked on a routed test design: `ecpmulti` put the fallback at 0 and the update at 4 MiB, each behind 256 bytes, and the first version of the check looked for the sync word too close to the image start and failed until its window was widened.
+The three extra seeds (`make pnr-seeds`) and the grade 7 run (`make pnr7`) of commit c61dab4 were started after run 11 and are not recorded here yet.
