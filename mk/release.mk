@@ -76,7 +76,8 @@ NETLIST := $(NETLIST_DIR)/flow_monitor_top_netlist.v
 NETLIST_TB := $(NETLIST_DIR)/tb/Vflow_monitor_top
 NETLIST_TIMEOUT ?= 3600
 ECP5_CELLS := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_sim.v
-NETLIST_PRIMITIVES := tb/release/primitives/dp16kd.v tb/release/primitives/mult18x18d.v
+NETLIST_PRIMITIVES := tb/release/primitives/dp16kd.v tb/release/primitives/mult18x18d.v \
+    tb/release/primitives/trellis_io.v
 NETLIST_TB_SOURCES := tb/top/top_tb.cpp tb/release/netlist_datapath.cpp
 
 # Write the netlist of the committed synthesis flow as Verilog
@@ -85,9 +86,9 @@ $(NETLIST): $(BUILD)/top/flow_monitor_top.json
 	@echo "== write the netlist of $(TOP)"
 	$(YOSYS) -q -p "read_json $<; write_verilog -noattr $@"
 
-# The block RAM and multiplier models come before the cell library, whose
-# DP16KD is an empty black box, and Verilator keeps the first of two
-# declarations of a module. NO_INCLUDES leaves out the library's I/O cells,
+# The block RAM, multiplier and I/O buffer models come before the cell
+# library, whose DP16KD is an empty black box, and Verilator keeps the first
+# of two declarations of a module. NO_INCLUDES leaves out the library's I/O cells,
 # so the project's own models of them are used.
 $(NETLIST_TB): $(NETLIST) $(NETLIST_PRIMITIVES) $(NETLIST_TB_SOURCES) tb/top/top.vlt $(BUILD)/libflowmodel.a
 	@echo "== build top-level testbench on the netlist"
