@@ -154,6 +154,7 @@ module capture_ring #(
     reg         job_wait;
     reg         job_accepted;
     reg  [12:0] fetch_index;
+    reg  [12:0] fetch_index_after;
     reg         fetch_status;
     reg  [1:0]  fetch_status_pipe;
     reg  [4:0]  fetch_index_pipe [0:1];
@@ -169,7 +170,9 @@ module capture_ring #(
         job_done <= !rst && !cross_rst && job_ending;
     wire [4:0]  job_part_next = job_part + 5'd1;
 
-    assign tile_read_address = {job_buffer, fetch_index};
+    // The tile buffers have one more output register, next to the RAMs, so
+    // their address runs one fetch ahead. Fetches within a burst are in order.
+    assign tile_read_address = {job_buffer, fetch ? fetch_index_after : fetch_index};
     assign status_read_address = {job_buffer, fetch_index[6:0]};
 
     // mask dropped pulses and build status words on the way out of the RAMs
@@ -437,12 +440,15 @@ module capture_ring #(
     end
 
     // ring update at the end of a tile write
-    // A tile write lasts thousands of cycles, so the sequence compare is
-    // registered and has long settled when the job finishes.
+    // A tile write lasts thousands of cycles, so the sequence increment and
+    // compare are registered in turn and have long settled when the job ends.
     reg         consecutive;
+    reg  [27:0] seq_after_last;
 
-    always @(posedge clk)
-        consecutive <= have_last && job_seq == last_seq + 28'd1;
+    always @(posedge clk) begin
+        seq_after_last <= last_seq + 28'd1;
+        consecutive <= have_last && job_seq == seq_after_last;
+    end
     wire [10:0] size_next = capture_size + 11'd1;
     wire        freezing = capture == CAPTURE_POST && post_left == 11'd1;
     reg  [1:0]  pad;
@@ -612,9 +618,11 @@ module capture_ring #(
     always @(posedge clk) begin
         if (accept && burst_source == SOURCE_JOB) begin
             fetch_index <= burst_fetch_base[12:0];
+            fetch_index_after <= burst_fetch_base[12:0] + 13'd1;
             fetch_status <= burst_fetch_base[13];
         end else if (fetch) begin
-            fetch_index <= fetch_index + 13'd1;
+            fetch_index <= fetch_index_after;
+            fetch_index_after <= fetch_index_after + 13'd1;
         end
         fetch_status_pipe <= {fetch_status_pipe[0], fetch_status};
         fetch_index_pipe[0] <= {fetch_index[6:3], fetch_index[0]};

@@ -127,7 +127,9 @@ module corner_turn #(
     wire [7:0]  status_read_address;
     wire [15:0] status_read_data;
 
-    dual_clock_ram #(.WIDTH(32), .DEPTH_LOG2(14)) tile_buffers (
+    // The 32 tile RAMs sit in a long row, so their read data is registered
+    // once beside them and once more near the ring.
+    dual_clock_ram #(.WIDTH(32), .DEPTH_LOG2(14), .OUTPUT_STAGES(2)) tile_buffers (
         .write_clk(clk_sample), .write_en(tile_write), .write_address(tile_write_address),
         .write_data(tile_write_data),
         .read_clk(clk_sdram), .read_address(tile_read_address), .read_data(tile_read_data)

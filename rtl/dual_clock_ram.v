@@ -2,7 +2,8 @@
 
 module dual_clock_ram #(
     parameter WIDTH = 32,
-    parameter DEPTH_LOG2 = 8
+    parameter DEPTH_LOG2 = 8,
+    parameter OUTPUT_STAGES = 1
 ) (
     input  wire                  write_clk,
     input  wire                  write_en,
@@ -16,16 +17,23 @@ module dual_clock_ram #(
 
     reg [WIDTH-1:0] memory [0:(1 << DEPTH_LOG2)-1];
     reg [WIDTH-1:0] read_word;
+    reg [WIDTH-1:0] output_stage [1:OUTPUT_STAGES];
+    integer i;
 
     always @(posedge write_clk) begin
         if (write_en)
             memory[write_address] <= write_data;
     end
 
-    // register the RAM output once more
+    // register the RAM output in the fabric
     always @(posedge read_clk) begin
         read_word <= memory[read_address];
-        read_data <= read_word;
+        output_stage[1] <= read_word;
+        for (i = 2; i <= OUTPUT_STAGES; i = i + 1)
+            output_stage[i] <= output_stage[i-1];
     end
+
+    always @(*)
+        read_data = output_stage[OUTPUT_STAGES];
 
 endmodule
