@@ -67,7 +67,10 @@ module async_fifo #(
     wire [DEPTH_LOG2:0] write_bin_at_read = gray_to_bin(write_gray_sync);
 
     assign read_level = write_bin_at_read - read_bin;
-    assign empty = (read_level == 0);
+
+    // compare the Gray pointers for empty, which is the same test as a zero
+    // level without the conversion and the subtraction on the read clock
+    assign empty = (write_gray_sync == read_gray);
     assign read_data = storage[read_bin[DEPTH_LOG2-1:0]];
 
     always @(posedge read_clk or posedge read_rst) begin
