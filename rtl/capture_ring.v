@@ -54,7 +54,7 @@ module capture_ring #(
     input  wire        controller_ready,
     input  wire        controller_idle,
     output reg         burst_valid,
-    input  wire        burst_ready,
+    input  wire        burst_taken,
     output reg         burst_write,
     output reg  [1:0]  burst_bank,
     output reg  [12:0] burst_row,
@@ -155,10 +155,11 @@ module capture_ring #(
     reg         job_accepted;
     reg  [12:0] fetch_index;
     reg  [12:0] fetch_index_after;
+    reg  [13:0] burst_fetch_base;
     reg         fetch_status;
     reg  [1:0]  fetch_status_pipe;
-    reg  [4:0]  fetch_index_pipe [0:1];
-    reg  [3:0]  fetch_pulse_pipe [0:1];
+    reg  [1:0]  fetch_half_pipe;
+    reg  [1:0]  fetch_kept_pipe;
 
     wire        job_request = job_active && !job_wait;
     // The end of a tile write is registered, so that the controller's idle
@@ -172,16 +173,17 @@ module capture_ring #(
 
     // The tile buffers have one more output register, next to the RAMs, so
     // their address runs one fetch ahead. Fetches within a burst are in order.
-    assign tile_read_address = {job_buffer, fetch ? fetch_index_after : fetch_index};
+    // The first address of a burst comes straight from the offer, in the
+    // cycle in which the controller reports it taken.
+    assign tile_read_address = {job_buffer, burst_taken ? burst_fetch_base[12:0] :
+                                            fetch ? fetch_index_after : fetch_index};
     assign status_read_address = {job_buffer, fetch_index[6:0]};
 
     // mask dropped pulses and build status words on the way out of the RAMs
-    wire [3:0]  status_pulse = fetch_index_pipe[1][4:1];
-    wire [15:0] seq_half = fetch_index_pipe[1][0] ? {4'd0, job_seq[27:16]} : job_seq[15:0];
-    wire [15:0] status_low = job_kept[status_pulse] ? status_read_data : 16'h0010;
-    wire        data_kept = job_kept[fetch_pulse_pipe[1]];
+    wire [15:0] seq_half = fetch_half_pipe[1] ? {4'd0, job_seq[27:16]} : job_seq[15:0];
+    wire [15:0] status_low = fetch_kept_pipe[1] ? status_read_data : 16'h0010;
     assign fetch_data = fetch_status_pipe[1] ? {seq_half, status_low} :
-                        (data_kept ? tile_read_data : 32'd0);
+                        (fetch_kept_pipe[1] ? tile_read_data : 32'd0);
 
     // ------------------------------------------------------------------
     // window job
@@ -273,10 +275,14 @@ module capture_ring #(
     wire        download_request = download_state == DOWNLOAD_TILES && staging_empty &&
                                    capture == CAPTURE_FROZEN && !usb_cross_rst;
 
-    // The tile count moves only at a grant, and the next grant is at least
-    // three cycles later, so the last-tile compare can be registered.
-    always @(posedge clk)
+    // The tile and part counts move only at a grant, and the next grant is at
+    // least three cycles later, so what they select can be registered.
+    reg  [9:0]  burst_words;
+
+    always @(posedge clk) begin
         download_last <= download_tile + 11'd1 == capture_size;
+        burst_words <= download_part == 5'd0 ? 10'd128 : 10'd512;
+    end
     wire [31:0] total_words = {8'd0, capture_size, 13'd0} + {14'd0, capture_size, 7'd0};
 
     reg  [31:0] header_word;
@@ -303,7 +309,8 @@ module capture_ring #(
     // arbiter: tile writes first, then windows, then the download
 
     // The next burst waits in a register, and is chosen only while that
-    // register is empty, so the controller's accept never reaches a choice.
+    // register is empty. The controller reports a taken offer one cycle
+    // later, and takes no offer in the cycle after it took one.
     // The choice reads the requests of the cycle before. Two loads are always
     // three cycles apart, and a request can only fall between loads by a grant,
     // except a window start when a tile write ends, which is held off here.
@@ -312,8 +319,6 @@ module capture_ring #(
     localparam [1:0] SOURCE_DOWNLOAD = 2'd2;
 
     reg  [1:0]  burst_source;
-    reg  [13:0] burst_fetch_base;
-    wire        accept = burst_ready && burst_valid;
     wire        load = controller_ready && !burst_valid;
     reg         job_asks;
     reg         window_asks;
@@ -333,7 +338,7 @@ module capture_ring #(
             burst_valid <= 1'b0;
         end else if (load) begin
             burst_valid <= job_asks || window_asks || (download_asks && !usb_cross_rst);
-        end else if (accept) begin
+        end else if (burst_taken) begin
             burst_valid <= 1'b0;
         end
         // The offer is loaded whenever it is empty, and holds the download's
@@ -409,7 +414,7 @@ module capture_ring #(
     // Decide one cycle ahead, so that the ring updates read only registers.
     // No tile write can end in the cycle after a decision, because a trigger
     // waits through the last burst and a request through the job's last cycle.
-    wire        trigger_due = trigger_pending && !job_done && !(job_active && job_accepted) &&
+    wire        trigger_due = trigger_pending && !job_done && !(job_active && job_wait) &&
                               settle == 3'd0;
     wire        request_due = request_pending && !job_done && !job_ending && !trigger_due;
 
@@ -512,7 +517,7 @@ module capture_ring #(
                 if (job_part[4])
                     job_wait <= 1'b1;
             end
-            if (accept && burst_source == SOURCE_JOB && job_wait)
+            if (burst_taken && burst_source == SOURCE_JOB && job_wait)
                 job_accepted <= 1'b1;
 
             // finish a tile write and move the ring on
@@ -616,7 +621,7 @@ module capture_ring #(
 
     // write data fetch for tile writes
     always @(posedge clk) begin
-        if (accept && burst_source == SOURCE_JOB) begin
+        if (burst_taken && burst_source == SOURCE_JOB) begin
             fetch_index <= burst_fetch_base[12:0];
             fetch_index_after <= burst_fetch_base[12:0] + 13'd1;
             fetch_status <= burst_fetch_base[13];
@@ -625,10 +630,9 @@ module capture_ring #(
             fetch_index_after <= fetch_index_after + 13'd1;
         end
         fetch_status_pipe <= {fetch_status_pipe[0], fetch_status};
-        fetch_index_pipe[0] <= {fetch_index[6:3], fetch_index[0]};
-        fetch_index_pipe[1] <= fetch_index_pipe[0];
-        fetch_pulse_pipe[0] <= fetch_index[3:0];
-        fetch_pulse_pipe[1] <= fetch_pulse_pipe[0];
+        fetch_half_pipe <= {fetch_half_pipe[0], fetch_index[0]};
+        fetch_kept_pipe <= {fetch_kept_pipe[0],
+                            job_kept[fetch_status ? fetch_index[6:3] : fetch_index[3:0]]};
     end
 
     // ring position, capture and settings, all in clk_sdram
@@ -752,8 +756,7 @@ module capture_ring #(
             end
 
             if (grant_download) begin
-                outstanding <= outstanding + (download_part == 5'd0 ? 10'd128 : 10'd512) -
-                               {9'd0, read_valid && read_tag[8]};
+                outstanding <= outstanding + burst_words - {9'd0, read_valid && read_tag[8]};
                 if (download_part == 5'd16) begin
                     download_part <= 5'd0;
                     download_tile <= download_tile + 11'd1;

@@ -208,7 +208,7 @@ module corner_turn #(
     wire        controller_ready;
     wire        controller_idle;
     wire        burst_valid;
-    wire        burst_ready;
+    wire        burst_taken;
     wire        burst_write;
     wire [1:0]  burst_bank;
     wire [12:0] burst_row;
@@ -250,7 +250,7 @@ module corner_turn #(
         .capture_frozen(ring_frozen), .trigger_ignored(ring_ignored),
         .download_dropped(ring_dropped),
         .controller_ready(controller_ready), .controller_idle(controller_idle),
-        .burst_valid(burst_valid), .burst_ready(burst_ready), .burst_write(burst_write),
+        .burst_valid(burst_valid), .burst_taken(burst_taken), .burst_write(burst_write),
         .burst_bank(burst_bank), .burst_row(burst_row), .burst_column(burst_column),
         .burst_length(burst_length), .burst_tag(burst_tag),
         .fetch(fetch), .fetch_data(fetch_data),
@@ -261,7 +261,7 @@ module corner_turn #(
         .READ_LATENCY(READ_LATENCY), .INIT_CYCLES(INIT_CYCLES), .REFRESH_CYCLES(REFRESH_CYCLES)
     ) controller (
         .clk(clk_sdram), .rst(rst_sdram), .ready(controller_ready), .idle(controller_idle),
-        .burst_valid(burst_valid), .burst_ready(burst_ready), .burst_write(burst_write),
+        .burst_valid(burst_valid), .burst_taken(burst_taken), .burst_write(burst_write),
         .burst_bank(burst_bank), .burst_row(burst_row), .burst_column(burst_column),
         .burst_length(burst_length), .burst_tag(burst_tag),
         .fetch(fetch), .fetch_data(fetch_data),

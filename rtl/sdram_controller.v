@@ -11,7 +11,7 @@ module sdram_controller #(
     output wire        idle,
 
     input  wire        burst_valid,
-    output wire        burst_ready,
+    output reg         burst_taken,
     input  wire        burst_write,
     input  wire [1:0]  burst_bank,
     input  wire [12:0] burst_row,
@@ -184,9 +184,9 @@ module sdram_controller #(
     reg [STAGES:1] return_valid;
     reg [8:0]  return_tag [1:STAGES];
 
-    assign burst_ready = ready && op == OP_NONE && refresh_owed == 4'd0 && offer_seen;
-    assign idle = op == OP_NONE;
+    wire       burst_ready = ready && op == OP_NONE && refresh_owed == 4'd0 && offer_seen;
     wire       start_burst = burst_ready && burst_valid;
+    assign idle = op == OP_NONE;
 
     // choose one command
     wire       data_ok = !op_write || (turn_zero && fetch_count != 3'd0);
@@ -310,6 +310,7 @@ module sdram_controller #(
     // no command in the cycle it is taken, so its bank's timers only count down.
     always @(posedge clk) begin
         offer_seen <= !rst && burst_valid && !start_burst;
+        burst_taken <= !rst && start_burst;
         offer_hit <= bank_open[burst_bank] && bank_row[burst_bank] == burst_row;
         if (start_burst) begin
             op_open <= bank_open[burst_bank];

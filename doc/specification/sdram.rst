@@ -95,8 +95,8 @@ tile. The defaults (782 and 781) give 1,563 tiles, one second either side at
 The ring decides to take a trigger or a control request in one cycle and
 updates its state with it in the next, so that the decision reads registered
 flags only. A trigger is decided at the earliest five cycles after the last end
-of a tile write or the last decided control request, and never during the
-status burst that ends a tile write. A control request is decided only when no
+of a tile write or the last decided control request, and never from the grant
+of the status burst that ends a tile write until that tile write has ended. A control request is decided only when no
 tile write ends in that cycle or the next, and a trigger goes first when both
 are due. No tile write can therefore end between a decision and its update, and
 the model must count a trigger against the tiles finished when the ring takes
@@ -146,16 +146,16 @@ SDRAM controller
 The controller issues one command per ``clk_sdram`` cycle, with a burst length
 of 1 and CAS latency 3 (mode word ``0x030``). A read or write of ``n`` words is
 ``n`` column commands in consecutive cycles. The arbiter offers one burst at a
-time, tile writes first, then window reads, then the download. It holds the
-offer in a register and chooses the next burst only while that register is
-empty, which is in the cycle after the controller took the previous burst.
-Every burst keeps the controller busy for at least 16 cycles, so the later
-choice costs no SDRAM cycle. The choice reads request flags registered in the
-cycle before, so a tile write, window or download is served at the earliest one
-cycle after it asks, and a download burst one cycle after the staging buffer
-has become empty. The controller takes an offer one cycle after it appears,
-because it compares the offered row with its bank's open row in that cycle. Tile writes and
-downloads move one 512-word row (or one 128-word status block) per burst.
+time, tile writes first, then window reads, then the download. The offer waits
+in a register. The controller takes it at the earliest one cycle after it
+appears, because it compares the offered row with its bank's open row in that
+cycle, and reports it taken one cycle later. Only then does the arbiter choose
+the next burst, from request flags registered in the cycle before, so a tile
+write, window or download is served at the earliest one cycle after it asks,
+and a download burst one cycle after the staging buffer has become empty. Every
+burst keeps the controller busy for at least 16 cycles, so these steps cost no
+SDRAM cycle while work is waiting. Tile writes and downloads move one 512-word
+row (or one 128-word status block) per burst.
 
 A bank table holds the open row of every bank. A burst whose row is open starts
 its column commands at once. This is the only bypass. Otherwise the bank is
