@@ -258,10 +258,13 @@ controller's tile writes, the window reader, trigger, freeze, download,
 release and a reset of each domain at any point. It leaves out the FFT input
 buffer handshake, which is a two-buffer ping-pong tested in the RTL, and it
 takes a reset as one atomic step, which holds because every reset lasts
-longer than the synchronizers. The pipeline model (``sdram_pipeline.m``) has
-four banks of two rows, bursts of one or two words and the real timing
-figures, and checks every command against the device rules, the order of read
-data and a bound of 24 cycles on every wait.
+longer than the synchronizers. It splits every trigger and release into a
+decision, which fixes the capture bounds, and a later update, as the ring does.
+The pipeline model (``sdram_pipeline.m``) has four banks of two rows, bursts of
+one or two words and the real timing figures, and checks every command against
+the device rules, the order of read data and a bound of 24 cycles on every
+wait. It also keeps the issue flags of the operation's bank as the controller
+does, and checks them against the bank table before every command.
 
 Each design rule below was switched off once to see its counterexample.
 
@@ -293,6 +296,15 @@ Each design rule below was switched off once to see its counterexample.
    * - A WRITE right after a READ drives DQ while the device returns data.
      - WRITE waits 5 cycles after a READ.
      - Every window read followed by a tile write.
+   * - A tile write ends between the decision on a trigger and its update, and
+       the pre-trigger tiles no longer end at the last tile written.
+     - No tile write ends between a decision and its update.
+     - A trigger or control request applied in the cycle a tile write ends fails
+       the co-simulation.
+   * - The precharge flag of the operation's bank misses a WRITE and differs
+       from the bank table.
+     - The flags follow every command to the operation's bank.
+     - Every SDRAM command checked against the pin model.
 
 Clearing the table at a crossing reset found nothing on its own, since the
 first tile after a reset always starts a new sequence and clears it. Two

@@ -4,8 +4,8 @@ Both Murphi models were run with `make model` (rumur 2025.02.02, generated C com
 
 | Model | Result | States | Rules fired | Time |
 |---|---|---|---|---|
-| `ring.m` | no error | 9,817,392 | 92,334,360 | 76 s |
-| `sdram_pipeline.m` | no error | 930,092 | 2,489,144 | 12 s |
+| `ring.m` | no error | 48,305,856 | 385,461,432 | 174 s |
+| `sdram_pipeline.m` | no error | 930,092 | 2,489,144 | 6 s |
 
 ## Ring model
 
@@ -26,8 +26,11 @@ With the handshake still in, the six-slot model passed 50 million states in 180 
 | `HISTORY_ON_RELEASE` | pre-trigger tile is stale | 450 | 0 s |
 | `CAPTURE_LIMIT` 3 instead of 2 | window reads an overwritten tile | 3,749,567 | 31 s |
 | `CLEAR_RECENT_ON_RESET` | none (10,874,112 states, 62 s) | | |
+| `NO_TILE_END_AFTER_DECISION` | pre-trigger tiles do not end at the last tile written | 10,621 | 0 s |
 
-The last row is not a failure of the check. After a reset the first tile always starts a new sequence, which clears the table anyway. The RTL clears it on the reset as well.
+The ring model splits each trigger and release into a decision, which fixes the capture bounds, and an update, as the ring does since it decides one cycle ahead. The rule `NO_TILE_END_AFTER_DECISION` keeps a tile write from ending in between. This made the model five times larger. Every other row of the table was run before that change, when the passing model had 9,817,392 states and took 76 s, and was not run again.
+
+The `CLEAR_RECENT_ON_RESET` row is not a failure of the check. After a reset the first tile always starts a new sequence, which clears the table anyway. The RTL clears it on the reset as well.
 
 The first run with the table cleared only on a reset found a real aliasing case: with short sequence numbers an old entry matched again after skipped tiles. Clearing the table at every sequence gap fixed it, and the RTL now needs no stored sequence number in the table.
 
@@ -38,6 +41,9 @@ The first run with the table cleared only on a reset found a real aliasing case:
 | `CHECK_TRAS` | tRAS | 43 | 0 s |
 | `CHECK_TURNAROUND` | write drives DQ against read data | 1,210 | 0 s |
 | `CHECK_ROW` | column command to the wrong row | 40 | 0 s |
+| `OP_FLAGS_SEE_WRITES` | issue flags differ from the bank table | 16,761 | 0 s |
+
+The pipeline model keeps the flags of the operation's bank as the controller does (open, row hit and three timer flags), updates them from the old counts and the command, and checks them against the bank table before every command. The state count is unchanged, because correct flags are functions of the state.
 
 The first pipeline run failed on its own order check, which had assumed that read data comes back numbered within a burst. The check was rewritten to number every read in issue order. Two banks gave 36,700 states and four banks 930,092, so the final model uses four.
 

@@ -66,3 +66,100 @@ Info: Max frequency for clock    'clk_usb': 190.44 MHz (PASS at 133.01 MHz)
 ## Not checked
 
 Only seed 1 was run. Hold was not looked at out of context, and the paths between the clocks are not constrained here. They are crossings that the top-level run must list and bound. Every change above was followed by the full co-simulation (`make cosim-sdram`, 9 passed, 0 failed), which compares tiles, windows and downloads word for word with the model and checks every SDRAM command against the pin model.
+
+## Closing clk_sdram on four seeds
+
+After the status outputs were added, `clk_sdram` missed 133 MHz on every seed. A rerun of that tree with `make ooc-sdram-seeds`, which places and routes seeds 1 to 4 side by side from one synthesis, gave the figures in the first row below. Seeds 2 to 4 repeat the earlier record exactly. Seed 1 gave 112.96 MHz where the record has 120.16 MHz, and the cause of that difference was not found.
+
+Each seed failed on a different path, and every path was request logic that drives clock enables or a burst multiplexer:
+
+```
+seed 1  ring.job_done -> trigger_pending -> take_request -> capture, post_left enables   8.85 ns
+seed 2  ring.stage_count -> staging_empty -> grant_download -> burst_valid -> burst_column   8.36 ns
+seed 3  ring.window_step -> window start check -> grant_window -> take-over enables        8.17 ns
+seed 4  ring.stage_count -> staging_empty -> grant_download -> burst_valid -> burst_column   9.16 ns
+```
+
+The cuts below were made one at a time, each after reading the critical paths of all four seeds. Every step passed `make cosim-sdram` (10 passed, 0 failed), which compares tiles, windows and downloads word for word with the model and checks every SDRAM command against the pin model.
+
+1. The ring decides to take a trigger or a control request one cycle ahead and applies it in the next cycle from a registered strobe. A control request is no longer decided in the last cycle of a tile write, so no tile write can end between a decision and its update. The settle count restarts at the decision. This changes the event order that `ring.m` checks, so the specification, then the ring model, then the RTL were changed in that order (see the model checks below). The arbiter now chooses a burst only while its offer register is empty, so the controller's accept no longer reaches the choice, and a newer interval takes over at a window boundary without a grant in the same cycle. The window start check became a registered flag per buffer. The controller keeps the open, row-hit and timer flags of its operation's bank in registers, and compares the offered row with the open row while the offer waits, taking the offer one cycle after it appears. The power-up step ends are compared one cycle ahead.
+2. The window tap slots turn round so that the slot of the tap in turn is always entry 0, which replaces an 8:1 multiplexer of 11-bit slots. The download's last-tile compare is registered. The controller's per-bank zero and below-2 flags come from the old counts and the command, beside the counts, so no compare follows the issue decision.
+3. The arbiter reads request flags registered in the cycle before. Two loads of the offer are at least three cycles apart, and a request can only fall between loads by a grant, except a window start when a tile write ends, which is held off.
+4. The tile sequence increment is registered before its compare. The tile buffer read data was the worst path on seed 4 and in a timing report of seed 1. The RAM sat at column 10 and its output register at column 45, so 2.45 ns of routing followed the 5.05 ns clock-to-output of the block RAM. The read data is now registered twice, and the read address runs one fetch ahead to keep the latency that the controller expects.
+5. The kept-pulse selection of the tile fetch and the download burst size are registered. The controller reports a taken offer one cycle later, since its accept crossed from the controller to the ring placement on seed 4 with 6.7 ns of routing. The trigger hold now starts at the grant of the status burst rather than at its accept.
+
+| Step | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| before (rerun) | 112.96 MHz | 119.66 MHz | 122.37 MHz | 109.17 MHz |
+| ring decisions one cycle ahead, offer chosen when empty, window start flag | 119.86 MHz | 137.59 MHz | 124.83 MHz | 132.91 MHz |
+| bank flags and offer row compare in the controller, power-up compare (end of 1) | 131.04 MHz | 132.24 MHz | 134.63 MHz | 136.86 MHz |
+| tap slots, last-tile compare, timer flags (2) | 138.52 MHz | 122.37 MHz | 136.99 MHz | 125.87 MHz |
+| registered request flags (3) | 134.55 MHz | 136.35 MHz | 134.44 MHz | 133.42 MHz |
+| sequence compare, tile read stage (4) | 140.59 MHz | 139.51 MHz | 139.35 MHz | 140.43 MHz |
+| kept flag, burst size only | 145.37 MHz | 136.26 MHz | 145.01 MHz | 121.62 MHz |
+| taken offer reported a cycle later (5, final) | **144.78 MHz** | **146.71 MHz** | **147.10 MHz** | **142.03 MHz** |
+
+The figures are `clk_sdram` at 133 MHz. A row with a miss shows the path it uncovered, which the next row cut. With the final RTL every seed meets every clock:
+
+| Seed | clk_sdram (133) | clk_sample (85) | clk_usb (133) |
+|---|---|---|---|
+| 1 | 144.78 MHz | 129.74 MHz | 189.79 MHz |
+| 2 | 146.71 MHz | 137.80 MHz | 195.20 MHz |
+| 3 | 147.10 MHz | 133.58 MHz | 198.49 MHz |
+| 4 | 142.03 MHz | 132.22 MHz | 184.54 MHz |
+
+```
+Info: Max frequency for clock  'clk_sdram': 144.78 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_sample': 129.74 MHz (PASS at 85.01 MHz)
+Info: Max frequency for clock    'clk_usb': 189.79 MHz (PASS at 133.01 MHz)
+seeds meeting every clock: 1 2 3 4
+```
+
+The worst remaining paths are 6.8 to 7.0 ns against 7.52 ns: the download part count into the burst row on seeds 1 and 4, the pre-trigger bound into `post_now` on seed 2, and the offered bank into the controller's row compare on seed 3.
+
+### Tile buffer read address and data
+
+A detailed timing report (`--detailed-timing-report`) of the final netlist gives the arrival times below for the 32 tile buffer RAMs. The read address reaches every RAM with about 2.6 ns to spare, so it was not replicated. It passes one LUT that picks the offer's first address, the next address or the current one. The read data now leaves each RAM into a register with one load, and the second register takes the long route.
+
+| Seed | Address at RAM | RAM to first register | First to second register |
+|---|---|---|---|
+| 1 | 4.71 ns | 6.19 ns | 2.51 ns |
+| 2 | 4.80 ns | 5.97 ns | 2.71 ns |
+| 3 | 4.73 ns | 6.04 ns | 2.55 ns |
+| 4 | 4.88 ns | 6.18 ns | 2.47 ns |
+
+Out of context the RAMs sit close together. In the whole design they spread over many columns, and the address may then need a copy of its sources per group of RAMs, with the tile buffer split into four memories of eight bits.
+
+### Resources
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 (yosys) | 2,199 | 2,330 |
+| CCU2C | 344 | 341 |
+| TRELLIS_DPR16X4 | 16 | 16 |
+| TRELLIS_FF | 2,711 | 2,799 |
+| TRELLIS_COMB (nextpnr) | 3,195 | 3,316 |
+| DP16KD | 35 | 35 |
+| MULT18X18D | 0 | 0 |
+
+### Model checks
+
+The ring model now splits each trigger and release into a decision, which fixes the capture bounds from the state of that moment, and an update. A new rule, `NO_TILE_END_AFTER_DECISION`, keeps a tile write from ending in between, and two new assertions check that the pre-trigger tiles end at the last tile written and that a frozen capture ends at its last post-trigger tile. The pipeline model keeps the controller's flags of the operation's bank and checks them against the bank table before every command. Its state count did not change, because the flags are functions of the state when they are right.
+
+| Model | Result | States | Rules fired | Time |
+|---|---|---|---|---|
+| `ring.m` before | no error | 9,817,392 | 92,334,360 | 76 s |
+| `ring.m` after | no error | 48,305,856 | 385,461,432 | 174 s |
+| `ring.m`, `NO_TILE_END_AFTER_DECISION` off | pre-trigger tiles do not end at the last tile written | 10,621 | 42,080 | 0 s |
+| `sdram_pipeline.m` after | no error | 930,092 | 2,489,144 | 6 s |
+| `sdram_pipeline.m`, `OP_FLAGS_SEE_WRITES` off | issue flags differ from the bank table | 16,761 | 18,605 | 0 s |
+
+The ring model grew five times and now takes about 60% of the five-minute limit with other jobs on the machine.
+
+### Checks seen to fail
+
+The co-simulation now fails if a trigger or control request is applied in the cycle in which a tile write ends. With the last-cycle exclusion removed from the request decision it failed four of its ten phases (`trigger or control request applied as a tile write ends`). With the tile read address no longer one fetch ahead it failed every tile (`6144 words differ`). `make ooc-sdram-seeds` failed on the first cut, which met the target on seed 2 only. Each fault was removed again.
+
+### Not checked
+
+Hold was not looked at out of context, and the paths between the clocks are not constrained here. The whole design was not placed and routed with these changes, so the effect on the grade 8 and grade 7 figures of `clk_sdram` at the top level is not known. The new arbiter timing adds two cycles of latency from an idle controller to its first command. The load is unchanged, because the co-simulation at 12.5 kHz (`TB_LOAD=1`) still measures the controller busy in 37.6% of its cycles over four intervals, with 2,048 windows and no failure.
