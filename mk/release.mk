@@ -75,6 +75,7 @@ NETLIST_DIR := $(RELEASE_BUILD)/netlist
 NETLIST := $(NETLIST_DIR)/flow_monitor_top_netlist.v
 NETLIST_TB := $(NETLIST_DIR)/tb/Vflow_monitor_top
 NETLIST_TIMEOUT ?= 3600
+NETLIST_JOBS ?= 12
 ECP5_CELLS := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_sim.v
 NETLIST_PRIMITIVES := tb/release/primitives/dp16kd.v tb/release/primitives/mult18x18d.v \
     tb/release/primitives/trellis_io.v
@@ -86,6 +87,10 @@ $(NETLIST): $(BUILD)/top/flow_monitor_top.json
 	@echo "== write the netlist of $(TOP)"
 	$(YOSYS) -q -p "read_json $<; write_verilog -noattr $@"
 
+# The model of the netlist is about 300 MB of C++, which takes most of an
+# hour to compile at -O2, so its slow-path code is compiled at -O0 and the
+# rest at -O1.
+#
 # The block RAM, multiplier and I/O buffer models come before the cell
 # library, whose DP16KD is an empty black box, and Verilator keeps the first
 # of two declarations of a module. NO_INCLUDES leaves out the library's I/O cells,
@@ -94,10 +99,11 @@ $(NETLIST_TB): $(NETLIST) $(NETLIST_PRIMITIVES) $(NETLIST_TB_SOURCES) tb/top/top
 	@echo "== build top-level testbench on the netlist"
 	@test -f $(ECP5_CELLS) || { echo "netlist-smoke: FAIL no cell library $(ECP5_CELLS)"; exit 1; }
 	@mkdir -p $(dir $@)
-	$(VERILATOR) --cc --exe --build --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	$(VERILATOR) --cc --exe --build --timing -j $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
 	    --timescale 1ps/1ps --pins-inout-enables +define+NO_INCLUDES -I$(dir $(ECP5_CELLS)) \
 	    --top-module $(TOP) -Mdir $(dir $@) -o Vflow_monitor_top \
-	    -CFLAGS "-O2 -I$(CURDIR)/model -I$(CURDIR)/tb -I$(CURDIR)/tb/top -I$(CURDIR)/scenario" \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	    -CFLAGS "-I$(CURDIR)/model -I$(CURDIR)/tb -I$(CURDIR)/tb/top -I$(CURDIR)/scenario" \
 	    -LDFLAGS "$(abspath $(BUILD)/libflowmodel.a)" \
 	    tb/top/top.vlt $(NETLIST) $(NETLIST_PRIMITIVES) $(ECP5_CELLS) $(PRIMITIVE_MODELS) \
 	    $(abspath $(NETLIST_TB_SOURCES) $(TOP_TB_MODELS)) > $(dir $@)build.log 2>&1 || \
