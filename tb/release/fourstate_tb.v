@@ -10,9 +10,10 @@ module fourstate_tb;
     localparam real AUDIO_PERIOD = 1.0e6 / 12.288;
 
     // clk_sample cycles after the last domain reset ends before the check
-    // starts, and the checked time
+    // starts, and the checked time, which covers the SDRAM power-up wait of
+    // 200 us and the first refreshes
     localparam integer SETTLE_CYCLES = 64;
-    localparam real CHECK_TIME = 100.0e6;
+    localparam real CHECK_TIME = 250.0e6;
     localparam real RESET_TIMEOUT = 200.0e6;
 
     reg        sample_clk = 1'b0;
@@ -102,11 +103,11 @@ module fourstate_tb;
     end
 
     // Checked ports
-    wire [30:0] control = {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+    wire [29:0] control = {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
                            sdram_dqm, usb_wr_n, usb_rd_n, usb_oe_n, usb_siwu_n, usb_reset_n,
                            i2s_bclk, i2s_lrclk, flash_cs_n, adc_spi_sclk, adc_spi_cs_n,
                            reconfig_n, status_led, usb_wakeup_n, usb_gpio, adc_spi_sdio};
-    wire [151:0] data = {dac0_data, dac1_data, dac2_data, dac3_data, dac4_data, dac5_data, dac6_data,
+    wire [135:0] data = {dac0_data, dac1_data, dac2_data, dac3_data, dac4_data, dac5_data, dac6_data,
                          dac7_data, sdram_ba, sdram_a, i2s_data, flash_mosi};
 
     reg     checking = 1'b0;
@@ -185,11 +186,16 @@ module fourstate_tb;
 
     // Count activity, so an idle run shows
     integer sdram_commands = 0;
+    integer sdram_refreshes = 0;
     integer audio_frames = 0;
 
     always @(posedge sdram_clk)
-        if (checking && sdram_cs_n === 1'b0)
+        if (checking && sdram_cs_n === 1'b0 && {sdram_ras_n, sdram_cas_n, sdram_we_n} !== 3'b111)
             sdram_commands = sdram_commands + 1;
+
+    always @(posedge sdram_clk)
+        if (checking && sdram_cs_n === 1'b0 && {sdram_ras_n, sdram_cas_n, sdram_we_n} === 3'b001)
+            sdram_refreshes = sdram_refreshes + 1;
 
     always @(posedge i2s_lrclk)
         if (checking)
@@ -218,7 +224,7 @@ module fourstate_tb;
 
         for (cycle = 0; cycle < SETTLE_CYCLES; cycle = cycle + 1)
             @(posedge dut.clk_sample);
-        $display("fourstate: checking %0d control bits from %0.3f us", 31, $realtime * 1.0e-6);
+        $display("fourstate: checking %0d control bits from %0.3f us", $bits(control), $realtime * 1.0e-6);
         checking = 1'b1;
 
         for (cycle = 1; cycle <= 10; cycle = cycle + 1) begin
@@ -227,8 +233,8 @@ module fourstate_tb;
                      CHECK_TIME / 10.0 * cycle * 1.0e-6, unknown_control);
         end
         checking = 1'b0;
-        $display("fourstate: %0d SDRAM commands and %0d I2S frames while checking", sdram_commands,
-                 audio_frames);
+        $display("fourstate: %0d SDRAM commands other than NOP (%0d refreshes) and %0d I2S frames while checking",
+                 sdram_commands, sdram_refreshes, audio_frames);
 
         if (dut.rst_sample !== 1'b0 || dut.rst_sdram !== 1'b0 || dut.rst_usb !== 1'b0 ||
             dut.rst_audio !== 1'b0) begin
