@@ -1,0 +1,57 @@
+# Routed netlist dump for the crossing check
+
+# Run by nextpnr-ecp5, either through --run on the routed JSON that --write
+# left or through --post-route in the flow. Writes every cell with its
+# connections and every net with the routed delay to each of its users, which
+# flow/crossings.py reads. getNetinfoRouteDelay walks the bound pips of a
+# routed net, so a net without routing is marked and the check refuses it.
+
+import json
+import os
+
+output = os.environ.get("CROSSINGS_DUMP", "crossings_dump.json")
+
+# Keep the configuration that decides clocks, enables and register modes
+skipped_params = ("INITVAL", "INIT")
+
+cells = {}
+for name, cell in ctx.cells:
+    ports = {}
+    for port_name, port in cell.ports:
+        if port.net is not None:
+            ports[port_name] = port.net.name
+    params = {}
+    for key, value in cell.params:
+        if not key.startswith(skipped_params):
+            params[key] = str(value)
+    source = ""
+    for key, value in cell.attrs:
+        if key == "src":
+            source = str(value)
+    location = None
+    if cell.bel is not None:
+        bel = ctx.getBelLocation(cell.bel)
+        location = [bel.x, bel.y, bel.z]
+    cells[name] = {"type": cell.type, "ports": ports, "params": params, "src": source, "bel": location}
+print(f"crossings_dump: {len(cells)} cells")
+
+# Record the routed delay of every connection
+nets = {}
+unrouted = 0
+for name, net in ctx.nets:
+    driver = None
+    if net.driver.cell is not None:
+        driver = [net.driver.cell.name, net.driver.port]
+    routed = len(net.wires) > 0
+    users = []
+    for user in net.users:
+        delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)) if routed else None
+        users.append([user.cell.name, user.port, delay])
+    if not routed and driver is not None and users:
+        unrouted += 1
+    nets[name] = {"driver": driver, "users": users, "routed": routed}
+print(f"crossings_dump: {len(nets)} nets, {unrouted} driven nets with users but no routing")
+
+with open(output, "w") as dump:
+    json.dump({"cells": cells, "nets": nets}, dump)
+print(f"crossings_dump: written to {output}")
