@@ -566,15 +566,6 @@ def main():
     return 0
 
 
-def common_prefix(group, ram):
-    shared = []
-    for left, right in zip(group.split("."), ram.split(".")):
-        if left != right:
-            break
-        shared.append(left)
-    return shared
-
-
 def chain_length(design, first):
     # stages of a synchronizer, following flip-flops of the same instance
     length = 1
