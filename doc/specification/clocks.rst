@@ -67,15 +67,80 @@ halves are asserted while either domain is in reset and released on their own
 clocks once both are out of it. The top level therefore hands every unit its
 domain resets only.
 
-=======================  ===============================================  ========================
-Crossing                 Carried over it                                  Owner
-=======================  ===============================================  ========================
-ADC and sample           sample FIFO, control and status handshakes       ``adc_receiver``
-sample and SDRAM         tile buffers, FFT input buffer, trigger toggle   ``corner_turn``
-SDRAM and USB            capture download FIFO and capture control        ``corner_turn``
-USB and sample           register bus, four-phase handshake               ``host_bridge``
-audio and sample         audio request and answer                         ``audio_output``
-=======================  ===============================================  ========================
+================  ===========================================================  ==================
+Crossing          Carried over it                                              Owner
+================  ===========================================================  ==================
+ADC and sample    sample FIFO storage read behind the Gray write pointer       ``adc_receiver``,
+                  (``fifo.sync_write_pointer``), flush request and             one per ADC
+                  acknowledge, slip toggle (``fifo.receive_slip``), control
+                  word (67 bits) and status word (96 bits) on four-phase
+                  handshakes (``control_crossing``, ``status_crossing``),
+                  receiver and crossing resets
+sample and SDRAM  tile and status buffers handed over by the full toggles      ``corner_turn``
+                  (``ring.tile_crossing``) and freed by the written toggles
+                  (``writer.crossing``), each tile's sequence number and kept
+                  flags, FFT input windows with their ready and consumed
+                  toggles, interval and slots, trigger toggle, capture
+                  control request and status snapshot
+                  (``registers.request_*``, ``ring.snapshot_*``), controller
+                  and ring levels (``status_sync``), ignored and dropped
+                  toggles, crossing reset
+SDRAM and USB     capture download FIFO with Gray write and read pointers      ``corner_turn``
+                  (``download_fifo``), crossing reset
+USB and sample    register access (53 bits) and answer (34 bits) on a          ``host_bridge``
+                  four-phase handshake (``crossing``), crossing reset
+audio and sample  request, answer and missed toggles, the sixteen answer       ``audio_output``
+                  words (256 bits), crossing reset
+PLL lock and      lock into every domain reset and ``lock_sync``, and the      ``clock_reset``
+reset requests    reset requests of ``clk_sample`` into the resets of
+                  ``clk_sdram``, ``clk_usb``, ``clk_audio`` and both ADCs
+``flash_miso``    SPI data into ``clk_usb``, sampled one cycle after the SPI   ``host_bridge``
+                  clock edge that ``clk_usb`` makes
+================  ===========================================================  ==================
+
+The ADC lanes, ``sdram_dq``, ``usb_data``, ``usb_be`` and the two USB flags are
+captured by I/O cell registers of the clock that their budget below names, and
+are not crossings.
+
+``flow/crossings.py`` checks the routed design against this table. Run
+``make crossings`` after ``make pnr`` (``CROSSINGS_RUN`` names another run
+folder, and ``CROSSINGS_GRADE`` its speed grade). It reloads the routed JSON in
+nextpnr, takes the routed delay of every connection, and finds every
+flip-flop, I/O register and RAM port whose data, enable or reset input is
+reached from another clock or a pin through logic only. A data input is
+accepted without a declaration only where it is the first stage of a
+``sync_bits`` chain fed straight from a register, and a reset input only where
+it drives a ``reset_sync`` chain. Every other crossing must be declared in
+``flow/crossings_allow.txt`` with its kind, its qualifying register and a
+one-line reason, and a declared handshake fails unless its qualifier drives
+the capturing register's enable or data logic. Each synchronized crossing is
+bounded as follows, with T the period of the clock named:
+
+=====================  ==========================================================
+Kind                   Bound on the routed delay, clock-to-q included
+=====================  ==========================================================
+level or toggle        T of the destination, so that the level is taken within the
+                       latency that the unit states, one sampling cycle included
+reset synchronizer     T of the destination, so that the release reaches every
+                       stage of the chain in the same cycle
+Gray pointer           T of the faster clock, for every bit and for the skew
+                       between the bits, so that at most one bit is in flight
+                       when the pointer is sampled
+handshake word         N × T of the destination, where N counts the destination
+                       registers from the request's first stage to the qualifier
+                       (2 for ``sync_bits``, 3 for a toggle receiver, 4 with one
+                       more register such as ``ring.queued``), because the word is
+                       launched no later than the request
+RAM read               N × T of the destination after the declared
+                       synchronizer, over the LUT read and the route to the
+                       register (inside a block RAM the path is not measured)
+=====================  ==========================================================
+
+The check fails on an undeclared crossing, a LUT between a source register and
+a first stage, a first stage that feeds anything but the second stage, a bound
+exceeded, a declaration that matches nothing, and any part of its input that it
+cannot read. ``make crossings-faults`` plants four such faults in copies of the
+inputs and passes only if each of them fails.
 
 The table below gives what a reset of one domain alone does to the others.
 The details of each unit are in its own section.
