@@ -117,6 +117,22 @@ seeds meeting every clock: 1 2 3 4
 
 The worst remaining paths are 6.8 to 7.0 ns against 7.52 ns: the download part count into the burst row on seeds 1 and 4, the pre-trigger bound into `post_now` on seed 2, and the offered bank into the controller's row compare on seed 3.
 
+One more round of cuts was tried and not kept. It registered the download burst fields, the job's status row and the room left by the pre-trigger bound, kept the controller's write-data and last-column conditions as flags, and compared the FIFO room for each count of words in flight when the level is registered. It passed the co-simulation and met every clock on seeds 1 to 4, but the margin did not grow, so both versions were also placed on seeds 5 to 8:
+
+| Seed | Kept RTL | With the extra cuts |
+|---|---|---|
+| 1 | 144.78 MHz | 142.29 MHz |
+| 2 | 146.71 MHz | 135.48 MHz |
+| 3 | 147.10 MHz | 147.58 MHz |
+| 4 | 142.03 MHz | 141.10 MHz |
+| 5 | 139.88 MHz | 149.45 MHz |
+| 6 | 149.97 MHz | 131.34 MHz |
+| 7 | 144.11 MHz | 144.05 MHz |
+| 8 | 146.91 MHz | 148.35 MHz |
+| lowest, mean | 139.88, 145.2 MHz | 131.34, 142.5 MHz |
+
+The spread from one seed to the next (up to 18 MHz for one netlist) is larger than anything the extra cuts removed, which were paths of 6.8 to 7.2 ns. The kept RTL has the better lowest and mean figures, and it meets 133 MHz on all eight seeds. Its worst remaining paths are therefore set by placement more than by logic depth.
+
 ### Tile buffer read address and data
 
 A detailed timing report (`--detailed-timing-report`) of the final netlist gives the arrival times below for the 32 tile buffer RAMs. The read address reaches every RAM with about 2.6 ns to spare, so it was not replicated. It passes one LUT that picks the offer's first address, the next address or the current one. The read data now leaves each RAM into a register with one load, and the second register takes the long route.
