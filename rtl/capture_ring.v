@@ -276,7 +276,7 @@ module capture_ring #(
                                    capture == CAPTURE_FROZEN && !usb_cross_rst;
 
     // The tile and part counts move only at a grant, and the next grant is at
-    // least three cycles later, so what they select can be registered.
+    // least four cycles later, so what they select can be registered.
     reg  [9:0]  burst_words;
 
     always @(posedge clk) begin
@@ -311,9 +311,9 @@ module capture_ring #(
     // The next burst waits in a register, and is chosen only while that
     // register is empty. The controller reports a taken offer one cycle
     // later, and takes no offer in the cycle after it took one.
-    // The choice reads the requests of the cycle before. Two loads are always
-    // three cycles apart, and a request can only fall between loads by a grant,
-    // except a window start when a tile write ends, which is held off here.
+    // The choice reads the requests of the cycle before. Two loads are at
+    // least four cycles apart, and a request can only fall between loads by a
+    // grant, except a window start when a tile write ends, which is held off.
     localparam [1:0] SOURCE_JOB = 2'd0;
     localparam [1:0] SOURCE_WINDOW = 2'd1;
     localparam [1:0] SOURCE_DOWNLOAD = 2'd2;
