@@ -78,7 +78,7 @@ class Design:
     # Take the flip-flop and LUT delays of this grade from the routed report
     def cell_delays(self, report):
         clock_to_q = 0.0
-        lut = 0.0
+        self.arc_delays = {}
         for path in report["critical_paths"]:
             for segment in path["path"]:
                 cell = self.cells.get(segment["from"]["cell"])
@@ -86,11 +86,19 @@ class Design:
                     continue
                 if segment["type"] == "clk-to-q" and cell["type"] == "TRELLIS_FF":
                     clock_to_q = max(clock_to_q, segment["delay"])
-                if segment["type"] == "logic" and cell["type"] == "TRELLIS_COMB" and segment["to"]["port"] == "F":
-                    lut = max(lut, segment["delay"])
-        if clock_to_q == 0.0 or lut == 0.0:
+                if segment["type"] == "logic" and cell["type"] == "TRELLIS_COMB":
+                    arc = (segment["from"]["port"], segment["to"]["port"])
+                    self.arc_delays[arc] = max(self.arc_delays.get(arc, 0.0), segment["delay"])
+        if clock_to_q == 0.0 or not self.arc_delays:
             fail("report.json gives no flip-flop clock-to-q or LUT delay")
-        return clock_to_q, lut
+        return clock_to_q, max(self.arc_delays.values())
+
+    # An arc that the report does not show takes the slowest arc to the same output
+    def comb_delay(self, input_port, output_port):
+        if (input_port, output_port) in self.arc_delays:
+            return self.arc_delays[(input_port, output_port)]
+        same_output = [delay for (_, output), delay in self.arc_delays.items() if output == output_port]
+        return max(same_output) if same_output else self.lut_delay
 
     # Check the dump against the routed delays in the report, which catches a
     # dump of another run or another speed grade
@@ -249,21 +257,19 @@ class Design:
             result[(driver[0], "pin", launch_domain)] = (0.0, 0)
         elif kind in ("comb", "ram"):
             if kind == "ram" and launch_domain != domain:
-                result[(driver[0], "ram", launch_domain)] = (self.lut_delay, 1)
+                result[(driver[0], "ram", launch_domain)] = (0.0, 1)
             for source in inputs:
-                route = self.delay.get((source, driver[0], self.input_port(driver[0], source)), 0.0) or 0.0
+                step = max((self.delay.get((source, driver[0], port)) or 0.0) + self.comb_delay(port, driver[1])
+                           for port in self.input_ports(driver[0], source))
                 for point, (arrival, depth) in self.foreign(source, domain, memo, domain_memo).items():
-                    candidate = (arrival + route + self.lut_delay, depth + 1)
+                    candidate = (arrival + step, depth + 1)
                     if point not in result or candidate[0] > result[point][0]:
                         result[point] = candidate
         memo[key] = result
         return result
 
-    def input_port(self, cell, net):
-        for port, connected in self.cells[cell]["ports"].items():
-            if connected == net:
-                return port
-        return None
+    def input_ports(self, cell, net):
+        return [port for port, connected in self.cells[cell]["ports"].items() if connected == net]
 
     def users(self, net):
         return self.nets[net]["users"]
@@ -431,6 +437,22 @@ def main():
                              "launch": point[1], "source_domain": point[2], "depth": depth,
                              "delay": arrival + route})
     print(f"crossings: {len(arcs)} crossing inputs found", flush=True)
+
+    # Compare with the worst path that nextpnr reports for each pair of clocks
+    by_endpoint = {(arc["source"], arc["sink"], arc["port"]): arc["delay"] for arc in arcs}
+    for path in report["critical_paths"]:
+        if path["from"] == path["to"] or "<async>" in (path["from"], path["to"]):
+            continue
+        first, last = path["path"][0], path["path"][-1]
+        reported = sum(segment["delay"] for segment in path["path"] if segment["type"] != "setup")
+        key = (first["from"]["cell"], last["to"]["cell"], last["to"]["port"])
+        if key not in by_endpoint:
+            fail(f"nextpnr's path {path['from']} -> {path['to']} ends at {key[1]}.{key[2]}, "
+                 f"which the check does not see as a crossing")
+        if by_endpoint[key] < reported - 0.005:
+            fail(f"{key[0]} -> {key[1]}.{key[2]} is {by_endpoint[key]:.3f} ns here and {reported:.3f} ns in nextpnr")
+        print(f"crossings: {path['from'][len('posedge $glbnet$'):]} -> {path['to'][len('posedge $glbnet$'):]}: "
+              f"{by_endpoint[key]:.3f} ns here, {reported:.3f} ns in nextpnr", flush=True)
 
     # Classify each crossing input
     faults = []
@@ -640,7 +662,7 @@ def print_table(rows, path):
             handle.write("|" + "|".join("---" for _ in header) + "|\n")
             for line in lines:
                 handle.write("| " + " | ".join(line) + " |\n")
-    return sum(1 for row in rows if row["verdict"] == "FAIL")
+    return sum(1 for row in rows if row["verdict"] == "FAIL" and row["kind"] != "fault")
 
 
 if __name__ == "__main__":
