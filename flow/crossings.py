@@ -298,6 +298,10 @@ def group_name(instance):
     return instance
 
 
+def source_base(name):
+    return re.sub(r"\[\d+\]", "", re.sub(r"_TRELLIS_FF.*$", "", name))
+
+
 def fold_indices(name):
     return re.sub(r"\[\d+\]", "[*]", name)
 
@@ -530,6 +534,17 @@ def main():
                 arcs.append({"sink": name, "port": port, "domain": domain_b, "source": name, "launch": "ram",
                              "source_domain": domain_a, "depth": 0, "delay": None, "kind": "RAM read",
                              "group": ram_instance(name), "bound": None, "note": ""})
+
+    # A bus of one source register through plain synchronizers must be a declared Gray pointer
+    buses = defaultdict(set)
+    for arc in arcs:
+        if arc["kind"] == "synchronizer" and arc["launch"] == "register":
+            buses[(arc["group"], source_base(arc["source"]))].add(arc["sink"])
+    for arc in arcs:
+        if arc["kind"] == "synchronizer" and len(buses.get((arc["group"], source_base(arc["source"])), ())) > 1:
+            arc["kind"] = "fault"
+            arc["note"] = "bus synchronized bit by bit without a Gray declaration"
+            faults.append(arc)
 
     # Bound each crossing
     first_stages = {}

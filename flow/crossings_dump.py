@@ -1,11 +1,5 @@
 # Routed netlist dump for the crossing check
 
-# Run by nextpnr-ecp5, either through --run on the routed JSON that --write
-# left or through --post-route in the flow. Writes every cell with its
-# connections and every net with the routed delay to each of its users, which
-# flow/crossings.py reads. getNetinfoRouteDelay walks the bound pips of a
-# routed net, so a net without routing is marked and the check refuses it.
-
 import json
 import os
 
@@ -36,6 +30,9 @@ for name, cell in ctx.cells:
 print(f"crossings_dump: {len(cells)} cells")
 
 # Record the routed delay of every connection
+# Run with --run on the JSON that --write left, nextpnr keeps the bound pips,
+# and getNetinfoRouteDelay walks them. An unrouted net would give an estimate,
+# so it is marked and the check refuses it.
 nets = {}
 unrouted = 0
 for name, net in ctx.nets:

@@ -70,6 +70,11 @@ caught.append(check("register bus access not declared", run, dump_path, planted_
 with open(planted_allow, "w") as handle:
     handle.writelines(line.replace("audio.take_answer.event_out*", "audio.take_request.event_out*") for line in lines)
 caught.append(check("wrong qualifier of the audio answer", run, dump_path, planted_allow, "in the enable or data cone"))
+
+# Drop the Gray declaration of the download FIFO write pointer
+with open(planted_allow, "w") as handle:
+    handle.writelines(line for line in lines if "sync_write_ptr" not in line)
+caught.append(check("write pointer not declared Gray", run, dump_path, planted_allow, "without a Gray declaration"))
 os.remove(planted_allow)
 
 print(f"crossings_faults: {sum(caught)} of {len(caught)} planted faults caught")
