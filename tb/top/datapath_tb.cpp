@@ -1223,14 +1223,18 @@ void test_lane_step(const Options &options, const DataPathOptions &setup) {
 // Reset a domain through its PLL and send a command offset_ns from the
 // relock, which may come before it. The PLL model updates LOCK every 100 ns,
 // so the phase of that grid is measured on a first reset, and later holds are
-// dropped between two grid points with the relock at the next one. Returns
-// whether one response came.
+// dropped just before a grid point. Each relock falls on a multiple of 500 ns
+// (32 sample periods), so that the reset releases at the same clk_sample
+// phase every time. Returns whether one response came.
 bool send_across_reset(DataPathRun &run, Domain domain, int offset_ns, const std::vector<uint32_t> &command,
-                       flowmon::Response &response, bool &sent_in_reset) {
+                       flowmon::Response &response, bool &sent_in_reset, uint64_t relock_shift_ps = 0) {
     constexpr uint64_t kLockGridPs = 100000;
     static std::array<int64_t, domain_count> grid_phase{-1, -1, -1};
     TopBench &bench = run.bench();
-    const unsigned lock_bit = domain == domain_usb ? 4 : 1;
+    auto &r = bench.root();
+    auto locked = [&] {
+        return domain == domain_usb ? r.clocks__DOT__usb_pll__DOT__LOCK != 0 : r.clocks__DOT__sample_pll__DOT__LOCK != 0;
+    };
 
     // measure the grid phase from one relock
     if (grid_phase[domain] < 0) {
@@ -1238,7 +1242,7 @@ bool send_across_reset(DataPathRun &run, Domain domain, int offset_ns, const std
         bench.run_for_us(1.0);
         bench.hold_unlock(domain, false);
         const uint64_t limit = bench.now() + 2 * kLockGridPs;
-        while (!(bench.root().pll_locked & lock_bit) && bench.now() < limit)
+        while (!locked() && bench.now() < limit)
             bench.run_until(bench.now() + 100);
         grid_phase[domain] = int64_t(bench.now() % kLockGridPs);
         std::printf("  %s PLL relocks on a 100 ns grid at phase %lld ps\n", domain_names[domain],
@@ -1246,9 +1250,11 @@ bool send_across_reset(DataPathRun &run, Domain domain, int offset_ns, const std
         bench.run_for_us(20.0);
     }
 
+    constexpr uint64_t kRelockSpacingPs = 500000;
+    const uint64_t relock =
+        ((bench.now() + 1000000) / kRelockSpacingPs + 1) * kRelockSpacingPs + uint64_t(grid_phase[domain]) +
+        relock_shift_ps;
     bench.hold_unlock(domain, true);
-    bench.run_for_us(1.0);
-    const uint64_t relock = (bench.now() / kLockGridPs + 2) * kLockGridPs + uint64_t(grid_phase[domain]);
     const uint64_t release = relock - kLockGridPs / 2;
     const uint64_t send = uint64_t(int64_t(relock) + int64_t(offset_ns) * 1000);
     bool sent = false;
@@ -1266,9 +1272,9 @@ bool send_across_reset(DataPathRun &run, Domain domain, int offset_ns, const std
     bench.run_until(release);
     bench.hold_unlock(domain, false);
     bench.run_until(relock - 2000);
-    const bool early = bench.root().pll_locked & lock_bit;
+    const bool early = locked();
     bench.run_until(relock + 2000);
-    if (early || !(bench.root().pll_locked & lock_bit))
+    if (early || !locked())
         std::printf("    the PLL did not relock within 2 ns of %.3f us\n", relock * 1e-6);
     if (!sent) {
         bench.run_until(send);
@@ -1316,20 +1322,21 @@ void usb_release_sweep(DataPathRun &run) {
           "reset: a read sent during or just after a reset of clk_usb is answered once and returns VERSION");
 }
 
-// A read and a write of SCRATCH sent from 240 ns before to 210 ns after the
-// sample PLL relocks, each across its own reset of clk_sample. The crossing refuses an access taken while it is in reset with
-// status 3 and no effect. Any other access reaches a unit out of reset, so a
-// read returns the reset value 0 and a write takes effect.
+// A read and a write of SCRATCH sent from 200 ns before to 50 ns after the
+// sample PLL relocks, in 5 ns steps, each across its own reset of clk_sample.
+// The crossing refuses an access taken while it is in reset with status 3
+// and no effect. Any other access reaches a unit out of reset, so a read
+// returns the reset value 0 and a write takes effect.
 void sample_release_sweep(DataPathRun &run) {
     constexpr uint32_t kScratch = 0x00005;
     TopBench &bench = run.bench();
-    std::printf("reset: reads and writes sent around the end of 102 resets of clk_sample\n");
     int points = 0, right = 0, refused = 0, carried = 0;
     std::array<bool, 2> first_cycle{false, false}, last_cycle{false, false};
-    for (int step = 0; step < 102; ++step, ++points) {
-        const int offset = -240 + 9 * (step / 2);
-        const bool write = step % 2;
-        const uint32_t mark = 0x5C000000u | uint32_t(points);
+    std::array<int, 2> last_refused{-200, -200};
+
+    // one access across one reset, judged and printed near the release
+    auto access = [&](int offset, bool write, uint64_t relock_shift) {
+        const uint32_t mark = 0x5C000000u | uint32_t(points++);
         flowmon::Response response;
         transact(bench, flowmon::encode_write(kScratch, {mark ^ 0xFFu}), response, 50.0);
 
@@ -1337,7 +1344,7 @@ void sample_release_sweep(DataPathRun &run) {
         const bool done = send_across_reset(run, domain_sample, offset,
                                             write ? flowmon::encode_write(kScratch, {mark})
                                                   : flowmon::encode_read(kScratch, 1),
-                                            response, in_reset);
+                                            response, in_reset, relock_shift);
         bench.run_for_us(2.0);
         const bool once = done && !bench.reader().ready();
 
@@ -1361,6 +1368,8 @@ void sample_release_sweep(DataPathRun &run) {
             first_cycle[write] = true;
         if (good && was_refused && cycle == 0)
             last_cycle[write] = true;
+        if (was_refused)
+            last_refused[write] = offset;
         if (!good || (cycle >= -1 && cycle <= 2)) {
             char strobes[96] = "";
             if (!was_refused)
@@ -1373,7 +1382,27 @@ void sample_release_sweep(DataPathRun &run) {
                         was_refused ? "refused" : "taken", static_cast<long long>(cycle), strobes,
                         response.header.status, value, good ? "" : "  <- wrong");
         }
-    }
+    };
+
+    std::printf("reset: reads and writes sent around the end of 102 resets of clk_sample\n");
+    for (int step = 0; step < 102; ++step)
+        access(-200 + 5 * (step / 2), step % 2, 0);
+
+    // The parse time of a command moves in whole steps with the clk_usb phase,
+    // so an access that the sweep did not land in the first cycle is tried
+    // again at 1 ns steps around its last refusal. Each new series moves the
+    // relock by 100 ns against clk_sample and first idles 100 us, in which
+    // clk_usb drifts 3 ns against the relock grid.
+    for (int write = 0; write < 2; ++write)
+        for (int shift = 1; shift <= 8 && !first_cycle[size_t(write)]; ++shift) {
+            bench.run_for_us(100.0);
+            std::printf("  %s: again around %+d ns with the relock %d ns later\n", write ? "write" : "read ",
+                        last_refused[size_t(write)], 100 * (shift % 5));
+            const int around = last_refused[size_t(write)];
+            for (int offset = around - 6; offset <= around + 6 && !first_cycle[size_t(write)]; ++offset)
+                access(offset, write, uint64_t(shift % 5) * 100000);
+        }
+
     std::printf("  %d of %d accesses right, %d refused and %d carried out, %llu strobes during a reset\n",
                 right, points, refused, carried,
                 static_cast<unsigned long long>(run.watch().strobes_in_reset()));
