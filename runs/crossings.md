@@ -11,7 +11,7 @@ crossings: clk_sdram -> clk_usb: 5.379 ns here, 5.379 ns in nextpnr
 crossings: PASS, 91 groups, 4097 crossing inputs
 ```
 
-Every one of the 4,097 crossing inputs is synchronized, declared or an I/O register on its own interface clock, and none is over its bound. The tightest figures against their bounds are the PLL lock into the reset chains of `clk_sample` (8.92 of 15.62 ns, through the request logic in `clock_reset`), the `clk_sample` side of the left ADC crossing reset (4.57 of 15.62 ns) and the left ADC write pointer (2.04 of 8.93 ns, skew 0.89 ns). The longest handshake path is the tile sequence number that `memory.ring` compares across both buffers (6.15 of 40 ns).
+Every one of the 4,097 crossing inputs is synchronized, declared or an I/O register on its own interface clock, and none is over its bound. The reset chains come closest to their bounds: the PLL lock into the 31 copies of the `clk_sample` reset (8.92 of 15.62 ns, through the request logic of `clock_reset`), the lock into the `clk_usb` resets (5.55 of 10 ns) and the `clk_sdram` reset into the `clk_usb` half of `memory.sdram_usb_reset` (5.38 of 10 ns). Every other crossing stays under 28 % of its bound, the nearest being the PLL lock into `lock_sync` (4.22 of 15.62 ns) and the left ADC write pointer (2.04 of 8.93 ns, skew 0.89 ns). The longest handshake path is the tile sequence number that `memory.ring` compares across both buffers (6.15 of 40 ns).
 
 Two faults of the first version of the check were found on this run and fixed before the table below. A first stage was taken as any register with one flip-flop load, which made the bus registers of `host.crossing` and the window words of `memory.windows` look like synchronizers fed through logic, so a first stage now also needs the `sync_bits` name. Every LUT and carry arc was given the slowest LUT delay of the report, which put the tile sequence path at 13.44 ns where nextpnr has 6.04 ns, so each arc now takes its own figure from the report.
 
