@@ -110,3 +110,75 @@ The first version of the stimulus returned zero for every sample, because it too
 ## Not checked
 
 The DAC words, audio outputs and capture downloads are not compared, and no audio request stamps are logged. The `clk_adc` and `clk_audio` resets and the software resets through `RESET` are not run with data. A `clk_sdram` reset drops the windows of the intervals that need its lost tile, and those passes are not compared. The reset test takes its accesses through the USB pins, so the first strobe after a `clk_sample` reset comes 12 cycles after the release, not in its first cycle. The first-cycle case is left to the bridge co-simulation.
+
+## ADC latency per target offset and accesses at the end of each reset
+
+The four `lane_step` failures are gone, and the reset test now reaches the first cycle after each domain reset through the real ports. `make top-test` passed on commit 5034e78 with no listed failure, in 250 s of tests. Other units' unfinished RTL changes (clock and reset, top level, pulse timer, dual-clock FIFO) were in the working tree at the time, and the same tests had passed at 17decf9 with a different set of them.
+
+| Test | Simulated | Wall | Checks | Result |
+|---|---|---|---|---|
+| infrastructure | | | 53 | pass |
+| compare | 18.0 ms | 157 s | 19 | pass |
+| frame_loss (R3) | 30.8 ms | 235 s | 21 | pass |
+| pri_change (R6) | 34.2 ms | 250 s | 20 | pass |
+| lane_step (R1) | 6.7 ms | 62 s | 18 | pass, none listed |
+| reset (R2) | 12.0 ms | 105 s | 17 | pass |
+
+The six ran side by side with planted-fault benches on the same machine, so each made 110 to 140 µs per second instead of 180.
+
+**R1 latency.** The ADC specification gave the latency for target offset 3 only, and the reference applied it to both ADCs at every start. Followed through the gearbox, the marked start and the FIFO, sample `k` is on the probe words from the fourth `clk_sample` edge after `A + (106.5 - t)` bit periods past its sampling instant, where `A` is the delay to its first bit at the pins and `t` the target offset. With the bench's arrival of 3.70 to 4.15 ns this gives 19 periods for offsets 0 to 3 and 18 for offsets 4 to 7, so the right ADC at offset 6 is one cycle early by the rule and not by a fault. The rule and a table per offset are now in the latency paragraph of the ADC specification. The reference anchors every start of each ADC by that rule, with the target offset last written to `CONTROL` and the arrival time of the pin model, and never looks at the data or the sample-phase count. The count says only that the latency can have changed.
+
+```
+  left ADC starts at 44.891 us, target offset 0, arrival 3790 ps: sample 2854, latency 19.00 periods
+  right ADC starts at 45.406 us, target offset 6, arrival 4059 ps: sample 2888, latency 18.00 periods
+  right ADC starts at 4207.672 us, target offset 6, arrival 3850 ps: sample 269273, latency 18.00 periods
+  gate records by probe and pulse: 664 equal to the model, 0 flagged, 0 shifted after a sample-phase change, 0 shifted silently
+```
+
+| lane_step | Before | After |
+|---|---|---|
+| right probe words against the driven samples | 2 shown, shifted one sample | equal |
+| gate records | 33,466 of 127,488 words differ | equal |
+| notched records | 17,936 of 84,992 differ | equal |
+| SDRAM tile and status words | 13,344 of 33,280 differ | equal |
+| listed known failures | 4 | 0 |
+
+**R2 first cycle.** An access cannot reach the register bus in the first `clk_sample` cycle after `rst_sample` falls. The clk_sample half of the register crossing is held three more cycles by its own reset synchronizer, the clk_usb half leaves reset three `clk_usb` cycles after `rst_sample` falls, and a request then needs two synchronizer stages. The test therefore sends each access in 5 ns steps from 200 ns before to 50 ns after the relock of the sample PLL, a read and a write of `SCRATCH` at each step, every one across its own reset, and watches the crossing decide edge by edge. An access taken in the last `clk_usb` cycle of the crossing reset is refused with status 3 and leaves `SCRATCH` at 0. One taken in the first cycle after is carried out, reaches the decoder in `clk_sample` cycle 7 after the release and the unit in cycle 9, and a read returns the reset value 0. No unit is strobed while `clk_sample` is in reset.
+
+```
+  write sent -100 ns from the relock (in reset): refused in clk_usb cycle 0 of the crossing, status 3, SCRATCH 0x00000000 after
+  write sent  -90 ns from the relock (in reset): taken in clk_usb cycle 1 of the crossing, on the bus in clk_sample cycle 7 and at the unit in 9, status 0, SCRATCH 0x5c000023 after
+  read  sent  -51 ns from the relock (in reset): taken in clk_usb cycle 1 of the crossing, on the bus in clk_sample cycle 7 and at the unit in 9, status 0, SCRATCH 0x00000000 after
+```
+
+The writes passed through cycles -1, 0, 1 and 2 in order, but no read of the sweep was taken in cycles 1 to 5. A read refused in cycle 0 became, one step later, a read taken in cycle 6. In that case the crossing was ready in every cycle and the request itself came five cycles later, so the delay lies in the FIFO chip model or the bridge's read cycle. It was not traced further. The test then repeats a missed case at 1 ns steps around its last refusal, each series with the relock moved by 100 ns against `clk_sample` and after 100 µs of idling, in which `clk_usb` (30 ppm off) drifts 3 ns against the relock grid. The read reached cycle 1 in the fifth series, and all 161 accesses of the run were right (90 refused, 71 carried out). The PLL model updates `LOCK` only every 100 ns, so every hold is dropped just before a point of that grid, and relocks fall on multiples of 500 ns (32 sample periods) so that the release meets the same `clk_sample` phase each time. Without that, the first version of the sweep scattered its offsets by up to one grid step.
+
+For `clk_usb`, a read of `VERSION` is sent at 9 ns steps from 150 ns before to 150 ns after the USB PLL relocks, 34 resets in all. A read that reaches the FIFO chip during the reset waits there, and the bridge strobes `usb_rd_n` for it in `clk_usb` cycle 6 after `rst_usb` falls. All 34 reads return `VERSION` once, with no stray word.
+
+For `clk_sdram`, a second reset is held from the first notched record of pulse 111 until the tile writer holds the hand-over of tile 6 (pulses 96 to 111). The hand-over is sent in the first `clk_sample` cycle after the writer's crossing reset ends and reaches the ring in `clk_sdram` cycle 8 or 9 after the release. Tile 6 is written whole at ring slot 0 and tile 7 at slot 1, both equal to the model, and the SDRAM model sees no violation. The reset test now runs to pulse 132 before its `clk_sample` reset, so the three tiles after the first `clk_sdram` reset are still compared.
+
+**Checks seen to fail.** Each fault below was planted in a copy of the tree and built into its own bench. The rows for the register crossing, the tile writer and the USB queue were run with the bench of 5034e78, the other two with that of 17decf9.
+
+| Planted fault | Failing checks |
+|---|---|
+| reference ignores the target offset (always 3) | `lane_step`: right probe words, gate records, notched records, tiles |
+| register crossing takes an access during its reset instead of refusing it | `reset`: the sweep (reads answered status 0 after a refusal cycle), first-cycle and last-cycle checks |
+| tile writer sends its hand-over while its crossing is in reset | `reset`: hand-over in the first cycle, tile 6 written at slot 0 |
+| USB receive queue leaves reset holding one word | `reset`: the `clk_usb` sweep (wrong answers) and every later host check |
+| decoder and the clk_sample half of the crossing left out of reset | `reset`: read during the reset, read as the reset ends, the sweep, and no unit strobed in reset (6 strobes) |
+
+## Full run after these changes
+
+`make top-test-full` on commit 17decf9 fails two checks, both outside this work. The infrastructure, `pri_change`, `lane_step` (18) and `reset` (17) runs pass. In `compare` (18 of 19) and `frame_loss` (20 of 21), "spectra bank words equal the model" fails, because the extra bank slot that the full run reads after each pass is read across the next pass:
+
+```
+[compare]     spectra bank: slot read at 0x90112 across interval 3 to 4
+[compare]   spectra bank: 9216 words compared (771 expected nonzero), 8 mismatches
+[frame_loss]   spectra bank: 2304 words compared (752 expected nonzero), 2 mismatches
+```
+
+The testbench of commit 5d6aa95, from before these changes, fails the same check in the same way on the same RTL (8 slots across a pass, 309 s). The read after each pass now takes 1,270 µs in the short run and 2,430 µs in the full run. The record above gives 1.09 ms for a read of all results at a577d64, which suggests that slower register answers push the last slot past the next pass, but the figures do not cover the same reads and the cause was not checked. The full run took 11 min 17 s (599 s of tests).
+
+## Not checked here
+
+An access in the literal first `clk_sample` cycle after `rst_sample` falls is not possible through the pins, as explained above, and the test does not force one. The tile whose SDRAM write a `clk_sdram` reset cuts is still never written again, and the specification still does not say whether it should be.
