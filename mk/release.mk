@@ -87,14 +87,12 @@ $(NETLIST): $(BUILD)/top/flow_monitor_top.json
 	@echo "== write the netlist of $(TOP)"
 	$(YOSYS) -q -p "read_json $<; write_verilog -noattr $@"
 
-# The model of the netlist is about 300 MB of C++, which takes most of an
-# hour to compile at -O2, so its slow-path code is compiled at -O0 and the
-# rest at -O1.
-#
 # The block RAM, multiplier and I/O buffer models come before the cell
-# library, whose DP16KD is an empty black box, and Verilator keeps the first
-# of two declarations of a module. NO_INCLUDES leaves out the library's I/O cells,
-# so the project's own models of them are used.
+# library, whose DP16KD is an empty black box, because Verilator keeps the
+# first of two declarations of a module. NO_INCLUDES leaves out the library's
+# I/O cells, so the project's own models of them are used. The model of the
+# netlist is over 200 C++ files of up to 5 MB, which took minutes each at -O2,
+# so it is compiled at -O1 with the slow-path code at -O0.
 $(NETLIST_TB): $(NETLIST) $(NETLIST_PRIMITIVES) $(NETLIST_TB_SOURCES) tb/top/top.vlt $(BUILD)/libflowmodel.a
 	@echo "== build top-level testbench on the netlist"
 	@test -f $(ECP5_CELLS) || { echo "netlist-smoke: FAIL no cell library $(ECP5_CELLS)"; exit 1; }
@@ -130,7 +128,7 @@ netlist-smoke: netlist-primitives $(NETLIST_TB) $(BUILD)/top/tb/Vflow_monitor_to
 	@mkdir -p $(NETLIST_DIR)/runs
 	@echo "== infrastructure run on the RTL"
 	@timeout 1800 $(BUILD)/top/tb/Vflow_monitor_top --known tb/top/known_failures.txt > $(NETLIST_DIR)/runs/rtl.log 2>&1; \
-	    echo $$? > $(NETLIST_DIR)/runs/rtl.status; tail -1 $(NETLIST_DIR)/runs/rtl.log
+	    tail -1 $(NETLIST_DIR)/runs/rtl.log
 	@echo "== infrastructure run on the netlist"
 	@start=$$(date +%s); timeout $(NETLIST_TIMEOUT) $(NETLIST_TB) --known tb/top/known_failures.txt 2>&1 | \
 	    tee $(NETLIST_DIR)/runs/netlist.log | sed -u "s/^/[netlist] /"; \

@@ -1,9 +1,6 @@
 #!/usr/bin/env python3
 # Check outcomes of two testbench runs
 
-# Passes when both runs end with a summary of no failures and list the same
-# checks with the same outcomes, in the same order.
-
 import re
 import sys
 
@@ -11,6 +8,7 @@ if len(sys.argv) != 3:
     print("usage: compare_checks.py REFERENCE_LOG LOG")
     sys.exit(2)
 
+# Collect the checks and the summary of each run
 runs = []
 for path in sys.argv[1:]:
     try:
@@ -30,6 +28,7 @@ for path, checks, summary in runs:
         print(f"netlist-smoke: FAIL {path} did not pass")
         failed = True
 
+# Compare the checks in order, names and outcomes
 reference, other = runs[0][1], runs[1][1]
 if reference != other:
     failed = True

@@ -1,11 +1,6 @@
 #!/usr/bin/env python3
 # Line coverage per RTL file
 
-# Reads the lcov file that verilator_coverage writes and counts a source line
-# as covered when any coverage point on it was reached in any instance. Only
-# files under the given root (rtl/) are counted, so the testbench modules and
-# the primitive models under tb/ fall out.
-
 import argparse
 import os
 import sys
@@ -21,7 +16,8 @@ if not os.path.exists(arguments.info):
     print(f"coverage: FAIL no coverage file {arguments.info}")
     sys.exit(1)
 
-# Collect the hit count of every line
+# Collect the hit count of every line. A line is covered when any point on
+# it was reached in any instance.
 lines = {}
 source = None
 for text in open(arguments.info):
@@ -36,6 +32,8 @@ for text in open(arguments.info):
     elif text == "end_of_record":
         source = None
 
+# Count only the files under the root, so the testbench and primitive models
+# fall out
 counted = {name: hits for name, hits in lines.items() if name.startswith(arguments.root)}
 excluded = sorted(name for name in lines if not name.startswith(arguments.root))
 if not counted:
