@@ -1388,8 +1388,8 @@ void sample_release_sweep(DataPathRun &run) {
     for (int step = 0; step < 102; ++step)
         access(-200 + 5 * (step / 2), step % 2, 0);
 
-    // The parse time of a command moves in whole steps with the clk_usb phase,
-    // so an access that the sweep did not land in the first cycle is tried
+    // The time from the send to the request can jump by several cycles with
+    // the clk_usb phase, so an access that the sweep did not land in the first cycle is tried
     // again at 1 ns steps around its last refusal. Each new series moves the
     // relock by 100 ns against clk_sample and first idles 100 us, in which
     // clk_usb drifts 3 ns against the relock grid.
