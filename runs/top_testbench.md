@@ -157,7 +157,7 @@ For `clk_usb`, a read of `VERSION` is sent at 9 ns steps from 150 ns before to 1
 
 For `clk_sdram`, a second reset is held from the first notched record of pulse 111 until the tile writer holds the hand-over of tile 6 (pulses 96 to 111). The hand-over is sent in the first `clk_sample` cycle after the writer's crossing reset ends and reaches the ring in `clk_sdram` cycle 8 or 9 after the release. Tile 6 is written whole at ring slot 0 and tile 7 at slot 1, both equal to the model, and the SDRAM model sees no violation. The reset test now runs to pulse 132 before its `clk_sample` reset, so the three tiles after the first `clk_sdram` reset are still compared.
 
-**Checks seen to fail.** Each fault below was planted in a copy of the tree and built into its own bench. The rows for the register crossing, the tile writer and the USB queue were run with the bench of 5034e78, the other two with that of 17decf9.
+**Checks seen to fail.** Each fault below was planted in a copy of the tree and built into its own bench. The first row was run with the bench of 944f3da, the others with that of 5034e78.
 
 | Planted fault | Failing checks |
 |---|---|
@@ -165,7 +165,7 @@ For `clk_sdram`, a second reset is held from the first notched record of pulse 1
 | register crossing takes an access during its reset instead of refusing it | `reset`: the sweep (reads answered status 0 after a refusal cycle), first-cycle and last-cycle checks |
 | tile writer sends its hand-over while its crossing is in reset | `reset`: hand-over in the first cycle, tile 6 written at slot 0 |
 | USB receive queue leaves reset holding one word | `reset`: the `clk_usb` sweep (wrong answers) and every later host check |
-| decoder and the clk_sample half of the crossing left out of reset | `reset`: read during the reset, read as the reset ends, the sweep, and no unit strobed in reset (6 strobes) |
+| decoder and the clk_sample half of the crossing left out of reset | `reset`: read during the reset, read as the reset ends, the sweep, and no unit strobed in reset (14 strobes) |
 
 ## Full run after these changes
 
