@@ -6,6 +6,7 @@ import fnmatch
 import json
 import re
 import sys
+import traceback
 from collections import defaultdict
 
 # Project names of the clock roots, as they appear behind the global buffers
@@ -561,7 +562,7 @@ def main():
         elif arc["kind"] == "Gray pointer":
             arc["bound"] = fast
         elif arc["kind"] == "handshake":
-            arc["bound"] = arc["stages"] * destination
+            arc["bound"] = arc["stages"] * destination if destination else None
         elif arc["kind"] == "RAM read":
             # the RAM is read only after its declared synchronizer has passed the hand-over
             declared = [entry for entry in allow if entry["kind"] == "ram" and
@@ -575,7 +576,7 @@ def main():
             if partners:
                 group, sink = partners[0]
                 arc["note"] = "after " + fold_indices(group)
-                arc["bound"] = chain_length(design, sink) * destination
+                arc["bound"] = chain_length(design, sink) * destination if destination else None
             else:
                 arc["kind"] = "fault"
                 arc["note"] = "no declared synchronizer from the writing clock"
@@ -597,7 +598,8 @@ def main():
         print(f"crossings: FAULT {arc['source']} ({arc['source_domain']}) -> {arc['sink']}.{arc['port']} "
               f"({arc['domain']}): {arc['note']}")
     if faults or failed:
-        print(f"crossings: FAIL, {len(faults)} faulty crossing inputs, {failed} groups over their bound")
+        print(f"crossings: FAIL, {len(faults)} faulty crossing inputs, "
+              f"{failed} groups over their bound or without one")
         return 1
     print(f"crossings: PASS, {len(rows)} groups, {len(arcs)} crossing inputs")
     return 0
@@ -645,8 +647,12 @@ def summarize(arcs):
         bound = group["bound"]
         if kind == "fault":
             verdict = "FAIL"
+        elif kind in ("static", "interface", "pin interface"):
+            verdict = "allowed"
         elif bound is None:
-            verdict = "allowed" if kind in ("static", "interface", "pin interface") else "pass"
+            # a crossing on a clock without a constraint cannot be bounded
+            verdict = "FAIL"
+            group["notes"].add("no period for one of its clocks")
         elif worst is not None and (worst > bound or (skew is not None and skew > bound)):
             verdict = "FAIL"
         else:
@@ -688,4 +694,8 @@ if __name__ == "__main__":
         sys.exit(1)
     except (OSError, KeyError, ValueError) as error:
         print(f"crossings: FAIL, cannot read the input: {error!r}")
+        sys.exit(1)
+    except Exception:
+        traceback.print_exc()
+        print("crossings: FAIL, the check stopped on an internal error")
         sys.exit(1)

@@ -56,6 +56,12 @@ report["fmax"]["$glbnet$clk_usb"]["constraint"] = 1000.0
 with open(os.path.join(planted_run, "report.json"), "w") as handle:
     json.dump(report, handle)
 caught.append(check("clk_usb bound of 1 ns", planted_run, dump_path, allow_path, "groups over their bound"))
+
+# Leave clk_usb without a period, so its crossings cannot be bounded
+del report["fmax"]["$glbnet$clk_usb"]
+with open(os.path.join(planted_run, "report.json"), "w") as handle:
+    json.dump(report, handle)
+caught.append(check("clk_usb without a period", planted_run, dump_path, allow_path, "no period for one of its clocks"))
 shutil.rmtree(planted_run)
 
 # Drop the declaration of the register bus access

@@ -139,9 +139,10 @@ RAM read               N × T of the destination after the declared
 The check fails on an undeclared crossing, a LUT between a source register and
 a first stage, a first stage that feeds anything but the second stage, a bus of
 one source register that passes plain synchronizers without a Gray
-declaration, a bound exceeded, a declaration that matches nothing, and any part
-of its input that it cannot read. ``make crossings-faults`` plants five such
-faults in copies of the inputs and passes only if each of them fails.
+declaration, a bound exceeded, a crossing on a clock without a period, a
+declaration that matches nothing, and any part of its input that it cannot
+read. ``make crossings-faults`` plants six such faults in copies of the inputs
+and passes only if each of them fails.
 
 The table below gives what a reset of one domain alone does to the others.
 The details of each unit are in its own section.

@@ -22,12 +22,13 @@ Two faults of the first version of the check were found on this run and fixed be
 | `memory.download_fifo.storage` read | 4.02 | 3.40 |
 | PLL lock into `clocks.sample_reset_copies` | 9.07 | 8.92 |
 
-The check was seen to fail on bad input. `make crossings-faults` plants five faults in copies of its inputs and passes only because the check fails on each:
+The check was seen to fail on bad input. `make crossings-faults` plants six faults in copies of its inputs and passes only because the check fails on each:
 
 | Planted fault | Check output |
 |---|---|
 | a LUT between `download_fifo.write_gray` and the first stage of `sync_write_ptr` | logic between the source register and the first stage |
 | `clk_usb` constrained to 1000 MHz in the report | 10 groups over their bound |
+| `clk_usb` removed from the report's clocks | 11 groups without a bound, no period for one of its clocks |
 | the register bus access line removed from the allow list | 53 inputs unsynchronized |
 | the audio answer qualified by `take_request` instead of `take_answer` | no qualifier in the enable or data cone, 256 inputs |
 | the Gray line of the download FIFO write pointer removed | bus synchronized bit by bit without a Gray declaration |
