@@ -1,7 +1,8 @@
 // Clocks and resets
 
 module clock_reset #(
-    parameter SAMPLE_COPIES = 1
+    parameter SAMPLE_COPIES = 1,
+    parameter SAMPLE_PIN_COPIES = 1
 ) (
     input  wire       sample_clk_pad,
     input  wire       usb_clk_pad,
@@ -25,7 +26,7 @@ module clock_reset #(
 
     // copies of the domain resets for the I/O cell registers, which clear
     // asynchronously
-    output wire       rst_sample_pins,
+    output wire [SAMPLE_PIN_COPIES-1:0] rst_sample_pins,
     output wire       rst_sdram_pins,
     output wire       rst_usb_pins,
     output wire       rst_audio_pins,
@@ -262,9 +263,16 @@ module clock_reset #(
     // Synchronize pin resets
     // Each is a second chain on the same request, so it releases on the same
     // edge as the domain reset.
-    reset_sync sample_pin_reset (
-        .clk(clk_sample), .rst_in(!lock_sample || request_active[0]), .rst_out(rst_sample_pins)
-    );
+    // The sample pin resets are copies of the last stage of the domain chain,
+    // one per group of pins, because one net to all 112 DAC cells took 15 ns.
+    generate
+        for (copy = 0; copy < SAMPLE_PIN_COPIES; copy = copy + 1) begin : sample_pin_copies
+            reset_stage stage (
+                .clk(clk_sample), .rst_in(sample_reset_request), .d(sample_reset_early),
+                .q(rst_sample_pins[copy])
+            );
+        end
+    endgenerate
 
     reset_sync sdram_pin_reset (
         .clk(clk_sdram), .rst_in(!lock_sdram || request_active[1]), .rst_out(rst_sdram_pins)

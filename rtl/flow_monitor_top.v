@@ -74,7 +74,8 @@ module flow_monitor_top (
     // Clocks and resets
     wire clk_sample, clk_sdram, clk_sdram_shifted, clk_usb, clk_audio;
     wire rst_sample, rst_sdram, rst_usb, rst_audio;
-    wire rst_sample_pins, rst_sdram_pins, rst_usb_pins, rst_audio_pins;
+    wire [7:0] rst_sample_pins;
+    wire rst_sdram_pins, rst_usb_pins, rst_audio_pins;
     wire rst_adc_left_request, rst_adc_right_request;
     wire [2:0] pll_locked;
     wire [5:0] software_reset;
@@ -113,7 +114,7 @@ module flow_monitor_top (
     wire [5:0] reset_request = {software_reset[2], software_reset[1], software_reset[5],
                                 software_reset[4], software_reset[3], software_reset[0]};
 
-    clock_reset #(.SAMPLE_COPIES(RESET_COPIES)) clocks (
+    clock_reset #(.SAMPLE_COPIES(RESET_COPIES), .SAMPLE_PIN_COPIES(8)) clocks (
         .sample_clk_pad(sample_clk),
         .usb_clk_pad(usb_clk),
         .audio_clk_pad(audio_clk),
@@ -803,6 +804,16 @@ module flow_monitor_top (
     // Audio
     wire       i2s_bclk_next, i2s_lrclk_next;
     wire [7:0] i2s_data_next;
+    wire [47:0] audio_gates_near;
+    wire [3:0]  audio_shift_near;
+
+    // Register the audio settings beside the audio output, because their
+    // path from the event registers across the die set clk_sample at grade 7.
+    // They change only at an interval start, long before the first record of
+    // the interval reaches the direction split.
+    fanout_register #(.WIDTH(52)) audio_settings (
+        .clk(clk_sample), .d({audio_gates, audio_shift}), .q({audio_gates_near, audio_shift_near})
+    );
 
     audio_output audio (
         .clk_sample(clk_sample),
@@ -817,8 +828,8 @@ module flow_monitor_top (
         .notch_slot(notch_slot),
         .notch_i(notch_i),
         .notch_q(notch_q),
-        .audio_gates(audio_gates),
-        .audio_shift(audio_shift),
+        .audio_gates(audio_gates_near),
+        .audio_shift(audio_shift_near),
         .stamp_valid(stamp_valid),
         .stamp(stamp),
         .stamp_pulse(stamp_pulse),
@@ -927,13 +938,22 @@ module flow_monitor_top (
     // Flash clock pin
     USRMCLK flash_clock_pin (.USRMCLKI(flash_clock), .USRMCLKTS(1'b0));
 
-    // DAC pins
-    io_output_register #(.WIDTH(112)) dac_pins (
-        .clk(clk_sample),
-        .rst(rst_sample_pins),
-        .d(dac_words),
-        .q({dac7_data, dac6_data, dac5_data, dac4_data, dac3_data, dac2_data, dac1_data, dac0_data})
-    );
+    // DAC pins, each probe's with its own reset copy
+    wire [111:0] dac_pins_q;
+
+    genvar dac;
+    generate
+        for (dac = 0; dac < 8; dac = dac + 1) begin : dac_pins
+            io_output_register #(.WIDTH(14)) register (
+                .clk(clk_sample),
+                .rst(rst_sample_pins[dac]),
+                .d(dac_words[14*dac +: 14]),
+                .q(dac_pins_q[14*dac +: 14])
+            );
+        end
+    endgenerate
+
+    assign {dac7_data, dac6_data, dac5_data, dac4_data, dac3_data, dac2_data, dac1_data, dac0_data} = dac_pins_q;
 
     // SDRAM pins
     // Keep CKE high and the device deselected during a reset, because a

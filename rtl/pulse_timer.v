@@ -28,6 +28,7 @@ module pulse_timer (
     reg        running;
     reg [15:0] pri_shadow;
     reg [15:0] pri_active;
+    reg [15:0] pri_last;
     reg        pri_pending;
     reg [7:0]  pending;
 
@@ -43,7 +44,11 @@ module pulse_timer (
                                | (write_pri ? 8'hFF : 8'h00);
 
     // find the next fire
-    wire        pulse_end   = !running || sample_count == pri_active - 16'd1;
+    // The last count is kept in a register of its own, so the compare does
+    // not wait on pulse_interval, whose loads across the die pull its
+    // flip-flops away from the counter.
+    wire [15:0] pri_loaded  = pri_next < PRI_MIN ? PRI_MIN : pri_next;
+    wire        pulse_end   = !running || sample_count == pri_last;
     wire [31:0] number_next = running ? pulse_number + 32'd1 : 32'd0;
     wire        boundary    = pulse_end && number_next[4:0] == 5'd0;
 
@@ -75,6 +80,7 @@ module pulse_timer (
         if (rst) begin
             pri_shadow <= PRI_MIN;
             pri_active <= PRI_MIN;
+            pri_last <= PRI_MIN - 16'd1;
             pri_pending <= 1'b0;
             pending <= 8'h00;
             mode_load <= 8'h00;
@@ -82,8 +88,10 @@ module pulse_timer (
         end else begin
             pri_shadow <= pri_next;
             if (boundary) begin
-                if (pri_due)
-                    pri_active <= pri_next < PRI_MIN ? PRI_MIN : pri_next;
+                if (pri_due) begin
+                    pri_active <= pri_loaded;
+                    pri_last <= pri_loaded - 16'd1;
+                end
                 pri_pending <= 1'b0;
                 pending <= 8'h00;
                 mode_load <= pending_next;

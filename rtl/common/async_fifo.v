@@ -41,7 +41,11 @@ module async_fifo #(
     wire [DEPTH_LOG2:0] read_bin_at_write = gray_to_bin(read_gray_sync);
 
     assign write_level = write_bin - read_bin_at_write;
-    assign full = write_level[DEPTH_LOG2];
+
+    // compare the Gray pointers for full too, the write pointer one lap
+    // ahead differs from the read pointer in its two top bits only
+    assign full = (write_gray == {~read_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1],
+                                  read_gray_sync[DEPTH_LOG2-2:0]});
 
     always @(posedge write_clk) begin
         if (write_en && !full)
