@@ -29,7 +29,7 @@ type
   size_t: 0..CAPTURE_LIMIT;
   buffer_state_t: enum { buffer_idle, buffer_queued, buffer_writing };
   capture_t: enum { capture_idle, capture_post, capture_frozen };
-  decision_t: enum { decided_none, decided_trigger, decided_release };
+  decision_t: enum { decided_none, decided_trigger };
   entry_t: record
     seq: seq_t;
     slot: slot_t;
@@ -68,8 +68,8 @@ var
   reader_slot: array[tap_t] of slot_t;
   reader_intact: array[tap_t] of boolean;
 
-  -- a trigger or release decided in one cycle and applied in the next, with
-  -- the capture bounds of the cycle of the decision
+  -- a trigger decided in one cycle and applied in the next, with the
+  -- capture bounds of the cycle of the decision
   decision: decision_t;
   decided_first: slot_t;
   decided_pre: 0..PRE_MAX;
@@ -451,19 +451,13 @@ begin
   release_pending := true;
 end;
 
-rule "controller decides release"
+-- A release reads nothing from the ring, so its decision and update are one
+-- step here. A decided trigger still holds it off, as in the ring.
+rule "controller releases capture"
   release_pending & decision = decided_none
 ==>
 begin
   release_pending := false;
-  decision := decided_release;
-end;
-
-rule "controller releases capture"
-  decision = decided_release
-==>
-begin
-  clear_decision();
   end_capture();
   if HISTORY_ON_RELEASE then
     history := 0;

@@ -258,8 +258,10 @@ controller's tile writes, the window reader, trigger, freeze, download,
 release and a reset of each domain at any point. It leaves out the FFT input
 buffer handshake, which is a two-buffer ping-pong tested in the RTL, and it
 takes a reset as one atomic step, which holds because every reset lasts
-longer than the synchronizers. It splits every trigger and release into a
-decision, which fixes the capture bounds, and a later update, as the ring does.
+longer than the synchronizers. It splits every trigger into a decision, which
+fixes the capture bounds, and a later update, as the ring does. A release reads
+nothing from the ring, so it stays one step, which a decided trigger holds
+off.
 The pipeline model (``sdram_pipeline.m``) has four banks of two rows, bursts of
 one or two words and the real timing figures, and checks every command against
 the device rules, the order of read data and a bound of 24 cycles on every

@@ -4,7 +4,7 @@ Both Murphi models were run with `make model` (rumur 2025.02.02, generated C com
 
 | Model | Result | States | Rules fired | Time |
 |---|---|---|---|---|
-| `ring.m` | no error | 48,305,856 | 385,461,432 | 174 s |
+| `ring.m` | no error | 38,488,464 | 310,898,520 | 138 s |
 | `sdram_pipeline.m` | no error | 930,092 | 2,489,144 | 6 s |
 
 ## Ring model
@@ -26,9 +26,9 @@ With the handshake still in, the six-slot model passed 50 million states in 180 
 | `HISTORY_ON_RELEASE` | pre-trigger tile is stale | 450 | 0 s |
 | `CAPTURE_LIMIT` 3 instead of 2 | window reads an overwritten tile | 3,749,567 | 31 s |
 | `CLEAR_RECENT_ON_RESET` | none (10,874,112 states, 62 s) | | |
-| `NO_TILE_END_AFTER_DECISION` | pre-trigger tiles do not end at the last tile written | 10,621 | 0 s |
+| `NO_TILE_END_AFTER_DECISION` | pre-trigger tiles do not end at the last tile written | 4,315 | 0 s |
 
-The ring model splits each trigger and release into a decision, which fixes the capture bounds, and an update, as the ring does since it decides one cycle ahead. The rule `NO_TILE_END_AFTER_DECISION` keeps a tile write from ending in between. This made the model five times larger. Every other row of the table was run before that change, when the passing model had 9,817,392 states and took 76 s, and was not run again.
+The ring model splits each trigger into a decision, which fixes the capture bounds, and an update, as the ring does since it decides one cycle ahead. The rule `NO_TILE_END_AFTER_DECISION` keeps a tile write from ending in between. A release reads nothing from the ring, so it stays one step, which a decided trigger holds off. With releases split as well the model had 48,305,856 states and took 174 s and 236 s in two runs, too close to the five-minute limit, and every order that the split added was already reachable without it. The model is now four times larger than before the change. Every other row of the table was run before that change, when the passing model had 9,817,392 states and took 76 s, and was not run again.
 
 The `CLEAR_RECENT_ON_RESET` row is not a failure of the check. After a reset the first tile always starts a new sequence, which clears the table anyway. The RTL clears it on the reset as well.
 

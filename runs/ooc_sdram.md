@@ -160,17 +160,18 @@ Out of context the RAMs sit close together. In the whole design they spread over
 
 ### Model checks
 
-The ring model now splits each trigger and release into a decision, which fixes the capture bounds from the state of that moment, and an update. A new rule, `NO_TILE_END_AFTER_DECISION`, keeps a tile write from ending in between, and two new assertions check that the pre-trigger tiles end at the last tile written and that a frozen capture ends at its last post-trigger tile. The pipeline model keeps the controller's flags of the operation's bank and checks them against the bank table before every command. Its state count did not change, because the flags are functions of the state when they are right.
+The ring model now splits each trigger into a decision, which fixes the capture bounds from the state of that moment, and an update. A release stays one step, which a decided trigger holds off. A new rule, `NO_TILE_END_AFTER_DECISION`, keeps a tile write from ending in between, and two new assertions check that the pre-trigger tiles end at the last tile written and that a frozen capture ends at its last post-trigger tile. The pipeline model keeps the controller's flags of the operation's bank and checks them against the bank table before every command. Its state count did not change, because the flags are functions of the state when they are right.
 
 | Model | Result | States | Rules fired | Time |
 |---|---|---|---|---|
 | `ring.m` before | no error | 9,817,392 | 92,334,360 | 76 s |
-| `ring.m` after | no error | 48,305,856 | 385,461,432 | 174 s |
-| `ring.m`, `NO_TILE_END_AFTER_DECISION` off | pre-trigger tiles do not end at the last tile written | 10,621 | 42,080 | 0 s |
+| `ring.m`, releases split too | no error | 48,305,856 | 385,461,432 | 174 s, 236 s |
+| `ring.m` after | no error | 38,488,464 | 310,898,520 | 138 s |
+| `ring.m`, `NO_TILE_END_AFTER_DECISION` off | pre-trigger tiles do not end at the last tile written | 4,315 | 16,584 | 0 s |
 | `sdram_pipeline.m` after | no error | 930,092 | 2,489,144 | 6 s |
 | `sdram_pipeline.m`, `OP_FLAGS_SEE_WRITES` off | issue flags differ from the bank table | 16,761 | 18,605 | 0 s |
 
-The ring model grew five times and now takes about 60% of the five-minute limit with other jobs on the machine.
+The ring model grew four times and takes about half of the five-minute limit with other jobs on the machine. With releases split as well it took 236 s in one run, so the release was put back into one step, since every order that its split added was already reachable without it.
 
 ### Checks seen to fail
 
