@@ -96,7 +96,7 @@ The cuts below were made one at a time, each after reading the critical paths of
 | tap slots, last-tile compare, timer flags (2) | 138.52 MHz | 122.37 MHz | 136.99 MHz | 125.87 MHz |
 | registered request flags (3) | 134.55 MHz | 136.35 MHz | 134.44 MHz | 133.42 MHz |
 | sequence compare, tile read stage (4) | 140.59 MHz | 139.51 MHz | 139.35 MHz | 140.43 MHz |
-| kept flag, burst size only | 145.37 MHz | 136.26 MHz | 145.01 MHz | 121.62 MHz |
+| kept flag and burst size registered (first part of 5) | 145.37 MHz | 136.26 MHz | 145.01 MHz | 121.62 MHz |
 | taken offer reported a cycle later (5, final) | **144.78 MHz** | **146.71 MHz** | **147.10 MHz** | **142.03 MHz** |
 
 The figures are `clk_sdram` at 133 MHz. A row with a miss shows the path it uncovered, which the next row cut. With the final RTL every seed meets every clock:
