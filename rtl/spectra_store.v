@@ -58,6 +58,9 @@ module spectra_store (
 
     wire       settings_access = reg_addr[19:11] == 9'd2 && reg_addr[7:4] == 4'h4;
     wire [2:0] settings_probe = reg_addr[10:8];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] write_word = reg_wdata;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         if (rst) begin
@@ -101,7 +104,6 @@ module spectra_store (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [23:0] proximal_phase = track_proximal;
     wire [23:0] distal_phase = track_distal;
-    wire [31:0] write_word = reg_wdata;
     wire [7:0]  proximal_rounded = proximal_phase[23:16] + 8'd1;
     wire [7:0]  distal_rounded = distal_phase[23:16] + 8'd1;
     /* verilator lint_on UNUSEDSIGNAL */
