@@ -64,7 +64,7 @@ fourstate:
 	@rm -f $(FOURSTATE_DIR)/fourstate.vvp $(FOURSTATE_DIR)/run.log
 	iverilog -g2012 -Irtl -o $(FOURSTATE_DIR)/fourstate.vvp -s fourstate_tb tb/release/fourstate_tb.v \
 	    $(fourstate_sources) || { echo "fourstate: FAIL Icarus did not compile the top level"; exit 1; }
-	@start=$$(date +%s); timeout $(FOURSTATE_TIMEOUT) vvp -n $(FOURSTATE_DIR)/fourstate.vvp | \
+	@start=$$(date +%s); timeout $(FOURSTATE_TIMEOUT) stdbuf -oL vvp -n $(FOURSTATE_DIR)/fourstate.vvp | \
 	    tee $(FOURSTATE_DIR)/run.log; \
 	    echo "fourstate: $$(( $$(date +%s) - start )) s wall"
 	@grep -q "^fourstate: passed" $(FOURSTATE_DIR)/run.log || { echo "fourstate: FAIL"; exit 1; }
