@@ -133,6 +133,17 @@ One more round of cuts was tried and not kept. It registered the download burst 
 
 The spread from one seed to the next (up to 18 MHz for one netlist) is larger than anything the extra cuts removed, which were paths of 6.8 to 7.2 ns. The kept RTL has the better lowest and mean figures, and it meets 133 MHz on all eight seeds. Its worst remaining paths are therefore set by placement more than by logic depth.
 
+A later change to the shared dual-clock FIFO (Gray compares for its empty and full flags, commit 2889898) moved the placement again. The same corner turn RTL on that tree still meets every clock on all four seeds, with less margin on seed 1:
+
+| Seed | clk_sdram (133) | clk_sample (85) | clk_usb (133) |
+|---|---|---|---|
+| 1 | 134.12 MHz | 139.04 MHz | 268.31 MHz |
+| 2 | 137.19 MHz | 130.65 MHz | 270.27 MHz |
+| 3 | 140.45 MHz | 143.55 MHz | 232.83 MHz |
+| 4 | 137.19 MHz | 127.06 MHz | 256.02 MHz |
+
+Its worst path on seed 1 is the drain of the download staging buffer, from the words in flight through the FIFO room compare into the staging count (7.45 ns, two carry chains). Registering the room for each count of words in flight and a staging-not-empty flag removed that path and passed the co-simulation, but gave 132.38, 133.64, 138.43 and 141.16 MHz, a miss on seed 1 with the tile history compare into the interval start as its worst path, so it was not kept either.
+
 ### Tile buffer read address and data
 
 A detailed timing report (`--detailed-timing-report`) of the final netlist gives the arrival times below for the 32 tile buffer RAMs. The read address reaches every RAM with about 2.6 ns to spare, so it was not replicated. It passes one LUT that picks the offer's first address, the next address or the current one. The read data now leaves each RAM into a register with one load, and the second register takes the long route.
