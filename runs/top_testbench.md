@@ -182,3 +182,7 @@ The testbench of commit 5d6aa95, from before these changes, fails the same check
 ## Not checked here
 
 An access in the literal first `clk_sample` cycle after `rst_sample` falls is not possible through the pins, as explained above, and the test does not force one. The tile whose SDRAM write a `clk_sdram` reset cuts is still never written again, and the specification still does not say whether it should be.
+
+## Line coverage and the netlist
+
+`make coverage` runs the short tests with line coverage and `make netlist-smoke` runs the infrastructure test on the synthesized netlist. On a clean copy of commit 5034e78 the short tests reach 90.55 % of the 5,439 lines in `rtl/`, and the netlist answers all 53 infrastructure checks as the RTL does. The least covered files are the flash programmer (22.7 %), the host settings registers (55.7 %) and the capture download path, which no short test drives. The runs and their causes are in `runs/release_checks.md`.
