@@ -1,15 +1,14 @@
 # Release checks
 
-Three checks of the release list run outside CI, each as one make target with its own pass or fail. You run them from a clean checkout with `make coverage`, `make netlist-smoke` and `make fourstate`, or with `make release-checks` for all three. The figures below come from a clean copy of commit 5034e78 (made with `git archive`), built with `BUILD=/var/cache/flowmon-build/release/clean`, with the three targets running side by side on a shared machine.
+Three checks of the release list run outside CI, each as one make target with its own pass or fail. You run them from a clean checkout with `make coverage`, `make netlist-smoke` and `make fourstate`, or with `make release-checks` for all three. The figures below come from a clean copy of commit 3877a16 (made with `git archive`), built with `BUILD=/var/cache/flowmon-build/release/clean2`, with the three targets running side by side on a shared machine.
 
 | Check | Target | Result | Wall time |
 |---|---|---|---|
-| line coverage of the top-level testbench | `make coverage` | pass, 90.55 % of 5,439 lines in `rtl/` | 7 min 35 s, of which 377 s are the tests |
-| infrastructure test on the synthesized netlist | `make netlist-smoke` | pass, 53 checks as on the RTL | 16 min 0 s, of which 66 s are the netlist run |
-| four-state run of the top level | `make fourstate` | fail, Icarus rejects `rtl/spectra_store.v` | under 1 s |
-| the same with one declaration moved in a scratch copy | `make fourstate FOURSTATE_REPLACE=...` | pass, 250 µs checked | 137 s |
+| line coverage of the top-level testbench | `make coverage` | pass, 90.55 % of 5,442 lines in `rtl/` | 7 min 19 s, of which 383 s are the tests |
+| infrastructure test on the synthesized netlist | `make netlist-smoke` | pass, 53 checks as on the RTL | 15 min 28 s, of which 62 s are the netlist run |
+| four-state run of the top level | `make fourstate` | pass, 250 µs checked | 1 min 54 s |
 
-Earlier runs on the shared working tree (commits 5d6aa95 and 54ea3c1 with edits of other units in progress) gave 90.25 % of 5,366 lines and the same netlist result.
+A clean copy of the earlier commit 5034e78 gave 90.55 % of 5,439 lines and the same netlist result, and its four-state run failed to compile (below). The first runs on the shared working tree, with edits of other units in progress, gave 90.25 % of 5,366 lines.
 
 ## Line coverage
 
@@ -19,10 +18,10 @@ The check fails below 90 % (`COVERAGE_THRESHOLD`), when a test fails, or when fe
 
 ```
 top-level lane_step: datapath_tb lane_step: 18 passed, 0 failed (exit 0)
-top-level tests: 377 s wall
+top-level tests: 383 s wall
 coverage: 6 counter files from 6 tests
-| total rtl/ | 5439 | 4925 | 90.5 % |
-coverage: passed, 90.55 % of 5439 lines in rtl/, threshold 90.0 %
+| total rtl/ | 5442 | 4928 | 90.6 % |
+coverage: passed, 90.55 % of 5442 lines in rtl/, threshold 90.0 %
 ```
 
 The ten least covered files, and why:
@@ -60,15 +59,15 @@ Three cells had no usable model, so each has one under `tb/release/primitives/`:
 
 Verilator keeps the first of two declarations of a module, so these files come before `cells_sim.v` and `-Wno-MODDUP` is set. `make netlist-primitives`, which `netlist-smoke` runs first, checks the block RAM and multiplier models against synthesis. It maps a small design with a 16K x 4 memory (four blocks of width 1), a 1K x 18 memory read on both ports, a 512 x 36 table with contents and two multipliers, and runs the RTL and its netlist side by side for 100,000 edges of two unrelated clocks with random traffic. These are the widths and modes of the design's 179 blocks (x1, x18 and x36, read before write, asynchronous reset). All outputs were equal. With the upper half of the 36-bit read taken from the wrong word in a copy of the model, 99,996 edges differed.
 
-The netlist elaborates to 340 MB and 211 C++ files of up to 5 MB. At `-O2` the files took minutes each on the loaded machine (37 of 227 in 17 minutes), so the bench is compiled at `-O1` with Verilator's slow-path code at `-O0`. The build then took 8 min 30 s, and the run 66 s against about 3 s for the RTL.
+The netlist elaborates to 340 MB and 211 C++ files of up to 5 MB. At `-O2` the files took minutes each on the loaded machine (37 of 227 in 17 minutes), so the bench is compiled at `-O1` with Verilator's slow-path code at `-O0`. The build then took 8 min 39 s, and the run 62 s against about 3 s for the RTL.
 
 | Step | Wall time |
 |---|---|
 | model check of the primitives | under 1 min |
-| synthesis (39,406 LUT4, 50,132 TRELLIS_FF, 179 DP16KD, 57 MULT18X18D) | 4 min 41 s |
-| netlist bench build | 8 min 30 s |
-| RTL bench build and RTL run | 1 min 30 s |
-| netlist run | 66 s |
+| synthesis (39,411 LUT4, 50,205 TRELLIS_FF, 179 DP16KD, 57 MULT18X18D) | 4 min 19 s |
+| netlist bench build | 8 min 39 s |
+| RTL bench build and RTL run | 50 s |
+| netlist run | 62 s |
 
 ```
 netlist-smoke: .../runs/rtl.log: 53 checks, top_tb: 53 passed, 0 failed
@@ -78,7 +77,7 @@ netlist-smoke: passed, the netlist answers the 53 checks as the RTL does
 
 On the netlist, the PLLs lock at 2.60 µs, ID and VERSION read through the USB pins, SCRATCH reads back, STATUS shows the locks and the ADC alignment (0x009f at 37.1 µs), and the SDRAM mode is set after 22,646 SDRAM cycles with refreshes following and no violation, all as on the RTL.
 
-To see the check fail, bit 1 of `reg_rdata` of `global_registers` was tied to 1 in a copy of the netlist (`connect -set reg_rdata[1] 1'1` in yosys). The run ended with 45 passed and 8 failed, among them `ID reads 0x464C4D31`, `VERSION reads 0x00010000` and `SCRATCH reads back the written word`, and the comparison failed on the same eight checks.
+To see the check fail, bit 1 of `reg_rdata` of `global_registers` was tied to 1 in a copy of the netlist of an earlier working-tree run (`connect -set reg_rdata[1] 1'1` in yosys). The run ended with 45 passed and 8 failed, among them `ID reads 0x464C4D31`, `VERSION reads 0x00010000` and `SCRATCH reads back the written word`, and the comparison failed on the same eight checks.
 
 ## Four-state run
 
@@ -95,7 +94,7 @@ To see the check fail, bit 1 of `reg_rdata` of `global_registers` was tied to 1 
 
 The top level has no DAC clock or enable pins, since the DACs are clocked by the board. The eight DAC data words are therefore watched as data ports, with the SDRAM address and bank, the I2S data and `flash_mosi`. An unknown data port is reported but does not fail the run, and none was seen.
 
-On the committed RTL the check fails before simulation:
+On commit 5034e78 the check failed before simulation:
 
 ```
 rtl/spectra_store.v:85: error: Unable to bind wire/reg/memory `write_word['sd4:'sd0]' in `fourstate_tb.dut.spectra'
@@ -103,9 +102,7 @@ rtl/spectra_store.v:104:      : A symbol with that name was declared here. Check
 fourstate: FAIL Icarus did not compile the top level
 ```
 
-`write_word` is used in the settings block of `rtl/spectra_store.v` from line 85 and declared at line 104. Verilog 2005 requires the declaration first. Yosys and Verilator accept the order and Icarus does not. The fix is to move the line `wire [31:0] write_word = reg_wdata;` above the settings block, in the spectra unit's file.
-
-With that line moved in a scratch copy, passed in with `FOURSTATE_REPLACE`, the run passes:
+`write_word` was used in the settings block of `rtl/spectra_store.v` from line 85 and declared at line 104. Verilog 2005 requires the declaration first. Yosys and Verilator accept the order and Icarus does not. With the line moved in a scratch copy, passed in with `FOURSTATE_REPLACE`, the run passed, and commit 917144f then moved the declaration in the spectra store. On 3877a16 the committed RTL passes:
 
 ```
 fourstate: resets released and PLLs locked at 2.524 us
@@ -115,11 +112,10 @@ fourstate: 10 SDRAM commands other than NOP (8 refreshes) and 12 I2S frames whil
 fourstate: passed, no unknown control output in 250.0 us after 64 cycles of settling
 ```
 
-To see it fail, the reset value of `usb_oe_n` was also removed from a scratch copy of `rtl/usb_bridge.v`, so the register stays X until the first read from the host. The run reported `FAIL usb_oe_n is x` from the first checked cycle and ended with `fourstate: FAIL 51554 unknown control output events` and a make error.
+To see it fail, the reset value of `usb_oe_n` was removed from a scratch copy of `rtl/usb_bridge.v`, so the register stays X until the first read from the host. The run reported `FAIL usb_oe_n is x` from the first checked cycle and ended with `fourstate: FAIL 51554 unknown control output events` and a make error.
 
 ## Open points
 
-- `make fourstate` fails on the committed RTL until the declaration in `rtl/spectra_store.v` is moved.
 - Line coverage is 0.55 points above the threshold. A change that adds untested host-side logic can take it below.
 - Only the infrastructure run is made on the netlist. The data path tests compare internal streams by name and are not built against it.
 - The DP16KD model packs widths below 18 without the parity bits and is exact only when both ports of a block have the same width, which holds for every block of the design today. It would report a block with two widths at start-up.

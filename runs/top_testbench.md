@@ -185,4 +185,4 @@ An access in the literal first `clk_sample` cycle after `rst_sample` falls is no
 
 ## Line coverage and the netlist
 
-`make coverage` runs the short tests with line coverage and `make netlist-smoke` runs the infrastructure test on the synthesized netlist. On a clean copy of commit 5034e78 the short tests reach 90.55 % of the 5,439 lines in `rtl/`, and the netlist answers all 53 infrastructure checks as the RTL does. The least covered files are the flash programmer (22.7 %), the host settings registers (55.7 %) and the capture download path, which no short test drives. The runs and their causes are in `runs/release_checks.md`.
+`make coverage` runs the short tests with line coverage and `make netlist-smoke` runs the infrastructure test on the synthesized netlist. On a clean copy of commit 3877a16 the short tests reach 90.55 % of the 5,442 lines in `rtl/`, and the netlist answers all 53 infrastructure checks as the RTL does. The least covered files are the flash programmer (22.7 %), the host settings registers (55.7 %) and the capture download path, which no short test drives. The runs and their causes are in `runs/release_checks.md`.
