@@ -6,13 +6,22 @@
 # return trees became the second most congested nets. Each quarter of the
 # bank is placed on 16 neighbouring sites instead, two quarters on the EBR
 # row at Y46 and two on the row at Y70, in the middle of the die next to the
-# spectra store. The other block RAMs are left to the placer.
+# spectra store.
+#
+# The 32 block RAMs of the corner turn's tile buffer (16,384 x 1 each) were
+# spread over 92 columns of the row at Y82, and at grade 7 the read address
+# from the SDRAM controller took 7.4 ns to reach the farthest. They go on the
+# first 24 sites of Y82 and the first 8 of Y70 instead, next to the
+# controller in the lower left corner. The other block RAMs are left to the
+# placer.
 
 import re
 
 BANK = re.compile(r"^spectra\.bank\.blocks\[(\d+)\]\.memory\.0\.0$")
 QUARTER_ROWS = [46, 46, 70, 70]
 FIRST_SITE = 8
+TILES = re.compile(r"^memory\.tile_buffers\.memory\.0\.(\d+)$")
+TILE_SITES = [(82, site) for site in range(24)] + [(70, site) for site in range(8)]
 
 # Collect the EBR sites of each row, left to right
 rows = {}
@@ -41,3 +50,19 @@ for block, cell in sorted(blocks.items()):
 first = rows[QUARTER_ROWS[0]][FIRST_SITE][0]
 last = rows[QUARTER_ROWS[1]][FIRST_SITE + 31][0]
 print(f"ram_placement: 64 spectra bank block RAMs on rows Y46 and Y70, columns X{first} to X{last}")
+
+# Find the tile buffer's block RAMs
+tiles = {}
+for name, cell in ctx.cells:
+    match = TILES.match(name)
+    if match and cell.type == "DP16KD":
+        tiles[int(match.group(1))] = cell
+if sorted(tiles) != list(range(len(TILE_SITES))):
+    raise RuntimeError(f"ram_placement: expected {len(TILE_SITES)} tile buffer block RAMs, found {len(tiles)}")
+
+# Put them next to the SDRAM controller
+for index, cell in sorted(tiles.items()):
+    y, site = TILE_SITES[index]
+    cell.setAttr("BEL", rows[y][site][1])
+print(f"ram_placement: {len(tiles)} tile buffer block RAMs on Y82 from X{rows[82][0][0]} to "
+      f"X{rows[82][23][0]} and Y70 from X{rows[70][0][0]} to X{rows[70][7][0]}")

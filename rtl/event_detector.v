@@ -218,22 +218,33 @@ module event_detector (
     wire [5:0]  gate3  = slot3[5:0];
     wire        first3 = (gate3 == 6'd0);
 
-    // a mode load that entered just before this result is applied only at
-    // the end of this cycle, so it is forwarded here
-    wire        mode_pending3 = mode4[probe3];
+    // A mode load that entered just before this result is applied only at
+    // the end of this cycle, so it is forwarded here. The forward is taken
+    // from mode3 and probe2 a cycle early, which equals mode4[probe3] and
+    // keeps the selection off the path into the probe counts.
+    reg         mode_pending3;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            mode_pending3 <= 1'b0;
+        else
+            mode_pending3 <= mode3[slot2[8:6]];
+    end
+
     wire [1:0]  state3  = mode_pending3 ? RELOAD : state[probe3];
     wire [31:0] change_eff3 = mode_pending3 ? change4 : change[probe3];
 
     wire [31:0] age3 = interval3 - change_eff3;
     wire        counted3 = usable3 && (state3 != RELOAD) && hit3;
     wire [6:0]  hits_before3 = first3 ? 7'd0 : hits[probe3];
-    wire [6:0]  hits_after3 = hits_before3 + {6'd0, counted3};
+    wire [6:0]  hits_plus3 = hits_before3 + 7'd1;
+    wire [6:0]  hits_after3 = counted3 ? hits_plus3 : hits_before3;
 
     // compare the count both ways in parallel with the hit, then select
     wire        rise_if_miss3      = hits_before3 >= block_min_gates;
-    wire        rise_if_hit3       = hits_before3 + 7'd1 >= block_min_gates;
+    wire        rise_if_hit3       = hits_plus3 >= block_min_gates;
     wire        candidate_if_miss3 = rise_if_miss3 && hits_before3 <= block_max_gates;
-    wire        candidate_if_hit3  = rise_if_hit3 && hits_before3 + 7'd1 <= block_max_gates;
+    wire        candidate_if_hit3  = rise_if_hit3 && hits_plus3 <= block_max_gates;
 
     always @(posedge clk) begin
         idle_write       <= 1'b0;
