@@ -11,9 +11,10 @@
 # The 32 block RAMs of the corner turn's tile buffer (16,384 x 1 each) were
 # spread over 92 columns of the row at Y82, and at grade 7 the read address
 # from the SDRAM controller took 7.4 ns to reach the farthest. They go on the
-# first 24 sites of Y82 and the first 8 of Y70 instead, next to the
-# controller in the lower left corner. The other block RAMs are left to the
-# placer.
+# first 32 sites of Y82 instead, from the SDRAM controller in the lower left
+# corner towards the middle. They stay on that row, because sites taken on
+# Y70 pushed other block RAMs onto the front ends' row at Y22. The other
+# block RAMs are left to the placer.
 
 import re
 
@@ -21,7 +22,7 @@ BANK = re.compile(r"^spectra\.bank\.blocks\[(\d+)\]\.memory\.0\.0$")
 QUARTER_ROWS = [46, 46, 70, 70]
 FIRST_SITE = 8
 TILES = re.compile(r"^memory\.tile_buffers\.memory\.0\.(\d+)$")
-TILE_SITES = [(82, site) for site in range(24)] + [(70, site) for site in range(8)]
+TILE_SITES = [(82, site) for site in range(32)]
 
 # Collect the EBR sites of each row, left to right
 rows = {}
@@ -65,4 +66,4 @@ for index, cell in sorted(tiles.items()):
     y, site = TILE_SITES[index]
     cell.setAttr("BEL", rows[y][site][1])
 print(f"ram_placement: {len(tiles)} tile buffer block RAMs on Y82 from X{rows[82][0][0]} to "
-      f"X{rows[82][23][0]} and Y70 from X{rows[70][0][0]} to X{rows[70][7][0]}")
+      f"X{rows[82][31][0]}")

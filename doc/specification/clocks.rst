@@ -294,23 +294,30 @@ clock input without a ``FREQUENCY``.
 Floorplan
 ~~~~~~~~~
 
-``flow/floorplan.py`` runs in nextpnr before placement and binds the cells of
-the edge units to regions of the 127 by 96 tile grid. Each region is sized to
-hold its cells at about 60 % of its logic. The shared units (``notch``,
-``fft``, ``spectra``, ``profile``, ``events`` and the register decoder) are
-left free, because the design fills about 80 % of the device and they need
-the space that the edge regions leave in the centre.
+The logic is placed by the static placer without regions. Two groups of
+block RAMs are fixed by ``flow/ram_placement.py``, which runs in nextpnr
+before placement, because the placer spread them along their rows and the
+trees that feed them became the longest and most congested nets.
 
-==================  ===============  ===========================================================
-Region              Tiles (x, y)     Cells
-==================  ===============  ===========================================================
-left edge           0-38, 0-62       ``probes[0..3].receive`` and ``adc_left``, next to bank 7
-right edge          88-126, 0-62     ``probes[4..7].receive`` and ``adc_right``, next to bank 2
-SDRAM               1-38, 64-94      ``memory`` (the corner turn), next to bank 6
-host                88-125, 64-94    ``host`` and ``audio``, next to bank 3
-==================  ===============  ===========================================================
+======================  ===========================================  ====================================================
+RAMs                    Sites                                        Reason
+======================  ===========================================  ====================================================
+spectra bank, 64        EBR rows Y46 and Y70, columns 22 to 93,      each read group of four RAMs and each quarter of 16
+                        16 neighbouring sites per quarter            sits together, next to the spectra store
+tile buffer, 32         EBR row Y82, the first 32 sites from         the read address of the SDRAM controller in the lower
+                        column 4                                     left corner reaches every RAM
+======================  ===========================================  ====================================================
 
-The gate stream crosses from both edges to the centre through the registered
-stages of the collector, which the front-end section states. You can place
-without the regions with ``make pnr PNR_FLOORPLAN=``, which the design needs
-while it fills more of the device than the regions leave room for.
+The script fails if it does not find exactly these RAMs by name. The other
+block RAMs, among them the front ends' delay lines on the row at Y22, are left
+to the placer. The tile buffer takes no site outside its own row, because
+sites taken on Y70 pushed other RAMs onto Y22 and the front ends' delay lines
+away from their logic.
+
+``flow/floorplan.py`` holds regions for the edge units (the front ends and ADC
+receivers of each side, the SDRAM path next to bank 6, the host side next to
+bank 3). They could not be legalised while the design filled 88 % of the LUT
+sites and are not used. You can place with them by naming the script in
+``PNR_FLOORPLAN``. The gate stream crosses from both edges to the centre
+through the registered stages of the collector, which the front-end section
+states.

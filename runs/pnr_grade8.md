@@ -248,6 +248,76 @@ The routed design packs into a bitstream, and `flow/flash_image.sh` put it at 0 
 
 ![Placement of run 11](pnr_grade8_placement_c61dab4.png)
 
-## Not run
+## Seeds 2 to 4 and grade 7 of run 11
 
-The three extra seeds (`make pnr-seeds`) and the grade 7 run (`make pnr7`) of commit c61dab4 were started after run 11 and are not recorded here yet.
+`make pnr-seeds` placed and routed the netlist of run 11 (commit c61dab4) on seeds 2, 3 and 4 side by side, and `make pnr7` on grade 7 with seed 1. Every seed routed at grade 8 and met every clock, with no hold violation:
+
+| Seed | `adc_left.clk_adc` | `adc_right.clk_adc` | `audio_clk` | `clk_sample` | `clk_sdram` | `clk_usb` | hold violations |
+|---|---|---|---|---|---|---|---|
+| 1 | 151.9 | 152.8 | 126.6 | 74.9 | 124.4 | 103.3 | 0 |
+| 2 | 152.5 | 157.7 | 119.4 | 76.5 | 118.6 | 119.4 | 0 |
+| 3 | 168.0 | 154.2 | 127.0 | 71.1 | 110.3 | 110.0 | 0 |
+| 4 | 160.8 | 144.2 | 126.3 | 65.1 | 116.1 | 106.4 | 0 |
+
+Figures in MHz against 112.01, 112.01, 12.29, 64, 100 and 100. The worst `clk_sample` path differs from seed to seed, and each one is a register followed by one long net:
+
+```
+seed 1  events.mode3 -> ... -> events.next_quiet[4] CE                 1.91 ns logic, 11.43 ns routing
+seed 2  rst_unit[24] (3.84 ns) -> profile.best_found[1] LSR             1.40 ns logic, 11.67 ns routing
+seed 3  timer.pri_active -> pulse_interval[4] (3.95 ns) -> timer.pulse_end -> mode_load LSR   2.59 ns logic, 11.47 ns routing
+seed 4  rst_sample_pins -> dac6_data[10] I/O cell LSR, one net        0.50 ns logic, 14.86 ns routing
+```
+
+At grade 7 the design routed in 98 iterations but missed `clk_usb`:
+
+```
+pnr_summary: FAIL build/top/grade7: clock clk_usb reaches 91.63 MHz, target 100.00 MHz
+  clk_sample          65.16 MHz for    64.00 MHz  met
+  clk_sdram          100.78 MHz for   100.00 MHz  met
+```
+
+The three worst paths at grade 7 were the download FIFO's level on both of its clocks and a host setting:
+
+```
+clk_usb     download_fifo.write_gray_sync -> read_level (carry) -> empty -> capture_empty -> host.parser CE   10.91 ns
+clk_sdram   download_fifo.read_gray_sync -> write_level (carry) -> full -> download_level[4] -> write_en -> write_bin CE   9.92 ns
+clk_sample  event_settings.audio_shift (3.98 ns) -> audio.split shift and saturation (carry) -> next_forward   15.35 ns
+```
+
+The fixes that follow from these paths are in the next run: the FIFO tests empty and full on the Gray pointers, the audio settings are registered beside the audio output, the pulse timer compares its count with a last-count register of its own, and each probe's DAC pins get their own copy of the pin reset.
+
+## Run 12 and grade 7, after the path fixes
+
+Commit 2889898 adds the four fixes above to the netlist of run 11, together with the corner turn's own `clk_sdram` cuts (`runs/ooc_sdram.md`). Grade 8 on seed 1 routed in 71 iterations and met every clock. `clk_sample` went from 74.95 to 83.32 MHz and `clk_usb` from 103.32 to 139.14 MHz, while `clk_sdram` fell from 124.44 to 109.63 MHz:
+
+| Clock | Target | Run 11, grade 8 | Run 12, grade 8 | Run 11, grade 7 | Run 12, grade 7 |
+|---|---|---|---|---|---|
+| `clk_sample` | 64 MHz | 74.95 MHz | 83.32 MHz | 65.16 MHz | 62.75 MHz, missed |
+| `clk_sdram` | 100 MHz | 124.44 MHz | 109.63 MHz | 100.78 MHz | 98.21 MHz, missed |
+| `clk_usb` | 100 MHz | 103.32 MHz | 139.14 MHz | 91.63 MHz, missed | 120.71 MHz |
+| `adc_left.clk_adc` | 112 MHz | 151.93 MHz | 147.80 MHz | 147.28 MHz | 130.46 MHz |
+| `adc_right.clk_adc` | 112 MHz | 152.79 MHz | 149.79 MHz | 148.37 MHz | 134.28 MHz |
+| `audio_clk` | 12.288 MHz | 126.55 MHz | 125.45 MHz | 108.04 MHz | 106.61 MHz |
+
+Neither grade reported a hold violation. At grade 7 the two misses were 2 % short:
+
+```
+clk_sample  events.slot3 -> state and mode selection (3.05 ns) -> usable3 (2.29 ns) -> hit3 (4.32 ns) -> hits_after3 (carry) -> probe counts   2.29 ns logic, 13.65 ns routing
+clk_sdram   memory.controller.fetch -> ring.tile_read_address -> tile_read_address[10] (7.37 ns) -> tile_buffers.memory.0.29 ADB10   1.07 ns logic, 9.12 ns routing
+```
+
+The grade 8 run has the same kind of `clk_sdram` path, into `tile_buffers.memory.0.3` with 8.19 ns of routing. The 32 RAMs of the tile buffer were spread over columns 4 to 96 of the EBR row at Y82, far from the SDRAM controller at column 10. In the event detector the path crosses 35 columns between the hit flag and the probe counts, and its logic is a selection by probe followed by an add.
+
+## Run 13, tile buffer on two rows, stopped
+
+Commit 63861cb takes the event detector's forwarded mode load from a register one cycle early (it equals `mode4[probe3]`) and selects the probe count between the old count and a precomputed increment, so no carry chain follows the hit. Its first version of `flow/ram_placement.py` put the 32 tile buffer RAMs on the first 24 sites of Y82 and the first 8 of Y70. The placement estimate no longer listed a tile address net among the 500 longest, but routing diverged on grade 8 and on grade 7:
+
+```
+seed 1, grade 8   iter=20 overused=1931   iter=26 overused=2631
+seed 1, grade 7   iter=14 overused=3991   iter=18 overused=4079
+seed 2, grade 7   iter=16 overused=4036   iter=20 overused=4607
+```
+
+At iteration 21 the front ends held 3,188 of the 4,508 overuse counts, most of them on the CIC delay lines (`cic.line_word`). The eight sites taken on Y70 had pushed three FFT, two SDRAM path and two notch RAMs onto the front ends' row at Y22, and five of the front ends' delay line RAMs moved to Y46, away from their logic (45 on Y22 and 11 on Y46, against 50 and 6 in run 12). The three runs were stopped, and the tile buffer now stays on the first 32 sites of Y82.
+
+## Not run
