@@ -42,14 +42,20 @@ make pack          # nextpnr pack-only with the constraints, and the I/O registe
 make pnr           # full place and route at grade 8 on the committed seed, with summary and placement picture
 make pnr-seeds     # three more seeds side by side
 make pnr7          # full place and route at grade 7
+make crossings     # list, classify and bound every clock crossing of the routed design
+make crossings-faults # the same with six planted faults, each of which must fail
 make flash-image   # multi-boot flash image, fallback at 0 and update at 4 MiB
+make coverage      # line coverage of rtl/ by the top-level testbench, fails below 90 %
+make netlist-smoke # the infrastructure test on the synthesized netlist, compared with the RTL run
+make fourstate     # Icarus run of the whole top level, fails on an unknown control output
+make release-checks # coverage, netlist-smoke and fourstate
 make pin-table     # regenerate the LPF and the port table from the pin plan
 make cases         # regenerate tests/cases/ from the scenario generator
 ```
 
 CI runs `.ci/run`, which installs any missing base package, checks that the FPGA tools are on `PATH` and calls `make -j8 test`. It passes with `HOME` set to an empty folder. Synthesis, place and route and the checks rerun only when the content of their inputs changes, because each stage depends on a stamp file that holds a SHA-256 of its inputs.
 
-`make pnr` takes more than 30 minutes on a shared machine and is not part of CI. While the design is larger than the floorplan regions allow, run it as `make pnr PNR_FLOORPLAN=`. It fails when a clock misses its target, a hold violation is reported or a section of the report is missing. It never uses `--timing-allow-fail` or `--lpf-allow-unconstrained`.
+`make pnr` takes about 30 minutes on a shared machine and is not part of CI. It places the 64 block RAMs of the spectra bank and the 32 of the tile buffer with `flow/ram_placement.py` and leaves the rest to the static placer (`PNR_FLOORPLAN=` places without it). It fails when a clock misses its target, a hold violation is reported or a section of the report is missing. It never uses `--timing-allow-fail` or `--lpf-allow-unconstrained`. A clock that misses its target makes nextpnr exit with an error after it has written the routed design and the report, so `flow/pnr.sh` keeps both and `flow/pnr_summary.py` reports the miss. `make crossings` reads the routed run of `build/top/seed1`, or the one named by `CROSSINGS_RUN`.
 
 ## Tools
 
@@ -65,45 +71,62 @@ CI runs `.ci/run`, which installs any missing base package, checks that the FPGA
 
 ## Status
 
-Every figure below names the commit of the tree it was measured on. The records behind them are in `runs/`: `synth_whole.md` and `pnr_grade8.md` for the whole design, `top_testbench.md` for the top-level testbench, `flow_accuracy.md` for flow accuracy, `model_check.md` and `model_check_host.md` for the Murphi runs, and one `ooc_*.md` per unit for its out-of-context timing.
+Every figure below names the commit of the tree it was measured on. The records behind them are in `runs/`: `synth_whole.md` and `pnr_grade8.md` for the whole design, `crossings.md` for the clock crossings, `release_checks.md` for coverage, the netlist smoke test and the four-state run, `top_testbench.md` for the top-level testbench, `flow_accuracy.md` for flow accuracy, `model_check.md` and `model_check_host.md` for the Murphi runs, and one `ooc_*.md` per unit for its out-of-context timing.
 
 ### Met
 
 | Check | Result | Commit |
 |---|---|---|
-| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes in 337 s | 389b941 |
-| lint of the whole design | clean, with two waivers in `flow/lint.vlt` | 389b941 |
-| model unit tests and specification tests | every test passes, 95 specification cases, no listed miss | 389b941 |
-| unit co-simulations against the model | every one matches word for word (ADC, front ends, sequencers, notch, FFT, spectra store, profile fit, SDRAM path, host bridge, event detector, audio) | 389b941 |
-| top-level testbench, short run | infrastructure 53 checks, data path compare 19, frame loss (R3) 21, PRI change (R6) 20, reset of each domain (R2) 10, all pass; lane step (R1) 14 pass and 4 listed known failures | 389b941 |
-| planted faults | 6 of 6 caught (five RTL faults by their co-simulations, one constraint fault by the pin check) | 389b941 |
-| Murphi model checks | ring ownership 9,817,392 states in 76 s, SDRAM command pipeline 930,092 states in 12 s, register crossing 97,391 states, no error | e8c9339 |
+| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes in 445 s | 63861cb |
+| lint of the whole design | clean, with two waivers in `flow/lint.vlt` | 63861cb |
+| model unit tests and specification tests | every test passes, 95 specification cases, no listed miss | 63861cb |
+| unit co-simulations against the model | every one matches word for word (ADC, front ends, sequencers, notch, FFT, spectra store, profile fit, SDRAM path, host bridge, event detector, audio) | 63861cb |
+| top-level testbench, short run | 148 checks pass and none is listed as a known failure: infrastructure 53, data path compare 19, frame loss (R3) 21, PRI change (R6) 20, lane step (R1) 18, reset of each domain (R2) 17 | 63861cb |
+| planted faults | 6 of 6 caught (five RTL faults by their co-simulations, one constraint fault by the pin check) | 63861cb |
+| Murphi model checks | ring ownership 38,488,464 states in 138 s, SDRAM command pipeline 930,092 states in 6 s, register crossing 97,391 states, no error | 596dcce, e8c9339 |
 | flow accuracy on the model | 29 of 32 probes within 5 % over five cardiac cycles, all 8 of the held-out case | 1fd8b62 |
-| out-of-context timing, grade 7 | every unit meets its target except the corner turn on `clk_sdram` (below) | see `runs/ooc_*.md` |
-| pin check | every port with a ball and an I/O standard, banks and clock pins checked against the device database | 389b941 |
-| I/O register check on the packed netlist | 222 port bits registered in their I/O cells, SDRAM, USB and DAC | 389b941 |
+| out-of-context timing, grade 7 | every unit meets its target, the corner turn's `clk_sdram` at 134.12 to 140.45 MHz against 133 on seeds 1 to 4 | see `runs/ooc_*.md`, 08565b0 |
+| place and route at grade 8 | every clock met with no hold violation on seeds 1 to 4 of c61dab4, and on the committed seed of 63861cb with the committed floorplan (below) | c61dab4, 63861cb |
+| clock crossings of the routed grade 8 design | 4,097 and 4,102 crossing inputs in 91 groups, every one synchronized or declared and within its bound, 6 of 6 planted faults caught | c61dab4, 63861cb |
+| line coverage of `rtl/` by the top-level testbench | 90.55 % of 5,442 lines, threshold 90 % | 3877a16 |
+| netlist smoke test | the synthesized netlist answers the 53 infrastructure checks as the RTL does | 3877a16 |
+| four-state run (Icarus) | no unknown control output in 250 µs after reset | 3877a16 |
+| bitstream and flash image | `ecppack` packs the routed design, `ecpmulti` puts the fallback at 0 and the update at 4 MiB | c61dab4 |
+| pin check | every port with a ball and an I/O standard, banks and clock pins checked against the device database | 63861cb |
+| I/O register check on the packed netlist | 222 port bits registered in their I/O cells, SDRAM, USB and DAC | 63861cb |
 
 ### Whole-design figures
 
 | Figure | Value | Commit |
 |---|---|---|
-| synthesis | 41,672 LUT4, 6,550 CCU2C, 298 DPR16X4, 48,337 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL | 5fd82ff |
-| packed | 59,998 of 83,640 LUT sites (71 %), 47,980 flip-flops, 179 of 208 block RAMs, 57 of 156 multipliers, 3 of 4 PLLs, 260 I/O cells on 281 balls | 5fd82ff |
-| placement at grade 8 (static placer, no regions), estimate before routing | `clk_sample` 58.52 MHz (missed), `clk_sdram` 92.65 MHz (missed), `clk_usb` 113.02, ADC clocks 181.26 and 127.11, `audio_clk` 144.86 MHz | 389b941 |
-| routing at grade 8 (router2) | does not converge: overused wires fall to 1,019 by iteration 22 and rise to 2,335 by iteration 36 | 389b941 |
+| synthesis | 39,437 LUT4, 6,546 CCU2C, 411 DPR16X4, 50,206 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL | 63861cb |
+| packed and placed at grade 8 | 58,408 of 83,640 LUT sites (69.8 %), 49,848 flip-flops, 411 distributed RAMs, 179 of 208 block RAMs, 57 of 156 multipliers, 3 of 4 PLLs, 260 I/O cells on 281 balls | 2889898 |
 
-The LUT, RAM and multiplier counts of the requirements are estimates, and the design was neither padded nor cut to match them. Moving the CIC delay lines into block RAM (review entry C1) and trimming the profile fit took the packed design from 88 % to 71 % of the LUT sites.
+Routed at grade 8, in MHz, with no hold violation reported in any run:
+
+| Commit, seed | `clk_sample` (64) | `clk_sdram` (100) | `clk_usb` (100) | `adc_left.clk_adc` (112) | `adc_right.clk_adc` (112) | `audio_clk` (12.288) |
+|---|---|---|---|---|---|---|
+| c61dab4, 1 | 74.9 | 124.4 | 103.3 | 151.9 | 152.8 | 126.6 |
+| c61dab4, 2 | 76.5 | 118.6 | 119.4 | 152.5 | 157.7 | 119.4 |
+| c61dab4, 3 | 71.1 | 110.3 | 110.0 | 168.0 | 154.2 | 127.0 |
+| c61dab4, 4 | 65.1 | 116.1 | 106.4 | 160.8 | 144.2 | 126.3 |
+| 2889898, 1 | 83.3 | 109.6 | 139.1 | 147.8 | 149.8 | 125.5 |
+| 63861cb, 1 | 71.6 | 131.3 | 127.2 | 143.9 | 148.4 | 129.0 |
+
+The runs of c61dab4 and 2889898 fixed the spectra bank's block RAMs only. The run of 63861cb also fixed the tile buffer's, with `flow/ram_placement.py` as committed in 46cf156, which is the one in use.
+
+The LUT, RAM and multiplier counts of the requirements are estimates, and the design was neither padded nor cut to match them. Moving the CIC delay lines into block RAM (review entry C1), trimming the profile fit and holding the clutter notch's settings in distributed RAM took the packed design from 88 % to 70 % of the LUT sites. The design routed once the notch's settings store, the spectra bank's merged broadcast registers and the scattered placement of the bank's block RAMs were fixed (`runs/pnr_grade8.md`, runs 9 to 11).
 
 ### Known issues
 
-1. Timing is not closed. At grade 8 the placement estimate of `clk_sample` is 58.52 MHz against 64 MHz, and `clk_sdram` is 92.65 MHz against 100 MHz (commit 389b941). Routing with router2 does not converge (the overused wires fall to about 1,000 and rise again), so no achieved frequency, hold figure or bitstream of the whole design exists. nextpnr prints critical paths only after routing, so the paths behind the estimate have not been read. The router's congestion map led to slicing the register bus (from 46.87 MHz and about 2,800 wires), and now names the clutter notch's register read multiplexer and the spectra bank's select and address trees as the most congested nets. Every unit alone meets its out-of-context target, so the loss comes from paths between units across the die. The floorplan regions of `flow/floorplan.py` are not used, because they could not be legalised while the design filled 88 % of the device.
-2. The grade 7 run, the three extra seeds, the hold figures, the routed bounds of the clock crossings and the flash image of the whole design were not made, because no routed result that meets timing exists yet.
-3. Three of 32 probes miss 5 % flow accuracy on the model (commit 1fd8b62). mixed_vessels probe 4 (+8.3 %) and distending_walls probe 6 (+8.9 %) are 10 mm vessels at 60°, whose diastolic blood lies within two bins of the wall frequency, so the wall exclusion that the echo ratio asks for also removes slow blood. mixed_vessels probe 3 (−8.4 %) is a 4 mm vessel at 45°, where the 0.4 mm beam of the generator averages the profile and every mid-lumen gate reads low. A run with half the beam width read +3.9 %. The wall exclusion steps were chosen on the three development cases with one seed each. The held-out case, which no setting was chosen on, passes on all eight probes.
-4. The top-level R1 test has four listed known failures. After the right ADC retrains at target offset 6, its words reach the front ends one cycle earlier than the latency that the ADC specification gives for offset 3. The sample-phase count increments, so the shift is flagged, but the specification states no latency per target offset and the reference cannot follow the move. Until that is specified, the testbench cannot check the right ADC's gates after such a retrain.
-5. The corner turn misses its out-of-context target on `clk_sdram`: 120.16 MHz against 133 on seed 1, and 119.6 to 130.3 MHz on seeds 2 to 4. The worst path is the ring's event handling. A fix needs the ring to decide one cycle ahead, which changes an event order that the Murphi ring model checks.
-6. Several units exceed the requirements' LUT estimates: the clutter notch (10,263 logic cells against 4,000, because two tracker engines are needed to finish eight probes inside a pulse), the host side (8,232 LUT4 against 5,500), the spectra store (4,765 logic cells against 3,500) and the front ends (2,057 logic cells each against 1,500). The estimates were not used as limits.
-7. The top-level testbench does not compare DAC words, audio or capture downloads with the model (the unit co-simulations do), does not log audio stamps, and does not run resets of the ADC and audio clocks or the software resets with data. The earliest register access after a `clk_sample` reset lands 12 cycles after the release through the USB pins, not in the first cycle. After a `clk_sdram` reset the tile whose write it interrupted is never written again, and the specification does not yet say whether it should be.
-8. The release checks are not in place: line coverage of the RTL by the top-level testbench, a smoke test of the synthesized netlist and a four-state run of the whole design (several units have four-state runs of their own).
+1. Grade 7 is not closed. Three rounds of fixes were placed and routed at grade 7, each after reading the paths of the one before (`runs/pnr_grade8.md`, runs 11 to 15). The best result is commit 63861cb with only the spectra bank fixed: `clk_sample` 68.38 MHz and `clk_usb` 123.50 MHz met, `clk_sdram` 95.94 MHz against 100. The `clk_sdram` path is the SDRAM controller's read address into the 32 tile buffer RAMs, which the placer spreads along the row at Y82 (7.29 ns on one net). Fixing those RAMs next to the controller, as the committed floorplan does, took `clk_sdram` to 131.30 MHz at grade 8, but at grade 7 routing then diverged on seeds 1 and 2, with the front ends holding most of the overuse. Whether a placement routes at this size depends on the front ends' region, so the next steps are to take their congestion down and to give the tile address a copy near each group of RAMs, with one more cycle of look-ahead in the controller. No grade 7 run has met every clock, so the grade 7 seeds, its crossing check and a grade 7 bitstream do not exist.
+2. The second part of the closure plan, one change of the rates followed by a new closure at both grades, has not been started.
+3. The grade 8 margins are thin on some seeds. On c61dab4 `clk_sample` reached 65.1 MHz on seed 4 against 64, through one 14.9 ns net from the pin reset to the DAC I/O cells, which each probe's DAC pins now have a copy of. The placement estimate of `clk_sample` differed from the routed figure by up to 9 MHz in either direction, so only routed figures are quoted. Seeds 2 to 4 were run for c61dab4 only. On 63861cb the committed seed routed only after 251 router2 iterations, and the same netlist with only the spectra bank fixed diverged at grade 8 on seed 1, so routing at grade 8 is also close to its limit.
+4. Three of 32 probes miss 5 % flow accuracy on the model (commit 1fd8b62). mixed_vessels probe 4 (+8.3 %) and distending_walls probe 6 (+8.9 %) are 10 mm vessels at 60°, whose diastolic blood lies within two bins of the wall frequency, so the wall exclusion that the echo ratio asks for also removes slow blood. mixed_vessels probe 3 (−8.4 %) is a 4 mm vessel at 45°, where the 0.4 mm beam of the generator averages the profile and every mid-lumen gate reads low. A run with half the beam width read +3.9 %. The wall exclusion steps were chosen on the three development cases with one seed each. The held-out case, which no setting was chosen on, passes on all eight probes.
+5. Several units exceed the requirements' LUT estimates: the clutter notch (4,989 LUT4 out of context against 4,000, because two tracker engines are needed to finish eight probes inside a pulse), the host side (8,232 LUT4 against 5,500), the spectra store (4,765 logic cells against 3,500) and the front ends (2,057 logic cells each against 1,500). The estimates were not used as limits.
+6. The top-level testbench does not compare DAC words, audio or capture downloads with the model (the unit co-simulations do), does not log audio stamps, and does not run resets of the ADC and audio clocks or the software resets with data. The first `clk_sample` cycle after a reset cannot be reached through the pins, because the register crossing's `clk_sample` half stays in reset three more cycles. The earliest access is taken in the crossing's first cycle and reaches the units in cycle 9, and an access taken in the crossing's last reset cycle is refused with status 3, as the interface specification says. After a `clk_sdram` reset the tile whose write it interrupted is never written again, and the specification does not yet say whether it should be.
+7. The longer top-level run (`make top-test-full`) fails "spectra bank words equal the model" in the compare and frame loss tests, with 8 and 2 mismatches. The extra bank slot of the full run is read across the next pass, and the testbench before the latest R1 and R2 changes fails in the same way, so the cause predates them. It has not been traced.
+8. Parts of the release list are missing or thin. The full-length Verilator runs that show the stated rates have not been made. Line coverage is 90.55 %, and 90.08 % without the two FFT ROM include files; the least covered files are the flash programmer, the host settings registers and the capture paths, which no short test drives. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check was run on the grade 8 design of c61dab4 only. It proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations.
 9. The ADC serial control pins and the PROGRAMN drive are held inactive, because no unit drives them. The dual-frequency change is not built, although its registers and status bit exist.
 10. The interface timing budgets use assumed device and board figures, marked in the clock plan. nextpnr does not time I/O paths, and the USB FIFO chip's release time is not yet among the assumed figures.
-11. Weaknesses found by the unit tests and left open: a bit slip on one ADC data lane alone is not detected, the DELAYF model counts taps without delaying the data, and drift faster than about 17 ps/µs can read as a slip. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated, and the measured SDRAM load is 50.2 %, above the first estimate of 43 to 46 % with bank interleave and below the 70 % available. The FFT model keeps one global peak value that parallel models would share.
+11. Weaknesses found by the unit tests and left open: a bit slip on one ADC data lane alone is not detected, the DELAYF model counts taps without delaying the data, and drift faster than about 17 ps/µs can read as a slip. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated, and the measured SDRAM load is 50.2 %, above the first estimate of 43 to 46 % with bank interleave and below the 70 % available. The FFT model keeps one global peak value that parallel models would share. The hold check reads nextpnr's count of hold violations, which nextpnr prints only when it finds one. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare.

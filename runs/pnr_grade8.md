@@ -320,4 +320,38 @@ seed 2, grade 7   iter=16 overused=4036   iter=20 overused=4607
 
 At iteration 21 the front ends held 3,188 of the 4,508 overuse counts, most of them on the CIC delay lines (`cic.line_word`). The eight sites taken on Y70 had pushed three FFT, two SDRAM path and two notch RAMs onto the front ends' row at Y22, and five of the front ends' delay line RAMs moved to Y46, away from their logic (45 on Y22 and 11 on Y46, against 50 and 6 in run 12). The three runs were stopped, and the tile buffer now stays on the first 32 sites of Y82.
 
+## Run 14, tile buffer on one row
+
+The same netlist (commit 63861cb) was placed with the tile buffer on the first 32 sites of Y82 only (`flow/ram_placement.py` of commit 46cf156). Grade 8 on seed 1 routed, slowly, in 251 iterations (1,108 s in router2), and met every clock. The tile address path fell out of the top of `clk_sdram`, which rose to 131.30 MHz:
+
+| Clock | Target | Run 14, grade 8 |
+|---|---|---|
+| `clk_sample` | 64 MHz | 71.56 MHz |
+| `clk_sdram` | 100 MHz | 131.30 MHz |
+| `clk_usb` | 100 MHz | 127.23 MHz |
+| `adc_left.clk_adc` | 112 MHz | 143.93 MHz |
+| `adc_right.clk_adc` | 112 MHz | 148.41 MHz |
+| `audio_clk` | 12.288 MHz | 129.00 MHz |
+
+`make crossings` passed on this routed design: 4,102 crossing inputs in 91 groups, every one synchronized or declared and within its bound. At grade 7 both seeds diverged again, seed 1 from 2,087 overused wires at iteration 17 to 2,362 at iteration 24 and seed 2 from 3,527 at iteration 14 to 3,836 at iteration 19. The front ends held 2,888 of the 4,270 overuse counts of seed 1 at iteration 18. Both runs were stopped, and the tile buffer is left to the placer again.
+
+## Run 15, spectra bank placement only
+
+To see whether the tile buffer placement was the cause, the netlist of run 14 was placed once more with the spectra bank fixed and nothing else (`flow/ram_placement.py` of commit c61dab4). Grade 7 on seed 1 then routed in 69 iterations. The event detector path was gone and `clk_sample` rose from 62.75 to 68.38 MHz, but the tile address missed `clk_sdram` by 4 %:
+
+```
+  clk_sample          68.38 MHz for    64.00 MHz  met
+  clk_sdram           95.94 MHz for   100.00 MHz  MISSED
+  clk_usb            123.50 MHz for   100.00 MHz  met
+clk_sdram  memory.controller.fetch -> ring.tile_read_address -> tile_read_address[1] (7.29 ns) -> tile_buffers.memory.0.24 ADB1   1.07 ns logic, 9.36 ns routing
+```
+
+The other two runs of this placement diverged: grade 8 on seed 1 reached 164 overused wires at iteration 55 and 1,245 at iteration 103, and grade 7 on seed 2 went from 1,567 at iteration 19 to 2,411 at iteration 30. Both were stopped. With the same netlist, each placement routed at one grade and not at the other, and run 11 of a netlist with the same front ends routed on all four seeds. The front ends, whose 34,000 cells and delay line RAMs fill the top third of the die, are the region that decides whether a placement routes, so closing grade 7 needs their congestion taken down, and the tile address needs copies near its RAMs, as the corner turn record suggests.
+
+`flow/ram_placement.py` keeps the placement of run 14, which met every clock at grade 8 on the committed seed.
+
+![Placement of run 14](pnr_grade8_placement_63861cb.png)
+
 ## Not run
+
+Seeds 2 to 4 were placed and routed at grade 8 for commit c61dab4 only. The crossing check ran on run 11 and run 14. The flash image was built from run 11.
