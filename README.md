@@ -9,10 +9,10 @@ The documents are in `doc/`: `specification.rst` and `specification/*.rst` state
 | Path | Contents |
 |---|---|
 | `rtl/` | Verilog 2005 of every unit, the top level `flow_monitor_top.v` and `clock_reset.v` |
-| `rtl/common/` | shared crossing primitives (synchronizers, reset synchronizers, toggles, dual-clock FIFO) |
+| `rtl/common/` | shared primitives (synchronizers, reset synchronizers and reset stage copies, toggles, dual-clock FIFO, register bus slices, fan-out registers) |
 | `rtl/stubs/` | placeholders for units whose RTL is not yet in the repository (none at present) |
 | `model/` | bit-exact C++17 model (namespace `flowmon`), built as `build/libflowmodel.a`, with unit tests in `model/tests/` |
-| `tb/` | Verilator testbenches: `tb/unit/` per unit, `tb/top/` for the whole design, pin models of the ADC, USB FIFO, SPI flash and I2S, behavioural ECP5 primitives in `tb/primitives/` |
+| `tb/` | Verilator testbenches: `tb/unit/` per unit, `tb/top/` for the whole design, pin models of the ADC, USB FIFO, SPI flash and I2S, behavioural ECP5 primitives in `tb/primitives/`, the release benches (coverage dump, netlist smoke test, four-state run) in `tb/release/` |
 | `constraints/` | the pin plan and the generated LPF |
 | `flow/` | synthesis, place-and-route, floorplan and check scripts |
 | `mk/` | one make fragment per unit, included by the `Makefile` |
@@ -86,7 +86,7 @@ Every figure below names the commit of the tree it was measured on. The records 
 | Murphi model checks | ring ownership 38,488,464 states in 138 s, SDRAM command pipeline 930,092 states in 6 s, register crossing 97,391 states, no error | 596dcce, e8c9339 |
 | flow accuracy on the model | 29 of 32 probes within 5 % over five cardiac cycles, all 8 of the held-out case | 1fd8b62 |
 | out-of-context timing, grade 7 | every unit meets its target, the corner turn's `clk_sdram` at 134.12 to 140.45 MHz against 133 on seeds 1 to 4 | see `runs/ooc_*.md`, 08565b0 |
-| place and route at grade 8 | every clock met with no hold violation on seeds 1 to 4 of c61dab4, and on the committed seed of 63861cb with the committed floorplan (below) | c61dab4, 63861cb |
+| place and route at grade 8 | every clock met with no hold violation on seeds 1 to 4 of c61dab4, and on seeds 1, 3 and 4 of 63861cb with the committed floorplan (below) | c61dab4, 63861cb |
 | clock crossings of the routed grade 8 design | 4,097 and 4,102 crossing inputs in 91 groups, every one synchronized or declared and within its bound, 6 of 6 planted faults caught | c61dab4, 63861cb |
 | line coverage of `rtl/` by the top-level testbench | 90.55 % of 5,442 lines, threshold 90 % | 3877a16 |
 | netlist smoke test | the synthesized netlist answers the 53 infrastructure checks as the RTL does | 3877a16 |
@@ -112,8 +112,10 @@ Routed at grade 8, in MHz, with no hold violation reported in any run:
 | c61dab4, 4 | 65.1 | 116.1 | 106.4 | 160.8 | 144.2 | 126.3 |
 | 2889898, 1 | 83.3 | 109.6 | 139.1 | 147.8 | 149.8 | 125.5 |
 | 63861cb, 1 | 71.6 | 131.3 | 127.2 | 143.9 | 148.4 | 129.0 |
+| 63861cb, 3 | 79.1 | 126.2 | 129.7 | 140.1 | 134.2 | 136.0 |
+| 63861cb, 4 | 70.1 | 115.6 | 129.7 | 141.1 | 155.2 | 135.2 |
 
-The runs of c61dab4 and 2889898 fixed the spectra bank's block RAMs only. The run of 63861cb also fixed the tile buffer's, with `flow/ram_placement.py` as committed in 46cf156, which is the one in use.
+The runs of c61dab4 and 2889898 fixed the spectra bank's block RAMs only. The runs of 63861cb also fixed the tile buffer's, with `flow/ram_placement.py` as committed in 46cf156, which is the one in use. Seed 2 of 63861cb did not route (1,129 overused wires at iteration 18 and 1,605 at iteration 32, stopped).
 
 The LUT, RAM and multiplier counts of the requirements are estimates, and the design was neither padded nor cut to match them. Moving the CIC delay lines into block RAM (review entry C1), trimming the profile fit and holding the clutter notch's settings in distributed RAM took the packed design from 88 % to 70 % of the LUT sites. The design routed once the notch's settings store, the spectra bank's merged broadcast registers and the scattered placement of the bank's block RAMs were fixed (`runs/pnr_grade8.md`, runs 9 to 11).
 
@@ -121,7 +123,7 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 
 1. Grade 7 is not closed. Three rounds of fixes were placed and routed at grade 7, each after reading the paths of the one before (`runs/pnr_grade8.md`, runs 11 to 15). The best result is commit 63861cb with only the spectra bank fixed: `clk_sample` 68.38 MHz and `clk_usb` 123.50 MHz met, `clk_sdram` 95.94 MHz against 100. The `clk_sdram` path is the SDRAM controller's read address into the 32 tile buffer RAMs, which the placer spreads along the row at Y82 (7.29 ns on one net). Fixing those RAMs next to the controller, as the committed floorplan does, took `clk_sdram` to 131.30 MHz at grade 8, but at grade 7 routing then diverged on seeds 1 and 2, with the front ends holding most of the overuse. Whether a placement routes at this size depends on the front ends' region, so the next steps are to take their congestion down and to give the tile address a copy near each group of RAMs, with one more cycle of look-ahead in the controller. No grade 7 run has met every clock, so the grade 7 seeds, its crossing check and a grade 7 bitstream do not exist.
 2. The second part of the closure plan, one change of the rates followed by a new closure at both grades, has not been started.
-3. The grade 8 margins are thin on some seeds. On c61dab4 `clk_sample` reached 65.1 MHz on seed 4 against 64, through one 14.9 ns net from the pin reset to the DAC I/O cells, which each probe's DAC pins now have a copy of. The placement estimate of `clk_sample` differed from the routed figure by up to 9 MHz in either direction, so only routed figures are quoted. Seeds 2 to 4 were run for c61dab4 only. On 63861cb the committed seed routed only after 251 router2 iterations, and the same netlist with only the spectra bank fixed diverged at grade 8 on seed 1, so routing at grade 8 is also close to its limit.
+3. The grade 8 margins are thin on some seeds. On c61dab4 `clk_sample` reached 65.1 MHz on seed 4 against 64, through one 14.9 ns net from the pin reset to the DAC I/O cells, which each probe's DAC pins now have a copy of. The placement estimate of `clk_sample` differed from the routed figure by up to 9 MHz in either direction, so only routed figures are quoted. On 63861cb the committed seed routed only after 251 router2 iterations, seed 2 did not route, and the same netlist with only the spectra bank fixed diverged at grade 8 on seed 1, so routing at grade 8 is also close to its limit.
 4. Three of 32 probes miss 5 % flow accuracy on the model (commit 1fd8b62). mixed_vessels probe 4 (+8.3 %) and distending_walls probe 6 (+8.9 %) are 10 mm vessels at 60°, whose diastolic blood lies within two bins of the wall frequency, so the wall exclusion that the echo ratio asks for also removes slow blood. mixed_vessels probe 3 (−8.4 %) is a 4 mm vessel at 45°, where the 0.4 mm beam of the generator averages the profile and every mid-lumen gate reads low. A run with half the beam width read +3.9 %. The wall exclusion steps were chosen on the three development cases with one seed each. The held-out case, which no setting was chosen on, passes on all eight probes.
 5. Several units exceed the requirements' LUT estimates: the clutter notch (4,989 LUT4 out of context against 4,000, because two tracker engines are needed to finish eight probes inside a pulse), the host side (8,232 LUT4 against 5,500), the spectra store (4,765 logic cells against 3,500) and the front ends (2,057 logic cells each against 1,500). The estimates were not used as limits.
 6. The top-level testbench does not compare DAC words, audio or capture downloads with the model (the unit co-simulations do), does not log audio stamps, and does not run resets of the ADC and audio clocks or the software resets with data. The first `clk_sample` cycle after a reset cannot be reached through the pins, because the register crossing's `clk_sample` half stays in reset three more cycles. The earliest access is taken in the crossing's first cycle and reaches the units in cycle 9, and an access taken in the crossing's last reset cycle is refused with status 3, as the interface specification says. After a `clk_sdram` reset the tile whose write it interrupted is never written again, and the specification does not yet say whether it should be.

@@ -352,6 +352,17 @@ The other two runs of this placement diverged: grade 8 on seed 1 reached 164 ove
 
 ![Placement of run 14](pnr_grade8_placement_63861cb.png)
 
+## Seeds 2 to 4 of run 14
+
+The netlist and floorplan of run 14 were also placed and routed at grade 8 on seeds 2, 3 and 4 side by side. Seeds 3 and 4 routed in about 60 iterations and met every clock with no hold violation. Seed 2 diverged (1,129 overused wires at iteration 18, 1,605 at iteration 32) and was stopped.
+
+| Seed | `adc_left.clk_adc` | `adc_right.clk_adc` | `audio_clk` | `clk_sample` | `clk_sdram` | `clk_usb` | hold violations |
+|---|---|---|---|---|---|---|---|
+| 1 | 143.9 | 148.4 | 129.0 | 71.6 | 131.3 | 127.2 | 0 |
+| 2 | not routed | | | | | | |
+| 3 | 140.1 | 134.2 | 136.0 | 79.1 | 126.2 | 129.7 | 0 |
+| 4 | 141.1 | 155.2 | 135.2 | 70.1 | 115.6 | 129.7 | 0 |
+
 ## Not run
 
-Seeds 2 to 4 were placed and routed at grade 8 for commit c61dab4 only. The crossing check ran on run 11 and run 14. The flash image was built from run 11.
+The crossing check ran on run 11 and run 14 only, and the flash image was built from run 11.
