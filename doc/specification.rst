@@ -310,3 +310,4 @@ delivered to the FFT. Reports must be at least eight cycles apart.
 .. include:: specification/profile_fit.rst
 .. include:: specification/host.rst
 .. include:: specification/system.rst
+.. include:: specification/frequency_switch.rst
