@@ -20,6 +20,13 @@ see that it has by reading ``GENERATION`` or the active copies at 0x08 to
 status word. To change the pulse interval, write ``PRI``, which applies to
 every probe at once.
 
+To switch a probe to its other frequency, program the burst bank of that
+frequency, then write ``FREQ_SELECT`` and the probe's bit of ``APPLY``. The
+new frequency and bank start with the fire of the boundary pulse, and the
+switch is a mode change of that probe alone. The frequency switch section of
+the specification gives what every result does across it, including the
+invalid spectra and the flow hold of ``4 + floor(S / 32)`` intervals.
+
 Pulse timer
 ~~~~~~~~~~~
 
@@ -51,7 +58,8 @@ Address               Field                 Bits   Reset         Access  Effect 
 ====================  ====================  =====  ============  ======  ====================================  ========
 probe+0x00            ``FREQ0``             31:0   0x08000000    R/W     DDS frequency word 0 (2 MHz)          boundary
 probe+0x01            ``FREQ1``             31:0   0x10000000    R/W     DDS frequency word 1 (4 MHz)          boundary
-probe+0x02            ``FREQ_SELECT``       0      0             R/W     1 selects ``FREQ1`` and burst bank 1  boundary
+probe+0x02            ``FREQ_SELECT``       0      0             R/W     1 selects ``FREQ1`` and burst bank    boundary
+                                                                         1, 0 ``FREQ0`` and bank 0
 probe+0x03            ``LENGTH``            5:0    15            R/W     ``N1 - 1``                            boundary
 probe+0x03            ``LENGTH``            13:8   7             R/W     ``N2 - 1``                            boundary
 probe+0x03            ``LENGTH``            21:16  3             R/W     ``N3 - 1``                            boundary
@@ -96,7 +104,13 @@ of pulse ``32 m - 1``
 ``APPLY`` or ``PRI`` strobe in the fire cycle  loaded at the next boundary, 32 pulses later
 of pulse ``32 m``
 shadow write strobed in the fire cycle of a    the load takes the old shadow, and the new
-boundary that loads the probe                  value waits for the next load
+boundary that loads the probe                  value waits for the next load. For
+                                               ``FREQ_SELECT`` the boundary is a mode change
+                                               without a switch
+``FREQ_SELECT`` written without ``APPLY``      loaded at the next boundary that loads the
+                                               probe, which includes every ``PRI`` write
+``FREQ_SELECT`` and ``PRI`` loaded at one      one mode load, one settings-change pulse and
+boundary                                       one generation step
 two ``APPLY`` writes before one boundary       the masks are ORed
 ``GATE_OVERRUN`` set and cleared in one cycle  the flag stays set
 host write to the program word that the        the word played in that cycle is undefined,
@@ -124,7 +138,8 @@ Port                      Bits   Unit        Meaning
                                              counts as frame loss
 ``adc_phase``             4      fe in       sample-phase count of the probe's ADC
 ``pulse_parity``          1      fe in       ``pulse_number[0]``
-``freq_select``           1      fe out      active frequency select, to the sequencer
+``freq_select``           1      fe out      active frequency select, to the sequencer,
+                                             changes at the edge that ends the fire cycle
 ``active_frequency``      32     fe out      active frequency word of the selected frequency
 ``active_spacing``        16     fe out      gate spacing ``D``, saturated at 65,535, settled
                                              32 cycles after a load

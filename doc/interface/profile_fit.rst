@@ -51,7 +51,8 @@ block and the addresses from 0x21080 to 0x21FFF read as 0.
 Word  Field                Bits    Meaning
 ====  ===================  ======  ====================================================
 0     ``INTERVAL``         31:0    interval number ``m`` of the spectra fitted
-1     ``FLAGS``            31:0    valid, hold and reasons (specification, result block)
+1     ``FLAGS``            31:0    valid, hold, reasons and frequency select (specification,
+                                   result block)
 2     ``WALL_PROXIMAL``    15:0    proximal wall, gates × 256
 2     ``WALL_DISTAL``      31:16   distal wall, gates × 256
 3     ``RADIUS``           15:0    lumen radius in µm

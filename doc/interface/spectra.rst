@@ -45,7 +45,8 @@ Address                  Bits        Contents
 0x20001                  1           1 when that pass ended incomplete
 0x20200 + slot           24:0        Doppler power ``est_power``
 0x20400 + slot           15:0        mean frequency ``est_freq``, bins × 256, signed
-0x20400 + slot           23:16       ``est_flags`` of the result
+0x20400 + slot           23:16       ``est_flags`` of the result, bit 22 being the
+                                     frequency select of the spectrum
 others up to 0x20FFF     --          read as 0
 =======================  ==========  =========================================================
 

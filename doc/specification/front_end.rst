@@ -169,7 +169,8 @@ saturation             some word had ``started`` high and a sample of -8,192 or 
 FIFO slip              some word had ``slip`` set
 overrun                0 (set later by the corner turn)
 settings change        the fire of pulse ``n`` loaded this probe's mode shadows
-frequency select       the active frequency select during pulse ``n``
+frequency select       the active frequency select during pulse ``n``, which
+                       changes only at a pulse with the settings change bit
 sample-phase count     the ADC's sample-phase count in cycle ``P - 1`` of pulse ``n``
 settings generation    the probe's generation after the load at the fire of pulse
                        ``n``
@@ -196,7 +197,9 @@ Mode changes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When the timer loads a probe, the front end takes its new frequency word,
-lengths, decimations, gate delay and gate shift at that fire. Samples of the
+lengths, decimations, gate delay and gate shift at the clock edge that ends
+the fire cycle. Every sample of the loaded pulse is mixed with the new word
+and every sample of the pulse before it with the old one. Samples of the
 previous pulse that are still in the pipeline may be filtered with the new
 settings, but every stage is cleared before the first sample of the new pulse
 reaches it, so no output of the new pulse depends on them.

@@ -291,6 +291,29 @@ The result lies between ``previous`` and ``last``, so it needs no saturation.
 A free-running audio clock therefore never drops or repeats a sample: it only
 moves the instant at which the same continuous line is read.
 
+Muting after a mode change
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After a mode change the notch restarts from clear state, and its first
+outputs carry the wall clutter at up to full scale for about ``S`` pulses,
+which would be heard as a loud burst at every frequency switch. Each probe
+therefore has an 8-bit mute count ``M``, which a reset of ``clk_sample`` sets
+to 0. For the record of the probe's audio gate, in order:
+
+1. If its status has the settings change bit (5) set, ``M`` is set to the
+   probe's working settling count ``S`` (``settling_count`` of the clutter
+   notch), and the record is taken as zero I/Q.
+2. Otherwise, if ``M > 0``, the record is taken as zero I/Q and ``M``
+   decrements.
+3. Otherwise the record is taken as it is.
+
+The records of pulses ``c`` to ``c + S`` of a mode change at pulse ``c`` are
+therefore muted, which is exactly the pulses that the validity rule of the
+spectra store treats as unsettled. The mute acts on the filter input, so the
+records before ``c`` fade out of the filter history over its 127 taps. Note
+that the clear of the notch after a reset of ``clk_sample`` is not muted,
+because the first pulse after a reset carries no settings change bit.
+
 I2S master
 ^^^^^^^^^^
 
@@ -537,9 +560,11 @@ Module                   Domain          Connections
                                          ``pulse_number``, the settings,
                                          ``capture_trigger`` to the capture toggle
 ``audio_output``         ``clk_sample``  ``fire``, ``sample_count``, ``pulse_number``,
-                         and             the active ``pulse_interval``, ``notch_*``,
-                         ``clk_audio``   the audio settings, ``stamp_*`` out, and the
-                                         I2S pins (registered in ``clk_audio``)
+                         and             the active ``pulse_interval``, ``notch_*``
+                         ``clk_audio``   with ``notch_status``, ``settling_count``
+                                         of the clutter notch, the audio settings,
+                                         ``stamp_*`` out, and the I2S pins
+                                         (registered in ``clk_audio``)
 =======================  ==============  =============================================
 
 Each module makes its own crossing resets from the two domain resets it is

@@ -51,7 +51,12 @@ inputs. The unit therefore samples the mode inputs of every probe 65 to 72
 cycles after each ``interval_start`` (the front end settles the gate spacing
 within 32 cycles of a load) and keeps the samples of the last two intervals,
 one per interval parity. A fit job for interval ``m`` uses the sample of ``m``
-when it holds one, and otherwise the mode inputs at the start of the job. A fit
+when it holds one. Otherwise it takes the mode inputs at the start of the job
+for the radius only, skips the fit and sets the "no mode sample" flag, because
+those inputs can belong to a later interval with another frequency word and
+would scale the velocities wrongly. The fit of interval ``m`` normally starts
+within interval ``m + 1``, while the sample of ``m`` is still held, so the flag
+marks a job that started two or more intervals late. A fit
 job does not start while the samples are being taken, because the sampling and
 the job start share one selection of the mode inputs. A reset of
 ``clk_sample`` clears both samples.
@@ -192,7 +197,7 @@ Fit
 
 The fit uses the gates ``g`` with ``proximal < 256 g < distal`` and ``w > 0``,
 visited in gate order. It is skipped, and no gate is counted, when the walls
-or the spectra are invalid. For each gate,
+or the spectra are invalid or no mode sample of the interval is held. For each gate,
 
 ::
 
@@ -265,8 +270,8 @@ Averaging and hold
 ~~~~~~~~~~~~~~~~~~
 
 Each probe keeps an average ``y`` in 41 bits (flow × 2^8). A result is valid
-when its echo block, its walls, its spectra, its estimator block and its fit
-are all good. A valid result that restarts the average sets ``y = Q << 8``,
+when its echo block, its walls, its spectra, its estimator block, its mode
+sample and its fit are all good. A valid result that restarts the average sets ``y = Q << 8``,
 and any other valid result sets ``y = y + (((Q << 8) - y) >> k)``. An invalid
 result leaves ``y`` unchanged and carries the hold flag. The averaged flow is
 ``sat((y + 128) >> 8, 32)``.
@@ -303,10 +308,15 @@ Bit    Meaning
 7      estimator block incomplete
 8      fit failed: too few fitted gates, none at ``|r| >= 0.6``, or
        ``det <= 0``
+9      frequency select of the spectra, ``est_flags`` bit 6 of the block's
+       gate 0 word (0 when the estimator block is incomplete)
+10     no mode sample: no sample of interval ``m`` was held when the job
+       started
 23:16  number of fitted gates
 =====  ===================================================================
 
-Other bits are 0. A fit job looks up the walls stored for its interval
+Other bits are 0. Bit 9 is set whether or not the result is valid, and for a
+valid result it names the frequency whose word scaled the velocities. A fit job looks up the walls stored for its interval
 ``m``. When the entry for ``m mod 2`` holds another interval, or no entry
 since reset, bit 4 is set.
 
@@ -346,7 +356,8 @@ the averages of all eight probes. A system model calls
 ``locate_walls(probe, echo, settings)`` when the echo block of a probe is
 complete and ``fit(probe, estimates, settings, mode, weights)`` when its
 estimator block is complete, in the order in which the unit runs the jobs, with
-``mode`` chosen as the unit chooses it (above), and
+``mode`` chosen as the unit chooses it (above), with a flag that says
+whether it is the sample of the interval, and
 ``mode_change(probe, interval)`` and ``reset()`` as the pulse timing bus and the
 reset dictate. ``fit`` returns the result block, and ``words()`` gives the nine
 host words. ``weights`` are the settings that were active when the estimator

@@ -112,8 +112,8 @@ since the latest bad pulse of each reason, up to 511. When the first record of
 interval ``m + 1`` arrives, it closes interval ``m`` of that probe: a reason is
 set when its count, taken at pulse ``32 m + 31``, is at most ``127 + S``. It
 keeps the verdicts of the last four closed intervals of each probe, with
-``S``, the low 8 bits of ``m`` and the settings generation of pulse
-``32 m + 31``. An overrun report that arrives after an interval has closed
+``S``, the low 8 bits of ``m``, and the settings generation and frequency
+select (status bits 15:12 and 6) of pulse ``32 m + 31``. An overrun report that arrives after an interval has closed
 still sets the overrun reason of each kept verdict whose window contains the
 reported pulse. A report of a pulse that the tracker has not seen yet counts
 as a report of the latest pulse seen.
@@ -164,8 +164,15 @@ Bit      ``est_flags`` (8 bits)
 3        overrun in the window
 4        no history for the interval
 5        the average restarted with this spectrum
-7:6      0
+6        frequency select of pulse ``32 m + 31`` of the probe, taken from the
+         verdict, 0 when no verdict is kept
+7        0
 =======  ===================================================================
+
+Bit 6 is set whether or not the spectrum is valid, and it is the same in
+every slot of a probe in a pass, because it comes with the verdict. A
+frequency switch is a mode change, so a valid spectrum was made at the
+frequency that bit 6 names.
 
 Passes
 ~~~~~~

@@ -47,8 +47,9 @@ model follows them.
 Timing
 ~~~~~~
 
-At every fire the sequencer drops any word in flight, reads the active
-frequency select and enable, and fetches word 0. Word 0 is on ``dac_data`` in
+At every fire the sequencer drops any word in flight. In cycle 1 it takes
+the frequency select and enable, which are those loaded at that fire when the
+fire is a boundary that loads the probe, and fetches word 0. Word 0 is on ``dac_data`` in
 cycle 5 of the pulse. Cycles 0 to 4 carry the end of the previous burst in
 cycles 0 to 2 and 0 in cycles 3 and 4. A burst that is still playing at the
 next fire is cut there. The DAC pins take ``dac_data`` through their I/O-cell
@@ -56,7 +57,11 @@ registers one cycle later, so word 0 of every enabled probe is on
 ``dac0_data`` to ``dac7_data`` in cycle 6 of the same pulse.
 
 While the enable is 0 the DAC word is 0. The enable and the frequency select
-are mode settings and load at an interval boundary. The program RAM is not a
+are mode settings and load at an interval boundary, so the first burst from
+the other bank is that of the boundary pulse itself (see the frequency
+switch section). The sequencer keeps no copy of the select. It takes the
+front end's active select, so the bank and the DDS word always change at the
+same fire. The program RAM is not a
 mode setting, and a host write reaches it at once.
 
 A reset of ``clk_sample`` sets the DAC word to 0 and the enable to 0. The
