@@ -183,8 +183,12 @@ register crossing              an access and a reset of ``clk_usb`` or          
 mode shadows                                                                    last cycle of pulse ``32 m - 1``, at the next
                                                                                 one when strobed in the fire cycle (pulse
                                                                                 timer)
-``FREQ_SELECT``                a switch and a ``PRI`` change at one boundary,   one mode load of the probe, and no effect on
-                               or switches of two probes                        any other probe (frequency switch)
+``FREQ_SELECT``                a switch and a ``PRI`` change at one boundary    one mode load of the probe, and a mode change
+                                                                                of every other probe, because the ``PRI`` write
+                                                                                loads every probe (frequency switch)
+``FREQ_SELECT``                switches of two probes                           each probe loads at its own boundary, and no
+                                                                                word of one probe changes with the other's
+                                                                                switch (frequency switch)
 burst program                  a host write and the sequencer's fetch of the    the word played is undefined (transmit
                                same word                                        sequencer)
 ADC ``CONTROL``, ``DELAYn``    a request and a search, restart or tap move in   merged or redirected as the ADC registers

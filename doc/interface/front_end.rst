@@ -21,11 +21,13 @@ status word. To change the pulse interval, write ``PRI``, which applies to
 every probe at once.
 
 To switch a probe to its other frequency, program the burst bank of that
-frequency, then write ``FREQ_SELECT`` and the probe's bit of ``APPLY``. The
-new frequency and bank start with the fire of the boundary pulse, and the
-switch is a mode change of that probe alone. The frequency switch section of
-the specification gives what every result does across it, including the
-invalid spectra and the flow hold of ``4 + floor(S / 32)`` intervals.
+frequency, write ``FREQ_SELECT``, read it back, and then write the probe's bit
+of ``APPLY``. The new frequency and bank start with the fire of the boundary
+pulse, and the switch is a mode change of that probe alone. Confirm it by
+reading the active select at probe+0x0A, because ``GENERATION`` also steps at
+a load that leaves the select unchanged. The frequency switch section of the
+specification gives what every result does across it, including the invalid
+spectra and the flow hold of ``4 + floor(S / 32)`` intervals.
 
 Pulse timer
 ~~~~~~~~~~~
@@ -99,8 +101,8 @@ Requests that meet
 =============================================  ==============================================
 Requests                                       Outcome
 =============================================  ==============================================
-``APPLY`` or ``PRI`` strobe in the last cycle  loaded at that boundary
-of pulse ``32 m - 1``
+``APPLY`` or ``PRI`` strobe in the last cycle  loaded at that boundary. At the decoder
+of pulse ``32 m - 1``                          this is cycle ``P - 3`` of the pulse
 ``APPLY`` or ``PRI`` strobe in the fire cycle  loaded at the next boundary, 32 pulses later
 of pulse ``32 m``
 shadow write strobed in the fire cycle of a    the load takes the old shadow, and the new
@@ -110,7 +112,10 @@ boundary that loads the probe                  value waits for the next load. Fo
 ``FREQ_SELECT`` written without ``APPLY``      loaded at the next boundary that loads the
                                                probe, which includes every ``PRI`` write
 ``FREQ_SELECT`` and ``PRI`` loaded at one      one mode load, one settings-change pulse and
-boundary                                       one generation step
+boundary                                       one generation step of the probe. Every other
+                                               probe is loaded at that boundary too
+``FREQ_SELECT`` written, then a reset of       the shadow keeps the new select, which loads
+``clk_usb`` before ``APPLY``                   at the next load of the probe
 two ``APPLY`` writes before one boundary       the masks are ORed
 ``GATE_OVERRUN`` set and cleared in one cycle  the flag stays set
 host write to the program word that the        the word played in that cycle is undefined,

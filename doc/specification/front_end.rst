@@ -27,7 +27,9 @@ same clock edge as ``fire`` rises, so they are valid in the fire cycle.
 to 65,535 cycles (976 Hz). A value below 5,120 is loaded as 5,120.
 
 A write to ``APPLY`` or ``PRI`` whose strobe comes no later than the last cycle
-of pulse ``32 m - 1`` is loaded at the fire of pulse ``32 m``. The same cutoff
+of pulse ``32 m - 1`` is loaded at the fire of pulse ``32 m``. The timer's
+strobe comes two cycles after the decoder's, through its register slice, so
+at the decoder the cutoff is cycle ``P - 3`` of that pulse. The same cutoff
 holds for the mode shadows of the front ends and sequencers at their own
 strobe, which comes ``j + 1`` cycles after the decoder's for probe ``k`` at
 position ``j = k mod 4`` of its register chain, so a shadow write of probe

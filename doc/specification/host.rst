@@ -195,6 +195,10 @@ intervals):
    candidate is recorded as the last event with its hit mask and ``m``. When
    ``A`` or more probes rise, the artifact counter increments and nothing is
    triggered. An IDLE probe is quiet after the interval if it did not rise.
+   Only IDLE probes rise, so a probe in RELOAD after a mode change takes no
+   part in the artifact decision. A movement that raises ``A`` probes, one of
+   them reloading, is therefore decided as ``A - 1`` rises, and its candidates
+   trigger a capture. The model decides the same way.
 3. An EVENT probe with no hit goes back to IDLE and is quiet.
 4. The rise length of a probe counts the consecutive valid intervals in which
    it rose in IDLE or had a hit in EVENT, and returns to 0 otherwise. When it
@@ -291,28 +295,30 @@ The result lies between ``previous`` and ``last``, so it needs no saturation.
 A free-running audio clock therefore never drops or repeats a sample: it only
 moves the instant at which the same continuous line is read.
 
-Muting after a mode change
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+Muting while the notch settles
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-After a mode change the notch restarts from clear state, and its first
-outputs carry the wall clutter at up to full scale for about ``S`` pulses,
-which would be heard as a loud burst at every frequency switch. Each probe
-therefore has an 8-bit mute count ``M``, which a reset of ``clk_sample`` sets
-to 0. For the record of the probe's audio gate, in order:
+After a mode change or a reset the notch restarts from clear state, and its
+first outputs carry the wall clutter at up to full scale for about ``S``
+pulses, which would be heard as a loud burst at every frequency switch. Each
+probe therefore has a mute count ``M`` of 8 bits, as wide as the notch's
+``SETTLING`` register, so it holds every ``S`` that the register accepts. A
+reset of ``clk_sample`` sets ``M`` to 0 and marks the next record of every
+probe as its first. For the record of the probe's audio gate, in order:
 
-1. If its status has the settings change bit (5) set, ``M`` is set to the
-   probe's working settling count ``S`` (``settling_count`` of the clutter
-   notch), and the record is taken as zero I/Q.
+1. If its status has the settings change bit (5) set, or it is the first
+   record of the probe after a reset, ``M`` is set to the probe's working
+   settling count ``S`` (``settling_count`` of the clutter notch), and the
+   record is taken as zero I/Q.
 2. Otherwise, if ``M > 0``, the record is taken as zero I/Q and ``M``
    decrements.
 3. Otherwise the record is taken as it is.
 
 The records of pulses ``c`` to ``c + S`` of a mode change at pulse ``c`` are
 therefore muted, which is exactly the pulses that the validity rule of the
-spectra store treats as unsettled. The mute acts on the filter input, so the
-records before ``c`` fade out of the filter history over its 127 taps. Note
-that the clear of the notch after a reset of ``clk_sample`` is not muted,
-because the first pulse after a reset carries no settings change bit.
+spectra store treats as unsettled. After a reset the first ``S + 1`` records
+of every probe are muted in the same way. The mute acts on the filter input,
+so the records before ``c`` fade out of the filter history over its 127 taps.
 
 I2S master
 ^^^^^^^^^^

@@ -276,12 +276,14 @@ and any other valid result sets ``y = y + (((Q << 8) - y) >> k)``. An invalid
 result leaves ``y`` unchanged and carries the hold flag. The averaged flow is
 ``sat((y + 128) >> 8, 32)``.
 
-A valid result restarts the average when a restart is pending. A reset makes
-a restart pending for every probe, served by the first valid result. A mode
-change of the probe (``mode_load`` at ``interval_start``, interval ``n``)
-makes a restart pending that is served by the first valid result of an
-interval ``m`` with ``m - n >= 0`` (32-bit difference taken as signed).
-Valid results of earlier intervals still update the average as usual.
+Each probe has a restart-pending bit. A reset of ``clk_sample`` sets it for
+every probe, and a result of the probe sets it when any word of its
+estimator block has ``est_flags`` bit 2 (mode change) set. The first valid
+result of the probe restarts the average and clears the bit, whichever
+interval it is, so a restart survives any number of invalid results. A
+result fitted after a mode load but for an earlier interval (``j - 1`` of a
+change at interval ``j``) has spectra without the mode change reason and
+updates the average as usual.
 
 Result block
 ~~~~~~~~~~~~

@@ -55,10 +55,12 @@ shift ``a`` (0 to 7) as
 
 with ``P - Y`` as a 19-bit signed number, so ``Y'`` always lies between ``Y``
 and ``P``. A spectrum that restarts the average loads ``Y' = P`` instead. An
-invalid spectrum leaves its 128 bank words unchanged. The average of a probe
-restarts at its first valid spectrum after a reset and at its first valid
-spectrum whose settings generation differs from the generation of the
-spectrum that was last averaged (a mode change).
+invalid spectrum leaves its 128 bank words unchanged. Each probe has a
+restart-pending bit. A reset of ``clk_sample`` sets it for every probe, and
+every spectrum of the probe that is invalid with the reason "mode change"
+sets it again. The next valid spectrum of the probe restarts the average and
+clears the bit. Any number of mode changes therefore restarts the average
+once, at the first valid spectrum after them.
 
 Estimator
 ~~~~~~~~~
@@ -112,8 +114,8 @@ since the latest bad pulse of each reason, up to 511. When the first record of
 interval ``m + 1`` arrives, it closes interval ``m`` of that probe: a reason is
 set when its count, taken at pulse ``32 m + 31``, is at most ``127 + S``. It
 keeps the verdicts of the last four closed intervals of each probe, with
-``S``, the low 8 bits of ``m``, and the settings generation and frequency
-select (status bits 15:12 and 6) of pulse ``32 m + 31``. An overrun report that arrives after an interval has closed
+``S``, the low 8 bits of ``m`` and the frequency select (status bit 6) of
+pulse ``32 m + 31``. An overrun report that arrives after an interval has closed
 still sets the overrun reason of each kept verdict whose window contains the
 reported pulse. A report of a pulse that the tracker has not seen yet counts
 as a report of the latest pulse seen.
@@ -144,9 +146,7 @@ Settling count ``S``      Invalid spectra         First valid spectrum
 
 Spectrum ``j + 3`` starts at pulse ``c`` itself, so it holds the change pulse
 and the notch transient behind it and is invalid for every ``S``. Spectrum
-``j + 4`` starts at ``c + 32`` and is valid only when ``S < 32``. The settings
-generation is 4 bits wide, so an average that sees no valid spectrum across
-exactly 16 mode changes does not restart.
+``j + 4`` starts at ``c + 32`` and is valid only when ``S < 32``.
 
 Results
 ~~~~~~~
@@ -187,10 +187,10 @@ bin of a slot-0 window.
 When the first bin of a probe's first slot reaches the bank, the store takes
 that probe's verdict, its staged settings (power shift, averaging shift,
 threshold, exclusion width) and its two wall bins, and uses them for every
-slot of the probe in the pass. A probe's average state (restart pending and
-settings generation) is updated together with the bank write of the last bin
-of its gate 63, so a probe cut short by a reset or an incomplete pass restarts
-at its next valid spectrum.
+slot of the probe in the pass. A probe's restart-pending bit is updated in
+the cycle of the bank write of the last bin of its gate 63, whether that
+spectrum writes the bank or not, so a probe cut short by a reset or an
+incomplete pass restarts at its next valid spectrum.
 
 The wall bins follow the tracker stream of the clutter notch. Each report
 replaces both wall frequencies of its probe, and the frequency is bits 23:8 of

@@ -47,10 +47,12 @@ model follows them.
 Timing
 ~~~~~~
 
-At every fire the sequencer drops any word in flight. In cycle 1 it takes
-the frequency select and enable, which are those loaded at that fire when the
-fire is a boundary that loads the probe, and fetches word 0. Word 0 is on ``dac_data`` in
-cycle 5 of the pulse. Cycles 0 to 4 carry the end of the previous burst in
+At every fire the sequencer drops any word in flight. It takes the active
+frequency select and enable at the clock edge that ends cycle 1 of the pulse,
+one edge after a boundary loads them, so the burst of a boundary pulse already
+uses the values loaded at its own fire. It reads word 0 of the selected bank
+from the program RAM at the edge that ends cycle 2, and word 0 is on
+``dac_data`` in cycle 5 of the pulse. Cycles 0 to 4 carry the end of the previous burst in
 cycles 0 to 2 and 0 in cycles 3 and 4. A burst that is still playing at the
 next fire is cut there. The DAC pins take ``dac_data`` through their I/O-cell
 registers one cycle later, so word 0 of every enabled probe is on
