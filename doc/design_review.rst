@@ -629,3 +629,238 @@ must do.
        to the model, and both fail with the writer as it was. SDRAM path
        co-simulation, including ``clk_sdram`` held in reset for three
        tiles, and the ring model with the rule. Pass
+
+Frequency switch
+----------------
+
+The per-probe frequency switch was reviewed from the requirements and the
+frequency switch section of the specification alone, before its additions to
+the RTL were built. As in that section, probe ``k`` switches from select
+``a`` to ``b`` at pulse ``c = 32 j``, and ``E = 3 + floor(S / 32)``. These
+cases were worked through with no finding: the
+spectrum window and the validity count for ``S`` of 0, 31, 32, 135 and 255
+(invalid spectra up to ``j + 3``, ``j + 3``, ``j + 4``, ``j + 7`` and
+``j + 10``), the flow hold of ``4 + floor(S / 32)`` results (8 results,
+20.48 ms at 12.5 kHz), result ``j - 1`` with the mode sample of its own
+interval and the scale of ``F_a``, ``est_flags`` bit 6 and its place at bit 22
+of the 0x20400 word, ``APPLY`` and ``FREQ_SELECT`` strobed in the fire cycle,
+a switch together with a ``PRI`` change (one load, one generation step and the
+factor ``F_b P_new / F_a P_old``), a switch back at the next boundary, two
+probes switching at ``j`` and ``j + 2``, the DAC pin cycles, the audio mute
+and its reload by a second change, captures before and after the trigger, the
+SDRAM load (167.6 of 280 MB/s) with 51.2 MB for two seconds of I/Q, the first
+access after a ``clk_sample`` reset, and the 2 to 4 MHz rescale with
+``q = 2^17``. The cases below fail as the text stood, and every fix is now in
+the specification and the interface. The check numbers are those of the
+check list in the frequency switch section. The top-level test
+``freq_switch`` that makes those checks and the RTL additions are being
+written, so no covering test below has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - F-R1
+     - A tracker phase of 0x600000 (+0.375 cycle per pulse) at 2 MHz doubles
+       to 0xC00000 (-0.25 cycle) on a switch to 4 MHz, which is the right
+       alias. A switch back at ``c + 32`` halves it to 0xE00000 (-0.125
+       cycle), so the notch sits half the pulse rate away from the wall
+       while the spectra from ``j + E + 2`` on count as valid. A single
+       down-switch fails the same way when the wall line was acquired
+       aliased. The text claimed that the wrap is always right.
+     - serious
+     - No RTL change. The phase stays 24 bits wrapped, because guard bits
+       cannot undo an aliased acquisition and the tracker update lies in one
+       of the hardest 64 MHz feedback paths. The specification gives the
+       range in which a switch is exact (the wall phase within half a cycle
+       per pulse at the higher frequency, a quarter cycle at the lower one
+       for 2:1) and shows that an arterial wall at 10 mm/s (52 Hz at 4 MHz,
+       0.053 cycle per pulse at 977 Hz) lies far inside it. Outside the
+       range the notch is off the wall after a down-switch until the tracker
+       pulls in again, which the README lists as a weakness.
+     - ``freq_switch`` F19: 2 to 4 to 2 MHz at two successive boundaries
+       with a moving wall inside the range, every word compared with the
+       model. To be run
+   * - F-R2
+     - With ``S = 135``, a switch at ``j`` and 15 more loads of the probe at
+       ``j + 1`` to ``j + 15`` (gate delay writes with ``APPLY``) end the
+       invalid run at ``j + 22``. Spectrum ``j + 23`` has generation
+       ``g + 16``, which equals that of the last averaged spectrum, so the
+       average does not restart and ``F_b`` spectra are averaged into the
+       ``F_a`` bank with ``est_flags`` bit 5 clear. There is only one
+       switch, although the text said this needs an even number.
+     - moderate
+     - The generation compare is removed. The spectra store keeps a
+       restart-pending bit per probe, set by every spectrum that is invalid
+       with the reason "mode change" and by a reset of ``clk_sample``, and
+       cleared by the next valid spectrum, which restarts the average
+       (``est_flags`` bit 5).
+     - ``freq_switch`` F20: the 16-load sequence, ``est_flags`` bit 5 of
+       spectrum ``j + 23`` and ``FLAGS`` bit 2 of block ``j + 23``. To be
+       run
+   * - F-R3
+     - With ``S = 135``, spectrum ``j + 8`` is the first valid one and
+       restarts the spectral average. If result ``j + 8`` is invalid for
+       another reason (fit failed or walls invalid), result ``j + 9`` is the
+       first valid one, but its spectra have bit 5 clear. The switch text did
+       not say whether the flow average still restarts, and a restart taken
+       from bit 5 would blend ``F_b`` flows into the ``F_a`` average for
+       about ``2^k`` intervals.
+     - moderate
+     - The profile fit keeps a restart-pending bit per probe, set by every
+       result whose estimator block carries the reason "mode change" and by
+       a reset of ``clk_sample``, and cleared by the first valid result,
+       which restarts the flow average (``FLAGS`` bit 2). The unit's earlier
+       rule, a restart made pending by the mode load, already covered this
+       case, but the switch text did not state it.
+     - ``freq_switch`` F21: the walls taken out for interval ``j + E + 1``,
+       block ``j + E + 2`` with ``FLAGS`` bit 2 and an average equal to its
+       flow. To be run
+   * - F-R4
+     - The transmit text read the select and enable at the fire, and the
+       switch text in cycle 1. A sequencer built to the older text would
+       play bank ``a`` in pulse ``c`` while the front end mixes with ``F_b``,
+       and fixing it would contradict the claim that the sequencers gain no
+       logic and keep their size. The later timing also moves every enable
+       change at a boundary by one pulse.
+     - moderate
+     - Not a fault of the RTL. The sequencer registers the fire and takes
+       the active select and enable at the edge that ends cycle 1, in the
+       RTL and the model alike and since its first RTL, so the older
+       transmit text was wrong and the enable behaves as it always did. The
+       transmit section now gives the timing once (select and enable at the
+       end of cycle 1, word 0 read at the end of cycle 2, on ``dac_data`` in
+       cycle 5), and the sequencer gains no logic. The size claim is replaced
+       by the requirement's bound: each front end and sequencer, synthesized
+       out of context with and without the second frequency, grows by under
+       a tenth.
+     - ``freq_switch`` F2, to be run. The top-level ``transmit`` test
+       already changes enables and banks at boundaries and compares every
+       DAC word with the sequencer model, and passes in ``make top-test``
+       (top-level testbench record). The growth measurement is to be run
+   * - F-R5
+     - The requirement asks for the change to be closed again on grade 7,
+       but the checks held only a top-level test and a size claim. The
+       switch adds logic next to the two paths that the requirement names
+       as hard at 64 MHz, the select bit in the spectra store's verdict and
+       ``est_flags`` path and the skip of a fit without its mode sample at
+       the job start, and the audio mute is new.
+     - moderate
+     - Check F26: place and route of the design with the switch at grade 7
+       on the committed seed and the three further seeds, all four
+       reported, with every clock and hold met on the committed seed and on
+       at least one other. Its record goes in ``runs/``.
+     - Grade 7 place and route, F26. To be run once the RTL additions are
+       in
+   * - F-R6
+     - The timeline mixed every sample of pulse ``c`` with
+       ``θ = (c F_b) mod 2^32``, where ``c`` is a pulse number. Read
+       literally with ``F_b`` = 0x10000000 and ``c = 32 j``, the phase is 0
+       for every sample and nothing is demodulated. Read as a start phase
+       that advances per pulse, it adds a false Doppler shift of
+       ``F_b / 2^32`` cycle per pulse. The text did not say whether the
+       accumulator runs on across the load either.
+     - moderate
+     - The phase is given per sample. Sample ``s`` of a pulse, counted from
+       its fire, has ``(s F) mod 2^32`` with ``F`` the active word, and the
+       accumulator restarts at every fire, as the front end section states.
+       Pulse ``c`` is mixed with ``F_b`` from its first sample.
+     - ``freq_switch`` F3 with an ``F_b`` whose ``P F_b mod 2^32`` is not 0
+       (0x0A3D70A4), pulses ``c - 1``, ``c`` and ``c + 1`` compared with the
+       model. To be run
+   * - F-R7
+     - A reset of ``clk_sample`` alone in mid-traffic clears the notch, but
+       the text left it out of the mute, because the first pulse after a
+       reset has no settings change bit. Up to ``S`` = 135 pulses (10.8 ms
+       at 12.5 kHz) of wall clutter at up to full scale are played.
+     - minor
+     - The first record of every probe after a reset of ``clk_sample`` loads
+       the mute count with ``S``, as a settings change does.
+     - ``freq_switch`` F22. To be run
+   * - F-R8
+     - The mute count is 8 bits wide and the text gave no bound on ``S``.
+       The validity count, which saturates at 511 against ``127 + S``, would
+       allow ``S`` up to 384. With ``S`` = 300 the count is loaded with 44,
+       and pulses ``c + 45`` to ``c + 300`` are heard while the spectra
+       treat them as unsettled.
+     - minor
+     - Not a fault of the design. ``SETTLING`` is an 8-bit register (0 to
+       255), so ``S`` cannot exceed 255, and the mute count is as wide as
+       the register. The host section now says so.
+     - ``freq_switch`` F12 at the reset ``S`` and at ``S`` = 255. To be run
+   * - F-R9
+     - The timer's cutoff was given only at the timer. With the front end
+       cutoff at decoder cycle ``P - 2 - p`` and a timer path shorter than a
+       deep chain, ``FREQ_SELECT`` could reach the front end in the fire
+       cycle while ``APPLY`` meets the timer's cutoff. The result is a mode
+       change without a switch, with 8 invalid spectra and a 20.5 ms hold,
+       and an ``APPLY`` or ``PRI`` write already pending does the same.
+       ``GENERATION`` steps in both cases, so it reports a switch that did
+       not happen. F4 and the bullet on ``PRI`` writes disagreed.
+     - minor
+     - The cutoff of ``APPLY`` is given at the decoder, cycle ``P - 3`` of
+       pulse ``32 j - 1``, behind the timer's two-stage register slice. The
+       case with the chain cannot occur, because the decoder takes ``APPLY``
+       only after the ``FREQ_SELECT`` write has been answered through the
+       chain, so the select reaches the front end at least five cycles before
+       ``APPLY`` reaches the timer. The pending case remains and is stated.
+       You now write ``FREQ_SELECT``, read it back and write ``APPLY``, and
+       confirm the switch only by the active select at probe offset 0x0A. F4
+       now says that any load of the probe, a ``PRI`` write included, takes
+       the shadow.
+     - ``freq_switch`` F1 (procedure and active select), F4 (the pending
+       case) and F5. To be run
+   * - F-R10
+     - The text said that a probe in RELOAD cannot take part in an artifact
+       decision and that the other probes see no change. When a movement
+       raises probe ``k`` and ``A - 1`` other probes in one interval of the
+       hold of ``k``, only ``A - 1`` probes rise, the interval is not an
+       artifact, and one of the others triggers a capture that a run
+       without the switch would suppress. F13 compared neither triggers nor
+       artifact counts.
+     - minor
+     - The rule stays. A probe in RELOAD takes no part in the artifact
+       decision, as after any mode change, and this is stated as the one
+       exception to the other probes being unchanged. The event detector
+       RTL and model already count only IDLE probes against ``A``.
+     - ``freq_switch`` F13: triggers, event and artifact counts compared
+       with the model, with a power step on probe ``k`` and one other probe
+       during the hold. To be run
+   * - F-R11
+     - (1) The text said that the first pulse at the new frequency carries
+       bits 5 and 6, which holds only for a switch to select 1. A dropped
+       pulse reads 0x0010, with bit 6 clear and generation 0, so a probe on
+       ``FREQ1`` shows a false change of bit 6 and of the generation at every
+       dropped pulse. (2) The interface row said that a switch with a
+       ``PRI`` change has no effect on any other probe, but a ``PRI`` write
+       loads every probe.
+     - minor
+     - (1) Bit 5 set and bit 6 equal to ``b``, and words with bit 4 set
+       (dropped pulses) are skipped when looking for a switch. (2) The row
+       is split into a switch with a ``PRI`` change, which loads every
+       probe, and switches of two probes.
+     - ``freq_switch`` F16 with a switch from 1 to 0, and F14 with the
+       invalid runs of the other probes. To be run
+   * - F-R12
+     - The checks held only the first access after a ``clk_sample`` reset,
+       while the requirement asks for each reset alone in mid-traffic and an
+       access in the first cycle after each. A reset of ``clk_usb`` between
+       the ``FREQ_SELECT`` and ``APPLY`` writes leaves the new select in the
+       ``clk_sample`` shadow, and the next ``PRI`` write switches the probe
+       unasked. A reset of ``clk_sample`` during the hold and the mute was
+       not tested either.
+     - minor
+     - A reset of ``clk_usb`` leaves the shadows unchanged, so a select
+       written without ``APPLY`` stays a latent switch that loads at the
+       next load of the probe. The switch section and the interface say so
+       and tell you to compare ``FREQ_SELECT`` with the active select after
+       a ``clk_usb`` reset. Checks F22 to F25 add the resets, each followed
+       by an access in the first cycle after it.
+     - ``freq_switch`` F23 (``clk_usb`` between the writes, then a ``PRI``
+       write), F24 (``clk_sample`` at ``c + 40``), F25 (``clk_audio``
+       during the mute) and F22. To be run
