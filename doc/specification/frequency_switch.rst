@@ -151,8 +151,8 @@ exactly.
 The tracker phase is kept modulo one cycle per pulse (24 bits). On an
 up-switch a rescaled phase beyond half a cycle wraps to where the sampled wall
 line aliases to as well, so the result is always right. On a down-switch the
-rescale divides a phase that may already have wrapped, and the result is
-right only when it had not. A switch is therefore exact, within the rounding
+rescale divides a phase that may already have wrapped, and the result is right
+only when it had not wrapped. A switch is therefore exact, within the rounding
 of ``q``, when the wall phase per pulse at the higher of the two frequencies
 lies within half a cycle (with a ``PRI`` change at the same boundary, at the
 larger of the two products ``F P``). For a 2:1 ratio this is a quarter cycle
@@ -212,33 +212,33 @@ intervals before ``j`` are ignored, the first valid result
 after that interval has been decided.
 
 A probe in RELOAD never rises, so it takes no part in the artifact decision,
-as after any mode change. This is the one way in which a switch reaches the
-other probes. When a movement raises probe ``k`` and ``A - 1`` other probes in
-one interval of the hold, only ``A - 1`` probes rise, the interval is not an
-artifact, and a candidate among the others triggers a capture. The model
-decides the same way.
+as after any mode change. This is the one way in which a switch changes what
+the other probes report. When a movement raises probe ``k`` and ``A - 1``
+other probes in one interval of the hold, only ``A - 1`` probes rise, the
+interval is not an artifact, and a candidate among the others triggers a
+capture. The model decides the same way.
 
 The audio path takes the record of the probe's audio gate as zero for pulses
 ``c`` to ``c + S``, as its section states, so the notch transient is never
 heard. The mute count is as wide as the ``SETTLING`` register, so this holds
 for every ``S`` the register accepts, and the first record after a reset of
-``clk_sample`` is muted in the same way. The filter history still holds the last records of ``F_a``, which fade
-out over the 127 taps, and the gate plays the new frequency from pulse
-``c + S + 1`` on. A record is heard from the fire two pulses after its own,
-so the outputs made from the muted records are heard from the fire of pulse
-``c + 2`` to the fire of pulse ``c + S + 3``. The Doppler pitch of the same
-flow changes by ``F_b / F_a``.
+``clk_sample`` is muted in the same way. The filter history still holds the
+last records of ``F_a``, which fade out over the 127 taps, and the gate plays
+the new frequency from pulse ``c + S + 1`` on. A record is heard from the fire
+two pulses after its own, so the outputs made from the muted records are heard
+from the fire of pulse ``c + 2`` to the fire of pulse ``c + S + 3``. The
+Doppler pitch of the same flow changes by ``F_b / F_a``.
 
 Other probes
 ~~~~~~~~~~~~
 
 A switch of probe ``k`` alone changes no word of any other probe, apart from
-the artifact decision above. The pending mask,
-``mode_load``, the settings generation, the status word, the notch state, the
-trackers, the validity history, the averages, the mode samples and the event
-state are all kept per probe, and ``FREQ_SELECT`` and ``APPLY`` bit ``k``
-reach only probe ``k``. The pulse interval, the fire and the pass timing are
-not touched. The only effect on another probe is one of timing: the rescale
+the artifact decision above. The pending mask, ``mode_load``, the settings
+generation, the status word, the notch state, the trackers, the validity
+history, the averages, the mode samples and the event state are all kept per
+probe, and ``FREQ_SELECT`` and ``APPLY`` bit ``k`` reach only probe ``k``.
+The pulse interval, the fire and the pass timing are not touched. The only
+other effect on another probe is one of timing: the rescale
 of probe ``k`` takes about 30 cycles longer than an update, which delays the
 tracker reports of the probes served after it in that pulse. Their
 coefficients are still in place before their first records, as the clutter
@@ -274,13 +274,13 @@ reset of ``clk_sample`` before a       the pending mask and the shadows return t
 requested switch loads                 values, so the switch is lost and must be requested again
 reset of ``clk_sample`` during the     every probe returns to ``FREQ0`` and bank 0, the notch, the
 hold                                   validity history and the averages restart as after any
-                                       reset, and the audio of every probe is muted for ``S``
-                                       pulses from its first record
+                                       reset, and the audio of every probe is muted for its first
+                                       ``S + 1`` records
 reset of ``clk_usb`` between the       the shadows are in ``clk_sample`` and keep the new select.
 ``FREQ_SELECT`` and ``APPLY`` writes   The probe switches at its next load, by a later ``APPLY`` or
                                        by any ``PRI`` write
 two probes switching at different      each probe follows its own timeline, and neither sees the
-boundaries                             other's switch
+boundaries                             other's switch apart from the artifact decision
 =====================================  ===========================================================
 
 A further mode change of the probe at or before interval
