@@ -27,7 +27,9 @@ same clock edge as ``fire`` rises, so they are valid in the fire cycle.
 to 65,535 cycles (976 Hz). A value below 5,120 is loaded as 5,120.
 
 A write to ``APPLY`` or ``PRI`` whose strobe comes no later than the last cycle
-of pulse ``32 m - 1`` is loaded at the fire of pulse ``32 m``. The same cutoff
+of pulse ``32 m - 1`` is loaded at the fire of pulse ``32 m``. The timer's
+strobe comes two cycles after the decoder's, through its register slice, so
+at the decoder the cutoff is cycle ``P - 3`` of that pulse. The same cutoff
 holds for the mode shadows of the front ends and sequencers at their own
 strobe, which comes ``j + 1`` cycles after the decoder's for probe ``k`` at
 position ``j = k mod 4`` of its register chain, so a shadow write of probe
@@ -169,7 +171,8 @@ saturation             some word had ``started`` high and a sample of -8,192 or 
 FIFO slip              some word had ``slip`` set
 overrun                0 (set later by the corner turn)
 settings change        the fire of pulse ``n`` loaded this probe's mode shadows
-frequency select       the active frequency select during pulse ``n``
+frequency select       the active frequency select during pulse ``n``, which
+                       changes only at a pulse with the settings change bit
 sample-phase count     the ADC's sample-phase count in cycle ``P - 1`` of pulse ``n``
 settings generation    the probe's generation after the load at the fire of pulse
                        ``n``
@@ -196,7 +199,9 @@ Mode changes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When the timer loads a probe, the front end takes its new frequency word,
-lengths, decimations, gate delay and gate shift at that fire. Samples of the
+lengths, decimations, gate delay and gate shift at the clock edge that ends
+the fire cycle. Every sample of the loaded pulse is mixed with the new word
+and every sample of the pulse before it with the old one. Samples of the
 previous pulse that are still in the pipeline may be filtered with the new
 settings, but every stage is cleared before the first sample of the new pulse
 reaches it, so no output of the new pulse depends on them.
