@@ -107,15 +107,13 @@ module event_detector (
     reg [31:0] interval1, power1, level1;
     reg        usable1;
 
-    // stage 2: threshold product and tracked level
+    // stage 2: threshold product and the difference to the idle level
     reg        valid2;
     reg [8:0]  slot2;
-    reg [31:0] interval2, power2, tracked2;
+    reg [31:0] interval2, power2, level2;
     reg        usable2;
     reg [39:0] threshold2;
-
-    wire signed [32:0] difference1 = $signed({1'b0, power1}) - $signed({1'b0, level1});
-    wire signed [32:0] step1 = difference1 >>> block_shift;
+    reg signed [32:0] difference2;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -141,12 +139,13 @@ module event_detector (
         level1    <= idle_read;
         usable1   <= spectrum_valid0 && block_mask[slot0[8:6]];
 
-        slot2      <= slot1;
-        interval2  <= interval1;
-        power2     <= power1;
-        usable2    <= usable1;
-        threshold2 <= level1 * block_ratio;
-        tracked2   <= level1 + step1[31:0];
+        slot2       <= slot1;
+        interval2   <= interval1;
+        power2      <= power1;
+        level2      <= level1;
+        usable2     <= usable1;
+        threshold2  <= level1 * block_ratio;
+        difference2 <= $signed({1'b0, power1}) - $signed({1'b0, level1});
     end
 
     // mode loads, delayed to meet the results that entered with them
@@ -190,12 +189,15 @@ module event_detector (
     reg        rise        [0:7];
     reg        candidate   [0:7];
 
-    // stage 3: hit
+    // stage 3: hit, tracking step and the count so far
     reg        valid3;
     reg [8:0]  slot3;
-    reg [31:0] interval3, power3, tracked3;
+    reg [31:0] interval3, power3, level3;
     reg        usable3;
     reg        hit3;
+    reg        first3;
+    reg [6:0]  hits_before3;
+    reg signed [32:0] step3;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -204,19 +206,33 @@ module event_detector (
             valid3 <= valid2;
     end
 
+    // The count of the probe is read here, a cycle before it is used. The
+    // result now in stage 4 writes it at the end of this cycle, so its count
+    // is forwarded when both results belong to one probe.
+    wire [2:0]  probe2 = slot2[8:6];
+    wire [2:0]  probe3 = slot3[8:6];
+    wire [5:0]  gate3  = slot3[5:0];
+    wire [6:0]  hits_after3;
+
     always @(posedge clk) begin
         slot3     <= slot2;
         interval3 <= interval2;
         power3    <= power2;
-        tracked3  <= tracked2;
+        level3    <= level2;
         usable3   <= usable2;
         hit3      <= (power2 > block_min_power) && ({4'd0, power2, 4'd0} > threshold2);
+        step3     <= difference2 >>> block_shift;
+        first3    <= slot2[5:0] == 6'd0;
+        if (slot2[5:0] == 6'd0)
+            hits_before3 <= 7'd0;
+        else if (valid3 && probe3 == probe2)
+            hits_before3 <= hits_after3;
+        else
+            hits_before3 <= hits[probe2];
     end
 
     // stage 4: level update and probe counts
-    wire [2:0]  probe3 = slot3[8:6];
-    wire [5:0]  gate3  = slot3[5:0];
-    wire        first3 = (gate3 == 6'd0);
+    wire [31:0] tracked3 = level3 + step3[31:0];
 
     // A mode load that entered just before this result is applied only at
     // the end of this cycle, so it is forwarded here. The forward is taken
@@ -236,9 +252,8 @@ module event_detector (
 
     wire [31:0] age3 = interval3 - change_eff3;
     wire        counted3 = usable3 && (state3 != RELOAD) && hit3;
-    wire [6:0]  hits_before3 = first3 ? 7'd0 : hits[probe3];
     wire [6:0]  hits_plus3 = hits_before3 + 7'd1;
-    wire [6:0]  hits_after3 = counted3 ? hits_plus3 : hits_before3;
+    assign      hits_after3 = counted3 ? hits_plus3 : hits_before3;
 
     // compare the count both ways in parallel with the hit, then select
     wire        rise_if_miss3      = hits_before3 >= block_min_gates;
@@ -283,6 +298,16 @@ module event_detector (
     reg [3:0]  forced6;
     reg [31:0] interval6;
 
+    // A rise length and its limit change only at a decision or with the block
+    // settings, long before the next decision, so the compare of the two is
+    // registered ahead of it.
+    reg [7:0] at_limit;
+    integer   limit_probe;
+
+    always @(posedge clk)
+        for (limit_probe = 0; limit_probe < 8; limit_probe = limit_probe + 1)
+            at_limit[limit_probe] <= rise_length[limit_probe] >= block_last_length;
+
     always @(*) begin
         rising_count    = 4'd0;
         any_candidate   = 1'b0;
@@ -326,7 +351,7 @@ module event_detector (
                     end
                 end
                 next_length[p] = rising_now[p] ? rise_length[p] + 16'd1 : 16'd0;
-                if (rising_now[p] && rise_length[p] >= block_last_length) begin
+                if (rising_now[p] && at_limit[p]) begin
                     next_state[p]  = RELOAD;
                     next_length[p] = 16'd0;
                     forced[p]      = 1'b1;
@@ -430,6 +455,30 @@ module event_detector (
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // The decision of slot 511 takes the block settings and the count of
+    // probe 7 five cycles after the result entered, and the next slot 0
+    // latches new settings as it enters. Check that no result follows slot
+    // 511 within four cycles (the estimator gives one per 128 cycles).
+    reg [2:0] decision_wait;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            decision_wait <= 3'd0;
+        end else begin
+            if (est_valid && decision_wait != 3'd0) begin
+                $display("%t event detector: a result %0d cycles after slot 511", $time,
+                         3'd5 - decision_wait);
+                $stop;
+            end
+            if (est_valid && est_slot == 9'd511)
+                decision_wait <= 3'd4;
+            else if (decision_wait != 3'd0)
+                decision_wait <= decision_wait - 3'd1;
+        end
+    end
+`endif
 
     genvar g;
     generate
