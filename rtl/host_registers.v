@@ -73,6 +73,26 @@ module host_registers (
 
     wire unused_address = &{1'b0, reg_addr[11]};
 
+    // Copy the event results beside the read multiplexer, because the
+    // detector sits away from the register bus. A read returns them as they
+    // stood a cycle before its strobe.
+    reg [31:0] events_read, artifacts_read, forced_ends_read, last_interval_read;
+    reg        last_seen_read;
+    reg [2:0]  last_probe_read;
+    reg [63:0] last_gates_read;
+    reg [15:0] states_read;
+
+    always @(posedge clk) begin
+        events_read        <= event_count;
+        artifacts_read     <= artifact_count;
+        forced_ends_read   <= forced_end_count;
+        last_seen_read     <= last_seen;
+        last_probe_read    <= last_probe;
+        last_interval_read <= last_interval;
+        last_gates_read    <= last_gates;
+        states_read        <= probe_states;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             reg_ack            <= 1'b0;
@@ -127,14 +147,14 @@ module host_registers (
                     8'h03:   reg_rdata <= {12'd0, artifact_shadow, 1'b0, max_gates_shadow, 1'b0, min_gates_shadow};
                     8'h04:   reg_rdata <= {16'd0, max_length_shadow};
                     8'h05:   reg_rdata <= {28'd0, idle_shift_shadow};
-                    8'h08:   reg_rdata <= event_count;
-                    8'h09:   reg_rdata <= artifact_count;
-                    8'h0A:   reg_rdata <= forced_end_count;
-                    8'h0B:   reg_rdata <= {last_seen, 28'd0, last_probe};
-                    8'h0C:   reg_rdata <= last_interval;
-                    8'h0D:   reg_rdata <= last_gates[31:0];
-                    8'h0E:   reg_rdata <= last_gates[63:32];
-                    8'h0F:   reg_rdata <= {16'd0, probe_states};
+                    8'h08:   reg_rdata <= events_read;
+                    8'h09:   reg_rdata <= artifacts_read;
+                    8'h0A:   reg_rdata <= forced_ends_read;
+                    8'h0B:   reg_rdata <= {last_seen_read, 28'd0, last_probe_read};
+                    8'h0C:   reg_rdata <= last_interval_read;
+                    8'h0D:   reg_rdata <= last_gates_read[31:0];
+                    8'h0E:   reg_rdata <= last_gates_read[63:32];
+                    8'h0F:   reg_rdata <= {16'd0, states_read};
                     8'h10:   reg_rdata <= {28'd0, audio_shift_shadow};
                     8'h11:   reg_rdata <= audio_requests;
                     8'h12:   reg_rdata <= {audio_last_pulse, audio_last_stamp};
