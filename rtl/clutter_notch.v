@@ -165,35 +165,55 @@ module clutter_notch (
     reg [7:0]  live_present, live_entry;
     reg [7:0]  snapshot_present, snapshot_entry;
 
-    wire wall_entry = !(boundary ? live_entry[wall_probe] : snapshot_entry[wall_probe]);
+    // Hold each result for a cycle and write it then, so that its entry does
+    // not wait on the boundary decode of the record input. The snapshot is
+    // taken a cycle after the boundary to match, which leaves the copies of
+    // probes 0 and 1 to read the live entries, and probe 0 to take a result
+    // of the cycle before the boundary straight from the hold register.
+    reg        wall_held;
+    reg [2:0]  wall_held_probe;
+    reg [31:0] wall_held_walls;
+    reg        boundary_late;
 
-    always @(posedge clk)
-        if (wall_valid)
-            locator_walls[{wall_entry, wall_probe}] <= {wall_distal, wall_proximal};
+    wire wall_entry = !(boundary_late ? live_entry[wall_held_probe] : snapshot_entry[wall_held_probe]);
+
+    always @(posedge clk) begin
+        wall_held_probe <= wall_probe;
+        wall_held_walls <= {wall_distal, wall_proximal};
+        if (wall_held)
+            locator_walls[{wall_entry, wall_held_probe}] <= wall_held_walls;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
+            wall_held <= 1'b0;
+            boundary_late <= 1'b0;
             live_present <= 8'd0;
             live_entry <= 8'd0;
             snapshot_present <= 8'd0;
             snapshot_entry <= 8'd0;
         end else begin
-            if (boundary) begin
+            wall_held <= wall_valid;
+            boundary_late <= boundary;
+            if (boundary_late) begin
                 snapshot_present <= live_present;
                 snapshot_entry <= live_entry;
             end
-            if (wall_valid) begin
-                live_present[wall_probe] <= 1'b1;
-                live_entry[wall_probe] <= wall_entry;
+            if (wall_held) begin
+                live_present[wall_held_probe] <= 1'b1;
+                live_entry[wall_held_probe] <= wall_entry;
             end
         end
     end
 
-    // Probe 0 is copied in the boundary cycle, before the snapshot is taken
+    // Probes 0 and 1 are copied before the snapshot is taken
     wire        copy_first = copy_probe == 3'd0;
-    wire        locator_entry = copy_first ? live_entry[0] : snapshot_entry[copy_probe];
-    wire        locator_present = copy_first ? live_present[0] : snapshot_present[copy_probe];
-    wire [31:0] locator_result = locator_walls[{locator_entry, copy_probe}];
+    wire        copy_live = copy_probe[2:1] == 2'd0;
+    wire        locator_held = copy_first && wall_held && wall_held_probe == 3'd0;
+    wire        locator_entry = copy_live ? live_entry[copy_probe] : snapshot_entry[copy_probe];
+    wire        locator_present = locator_held ||
+                                  (copy_live ? live_present[copy_probe] : snapshot_present[copy_probe]);
+    wire [31:0] locator_result = locator_held ? wall_held_walls : locator_walls[{locator_entry, copy_probe}];
     wire        use_locator = settings_ready && shadow_follow[copy_probe] && locator_present;
     wire [31:0] copy_walls = use_locator ? locator_result
                                          : {shadow_distal[copy_probe], shadow_proximal[copy_probe]};
