@@ -101,10 +101,29 @@ module notch_tracker (
     endfunction
 
     // CORDIC micro-rotation, shared by vectoring and rotation
-    wire vectoring = (state == VECTOR);
+    // The shift of each micro-rotation, its angle and the kind of pass are
+    // set a cycle ahead in registers of their own (the shift as a one-hot
+    // word), so that only the select of the shifted words and the adders lie
+    // between the x and y registers.
+    reg        vectoring;
+    reg [17:0] shift_select;
+    reg [19:0] angle_now;
+
     wire counter_clockwise = vectoring ? y[26] : ~z[19];
-    wire signed [26:0] x_shifted = x >>> step;
-    wire signed [26:0] y_shifted = y >>> step;
+
+    reg signed [26:0] x_shifted, y_shifted;
+    integer shift_index;
+
+    always @(*) begin
+        x_shifted = 27'sd0;
+        y_shifted = 27'sd0;
+        for (shift_index = 0; shift_index < 18; shift_index = shift_index + 1) begin
+            if (shift_select[shift_index]) begin
+                x_shifted = x_shifted | (x >>> shift_index);
+                y_shifted = y_shifted | (y >>> shift_index);
+            end
+        end
+    end
 
     reg [19:0] phase_error;
     reg signed [23:0] smooth_step;
@@ -158,6 +177,7 @@ module notch_tracker (
         if (rst) begin
             state <= IDLE;
             step <= 5'd0;
+            vectoring <= 1'b0;
         end else begin
             case (state)
                 IDLE: if (start) begin
@@ -201,6 +221,9 @@ module notch_tracker (
                         z <= 20'h00000;
                     end
                     step <= 5'd0;
+                    shift_select <= 18'd1;
+                    angle_now <= angle(5'd0);
+                    vectoring <= 1'b1;
                     state <= VECTOR;
                 end
 
@@ -208,15 +231,19 @@ module notch_tracker (
                     if (counter_clockwise) begin
                         x <= x - y_shifted;
                         y <= y + x_shifted;
-                        z <= z - angle(step);
+                        z <= z - angle_now;
                     end else begin
                         x <= x + y_shifted;
                         y <= y - x_shifted;
-                        z <= z + angle(step);
+                        z <= z + angle_now;
                     end
                     step <= step + 5'd1;
-                    if (step == 5'd17)
-                        state <= (state == VECTOR) ? SMOOTH : ROTATE_OUT;
+                    shift_select <= {shift_select[16:0], 1'b0};
+                    angle_now <= angle(step + 5'd1);
+                    if (step == 5'd17) begin
+                        vectoring <= 1'b0;
+                        state <= vectoring ? SMOOTH : ROTATE_OUT;
+                    end
                 end
 
                 // the smoothing takes three cycles to stay off the critical path
@@ -259,6 +286,8 @@ module notch_tracker (
                     end
                     y <= 27'sd0;
                     step <= 5'd0;
+                    shift_select <= 18'd1;
+                    angle_now <= angle(5'd0);
                     state <= ROTATE;
                 end
 
