@@ -882,6 +882,7 @@ module profile_fit (
     reg [6:0]  step;
     reg        waiting;
     reg [1:0]  pausing;
+    reg        step_run;
     reg [4:0]  counter;
 
     reg [7:0]  wall_pending;
@@ -1053,6 +1054,7 @@ module profile_fit (
             issue_dst <= address;
             step <= next;
             pausing <= 2'd2;
+            step_run <= 1'b0;
         end
     endtask
 
@@ -1071,14 +1073,27 @@ module profile_fit (
         begin
             step <= next;
             waiting <= 1'b1;
+            step_run <= 1'b0;
         end
     endtask
+
+    // The stored separation and signed coefficient are formed in registers
+    // ahead of the steps that store them. The walls are fixed from
+    // S_FIT_ANGLE on, and the quotient is final in the cycle that ends the
+    // wait for the divider.
+    reg [15:0] job_separation;
+    reg [71:0] coeff_value;
+
+    always @(posedge clk) begin
+        job_separation <= job_distal - job_proximal;
+        coeff_value <= coeff_negative ? -{41'd0, div_quotient} : {41'd0, div_quotient};
+    end
 
     always @(posedge clk)
         table_value <= angle_table(table_address);
 
     always @(posedge clk)
-        if (!rst && step == S_AVERAGE_5 && !waiting && pausing == 2'd0)
+        if (!rst && step == S_AVERAGE_5 && step_run)
             average_ram[job_probe] <= average_new;
 
     always @(posedge clk) begin
@@ -1098,6 +1113,7 @@ module profile_fit (
             step <= S_IDLE;
             waiting <= 1'b0;
             pausing <= 2'd0;
+            step_run <= 1'b1;
             wall_pending <= 8'd0;
             fit_pending <= 8'd0;
             result_bank <= 8'd0;
@@ -1137,12 +1153,19 @@ module profile_fit (
                 fit_job_spectra[est_post_probe] <= est_post_spectra;
             end
 
-            // hold the step while the engine or the divider works, or for a peek
-            if (waiting) begin
-                if (!engine_busy && !div_busy)
-                    waiting <= 1'b0;
-            end else if (pausing != 2'd0) begin
-                pausing <= pausing - 2'd1;
+            // Hold the step while the engine or the divider works, or for a peek.
+            // step_run is set exactly when neither holds, a cycle ahead, so
+            // that the steps do not wait on the decode of both.
+            if (!step_run) begin
+                if (waiting) begin
+                    if (!engine_busy && !div_busy) begin
+                        waiting <= 1'b0;
+                        step_run <= pausing == 2'd0;
+                    end
+                end else begin
+                    pausing <= pausing - 2'd1;
+                    step_run <= pausing == 2'd1;
+                end
             end else case (step)
                 S_IDLE: begin
                     if (wall_pending != 8'd0) begin
@@ -1353,7 +1376,7 @@ module profile_fit (
 
                 S_FIT_SETTLE: begin
                     job_fit_run <= job_walls_good && job_complete && job_spectra;
-                    store(R_SEP, {56'd0, job_distal - job_proximal});
+                    store(R_SEP, {56'd0, job_separation});
                     step <= job_walls_good ? S_RADIUS_1 : S_COLLECT;
                 end
 
@@ -1653,8 +1676,7 @@ module profile_fit (
                     wait_then(S_COEFF_DONE);
                 end
                 S_COEFF_DONE: begin
-                    store(R_A0 + {4'd0, coeff_index},
-                          coeff_negative ? -{41'd0, div_quotient} : {41'd0, div_quotient});
+                    store(R_A0 + {4'd0, coeff_index}, coeff_value);
                     coeff_index <= coeff_index + 2'd1;
                     if (coeff_index == 2'd2) begin
                         job_fit_good <= 1'b1;
@@ -1813,6 +1835,17 @@ module profile_fit (
 
     /* verilator lint_on UNUSEDSIGNAL */
 
+`ifndef SYNTHESIS
+    // Check that step_run follows both holds
+    always @(posedge clk) begin
+        if (!rst && step_run != (!waiting && pausing == 2'd0)) begin
+            $display("%t profile fit: step_run %b with waiting %b and pausing %0d", $time,
+                     step_run, waiting, pausing);
+            $stop;
+        end
+    end
+`endif
+
     // Result words
 
     reg [31:0] publish_value;
@@ -1836,7 +1869,7 @@ module profile_fit (
         endcase
     end
 
-    wire collect_write = step == S_COLLECT_TAKE && !rst && !waiting && pausing == 2'd0;
+    wire collect_write = step == S_COLLECT_TAKE && !rst && step_run;
 
     reg [31:0] settings_mask;
     always @* begin
@@ -1894,7 +1927,7 @@ module profile_fit (
     wire [2:0] latched_probe_next = read_capture ? read_probe : read_latched_probe;
     wire       latched_bank_next = read_capture ? result_bank[read_probe] : read_latched_bank;
     wire [2:0] address_probe = reg_addr[6:4];
-    wire       publish_flip = step == S_DONE && !waiting && pausing == 2'd0 && job_probe == address_probe;
+    wire       publish_flip = step == S_DONE && step_run && job_probe == address_probe;
     wire       block_bank = reg_addr[3:0] != 4'd0 && latched_next && latched_probe_next == address_probe ?
                             latched_bank_next : result_bank[address_probe] ^ publish_flip;
     wire [8:0] readback_address = settings_hit ? {2'b10, settings_probe, reg_addr[3:0]} :
