@@ -48,8 +48,8 @@ cosim-sdram: $(SDRAM_TB)
 
 lint-sdram:
 	@echo "== lint corner_turn"
-	$(VERILATOR) --lint-only -Wall --top-module corner_turn $(SDRAM_RTL) $(RTL_COMMON)
-	$(VERILATOR) --lint-only -Wall -GRING_SLOTS=20 --top-module corner_turn $(SDRAM_RTL) $(RTL_COMMON)
+	$(VERILATOR) --lint-only -Wall --top-module corner_turn flow/lint.vlt $(SDRAM_RTL) $(RTL_COMMON)
+	$(VERILATOR) --lint-only -Wall -GRING_SLOTS=20 --top-module corner_turn flow/lint.vlt $(SDRAM_RTL) $(RTL_COMMON)
 	@echo "lint-sdram: passed"
 
 # out-of-context timing on grade 7: clk_sample at 85 MHz, clk_sdram and clk_usb at 133 MHz

@@ -241,8 +241,18 @@ module corner_turn #(
     wire        ring_ignored;
     wire        ring_dropped;
 
+    // The ring lies away from the controller, so it takes its reset from a
+    // copy of its own placed beside it. The copy asserts with rst_sdram and
+    // releases a cycle after it, while the crossing resets still hold the
+    // ring and the controller runs its initialization.
+    wire rst_ring;
+
+    reset_stage ring_reset (
+        .clk(clk_sdram), .rst_in(rst_sdram), .d(rst_sdram), .q(rst_ring)
+    );
+
     capture_ring #(.RING_SLOTS(RING_SLOTS)) ring (
-        .clk(clk_sdram), .rst(rst_sdram), .cross_rst(rst_cross_sdram),
+        .clk(clk_sdram), .rst(rst_ring), .cross_rst(rst_cross_sdram),
         .usb_cross_rst(rst_cross_download),
         .full_level(full_level), .full_seq_0(full_seq_0), .full_seq_1(full_seq_1),
         .full_kept_0(full_kept_0), .full_kept_1(full_kept_1), .written_level(written_level),

@@ -1092,6 +1092,17 @@ module profile_fit (
     always @(posedge clk)
         table_value <= angle_table(table_address);
 
+    // The sequencer reaches across the whole unit, so it takes its reset from
+    // a copy of its own that can be placed beside it. The copy asserts with
+    // rst and releases a cycle after it. Nothing reaches the sequencer in that
+    // cycle, because every unit that feeds it leaves reset on the same edge
+    // as rst and needs at least one cycle before its first output.
+    wire rst_sequencer;
+
+    reset_stage sequencer_reset (
+        .clk(clk), .rst_in(rst), .d(rst), .q(rst_sequencer)
+    );
+
     always @(posedge clk)
         if (!rst && step == S_AVERAGE_5 && step_run)
             average_ram[job_probe] <= average_new;
@@ -1109,7 +1120,7 @@ module profile_fit (
 
         store_valid <= 1'b0;
 
-        if (rst) begin
+        if (rst_sequencer) begin
             step <= S_IDLE;
             waiting <= 1'b0;
             pausing <= 2'd0;

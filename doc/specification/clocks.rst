@@ -84,6 +84,12 @@ Domain              Reset asserted by
 ``clk_adc_right``   sample PLL out of lock, or ``RESET`` bit 2 (likewise)
 ==================  ================================================================
 
+The sequencer of the profile fit (``clk_sample``) and the capture ring
+(``clk_sdram``) lie far from their domain reset, so each takes its reset from a
+copy placed beside it. A copy asserts with the domain reset and releases one
+edge after it. Nothing reaches the sequencer in that cycle, and the ring's
+crossing resets hold it for two more edges.
+
 After configuration each PLL locks and releases the resets of its domains,
 and ``clk_audio`` leaves reset after 15 of its cycles. Before you use the data
 path, read ``STATUS`` until bits 0 to 2 (the three PLL locks), 3 and 4 (both
