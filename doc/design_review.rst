@@ -864,3 +864,126 @@ written, so no covering test below has been run yet.
      - ``freq_switch`` F23 (``clk_usb`` between the writes, then a ``PRI``
        write), F24 (``clk_sample`` at ``c + 40``), F25 (``clk_audio``
        during the mute) and F22. To be run
+
+Timing at grade 7
+-----------------
+
+At speed grade 7 each seed missed ``clk_sample``, ``clk_sdram`` or ``clk_usb``
+by a few per cent, and the path listing of five routed grade 7 runs showed the
+same paths within 10 % of their clocks on every seed. The rows below take the
+paths of the event detector, the profile fit, the clutter notch and two reset
+nets out in the RTL, with every clock, gate count and interval kept. Each
+changed unit was timed alone at grade 7 before and after the change, and the
+figures are in its out-of-context record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - T11
+     - The event detector counted a result into its probe in one cycle from
+       ``slot3``: the probe multiplexer of the hit counts, the test for gate
+       0, a 7-bit increment and the compares with both gate limits, into
+       the rise and candidate flags that decide the probe states. It missed
+       ``clk_sample`` on seed 1 at 58.53 MHz (11 levels, one net of
+       6.68 ns). The tracked idle level took a 33-bit difference, a shift
+       by the idle shift and a 32-bit sum in one cycle (39 levels,
+       67.88 MHz), and the decision compared each rise length with the
+       length limit (68.73 MHz).
+     - serious
+     - The count of the probe is read in stage 3, and when the result in
+       stage 4 belongs to the same probe its new count is taken instead.
+       The gate 0 test is registered with it. The difference, the shift and
+       the sum take a stage each, the sum feeding the idle write register.
+       The length compare is registered every cycle, since the rise lengths
+       change only at a decision and the limit only with the block settings.
+       Every result, decision and idle level comes in the same cycle as
+       before. The decision of slot 511 takes the block settings five
+       cycles after the result, so no result may follow slot 511 within
+       four cycles (the estimator gives one per 128).
+     - ``make cosim-event-detector`` (4,039 checks) and the ``capture``
+       test of ``make top-test``. A simulation assertion stops the run on a
+       result within four cycles of slot 511, and it stopped the
+       co-simulation with the idle cycles after each block cut from 12 to 2
+   * - T12
+     - The event register slice's address reached the 32-bit read
+       multiplexer of the event registers, whose counter and last-event
+       inputs come from the detector across the die. It missed
+       ``clk_sample`` on seed 1 at 63.66 MHz over one net of 7.25 ns.
+     - moderate
+     - The counters, the last event and the probe states are copied into
+       registers beside the multiplexer every cycle. A read returns them as
+       they stood a cycle before its strobe and answers in the same cycle
+       as before.
+     - ``make cosim-host-bridge``, ``make reset-check-host`` and the
+       ``capture`` test of ``make top-test``, which reads the event count
+   * - T13
+     - Every step of the profile fit's sequencer took the wait, the peek
+       pause and the reset into its enables through one shared decode term,
+       a net of 4.78 ns, and the stored coefficient was negated (72 bits)
+       in the step that stores it. The step decision into ``store_value``
+       and ``issue_*`` met ``clk_sample`` by 0.5 % on seed 2 (64.31 MHz,
+       7 levels) and came within 10 % of it on three of the five runs.
+     - moderate
+     - A registered ``step_run`` flag is set a cycle ahead whenever neither
+       hold applies, and the steps run on it alone. The wall separation and
+       the signed coefficient are formed in registers ahead of the steps
+       that store them, since the walls are fixed from ``S_FIT_ANGLE`` and
+       the quotient is final in the cycle that ends the wait for the
+       divider. Every step runs in the same cycle as before.
+     - ``make cosim-profile-fit`` (120 rounds). A simulation assertion
+       stops the run when ``step_run`` differs from the two holds, and it
+       stopped the co-simulation in round 1 with the peek left setting
+       only its pause
+   * - T14
+     - The gate slot of the collector reached the write address of the
+       notch's wall locator RAM through the boundary decode of the record
+       input and the choice of the entry, in one cycle. It came within
+       10 % of ``clk_sample`` on seed 2 (69.89 MHz, 8 levels).
+     - moderate
+     - A locator result is held for a cycle and written then, with its
+       entry chosen from the boundary of the cycle before. The snapshot of
+       the entries is taken a cycle after the boundary to match, so the
+       copies of probes 0 and 1 read the live entries, and the copy of
+       probe 0 takes a result of the cycle before the boundary from the
+       hold register. A result in the boundary cycle is still used from the
+       next boundary and a result one cycle earlier at this one.
+     - ``make cosim-clutter-notch``, with wall results from three cycles
+       before to nine after the boundary record, in the boundary cycle and
+       in the first cycle after reset
+   * - T15
+     - In the tracker engines the iteration count set the shift of ``x``
+       and ``y`` (five multiplexer levels), the angle from its table and
+       the pass kind, in the cycle of the 27-bit adders. It came within
+       10 % of ``clk_sample`` in both seed 2 runs (67.20 MHz, 16 levels).
+     - moderate
+     - The shift is a one-hot word, and the angle and the vectoring flag
+       are registers, each set a cycle ahead. Only the select of the shifted
+       words and the adders lie between the ``x`` and ``y`` registers. An
+       update takes the same cycles as before.
+     - ``make cosim-clutter-notch``, every tracker report equal to the
+       model, the slowest 359 cycles after its gate 63 as before
+   * - T16
+     - The reset copy of the profile fit (``rst_unit[24]``) reached the
+       divider registers over a net of 6.03 ns (69.11 MHz on seed 2), and
+       ``rst_sdram`` reached up to 114 end points in the capture ring over
+       4.75 to 8.74 ns, which met ``clk_sdram`` by 0.6 % on seed 2
+       (100.61 MHz).
+     - moderate
+     - The sequencer of the profile fit and the capture ring each take a
+       ``reset_stage`` copy of their domain reset, which the placer can put
+       beside them. It asserts with the domain reset and releases one edge
+       after it. No input reaches the sequencer in that cycle: the pulse
+       timer's first ``interval_start`` comes in the second cycle after the
+       release, the echo and estimator posts need a whole input block, and
+       the register crossing holds accesses for three more cycles. The ring
+       is held by its crossing resets for two more edges, and the
+       controller is initializing. The clocks specification says so.
+     - ``make cosim-profile-fit``, ``make cosim-sdram``, and the ``reset``
+       and ``soft_reset`` tests of ``make top-test`` with resets of
+       ``clk_sample`` and ``clk_sdram`` in mid-stream

@@ -81,6 +81,17 @@ ooc-host-usb ooc-host-sample: ooc-host-%:
 		--json $(HOST_DIR)/ooc-$*/netlist.json --pre-pack flow/host_clocks.py \
 		--report $(HOST_DIR)/ooc-$*/report.json -l $(HOST_DIR)/ooc-$*/pnr.log
 
+# the event detector alone, clk_sample at 85 MHz
+.PHONY: ooc-event-detector
+ooc-event-detector: rtl/event_detector.v
+	@mkdir -p $(HOST_DIR)/ooc-events
+	$(YOSYS) -q -l $(HOST_DIR)/ooc-events/synth.log \
+		-p "read_verilog rtl/event_detector.v; synth_ecp5 -nowidelut -top event_detector \
+		    -json $(HOST_DIR)/ooc-events/netlist.json; tee -o $(HOST_DIR)/ooc-events/stat.txt stat"
+	$(NEXTPNR) --85k --package CABGA756 --speed 7 --out-of-context --placer static --seed 1 \
+		--json $(HOST_DIR)/ooc-events/netlist.json --freq 85 \
+		--report $(HOST_DIR)/ooc-events/report.json -l $(HOST_DIR)/ooc-events/pnr.log
+
 # model check of the register crossing, run outside CI
 model: model-register-crossing
 

@@ -140,3 +140,27 @@ In `heat_congestion_by_net_1.csv`, summed over the nets of each source signal, t
 ## Not checked
 
 Router2 passes out of context with 1.4 % to spare, on a path that is 80 % routing, so another seed or the placement inside the whole design can lose it. Only the default seed was run. The unit was not placed and routed inside the whole design, where the register bus and the record stream arrive from other units, so the effect on the whole-design congestion is not measured here. `echo_first_pulse`, `frequency_now` (the 8:1 selection of the input frequency word by the served probe) and the tracker engines keep their congestion.
+
+## Grade 7 timing round
+
+In five routed grade 7 runs of the whole design two notch paths came within 10 % of `clk_sample`: the CORDIC micro-rotation of the distal tracker, from the iteration count through the shift of `x` into the 27-bit adders (67.20 MHz on seed 2, 16 levels), and the collector's gate slot through the boundary decode into the write address of the wall locator RAM (69.89 MHz on seed 2, 8 levels). The tracker now sets its shift as a one-hot word, its angle and its vectoring flag a cycle ahead, and the notch holds each locator result for a cycle and chooses its entry from the registered boundary (design review rows T14 and T15). `make ooc-clutter-notch` on the RTL before and after:
+
+```
+before  Info:   clk-to-q  0.46  0.46 Source proximal_tracker.x_TRELLIS_FF_Q_12.Q
+        Info:      setup  0.00  10.36 Source proximal_tracker.y_TRELLIS_FF_Q_24.DI
+        Info: Max frequency for clock 'clk': 96.48 MHz (PASS at 85.00 MHz)
+after   Info:   clk-to-q  0.46  0.46 Source proximal_tracker.shift_select_TRELLIS_FF_Q_4.Q
+        Info:      setup  0.00  9.13 Source proximal_tracker.y_TRELLIS_FF_Q_23.DI
+        Info: Max frequency for clock 'clk': 109.51 MHz (PASS at 85.00 MHz)
+```
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB (nextpnr) | 8,507 | 8,996 |
+| TRELLIS_FF | 6,191 | 6,265 |
+| TRELLIS_RAMW | 203 | 203 |
+| Fmax after routing, grade 7 | 96.48 MHz | 109.51 MHz |
+
+The select of the shifted words from a one-hot word takes about 490 more COMB than the five-level shifter, because each output bit ORs up to 18 terms. The worst path still ends at a `y` adder, but it starts at the shift select and has 1.23 ns less delay. `make cosim-clutter-notch` passed on both changes, with the longest gate 63 to tracker report still 359 cycles against 448. The machine had a load of 55 to 75.
+
+Not checked: router2 was not run on the new netlist (`make congestion-clutter-notch`), and only the default seed was placed. The unit was not placed inside the whole design, where the gate slot arrives from the collector, so the effect on the locator path is not measured out of context.

@@ -65,3 +65,32 @@ The same clk_sample netlist placed and routed on seed 2 passed at 91.85 MHz. Oth
 ## Restart
 
 With the restart in the flash programmer and the command parser and `IMAGE` in the global registers (f1372c3), both parts still meet their targets. The `clk_usb` part has 873 LUT4 and 896 flip-flops and reaches 154.51 MHz against 133, and the `clk_sample` part reaches 89.68 MHz against 85.
+
+## Grade 7 timing round
+
+In five routed grade 7 runs of the whole design the event detector set the slowest `clk_sample` paths: the count of a result into its probe from `slot3` (58.53 MHz on seed 1, 11 levels), the tracked idle level (67.88 MHz, 39 levels), the length compare of the decision (68.73 MHz), and the event register read from the slice's address (63.66 MHz, a 7.25 ns net). The detector now reads the hit count of the probe a cycle ahead with the count of the result before forwarded, splits the tracking into difference, shift and sum, and registers the length compare. The event register block keeps a copy of the detector's results beside its read multiplexer. Design review rows T11 and T12 give the cases.
+
+The detector alone was timed with the new `make ooc-event-detector` (same flow, `--freq 85`, seed 1), on the RTL before and after the change:
+
+```
+before  Info:   clk-to-q  0.46  0.46 Source slot3_TRELLIS_FF_Q_8.Q
+        Info:      setup  0.00  10.43 Source hits_after3_LUT4_Z_3_D_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_DI_1.M
+        Info: Max frequency for clock 'clk': 85.33 MHz (PASS at 85.00 MHz)
+after   Info:   clk-to-q  0.46  0.46 Source slot3_TRELLIS_FF_Q_7.Q
+        Info:      setup  0.00  10.19 Source hits_before3_TRELLIS_FF_Q_2.DI
+        Info: Max frequency for clock 'clk': 92.71 MHz (PASS at 85.00 MHz)
+```
+
+| Figure | Before | After |
+|---|---|---|
+| event detector alone, TRELLIS_COMB | 3,811 | 3,825 |
+| event detector alone, TRELLIS_FF | 2,097 | 2,178 |
+| event detector alone, Fmax | 85.33 MHz | 92.71 MHz |
+| `ooc-host-sample`, TRELLIS_COMB | 7,693 | 7,725 |
+| `ooc-host-sample`, TRELLIS_FF | 5,079 | 5,372 |
+| `ooc-host-sample`, clk_sample Fmax | 89.68 MHz | 91.36 MHz |
+| `ooc-host-sample`, clk_audio Fmax | 124.88 MHz | 136.07 MHz |
+
+The worst `clk_sample` path of the detector alone is now the forward of the count into `hits_before3`. The worst path of `ooc-host-sample` stays in the audio split before and after (`registers.audio_shift_shadow` to `audio.split.next_forward`, 11.15 and 10.95 ns), so that part shows no gain of its own. The 293 added flip-flops are the 212 register copies and 81 in the detector. `make cosim-event-detector` passed 4,039 checks. The machine had a load of 55 to 75 during these runs.
+
+Not checked: the detector was not placed with the rest of the design, so the routed figures of the whole design are not known. Only seed 1 was run.

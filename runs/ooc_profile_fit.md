@@ -170,3 +170,26 @@ A 61-gate fit job with both spreads set took 5,786 cycles in the co-simulation, 
 ## Not checked
 
 Only the default seed was placed, and only setup is reported, since an out-of-context run has no I/O paths. The unit was not placed inside the whole design, where the estimator stream and the echo stream arrive from other regions of the die. The whole design passes `make synth` with this version, but it was not placed and routed again. One case differs from the earlier distributed RAM in its timing: when two blocks of a probe are published while the host reads one block, the second publish writes the bank that the host has latched, and a read in the same cycle as that write now returns the old word instead of the new one. This needs the host to spend more than an interval on one block, and the co-simulation does not drive it.
+
+## Grade 7 timing round
+
+In five routed grade 7 runs of the whole design the sequencer's step decision into `store_value` and `issue_*` came within 10 % of `clk_sample` on three runs, at 64.31 MHz on seed 2 (7 levels, a 4.78 ns net in the shared decode of the wait and peek holds), and the reset copy of the unit reached the divider registers over a 6.03 ns net (69.11 MHz). The sequencer now runs on one registered `step_run` flag, set a cycle ahead whenever neither hold applies, the stored wall separation and signed coefficient are formed in registers ahead of their steps, and the sequencer takes its reset from a `reset_stage` copy of its own that releases one edge after `rst` (design review rows T13 and T16). `make ooc-profile-fit` on the RTL before and after:
+
+```
+before  Info:   clk-to-q  0.46  0.46 Source step_TRELLIS_FF_Q_2.Q
+        Info:      setup  0.36  9.33 Source store_value_TRELLIS_FF_Q_9.LSR
+        Info: Max frequency for clock 'clk': 107.15 MHz (PASS at 85.00 MHz)
+after   Info:   clk-to-q  0.46  0.46 Source step_TRELLIS_FF_Q_3.Q
+        Info:      setup  0.00  9.56 Source step_run_TRELLIS_FF_Q.DI
+        Info: Max frequency for clock 'clk': 104.57 MHz (PASS at 85.00 MHz)
+```
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB (nextpnr) | 7,334 | 7,261 |
+| TRELLIS_FF | 6,081 | 6,171 |
+| Fmax after routing, grade 7 | 107.15 MHz | 104.57 MHz |
+
+The worst path moved from the store of a work register to the decode of the next `step_run`, which ends at one flip-flop instead of the 72 bits of `store_value`. Out of context the unit is 2.6 MHz slower, which this one run cannot separate from placement, and it keeps 23 % over its 85 MHz target. `make cosim-profile-fit` passed its 120 rounds on both steps of the change. The unit's lint and co-simulation now read `flow/lint.vlt`, which waives the reset used both by the copy and by the unit logic. The machine had a load of 55 to 75.
+
+Not checked: the unit was not placed inside the whole design, where the 4.78 ns net and the reset net came from, so whether the whole-design paths improved is not known until the next routed run. Only the default seed was run out of context.

@@ -191,3 +191,17 @@ The co-simulation now fails if a trigger or control request is applied in the cy
 ### Not checked
 
 Hold was not looked at out of context, and the paths between the clocks are not constrained here. The whole design was not placed and routed with these changes, so the effect on the grade 8 and grade 7 figures of `clk_sdram` at the top level is not known. The new arbiter timing adds two cycles of latency from an idle controller to its first command. The load is unchanged, because the co-simulation at 12.5 kHz (`TB_LOAD=1`) still measures the controller busy in 37.6% of its cycles over four intervals, with 2,048 windows and no failure.
+
+## Grade 7 timing round: the ring's reset
+
+In the grade 7 path listing `rst_sdram` reached up to 114 end points in the capture ring over 4.75 to 8.74 ns, the slowest at 100.61 MHz on seed 2. The ring now takes its reset from a `reset_stage` copy in `corner_turn`, which asserts with `rst_sdram` and releases one edge after it (design review row T16). The out-of-context run cannot show the change, because `rst_sdram` is an input port there. It was run on the RTL before and after to check that nothing else moved (`make ooc-sdram`, seed 1):
+
+| Figure | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 3,313 | 3,328 |
+| TRELLIS_FF | 3,223 | 3,224 |
+| clk_sdram Fmax (133 MHz target) | 140.39 MHz | 135.10 MHz |
+| clk_sample Fmax (85 MHz target) | 139.47 MHz | 130.26 MHz |
+| clk_usb Fmax (133 MHz target) | 254.07 MHz | 195.62 MHz |
+
+Both worst `clk_sdram` paths run inside the controller from `fetch_count` (7.12 and 7.40 ns, about 75 % routing), so the 5 MHz between the runs comes from placement. `make cosim-sdram` passed its ten phases on the changed RTL. The machine had a load of about 70. Other seeds were not run, and the routed delay of the reset net in the whole design was not measured.
