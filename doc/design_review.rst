@@ -984,6 +984,6 @@ figures are in its out-of-context record.
        the register crossing holds accesses for three more cycles. The ring
        is held by its crossing resets for two more edges, and the
        controller is initializing. The clocks specification says so.
-     - ``make cosim-profile-fit``, ``make cosim-sdram``, and the ``reset``
-       and ``soft_reset`` tests of ``make top-test`` with resets of
-       ``clk_sample`` and ``clk_sdram`` in mid-stream
+     - ``make cosim-profile-fit``, ``make cosim-sdram`` (ten phases), and
+       the ``reset`` test of ``make top-test`` with resets of
+       ``clk_sample`` and ``clk_sdram`` in mid-stream. Pass

@@ -632,6 +632,6 @@ The probe word check and the model comparisons were seen to fail on the old targ
 
 ## Grade 7 timing round
 
-The changes of design review rows T11 to T16 (event detector, event register reads, profile fit sequencer, notch locator entry and tracker shift, and the reset copies of the profile fit's sequencer and the capture ring) leave every result in the same cycle except the two reset copies, which release their loads one `clk_sample` or `clk_sdram` edge after the domain reset. `reset` resets `clk_sdram` in pulse 48 after 19,588 SDRAM writes and `soft_reset` resets each domain through `RESET`, so both take the copies through a reset in mid-stream.
+The changes of design review rows T11 to T16 (event detector, event register reads, profile fit sequencer, notch locator entry and tracker shift, and the reset copies of the profile fit's sequencer and the capture ring) leave every result in the same cycle except the two reset copies, which release their loads one `clk_sample` or `clk_sdram` edge after the domain reset. `reset` takes both copies through resets in mid-stream: `clk_sdram` in pulse 48 after 19,588 SDRAM writes and again from the first record of pulse 111, and `clk_sample` in pulse 132 and 102 times more with accesses around the end of each. `soft_reset` resets the ADC domains and `clk_audio` only.
 
 **Results.** `make top-test` on the tree of ab41046 ran 14 of the 17 tests to a pass: infrastructure (54 checks), `compare`, `lane_step`, `reset` (18), `soft_reset` (26), `transmit`, `audio`, `capture` (21), `field_update`, `lane_training`, `serial_control`, `restart`, `lane_check` and `lane_window`. The machine had a load of 55 to 75, the bench made 10 to 13 µs of simulated time per second, and `frame_loss`, `pri_change` and `lane_mode2` reached the 30-minute limit of `tb/top/run_tests.sh` at 28 ms simulated with no failed check. These three were run again from the same binary without the limit, one process each, and passed (21, 20 and 11 checks). All 17 tests passed, 425 checks. The full run, coverage, the netlist smoke test and the four-state run of the whole top level were not run.
