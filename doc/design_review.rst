@@ -629,3 +629,42 @@ must do.
        to the model, and both fail with the writer as it was. SDRAM path
        co-simulation, including ``clk_sdram`` held in reset for three
        tiles, and the ring model with the rule. Pass
+
+Timing at grade 7
+-----------------
+
+At speed grade 7 each seed of the release netlist missed a different clock by
+a few per cent, each on a path whose decision took its inputs from two places
+on the die. The rows below take those paths out in the RTL, with every clock,
+gate count and interval kept. Each unit was timed alone at grade 7 before and
+after the change, and the figures are in its out-of-context record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - T1
+     - The audio shift setting reaches ``next_forward`` of the direction
+       split through its rounding term, a 41-bit sum of three terms, a
+       barrel shift and a 41-bit saturation in one cycle, 4.2 ns of logic
+       in LUTs and carry chains. It missed ``clk_sample`` at grade 7 on
+       seed 4 (59.55 MHz) and is the worst ``clk_sample`` path of the
+       grade 8 run.
+     - serious
+     - The split registers the shift and its rounding term, adds the
+       rounding to the centre tap while the taps run, and gives the sum,
+       the shift and the saturation a cycle each. Its result comes one
+       cycle later, eight cycles after the last tap. The coefficient takes
+       its sign a stage after its magnitude. The interpolator's blend
+       registers its operands before the difference and the rounded
+       product before the sum, and still writes the last channel in the
+       cycle that raises the answer.
+     - ``make cosim-audio``, every frame equal to the model, and the
+       top-level ``audio`` test. A simulation assertion stops the run when
+       a channel is written after the answer, and it stopped the audio
+       co-simulation with the answer raised two cycles early

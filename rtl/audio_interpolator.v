@@ -45,12 +45,14 @@ module audio_interpolator (
     reg [15:0] divisor;
     reg [4:0]  channel;
 
-    // blend pipeline: operands, product, sum
-    reg        valid1, valid2;
-    reg [3:0]  channel1, channel2;
-    reg signed [16:0] difference1;
-    reg signed [15:0] previous1, previous2;
-    reg signed [33:0] product2;
+    // blend pipeline: operands, difference, product, rounding, sum
+    reg        valid1, valid2, valid3, valid4;
+    reg [3:0]  channel1, channel2, channel3, channel4;
+    reg signed [15:0] last1;
+    reg signed [16:0] difference2;
+    reg signed [15:0] previous1, previous2, previous3, previous4;
+    reg signed [33:0] product3;
+    reg [15:0] rounded4;
 
     wire [16:0] remainder_next = {remainder, 1'b0} - {1'b0, divisor};
 
@@ -160,30 +162,51 @@ module audio_interpolator (
         end
     end
 
-    // blend each channel: previous + round(d f / 65536)
-    wire signed [33:0] rounded2 = product2 + 34'sd32768;
-    wire unused_rounded = &{1'b0, rounded2[33:32], rounded2[15:0], remainder_next[16]};
+    // Blend each channel: previous + round(d f / 65536). The rounding adds
+    // bit 15 of the product to its upper half, which is the same as adding
+    // 32,768 before the shift.
+    wire unused_product = &{1'b0, product3[33:32], product3[14:0], remainder_next[16]};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             valid1 <= 1'b0;
             valid2 <= 1'b0;
+            valid3 <= 1'b0;
+            valid4 <= 1'b0;
         end else begin
             valid1 <= (state == BLEND);
             valid2 <= valid1;
+            valid3 <= valid2;
+            valid4 <= valid3;
         end
     end
 
     always @(posedge clk) begin
         channel1    <= channel[3:0];
         previous1   <= previous_word[channel[3:0]];
-        difference1 <= $signed({last_word[channel[3:0]][15], last_word[channel[3:0]]}) -
-                       $signed({previous_word[channel[3:0]][15], previous_word[channel[3:0]]});
+        last1       <= last_word[channel[3:0]];
         channel2    <= channel1;
         previous2   <= previous1;
-        product2    <= difference1 * $signed({1'b0, fraction});
-        if (valid2)
-            answer_words[channel2 * 16 +: 16] <= previous2 + rounded2[31:16];
+        difference2 <= $signed({last1[15], last1}) - $signed({previous1[15], previous1});
+        channel3    <= channel2;
+        previous3   <= previous2;
+        product3    <= difference2 * $signed({1'b0, fraction});
+        channel4    <= channel3;
+        previous4   <= previous3;
+        rounded4    <= product3[31:16] + {15'd0, product3[15]};
+        if (valid4)
+            answer_words[channel4 * 16 +: 16] <= previous4 + rounded4;
     end
+
+`ifndef SYNTHESIS
+    // The answer words cross to clk_audio as a handshake word, so the last
+    // channel must be written no later than the edge that raises the answer.
+    always @(posedge clk) begin
+        if (!rst && valid4 && state != BLEND && state != FINISH) begin
+            $display("%t audio interpolator: channel %0d written after the answer", $time, channel4);
+            $stop;
+        end
+    end
+`endif
 
 endmodule

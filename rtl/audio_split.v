@@ -54,8 +54,8 @@ module audio_split (
         history_q    <= history_read;
     end
 
-    // coefficient c(n) for n = 2 j - 63
-    function signed [17:0] coefficient;
+    // magnitude of the coefficient c(n) for n = 2 j - 63, negative for j < 32
+    function [16:0] coefficient_magnitude;
         input [5:0] j;
         reg [4:0] index;
         reg [16:0] magnitude;
@@ -95,7 +95,7 @@ module audio_split (
                 5'd30: magnitude = 17'd1;
                 default: magnitude = 17'd0;
             endcase
-            coefficient = j[5] ? $signed({1'b0, magnitude}) : -$signed({1'b0, magnitude});
+            coefficient_magnitude = magnitude;
         end
     endfunction
 
@@ -191,18 +191,34 @@ module audio_split (
     always @(posedge clk)
         write_word <= (state == CLEAR) ? 32'd0 : held[next_pending];
 
-    // tap pipeline: address, RAM, RAM register, operands, product, sum
+    // tap pipeline: address, RAM, RAM register, operands, product, sum,
+    // then the outputs: sums, shift, saturation
     reg        valid1, valid2, valid3, valid4, valid5;
     reg [6:0]  tag1, tag2, tag3;
     reg        first4, first5;
-    reg        end4, end5, end6;
-    reg [2:0]  probe1, probe2, probe3, probe4, probe5, probe6;
+    reg        end4, end5, end6, end7;
+    reg [2:0]  probe1, probe2, probe3, probe4, probe5, probe6, probe7;
+    reg [16:0] magnitude3;
+    reg        positive3;
     reg signed [17:0] coefficient4;
     reg signed [15:0] sample4;
     reg signed [33:0] product5;
     reg signed [39:0] sum;
     reg signed [15:0] delayed_i;
+    reg signed [40:0] centre5;
     reg signed [40:0] forward6, reverse6;
+    reg signed [40:0] forward7, reverse7;
+
+    // Register the shift setting and its rounding term beside the outputs.
+    // The setting changes only at an interval start, long before the first
+    // record of the interval arrives.
+    reg [4:0]  down;
+    reg signed [40:0] rounding;
+
+    always @(posedge clk) begin
+        down     <= 5'd18 - {1'b0, shift};
+        rounding <= 41'sd1 <<< (5'd17 - {1'b0, shift});
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -214,6 +230,7 @@ module audio_split (
             end4   <= 1'b0;
             end5   <= 1'b0;
             end6   <= 1'b0;
+            end7   <= 1'b0;
         end else begin
             valid1 <= (state == TAPS);
             valid2 <= valid1;
@@ -223,12 +240,11 @@ module audio_split (
             valid5 <= valid4;
             end5   <= end4;
             end6   <= end5;
+            end7   <= end6;
         end
     end
 
-    wire signed [40:0] centre5   = {{8{delayed_i[15]}}, delayed_i, 17'd0};
-    wire signed [40:0] rounding5 = 41'sd1 <<< (5'd17 - {1'b0, shift});
-    wire signed [40:0] sum5      = {sum[39], sum};
+    wire signed [40:0] sum5 = {sum[39], sum};
 
     always @(posedge clk) begin
         tag1   <= tap;
@@ -240,8 +256,11 @@ module audio_split (
         probe4 <= probe3;
         probe5 <= probe4;
         probe6 <= probe5;
+        probe7 <= probe6;
 
-        coefficient4 <= coefficient(tag3[5:0]);
+        magnitude3   <= coefficient_magnitude(tag2[5:0]);
+        positive3    <= tag2[5];
+        coefficient4 <= positive3 ? $signed({1'b0, magnitude3}) : -$signed({1'b0, magnitude3});
         sample4      <= history_q[15:0];
         first4       <= (tag3 == 7'd0);
         if (valid3 && tag3[6])
@@ -254,8 +273,11 @@ module audio_split (
             sum <= (first5 ? 40'sd0 : sum) + {{6{product5[33]}}, product5};
 
         // full-width results, then shift and saturate
-        forward6 <= centre5 - sum5 + rounding5;
-        reverse6 <= centre5 + sum5 + rounding5;
+        centre5  <= $signed({{8{delayed_i[15]}}, delayed_i, 17'd0}) + rounding;
+        forward6 <= centre5 - sum5;
+        reverse6 <= centre5 + sum5;
+        forward7 <= forward6 >>> down;
+        reverse7 <= reverse6 >>> down;
     end
 
     function [15:0] saturate;
@@ -270,8 +292,6 @@ module audio_split (
         end
     endfunction
 
-    wire [4:0] down = 5'd18 - {1'b0, shift};
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             next_write   <= 1'b0;
@@ -280,12 +300,12 @@ module audio_split (
             next_reverse <= 16'd0;
             output_done  <= 1'b0;
         end else begin
-            next_write  <= end6;
-            output_done <= end6;
-            if (end6) begin
-                next_probe   <= probe6;
-                next_forward <= saturate(forward6 >>> down);
-                next_reverse <= saturate(reverse6 >>> down);
+            next_write  <= end7;
+            output_done <= end7;
+            if (end7) begin
+                next_probe   <= probe7;
+                next_forward <= saturate(forward7);
+                next_reverse <= saturate(reverse7);
             end
         end
     end
