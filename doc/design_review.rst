@@ -668,3 +668,23 @@ after the change, and the figures are in its out-of-context record.
        top-level ``audio`` test. A simulation assertion stops the run when
        a channel is written after the answer, and it stopped the audio
        co-simulation with the answer raised two cycles early
+   * - T2
+     - The ADC register slice's address reaches the read multiplexer of both
+       ADCs and the clears of their counters over one net of 4.88 ns across
+       the die, and the read data is registered only behind the
+       multiplexer. It missed ``clk_sample`` at grade 7 on seed 2 (62.05
+       MHz, 1.71 ns logic and 14.41 ns routing). The lane check counters
+       and their read multiplexer had added about 1,000 LUT4 to the block.
+     - serious
+     - The block registers each access (strobe, write, side, one select
+       per register and the data bits in use) and answers in the second
+       cycle after the strobe. The serial control still answers in the
+       first. The counters clear through the flip-flops' synchronous reset
+       instead of a LUT per bit, the lane error counters hold at 65,535 on
+       their carry out, and the read data is an OR of the registers whose
+       select is set. The block takes 1,039 LUT4 alone instead of 1,625,
+       and every register reads as the interface specification gives it.
+     - ``make cosim-lane-check``, which now checks each answer in its own
+       cycle, ``make cosim-adc``, ``make cosim-adc-fourstate``, and the
+       ``lane_check``, ``lane_window`` and ``lane_training`` tests of
+       ``make top-test``

@@ -2,7 +2,9 @@
 
 module adc_registers (
     input  wire         clk,
+    /* verilator lint_off SYNCASYNCNET */
     input  wire         rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire         reg_stb,
     input  wire         reg_we,
     input  wire [19:0]  reg_addr,
@@ -62,6 +64,7 @@ module adc_registers (
     localparam CHECK_FAIL_COUNT = 6'h23;
     localparam CHECK_SKIP_COUNT = 6'h24;
     localparam LANE_ERRORS = 6'h28;
+    localparam ENTRIES = 25;
 
     // Side inputs as arrays
     wire [127:0] status [0:1];
@@ -103,18 +106,70 @@ module adc_registers (
     assign left_restart = restart[0];
     assign right_restart = restart[1];
 
-    wire       in_range = (reg_addr[19:7] == 13'h0002);
     wire       serial_range = (reg_addr[19:7] == 13'h0003);
 
     assign serial_stb = reg_stb && serial_range;
-    wire [5:0] offset = reg_addr[5:0];
-    wire       unused = &{1'b0, reg_wdata[31:11], reg_wdata[7]};
+
+    // one select per register, in read order
+    function [ENTRIES-1:0] entry_of;
+        input [5:0] offset;
+        begin
+            entry_of = {ENTRIES{1'b0}};
+            case (offset)
+            STATUS:            entry_of[0] = 1'b1;
+            CONTROL:           entry_of[1] = 1'b1;
+            SLIP_COUNT:        entry_of[2] = 1'b1;
+            FRAME_LOSS_COUNT:  entry_of[3] = 1'b1;
+            TRAINING_COUNT:    entry_of[4] = 1'b1;
+            FRAME_ERROR_COUNT: entry_of[5] = 1'b1;
+            FILL:              entry_of[6] = 1'b1;
+            CHECK_STATUS:      entry_of[7] = 1'b1;
+            CHECK_ROTATION:    entry_of[8] = 1'b1;
+            CHECK_COUNT:       entry_of[9] = 1'b1;
+            CHECK_FAIL_COUNT:  entry_of[10] = 1'b1;
+            CHECK_SKIP_COUNT:  entry_of[11] = 1'b1;
+            default: begin
+                if (offset >= LANE_ERRORS && offset < LANE_ERRORS + 6'd4)
+                    entry_of[{3'b011, offset[1:0]}] = 1'b1;
+                if (offset >= DELAY && offset < DELAY + 6'd9)
+                    entry_of[{1'b1, offset[3:0]}] = 1'b1;
+            end
+            endcase
+        end
+    endfunction
+
+    // Register every access beside the block and answer it one cycle
+    // later, because the slice's address net crosses the die and the read
+    // multiplexer behind it set clk_sample at grade 7.
+    reg        access_stb, access_own;
+    reg        access_we, access_in_range, access_side;
+    reg [ENTRIES-1:0] pick;
+    reg [10:0] access_wdata;
+    wire       unused = &{1'b0, reg_wdata[31:11], access_wdata[7]};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            access_stb <= 1'b0;
+            access_own <= 1'b0;
+        end else begin
+            access_stb <= reg_stb && reg_addr[19:7] == 13'h0002;
+            access_own <= reg_stb && !serial_range;
+        end
+    end
+
+    always @(posedge clk) begin
+        access_we       <= reg_we;
+        access_in_range <= reg_addr[19:7] == 13'h0002;
+        access_side     <= reg_addr[6];
+        pick            <= entry_of(reg_addr[5:0]);
+        access_wdata    <= reg_wdata[10:0];
+    end
 
     genvar side;
     generate
         for (side = 0; side < 2; side = side + 1) begin : adc
-            wire selected = reg_stb && in_range && (reg_addr[6] == side);
-            wire write = selected && reg_we;
+            wire selected = access_stb && (access_side == side);
+            wire write = selected && access_we;
 
             reg        retrain_toggle;
             reg [2:0]  target_offset;
@@ -123,7 +178,7 @@ module adc_registers (
             reg [15:0] slip_count, loss_count, training_count;
             reg [31:0] frame_error_count;
 
-            wire clear = write && offset == CONTROL && reg_wdata[10];
+            wire clear = write && pick[1] && access_wdata[10];
             integer lane;
 
             // Settings
@@ -133,10 +188,10 @@ module adc_registers (
                     target_offset <= 3'd3;
                     restart_pulse <= 1'b0;
                 end else begin
-                    restart_pulse <= write && offset == CONTROL && reg_wdata[9];
-                    if (write && offset == CONTROL) begin
-                        target_offset <= reg_wdata[2:0];
-                        if (reg_wdata[8])
+                    restart_pulse <= write && pick[1] && access_wdata[9];
+                    if (write && pick[1]) begin
+                        target_offset <= access_wdata[2:0];
+                        if (access_wdata[8])
                             retrain_toggle <= ~retrain_toggle;
                     end
                 end
@@ -153,8 +208,8 @@ module adc_registers (
 
             always @(posedge clk) begin
                 for (lane = 0; lane < 9; lane = lane + 1)
-                    if (write && offset == DELAY + lane[5:0])
-                        tap_target[lane] <= reg_wdata[6:0];
+                    if (write && pick[16 + lane])
+                        tap_target[lane] <= access_wdata[6:0];
             end
 
             assign control[side] = {tap_target[8], tap_target[7], tap_target[6], tap_target[5],
@@ -162,18 +217,27 @@ module adc_registers (
                                     tap_target[0], target_offset, retrain_toggle};
             assign restart[side] = restart_pulse;
 
-            // Counters, an event in the clearing cycle is kept
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
-                    slip_count <= 16'd0;
-                    loss_count <= 16'd0;
-                    training_count <= 16'd0;
-                    frame_error_count <= 32'd0;
+            // Clear the counters through the flip-flops' synchronous reset
+            // instead of a LUT in front of every bit. The reset of clk_sample
+            // takes the same path, and an event in the clearing cycle is kept.
+            wire       clear_counts = rst || clear;
+            wire       clear_checks = rst || check_clear;
+            wire       slip_in = slip_event[side] && !rst;
+            wire [7:0] loss_in = rst ? 8'd0 : loss_increment[side];
+            wire [7:0] training_in = rst ? 8'd0 : training_increment[side];
+            wire       frame_error_in = frame_error_word[side] && !rst;
+
+            always @(posedge clk) begin
+                if (clear_counts) begin
+                    slip_count <= {15'd0, slip_in};
+                    loss_count <= {8'd0, loss_in};
+                    training_count <= {8'd0, training_in};
+                    frame_error_count <= {31'd0, frame_error_in};
                 end else begin
-                    slip_count <= (clear ? 16'd0 : slip_count) + {15'd0, slip_event[side]};
-                    loss_count <= (clear ? 16'd0 : loss_count) + {8'd0, loss_increment[side]};
-                    training_count <= (clear ? 16'd0 : training_count) + {8'd0, training_increment[side]};
-                    frame_error_count <= (clear ? 32'd0 : frame_error_count) + {31'd0, frame_error_word[side]};
+                    slip_count <= slip_count + {15'd0, slip_event[side]};
+                    loss_count <= loss_count + {8'd0, loss_increment[side]};
+                    training_count <= training_count + {8'd0, training_increment[side]};
+                    frame_error_count <= frame_error_count + {31'd0, frame_error_word[side]};
                 end
             end
 
@@ -186,96 +250,110 @@ module adc_registers (
             reg [15:0] lane_errors [0:7];
             reg        failed_strobe;
 
+            integer rotation_lane;
+
             wire result_void = check_result[side][8];
             wire result_fail = !result_void && check_result[side][7:0] != 8'd0;
+            wire checked = check_done[side] && !result_void && !rst;
+            wire check_failed_now = check_done[side] && result_fail;
+            wire check_skipped_now = (check_skipped[side] || (check_done[side] && result_void)) && !rst;
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
                     outcome <= 3'd0;
                     failed_last <= 8'd0;
                     rotation <= 24'd0;
-                    check_count <= 32'd0;
-                    fail_count <= 16'd0;
-                    skip_count <= 16'd0;
                     failed_strobe <= 1'b0;
-                    for (lane = 0; lane < 8; lane = lane + 1)
-                        lane_errors[lane] <= 16'd0;
                 end else begin
-                    failed_strobe <= check_done[side] && result_fail;
-                    check_count <= (check_clear ? 32'd0 : check_count) +
-                                   {31'd0, check_done[side] && !result_void};
-                    fail_count <= (check_clear ? 16'd0 : fail_count) + {15'd0, check_done[side] && result_fail};
-                    skip_count <= (check_clear ? 16'd0 : skip_count) +
-                                  {15'd0, check_skipped[side] || (check_done[side] && result_void)};
+                    failed_strobe <= check_failed_now;
                     if (check_skipped[side])
                         outcome <= 3'd3;
                     else if (check_done[side])
                         outcome <= result_void ? 3'd4 : result_fail ? 3'd2 : 3'd1;
                     else if (check_clear)
                         outcome <= 3'd0;
-                    if (check_done[side] && !result_void)
+                    if (checked)
                         failed_last <= check_result[side][7:0];
                     else if (check_clear)
                         failed_last <= 8'd0;
-                    for (lane = 0; lane < 8; lane = lane + 1) begin
-                        if (check_done[side] && result_fail && check_result[side][lane])
-                            rotation[3*lane +: 3] <= check_rotation[side][3*lane +: 3];
+                    for (rotation_lane = 0; rotation_lane < 8; rotation_lane = rotation_lane + 1) begin
+                        if (check_failed_now && check_result[side][rotation_lane])
+                            rotation[3*rotation_lane +: 3] <= check_rotation[side][3*rotation_lane +: 3];
                         else if (check_clear)
-                            rotation[3*lane +: 3] <= 3'd0;
-                        if (check_clear)
-                            lane_errors[lane] <= {15'd0, lane_mismatch[side][lane]};
-                        else if (lane_mismatch[side][lane] && lane_errors[lane] != 16'hFFFF)
-                            lane_errors[lane] <= lane_errors[lane] + 16'd1;
+                            rotation[3*rotation_lane +: 3] <= 3'd0;
                     end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (clear_checks) begin
+                    check_count <= {31'd0, checked};
+                    fail_count <= {15'd0, check_failed_now && !rst};
+                    skip_count <= {15'd0, check_skipped_now};
+                end else begin
+                    check_count <= check_count + {31'd0, checked};
+                    fail_count <= fail_count + {15'd0, check_failed_now};
+                    skip_count <= skip_count + {15'd0, check_skipped_now};
+                end
+            end
+
+            // count mismatched words, holding at 65,535 on the carry out
+            genvar error_lane;
+            for (error_lane = 0; error_lane < 8; error_lane = error_lane + 1) begin : errors
+                wire [16:0] incremented = {1'b0, lane_errors[error_lane]} + 17'd1;
+
+                always @(posedge clk) begin
+                    if (clear_checks)
+                        lane_errors[error_lane] <= {15'd0, lane_mismatch[side][error_lane] && !rst};
+                    else if (lane_mismatch[side][error_lane] && !incremented[16])
+                        lane_errors[error_lane] <= incremented[15:0];
                 end
             end
 
             assign check_failed[side] = failed_strobe;
 
-            // Read data
+            // Read data, an OR of the selected register
             wire [127:0] s = status[side];
+            wire [32*ENTRIES-1:0] entry;
+            wire         unused_status = &{1'b0, s[127:119], s[23:8]};
             reg  [31:0]  read_value;
-            wire [31:0]  delay_value [0:8];
-            wire [5:0]   delay_lane = offset - DELAY;
-            wire [1:0]   error_pair = offset[1:0];
-            wire         unused_status = &{1'b0, s[127:119], s[23:8], delay_lane[5:4]};
+            integer      k;
 
-            genvar entry;
-            for (entry = 0; entry < 9; entry = entry + 1) begin : delay_read
-                assign delay_value[entry] = {15'd0, s[24 + entry], 1'b0, s[33 + 7*entry +: 7], 1'b0,
-                                             tap_target[entry]};
+            assign entry[32*0 +: 32] = {13'd0, s[118:116], phase_count[side], 1'b0, s[7:5], 1'b0, s[4:2],
+                                        1'b0, s[96], s[1], s[0]};
+            assign entry[32*1 +: 32] = {29'd0, target_offset};
+            assign entry[32*2 +: 32] = {16'd0, slip_count};
+            assign entry[32*3 +: 32] = {16'd0, loss_count};
+            assign entry[32*4 +: 32] = {16'd0, training_count};
+            assign entry[32*5 +: 32] = frame_error_count;
+            assign entry[32*6 +: 32] = {9'd0, s[115:109], 1'b0, s[108:102], 3'd0, s[101:97]};
+            assign entry[32*7 +: 32] = {13'd0, outcome, failed_last, lane_fault[side]};
+            assign entry[32*8 +: 32] = {8'd0, rotation};
+            assign entry[32*9 +: 32] = check_count;
+            assign entry[32*10 +: 32] = {16'd0, fail_count};
+            assign entry[32*11 +: 32] = {16'd0, skip_count};
+
+            genvar pair, delay_entry;
+            for (pair = 0; pair < 4; pair = pair + 1) begin : error_read
+                assign entry[32*(12 + pair) +: 32] = {lane_errors[2*pair+1], lane_errors[2*pair]};
+            end
+            for (delay_entry = 0; delay_entry < 9; delay_entry = delay_entry + 1) begin : delay_read
+                assign entry[32*(16 + delay_entry) +: 32] = {15'd0, s[24 + delay_entry], 1'b0,
+                                                             s[33 + 7*delay_entry +: 7], 1'b0,
+                                                             tap_target[delay_entry]};
             end
 
             always @(*) begin
                 read_value = 32'd0;
-                case (offset)
-                STATUS:
-                    read_value = {13'd0, s[118:116], phase_count[side], 1'b0, s[7:5], 1'b0, s[4:2],
-                                  1'b0, s[96], s[1], s[0]};
-                CONTROL:           read_value = {29'd0, target_offset};
-                SLIP_COUNT:        read_value = {16'd0, slip_count};
-                FRAME_LOSS_COUNT:  read_value = {16'd0, loss_count};
-                TRAINING_COUNT:    read_value = {16'd0, training_count};
-                FRAME_ERROR_COUNT: read_value = frame_error_count;
-                FILL:              read_value = {9'd0, s[115:109], 1'b0, s[108:102], 3'd0, s[101:97]};
-                CHECK_STATUS:      read_value = {13'd0, outcome, failed_last, lane_fault[side]};
-                CHECK_ROTATION:    read_value = {8'd0, rotation};
-                CHECK_COUNT:       read_value = check_count;
-                CHECK_FAIL_COUNT:  read_value = {16'd0, fail_count};
-                CHECK_SKIP_COUNT:  read_value = {16'd0, skip_count};
-                LANE_ERRORS, LANE_ERRORS + 6'd1, LANE_ERRORS + 6'd2, LANE_ERRORS + 6'd3:
-                    read_value = {lane_errors[2*error_pair+1], lane_errors[2*error_pair]};
-                default:
-                    if (offset >= DELAY && offset < DELAY + 6'd9)
-                        read_value = delay_value[delay_lane[3:0]];
-                endcase
+                for (k = 0; k < ENTRIES; k = k + 1)
+                    read_value = read_value | (entry[32*k +: 32] & {32{pick[k]}});
             end
 
             assign side_rdata[side] = read_value;
         end
     endgenerate
 
-    // Answer every strobe in the next cycle, the serial control its own range
+    // Answer own strobes in the second cycle, the serial control its own range
     reg        own_ack;
     reg [31:0] own_rdata;
 
@@ -284,9 +362,9 @@ module adc_registers (
             own_ack <= 1'b0;
             own_rdata <= 32'd0;
         end else begin
-            own_ack <= reg_stb && !serial_range;
-            if (reg_stb)
-                own_rdata <= (!in_range) ? 32'd0 : side_rdata[reg_addr[6]];
+            own_ack <= access_own;
+            if (access_own)
+                own_rdata <= access_in_range ? side_rdata[access_side] : 32'd0;
         end
     end
 

@@ -5,8 +5,9 @@ The left ADC has its registers at 0x00100 to 0x0013F and the right ADC at
 0x00140 to 0x0017F, at the same offsets. The serial control and the lane
 check settings of both ADCs are at 0x00180 to 0x00186. Addresses 0x00187 to
 0x001FF and the unused offsets read as 0 and ignore writes. Every register
-is 32 bits wide and unused bits read as 0. Every access is answered in the
-cycle after its strobe.
+is 32 bits wide and unused bits read as 0. The registers of each ADC answer
+an access in the second cycle after its strobe, and the serial control and
+lane check settings in the cycle after it.
 "Now" means in the cycle of the access in ``clk_sample``, and "ADC" means once
 the setting has crossed into the ADC domain, within about 20 cycles of the
 answer.

@@ -80,6 +80,9 @@ module adc_receiver_fourstate_tb;
             reg_stb = 1'b1;
             @(negedge clk_sample);
             reg_stb = 1'b0;
+
+            // the ADC registers answer in the second cycle after the strobe
+            @(negedge clk_sample);
             if (reg_ack !== 1'b1 || ^reg_rdata === 1'bx) begin
                 unknown = unknown + 1;
                 $display("  FAIL register 0x%05x answered %b with %h", address, reg_ack, reg_rdata);
@@ -97,6 +100,7 @@ module adc_receiver_fourstate_tb;
             @(negedge clk_sample);
             reg_stb = 1'b0;
             reg_we = 1'b0;
+            @(negedge clk_sample);
         end
     endtask
 

@@ -260,9 +260,15 @@ struct Bench {
         top->reg_wdata = data;
         run_cycles(1);
         top->reg_stb = 0;
+
+        // the serial control answers in the next cycle, the ADC registers in the second
+        if (address < 0x180) {
+            check(!top->reg_ack, "no answer in the cycle after the strobe at " + std::to_string(address));
+            run_cycles(1);
+        }
         const bool ack = top->reg_ack;
         const uint32_t value = top->reg_rdata;
-        check(ack, "answer in the cycle after the strobe at " + std::to_string(address));
+        check(ack, "answer in its cycle after the strobe at " + std::to_string(address));
         return value;
     }
     uint32_t read(uint32_t address) { return access(false, address, 0); }
