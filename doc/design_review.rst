@@ -688,3 +688,21 @@ after the change, and the figures are in its out-of-context record.
        cycle, ``make cosim-adc``, ``make cosim-adc-fourstate``, and the
        ``lane_check``, ``lane_window`` and ``lane_training`` tests of
        ``make top-test``
+   * - T3
+     - The target offset of the ADC control word reaches the aligner's slip
+       decision straight from the destination register of the control
+       crossing, which sits with the handshake rather than with the
+       aligner. It missed ``adc_left.clk_adc`` at grade 7 on seed 1 (111.63
+       MHz against 112.01).
+     - moderate
+     - The core registers the target offset once more in ``clk_adc`` beside
+       the aligner, with the crossing word's reset and reset value (offset
+       3). The aligner sees a new target one cycle later, in the same cycle
+       as the retrain request of the same word. The crossing still ends at
+       its destination register, so the crossing check classifies it as
+       before.
+     - ``make cosim-adc`` (training, target offsets and ADC domain resets of
+       both receivers), ``make cosim-lane-check`` and the ``lane_step`` and
+       ``lane_training`` tests of ``make top-test``. ``make crossings``
+       needs a routed run and was not run
+

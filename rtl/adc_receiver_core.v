@@ -129,6 +129,18 @@ module adc_receiver_core (
             taps_ready <= 1'b1;
     end
 
+    // Register the target offset beside the aligner, because its path from
+    // the control word through the slip decision set clk_adc at grade 7. It
+    // follows the word one cycle later and resets with it.
+    reg [2:0] target_offset;
+
+    always @(posedge clk_adc or posedge rst_cross_adc) begin
+        if (rst_cross_adc)
+            target_offset <= 3'd3;
+        else
+            target_offset <= control_adc[3:1];
+    end
+
     // Gearbox and alignment
     wire        slot_valid, slot_slip, slot_marker;
     wire [56:0] slot_data;
@@ -139,7 +151,7 @@ module adc_receiver_core (
     adc_aligner aligner (
         .clk(clk_adc), .rst(rst_adc),
         .capture_bits(capture_bits),
-        .target_offset(control_adc[3:1]),
+        .target_offset(target_offset),
         .retrain_request(retrain_request || !taps_ready),
         .slot_valid(slot_valid), .slot_data(slot_data), .slot_marker(slot_marker),
         .slip(slot_slip),
