@@ -705,4 +705,21 @@ after the change, and the figures are in its out-of-context record.
        both receivers), ``make cosim-lane-check`` and the ``lane_step`` and
        ``lane_training`` tests of ``make top-test``. ``make crossings``
        needs a routed run and was not run
+   * - T4
+     - The ADC domain reset reaches the ``LOADN`` inputs of the nine
+       ``DELAYF`` cells of a side from the last stage of the reset
+       synchronizer in the core, one net of 5.94 ns across the die. It
+       missed ``adc_right.clk_adc`` at grade 7 on seed 3 (106.20 MHz).
+     - moderate
+     - The last stage of the ADC reset is a ``reset_stage``, and the
+       receiver builds one copy of it for each group of three lanes from the
+       same request and the same earlier stage, as the sample pin resets
+       are built. Every copy releases on the same edge as the core's reset.
+       Every flip-flop on the request still shifts a constant or another of
+       them, which is the structure the crossing check accepts as a reset
+       synchronizer.
+     - ``make cosim-adc`` (ADC domain resets of both sides with trained
+       lanes), ``make cosim-adc-fourstate``, and the ``reset`` and
+       ``soft_reset`` tests of ``make top-test``. ``make crossings`` was
+       not run
 

@@ -55,13 +55,23 @@ module adc_receiver #(
     wire [8:0]  serial_in = {frame_in, lane_in};
     wire [8:0]  delayed, cflag, move, direction;
     wire [35:0] capture_bits;
-    wire        rst_adc;
+    wire        rst_adc_early;
+    wire [2:0]  rst_lanes;
 
+    // Copy the last stage of the ADC reset for each group of three lanes, so
+    // that the delays are released from a register beside them. One net from
+    // the core to all nine delays took 5.9 ns at grade 7.
     genvar g;
     generate
+        for (g = 0; g < 3; g = g + 1) begin : lane_reset
+            reset_stage stage (
+                .clk(clk_adc), .rst_in(rst_adc_request), .d(rst_adc_early), .q(rst_lanes[g])
+            );
+        end
+
         for (g = 0; g < 9; g = g + 1) begin : lane
             DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
-                .A(serial_in[g]), .LOADN(~rst_adc), .MOVE(move[g]), .DIRECTION(direction[g]),
+                .A(serial_in[g]), .LOADN(~rst_lanes[g / 3]), .MOVE(move[g]), .DIRECTION(direction[g]),
                 .Z(delayed[g]), .CFLAG(cflag[g])
             );
 
@@ -76,7 +86,7 @@ module adc_receiver #(
     adc_receiver_core core (
         .clk_adc(clk_adc), .rst_adc_request(rst_adc_request),
         .capture_bits(capture_bits), .cflag(cflag),
-        .rst_adc(rst_adc), .move(move), .direction(direction),
+        .rst_adc_early(rst_adc_early), .move(move), .direction(direction),
         .clk_sample(clk_sample), .rst_sample(rst_sample),
         .sample_word(sample_word), .sample_started(sample_started), .phase_count(phase_count),
         .slip_event(slip_event), .aligned(aligned),

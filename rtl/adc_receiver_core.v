@@ -5,7 +5,7 @@ module adc_receiver_core (
     input  wire         rst_adc_request,
     input  wire [35:0]  capture_bits,
     input  wire [8:0]   cflag,
-    output wire         rst_adc,
+    output wire         rst_adc_early,
     output reg  [8:0]   move,
     output reg  [8:0]   direction,
 
@@ -43,8 +43,16 @@ module adc_receiver_core (
     wire rst_cross_adc, rst_cross_sample;
     /* verilator lint_on SYNCASYNCNET */
 
-    reset_sync adc_reset (
-        .clk(clk_adc), .rst_in(rst_adc_request), .rst_out(rst_adc)
+    // The last stage is a reset_stage, so that the receiver can build
+    // copies of it beside the lane delays.
+    wire rst_adc;
+
+    reset_sync #(.STAGES(2)) adc_reset (
+        .clk(clk_adc), .rst_in(rst_adc_request), .rst_out(rst_adc_early)
+    );
+
+    reset_stage adc_reset_main (
+        .clk(clk_adc), .rst_in(rst_adc_request), .d(rst_adc_early), .q(rst_adc)
     );
 
     crossing_reset cross_reset (
