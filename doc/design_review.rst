@@ -722,4 +722,18 @@ after the change, and the figures are in its out-of-context record.
        lanes), ``make cosim-adc-fourstate``, and the ``reset`` and
        ``soft_reset`` tests of ``make top-test``. ``make crossings`` was
        not run
+   * - T5
+     - The empty flag of the capture download FIFO comes from the FIFO's
+       synchronized write pointer beside the SDRAM controller, and it went
+       through the command parser's compare of its index with the count and
+       through the idle count into the capture flags. It missed ``clk_usb``
+       at grade 7 on seed 4 (98.05 MHz).
+     - moderate
+     - The parser decides a cycle ahead whether the capture may take
+       another word and whether the next empty cycle ends it, and keeps both
+       in registers beside a flag for the capture state, so the empty flag
+       passes one LUT before the read strobe and the parser's enables. The
+       parser takes the same words in the same cycles as before.
+     - ``make cosim-host-bridge`` (198 checks), ``make reset-check-host``
+       and the ``capture`` test of ``make top-test``
 

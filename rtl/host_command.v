@@ -86,6 +86,13 @@ module host_command #(
     reg        key_match;
     reg        low_bits_set;
 
+    // Capture flags, decided a cycle ahead so that the empty flag of the
+    // download FIFO, which sits beside the SDRAM controller, passes one LUT
+    // before the parser's registers.
+    reg        capturing;
+    reg        capture_more;
+    reg        idle_last;
+
     // response buffer
     reg [31:0] buffer [0:255];
     reg [31:0] buffer_read_word;
@@ -114,7 +121,9 @@ module host_command #(
     wire take_data    = (state == WRITE_WORD || state == FLASH_ADDRESS || state == FLASH_DATA) && rx_valid;
     assign rx_ready   = take_command || take_data;
 
-    assign capture_read = (state == CAPTURE) && !capture_empty && index != count;
+    assign capture_read = capturing && capture_more && !capture_empty;
+    wire   idle_next_last = idle_cycles == CAPTURE_IDLE_LIMIT - 2;
+    wire   more_after_take = index + 9'd1 != count;
 
     // flash argument checks
     wire [3:0]  rx_opcode  = rx_word[31:28];
@@ -144,6 +153,9 @@ module host_command #(
             flash_active <= 1'b0;
             key_match    <= 1'b0;
             low_bits_set <= 1'b0;
+            capturing    <= 1'b0;
+            capture_more <= 1'b0;
+            idle_last    <= 1'b0;
             flash_restart_go <= 1'b0;
             tx_word      <= 32'd0;
             tx_valid     <= 1'b0;
@@ -175,6 +187,9 @@ module host_command #(
                         status      <= 8'd0;
                         words       <= 9'd0;
                         idle_cycles <= 7'd0;
+                        capture_more <= 1'b1;
+                        idle_last   <= CAPTURE_IDLE_LIMIT == 1;
+                        capturing   <= rx_opcode == OP_CAPTURE;
                         bus_address <= rx_word[19:0];
                         flash_operation <= rx_word[19:16];
                         low_bits_set <= rx_word[15:0] != 16'd0;
@@ -229,20 +244,25 @@ module host_command #(
 
                 // copy the download stream until count words or 64 empty cycles
                 CAPTURE: begin
-                    if (index == count) begin
-                        state <= HEADER;
+                    parser_write_address <= index[7:0];
+                    parser_write_data    <= capture_word;
+                    if (!capture_more) begin
+                        capturing <= 1'b0;
+                        state     <= HEADER;
                     end else if (!capture_empty) begin
-                        parser_write         <= 1'b1;
-                        parser_write_address <= index[7:0];
-                        parser_write_data    <= capture_word;
-                        index                <= index + 9'd1;
-                        words                <= index + 9'd1;
-                        idle_cycles          <= 7'd0;
-                    end else if (idle_cycles == CAPTURE_IDLE_LIMIT - 1) begin
-                        status <= ST_EMPTY;
-                        state  <= HEADER;
+                        parser_write <= 1'b1;
+                        index        <= index + 9'd1;
+                        words        <= index + 9'd1;
+                        idle_cycles  <= 7'd0;
+                        capture_more <= more_after_take;
+                        idle_last    <= CAPTURE_IDLE_LIMIT == 1;
+                    end else if (idle_last) begin
+                        capturing <= 1'b0;
+                        status    <= ST_EMPTY;
+                        state     <= HEADER;
                     end else begin
                         idle_cycles <= idle_cycles + 7'd1;
+                        idle_last   <= idle_next_last;
                     end
                 end
 
