@@ -171,3 +171,21 @@ The lane check added `adc_lane_check` to the core, the check counters to `adc_re
 | TRELLIS_FF | 1,251 | 785 | 537 |
 | Fmax `clk_adc`, target 150 MHz | 158.96 MHz | | |
 | Fmax `clk_sample`, target 85 MHz | 107.87 MHz | 161.86 MHz | 127.98 MHz |
+
+## Grade 7 paths of the release netlist
+
+Three grade 7 misses of the release netlist ran through this unit: the register slice address into the lane check counters and the read multiplexer of `adc_registers` (`clk_sample` 62.05 MHz on seed 2), the control word's target offset into the aligner's slip decision (`adc_left.clk_adc` 111.63 MHz on seed 1), and the ADC domain reset into the `DELAYF` `LOADN` inputs over one net of 5.94 ns (`adc_right.clk_adc` 106.20 MHz on seed 3). The register block now registers each access beside itself and answers in the second cycle, clears its counters through the flip-flops' synchronous reset, saturates the lane error counters on their carry and reads through a one-hot OR of the selected registers. The core registers the target offset beside the aligner and builds the last ADC reset stage as a `reset_stage`, which the receiver copies once per group of three lanes next to the delays (design review, rows T2 to T4).
+
+`make ooc-adc` before (827ab50, from an archive of the tree) and after (51b7c13), grade 7, default seed, with the targets of the make target (150 MHz for `clk_adc` and 85 MHz for `clk_sample`, about a third above 112 and 64 MHz):
+
+| Figure | core before | core after | registers before | registers after | serial control |
+|---|---|---|---|---|---|
+| LUT4 (yosys) | 1,443 | 1,437 | 1,625 | 1,039 | 420 |
+| CCU2C (yosys) | 180 | 180 | 275 | 294 | 155 |
+| TRELLIS_FF | 1,252 | 1,255 | 785 | 825 | 537 |
+| Fmax `clk_adc`, target 150 MHz | 151.01 MHz | 159.57 MHz | | | |
+| Fmax `clk_sample`, target 85 MHz | 118.15 MHz | 101.15 MHz | 158.81 MHz | 169.15 MHz | 129.55 MHz |
+
+The register block lost 586 LUT4 (36 %), of which the clears of the 544 counter bits were the largest part, and took 40 flip-flops for the access registers and the selects. Its worst path now starts at a registered select, 1.50 ns logic and 4.41 ns routing into the read data register. The worst `clk_adc` path of the core starts at the aligner's wrapped shift (2.66 ns logic, 3.61 ns routing) rather than at the target offset. The core's `clk_sample` figure fell by 17 MHz with no change to that domain's logic. Both runs end on the same path, from the FIFO's fill sum into an enable of the FIFO read (3.13 ns logic and 6.75 ns routing after, 3.32 ns and 5.14 ns before), so the difference is placement, and 101 MHz still meets 85.
+
+The serial and lane check bench now expects the ADC registers' answer in the second cycle after the strobe and the serial control's in the first, and the four-state bench reads in the second cycle. With those benches, `make cosim-lane-check` passed 13,520 checks, `make cosim-adc` and `make cosim-adc-fourstate` passed. The DELAYF copies need real I/O cells, so they are timed only in the full-chip run, which was not made here, and `make crossings` was not run on them.

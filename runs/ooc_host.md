@@ -65,3 +65,30 @@ The same clk_sample netlist placed and routed on seed 2 passed at 91.85 MHz. Oth
 ## Restart
 
 With the restart in the flash programmer and the command parser and `IMAGE` in the global registers (f1372c3), both parts still meet their targets. The `clk_usb` part has 873 LUT4 and 896 flip-flops and reaches 154.51 MHz against 133, and the `clk_sample` part reaches 89.68 MHz against 85.
+
+## Grade 7 paths of the release netlist
+
+Two grade 7 misses of the release netlist on seed 4 ran through the host side: the audio settings into the direction split's `next_forward` (`clk_sample` 59.55 MHz, 4.2 ns of logic in LUTs and carry chains), and the capture download FIFO's write pointer into the command parser's capture flags (`clk_usb` 98.05 MHz). The split now registers the shift and its rounding term and gives the sum, the shift and the saturation a cycle each, and the interpolator's blend registers its operands and its rounded product. The parser decides its capture flags a cycle ahead (design review, rows T1 and T5).
+
+`make ooc-host` before (827ab50, from an archive of the tree) and after (3506f23), grade 7, seed 1:
+
+| Figure | `clk_usb` part before | after | `clk_sample` part before | after |
+|---|---|---|---|---|
+| LUT4 (yosys) | 868 | 871 | 6,075 | 5,961 |
+| CCU2C (yosys) | 66 | 66 | 640 | 645 |
+| TRELLIS_FF | 896 | 899 | 5,079 | 5,339 |
+| Fmax `clk_usb`, target 133 MHz | 156.67 MHz | 158.20 MHz | | |
+| Fmax `clk_sample`, target 85 MHz | | | 89.68 MHz | 98.82 MHz |
+| Fmax `clk_audio`, target 20 MHz | | | 124.88 MHz | 131.42 MHz |
+
+Before the change the worst `clk_sample` path was the one seen in the full chip:
+
+```
+Info:   clk-to-q  0.46  0.46 Source registers.audio_shift_shadow_TRELLIS_FF_DI.Q
+Info:                          Sink audio.split.next_forward_TRELLIS_FF_Q_14.DI
+Info: 3.78 ns logic, 7.38 ns routing
+```
+
+After it the worst path lies in the event detector, from a slot register into its length compare (3.04 ns logic, 7.07 ns routing), and nextpnr reports no audio path among the worst of the clock. The `clk_sample` part has 260 more flip-flops, for the new stages of the split and the interpolator, and 114 fewer LUT4. In the `clk_usb` part the worst path before ran from the parser's index into the receive queue's read pointer (2.23 ns logic, 4.15 ns routing), and after it runs from the parser's response buffer RAM into its output register (5.25 ns logic, 1.07 ns routing). The FIFO itself lies outside the `clk_usb` part, so the change to the empty flag path is seen only in the full-chip run, which was not made here.
+
+`make cosim-audio` (13 checks) and `make cosim-host-bridge` (198 checks) passed after the changes, and `make reset-check-host` passed. The assertion on the blend stopped the audio co-simulation when the answer was raised at step 1 instead of step 3 in a scratch change.
