@@ -150,7 +150,7 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 
 ### Known issues
 
-1. Grade 7 is not closed. The release netlist (fba38df) misses on both seeds it was routed on: seed 2 `clk_sample` at 62.05 MHz, on a path from the ADC register slice into the lane check's counters, and seed 1 `adc_left.clk_adc` at 111.63 MHz against 112.01. The netlist of 252d4a0, with the same logic, met every clock with no hold violation on seed 2 (0.61 MHz to spare on `clk_sdram`) and missed on seeds 1 (`clk_sample` 58.53, `clk_usb` 94.32 MHz) and 4 (`clk_sdram` 87.09 MHz), and seed 3 did not route. Three rounds of structural changes were placed and routed at both grades (`runs/pnr_grade7.md`, runs 17, 19 and 20): the probe chains took the front ends out of the routing congestion, and per-RAM copies took the tile buffer address out of the critical paths, but each round met every clock at grade 7 on one seed only. What limits the other seeds is a register, a decision of up to five LUTs and one or two nets of 5 to 7 ns in the capture ring, the event detector, the command parser or the ADC registers, a different one on every seed, and the 2,306 LUT4 of the serial control, lane check and restart took the routed figures down further (74.4 % of the LUT sites used). A fourth step would register those decisions one cycle earlier or cut the lane check's 1,000 LUT4 of counters and read multiplexers; neither was tried.
+1. Grade 7 is not closed. The release netlist (fba38df) misses on both seeds it was routed on: seed 2 `clk_sample` at 62.05 MHz, on a path from the ADC register slice into the lane check's counters, and seed 1 `adc_left.clk_adc` at 111.63 MHz against 112.01. The netlist of 252d4a0, with the same logic, met every clock with no hold violation on seed 2 (0.61 MHz to spare on `clk_sdram`) and missed on seeds 1 (`clk_sample` 58.53, `clk_usb` 94.32 MHz) and 4 (`clk_sdram` 87.09 MHz), and seed 3 did not route. Three rounds of structural changes were placed and routed at both grades (`runs/pnr_grade7.md`, runs 17, 19 and 20): the probe chains took the front ends out of the routing congestion, and per-RAM copies took the tile buffer address out of the critical paths, but each round met every clock at grade 7 on one seed only. What limits the other seeds is a register, a decision of up to five LUTs and one or two nets of 5 to 7 ns in the capture ring, the event detector, the command parser or the ADC registers, a different one on every seed, and the 2,306 LUT4 of the serial control, lane check and restart took the routed figures down further (74.4 % of the LUT sites used). A fourth step took the paths of the release netlist's misses out in the RTL (design review, rows T1 to T5): the audio direction split is pipelined, the ADC register block registers each access and takes 586 LUT4 less, the aligner's target offset and the ADC domain reset have register copies beside their loads, and the command parser decides its capture flags a cycle ahead. Each changed unit meets its target out of context at grade 7 and `make top-test` passes, but that netlist has not been routed yet.
 2. Grade 8 meets every clock on the committed seed 2 and on seed 3 of the release netlist. With the same logic, 252d4a0 missed `clk_sdram` on seeds 1 (94.93 MHz) and 4 (98.78 MHz), on the tile address net into a far RAM copy and on the ring's header selection, and the release netlist was not routed on those seeds. The placement estimate differs from the routed figure by up to 10 MHz, so only routed figures are quoted.
 3. The later change of the closure plan is the per-probe switch between two transmit and demodulation frequencies, which is then closed again at grade 7 (it does not change any rate). It has not been built, although its registers and status bit exist.
 4. A deeper write prefetch for the tile buffer (three cycles in eight entries, commit 639ee89) passed the SDRAM co-simulation and the Murphi pipeline model, but emptied interval 5 of the top-level `pri_change` test, the last interval before the PRI change, and closed every pass about 20 µs earlier. It was reverted, and its cause was not traced. It shows that some part of the spectrum path depends on the speed of the tile writes in a way that no test otherwise reaches.

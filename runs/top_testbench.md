@@ -629,3 +629,9 @@ The probe word check and the model comparisons were seen to fail on the old targ
 **Results.** `make top-test` on afa2e02 passed all 17 tests with no listed failure, 425 checks in 716 s wall on 4 cores of a shared machine (15-minute load average 23 at the end). The full run, coverage, the netlist smoke test and the four-state run were not rerun after these changes.
 
 **Weakness.** The check that no pulse is shifted without a flag passed on the damaged run, because the resets had changed the sample-phase count, and the 68 damaged records were counted as shifted after that change. Only the probe word check and the model comparisons caught the damage.
+
+## Grade 7 path changes
+
+The changes of the design review's rows T1 to T5 move three latencies that the top level sees: the audio direction split answers one cycle later, the ADC registers answer in the second cycle after the strobe, and the aligner takes a new target offset one `clk_adc` cycle later. No expectation of the top-level bench was changed for them. The unit benches that check them were changed: the serial and lane check bench expects the ADC registers' answer in the second cycle and the serial control's in the first, and the four-state receiver bench reads in the second cycle.
+
+`make top-test` on the tree of 3506f23 passed all 17 tests with no listed failure, 425 checks in 1,741 s wall on a shared machine at a load average of about 55. `make fourstate` passed on the same tree, no unknown control output in 250 µs after reset (584 s wall), and `make lint` passed. The full run, coverage and the netlist smoke test were not rerun.
