@@ -5,9 +5,9 @@ TOP_BUILD := $(BUILD)/top
 LPF := constraints/flow_monitor.lpf
 PNR_SEED := 2
 PNR_SEEDS_MORE := 1 3 4
-# The regions of flow/floorplan.py did not legalise at this size, so runs
-# only fix the spectra bank's block RAMs unless PNR_FLOORPLAN names another
-# script or none.
+# Runs fix only the spectra bank's block RAMs unless PNR_FLOORPLAN names
+# another script or none. flow/floorplan.py adds the edge regions to the same
+# RAM placement, and no routed run has used it yet.
 PNR_FLOORPLAN ?= flow/ram_placement.py
 PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.v))
 

@@ -334,9 +334,9 @@ away from their logic.
 
 ``flow/floorplan.py`` holds regions for the edge units (the front ends and ADC
 receivers of each side, the SDRAM path next to bank 6, the host side next to
-bank 3). They could not be legalised while the design filled 88 % of the LUT
-sites and are not used. You can place with them by naming the script in
-``PNR_FLOORPLAN``. The gate stream crosses from both edges to the centre
+bank 3), sized as the floorplan part of the specification gives them, and
+runs the RAM placement first. You can place with them by naming the script
+in ``PNR_FLOORPLAN``. The gate stream crosses from both edges to the centre
 through the registered stages of the collector, which the front-end section
 states.
 =======

@@ -45,18 +45,56 @@ per group of four instead, so a spread group still meets ``clk_sdram``.
 Regions
 ~~~~~~~
 
-``flow/floorplan.py`` holds four regions for the edge units. They could not
-be legalised while the design filled 88 % of the LUT sites and are not used
-in any run that is recorded as closed.
+``flow/floorplan.py`` runs ``flow/ram_placement.py`` first, so the spectra
+bank's block RAMs are fixed as above, and then binds the edge units to four
+regions next to their banks. The ADC banks are 7 on the left edge and 2 on
+the right edge (rows 26 to 44), the SDRAM bank is 6 on the lower left edge
+and the USB and I2S banks are 3 on the lower right edge. The shared units of
+the centre are left free. A region does not keep other cells out, so the
+placer can still fill its spare sites with the centre's logic.
 
-==============  =======================  ===============================================
-Region          Columns, rows            Cells
-==============  =======================  ===============================================
-``left_edge``   0 to 38, 0 to 62         receive front ends of probes 0 to 3, left ADC
-``right_edge``  88 to 126, 0 to 62       receive front ends of probes 4 to 7, right ADC
-``sdram``       1 to 38, 64 to 94        the corner turn (``memory``)
-``host``        88 to 125, 64 to 94      host side and audio output
-==============  =======================  ===============================================
+Each region is sized for at most half of its logic sites and about 85 % of
+its free block RAM sites, counted on the synthesized netlist. The script
+counts each region's sites (the fixed spectra bank RAMs taken out), prints
+its bound cells against them and stops the run when a region cannot hold its
+cells. The figures below are those of the netlist of the grade 7 paths'
+changes (design review, "Timing at grade 7").
+
+==============  ===================  ===========================================  ======================================
+Region          Columns, rows        Cells                                        Bound cells of sites
+==============  ===================  ===========================================  ======================================
+``left_edge``   0 to 50, 0 to 55     receive front ends of probes 0 to 3, left    LUT 9,576 of 19,600, FF 8,634 of
+                                     ADC                                          19,600, EBR 24 of 29, MUL 8 of 44
+``right_edge``  76 to 126, 0 to 55   receive front ends of probes 4 to 7, right   LUT 9,576 of 19,600, FF 8,634 of
+                                     ADC                                          19,600, EBR 24 of 32, MUL 8 of 40
+``sdram``       0 to 44, 58 to 94    the logic of the corner turn (``memory``)    LUT 3,043 of 11,352, FF 3,143 of
+                                     but its download FIFO                        11,352, no EBR
+``host``        88 to 126, 56 to 94  host side and audio output                   LUT 3,672 of 10,360, FF 3,504 of
+                                                                                  10,360, EBR 3 of 27, MUL 2 of 15
+==============  ===================  ===========================================  ======================================
+
+The corner turn's 35 block RAMs are not bound. Next to bank 6 the rows Y70
+and Y82 have 27 free sites, because the spectra bank takes 16 sites of Y70
+there, and the tile buffer RAMs are left to the placer as before. The
+corner turn's download FIFO, its crossing reset into ``clk_usb`` and the
+gates of its empty flag and read strobe are not bound either, because their
+``clk_usb`` side works with the command parser in the host region, in the
+opposite corner. The host region reaches down to row 56 so that it holds the
+multiplier row at Y58, which the audio output's two multipliers need.
+
+With these regions the static placer legalises the whole design at grade 7
+(grade 7 record, placement with the edge regions). Its estimate before
+routing was lower than that of the same netlist placed with the RAM
+placement alone for ``clk_usb``, ``clk_sample`` and ``adc_right.clk_adc``
+and higher for ``clk_sdram``, so the RAM placement stays the default until
+routed runs compare the two.
+
+An earlier set of regions (the edge regions 39 columns wide, both lower
+regions from row 64) could not be legalised at 88 % of the LUT sites.
+Counted against this netlist, its left region had exactly as many free block
+RAM sites as the left front ends have RAMs (24), its SDRAM region 24 sites
+for the corner turn's 35 RAMs, and its host region no multiplier site for
+the audio output's two multipliers.
 
 Choosing a floorplan
 ~~~~~~~~~~~~~~~~~~~~
@@ -64,7 +102,7 @@ Choosing a floorplan
 The make variable ``PNR_FLOORPLAN`` names the script that ``flow/pnr.sh``
 gives to nextpnr through ``--pre-place``. It is ``flow/ram_placement.py`` by
 default. ``make pnr PNR_FLOORPLAN=flow/floorplan.py`` places with the regions
-instead, and ``make pnr PNR_FLOORPLAN=`` places with no script at all. The
+and the same RAM placement, and ``make pnr PNR_FLOORPLAN=`` places with no script at all. The
 stamp of the place-and-route stage hashes both scripts and the choice, so a
 change of either reruns the stage.
 
