@@ -127,3 +127,38 @@ adc_slice.addr_stage[1] -> adc_bus_addr[0] (93,31) -> (59,6) 4.88 ns -> tap_targ
 ```
 
 So a change that leaves the logic alone moves grade 7 from met to missed on the committed seed, which shows how thin the grade 7 margin is. Declaring the two wires on lines that kept every other source line where it was did not bring back 252d4a0's netlist either (507 top-level cells again), so the order of the declarations itself steers the mapping. The release is the legal order of fba38df with the figures of this run.
+
+## Placement with the edge regions
+
+The four regions of `flow/floorplan.py` were sized again from the netlist of the grade 7 path changes (design review, rows T1 to T5), synthesized from the tree of 3506f23 (41,574 LUT4, 6,939 CCU2C, 52,763 flip-flops, 179 DP16KD, 57 MULT18X18D), and the script now runs the spectra bank's RAM placement first. The sizes and the reasons are in the floorplan part of the specification. Counted against this netlist, the regions of the earlier script left no spare block RAM site for the left front ends (24 of 24), 24 sites for the corner turn's 35 RAMs and no multiplier site for the audio output, which is enough to stop any legaliser.
+
+Each run placed only, with routing left out, on the shared machine at a load average of 55 to 78 on 15 cores:
+
+```
+nextpnr-ecp5 --85k --package CABGA756 --speed 7 --placer static --threads 8 --seed 2 \
+    --json flow_monitor_top.json --lpf constraints/flow_monitor.lpf --pre-place SCRIPT --no-route
+```
+
+The script prints the fill of each region before placement (final regions):
+
+```
+floorplan: left_edge: LUT 9576 of 19600, FF 8634 of 19600, RAMW 15 of 2450, EBR 24 of 29, MUL 8 of 44
+floorplan: right_edge: LUT 9576 of 19600, FF 8634 of 19600, RAMW 15 of 2450, EBR 24 of 32, MUL 8 of 40
+floorplan: sdram: LUT 3043 of 11352, FF 3143 of 11352, RAMW 8 of 1419, EBR 0 of 27, MUL 0 of 19
+floorplan: host: LUT 3672 of 10360, FF 3504 of 10360, RAMW 16 of 1295, EBR 3 of 27, MUL 2 of 15
+```
+
+Every run below legalised (`Strict legalising 694 cells`, then all 74,318 cells) and finished its annealing refinement. The estimates are nextpnr's figures after placement, in MHz, before any routing:
+
+| Run | Netlist | Script | Wall time | Refinement | `clk_sample` (64) | `clk_sdram` (100) | `clk_usb` (100) | `adc_left` (112) | `adc_right` (112) | `audio_clk` (12.288) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| P1 | release (827ab50) | first new regions | 43 min 53 s | 965 s | 48.90 | 90.83 | 71.86 | 138.89 | 152.42 | 124.55 |
+| P2 | 3506f23 | first new regions | 29 min 2 s | 853 s | 66.71 | 98.44 | 87.37 | 141.68 | 131.39 | 148.92 |
+| P3 | 3506f23 | final regions | 25 min 3 s | 592 s | 67.99 | 98.44 | 97.72 | 135.17 | 101.97 | 120.29 |
+| P4 | 3506f23 | RAM placement alone | 27 min 50 s | 807 s | 73.69 | 89.11 | 129.32 | 146.52 | 164.91 | 153.80 |
+
+The first new regions bound the whole corner turn, its download FIFO included, to the region next to bank 6. The FIFO's `clk_usb` side, its empty flag and its read strobe work with the command parser in the host region in the opposite corner, so the final regions leave them free, which raised the `clk_usb` estimate from 87.37 to 97.72 MHz. The same regions gave `adc_right.clk_adc` 131.39 MHz in P2 and 101.97 MHz in P3 with no change on that side, so these estimates move by 30 MHz between runs of nearly the same input, and earlier estimates differed from the routed figures by up to 10 MHz. With the regions the estimates of `clk_usb`, `clk_sample` and `adc_right.clk_adc` are lower and that of `clk_sdram` higher than with the RAM placement alone, so the RAM placement stays the default of `make pnr`, and the regions are used by naming `flow/floorplan.py` in `PNR_FLOORPLAN` (or `FLOORPLAN` of `flow/pnr.sh`).
+
+The region check was seen to fail: with the host region starting at row 64, as in the earlier script, the run stopped before placement with `RuntimeError: floorplan: host has 2 MUL cells for 0 sites`.
+
+Not run: routing of any of these placements, any seed but 2, and grade 8 with the regions. nextpnr gave no path detail with routing left out, so the paths behind the lower estimates were not read.
