@@ -868,13 +868,14 @@ written, so no covering test below has been run yet.
 Timing at grade 7
 -----------------
 
-At speed grade 7 each seed missed ``clk_sample``, ``clk_sdram`` or ``clk_usb``
-by a few per cent, and the path listing of five routed grade 7 runs showed the
-same paths within 10 % of their clocks on every seed. The rows below take the
-paths of the event detector, the profile fit, the clutter notch and two reset
-nets out in the RTL, with every clock, gate count and interval kept. Each
-changed unit was timed alone at grade 7 before and after the change, and the
-figures are in its out-of-context record.
+At speed grade 7 each seed of the release netlist missed a different clock by
+a few per cent, and the path listing of the routed grade 7 runs showed the
+same groups of paths within 10 % of their clocks on every seed, most of them
+decisions that took their inputs from two places on the die, arithmetic of
+many LUT levels in one cycle, or one reset or control net across the die. The
+rows below take those paths out in the RTL, with every clock, gate count and
+interval kept. Each changed unit was timed alone at grade 7 before and after
+the change, and the figures are in its out-of-context record.
 
 .. list-table::
    :header-rows: 1
@@ -885,6 +886,95 @@ figures are in its out-of-context record.
      - Severity
      - Fix
      - Covering test or run
+   * - T1
+     - The audio shift setting reaches ``next_forward`` of the direction
+       split through its rounding term, a 41-bit sum of three terms, a
+       barrel shift and a 41-bit saturation in one cycle, 4.2 ns of logic
+       in LUTs and carry chains. It missed ``clk_sample`` at grade 7 on
+       seed 4 (59.55 MHz) and is the worst ``clk_sample`` path of the
+       grade 8 run.
+     - serious
+     - The split registers the shift and its rounding term, adds the
+       rounding to the centre tap while the taps run, and gives the sum,
+       the shift and the saturation a cycle each. Its result comes one
+       cycle later, eight cycles after the last tap. The coefficient takes
+       its sign a stage after its magnitude. The interpolator's blend
+       registers its operands before the difference and the rounded
+       product before the sum, and still writes the last channel in the
+       cycle that raises the answer.
+     - ``make cosim-audio``, every frame equal to the model, and the
+       top-level ``audio`` test. A simulation assertion stops the run when
+       a channel is written after the answer, and it stopped the audio
+       co-simulation with the answer raised two cycles early
+   * - T2
+     - The ADC register slice's address reaches the read multiplexer of both
+       ADCs and the clears of their counters over one net of 4.88 ns across
+       the die, and the read data is registered only behind the
+       multiplexer. It missed ``clk_sample`` at grade 7 on seed 2 (62.05
+       MHz, 1.71 ns logic and 14.41 ns routing). The lane check counters
+       and their read multiplexer had added about 1,000 LUT4 to the block.
+     - serious
+     - The block registers each access (strobe, write, side, one select
+       per register and the data bits in use) and answers in the second
+       cycle after the strobe. The serial control still answers in the
+       first. The counters clear through the flip-flops' synchronous reset
+       instead of a LUT per bit, the lane error counters hold at 65,535 on
+       their carry out, and the read data is an OR of the registers whose
+       select is set. The block takes 1,039 LUT4 alone instead of 1,625,
+       and every register reads as the interface specification gives it.
+     - ``make cosim-lane-check``, which now checks each answer in its own
+       cycle, ``make cosim-adc``, ``make cosim-adc-fourstate``, and the
+       ``lane_check``, ``lane_window`` and ``lane_training`` tests of
+       ``make top-test``
+   * - T3
+     - The target offset of the ADC control word reaches the aligner's slip
+       decision straight from the destination register of the control
+       crossing, which sits with the handshake rather than with the
+       aligner. It missed ``adc_left.clk_adc`` at grade 7 on seed 1 (111.63
+       MHz against 112.01).
+     - moderate
+     - The core registers the target offset once more in ``clk_adc`` beside
+       the aligner, with the crossing word's reset and reset value (offset
+       3). The aligner sees a new target one cycle later, in the same cycle
+       as the retrain request of the same word. The crossing still ends at
+       its destination register, so the crossing check classifies it as
+       before.
+     - ``make cosim-adc`` (training, target offsets and ADC domain resets of
+       both receivers), ``make cosim-lane-check`` and the ``lane_step`` and
+       ``lane_training`` tests of ``make top-test``. ``make crossings``
+       needs a routed run and was not run
+   * - T4
+     - The ADC domain reset reaches the ``LOADN`` inputs of the nine
+       ``DELAYF`` cells of a side from the last stage of the reset
+       synchronizer in the core, one net of 5.94 ns across the die. It
+       missed ``adc_right.clk_adc`` at grade 7 on seed 3 (106.20 MHz).
+     - moderate
+     - The last stage of the ADC reset is a ``reset_stage``, and the
+       receiver builds one copy of it for each group of three lanes from the
+       same request and the same earlier stage, as the sample pin resets
+       are built. Every copy releases on the same edge as the core's reset.
+       Every flip-flop on the request still shifts a constant or another of
+       them, which is the structure the crossing check accepts as a reset
+       synchronizer.
+     - ``make cosim-adc`` (ADC domain resets of both sides with trained
+       lanes), ``make cosim-adc-fourstate``, and the ``reset`` and
+       ``soft_reset`` tests of ``make top-test``. ``make crossings`` was
+       not run
+   * - T5
+     - The empty flag of the capture download FIFO comes from the FIFO's
+       synchronized write pointer beside the SDRAM controller, and it went
+       through the command parser's compare of its index with the count and
+       through the idle count into the capture flags. It missed ``clk_usb``
+       at grade 7 on seed 4 (98.05 MHz).
+     - moderate
+     - The parser decides a cycle ahead whether the capture may take
+       another word and whether the next empty cycle ends it, and keeps both
+       in registers beside a flag for the capture state, so the empty flag
+       passes one LUT before the read strobe and the parser's enables. The
+       parser takes the same words in the same cycles as before.
+     - ``make cosim-host-bridge`` (198 checks), ``make reset-check-host``
+       and the ``capture`` test of ``make top-test``
+
    * - T11
      - The event detector counted a result into its probe in one cycle from
        ``slot3``: the probe multiplexer of the hit counts, the test for gate

@@ -5,7 +5,7 @@ module adc_receiver_core (
     input  wire         rst_adc_request,
     input  wire [35:0]  capture_bits,
     input  wire [8:0]   cflag,
-    output wire         rst_adc,
+    output wire         rst_adc_early,
     output reg  [8:0]   move,
     output reg  [8:0]   direction,
 
@@ -43,8 +43,16 @@ module adc_receiver_core (
     wire rst_cross_adc, rst_cross_sample;
     /* verilator lint_on SYNCASYNCNET */
 
-    reset_sync adc_reset (
-        .clk(clk_adc), .rst_in(rst_adc_request), .rst_out(rst_adc)
+    // The last stage is a reset_stage, so that the receiver can build
+    // copies of it beside the lane delays.
+    wire rst_adc;
+
+    reset_sync #(.STAGES(2)) adc_reset (
+        .clk(clk_adc), .rst_in(rst_adc_request), .rst_out(rst_adc_early)
+    );
+
+    reset_stage adc_reset_main (
+        .clk(clk_adc), .rst_in(rst_adc_request), .d(rst_adc_early), .q(rst_adc)
     );
 
     crossing_reset cross_reset (
@@ -129,6 +137,18 @@ module adc_receiver_core (
             taps_ready <= 1'b1;
     end
 
+    // Register the target offset beside the aligner, because its path from
+    // the control word through the slip decision set clk_adc at grade 7. It
+    // follows the word one cycle later and resets with it.
+    reg [2:0] target_offset;
+
+    always @(posedge clk_adc or posedge rst_cross_adc) begin
+        if (rst_cross_adc)
+            target_offset <= 3'd3;
+        else
+            target_offset <= control_adc[3:1];
+    end
+
     // Gearbox and alignment
     wire        slot_valid, slot_slip, slot_marker;
     wire [56:0] slot_data;
@@ -139,7 +159,7 @@ module adc_receiver_core (
     adc_aligner aligner (
         .clk(clk_adc), .rst(rst_adc),
         .capture_bits(capture_bits),
-        .target_offset(control_adc[3:1]),
+        .target_offset(target_offset),
         .retrain_request(retrain_request || !taps_ready),
         .slot_valid(slot_valid), .slot_data(slot_data), .slot_marker(slot_marker),
         .slip(slot_slip),

@@ -635,3 +635,9 @@ The probe word check and the model comparisons were seen to fail on the old targ
 The changes of design review rows T11 to T16 (event detector, event register reads, profile fit sequencer, notch locator entry and tracker shift, and the reset copies of the profile fit's sequencer and the capture ring) leave every result in the same cycle except the two reset copies, which release their loads one `clk_sample` or `clk_sdram` edge after the domain reset. `reset` takes both copies through resets in mid-stream: `clk_sdram` in pulse 48 after 19,588 SDRAM writes and again from the first record of pulse 111, and `clk_sample` in pulse 132 and 102 times more with accesses around the end of each. `soft_reset` resets the ADC domains and `clk_audio` only.
 
 **Results.** `make top-test` on the tree of ab41046 ran 14 of the 17 tests to a pass: infrastructure (54 checks), `compare`, `lane_step`, `reset` (18), `soft_reset` (26), `transmit`, `audio`, `capture` (21), `field_update`, `lane_training`, `serial_control`, `restart`, `lane_check` and `lane_window`. The machine had a load of 55 to 75, the bench made 10 to 13 µs of simulated time per second, and `frame_loss`, `pri_change` and `lane_mode2` reached the 30-minute limit of `tb/top/run_tests.sh` at 28 ms simulated with no failed check. These three were run again from the same binary without the limit, one process each, and passed (21, 20 and 11 checks). All 17 tests passed, 425 checks. The full run, coverage, the netlist smoke test and the four-state run of the whole top level were not run.
+
+## Grade 7 path changes
+
+The changes of the design review's rows T1 to T5 move three latencies that the top level sees: the audio direction split answers one cycle later, the ADC registers answer in the second cycle after the strobe, and the aligner takes a new target offset one `clk_adc` cycle later. No expectation of the top-level bench was changed for them. The unit benches that check them were changed: the serial and lane check bench expects the ADC registers' answer in the second cycle and the serial control's in the first, and the four-state receiver bench reads in the second cycle.
+
+`make top-test` on the tree of 3506f23 passed all 17 tests with no listed failure, 425 checks in 1,741 s wall on a shared machine at a load average of about 55. `make fourstate` passed on the same tree, no unknown control output in 250 µs after reset (584 s wall), and `make lint` passed. The full run, coverage and the netlist smoke test were not rerun.
