@@ -38,6 +38,7 @@ void ValidityTracker::status(int probe, uint32_t pulse, uint16_t status, unsigne
         t.age_change = kAgeLimit;
         t.age_overrun = kAgeLimit;
         t.generation = uint8_t((status >> 12) & 15);
+        t.select = status & 0x40;
     }
 
     // close the interval that this record ends
@@ -60,6 +61,7 @@ void ValidityTracker::status(int probe, uint32_t pulse, uint16_t status, unsigne
         v.mode_change = change <= limit;
         v.overrun = overrun <= limit;
         v.generation = t.generation;
+        v.select = t.select;
     }
 
     // step the ages to this pulse
@@ -78,6 +80,7 @@ void ValidityTracker::status(int probe, uint32_t pulse, uint16_t status, unsigne
         t.age_flagged = 0;
     t.last = pulse;
     t.generation = uint8_t((status >> 12) & 15);
+    t.select = status & 0x40;
 }
 
 void ValidityTracker::overrun(int probe, uint32_t pulse) {
@@ -113,7 +116,9 @@ uint8_t ValidityTracker::verdict_flags(int probe, uint32_t interval, uint8_t *ge
         flags |= kEstModeChange;
     if (v.overrun)
         flags |= kEstOverrun;
-    return flags ? flags : uint8_t(kEstValid);
+    if (!flags)
+        flags = kEstValid;
+    return v.select ? uint8_t(flags | kEstSelect) : flags;
 }
 
 // store the spectra
@@ -222,12 +227,15 @@ void SpectraStore::open_context(int probe, uint32_t interval) {
     Context c;
     c.probe = probe;
     c.interval = interval;
-    c.flags = validity_.verdict_flags(probe, interval, &c.generation);
-    c.valid = c.flags == kEstValid;
-    const AverageState &a = average_[probe];
-    c.load = c.valid && (a.restart || a.generation != c.generation);
+    uint8_t generation = 0;
+    c.flags = validity_.verdict_flags(probe, interval, &generation);
+    c.valid = (c.flags & 0x1f) == kEstValid;
+    AverageState &a = average_[probe];
+    c.load = c.valid && a.restart;
     if (c.load)
         c.flags |= kEstRestart;
+    if (c.flags & kEstModeChange)
+        a.restart = true;
     c.settings = staged_[probe];
     c.wall[0] = walls_[probe][0];
     c.wall[1] = walls_[probe][1];
@@ -287,7 +295,7 @@ void SpectraStore::bin(unsigned slot, uint32_t interval, unsigned bin, int32_t r
         }
         pending_.push_back(r);
         if ((slot & 63) == 63 && c.valid)
-            average_[probe] = AverageState{false, c.generation};
+            average_[probe].restart = false;
     }
 }
 

@@ -32,6 +32,7 @@ enum EstimatorFlag : uint8_t {
     kEstOverrun = 1 << 3,
     kEstNoHistory = 1 << 4,
     kEstRestart = 1 << 5,
+    kEstSelect = 1 << 6,
 };
 
 struct SpectraSettings {
@@ -49,6 +50,7 @@ struct SpectrumVerdict {
     bool mode_change = false;
     bool overrun = false;
     uint8_t generation = 0;  // settings generation of pulse 32 m + 31
+    bool select = false;     // frequency select of pulse 32 m + 31
 };
 
 // Usage: feed the status of every notched record of gate 0 in stream order,
@@ -63,7 +65,8 @@ public:
     void status(int probe, uint32_t pulse, uint16_t status, unsigned settle);
     void overrun(int probe, uint32_t pulse);
 
-    // verdict of the spectrum of interval m, with the flags it gives
+    // verdict of the spectrum of interval m, with the flags it gives and the
+    // frequency select in bit 6
     uint8_t verdict_flags(int probe, uint32_t interval, uint8_t *generation) const;
 
 private:
@@ -72,6 +75,7 @@ private:
         uint32_t last = 0;
         unsigned age_flagged = 0, age_change = 0, age_overrun = 0;
         uint8_t generation = 0;
+        bool select = false;
     };
     std::array<Probe, kProbes> probes_{};
     std::array<std::array<SpectrumVerdict, 4>, kProbes> verdicts_{};
@@ -124,13 +128,12 @@ private:
         bool valid = false;
         bool load = false;
         uint8_t flags = 0;
-        uint8_t generation = 0;
         SpectraSettings settings;
         unsigned wall[2] = {0, 0};
     };
+    // restart pending, set by a reset and by a spectrum invalid for a mode change
     struct AverageState {
         bool restart = true;
-        uint8_t generation = 0;
     };
 
     void open_context(int probe, uint32_t interval);

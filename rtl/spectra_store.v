@@ -178,7 +178,7 @@ module spectra_store (
 
     // ask for the verdict of a new probe
     wire [4:0] verdict_flags;
-    wire [3:0] verdict_generation;
+    wire       verdict_select;
 
     spectrum_validity validity (
         .clk(clk), .rst(rst),
@@ -188,7 +188,7 @@ module spectra_store (
         .overrun_pulse(overrun_pulse),
         .settle_count(settle_count),
         .query_probe(slot_0[8:6]), .query_interval(interval_0[7:0]),
-        .query_flags(verdict_flags), .query_generation(verdict_generation));
+        .query_flags(verdict_flags), .query_select(verdict_select));
 
     // Alternate between two contexts and carry the choice with each bin, so a
     // probe's last bins keep their context when the next probe opens one.
@@ -231,7 +231,6 @@ module spectra_store (
     reg        context_valid [0:1];
     reg        context_load [0:1];
     reg [7:0]  context_flags [0:1];
-    reg [3:0]  context_generation [0:1];
     reg [2:0]  context_probe [0:1];
     reg [31:0] context_interval [0:1];
     reg [4:0]  context_shift [0:1];
@@ -242,22 +241,19 @@ module spectra_store (
     reg [6:0]  context_wall_distal [0:1];
 
     reg [7:0]  average_restart;
-    reg [3:0]  average_generation [0:7];
     reg [31:0] interval_1;
 
     wire [2:0] probe_1 = slot_pipe[1][8:6];
     wire       context_1 = select_pipe[1];
     wire       verdict_valid = verdict_flags[0];
-    wire       restart = verdict_valid && (average_restart[probe_1] ||
-                                           average_generation[probe_1] != verdict_generation);
+    wire       restart = verdict_valid && average_restart[probe_1];
 
     always @(posedge clk) begin
         interval_1 <= interval_0;
         if (new_probe_1) begin
             context_valid[context_1] <= verdict_valid;
             context_load[context_1] <= restart;
-            context_flags[context_1] <= {2'b00, restart, verdict_flags};
-            context_generation[context_1] <= verdict_generation;
+            context_flags[context_1] <= {1'b0, verdict_select, restart, verdict_flags};
             context_probe[context_1] <= probe_1;
             context_interval[context_1] <= interval_1;
             context_shift[context_1] <= staged_shift[probe_1];
@@ -335,17 +331,19 @@ module spectra_store (
         .write_address({slot_pipe[9], bin_pipe[9]}),
         .write_data(averaged_9));
 
-    // Restart the average of a probe when the bank takes the last bin of its
-    // gate 63, so that a reset stops both or neither.
+    // Clear the restart of a probe when the bank takes the last bin of its
+    // gate 63, so that a reset stops both or neither. A spectrum made invalid
+    // by a mode change sets it again when its probe opens.
     wire context_9 = select_pipe[9];
 
     always @(posedge clk) begin
         if (rst) begin
             average_restart <= 8'hff;
-        end else if (valid_pipe[9] && write_9 && bin_pipe[9] == 7'd127 &&
-                     slot_pipe[9][5:0] == 6'd63) begin
-            average_restart[context_probe[context_9]] <= 1'b0;
-            average_generation[context_probe[context_9]] <= context_generation[context_9];
+        end else begin
+            if (valid_pipe[9] && write_9 && bin_pipe[9] == 7'd127 && slot_pipe[9][5:0] == 6'd63)
+                average_restart[context_probe[context_9]] <= 1'b0;
+            if (new_probe_1 && verdict_flags[2])
+                average_restart[probe_1] <= 1'b1;
         end
     end
 

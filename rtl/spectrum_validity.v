@@ -18,7 +18,7 @@ module spectrum_validity (
     input  wire [2:0]  query_probe,
     input  wire [7:0]  query_interval,
     output reg  [4:0]  query_flags,
-    output reg  [3:0]  query_generation
+    output reg         query_select
 );
 
     localparam [8:0] AGE_LIMIT = 9'd511;
@@ -37,27 +37,26 @@ module spectrum_validity (
     reg [8:0]  age_flagged [0:7];
     reg [8:0]  age_change [0:7];
     reg [8:0]  age_overrun [0:7];
-    reg [3:0]  generation [0:7];
+    reg [7:0]  select;
 
     // keep four verdicts per probe
     reg [31:0] verdict_filled;
     reg [7:0]  verdict_tag [0:31];
     reg [7:0]  verdict_settle [0:31];
     reg [31:0] verdict_flagged, verdict_change, verdict_overrun;
-    reg [3:0]  verdict_generation [0:31];
+    reg [31:0] verdict_select;
 
     // hold one status record and one overrun report until the datapath is free
     reg        held_valid;
     reg [2:0]  held_probe;
-    reg [3:0]  held_generation;
-    reg        held_change, held_good;
+    reg        held_select, held_change, held_good;
     reg [31:0] held_pulse;
     reg        report_valid;
     reg [2:0]  report_probe;
     reg [31:0] report_pulse;
 
-    // Only the record of gate 0 carries news, and the status bits between 1 and
-    // 11 do not decide validity.
+    // Only the record of gate 0 carries news, and the status bits other than
+    // 0, 5 and 6 do not decide the verdict.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] status_word = notch_status;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -85,7 +84,7 @@ module spectrum_validity (
         end
         if (status_in) begin
             held_probe <= notch_slot[8:6];
-            held_generation <= status_word[15:12];
+            held_select <= status_word[6];
             held_change <= status_word[5];
             held_good <= status_word[0];
             held_pulse <= notch_pulse;
@@ -114,12 +113,11 @@ module spectrum_validity (
     // take the event and the state of its probe
     reg [2:0]  probe_1;
     reg [31:0] pulse_1;
-    reg [3:0]  generation_in_1;
-    reg        change_1, good_1;
+    reg        select_in_1, change_1, good_1;
     reg        seen_1;
     reg [31:0] last_1;
     reg [8:0]  flagged_1, change_age_1, overrun_age_1;
-    reg [3:0]  generation_1;
+    reg        select_1;
     reg [7:0]  settle_1;
 
     wire [2:0] probe_0 = start_overrun ? report_probe : held_probe;
@@ -128,7 +126,7 @@ module spectrum_validity (
         if (start) begin
             probe_1 <= probe_0;
             pulse_1 <= start_overrun ? report_pulse : held_pulse;
-            generation_in_1 <= held_generation;
+            select_in_1 <= held_select;
             change_1 <= held_change;
             good_1 <= held_good;
             seen_1 <= seen[probe_0];
@@ -136,7 +134,7 @@ module spectrum_validity (
             flagged_1 <= age_flagged[probe_0];
             change_age_1 <= age_change[probe_0];
             overrun_age_1 <= age_overrun[probe_0];
-            generation_1 <= generation[probe_0];
+            select_1 <= select[probe_0];
             settle_1 <= settle_count[probe_0*8 +: 8];
         end
     end
@@ -145,7 +143,7 @@ module spectrum_validity (
     reg [2:0]  probe_2;
     reg [31:0] pulse_2, missing_2, gap_2, distance_2;
     reg [8:0]  flagged_2, change_age_2, overrun_age_2;
-    reg [3:0]  generation_2, generation_in_2;
+    reg        select_2, select_in_2;
     reg        change_2, good_2, seen_2, closing_2;
     reg [7:0]  closed_2;
     reg [7:0]  settle_2;
@@ -161,8 +159,8 @@ module spectrum_validity (
         flagged_2 <= reseed_1 ? 9'd0 : flagged_1;
         change_age_2 <= reseed_1 ? AGE_LIMIT : change_age_1;
         overrun_age_2 <= is_overrun_1 ? overrun_age_1 : reseed_1 ? AGE_LIMIT : overrun_age_1;
-        generation_2 <= reseed_1 ? generation_in_1 : generation_1;
-        generation_in_2 <= generation_in_1;
+        select_2 <= reseed_1 ? select_in_1 : select_1;
+        select_in_2 <= select_in_1;
         change_2 <= change_1;
         good_2 <= good_1;
         settle_2 <= settle_1;
@@ -177,7 +175,7 @@ module spectrum_validity (
     reg [2:0]  probe_3;
     reg [31:0] pulse_3;
     reg [8:0]  flagged_3, change_age_3, overrun_age_3;
-    reg [3:0]  generation_3, generation_in_3;
+    reg        select_3, select_in_3;
     reg        seen_3, closing_3;
     reg        verdict_flagged_3, verdict_change_3, verdict_overrun_3;
     reg [7:0]  closed_3, settle_3;
@@ -195,8 +193,8 @@ module spectrum_validity (
         probe_3 <= probe_2;
         pulse_3 <= pulse_2;
         seen_3 <= seen_2;
-        generation_3 <= generation_2;
-        generation_in_3 <= generation_in_2;
+        select_3 <= select_2;
+        select_in_3 <= select_in_2;
         closing_3 <= closing_2;
         closed_3 <= closed_2;
         settle_3 <= settle_2;
@@ -228,7 +226,7 @@ module spectrum_validity (
             age_flagged[probe_3] <= flagged_3;
             age_change[probe_3] <= change_age_3;
             age_overrun[probe_3] <= overrun_age_3;
-            generation[probe_3] <= generation_in_3;
+            select[probe_3] <= select_in_3;
             if (closing_3) begin
                 verdict_filled[close_entry] <= 1'b1;
                 verdict_tag[close_entry] <= closed_3;
@@ -236,7 +234,7 @@ module spectrum_validity (
                 verdict_flagged[close_entry] <= verdict_flagged_3;
                 verdict_change[close_entry] <= verdict_change_3;
                 verdict_overrun[close_entry] <= verdict_overrun_3;
-                verdict_generation[close_entry] <= generation_3;
+                verdict_select[close_entry] <= select_3;
             end
         end else if (step_3 && is_overrun_3 && seen_3) begin
             age_overrun[probe_3] <= overrun_age_3;
@@ -261,9 +259,11 @@ module spectrum_validity (
     // answer the store
     wire [4:0] query_entry = {query_probe, query_interval[1:0]};
 
+    wire query_kept = verdict_filled[query_entry] && verdict_tag[query_entry] == query_interval;
+
     always @(posedge clk) begin
-        query_generation <= verdict_generation[query_entry];
-        if (!verdict_filled[query_entry] || verdict_tag[query_entry] != query_interval)
+        query_select <= query_kept && verdict_select[query_entry];
+        if (!query_kept)
             query_flags <= 5'b10000;
         else if (verdict_flagged[query_entry] || verdict_change[query_entry] ||
                  verdict_overrun[query_entry])

@@ -89,6 +89,34 @@ void check_validity() {
         }
     }
 
+    std::printf("validity: frequency select of pulse 32 m + 31\n");
+    {
+        // switch to select 1 at pulse 32 j, then back at 32 (j + 6)
+        ValidityTracker t;
+        const uint32_t j = 10;
+        uint8_t g;
+        feed(t, 4, 0, 32 * j - 1, 0x1001, 0);
+        t.status(4, 32 * j, 0x2060, 0);
+        CHECK_EQ(t.verdict_flags(4, j - 1, &g), kEstValid);
+        for (uint32_t m = j; m < j + 12; ++m) {
+            const uint32_t next = 32 * (m + 1);
+            feed(t, 4, 32 * m + 1, next - 1, m < j + 6 ? 0x2041 : 0x3001, 0);
+            t.status(4, next, next == 32 * (j + 6) ? 0x3020 : m < j + 5 ? 0x2041 : 0x3001, 0);
+            uint8_t expected = (m >= j && m < j + 4) || (m >= j + 6 && m < j + 10)
+                                   ? kEstModeChange : kEstValid;
+            if (m < j + 6)
+                expected |= kEstSelect;
+            CHECK_EQ(t.verdict_flags(4, m, &g), expected);
+        }
+
+        // a dropped last pulse leaves the select of the last pulse seen
+        ValidityTracker d;
+        feed(d, 4, 0, 32 * j + 30, 0x0041, 0);
+        d.status(4, 32 * j + 32, 0x0041, 0);
+        CHECK_EQ(d.verdict_flags(4, j, &g), kEstFlagged | kEstSelect);
+        CHECK_EQ(d.verdict_flags(4, j + 1, &g), kEstNoHistory);
+    }
+
     std::printf("validity: flagged pulse, gap, overrun before and after the close\n");
     {
         ValidityTracker t;
@@ -203,11 +231,79 @@ void check_store() {
     CHECK_EQ(store.bank(70, 30), before);
 }
 
+// Probe 6 switches to select 1 at interval 4 and is loaded again at each of
+// the next 15 boundaries, so the generation of its first valid spectrum after
+// the run equals that of its last averaged one.
+void check_restart() {
+    std::printf("store: restart and select after 16 loads with no valid spectrum between\n");
+    SpectraStore store;
+    store.reset();
+    store.interval_start();
+    uint8_t generation = 0;
+    bool select = false;
+    uint32_t fed = 0;
+    auto feed_to = [&](uint32_t last) {
+        for (; fed <= last; ++fed) {
+            const bool load = fed >= 32 * 4 && fed < 32 * 20 && fed % 32 == 0;
+            if (load) {
+                generation = (generation + 1) & 15;
+                select = true;
+            }
+            uint16_t word = load ? kChange : kGood;
+            word |= uint16_t(generation << 12) | (select ? 0x40 : 0);
+            for (int p = 0; p < 8; ++p)
+                store.validity().status(p, fed, p == 6 ? word : kGood, 0);
+        }
+    };
+    int restarts_after = 0, valid_between = 0;
+    uint32_t first_after = 0;
+    for (uint32_t m = 3; m <= 25; ++m) {
+        feed_to(32 * (m + 1));
+        auto results = tone_pass(store, m, 10, 2000);
+        const uint8_t flags = results[6 * 64 + 17].flags;
+        if (m == 3) {
+            CHECK_EQ(flags, kEstValid | kEstRestart);
+            CHECK_EQ(results[0].flags, kEstValid | kEstRestart);
+        } else if (m < 23) {
+            CHECK_EQ(flags & kEstValid, 0);
+            CHECK_EQ(flags & kEstModeChange, kEstModeChange);
+            valid_between += flags & kEstValid;
+        } else if (first_after == 0) {
+            first_after = m;
+            CHECK_EQ(flags, kEstValid | kEstRestart | kEstSelect);
+            for (int g = 0; g < 64; ++g)
+                restarts_after += (results[6 * 64 + g].flags & kEstRestart) ? 1 : 0;
+        } else {
+            CHECK_EQ(flags, kEstValid | kEstSelect);
+        }
+        CHECK_EQ(bool(flags & kEstSelect), m >= 4);
+        if (m > 3)
+            CHECK_EQ(results[5 * 64].flags, kEstValid);
+    }
+    CHECK_EQ(generation, 0);
+    CHECK_EQ(first_after, 23u);
+    CHECK_EQ(restarts_after, 64);
+    CHECK_EQ(valid_between, 0);
+
+    // a reset makes a restart pending for every probe
+    store.reset();
+    store.interval_start();
+    fed = 32 * 26;
+    for (uint32_t m = 29; m <= 30; ++m) {
+        feed_to(32 * (m + 1));
+        auto results = tone_pass(store, m, 10, 2000);
+        CHECK_EQ(results[100].flags, m == 29 ? kEstValid | kEstRestart : kEstValid);
+        CHECK_EQ(results[6 * 64].flags, m == 29 ? kEstValid | kEstRestart | kEstSelect
+                                                : kEstValid | kEstSelect);
+    }
+}
+
 }  // namespace
 
 int main() {
     check_arithmetic();
     check_validity();
     check_store();
+    check_restart();
     return check::finish("test_spectra");
 }

@@ -242,6 +242,7 @@ public:
 
     uint64_t results() const { return results_; }
     int valid_results = 0, restarts = 0;
+    std::vector<EstimatorResult> given;
 
 private:
     void drive_settle() {
@@ -276,6 +277,11 @@ private:
             return;
         }
         EstimatorResult e = model_.take_result();
+        EstimatorResult r;
+        r.slot = uint16_t(dut_->est_slot);
+        r.interval = dut_->est_interval;
+        r.flags = uint8_t(dut_->est_flags);
+        given.push_back(r);
         ++results_;
         if (e.flags & kEstValid)
             ++valid_results;
@@ -373,9 +379,18 @@ FftSpectrum make_spectrum(std::mt19937 &random, int kind) {
     return fft128(w);
 }
 
+// Probe 5 runs on its second frequency throughout. Probe 2 switches to it at
+// the boundary of interval 7 and back at that of interval 13. Probe 0 switches
+// at interval 17, after the reset of pass 10 has been served, and is loaded
+// again at each of the next 15 boundaries, so its generation wraps to that of
+// its last averaged spectrum.
+constexpr uint32_t kWrapFirst = 17;
+constexpr uint32_t kWrapLoads = 16;
+
 struct Plan {
     uint32_t next_pulse = 0;
     std::array<uint8_t, 8> generation{};
+    std::array<bool, 8> select{false, false, false, false, false, true, false, false};
 };
 
 // send the statuses of every probe up to and including the first pulse of interval m + 1
@@ -385,21 +400,28 @@ void run_statuses(Bench &bench, Plan &plan, uint32_t m, int bad_probe, int chang
         uint32_t n = plan.next_pulse;
         for (int p = 0; p < 8; ++p) {
             uint16_t word = 0x0001;
-            bool change = p == change_probe && n == 32 * (m + 1);
+            bool boundary = n == 32 * (m + 1);
+            bool wrap = p == 0 && m + 1 >= kWrapFirst && m + 1 < kWrapFirst + kWrapLoads;
+            bool change = boundary && (p == change_probe || wrap);
             if (change)
                 plan.generation[p] = (plan.generation[p] + 1) & 15;
+            if (change && (p == 2 || (p == 0 && m + 1 == kWrapFirst)))
+                plan.select[p] = !plan.select[p];
             if (p == bad_probe && random() % 16 == 0)
                 word = 0x0002;
             if (change)
                 word = 0x0020;
             word |= uint16_t(plan.generation[p]) << 12;
+            if (plan.select[p])
+                word |= 0x0040;
             if (p == 3 && n % 32 == 31 && m % 2 == 0)
                 bench.status_with_overrun(p, n, word, 3, n - 20);
             else
                 bench.status(p, n, word);
         }
+        // keep probe 0 free of overruns for its wrap case
         if (random() % 40 == 0)
-            bench.overrun(random() % 8, n - random() % 40);
+            bench.overrun(1 + random() % 7, n - random() % 40);
     }
 }
 
@@ -505,11 +527,12 @@ int main(int argc, char **argv) {
     bench.reset(3);
     bench.interval_start();
 
-    const int kIntervals = 16;
+    const int kIntervals = 34;
     for (uint32_t m = 3; m < 3 + kIntervals; ++m) {
         int bad_probe = m % 5 == 0 ? int(m % 8) : -1;
         int change_probe = m == 6 || m == 12 ? 2 : -1;
-        if (m == 8)
+        // set the settling counts, again after the reset of pass 10
+        if (m == 8 || m == 11)
             for (int p = 0; p < 8; ++p)
                 bench.set_settle(p, std::array<unsigned, 8>{0, 31, 32, 64, 96, 127, 200, 255}[p]);
         run_statuses(bench, plan, m, bad_probe, change_probe);
@@ -549,5 +572,50 @@ int main(int argc, char **argv) {
     std::printf("spectra: %d valid results, %d restarts\n", bench.valid_results, bench.restarts);
     if (bench.valid_results == 0 || bench.restarts == 0)
         bench.fail("no valid results or no restarts were exercised");
+
+    // check the frequency select of every result against the plan
+    int select_errors = 0, selected = 0;
+    for (const EstimatorResult &r : bench.given) {
+        const int probe = r.slot >> 6;
+        bool expected = false;
+        if (probe == 5)
+            expected = true;
+        else if (probe == 2)
+            expected = r.interval >= 7 && r.interval < 13;
+        else if (probe == 0)
+            expected = r.interval >= kWrapFirst;
+        if (r.flags & kEstNoHistory)
+            expected = false;
+        if (bool(r.flags & kEstSelect) != expected)
+            ++select_errors;
+        if (expected)
+            ++selected;
+    }
+    std::printf("spectra: est_flags bit 6 checked on %zu results, %d with select 1, %d wrong\n",
+                bench.given.size(), selected, select_errors);
+    if (select_errors || selected == 0)
+        bench.fail("est_flags bit 6 differs from the frequency select of the plan");
+
+    // The 16 loads of probe 0 end at interval 22 with the generation of its last
+    // averaged spectrum, and the first valid spectrum after them must restart.
+    int wrap_results = 0, wrap_restarts = 0;
+    uint32_t wrap_interval = 0;
+    for (const EstimatorResult &r : bench.given) {
+        if ((r.slot >> 6) != 0 || !(r.flags & kEstValid) || r.interval < kWrapFirst)
+            continue;
+        if (wrap_interval == 0)
+            wrap_interval = r.interval;
+        if (r.interval != wrap_interval)
+            continue;
+        ++wrap_results;
+        if (r.flags & kEstRestart)
+            ++wrap_restarts;
+    }
+    std::printf("spectra: first valid spectrum of probe 0 after %u loads is interval %u, "
+                "%d of %d slots restarted\n", kWrapLoads, wrap_interval, wrap_restarts,
+                wrap_results);
+    if (wrap_interval != kWrapFirst + kWrapLoads - 1 + 4 || wrap_results != 64 ||
+        wrap_restarts != 64)
+        bench.fail("the average of probe 0 did not restart after the generation wrapped");
     return bench.finish();
 }
