@@ -178,7 +178,7 @@ WallEntry ProfileFit::locate_walls(int probe, const EchoBlock &echo, const Profi
 }
 
 ProfileResult ProfileFit::fit(int probe, const EstimateBlock &est, const ProfileSettings &settings,
-                              const ProbeMode &mode, const ProfileSettings &weights) {
+                              const ProbeMode &mode, const ProfileSettings &weights, bool sampled) {
     ProfileResult result;
     result.interval = est.interval;
 
@@ -193,11 +193,17 @@ ProfileResult ProfileFit::fit(int probe, const EstimateBlock &est, const Profile
         for (uint8_t flag : est.flags)
             if (!(flag & 1)) spectra_bad = true;
 
+    // the select and the mode change reason come with the verdict of gate 0
+    const bool select = est.complete && (est.flags[0] & 0x40);
+    const bool changed = est.complete && (est.flags[0] & 0x04);
+
     uint32_t flags = 0;
     if (echo_bad) flags |= kFlagEchoInvalid;
     if (walls_missing) flags |= kFlagWallsMissing;
     if (spectra_bad) flags |= kFlagSpectraInvalid;
     if (incomplete) flags |= kFlagEstimatesIncomplete;
+    if (select) flags |= kFlagSelect;
+    if (!sampled) flags |= kFlagNoModeSample;
 
     uint32_t separation = 0;
     if (walls_good) {
@@ -211,7 +217,7 @@ ProfileResult ProfileFit::fit(int probe, const EstimateBlock &est, const Profile
     // accumulate the normal sums
     bool fit_good = false;
     int fitted = 0;
-    if (walls_good && !incomplete && !spectra_bad) {
+    if (walls_good && !incomplete && !spectra_bad && sampled) {
         const uint32_t scale = velocity_scale(mode, settings.angle);
         const uint64_t separation_squared = uint64_t(separation) * separation;
         const int64_t centre = int64_t(walls.proximal) + walls.distal;
@@ -282,24 +288,29 @@ ProfileResult ProfileFit::fit(int probe, const EstimateBlock &est, const Profile
     }
 
     // integrate the profile and update the average
-    const bool valid = walls_good && !incomplete && !spectra_bad && fit_good;
+    const bool valid = walls_good && !incomplete && !spectra_bad && sampled && fit_good;
     Average &average = average_[probe];
     if (valid) {
         result.flow = volume_flow(result.radius, result.a0, result.a2, result.a4);
         const int64_t target = int64_t(result.flow) * 256;
-        const bool due = average.restart_any || int32_t(est.interval - average.restart_interval) >= 0;
-        if (average.restart && due) {
+        const bool due = average.restart &&
+                         (average.restart_any || int32_t(est.interval - average.restart_interval) >= 0);
+        if (due || average.restart_changed) {
             average.state = target;
-            average.restart = false;
             flags |= kFlagRestart;
         } else {
             average.state += (target - average.state) >> (settings.window & 15);
         }
+        if (due)
+            average.restart = false;
+        average.restart_changed = false;
         flags |= kFlagValid;
     } else {
         result.a0 = result.a2 = result.a4 = 0;
         flags |= kFlagHold;
     }
+    if (changed)
+        average.restart_changed = true;
     result.flow_average = int32_t(saturate((i128(average.state) + 128) >> 8, 32));
     result.flags = flags | (uint32_t(fitted) << 16);
     return result;

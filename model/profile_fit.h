@@ -65,6 +65,8 @@ enum ProfileFlag : uint32_t {
     kFlagSpectraInvalid = 1u << 6,
     kFlagEstimatesIncomplete = 1u << 7,
     kFlagFitFailed = 1u << 8,
+    kFlagSelect = 1u << 9,
+    kFlagNoModeSample = 1u << 10,
 };
 
 struct ProfileResult {
@@ -112,9 +114,11 @@ public:
     WallEntry locate_walls(int probe, const EchoBlock &echo, const ProfileSettings &settings);
 
     // Fit job. `weights` are the settings active when the estimator words
-    // arrived, `settings` those active when the job starts.
+    // arrived, `settings` those active when the job starts. `sampled` says
+    // whether `mode` is the sample of the interval, and without one the fit is
+    // skipped and `mode` gives the radius only.
     ProfileResult fit(int probe, const EstimateBlock &est, const ProfileSettings &settings,
-                      const ProbeMode &mode, const ProfileSettings &weights);
+                      const ProbeMode &mode, const ProfileSettings &weights, bool sampled = true);
     ProfileResult fit(int probe, const EstimateBlock &est, const ProfileSettings &settings,
                       const ProbeMode &mode) {
         return fit(probe, est, settings, mode, settings);
@@ -128,6 +132,7 @@ private:
         bool restart = true;
         bool restart_any = true;
         uint32_t restart_interval = 0;
+        bool restart_changed = true;  // set by spectra with the mode change reason
     };
 
     std::array<std::array<WallEntry, 2>, kProfileProbes> walls_;

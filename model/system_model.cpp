@@ -327,17 +327,19 @@ void SystemModel::pass_probe(int probe) {
     }
 
     // run the fit job of the probe with the mode sampled at the start of its
-    // interval, or the mode in use when no sample of that interval is kept
+    // interval, or with the mode in use for the radius alone when no sample of
+    // that interval is kept
     const FrontEndSettings &active = front_ends_[probe].active();
     ProbeMode mode;
     mode.ftw = active.frequency[active.select ? 1 : 0];
     mode.pri = timer_.pri_active();
     mode.decimation = uint32_t(active.spacing());
     const ModeSample &sample = mode_samples_[probe][interval & 1];
-    if (sample.valid && sample.interval == interval)
+    const bool sampled = sample.valid && sample.interval == interval;
+    if (sampled)
         mode = sample.mode;
     const ProfileResult result =
-        profile_.fit(probe, block, profile_active_[probe], mode, profile_active_[probe]);
+        profile_.fit(probe, block, profile_active_[probe], mode, profile_active_[probe], sampled);
     observer_->fit(probe, result);
 }
 

@@ -192,6 +192,8 @@ module profile_fit (
     reg [31:0] est_stage_power;
     reg [15:0] est_stage_freq;
     reg        est_stage_flag;
+    reg        est_stage_change;
+    reg        est_stage_select;
     reg [31:0] est_stage_floor;
     reg [4:0]  est_stage_shift;
 
@@ -205,6 +207,8 @@ module profile_fit (
         est_stage_power <= est_power;
         est_stage_freq <= est_freq;
         est_stage_flag <= est_flags[0];
+        est_stage_change <= est_flags[2];
+        est_stage_select <= est_flags[6];
         est_stage_floor <= floor_active[est_slot[8:6]];
         est_stage_shift <= shift_active[est_slot[8:6]];
     end
@@ -214,6 +218,8 @@ module profile_fit (
     reg [31:0] est_late_interval;
     reg [15:0] est_late_freq;
     reg        est_late_flag;
+    reg        est_late_change;
+    reg        est_late_select;
     reg        est_late_below;
     reg [31:0] est_late_scaled;
 
@@ -226,6 +232,8 @@ module profile_fit (
         est_late_interval <= est_stage_interval;
         est_late_freq <= est_stage_freq;
         est_late_flag <= est_stage_flag;
+        est_late_change <= est_stage_change;
+        est_late_select <= est_stage_select;
         est_late_below <= est_stage_power < est_stage_floor;
         est_late_scaled <= est_stage_power >> est_stage_shift;
     end
@@ -249,6 +257,8 @@ module profile_fit (
     reg        est_started;
     reg        est_ok;
     reg        est_spectra;
+    reg        est_change;
+    reg        est_select;
     reg [8:0]  est_expected;
     reg [31:0] est_block_interval;
     reg        est_post;
@@ -256,6 +266,8 @@ module profile_fit (
     reg [31:0] est_post_interval;
     reg        est_post_complete;
     reg        est_post_spectra;
+    reg        est_post_change;
+    reg        est_post_select;
 
     wire est_continues = est_started && est_ok && est_late_slot == est_expected &&
                          est_late_interval == est_block_interval;
@@ -272,6 +284,8 @@ module profile_fit (
             est_post_interval <= 32'd0;
             est_post_complete <= 1'b0;
             est_post_spectra <= 1'b0;
+            est_post_change <= 1'b0;
+            est_post_select <= 1'b0;
         end else begin
             est_post <= 1'b0;
             if (est_late_valid) begin
@@ -280,13 +294,15 @@ module profile_fit (
                     est_started <= 1'b1;
                     est_ok <= 1'b1;
                     est_spectra <= est_late_flag;
+                    est_change <= est_late_change;
+                    est_select <= est_late_select;
                     est_block_interval <= est_late_interval;
                 end else begin
                     est_ok <= est_continues;
                     est_spectra <= est_spectra && est_late_flag;
                 end
 
-                // post a fit job at the last gate
+                // post a fit job at the last gate, with the verdict of its gate 0 word
                 if (est_late_slot[5:0] == 6'd63) begin
                     est_started <= 1'b0;
                     est_post <= 1'b1;
@@ -294,6 +310,8 @@ module profile_fit (
                     est_post_interval <= est_late_interval;
                     est_post_complete <= est_continues;
                     est_post_spectra <= est_spectra && est_late_flag;
+                    est_post_change <= est_continues && est_change;
+                    est_post_select <= est_continues && est_select;
                 end
             end
         end
@@ -787,6 +805,7 @@ module profile_fit (
     reg        restart_pending [0:7];
     reg        restart_any     [0:7];
     reg [31:0] restart_interval [0:7];
+    reg [7:0]  restart_changed;
 
     // Result blocks at 0 to 255 and the settings read-back at 256 + 16 probe + offset
     (* ram_style = "block" *) reg [31:0] readback_ram [0:511];
@@ -891,11 +910,16 @@ module profile_fit (
     reg [31:0] fit_job_interval [0:7];
     reg [7:0]  fit_job_complete;
     reg [7:0]  fit_job_spectra;
+    reg [7:0]  fit_job_change;
+    reg [7:0]  fit_job_select;
 
     reg [31:0] job_interval;
     reg        job_echo_ok;
     reg        job_complete;
     reg        job_spectra;
+    reg        job_change;
+    reg        job_select;
+    reg        job_mode_missing;
     reg [10:0] job_angle;
     reg [3:0]  job_window;
     reg [5:0]  job_first;
@@ -963,6 +987,7 @@ module profile_fit (
     reg signed [41:0] average_rounded;
     reg signed [40:0] average_new;
     reg        average_restart;
+    reg        average_due;
     reg [31:0] flow_average;
     reg [3:0]  publish_word;
     reg [27:0] job_ss;
@@ -1021,6 +1046,7 @@ module profile_fit (
     wire [15:0] gate_offset = gate_span[15:0];
     reg        restart_seen_pending;
     reg        restart_seen_any;
+    reg        restart_seen_changed;
     reg [31:0] restart_distance;
     wire [47:0] job_saved_mode = mode_saved[{job_interval[0], job_probe}];
     wire [5:0]  angle_index = angle_clamped[9:4] - 6'd30;
@@ -1107,6 +1133,7 @@ module profile_fit (
             scan_request_late <= 1'b0;
             for (j = 0; j < 16; j = j + 1)
                 wall_present[j] <= 1'b0;
+            restart_changed <= 8'hFF;
             for (j = 0; j < 8; j = j + 1) begin
                 restart_pending[j] <= 1'b1;
                 restart_any[j] <= 1'b1;
@@ -1135,6 +1162,8 @@ module profile_fit (
                 fit_job_interval[est_post_probe] <= est_post_interval;
                 fit_job_complete[est_post_probe] <= est_post_complete;
                 fit_job_spectra[est_post_probe] <= est_post_spectra;
+                fit_job_change[est_post_probe] <= est_post_change;
+                fit_job_select[est_post_probe] <= est_post_select;
             end
 
             // hold the step while the engine or the divider works, or for a peek
@@ -1271,6 +1300,8 @@ module profile_fit (
                         job_interval <= fit_job_interval[job_probe];
                         job_complete <= fit_job_complete[job_probe];
                         job_spectra <= fit_job_spectra[job_probe];
+                        job_change <= fit_job_change[job_probe];
+                        job_select <= fit_job_select[job_probe];
                         job_angle <= angle_active[job_probe];
                         job_window <= window_active[job_probe];
                         job_minimum <= minimum_active[job_probe] < 6'd3 ? 6'd3 : minimum_active[job_probe];
@@ -1286,10 +1317,14 @@ module profile_fit (
                     end
                 end
 
-                // prefer the mode sampled for the interval of the spectra
+                // Take the mode sampled for the interval of the spectra. Without one
+                // the fit is skipped, because the inputs at the job start can carry
+                // the frequency word of a later interval.
                 S_FIT_MODE: begin
+                    job_mode_missing <= 1'b1;
                     if (mode_saved_valid[job_interval[0]] &&
                         mode_saved_interval[job_interval[0]] == job_interval) begin
+                        job_mode_missing <= 1'b0;
                         job_ftw <= job_saved_mode[31:0];
                         job_pri <= mode_saved_pri[job_interval[0]];
                         job_decimation <= job_saved_mode[47:32] > 16'd1023 ? 10'd1023 :
@@ -1352,7 +1387,7 @@ module profile_fit (
                 end
 
                 S_FIT_SETTLE: begin
-                    job_fit_run <= job_walls_good && job_complete && job_spectra;
+                    job_fit_run <= job_walls_good && job_complete && job_spectra && !job_mode_missing;
                     store(R_SEP, {56'd0, job_distal - job_proximal});
                     step <= job_walls_good ? S_RADIUS_1 : S_COLLECT;
                 end
@@ -1726,11 +1761,14 @@ module profile_fit (
                     average_target <= {result_flow, 8'd0};
                     restart_seen_pending <= restart_pending[job_probe];
                     restart_seen_any <= restart_any[job_probe];
+                    restart_seen_changed <= restart_changed[job_probe];
                     restart_distance <= job_interval - restart_interval[job_probe];
                     step <= S_AVERAGE_2;
                 end
                 S_AVERAGE_2: begin
-                    average_restart <= restart_seen_pending && (restart_seen_any || !restart_distance[31]);
+                    average_due <= restart_seen_pending && (restart_seen_any || !restart_distance[31]);
+                    average_restart <= restart_seen_changed ||
+                                       (restart_seen_pending && (restart_seen_any || !restart_distance[31]));
                     average_difference <= {average_target[40], average_target} -
                                           {average_old[40], average_old};
                     step <= S_AVERAGE_3;
@@ -1750,8 +1788,15 @@ module profile_fit (
                 end
                 S_AVERAGE_5: begin
                     average_kept[job_probe] <= 1'b1;
-                    if (job_valid && average_restart)
+                    if (job_valid && average_due)
                         restart_pending[job_probe] <= 1'b0;
+
+                    // A result whose spectra carry the mode change reason restarts the
+                    // average at the next valid result, whatever its interval.
+                    if (job_valid)
+                        restart_changed[job_probe] <= 1'b0;
+                    if (job_change)
+                        restart_changed[job_probe] <= 1'b1;
                     average_rounded <= {average_new[40], average_new} + 42'sd128;
                     step <= S_AVERAGE_6;
                 end
@@ -1819,7 +1864,9 @@ module profile_fit (
     always @* begin
         case (publish_word)
             4'd0: publish_value = job_interval;
-            4'd1: publish_value = {8'd0, 2'd0, job_count, 7'd0,
+            4'd1: publish_value = {8'd0, 2'd0, job_count, 5'd0,
+                                   job_mode_missing,
+                                   job_select,
                                    job_fit_run && !job_fit_good,
                                    !job_complete,
                                    job_complete && !job_spectra,
@@ -1860,7 +1907,7 @@ module profile_fit (
     end
 
     // Bits that are carried but never read
-    wire unused_bits = &{1'b0, pulse_number[4:0], norm_or[0], est_flags[7:1], part_ll[35:34], angle_clamped[10],
+    wire unused_bits = &{1'b0, pulse_number[4:0], norm_or[0], est_flags[7], est_flags[5:3], est_flags[1], part_ll[35:34], angle_clamped[10],
                          norm_shift_t[5], average_step[41], gate_span[16], restart_distance[30:0]};
 
     // Register reads

@@ -263,6 +263,71 @@ void test_hold() {
     CHECK_EQ(held.flags >> 16, 0u);
 }
 
+void test_switch() {
+    std::printf("frequency select, missing mode sample and restart after a mode change\n");
+    Scene scene;
+    ProfileSettings settings;
+    settings.weight_shift = 12;
+    settings.window = 3;
+    const ProbeMode mode = scene_mode(scene);
+    ProfileFit unit;
+    auto spectra = [&](uint32_t interval, uint8_t flags) {
+        EstimateBlock est = scene_estimates(scene, interval);
+        est.flags.fill(flags);
+        return est;
+    };
+
+    // bit 9 follows est_flags bit 6 of gate 0, valid or not
+    unit.locate_walls(3, scene_echo(scene, 40), settings);
+    ProfileResult first = unit.fit(3, spectra(40, 0x01), settings, mode);
+    CHECK_EQ(first.flags & (kFlagValid | kFlagRestart | kFlagSelect), kFlagValid | kFlagRestart);
+    unit.locate_walls(3, scene_echo(scene, 41), settings);
+    ProfileResult second = unit.fit(3, spectra(41, 0x41), settings, mode);
+    CHECK_EQ(second.flags & (kFlagValid | kFlagRestart | kFlagSelect), kFlagValid | kFlagSelect);
+
+    // without the mode sample the fit is skipped and the radius kept
+    unit.locate_walls(3, scene_echo(scene, 42), settings);
+    ProfileResult unsampled = unit.fit(3, spectra(42, 0x41), settings, mode, settings, false);
+    CHECK_EQ(unsampled.flags & (kFlagValid | kFlagHold | kFlagNoModeSample | kFlagFitFailed | kFlagSelect),
+             kFlagHold | kFlagNoModeSample | kFlagSelect);
+    CHECK_EQ(unsampled.flags >> 16, 0u);
+    CHECK_EQ(unsampled.radius, second.radius);
+    CHECK_EQ(unsampled.a0, 0);
+    CHECK_EQ(unsampled.flow_average, second.flow_average);
+
+    // spectra with the mode change reason, then a result without walls
+    unit.locate_walls(3, scene_echo(scene, 43), settings);
+    ProfileResult changed = unit.fit(3, spectra(43, 0x44), settings, mode);
+    CHECK_EQ(changed.flags & (kFlagHold | kFlagSpectraInvalid | kFlagSelect),
+             kFlagHold | kFlagSpectraInvalid | kFlagSelect);
+    EchoBlock flat_echo = scene_echo(scene, 44);
+    flat_echo.power.fill(7);
+    unit.locate_walls(3, flat_echo, settings);
+    ProfileResult wallless = unit.fit(3, spectra(44, 0x41), settings, mode);
+    CHECK(wallless.flags & kFlagWallsMissing);
+    CHECK_EQ(wallless.flow_average, second.flow_average);
+
+    // the first valid result restarts whatever its interval, and only once
+    scene.peak_velocity = 0.3;
+    unit.locate_walls(3, scene_echo(scene, 45), settings);
+    ProfileResult fresh = unit.fit(3, spectra(45, 0x41), settings, mode);
+    CHECK_EQ(fresh.flags & (kFlagValid | kFlagRestart | kFlagSelect), kFlagValid | kFlagRestart | kFlagSelect);
+    CHECK_EQ(fresh.flow_average, fresh.flow);
+    unit.locate_walls(3, scene_echo(scene, 46), settings);
+    ProfileResult after = unit.fit(3, spectra(46, 0x41), settings, mode);
+    CHECK_EQ(after.flags & (kFlagValid | kFlagRestart), kFlagValid);
+
+    // an incomplete block gives select 0 and sets no restart
+    unit.locate_walls(3, scene_echo(scene, 47), settings);
+    EstimateBlock cut = spectra(47, 0x44);
+    cut.complete = false;
+    ProfileResult incomplete = unit.fit(3, cut, settings, mode);
+    CHECK_EQ(incomplete.flags & (kFlagSelect | kFlagEstimatesIncomplete), kFlagEstimatesIncomplete);
+    unit.locate_walls(3, scene_echo(scene, 48), settings);
+    ProfileResult kept = unit.fit(3, spectra(48, 0x01), settings, mode);
+    CHECK_EQ(kept.flags & (kFlagValid | kFlagRestart | kFlagSelect), kFlagValid);
+}
+
 }  // namespace
 
 int main() {
@@ -271,5 +336,6 @@ int main() {
     test_walls();
     test_flow_accuracy();
     test_hold();
+    test_switch();
     return check::finish("test_profile_fit");
 }

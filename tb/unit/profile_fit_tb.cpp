@@ -244,7 +244,7 @@ public:
             }
             if (bus(false, 0x21000 + 16 * p + 9, 0) != 0) fail("probe %d word 9 not zero", p);
             ++results_checked_;
-            for (int bit = 0; bit < 9; ++bit)
+            for (int bit = 0; bit < 11; ++bit)
                 if (expected.flags & (1u << bit)) ++flag_counts_[bit];
             for (int32_t a : {expected.a0, expected.a2, expected.a4})
                 if (a == 2147483647 || a == -2147483647) ++saturated_;
@@ -310,9 +310,10 @@ private:
     }
 
     // Mode of the interval of a fit, as sampled after its boundary
-    ProbeMode mode_of(int probe, uint32_t interval) const {
+    ProbeMode mode_of(int probe, uint32_t interval, bool *sampled) const {
         const Sample &sample = samples_[interval & 1];
-        return sample.valid && sample.interval == interval ? sample.mode[probe] : mode(probe);
+        *sampled = sample.valid && sample.interval == interval;
+        return *sampled ? sample.mode[probe] : mode(probe);
     }
 
     void write_mirror(uint32_t address, uint32_t data) {
@@ -384,8 +385,9 @@ private:
             block.interval = w.interval;
             block.complete = continues;
             const int probe = w.slot >> 6;
-            const ProfileResult result =
-                model_.fit(probe, block, active_[probe], mode_of(probe, block.interval), active_[probe]);
+            bool sampled = false;
+            const ProbeMode mode = mode_of(probe, block.interval, &sampled);
+            const ProfileResult result = model_.fit(probe, block, active_[probe], mode, active_[probe], sampled);
             pending_[probe].push_back({result, cycles_});
         }
     }
@@ -413,7 +415,7 @@ private:
     uint64_t cycles_ = 0;
     int published_count_ = 0;
     int results_checked_ = 0;
-    int flag_counts_[9] = {};
+    int flag_counts_[11] = {};
     int saturated_ = 0;
     uint64_t last_latency_ = 0;
     ProfileResult last_[kProfileProbes];
@@ -438,10 +440,14 @@ std::vector<Word> echo_block(std::mt19937 &random, int probe, uint32_t interval,
     return words;
 }
 
-// Estimator words of a parabolic profile with random weights and noise
+// Estimator words of a parabolic profile with random weights and noise. An
+// invalid block is flagged or carries the mode change reason, and either kind
+// has a random frequency select.
 std::vector<Word> est_block(std::mt19937 &random, int probe, uint32_t interval, double proximal, double distal,
                             double peak_bins, bool valid) {
     std::vector<Word> words;
+    const uint8_t select = random() % 2 ? 0x40 : 0x00;
+    const uint8_t flags = uint8_t((valid ? 1 : random() % 2 ? 2 : 4) | select);
     const double centre = (proximal + distal) / 2, half = (distal - proximal) / 2;
     for (int g = 0; g < kProfileGates; ++g) {
         const double r = (g - centre) / half;
@@ -450,7 +456,7 @@ std::vector<Word> est_block(std::mt19937 &random, int probe, uint32_t interval, 
         const uint32_t power = r > -1 && r < 1 ? 100000 + random() % 900000 : random() % 1000;
         int freq = int(bins * 256);
         freq = freq > 32767 ? 32767 : freq < -32768 ? -32768 : freq;
-        words.push_back({probe * 64 + g, interval, valid ? power : 0, 0, int16_t(freq), uint8_t(valid ? 1 : 2)});
+        words.push_back({probe * 64 + g, interval, valid ? power : 0, 0, int16_t(freq), flags});
     }
     return words;
 }
@@ -523,6 +529,13 @@ int main(int argc, char **argv) {
         distal[p] = 40 + p;
     }
 
+    // Probe 6 runs a valid result in round 14, spectra with the mode change
+    // reason in round 15, a result without walls in round 16 and a valid one in
+    // round 17, which must restart the flow average.
+    const int kChangeProbe = 6;
+    auto in_change_case = [](int round, int p) { return p == kChangeProbe && round >= 13 && round <= 17; };
+    uint32_t change_flags[4] = {};
+
     for (int round = 0; round < rounds; ++round) {
         const bool directed = round < 16;
         const char *kind = "random";
@@ -532,16 +545,28 @@ int main(int argc, char **argv) {
             for (int p = 0; p < kProfileProbes; ++p) bench.write_setting(p, 0x56, 3);
         } else if ((round % 3 == 0 || directed) && round != 12) {
             for (int p = 0; p < kProfileProbes; ++p)
-                if (random() % 2) random_settings(bench, p);
+                if (random() % 2 && !in_change_case(round, p)) random_settings(bench, p);
+        }
+        if (round == 13) {
+            bench.write_setting(kChangeProbe, 0x50, 960);
+            bench.write_setting(kChangeProbe, 0x52, 0x3F00);
+            bench.write_setting(kChangeProbe, 0x53, 4);
+            bench.write_setting(kChangeProbe, 0x54, 12);
+            bench.write_setting(kChangeProbe, 0x55, 1);
+            bench.write_setting(kChangeProbe, 0x56, 6);
         }
         if (round % 5 == 0) {
             for (int p = 0; p < kProfileProbes; ++p)
-                if (random() % 3 == 0) random_mode(bench, p);
+                if (random() % 3 == 0 && !in_change_case(round, p)) random_mode(bench, p);
             const uint32_t pris[] = {5120, 65535, 6400, 0};
             bench.set_pri(random() % 4 ? 5120 + random() % 20000 : pris[random() % 4]);
         }
         uint8_t mode_load = random() % 6 == 0 ? uint8_t(random()) : 0;
-        const uint32_t step = random() % 10 == 0 ? 2 : 1;
+        uint32_t step = random() % 10 == 0 ? 2 : 1;
+        if (round >= 13 && round <= 17) {
+            mode_load &= uint8_t(~(1u << kChangeProbe));
+            step = 1;
+        }
         interval += step;
         bench.boundary(interval, mode_load);
 
@@ -568,15 +593,21 @@ int main(int argc, char **argv) {
                 proximal[p] = 20;
                 distal[p] = 23.98 - 0.004 * p;
             }
-            const bool flat = round == 5 || random() % 12 == 0;
+            bool flat = round == 5 || random() % 12 == 0;
             if (round == 5) kind = "no walls";
-            const bool noisy = random() % 5 == 0;
+            bool noisy = random() % 5 == 0;
+            bool noise = random() % 15 == 0;
+            if (in_change_case(round, p)) {
+                flat = round == 15;
+                noisy = false;
+                noise = false;
+            }
             std::vector<Word> block;
             if (round == 6 && p % 2) {
                 kind = "no echo block";
             } else {
-                block = random() % 15 == 0 ? noise_block(random, p, interval)
-                                            : echo_block(random, p, interval, proximal[p], distal[p], flat, noisy);
+                block = noise ? noise_block(random, p, interval)
+                              : echo_block(random, p, interval, proximal[p], distal[p], flat, noisy);
                 if (round == 7 && p == 2) {
                     kind = "incomplete blocks";
                     block.erase(block.begin() + 30);
@@ -585,16 +616,25 @@ int main(int argc, char **argv) {
             echo.insert(echo.end(), block.begin(), block.end());
 
             if (round == 0) continue;
-            const bool valid = round != 8 && random() % 10 != 0;
+            bool valid = round != 8 && random() % 10 != 0;
             if (round == 8) kind = "invalid spectra";
             double peak = 5 + (random() % 5000) / 100.0;
             if (round == 9) {
                 kind = "extreme velocities";
                 peak = p % 2 ? 63.9 : -63.9;
             }
-            std::vector<Word> fit = random() % 15 == 0
-                                        ? noise_block(random, p, interval - step)
-                                        : est_block(random, p, interval - step, last_proximal, last_distal, peak, valid);
+            noise = random() % 15 == 0;
+            if (in_change_case(round, p)) {
+                valid = true;
+                noise = false;
+                peak = 20;
+            }
+            std::vector<Word> fit = noise ? noise_block(random, p, interval - step)
+                                          : est_block(random, p, interval - step, last_proximal, last_distal, peak, valid);
+            if (in_change_case(round, p) && round >= 14) {
+                kind = "restart after spectra with the mode change reason";
+                for (Word &w : fit) w.flags = round == 15 ? 0x44 : 0x41;
+            }
             if (round == 7 && p == 5) fit.erase(fit.begin() + 17);
             if (round == 13) {
                 kind = "weights in the middle of the lumen only";
@@ -630,8 +670,22 @@ int main(int argc, char **argv) {
         }
         bench.drain();
         bench.compare_results();
+        if (round >= 14 && round <= 17) change_flags[round - 14] = bench.last(kChangeProbe).flags;
         if (bench.failures()) break;
     }
+
+    // check the restart and the select of the directed case
+    std::printf("restart after spectra with the mode change reason: flags 0x%08x 0x%08x 0x%08x 0x%08x\n",
+                change_flags[0], change_flags[1], change_flags[2], change_flags[3]);
+    if (!(change_flags[0] & kFlagValid) || (change_flags[0] & kFlagSelect) != kFlagSelect)
+        bench.fail("the setup result of probe %d is not valid with select 1", kChangeProbe);
+    if ((change_flags[1] & (kFlagSpectraInvalid | kFlagHold | kFlagSelect)) !=
+        (kFlagSpectraInvalid | kFlagHold | kFlagSelect))
+        bench.fail("the result with the mode change reason is not held with select 1");
+    if ((change_flags[2] & (kFlagWallsMissing | kFlagHold | kFlagRestart)) != (kFlagWallsMissing | kFlagHold))
+        bench.fail("the result without walls is not held");
+    if ((change_flags[3] & (kFlagValid | kFlagRestart | kFlagSelect)) != (kFlagValid | kFlagRestart | kFlagSelect))
+        bench.fail("the first valid result after the held one did not restart the flow average");
 
     // a read of word 0 holds the block until the read of its last word
     std::printf("block read across a new result\n");
@@ -692,9 +746,10 @@ int main(int argc, char **argv) {
 
     std::printf("%d result blocks compared word by word over %llu cycles\n", bench.results_checked(),
                 (unsigned long long)bench.cycles());
-    const char *names[9] = {"valid", "hold", "restart", "walls valid", "echo invalid", "walls not found",
-                            "spectra invalid", "estimates incomplete", "fit failed"};
-    for (int bit = 0; bit < 9; ++bit) {
+    const char *names[11] = {"valid", "hold", "restart", "walls valid", "echo invalid", "walls not found",
+                             "spectra invalid", "estimates incomplete", "fit failed", "frequency select",
+                             "no mode sample"};
+    for (int bit = 0; bit < 11; ++bit) {
         std::printf("  %-21s %d\n", names[bit], bench.flag_count(bit));
         if (bench.flag_count(bit) == 0) bench.fail("no result with flag '%s'", names[bit]);
     }
