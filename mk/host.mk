@@ -8,6 +8,7 @@ HOST_RTL := \
 	rtl/global_registers.v \
 	rtl/host_registers.v \
 	rtl/event_detector.v \
+	rtl/audio_mute.v \
 	rtl/audio_split.v \
 	rtl/audio_interpolator.v \
 	rtl/audio_i2s.v \
@@ -25,7 +26,7 @@ HOST_DIR := $(BUILD)/host
 HOST_CFLAGS := -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/tb"
 HOST_BRIDGE_RTL := rtl/usb_bridge.v rtl/host_command.v rtl/register_crossing.v rtl/register_decoder.v \
 	rtl/global_registers.v rtl/host_registers.v rtl/flash_programmer.v rtl/host_bridge.v $(RTL_COMMON)
-HOST_AUDIO_RTL := rtl/audio_split.v rtl/audio_interpolator.v rtl/audio_i2s.v rtl/audio_output.v $(RTL_COMMON)
+HOST_AUDIO_RTL := rtl/audio_mute.v rtl/audio_split.v rtl/audio_interpolator.v rtl/audio_i2s.v rtl/audio_output.v $(RTL_COMMON)
 
 HOST_BRIDGE_TB := $(HOST_DIR)/bridge/Vhost_bridge_bench
 EVENT_DETECTOR_TB := $(HOST_DIR)/event/Vevent_detector

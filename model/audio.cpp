@@ -58,16 +58,31 @@ void AudioPath::reset() {
     for (auto &split : split_)
         split.reset();
     gate_.fill(32);
+    mute_.fill(0);
+    fresh_.fill(true);
     shift_ = 0;
     next_.fill(AudioSample());
     last_.fill(AudioSample());
     previous_.fill(AudioSample());
 }
 
-void AudioPath::record(unsigned slot, int16_t i, int16_t q) {
+void AudioPath::record(unsigned slot, int16_t i, int16_t q, uint16_t status, unsigned settle) {
     unsigned probe = (slot >> 6) & 7;
     if ((slot & 63) != gate_[probe])
         return;
+
+    // mute the notch transient after a mode change or a reset
+    bool muted = true;
+    if ((status & 0x20) || fresh_[probe])
+        mute_[probe] = settle & 255;
+    else if (mute_[probe] > 0)
+        --mute_[probe];
+    else
+        muted = false;
+    fresh_[probe] = false;
+    if (muted)
+        i = q = 0;
+
     next_[probe] = split_[probe].push(i, q, shift_);
 }
 

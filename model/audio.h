@@ -46,8 +46,11 @@ public:
     void set_gate(unsigned probe, unsigned gate) { gate_[probe] = gate & 63; }
     void set_shift(unsigned shift) { shift_ = shift & 15; }
 
-    // a notched record of the stream
-    void record(unsigned slot, int16_t i, int16_t q);
+    // A notched record of the stream, with its status word and the probe's
+    // working settling count. The record of a probe's audio gate is taken as
+    // zero from a settings change, or the first record after a reset, for the
+    // settling count of pulses after it.
+    void record(unsigned slot, int16_t i, int16_t q, uint16_t status, unsigned settle);
     void fire();
     AudioFrame request(uint16_t stamp, uint16_t pulse_interval) const;
 
@@ -57,6 +60,8 @@ public:
 private:
     std::array<DirectionSplit, 8> split_;
     std::array<unsigned, 8> gate_{};
+    std::array<unsigned, 8> mute_{};
+    std::array<bool, 8> fresh_{};
     unsigned shift_ = 0;
     std::array<AudioSample, 8> next_{};
     std::array<AudioSample, 8> last_{};

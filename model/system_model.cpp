@@ -233,7 +233,7 @@ void SystemModel::records(int probe, uint64_t fire_time, std::vector<Event> &lat
             continue;
         notched_.push_back(out);
         tiles_.add(out);
-        audio_.record(out.slot, out.i, out.q);
+        audio_.record(out.slot, out.i, out.q, out.status, notch_.settling_count(probe));
         if (gate == 0)
             store_.validity().status(probe, out.pulse, out.status, notch_.settling_count(probe));
     }

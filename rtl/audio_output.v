@@ -15,6 +15,8 @@ module audio_output (
     input  wire [8:0]   notch_slot,
     input  wire [15:0]  notch_i,
     input  wire [15:0]  notch_q,
+    input  wire [15:0]  notch_status,
+    input  wire [63:0]  settling_count,
 
     // active settings
     input  wire [47:0]  audio_gates,
@@ -42,6 +44,31 @@ module audio_output (
         .rst_cross_a(rst_cross_sample), .rst_cross_b(rst_cross_audio)
     );
 
+    // Only the settings change bit of the status decides the mute.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] status_word = notch_status;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire        muted_valid;
+    wire [8:0]  muted_slot;
+    wire [15:0] muted_i, muted_q;
+
+    audio_mute muting (
+        .clk(clk_sample),
+        .rst(rst_sample),
+        .notch_valid(notch_valid),
+        .notch_slot(notch_slot),
+        .notch_i(notch_i),
+        .notch_q(notch_q),
+        .notch_change(status_word[5]),
+        .gates(audio_gates),
+        .settling_count(settling_count),
+        .muted_valid(muted_valid),
+        .muted_slot(muted_slot),
+        .muted_i(muted_i),
+        .muted_q(muted_q)
+    );
+
     wire        next_write;
     wire [2:0]  next_probe;
     wire [15:0] next_forward, next_reverse;
@@ -49,10 +76,10 @@ module audio_output (
     audio_split split (
         .clk(clk_sample),
         .rst(rst_sample),
-        .notch_valid(notch_valid),
-        .notch_slot(notch_slot),
-        .notch_i(notch_i),
-        .notch_q(notch_q),
+        .notch_valid(muted_valid),
+        .notch_slot(muted_slot),
+        .notch_i(muted_i),
+        .notch_q(muted_q),
         .gates(audio_gates),
         .shift(audio_shift),
         .next_write(next_write),

@@ -1057,13 +1057,15 @@ module flow_monitor_top #(
     wire [7:0] i2s_data_next;
     wire [47:0] audio_gates_near;
     wire [3:0]  audio_shift_near;
+    wire [63:0] settling_count_near;
 
-    // Register the audio settings beside the audio output, because their
-    // path from the event registers across the die set clk_sample at grade 7.
-    // They change only at an interval start, long before the first record of
-    // the interval reaches the direction split.
-    fanout_register #(.WIDTH(52)) audio_settings (
-        .clk(clk_sample), .d({audio_gates, audio_shift}), .q({audio_gates_near, audio_shift_near})
+    // Register the audio settings and the settling counts beside the audio
+    // output, because their path from the event registers across the die set
+    // clk_sample at grade 7. They change only at an interval start, long before
+    // the first record of the interval reaches the direction split.
+    fanout_register #(.WIDTH(116)) audio_settings (
+        .clk(clk_sample), .d({settling_count, audio_gates, audio_shift}),
+        .q({settling_count_near, audio_gates_near, audio_shift_near})
     );
 
     audio_output audio (
@@ -1079,6 +1081,8 @@ module flow_monitor_top #(
         .notch_slot(notch_slot),
         .notch_i(notch_i),
         .notch_q(notch_q),
+        .notch_status(notch_status),
+        .settling_count(settling_count_near),
         .audio_gates(audio_gates_near),
         .audio_shift(audio_shift_near),
         .stamp_valid(stamp_valid),

@@ -147,6 +147,9 @@ void path_timing() {
     std::array<Split, 8> splits;
     std::array<AudioSample, 8> next{}, last{}, previous{};
     std::array<unsigned, 8> gates = {0, 63, 5, 17, 32, 40, 1, 62};
+    std::array<unsigned, 8> mute{};
+    std::array<bool, 8> first{};
+    first.fill(true);
     for (unsigned probe = 0; probe < 8; ++probe) model.set_gate(probe, gates[probe] + (probe == 3 ? 64 : 0));
     model.set_shift(3);
     int errors = 0;
@@ -159,9 +162,21 @@ void path_timing() {
         for (unsigned slot = 0; slot < 512; ++slot) {
             int16_t i = int16_t(random()), q = int16_t(random());
             if (pulse > 150 && slot == 64 * 2 + 5) i = q = 0;
-            model.record(slot, i, q);
             unsigned probe = slot / 64;
-            if (slot % 64 == gates[probe]) next[probe] = splits[probe].push(i, q, 3);
+
+            // muting after a mode change, and after the reset as at a mode change
+            const bool change = probe == 4 && (pulse == 100 || pulse == 180);
+            const unsigned settle = 10 + 7 * probe;
+            model.record(slot, i, q, change ? 0x0020 : 0x0001, settle);
+            if (slot % 64 == gates[probe]) {
+                bool muted = true;
+                if (change || first[probe]) mute[probe] = settle;
+                else if (mute[probe] > 0) --mute[probe];
+                else muted = false;
+                first[probe] = false;
+                if (muted) i = q = 0;
+                next[probe] = splits[probe].push(i, q, 3);
+            }
         }
         for (int request = 0; request < 3; ++request) {
             uint16_t interval = 6000;

@@ -109,12 +109,54 @@ int main() {
         double phase = 2 * M_PI * tone * pulse;
         for (unsigned p = 0; p < 8; ++p)
             path.record(p * 64 + 32, int16_t(std::lround(16000 * std::cos(phase))),
-                        int16_t(std::lround(16000 * std::sin(phase))));
+                        int16_t(std::lround(16000 * std::sin(phase))), 0x0001, 135);
     }
     std::printf("  worst step %.0f, worst error %.0f\n", worst_step, worst_error);
     double ideal_step = 16000 * 2 * M_PI * tone * 12500.0 / 48000 * 1.1;
     CHECK(worst_step < ideal_step);
     CHECK(worst_error < 300);
+
+    std::printf("mute after a reset and a settings change\n");
+    {
+        // Probe 2 has a settings change at pulse 400 with S = 135 and another at
+        // pulse 600 with S = 255. Probe 5 has S = 20 from the reset on and no
+        // change. Gate 33 carries a change bit in every pulse, which must not
+        // reach the audio gate 32. The mirrors are fed zeros for muted records.
+        AudioPath muted;
+        DirectionSplit mirror2, mirror5;
+        int errors = 0, muted2 = 0, muted5 = 0, silent_end = 0;
+        for (unsigned pulse = 0; pulse < 900; ++pulse) {
+            const double phase = 2 * M_PI * 0.05 * pulse;
+            const int16_t i = int16_t(std::lround(12000 * std::cos(phase)));
+            const int16_t q = int16_t(std::lround(12000 * std::sin(phase)));
+            for (unsigned p = 0; p < 8; ++p) {
+                const bool change = p == 2 && (pulse == 400 || pulse == 600);
+                const unsigned settle = p == 2 ? (pulse >= 600 ? 255 : 135) : p == 5 ? 20 : 0;
+                muted.record(p * 64 + 32, i, q, change ? 0x0020 : 0x0001, settle);
+                muted.record(p * 64 + 33, i, q, 0x0020, 255);
+            }
+            const bool zero2 = pulse <= 135 || (pulse >= 400 && pulse <= 535) || (pulse >= 600 && pulse <= 855);
+            const bool zero5 = pulse <= 20;
+            const AudioSample expect2 = mirror2.push(zero2 ? 0 : i, zero2 ? 0 : q, 0);
+            const AudioSample expect5 = mirror5.push(zero5 ? 0 : i, zero5 ? 0 : q, 0);
+
+            // fire twice so that both ends of the line hold this pulse's output
+            muted.fire();
+            muted.fire();
+            const AudioFrame frame = muted.request(0, 5120);
+            if (frame.left[2] != expect2.forward || frame.right[2] != expect2.reverse) ++errors;
+            if (frame.left[5] != expect5.forward || frame.right[5] != expect5.reverse) ++errors;
+            muted2 += zero2;
+            muted5 += zero5;
+            if (pulse == 899 && frame.left[2] == 0) ++silent_end;
+        }
+        std::printf("  %d records of probe 2 and %d of probe 5 muted, %d mismatches\n", muted2, muted5,
+                    errors);
+        CHECK_EQ(errors, 0);
+        CHECK_EQ(silent_end, 0);
+        CHECK_EQ(muted2, 136 + 136 + 256);
+        CHECK_EQ(muted5, 21);
+    }
 
     return check::finish("test_audio");
 }

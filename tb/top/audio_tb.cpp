@@ -71,7 +71,9 @@ public:
         }
         path_.fire();
     }
-    void record(unsigned slot, int16_t i, int16_t q) { path_.record(slot, i, q); }
+    void record(unsigned slot, int16_t i, int16_t q, uint16_t status, unsigned settle) {
+        path_.record(slot, i, q, status, settle);
+    }
     void request(uint32_t pulse, uint16_t stamp, uint16_t pri) {
         answers_[{pulse, stamp}] = path_.request(stamp, pri);
     }
@@ -362,8 +364,10 @@ private:
 
         // notched records into the stream models
         if (r.notch_valid) {
-            stream_.record(r.notch_slot & 511, int16_t(r.notch_i), int16_t(r.notch_q));
-            held_.record(r.notch_slot & 511, int16_t(r.notch_i), int16_t(r.notch_q));
+            const unsigned slot = r.notch_slot & 511;
+            const unsigned settle = unsigned(uint64_t(r.settling_count) >> (8 * (slot >> 6))) & 255;
+            stream_.record(slot, int16_t(r.notch_i), int16_t(r.notch_q), uint16_t(r.notch_status), settle);
+            held_.record(slot, int16_t(r.notch_i), int16_t(r.notch_q), uint16_t(r.notch_status), settle);
         }
 
         // register writes take effect from the next pulse's fire

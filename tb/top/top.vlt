@@ -38,6 +38,7 @@ public_flat_rd -module "flow_monitor_top" -var "notch_slot"
 public_flat_rd -module "flow_monitor_top" -var "notch_i"
 public_flat_rd -module "flow_monitor_top" -var "notch_q"
 public_flat_rd -module "flow_monitor_top" -var "notch_status"
+public_flat_rd -module "flow_monitor_top" -var "settling_count"
 public_flat_rd -module "flow_monitor_top" -var "notch_pulse"
 
 public_flat_rd -module "flow_monitor_top" -var "win_valid"

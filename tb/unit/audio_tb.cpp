@@ -50,6 +50,7 @@ bool silent(const I2sFrame &frame) {
 struct Record {
     unsigned slot;
     int16_t i, q;
+    uint16_t status;
 };
 
 class Bench {
@@ -73,6 +74,7 @@ public:
             frequency_[p] = (p % 2 ? -1.0 : 1.0) * (0.01 + 0.023 * p);
         }
         top_.audio_gates = gates;
+        drive_settle();
         top_.eval();
         for (int i = 0; i < 40; ++i)
             step();
@@ -96,6 +98,7 @@ public:
     uint64_t missed() const { return missed_; }
     uint64_t stamps() const { return stamps_; }
     uint64_t bad_steps() const { return bad_steps_; }
+    uint64_t changes() const { return changes_; }
     AudioPath &model() { return model_; }
 
     void reset_sample(bool on) {
@@ -138,8 +141,9 @@ private:
             top_.notch_slot = record.slot;
             top_.notch_i = uint16_t(record.i);
             top_.notch_q = uint16_t(record.q);
+            top_.notch_status = record.status;
             if (!top_.rst_sample)
-                model_.record(record.slot, record.i, record.q);
+                model_.record(record.slot, record.i, record.q, record.status, settle_[record.slot / 64]);
         }
 
         top_.clk_sample = 1;
@@ -173,7 +177,17 @@ private:
             receiver_.clock(top_.i2s_bclk, top_.i2s_lrclk, top_.i2s_data);
     }
 
-    // the eight audio gates and a few others, in slot order
+    // Settling counts stay below 64 pulses, so that the mute after a reset
+    // leaves the alignment search enough sound to work on.
+    void drive_settle() {
+        uint64_t packed = 0;
+        for (unsigned p = 0; p < 8; ++p)
+            packed |= uint64_t(settle_[p]) << (8 * p);
+        top_.settling_count = packed;
+    }
+
+    // the eight audio gates and a few others, in slot order, with a mode
+    // change of one probe now and then
     void make_records() {
         next_records_.clear();
         std::vector<bool> used(512, false);
@@ -182,6 +196,12 @@ private:
         for (int extra = 0; extra < 8; ++extra)
             used[random_() % 512] = true;
         bool invalid = random_() % 200 == 0;
+        int change = random_() % 150 == 0 ? int(random_() % 8) : -1;
+        if (change >= 0) {
+            settle_[change] = random_() % 64;
+            drive_settle();
+            ++changes_;
+        }
         for (unsigned slot = 0; slot < 512; ++slot) {
             if (!used[slot])
                 continue;
@@ -193,6 +213,7 @@ private:
             record.slot = slot;
             record.i = invalid ? 0 : int16_t(std::lround(12000 * std::cos(phase) + noise_i));
             record.q = invalid ? 0 : int16_t(std::lround(12000 * std::sin(phase) + noise_q));
+            record.status = int(p) == change ? 0x0020 : invalid ? 0x0000 : 0x0001;
             if (random_() % 5000 == 0) {
                 record.i = int16_t(random_() % 2 ? 32767 : -32768);
                 record.q = int16_t(random_() % 2 ? 32767 : -32768);
@@ -213,6 +234,8 @@ private:
     uint32_t count_ = 0;
     uint32_t pulse_ = 0;
     unsigned gate_[8];
+    unsigned settle_[8] = {0, 3, 10, 17, 30, 45, 60, 25};
+    uint64_t changes_ = 0;
     double frequency_[8];
     std::vector<Record> records_, next_records_;
     size_t next_record_ = 0;
@@ -309,6 +332,8 @@ int main(int argc, char **argv) {
     check(missed_at_start <= 2 && bench.missed() == missed_at_start,
           "no frame is missed after the start (" + std::to_string(bench.missed()) + ")");
     check(bench.bad_steps() == 0, "stamps advance by 1,333 cycles, never slip");
+    std::printf("  %llu mode changes muted an audio gate\n", (unsigned long long)bench.changes());
+    check(bench.changes() > 10, "mode changes reach the audio gates");
     for (const auto &error : bench.receiver().errors())
         check(false, "i2s: " + error);
 

@@ -23,6 +23,8 @@ module host_sample_bench (
     input  wire [8:0]   notch_slot,
     input  wire [15:0]  notch_i,
     input  wire [15:0]  notch_q,
+    input  wire [15:0]  notch_status,
+    input  wire [63:0]  settling_count,
 
     output wire         bus_ready,
     input  wire         bus_stb,
@@ -127,6 +129,7 @@ module host_sample_bench (
         .fire(fire), .sample_count(sample_count), .pulse_number(pulse_number),
         .pulse_interval(pulse_interval),
         .notch_valid(notch_valid), .notch_slot(notch_slot), .notch_i(notch_i), .notch_q(notch_q),
+        .notch_status(notch_status), .settling_count(settling_count),
         .audio_gates(audio_gates), .audio_shift(audio_shift),
         .stamp_valid(stamp_valid), .stamp(stamp), .stamp_pulse(stamp_pulse),
         .request_count(request_count), .missed_strobe(missed_strobe), .running(running),
