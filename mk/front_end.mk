@@ -55,7 +55,25 @@ ooc-front-end: $(FRONT_END_RTL) rtl/dds_table.hex
 		--json $(FRONT_END_BUILD)/ooc/gate_collector.json --freq 85 \
 		--report $(FRONT_END_BUILD)/ooc/gate_collector.report.json -l $(FRONT_END_BUILD)/ooc/gate_collector_pnr.log
 
-.PHONY: ooc-front-end
+# the same two units built without the second frequency, for the growth of the switch
+FRONT_END_SINGLE := $(FRONT_END_BUILD)/ooc-single
+
+ooc-front-end-single: $(FRONT_END_RTL) rtl/dds_table.hex
+	@mkdir -p $(FRONT_END_SINGLE)
+	$(YOSYS) -q -l $(FRONT_END_SINGLE)/rx_front_end_synth.log \
+		-p "read_verilog rtl/rx_front_end.v rtl/cic_stage.v; chparam -set SECOND_FREQUENCY 0 rx_front_end; \
+		    synth_ecp5 -nowidelut -top rx_front_end -json $(FRONT_END_SINGLE)/rx_front_end.json; stat"
+	$(NEXTPNR) --85k --package CABGA756 --speed 7 --out-of-context --placer static \
+		--json $(FRONT_END_SINGLE)/rx_front_end.json --freq 85 \
+		--report $(FRONT_END_SINGLE)/rx_front_end.report.json -l $(FRONT_END_SINGLE)/rx_front_end_pnr.log
+	$(YOSYS) -q -l $(FRONT_END_SINGLE)/tx_sequencer_synth.log \
+		-p "read_verilog rtl/tx_sequencer.v; chparam -set SECOND_FREQUENCY 0 tx_sequencer; \
+		    synth_ecp5 -nowidelut -top tx_sequencer -json $(FRONT_END_SINGLE)/tx_sequencer.json; stat"
+	$(NEXTPNR) --85k --package CABGA756 --speed 7 --out-of-context --placer static \
+		--json $(FRONT_END_SINGLE)/tx_sequencer.json --freq 85 \
+		--report $(FRONT_END_SINGLE)/tx_sequencer.report.json -l $(FRONT_END_SINGLE)/tx_sequencer_pnr.log
+
+.PHONY: ooc-front-end ooc-front-end-single
 
 # four-state run with no unknown control output after reset
 xcheck-front-end: tb/unit/front_end_xcheck.v $(FRONT_END_BENCH_RTL) rtl/dds_table.hex

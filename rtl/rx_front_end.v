@@ -1,7 +1,8 @@
 // Receive front end
 
 module rx_front_end #(
-    parameter TABLE_FILE = "rtl/dds_table.hex"
+    parameter TABLE_FILE = "rtl/dds_table.hex",
+    parameter SECOND_FREQUENCY = 1
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -37,8 +38,9 @@ module rx_front_end #(
 );
 
     // hold the mode shadows and load them at the boundary
-    reg [31:0] freq0_shadow, freq1_shadow, freq0_active, freq1_active;
-    reg        select_shadow, select_active;
+    reg [31:0] freq0_shadow, freq0_active;
+    wire [31:0] freq1_shadow, freq1_active;
+    wire       select_shadow, select_active;
     reg [31:0] length_shadow, length_active;
     reg [31:0] decimation_shadow, decimation_active;
     reg [31:0] gate_shadow, gate_active;
@@ -56,16 +58,12 @@ module rx_front_end #(
     always @(posedge clk) begin
         if (rst) begin
             freq0_shadow <= 32'h0800_0000;
-            freq1_shadow <= 32'h1000_0000;
-            select_shadow <= 1'b0;
             length_shadow <= 32'h0103_070F;
             decimation_shadow <= 32'h0001_0103;
             gate_shadow <= 32'h0001_0040;
         end else if (write) begin
             case (offset)
                 5'h00: freq0_shadow <= reg_wdata;
-                5'h01: freq1_shadow <= reg_wdata;
-                5'h02: select_shadow <= reg_wdata[0];
                 5'h03: length_shadow <= reg_wdata & 32'h3F3F_3F3F;
                 5'h04: decimation_shadow <= reg_wdata & 32'h0F0F_0F0F;
                 5'h05: gate_shadow <= reg_wdata & 32'h0007_03FF;
@@ -77,22 +75,58 @@ module rx_front_end #(
     always @(posedge clk) begin
         if (rst) begin
             freq0_active <= 32'h0800_0000;
-            freq1_active <= 32'h1000_0000;
-            select_active <= 1'b0;
             length_active <= 32'h0103_070F;
             decimation_active <= 32'h0001_0103;
             gate_active <= 32'h0001_0040;
             step <= 32'h0800_0000;
         end else if (load) begin
             freq0_active <= freq0_shadow;
-            freq1_active <= freq1_shadow;
-            select_active <= select_shadow;
             length_active <= length_shadow;
             decimation_active <= decimation_shadow;
             gate_active <= gate_shadow;
             step <= select_shadow ? freq1_shadow : freq0_shadow;
         end
     end
+
+    // Build FREQ1 and the select only with the second frequency. Without it
+    // the select stays 0 and both registers read as 0.
+    generate
+        if (SECOND_FREQUENCY) begin : second
+            reg [31:0] freq1_written, freq1_loaded;
+            reg        select_written, select_loaded;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    freq1_written <= 32'h1000_0000;
+                    select_written <= 1'b0;
+                end else if (write && offset == 5'h01) begin
+                    freq1_written <= reg_wdata;
+                end else if (write && offset == 5'h02) begin
+                    select_written <= reg_wdata[0];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    freq1_loaded <= 32'h1000_0000;
+                    select_loaded <= 1'b0;
+                end else if (load) begin
+                    freq1_loaded <= freq1_written;
+                    select_loaded <= select_written;
+                end
+            end
+
+            assign freq1_shadow = freq1_written;
+            assign freq1_active = freq1_loaded;
+            assign select_shadow = select_written;
+            assign select_active = select_loaded;
+        end else begin : single
+            assign freq1_shadow = 32'd0;
+            assign freq1_active = 32'd0;
+            assign select_shadow = 1'b0;
+            assign select_active = 1'b0;
+        end
+    endgenerate
 
     // multiply out the gate spacing after a load, one multiplier bit per cycle
     reg [16:0] product, multiplicand;

@@ -1,6 +1,8 @@
 // Transmit sequencer
 
-module tx_sequencer (
+module tx_sequencer #(
+    parameter SECOND_FREQUENCY = 1
+) (
     input  wire        clk,
     input  wire        rst,
 
@@ -28,8 +30,12 @@ module tx_sequencer (
     // Program RAM, port A for the host and port B for the fetch. A host write to
     // the word being fetched gives an undefined word, as the hardware does, so
     // synthesis may skip the collision logic that would otherwise double the RAM.
+    // Without the second frequency only bank 0 is built, and the addresses of
+    // bank 1 reach the same words.
+    localparam BANK_BITS = SECOND_FREQUENCY ? 1 : 0;
+
     (* no_rw_check *)
-    reg [17:0] program_ram [0:1023];
+    reg [17:0] program_ram [0:(512 << BANK_BITS) - 1];
 
     // Register the host access first, so that its write and read share one
     // address and the RAM maps to a single block with two ports.
@@ -43,8 +49,8 @@ module tx_sequencer (
         host_data <= reg_wdata[17:0];
         host_write <= !rst && reg_stb && program_access && reg_we;
         if (host_write)
-            program_ram[host_address] <= host_data;
-        host_word <= program_ram[host_address];
+            program_ram[host_address[8 + BANK_BITS:0]] <= host_data;
+        host_word <= program_ram[host_address[8 + BANK_BITS:0]];
     end
 
     // load the enable at the boundary
@@ -96,6 +102,7 @@ module tx_sequencer (
     wire [1:0] opcode   = out_word[17:16];
     wire       loop_set = decode && opcode == LOOP;
     wire       jump     = fetch_address == loop_end && loop_count != 7'd0;
+    wire [9:0] fetch_word = {bank, fetch_address};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -111,7 +118,7 @@ module tx_sequencer (
             if (start) begin
                 fetch_valid <= 1'b1;
                 fetch_address <= 9'd0;
-                bank <= freq_select;
+                bank <= SECOND_FREQUENCY ? freq_select : 1'b0;
                 run_enable <= enable_active;
             end else if (fetch_valid) begin
                 fetch_address <= jump ? loop_start : fetch_address + 9'd1;
@@ -119,7 +126,7 @@ module tx_sequencer (
             ram_valid <= fetch_valid && !start;
             out_valid <= ram_valid && !start;
         end
-        ram_word <= program_ram[{bank, fetch_address}];
+        ram_word <= program_ram[fetch_word[8 + BANK_BITS:0]];
         ram_address <= fetch_address;
         out_word <= ram_word;
         out_address <= ram_address;
