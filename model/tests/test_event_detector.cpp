@@ -94,6 +94,24 @@ int main() {
     CHECK_EQ(detector.counters().artifacts, 1u);
     CHECK_EQ(detector.state(1), probe_idle);
 
+    std::printf("a probe in reload takes no part in the artifact decision\n");
+    {
+        uint32_t at = 100;
+        EventDetector reloading = armed_detector(at);
+        reloading.mode_load(2, at);
+        Interval both;
+        both.raised = {{64 * 2 + 7, 90000}, {64 * 4 + 30, 90000}};
+        expect_triggers(reloading, at, both, 1);
+        CHECK_EQ(reloading.counters().artifacts, 0u);
+        CHECK_EQ(reloading.last_event().probe, 4u);
+        CHECK_EQ(reloading.state(2), probe_idle);
+
+        // the same rise with both probes armed is an artifact
+        EventDetector armed = armed_detector(at);
+        expect_triggers(armed, at, both, 0);
+        CHECK_EQ(armed.counters().artifacts, 1u);
+    }
+
     std::printf("invalid spectra are skipped\n");
     Interval hidden = transient;
     hidden.invalid_probes = 1 << 3;
