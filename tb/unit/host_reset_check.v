@@ -57,6 +57,7 @@ module host_reset_check;
         .pulse_interval(16'd5120), .interval_start(1'b0), .mode_load(8'd0),
         .est_valid(1'b0), .est_slot(9'd0), .est_interval(32'd0), .est_power(32'd0), .est_flags(8'd0),
         .notch_valid(1'b0), .notch_slot(9'd0), .notch_i(16'd0), .notch_q(16'd0),
+        .notch_status(16'd0), .settling_count({8{8'd135}}),
         .bus_ready(bus_ready), .bus_stb(1'b0), .bus_we(1'b0), .bus_addr(20'd0), .bus_wdata(32'd0),
         .bus_ack(bus_ack), .bus_rdata(bus_rdata), .bus_outcome(bus_outcome),
         .unit_stb(sample_unit_stb), .reg_we(sample_reg_we), .reg_addr(sample_reg_addr),
