@@ -131,13 +131,6 @@ void ProfileFit::reset() {
     for (auto &average : average_) average = Average{};
 }
 
-void ProfileFit::mode_change(int probe, uint32_t interval) {
-    Average &average = average_[probe];
-    average.restart = true;
-    average.restart_any = false;
-    average.restart_interval = interval;
-}
-
 WallEntry ProfileFit::locate_walls(int probe, const EchoBlock &echo, const ProfileSettings &settings) {
     WallEntry entry;
     entry.present = true;
@@ -193,9 +186,11 @@ ProfileResult ProfileFit::fit(int probe, const EstimateBlock &est, const Profile
         for (uint8_t flag : est.flags)
             if (!(flag & 1)) spectra_bad = true;
 
-    // the select and the mode change reason come with the verdict of gate 0
+    // the select of gate 0, and the mode change reason of any word
     const bool select = est.complete && (est.flags[0] & 0x40);
-    const bool changed = est.complete && (est.flags[0] & 0x04);
+    bool changed = false;
+    for (uint8_t flag : est.flags)
+        if (flag & 0x04) changed = true;
 
     uint32_t flags = 0;
     if (echo_bad) flags |= kFlagEchoInvalid;
@@ -293,24 +288,20 @@ ProfileResult ProfileFit::fit(int probe, const EstimateBlock &est, const Profile
     if (valid) {
         result.flow = volume_flow(result.radius, result.a0, result.a2, result.a4);
         const int64_t target = int64_t(result.flow) * 256;
-        const bool due = average.restart &&
-                         (average.restart_any || int32_t(est.interval - average.restart_interval) >= 0);
-        if (due || average.restart_changed) {
+        if (average.restart) {
             average.state = target;
+            average.restart = false;
             flags |= kFlagRestart;
         } else {
             average.state += (target - average.state) >> (settings.window & 15);
         }
-        if (due)
-            average.restart = false;
-        average.restart_changed = false;
         flags |= kFlagValid;
     } else {
         result.a0 = result.a2 = result.a4 = 0;
         flags |= kFlagHold;
     }
     if (changed)
-        average.restart_changed = true;
+        average.restart = true;
     result.flow_average = int32_t(saturate((i128(average.state) + 128) >> 8, 32));
     result.flags = flags | (uint32_t(fitted) << 16);
     return result;

@@ -107,9 +107,6 @@ public:
 
     void reset();
 
-    // A mode load of the probe at the start of interval `interval`
-    void mode_change(int probe, uint32_t interval);
-
     // Wall job. Stores the walls for the fit of the same interval.
     WallEntry locate_walls(int probe, const EchoBlock &echo, const ProfileSettings &settings);
 
@@ -127,12 +124,10 @@ public:
     const WallEntry &wall_entry(int probe, int parity) const { return walls_[probe][parity]; }
 
 private:
+    // restart pending, set by a reset and by spectra with the mode change reason
     struct Average {
         int64_t state = 0;
         bool restart = true;
-        bool restart_any = true;
-        uint32_t restart_interval = 0;
-        bool restart_changed = true;  // set by spectra with the mode change reason
     };
 
     std::array<std::array<WallEntry, 2>, kProfileProbes> walls_;

@@ -230,12 +230,10 @@ void SpectraStore::open_context(int probe, uint32_t interval) {
     uint8_t generation = 0;
     c.flags = validity_.verdict_flags(probe, interval, &generation);
     c.valid = (c.flags & 0x1f) == kEstValid;
-    AverageState &a = average_[probe];
+    const AverageState &a = average_[probe];
     c.load = c.valid && a.restart;
     if (c.load)
         c.flags |= kEstRestart;
-    if (c.flags & kEstModeChange)
-        a.restart = true;
     c.settings = staged_[probe];
     c.wall[0] = walls_[probe][0];
     c.wall[1] = walls_[probe][1];
@@ -296,6 +294,8 @@ void SpectraStore::bin(unsigned slot, uint32_t interval, unsigned bin, int32_t r
         pending_.push_back(r);
         if ((slot & 63) == 63 && c.valid)
             average_[probe].restart = false;
+        else if ((slot & 63) == 63 && (c.flags & kEstModeChange))
+            average_[probe].restart = true;
     }
 }
 

@@ -157,10 +157,8 @@ void SystemModel::fire(const PulseTiming &timing) {
     const uint32_t interval = timing.pulse_number >> 5;
     for (int probe = 0; probe < kProbes; ++probe) {
         front_ends_[probe].begin_pulse(timing, probe);
-        if (timing.interval_start && (timing.mode_load >> probe & 1)) {
-            profile_.mode_change(probe, interval);
+        if (timing.interval_start && (timing.mode_load >> probe & 1))
             events_.mode_load(unsigned(probe), interval);
-        }
         const FrontEndSettings &active = front_ends_[probe].active();
         notch_.set_probe_frequency(probe, active.frequency[active.select ? 1 : 0]);
 

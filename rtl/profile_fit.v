@@ -286,6 +286,7 @@ module profile_fit (
             est_post_spectra <= 1'b0;
             est_post_change <= 1'b0;
             est_post_select <= 1'b0;
+            est_change <= 1'b0;
         end else begin
             est_post <= 1'b0;
             if (est_late_valid) begin
@@ -300,9 +301,12 @@ module profile_fit (
                 end else begin
                     est_ok <= est_continues;
                     est_spectra <= est_spectra && est_late_flag;
+                    est_change <= est_change || est_late_change;
                 end
 
-                // post a fit job at the last gate, with the verdict of its gate 0 word
+                // Post a fit job at the last gate, with the select of its gate 0 word
+                // and the mode change reason of any of its words. The reason starts
+                // afresh after a post, because a block need not begin at gate 0.
                 if (est_late_slot[5:0] == 6'd63) begin
                     est_started <= 1'b0;
                     est_post <= 1'b1;
@@ -310,8 +314,9 @@ module profile_fit (
                     est_post_interval <= est_late_interval;
                     est_post_complete <= est_continues;
                     est_post_spectra <= est_spectra && est_late_flag;
-                    est_post_change <= est_continues && est_change;
+                    est_post_change <= est_change || est_late_change;
                     est_post_select <= est_continues && est_select;
+                    est_change <= 1'b0;
                 end
             end
         end
@@ -802,10 +807,7 @@ module profile_fit (
     // Keep the averages in distributed RAM, with a flag per probe for the zero after reset
     (* ram_style = "distributed" *) reg [40:0] average_ram [0:7];
     reg [7:0]  average_kept;
-    reg        restart_pending [0:7];
-    reg        restart_any     [0:7];
-    reg [31:0] restart_interval [0:7];
-    reg [7:0]  restart_changed;
+    reg [7:0]  restart_pending;
 
     // Result blocks at 0 to 255 and the settings read-back at 256 + 16 probe + offset
     (* ram_style = "block" *) reg [31:0] readback_ram [0:511];
@@ -987,7 +989,6 @@ module profile_fit (
     reg signed [41:0] average_rounded;
     reg signed [40:0] average_new;
     reg        average_restart;
-    reg        average_due;
     reg [31:0] flow_average;
     reg [3:0]  publish_word;
     reg [27:0] job_ss;
@@ -1044,10 +1045,6 @@ module profile_fit (
 
     wire [16:0] gate_span = {2'd0, gate[5:0], 9'd0} - ({1'b0, job_proximal} + {1'b0, job_distal});
     wire [15:0] gate_offset = gate_span[15:0];
-    reg        restart_seen_pending;
-    reg        restart_seen_any;
-    reg        restart_seen_changed;
-    reg [31:0] restart_distance;
     wire [47:0] job_saved_mode = mode_saved[{job_interval[0], job_probe}];
     wire [5:0]  angle_index = angle_clamped[9:4] - 6'd30;
 
@@ -1133,24 +1130,8 @@ module profile_fit (
             scan_request_late <= 1'b0;
             for (j = 0; j < 16; j = j + 1)
                 wall_present[j] <= 1'b0;
-            restart_changed <= 8'hFF;
-            for (j = 0; j < 8; j = j + 1) begin
-                restart_pending[j] <= 1'b1;
-                restart_any[j] <= 1'b1;
-                restart_interval[j] <= 32'd0;
-            end
+            restart_pending <= 8'hFF;
         end else begin
-            // note mode changes for the average
-            if (interval_start) begin
-                for (j = 0; j < 8; j = j + 1) begin
-                    if (mode_load[j]) begin
-                        restart_pending[j] <= 1'b1;
-                        restart_any[j] <= 1'b0;
-                        restart_interval[j] <= {5'd0, pulse_number[31:5]};
-                    end
-                end
-            end
-
             // queue completed blocks
             if (echo_post) begin
                 wall_pending[echo_post_probe] <= 1'b1;
@@ -1759,16 +1740,10 @@ module profile_fit (
                     job_valid <= job_fit_run && job_fit_good;
                     average_old <= average_kept[job_probe] ? average_ram[job_probe] : 41'sd0;
                     average_target <= {result_flow, 8'd0};
-                    restart_seen_pending <= restart_pending[job_probe];
-                    restart_seen_any <= restart_any[job_probe];
-                    restart_seen_changed <= restart_changed[job_probe];
-                    restart_distance <= job_interval - restart_interval[job_probe];
+                    average_restart <= restart_pending[job_probe];
                     step <= S_AVERAGE_2;
                 end
                 S_AVERAGE_2: begin
-                    average_due <= restart_seen_pending && (restart_seen_any || !restart_distance[31]);
-                    average_restart <= restart_seen_changed ||
-                                       (restart_seen_pending && (restart_seen_any || !restart_distance[31]));
                     average_difference <= {average_target[40], average_target} -
                                           {average_old[40], average_old};
                     step <= S_AVERAGE_3;
@@ -1788,15 +1763,13 @@ module profile_fit (
                 end
                 S_AVERAGE_5: begin
                     average_kept[job_probe] <= 1'b1;
-                    if (job_valid && average_due)
-                        restart_pending[job_probe] <= 1'b0;
 
                     // A result whose spectra carry the mode change reason restarts the
                     // average at the next valid result, whatever its interval.
                     if (job_valid)
-                        restart_changed[job_probe] <= 1'b0;
+                        restart_pending[job_probe] <= 1'b0;
                     if (job_change)
-                        restart_changed[job_probe] <= 1'b1;
+                        restart_pending[job_probe] <= 1'b1;
                     average_rounded <= {average_new[40], average_new} + 42'sd128;
                     step <= S_AVERAGE_6;
                 end
@@ -1908,7 +1881,7 @@ module profile_fit (
 
     // Bits that are carried but never read
     wire unused_bits = &{1'b0, pulse_number[4:0], norm_or[0], est_flags[7], est_flags[5:3], est_flags[1], part_ll[35:34], angle_clamped[10],
-                         norm_shift_t[5], average_step[41], gate_span[16], restart_distance[30:0]};
+                         norm_shift_t[5], average_step[41], gate_span[16], mode_load};
 
     // Register reads
 

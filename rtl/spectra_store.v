@@ -331,19 +331,19 @@ module spectra_store (
         .write_address({slot_pipe[9], bin_pipe[9]}),
         .write_data(averaged_9));
 
-    // Clear the restart of a probe when the bank takes the last bin of its
-    // gate 63, so that a reset stops both or neither. A spectrum made invalid
-    // by a mode change sets it again when its probe opens.
+    // Update the restart of a probe in the cycle of the bank write of the last
+    // bin of its gate 63, so that a reset stops both or neither. A valid
+    // spectrum clears it, and one made invalid by a mode change sets it.
     wire context_9 = select_pipe[9];
 
     always @(posedge clk) begin
         if (rst) begin
             average_restart <= 8'hff;
-        end else begin
-            if (valid_pipe[9] && write_9 && bin_pipe[9] == 7'd127 && slot_pipe[9][5:0] == 6'd63)
+        end else if (valid_pipe[9] && bin_pipe[9] == 7'd127 && slot_pipe[9][5:0] == 6'd63) begin
+            if (write_9)
                 average_restart[context_probe[context_9]] <= 1'b0;
-            if (new_probe_1 && verdict_flags[2])
-                average_restart[probe_1] <= 1'b1;
+            else if (context_flags[context_9][2])
+                average_restart[context_probe[context_9]] <= 1'b1;
         end
     end
 

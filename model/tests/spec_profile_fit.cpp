@@ -92,10 +92,9 @@ int group_shift(const std::array<int128, N> &values) {
 struct Reference {
     std::array<std::array<WallEntry, 2>, 8> walls{};
     std::array<int64_t, 8> average{};
-    std::array<bool, 8> restart_reset{}, restart_mode{};
-    std::array<uint32_t, 8> mode_interval{};
+    std::array<bool, 8> restart{};
 
-    Reference() { restart_reset.fill(true); }
+    Reference() { restart.fill(true); }
 
     WallEntry locate(int probe, const EchoBlock &echo, const ProfileSettings &settings) {
         WallEntry entry;
@@ -219,11 +218,10 @@ struct Reference {
 
         // average or hold
         if (fit_ok) {
-            bool restart = restart_reset[probe] || (restart_mode[probe] && int32_t(est.interval - mode_interval[probe]) >= 0);
             int64_t target = int64_t(result.flow) * 256;
-            if (restart) {
+            if (restart[probe]) {
                 average[probe] = target;
-                restart_reset[probe] = restart_mode[probe] = false;
+                restart[probe] = false;
                 flags |= kFlagRestart;
             } else {
                 average[probe] += (target - average[probe]) >> (settings.window & 15);
@@ -232,6 +230,8 @@ struct Reference {
         } else {
             flags |= kFlagHold;
         }
+        for (uint8_t flag : est.flags)
+            if (flag & 0x04) restart[probe] = true;
         result.flow_average = int32_t(sat((int128(average[probe]) + 128) >> 8, 32));
         result.flags = flags;
         return result;
@@ -508,10 +508,9 @@ void random_intervals() {
         if (random() % 15 == 0) est.flags[random() % 64] = 0;
         if (random() % 30 == 0) est.complete = false;
         if (random() % 25 == 0) {
-            uint32_t change = interval + random() % 3;
-            model.mode_change(probe, change);
-            reference.restart_mode[probe] = true;
-            reference.mode_interval[probe] = change;
+            // spectra invalid for a mode change make a restart pending
+            for (int word = 0; word < 64; ++word)
+                if (random() % 4 == 0) est.flags[word] = 0x04;
         }
 
         model.locate_walls(probe, echo, settings);
@@ -544,19 +543,22 @@ void restart_rules() {
     std::array<uint32_t, 12> flags{};
     for (uint32_t index = 0; index < 12; ++index) {
         uint32_t interval = base + index;
-        if (index == 3) model.mode_change(5, base + 6);
         Vessel changed = vessel;
         changed.peak = 100000.0 * (index + 1);
         model.locate_walls(5, changed.echo(interval, random), settings);
         EstimateBlock est = changed.estimates(interval, random);
-        if (index == 7) est.flags[10] = 0;
+        if (index == 5) est.flags[20] = 0x04;
+        if (index == 6 || index == 9) est.flags[10] = 0;
         flags[index] = model.fit(5, est, settings, vessel.mode).flags;
     }
     CHECK(flags[0] & kFlagRestart);
-    for (int index = 1; index < 6; ++index) CHECK(!(flags[index] & kFlagRestart) && (flags[index] & kFlagValid));
-    CHECK(flags[6] & kFlagRestart);
-    CHECK(flags[7] & kFlagHold);
-    CHECK(!(flags[8] & kFlagRestart));
+    for (int index = 1; index < 5; ++index) CHECK(!(flags[index] & kFlagRestart) && (flags[index] & kFlagValid));
+    CHECK((flags[5] & kFlagHold) && (flags[5] & kFlagSpectraInvalid));
+    CHECK((flags[6] & kFlagHold) && !(flags[6] & kFlagRestart));
+    CHECK((flags[7] & kFlagRestart) && (flags[7] & kFlagValid));
+    CHECK(!(flags[8] & kFlagRestart) && (flags[8] & kFlagValid));
+    CHECK(flags[9] & kFlagHold);
+    CHECK(!(flags[10] & kFlagRestart) && (flags[10] & kFlagValid));
 
     // fit without matching walls
     ProfileFit fresh;

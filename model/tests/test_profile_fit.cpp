@@ -229,11 +229,16 @@ void test_hold() {
     const int64_t expected = first.flow + ((int64_t(moved.flow) - first.flow) * 256 >> 2) / 256;
     CHECK(std::llabs(moved.flow_average - expected) <= 1);
 
-    // after a mode change at interval 27, interval 26 still averages and 31 restarts
-    unit.mode_change(5, 27);
+    // after a mode change at interval 27, interval 26 still averages, the
+    // spectra of 27 carry the reason, and 31 restarts
     unit.locate_walls(5, scene_echo(scene, 26), settings);
     ProfileResult late = unit.fit(5, scene_estimates(scene, 26), settings, mode);
     CHECK(!(late.flags & kFlagRestart));
+    unit.locate_walls(5, scene_echo(scene, 27), settings);
+    est = scene_estimates(scene, 27);
+    est.flags.fill(0x04);
+    held = unit.fit(5, est, settings, mode);
+    CHECK(held.flags & kFlagHold);
     unit.locate_walls(5, scene_echo(scene, 31), settings);
     ProfileResult fresh = unit.fit(5, scene_estimates(scene, 31), settings, mode);
     CHECK(fresh.flags & kFlagRestart);
@@ -317,15 +322,16 @@ void test_switch() {
     ProfileResult after = unit.fit(3, spectra(46, 0x41), settings, mode);
     CHECK_EQ(after.flags & (kFlagValid | kFlagRestart), kFlagValid);
 
-    // an incomplete block gives select 0 and sets no restart
+    // an incomplete block gives select 0, and one word with the reason is enough
     unit.locate_walls(3, scene_echo(scene, 47), settings);
-    EstimateBlock cut = spectra(47, 0x44);
+    EstimateBlock cut = spectra(47, 0x41);
+    cut.flags[40] = 0x44;
     cut.complete = false;
     ProfileResult incomplete = unit.fit(3, cut, settings, mode);
     CHECK_EQ(incomplete.flags & (kFlagSelect | kFlagEstimatesIncomplete), kFlagEstimatesIncomplete);
     unit.locate_walls(3, scene_echo(scene, 48), settings);
-    ProfileResult kept = unit.fit(3, spectra(48, 0x01), settings, mode);
-    CHECK_EQ(kept.flags & (kFlagValid | kFlagRestart | kFlagSelect), kFlagValid);
+    ProfileResult again = unit.fit(3, spectra(48, 0x01), settings, mode);
+    CHECK_EQ(again.flags & (kFlagValid | kFlagRestart | kFlagSelect), kFlagValid | kFlagRestart);
 }
 
 }  // namespace

@@ -157,10 +157,8 @@ public:
         top_.interval_start = 1;
         top_.mode_load = mode_load;
         top_.pulse_number = interval * 32;
-        for (int p = 0; p < kProfileProbes; ++p) {
+        for (int p = 0; p < kProfileProbes; ++p)
             active_[p] = shadow_[p];
-            if (mode_load & (1 << p)) model_.mode_change(p, interval);
-        }
         tick();
         top_.mode_load = 0;
 
@@ -372,6 +370,7 @@ private:
             t.started = true;
             t.ok = true;
             t.interval = w.interval;
+            t.est.flags.fill(0);
         } else {
             t.ok = continues;
         }
@@ -389,6 +388,9 @@ private:
             const ProbeMode mode = mode_of(probe, block.interval, &sampled);
             const ProfileResult result = model_.fit(probe, block, active_[probe], mode, active_[probe], sampled);
             pending_[probe].push_back({result, cycles_});
+
+            // the unit gathers the mode change reason afresh after a post
+            t.est.flags.fill(0);
         }
     }
 
@@ -441,13 +443,13 @@ std::vector<Word> echo_block(std::mt19937 &random, int probe, uint32_t interval,
 }
 
 // Estimator words of a parabolic profile with random weights and noise. An
-// invalid block is flagged or carries the mode change reason, and either kind
-// has a random frequency select.
+// invalid block is flagged, or has the mode change reason in some of its
+// words, and either kind has a random frequency select.
 std::vector<Word> est_block(std::mt19937 &random, int probe, uint32_t interval, double proximal, double distal,
                             double peak_bins, bool valid) {
     std::vector<Word> words;
     const uint8_t select = random() % 2 ? 0x40 : 0x00;
-    const uint8_t flags = uint8_t((valid ? 1 : random() % 2 ? 2 : 4) | select);
+    const bool changed = !valid && random() % 2;
     const double centre = (proximal + distal) / 2, half = (distal - proximal) / 2;
     for (int g = 0; g < kProfileGates; ++g) {
         const double r = (g - centre) / half;
@@ -456,6 +458,7 @@ std::vector<Word> est_block(std::mt19937 &random, int probe, uint32_t interval, 
         const uint32_t power = r > -1 && r < 1 ? 100000 + random() % 900000 : random() % 1000;
         int freq = int(bins * 256);
         freq = freq > 32767 ? 32767 : freq < -32768 ? -32768 : freq;
+        const uint8_t flags = uint8_t((valid ? 1 : changed && (g == 37 || random() % 8 == 0) ? 4 : 2) | select);
         words.push_back({probe * 64 + g, interval, valid ? power : 0, 0, int16_t(freq), flags});
     }
     return words;
