@@ -170,3 +170,19 @@ A 61-gate fit job with both spreads set took 5,786 cycles in the co-simulation, 
 ## Not checked
 
 Only the default seed was placed, and only setup is reported, since an out-of-context run has no I/O paths. The unit was not placed inside the whole design, where the estimator stream and the echo stream arrive from other regions of the die. The whole design passes `make synth` with this version, but it was not placed and routed again. One case differs from the earlier distributed RAM in its timing: when two blocks of a probe are published while the host reads one block, the second publish writes the bank that the host has latched, and a read in the same cycle as that write now returns the old word instead of the new one. This needs the host to spend more than an interval on one block, and the co-simulation does not drive it.
+
+## Frequency select, missing mode sample and restart-pending bit
+
+The fit now reports the select of its spectra in `FLAGS` bit 9, skips the fit with `FLAGS` bit 10 when no mode sample of the interval is held, and restarts the flow average from a restart-pending bit that spectra with the mode change reason set, in place of the restart after `mode_load` with its change interval. It was run with `make ooc-profile-fit` on the default seed, on copies of b1eb102 and b044d5b.
+
+| Figure | b1eb102 | b044d5b |
+|---|---|---|
+| LUT4 (yosys) | 5,444 | 5,359 |
+| CCU2C (yosys) | 649 | 633 |
+| TRELLIS_COMB (nextpnr) | 7,334 | 7,213 |
+| TRELLIS_FF | 6,081 | 5,881 |
+| DP16KD | 7 | 7 |
+| MULT18X18D | 4 | 4 |
+| Fmax after routing, grade 7 | 107.15 MHz | 104.87 MHz |
+
+An earlier step (b9d9aa5), which kept the `mode_load` restart beside the new bit, reached 91.99 MHz on a path from the job step decode into the divider width register, and 7,345 TRELLIS_COMB. Only the default seed was run.

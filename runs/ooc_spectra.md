@@ -126,3 +126,14 @@ A version of the store with per-probe lumen limits (3ba0188), between which the 
 The store was run on the default placer seed only. The FFT was also run with
 `--seed 2` and reached 129.5 MHz. Hold time was not looked at separately. The units were not yet placed together with the rest of the
 design.
+
+## Frequency select and restart-pending bit
+
+The store now carries the frequency select of each verdict into `est_flags` bit 6 and restarts the average from a restart-pending bit per probe instead of a generation comparison. It was run with `make ooc-spectra_store` on a copy of b044d5b, beside the same command on b1eb102, on the default seed. It still meets 85 MHz on grade 7 with more to spare than before.
+
+| Store | LUT4 (yosys) | TRELLIS_COMB | Flip-flops | DPR16X4 | Fmax, grade 7 |
+|---|---|---|---|---|---|
+| b1eb102, generation comparison | 3,353 | 4,753 | 5,047 | 60 | 103.47 MHz |
+| b044d5b, select and pending bit | 3,416 | 4,780 | 5,060 | 54 | 108.11 MHz |
+
+The figures of both units of the switch are in `runs/frequency_switch_growth.md`. Only the default seed was run.
