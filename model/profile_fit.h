@@ -65,6 +65,8 @@ enum ProfileFlag : uint32_t {
     kFlagSpectraInvalid = 1u << 6,
     kFlagEstimatesIncomplete = 1u << 7,
     kFlagFitFailed = 1u << 8,
+    kFlagSelect = 1u << 9,
+    kFlagNoModeSample = 1u << 10,
 };
 
 struct ProfileResult {
@@ -105,16 +107,15 @@ public:
 
     void reset();
 
-    // A mode load of the probe at the start of interval `interval`
-    void mode_change(int probe, uint32_t interval);
-
     // Wall job. Stores the walls for the fit of the same interval.
     WallEntry locate_walls(int probe, const EchoBlock &echo, const ProfileSettings &settings);
 
     // Fit job. `weights` are the settings active when the estimator words
-    // arrived, `settings` those active when the job starts.
+    // arrived, `settings` those active when the job starts. `sampled` says
+    // whether `mode` is the sample of the interval, and without one the fit is
+    // skipped and `mode` gives the radius only.
     ProfileResult fit(int probe, const EstimateBlock &est, const ProfileSettings &settings,
-                      const ProbeMode &mode, const ProfileSettings &weights);
+                      const ProbeMode &mode, const ProfileSettings &weights, bool sampled = true);
     ProfileResult fit(int probe, const EstimateBlock &est, const ProfileSettings &settings,
                       const ProbeMode &mode) {
         return fit(probe, est, settings, mode, settings);
@@ -123,11 +124,10 @@ public:
     const WallEntry &wall_entry(int probe, int parity) const { return walls_[probe][parity]; }
 
 private:
+    // restart pending, set by a reset and by spectra with the mode change reason
     struct Average {
         int64_t state = 0;
         bool restart = true;
-        bool restart_any = true;
-        uint32_t restart_interval = 0;
     };
 
     std::array<std::array<WallEntry, 2>, kProfileProbes> walls_;

@@ -157,10 +157,8 @@ void SystemModel::fire(const PulseTiming &timing) {
     const uint32_t interval = timing.pulse_number >> 5;
     for (int probe = 0; probe < kProbes; ++probe) {
         front_ends_[probe].begin_pulse(timing, probe);
-        if (timing.interval_start && (timing.mode_load >> probe & 1)) {
-            profile_.mode_change(probe, interval);
+        if (timing.interval_start && (timing.mode_load >> probe & 1))
             events_.mode_load(unsigned(probe), interval);
-        }
         const FrontEndSettings &active = front_ends_[probe].active();
         notch_.set_probe_frequency(probe, active.frequency[active.select ? 1 : 0]);
 
@@ -233,7 +231,7 @@ void SystemModel::records(int probe, uint64_t fire_time, std::vector<Event> &lat
             continue;
         notched_.push_back(out);
         tiles_.add(out);
-        audio_.record(out.slot, out.i, out.q);
+        audio_.record(out.slot, out.i, out.q, out.status, notch_.settling_count(probe));
         if (gate == 0)
             store_.validity().status(probe, out.pulse, out.status, notch_.settling_count(probe));
     }
@@ -327,17 +325,19 @@ void SystemModel::pass_probe(int probe) {
     }
 
     // run the fit job of the probe with the mode sampled at the start of its
-    // interval, or the mode in use when no sample of that interval is kept
+    // interval, or with the mode in use for the radius alone when no sample of
+    // that interval is kept
     const FrontEndSettings &active = front_ends_[probe].active();
     ProbeMode mode;
     mode.ftw = active.frequency[active.select ? 1 : 0];
     mode.pri = timer_.pri_active();
     mode.decimation = uint32_t(active.spacing());
     const ModeSample &sample = mode_samples_[probe][interval & 1];
-    if (sample.valid && sample.interval == interval)
+    const bool sampled = sample.valid && sample.interval == interval;
+    if (sampled)
         mode = sample.mode;
     const ProfileResult result =
-        profile_.fit(probe, block, profile_active_[probe], mode, profile_active_[probe]);
+        profile_.fit(probe, block, profile_active_[probe], mode, profile_active_[probe], sampled);
     observer_->fit(probe, result);
 }
 

@@ -193,3 +193,19 @@ after   Info:   clk-to-q  0.46  0.46 Source step_TRELLIS_FF_Q_3.Q
 The worst path moved from the store of a work register to the decode of the next `step_run`, which ends at one flip-flop instead of the 72 bits of `store_value`. Out of context the unit is 2.6 MHz slower, which this one run cannot separate from placement, and it keeps 23 % over its 85 MHz target. `make cosim-profile-fit` passed its 120 rounds on both steps of the change. The unit's lint and co-simulation now read `flow/lint.vlt`, which waives the reset used both by the copy and by the unit logic. The machine had a load of 55 to 75.
 
 Not checked: the unit was not placed inside the whole design, where the 4.78 ns net and the reset net came from, so whether the whole-design paths improved is not known until the next routed run. Only the default seed was run out of context.
+
+## Frequency select, missing mode sample and restart-pending bit
+
+The fit now reports the select of its spectra in `FLAGS` bit 9, skips the fit with `FLAGS` bit 10 when no mode sample of the interval is held, and restarts the flow average from a restart-pending bit that spectra with the mode change reason set, in place of the restart after `mode_load` with its change interval. It was run with `make ooc-profile-fit` on the default seed, on copies of b1eb102 and b044d5b.
+
+| Figure | b1eb102 | b044d5b |
+|---|---|---|
+| LUT4 (yosys) | 5,444 | 5,359 |
+| CCU2C (yosys) | 649 | 633 |
+| TRELLIS_COMB (nextpnr) | 7,334 | 7,213 |
+| TRELLIS_FF | 6,081 | 5,881 |
+| DP16KD | 7 | 7 |
+| MULT18X18D | 4 | 4 |
+| Fmax after routing, grade 7 | 107.15 MHz | 104.87 MHz |
+
+An earlier step (b9d9aa5), which kept the `mode_load` restart beside the new bit, reached 91.99 MHz on a path from the job step decode into the divider width register, and 7,345 TRELLIS_COMB. Only the default seed was run.
