@@ -29,29 +29,8 @@ void ValidityTracker::reset() {
 
 void ValidityTracker::status(int probe, uint32_t pulse, uint16_t status, unsigned settle) {
     Probe &t = probes_[probe];
-
-    // start over on the first record or a pulse number that goes back
-    if (!t.seen || pulse <= t.last) {
-        t.seen = true;
-        t.last = pulse - 1;
-        t.age_flagged = 0;
-        t.age_change = kAgeLimit;
-        t.age_overrun = kAgeLimit;
-        t.generation = uint8_t((status >> 12) & 15);
-    }
-
-    // close the interval that this record ends
-    if ((pulse >> 5) != (t.last >> 5) && pulse >= 32) {
-        uint32_t interval = (pulse >> 5) - 1;
-        uint32_t end = 32 * interval + 31;
-        unsigned flagged = t.age_flagged, change = t.age_change, overrun = t.age_overrun;
-        if (t.last != end) {
-            uint32_t missing = end - t.last;
-            flagged = 0;
-            change = saturate_age(uint64_t(change) + missing);
-            overrun = saturate_age(uint64_t(overrun) + missing);
-        }
-        unsigned limit = 127 + settle;
+    const unsigned limit = 127 + settle;
+    auto close = [&](uint32_t interval, unsigned flagged, unsigned change, unsigned overrun) {
         SpectrumVerdict &v = verdicts_[probe][interval & 3];
         v.filled = true;
         v.tag = uint8_t(interval);
@@ -60,6 +39,34 @@ void ValidityTracker::status(int probe, uint32_t pulse, uint16_t status, unsigne
         v.mode_change = change <= limit;
         v.overrun = overrun <= limit;
         v.generation = t.generation;
+    };
+
+    // start over on the first record or a pulse number that goes back
+    bool restarted = false;
+    if (!t.seen || pulse <= t.last) {
+        restarted = true;
+        t.seen = true;
+        t.last = pulse - 1;
+        t.age_flagged = 0;
+        t.age_change = kAgeLimit;
+        t.age_overrun = kAgeLimit;
+        t.generation = uint8_t((status >> 12) & 15);
+    }
+
+    // close the interval before this record if its last pulse did not
+    if ((pulse >> 5) != (t.last >> 5) && pulse >= 32) {
+        uint32_t interval = (pulse >> 5) - 1;
+        uint32_t end = 32 * interval + 31;
+        if (restarted || t.last != end) {
+            unsigned flagged = t.age_flagged, change = t.age_change, overrun = t.age_overrun;
+            if (t.last != end) {
+                uint32_t missing = end - t.last;
+                flagged = 0;
+                change = saturate_age(uint64_t(change) + missing);
+                overrun = saturate_age(uint64_t(overrun) + missing);
+            }
+            close(interval, flagged, change, overrun);
+        }
     }
 
     // step the ages to this pulse
@@ -78,6 +85,10 @@ void ValidityTracker::status(int probe, uint32_t pulse, uint16_t status, unsigne
         t.age_flagged = 0;
     t.last = pulse;
     t.generation = uint8_t((status >> 12) & 15);
+
+    // the last pulse of an interval closes it
+    if ((pulse & 31) == 31)
+        close(pulse >> 5, t.age_flagged, t.age_change, t.age_overrun);
 }
 
 void ValidityTracker::overrun(int probe, uint32_t pulse) {
@@ -88,14 +99,16 @@ void ValidityTracker::overrun(int probe, uint32_t pulse) {
     uint32_t distance = pulse > t.last ? 0 : t.last - pulse;
     t.age_overrun = std::min(t.age_overrun, saturate_age(distance));
 
-    // mark closed verdicts whose window holds the pulse
+    // mark closed verdicts whose window holds the pulse, or the latest pulse
+    // seen for a pulse not seen yet
+    const uint32_t reached = std::min(pulse, t.last);
     for (SpectrumVerdict &v : verdicts_[probe]) {
         if (!v.filled)
             continue;
-        unsigned delta = (unsigned(v.tag) - (pulse >> 5)) & 255;
+        unsigned delta = (unsigned(v.tag) - (reached >> 5)) & 255;
         if (delta >= 16)
             continue;
-        unsigned reach = 32 * delta + 31 - (pulse & 31);
+        unsigned reach = 32 * delta + 31 - (reached & 31);
         if (reach <= 127u + v.settle)
             v.overrun = true;
     }

@@ -146,9 +146,10 @@ module spectrum_validity (
     reg [31:0] pulse_2, missing_2, gap_2, distance_2;
     reg [8:0]  flagged_2, change_age_2, overrun_age_2;
     reg [3:0]  generation_2, generation_in_2;
-    reg        change_2, good_2, seen_2, closing_2;
+    reg        change_2, good_2, seen_2, closing_2, reseed_2, own_close_2;
     reg [7:0]  closed_2;
     reg [7:0]  settle_2;
+    reg [12:0] reach_pulse_2;
 
     wire        reseed_1 = !seen_1 || pulse_1 <= last_1;
     wire [31:0] base_last_1 = reseed_1 ? pulse_1 - 32'd1 : last_1;
@@ -167,20 +168,25 @@ module spectrum_validity (
         good_2 <= good_1;
         settle_2 <= settle_1;
         closing_2 <= pulse_1[31:5] != base_last_1[31:5] && pulse_1[31:5] != 27'd0;
+        reseed_2 <= reseed_1;
+        own_close_2 <= pulse_1[4:0] == 5'd31;
+        reach_pulse_2 <= pulse_1 > last_1 ? last_1[12:0] : pulse_1[12:0];
         closed_2 <= closed_1[7:0];
         missing_2 <= {closed_1, 5'b11111} - base_last_1;
         gap_2 <= pulse_1 - 32'd1 - base_last_1;
         distance_2 <= pulse_1 > last_1 ? 32'd0 : last_1 - pulse_1;
     end
 
-    // age the history and judge the closed interval
+    // age the history and judge the closed intervals
     reg [2:0]  probe_3;
     reg [31:0] pulse_3;
     reg [8:0]  flagged_3, change_age_3, overrun_age_3;
     reg [3:0]  generation_3, generation_in_3;
-    reg        seen_3, closing_3;
+    reg        seen_3, closing_3, own_close_3;
     reg        verdict_flagged_3, verdict_change_3, verdict_overrun_3;
+    reg        own_flagged_3, own_change_3, own_overrun_3;
     reg [7:0]  closed_3, settle_3;
+    reg [12:0] reach_pulse_3;
 
     wire [9:0] limit_2 = 10'd127 + {2'b00, settle_2};
     wire [8:0] close_flagged_2 = missing_2 != 0 ? 9'd0 : flagged_2;
@@ -190,6 +196,13 @@ module spectrum_validity (
     wire [8:0] step_change_2 = age_plus(age_plus(change_age_2, gap_2), 32'd1);
     wire [8:0] step_overrun_2 = age_plus(age_plus(overrun_age_2, gap_2), 32'd1);
     wire [8:0] reported_age_2 = age_plus(9'd0, distance_2);
+    wire [8:0] next_flagged_2 = (!change_2 && !good_2) ? 9'd0 : step_flagged_2;
+    wire [8:0] next_change_2 = change_2 ? 9'd0 : step_change_2;
+
+    // The record of pulse 32 m + 31 closes interval m itself, before its tile
+    // can be handed over. A later record closes the interval before it only
+    // if that pulse never came.
+    wire       late_close_2 = closing_2 && (reseed_2 || missing_2 != 32'd0);
 
     always @(posedge clk) begin
         probe_3 <= probe_2;
@@ -197,25 +210,31 @@ module spectrum_validity (
         seen_3 <= seen_2;
         generation_3 <= generation_2;
         generation_in_3 <= generation_in_2;
-        closing_3 <= closing_2;
+        closing_3 <= late_close_2;
+        own_close_3 <= own_close_2;
         closed_3 <= closed_2;
         settle_3 <= settle_2;
+        reach_pulse_3 <= reach_pulse_2;
         verdict_flagged_3 <= {1'b0, close_flagged_2} <= limit_2;
         verdict_change_3 <= {1'b0, close_change_2} <= limit_2;
         verdict_overrun_3 <= {1'b0, close_overrun_2} <= limit_2;
+        own_flagged_3 <= {1'b0, next_flagged_2} <= limit_2;
+        own_change_3 <= {1'b0, next_change_2} <= limit_2;
+        own_overrun_3 <= {1'b0, step_overrun_2} <= limit_2;
         if (is_overrun_2) begin
             flagged_3 <= flagged_2;
             change_age_3 <= change_age_2;
             overrun_age_3 <= reported_age_2 < overrun_age_2 ? reported_age_2 : overrun_age_2;
         end else begin
-            flagged_3 <= (!change_2 && !good_2) ? 9'd0 : step_flagged_2;
-            change_age_3 <= change_2 ? 9'd0 : step_change_2;
+            flagged_3 <= next_flagged_2;
+            change_age_3 <= next_change_2;
             overrun_age_3 <= step_overrun_2;
         end
     end
 
     // write back
     wire [4:0] close_entry = {probe_3, closed_3[1:0]};
+    wire [4:0] own_entry = {probe_3, pulse_3[6:5]};
     integer e;
 
     always @(posedge clk) begin
@@ -238,11 +257,20 @@ module spectrum_validity (
                 verdict_overrun[close_entry] <= verdict_overrun_3;
                 verdict_generation[close_entry] <= generation_3;
             end
+            if (own_close_3) begin
+                verdict_filled[own_entry] <= 1'b1;
+                verdict_tag[own_entry] <= pulse_3[12:5];
+                verdict_settle[own_entry] <= settle_3;
+                verdict_flagged[own_entry] <= own_flagged_3;
+                verdict_change[own_entry] <= own_change_3;
+                verdict_overrun[own_entry] <= own_overrun_3;
+                verdict_generation[own_entry] <= generation_in_3;
+            end
         end else if (step_3 && is_overrun_3 && seen_3) begin
             age_overrun[probe_3] <= overrun_age_3;
             for (e = 0; e < 4; e = e + 1)
                 if (verdict_filled[{probe_3, e[1:0]}] && reaches(verdict_tag[{probe_3, e[1:0]}],
-                        verdict_settle[{probe_3, e[1:0]}], pulse_3[12:0]))
+                        verdict_settle[{probe_3, e[1:0]}], reach_pulse_3))
                     verdict_overrun[{probe_3, e[1:0]}] <= 1'b1;
         end
     end

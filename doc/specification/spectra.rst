@@ -108,15 +108,18 @@ overrun      was reported by the corner turn on the overrun stream
 
 The tracker learns the status of pulse ``n`` of probe ``p`` from the notched
 record of gate 0 of ``p`` (slot ``64 p``). For each probe it counts the pulses
-since the latest bad pulse of each reason, up to 511. When the first record of
-interval ``m + 1`` arrives, it closes interval ``m`` of that probe: a reason is
-set when its count, taken at pulse ``32 m + 31``, is at most ``127 + S``. It
-keeps the verdicts of the last four closed intervals of each probe, with
-``S``, the low 8 bits of ``m`` and the settings generation of pulse
-``32 m + 31``. An overrun report that arrives after an interval has closed
-still sets the overrun reason of each kept verdict whose window contains the
-reported pulse. A report of a pulse that the tracker has not seen yet counts
-as a report of the latest pulse seen.
+since the latest bad pulse of each reason, up to 511. The record of pulse
+``32 m + 31`` closes interval ``m`` of that probe: a reason is set when its
+count, taken at that pulse, is at most ``127 + S``, with ``S`` as the notch
+gives it with that record. If pulse ``32 m + 31`` never reaches the tracker,
+the first record of a later interval closes the interval just before its own
+instead, and every pulse after the last one seen counts as flagged. It keeps
+the verdicts of the last four closed intervals of each probe, with ``S``, the
+low 8 bits of ``m`` and the settings generation of pulse ``32 m + 31``. An
+overrun report that arrives after an interval has closed still sets the
+overrun reason of each kept verdict whose window contains the reported pulse.
+A report of a pulse that the tracker has not seen yet counts as a report of
+the latest pulse seen, for the counts and for the kept verdicts.
 
 The tracker handles one event at a time in four cycles. A waiting overrun
 report goes before a waiting status record, so reports must be at least eight
@@ -125,7 +128,12 @@ least 64 cycles apart by construction.
 
 The store reads the verdict of a probe when the first bin of the probe's first
 slot in a pass reaches it. If no verdict for interval ``m`` is kept, the
-spectrum is invalid with the reason "no history".
+spectrum is invalid with the reason "no history". The verdicts of interval
+``m`` are closed before tile ``2 m + 1`` is handed over to the SDRAM side,
+because the hand-over follows the record of slot 511 of pulse ``32 m + 31``
+or a record of a later pulse. The pass of ``m`` can only start once that tile
+is in the SDRAM, so it finds every verdict of ``m`` at any pulse interval and
+however fast the tile is written.
 
 Because a settings change pulse is itself bad, no fixed number of spectra is
 invalid after a mode change. A change at pulse ``c = 32 j`` keeps every

@@ -72,6 +72,24 @@ void check_validity() {
         CHECK_EQ(t.verdict_flags(0, 5, &generation), kEstValid);
     }
 
+    std::printf("validity: the last pulse of an interval closes it\n");
+    {
+        // The verdict of m = 5 is there once pulse 191 is in, and keeps the S of
+        // that pulse when the next one brings another (S = 200 would flag it).
+        ValidityTracker t;
+        uint8_t generation;
+        feed(t, 4, 0, 32 * 6 - 1, kGood, 0);
+        CHECK_EQ(t.verdict_flags(4, 5, &generation), kEstValid);
+        t.status(4, 32 * 6, kGood, 200);
+        CHECK_EQ(t.verdict_flags(4, 5, &generation), kEstValid);
+
+        // without pulse 223 the first record of m = 7 closes m = 6 as flagged
+        feed(t, 4, 32 * 6 + 1, 32 * 7 - 2, kGood, 200);
+        CHECK_EQ(t.verdict_flags(4, 6, &generation), kEstNoHistory);
+        t.status(4, 32 * 7, kGood, 200);
+        CHECK_EQ(t.verdict_flags(4, 6, &generation), kEstFlagged);
+    }
+
     std::printf("validity: mode change at pulse 32 j\n");
     for (unsigned settle : {0u, 31u, 32u, 64u, 127u, 200u}) {
         ValidityTracker t;
@@ -153,7 +171,8 @@ void check_store() {
         store.write_register(0x01000 + 0x100 * p + kSpectraWallWidth, 0);
     }
     store.interval_start();
-    for (uint32_t n = 0; n < 32 * 8; ++n)
+    // intervals 0 to 6, so that the verdicts of 3 and 4 are among the four kept
+    for (uint32_t n = 0; n < 32 * 7; ++n)
         for (int p = 0; p < 8; ++p)
             store.validity().status(p, n, kGood, 0);
 

@@ -378,14 +378,16 @@ struct Plan {
     std::array<uint8_t, 8> generation{};
 };
 
-// send the statuses of every probe up to and including the first pulse of interval m + 1
+// Send the statuses of every probe up to and including the last pulse of
+// interval m, so that the pass of m runs before any record of m + 1 as it
+// can in the system.
 void run_statuses(Bench &bench, Plan &plan, uint32_t m, int bad_probe, int change_probe) {
     auto &random = bench.random();
-    for (; plan.next_pulse <= 32 * (m + 1); ++plan.next_pulse) {
+    for (; plan.next_pulse <= 32 * m + 31; ++plan.next_pulse) {
         uint32_t n = plan.next_pulse;
         for (int p = 0; p < 8; ++p) {
             uint16_t word = 0x0001;
-            bool change = p == change_probe && n == 32 * (m + 1);
+            bool change = p == change_probe && n == 32 * m;
             if (change)
                 plan.generation[p] = (plan.generation[p] + 1) & 15;
             if (p == bad_probe && random() % 16 == 0)
@@ -508,7 +510,7 @@ int main(int argc, char **argv) {
     const int kIntervals = 16;
     for (uint32_t m = 3; m < 3 + kIntervals; ++m) {
         int bad_probe = m % 5 == 0 ? int(m % 8) : -1;
-        int change_probe = m == 6 || m == 12 ? 2 : -1;
+        int change_probe = m == 7 || m == 13 ? 2 : -1;
         if (m == 8)
             for (int p = 0; p < 8; ++p)
                 bench.set_settle(p, std::array<unsigned, 8>{0, 31, 32, 64, 96, 127, 200, 255}[p]);
