@@ -12,7 +12,7 @@ SDRAM_BUILD := $(BUILD)/sdram
 RUMUR ?= rumur
 MURPHI_MODELS := ring sdram_pipeline
 
-.PHONY: lint-sdram cosim-sdram ooc-sdram ooc-sdram-seeds $(addprefix model-,$(MURPHI_MODELS))
+.PHONY: lint-sdram cosim-sdram cosim-sdram-fault ooc-sdram ooc-sdram-seeds $(addprefix model-,$(MURPHI_MODELS))
 
 # model checks, run outside CI
 model: $(addprefix model-,$(MURPHI_MODELS))
@@ -45,6 +45,34 @@ $(SDRAM_TB): $(SDRAM_RTL) $(RTL_COMMON) $(SDRAM_TB_SOURCES) tb/sdram_model.h mod
 cosim-sdram: $(SDRAM_TB)
 	@echo "== co-simulation: corner turn and SDRAM path"
 	$(SDRAM_TB)
+
+# The same co-simulation with the controller taking each write word one cycle
+# early. The tile write check must stop it at a WRITE.
+SDRAM_FAULT := $(SDRAM_BUILD)/prefetch_fault
+
+$(SDRAM_FAULT)/sdram_path_tb: $(SDRAM_RTL) $(RTL_COMMON) $(SDRAM_TB_SOURCES) tb/sdram_model.h model/corner_turn.h
+	@mkdir -p $(SDRAM_FAULT)/rtl
+	perl -pe 's/if \(fetch_pipe\[(\d)\]\)/"if (fetch_pipe[" . ($$1 - 1) . "])"/e; \
+	    s/(fetch_count <= fetch_count \+ \{\d+.d0, fetch_pipe)\[(\d)\]/$$1 . "[" . ($$2 - 1) . "]"/e' \
+	    rtl/sdram_controller.v > $(SDRAM_FAULT)/rtl/sdram_controller.v
+	@test "$$(diff rtl/sdram_controller.v $(SDRAM_FAULT)/rtl/sdram_controller.v | grep -c '^>')" = 2 || \
+	    { echo "cosim-sdram-fault: the early take was not planted"; exit 1; }
+	$(VERILATOR) --cc --exe --build -j 8 -O2 --public-flat-rw --top-module corner_turn \
+	  -GRING_SLOTS=20 -GINIT_CYCLES=200 \
+	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/tb" \
+	  --Mdir $(SDRAM_FAULT)/obj -o $(abspath $@) \
+	  $(filter-out rtl/sdram_controller.v,$(SDRAM_RTL)) $(SDRAM_FAULT)/rtl/sdram_controller.v $(RTL_COMMON) \
+	  $(addprefix $(CURDIR)/,$(SDRAM_TB_SOURCES)) > $(SDRAM_FAULT)/build.log
+
+cosim-sdram-fault: $(SDRAM_FAULT)/sdram_path_tb
+	@echo "== co-simulation with the write word taken one cycle early"
+	@if $< > $(SDRAM_FAULT)/run.log 2>&1; then \
+	    echo "cosim-sdram-fault: the co-simulation passed on the planted fault"; exit 1; fi
+	@grep -m 1 "tile write: WRITE" $(SDRAM_FAULT)/run.log || \
+	    { tail -5 $(SDRAM_FAULT)/run.log; echo "cosim-sdram-fault: the run failed, but not at the WRITE check"; exit 1; }
+	@echo "cosim-sdram-fault: the WRITE check stopped the planted fault"
+
+test: cosim-sdram-fault
 
 lint-sdram:
 	@echo "== lint corner_turn"

@@ -337,4 +337,53 @@ module corner_turn #(
 
     assign capture_empty = download_empty || rst_cross_usb;
 
+`ifndef SYNTHESIS
+    // Check that every WRITE carries the tile buffer word of its own SDRAM
+    // address. Copies of both buffers are kept from the writer's side, and
+    // the row of each bank is taken from the ACTIVE commands on the outputs.
+    reg [31:0] tile_copy [0:16383];
+    reg [15:0] status_copy [0:255];
+
+    always @(posedge clk_sample) begin
+        if (tile_write)
+            tile_copy[tile_write_address] <= tile_write_data;
+        if (status_write)
+            status_copy[status_write_address] <= status_write_data;
+    end
+
+    localparam [12:0] CHECK_STATUS_ROW = 13'd8064;
+    reg  [12:0] check_row [0:3];
+    reg         check_hold;
+    reg         check_hold_last;
+    reg  [31:0] check_expected;
+    wire [2:0]  check_command = {sdram_ras_n, sdram_cas_n, sdram_we_n};
+    wire [12:0] check_bank_row = check_row[sdram_ba];
+    wire [12:0] check_index = {check_bank_row[3:0], sdram_a[8:0]};
+    wire [6:0]  check_status_index = sdram_a[6:0];
+
+    always @* begin
+        if (check_bank_row >= CHECK_STATUS_ROW)
+            check_expected = {check_status_index[0] ? {4'd0, ring.job_seq[27:16]} : ring.job_seq[15:0],
+                              ring.job_kept[check_status_index[6:3]] ?
+                                  status_copy[{ring.job_buffer, check_status_index}] : 16'h0010};
+        else
+            check_expected = ring.job_kept[check_index[3:0]] ? tile_copy[{ring.job_buffer, check_index}] : 32'd0;
+    end
+
+    // A crossing reset leaves the burst in progress to finish with words of
+    // a buffer that the writer may already refill, so those WRITEs are skipped.
+    always @(posedge clk_sdram) begin
+        if (!sdram_cs_n && check_command == 3'b011)
+            check_row[sdram_ba] <= sdram_a;
+        check_hold <= rst_sdram || rst_cross_sdram || (check_hold && !controller_idle);
+        check_hold_last <= check_hold;
+        if (!sdram_cs_n && check_command == 3'b100 && !check_hold && !check_hold_last &&
+            sdram_dq_out != check_expected) begin
+            $display("%t tile write: WRITE to bank %0d, row %0d, column %0d carries 0x%08h, its buffer word is 0x%08h",
+                     $time, sdram_ba, check_bank_row, sdram_a[8:0], sdram_dq_out, check_expected);
+            $stop;
+        end
+    end
+`endif
+
 endmodule
