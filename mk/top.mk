@@ -157,7 +157,7 @@ $(TOP_TB_UPDATE): $(TOP_TB_UPDATE_DIR)/sources.stamp $(BUILD)/libflowmodel.a
 	    (tail -40 $(TOP_TB_UPDATE_DIR)/build.log; exit 1)
 
 # Infrastructure checks and the data path tests, each in its own process
-TOP_TESTS := infrastructure compare frame_loss pri_change lane_step reset soft_reset transmit audio \
+TOP_TESTS := infrastructure compare frame_loss pri_change low_rate lane_step reset soft_reset transmit audio \
     capture field_update lane_training serial_control restart lane_check lane_window lane_mode2
 
 top-test: $(TOP_TB)

@@ -37,6 +37,7 @@ struct DataPathOptions {
     std::string scenario = "tests/cases/mixed_vessels.scn";
     bool full = false;
     unsigned settling = 20;
+    uint32_t pri = 0;  // pulse interval from pulse 32, 0 for the scenario's
 };
 
 // One slot of the spectra bank with the estimator header around it
@@ -365,8 +366,9 @@ public:
     void configure() {
         const auto &scenario = stimulus_.scenario();
         std::printf("%s: configure %s through the USB pins\n", name_, scenario.name.c_str());
-        write(flowmon::kPriAddress, {uint32_t(scenario.pri_cycles)});
-        stimulus_.plan_interval(32, uint32_t(scenario.pri_cycles));
+        const uint32_t pri = setup_.pri ? setup_.pri : uint32_t(scenario.pri_cycles);
+        write(flowmon::kPriAddress, {pri});
+        stimulus_.plan_interval(32, pri);
         uint32_t mask = 0;
         for (int probe = 0; probe < 8; ++probe) {
             const auto &setup = scenario.probe[size_t(probe)];
@@ -1156,6 +1158,48 @@ void test_compare(const Options &options, const DataPathOptions &setup) {
     }
     check(invalid_before, "compare: the spectra before the first valid one are invalid for the mode change");
     check(valid_after && restart, "compare: the first valid spectrum after the mode change restarts the average");
+}
+
+// Normal operation at a pulse interval of 9,600 cycles. The pass of each
+// interval then reaches the spectra store 30 us before the first pulse of the
+// next interval, and 50 us before it with the deeper write prefetch.
+void test_low_rate(const Options &options, DataPathOptions setup) {
+    setup.pri = 9600;
+    DataPathRun run(options, setup, "low_rate");
+    check(run.bring_up(), "low_rate: the PLLs lock and every domain leaves reset");
+    run.configure();
+    const uint32_t first_valid = 1 + 4 + setup.settling / 32;
+    std::printf("low_rate: PRI %u from pulse 32, first valid spectrum %u\n", setup.pri, first_valid);
+    for (uint32_t interval = 3; interval <= first_valid; ++interval) {
+        run.run_to(run.pass_pulse(interval));
+        run.read_results(interval);
+    }
+    run.run_to(run.pulse() + 1);
+    run.progress();
+    uint32_t active = run.read_word(flowmon::kPriAddress + 1);
+    check(active == setup.pri, "low_rate: PRI_ACTIVE reads the set interval");
+    run.compare_all();
+
+    // report the slots of each pass that found no verdict
+    auto flags = flags_by_interval(run);
+    bool verdicts = true, invalid_before = true, valid_after = true;
+    for (uint32_t interval = 3; interval <= first_valid; ++interval) {
+        unsigned missing = 0;
+        for (int slot = 0; slot < 512; ++slot) {
+            const uint8_t f = flags[interval].estimator[size_t(slot)];
+            missing += (f & flowmon::kEstNoHistory) != 0;
+            if (interval < first_valid)
+                invalid_before = invalid_before && !(f & 1) && (f & 4);
+            else
+                valid_after = valid_after && (f & 0x21) == 0x21;
+        }
+        if (missing)
+            std::printf("  interval %u: %u slots without a verdict\n", interval, missing);
+        verdicts = verdicts && flags[interval].read && missing == 0;
+    }
+    check(verdicts, "low_rate: every probe's verdict is closed before its first window reaches the store");
+    check(invalid_before, "low_rate: the spectra before the first valid one are invalid for the mode change");
+    check(valid_after, "low_rate: the first valid spectrum after the mode change restarts the average");
 }
 
 // R3: one frame loss on the left ADC, flagged downstream for every interval it touches
@@ -2128,6 +2172,8 @@ int run_datapath(int argc, char **argv) {
         test_frame_loss(options, setup);
     else if (test == "pri_change")
         test_pri_change(options, setup);
+    else if (test == "low_rate")
+        test_low_rate(options, setup);
     else if (test == "lane_step")
         test_lane_step(options, setup);
     else if (test == "reset")
