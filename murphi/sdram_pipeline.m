@@ -16,8 +16,8 @@ const
   T_WR: 2;
   T_TURN: 5;
   READ_LATENCY: 5;
-  FETCH_LATENCY: 2;
-  FETCH_DEPTH: 4;
+  FETCH_LATENCY: 3;
+  FETCH_DEPTH: 8;
   WAIT_BOUND: 24;
 
   -- design rules, each switched off once to show the failure it prevents

@@ -157,9 +157,9 @@ module capture_ring #(
     reg  [12:0] fetch_index_after;
     reg  [13:0] burst_fetch_base;
     reg         fetch_status;
-    reg  [1:0]  fetch_status_pipe;
-    reg  [1:0]  fetch_half_pipe;
-    reg  [1:0]  fetch_kept_pipe;
+    reg  [2:0]  fetch_status_pipe;
+    reg  [2:0]  fetch_half_pipe;
+    reg  [2:0]  fetch_kept_pipe;
 
     wire        job_request = job_active && !job_wait;
     // The end of a tile write is registered, so that the controller's idle
@@ -171,8 +171,9 @@ module capture_ring #(
         job_done <= !rst && !cross_rst && job_ending;
     wire [4:0]  job_part_next = job_part + 5'd1;
 
-    // The tile buffers have one more output register, next to the RAMs, so
-    // their address runs one fetch ahead. Fetches within a burst are in order.
+    // The tile buffers take their address through two registers, one near
+    // the ring and one beside each RAM, so it runs one fetch ahead. Fetches
+    // within a burst are in order.
     // The first address of a burst comes straight from the offer, in the
     // cycle in which the controller reports it taken.
     assign tile_read_address = {job_buffer, burst_taken ? burst_fetch_base[12:0] :
@@ -180,10 +181,10 @@ module capture_ring #(
     assign status_read_address = {job_buffer, fetch_index[6:0]};
 
     // mask dropped pulses and build status words on the way out of the RAMs
-    wire [15:0] seq_half = fetch_half_pipe[1] ? {4'd0, job_seq[27:16]} : job_seq[15:0];
-    wire [15:0] status_low = fetch_kept_pipe[1] ? status_read_data : 16'h0010;
-    assign fetch_data = fetch_status_pipe[1] ? {seq_half, status_low} :
-                        (fetch_kept_pipe[1] ? tile_read_data : 32'd0);
+    wire [15:0] seq_half = fetch_half_pipe[2] ? {4'd0, job_seq[27:16]} : job_seq[15:0];
+    wire [15:0] status_low = fetch_kept_pipe[2] ? status_read_data : 16'h0010;
+    assign fetch_data = fetch_status_pipe[2] ? {seq_half, status_low} :
+                        (fetch_kept_pipe[2] ? tile_read_data : 32'd0);
 
     // ------------------------------------------------------------------
     // window job
@@ -631,9 +632,9 @@ module capture_ring #(
             fetch_index <= fetch_index_after;
             fetch_index_after <= fetch_index_after + 13'd1;
         end
-        fetch_status_pipe <= {fetch_status_pipe[0], fetch_status};
-        fetch_half_pipe <= {fetch_half_pipe[0], fetch_index[0]};
-        fetch_kept_pipe <= {fetch_kept_pipe[0],
+        fetch_status_pipe <= {fetch_status_pipe[1:0], fetch_status};
+        fetch_half_pipe <= {fetch_half_pipe[1:0], fetch_index[0]};
+        fetch_kept_pipe <= {fetch_kept_pipe[1:0],
                             job_kept[fetch_status ? fetch_index[6:3] : fetch_index[3:0]]};
     end
 

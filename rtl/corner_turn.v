@@ -127,17 +127,24 @@ module corner_turn #(
     wire [7:0]  status_read_address;
     wire [15:0] status_read_data;
 
-    // The 32 tile RAMs sit in a long row, and the placer spreads them. Each
-    // RAM takes its own copy of the read address a cycle late and drops one
-    // output register in exchange, so the read latency is unchanged and the
-    // copy can sit beside its RAM.
+    // The 32 tile RAMs sit in a long row, and the placer spreads them. The
+    // read address passes one register near the ring and then a copy beside
+    // each RAM, so the long nets to the copies start at a register rather than
+    // at the ring's address multiplexer. The controller takes the word three
+    // cycles after its fetch.
+    wire [13:0] tile_read_address_near;
+
+    fanout_register #(.WIDTH(14)) tile_address_stage (
+        .clk(clk_sdram), .d(tile_read_address), .q(tile_read_address_near)
+    );
+
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : tile_buffers
             wire [13:0] bit_address;
 
             fanout_register #(.WIDTH(14)) address_copy (
-                .clk(clk_sdram), .d(tile_read_address), .q(bit_address)
+                .clk(clk_sdram), .d(tile_read_address_near), .q(bit_address)
             );
 
             dual_clock_ram #(.WIDTH(1), .DEPTH_LOG2(14), .OUTPUT_STAGES(1)) tile_buffer (
@@ -148,7 +155,8 @@ module corner_turn #(
             );
         end
     endgenerate
-    dual_clock_ram #(.WIDTH(16), .DEPTH_LOG2(8)) status_buffers (
+    // The status words take one more output register to match the tile words.
+    dual_clock_ram #(.WIDTH(16), .DEPTH_LOG2(8), .OUTPUT_STAGES(2)) status_buffers (
         .write_clk(clk_sample), .write_en(status_write), .write_address(status_write_address),
         .write_data(status_write_data),
         .read_clk(clk_sdram), .read_address(status_read_address), .read_data(status_read_data)

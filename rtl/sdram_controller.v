@@ -49,7 +49,9 @@ module sdram_controller #(
     localparam T_MRD = 2;
     localparam CAS_LATENCY = 3;
     localparam T_TURN = CAS_LATENCY + 2;
-    localparam FETCH_DEPTH = 4;
+    // The write data arrives three cycles after its fetch, so eight entries
+    // keep a burst streaming with three fetches in flight.
+    localparam FETCH_DEPTH = 8;
     localparam [12:0] MODE_WORD = 13'h030;
 
     localparam [2:0] CMD_NOP = 3'b111;
@@ -174,10 +176,10 @@ module sdram_controller #(
 
     // write data prefetch
     reg [31:0] fetch_queue [0:FETCH_DEPTH-1];
-    reg [1:0]  fetch_head;
-    reg [1:0]  fetch_tail;
-    reg [2:0]  fetch_count;
-    reg [1:0]  fetch_pipe;
+    reg [2:0]  fetch_head;
+    reg [2:0]  fetch_tail;
+    reg [3:0]  fetch_count;
+    reg [2:0]  fetch_pipe;
 
     // read return, one stage per cycle from the command port to the data port
     localparam STAGES = READ_LATENCY + 1;
@@ -189,7 +191,7 @@ module sdram_controller #(
     assign idle = op == OP_NONE;
 
     // choose one command
-    wire       data_ok = !op_write || (turn_zero && fetch_count != 3'd0);
+    wire       data_ok = !op_write || (turn_zero && fetch_count != 4'd0);
     wire       issue_column = op == OP_BURST && op_hit && op_column_zero && data_ok;
     wire       issue_precharge = op == OP_BURST && op_open && !op_hit && op_precharge_zero;
     wire       issue_activate = op == OP_BURST && !op_open && op_act_zero && rrd_zero && rfc_zero;
@@ -207,7 +209,8 @@ module sdram_controller #(
     wire       issue_precharge_all = op == OP_REFRESH && bank_open != 4'd0 && precharge_clear == 4'hF;
     wire       issue_refresh = op == OP_REFRESH && bank_open == 4'd0 && act_clear == 4'hF &&
                                rfc_zero;
-    wire [2:0] fetch_flight = {2'd0, fetch} + {2'd0, fetch_pipe[0]} + {2'd0, fetch_pipe[1]};
+    wire [3:0] fetch_flight = {3'd0, fetch} + {3'd0, fetch_pipe[0]} + {3'd0, fetch_pipe[1]} +
+                              {3'd0, fetch_pipe[2]};
     wire       fetch_room = fetch_count + fetch_flight < FETCH_DEPTH;
     wire       fetch_now = op == OP_BURST && op_write && op_fetch_left != 10'd0 && fetch_room;
     wire       pop = issue_column && op_write;
@@ -350,10 +353,10 @@ module sdram_controller #(
             for (b = 0; b < 4; b = b + 1)
                 bank_row[b] <= 13'd0;
             fetch <= 1'b0;
-            fetch_head <= 2'd0;
-            fetch_tail <= 2'd0;
-            fetch_count <= 3'd0;
-            fetch_pipe <= 2'd0;
+            fetch_head <= 3'd0;
+            fetch_tail <= 3'd0;
+            fetch_count <= 4'd0;
+            fetch_pipe <= 3'd0;
             return_valid <= {STAGES{1'b0}};
             read_valid <= 1'b0;
             read_data <= 32'd0;
@@ -470,14 +473,14 @@ module sdram_controller #(
             fetch <= fetch_now;
             if (fetch_now)
                 op_fetch_left <= op_fetch_left - 10'd1;
-            fetch_pipe <= {fetch_pipe[0], fetch};
-            if (fetch_pipe[1]) begin
+            fetch_pipe <= {fetch_pipe[1:0], fetch};
+            if (fetch_pipe[2]) begin
                 fetch_queue[fetch_tail] <= fetch_data;
-                fetch_tail <= fetch_tail + 2'd1;
+                fetch_tail <= fetch_tail + 3'd1;
             end
             if (pop)
-                fetch_head <= fetch_head + 2'd1;
-            fetch_count <= fetch_count + {2'd0, fetch_pipe[1]} - {2'd0, pop};
+                fetch_head <= fetch_head + 3'd1;
+            fetch_count <= fetch_count + {3'd0, fetch_pipe[2]} - {3'd0, pop};
 
             // return read data in issue order
             return_valid <= {return_valid[STAGES-1:1], issue_column && !op_write};

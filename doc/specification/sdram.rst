@@ -173,7 +173,7 @@ tRRD                   2       ACTIVE after any ACTIVE
 tRFC                   7       ACTIVE or REFRESH after REFRESH
 tWR                    2       PRECHARGE after the last WRITE to the bank
 read to write          5       WRITE after any READ, so that DQ turns round
-write data             \-      WRITE until its word is in the four-word prefetch
+write data             \-      WRITE until its word is in the eight-word prefetch
 =====================  ======  =====================================================
 
 Refresh is owed every 780 cycles (7.80 µs) and is served between bursts with a
@@ -188,20 +188,40 @@ top level registers them again in the I/O cells. Read data must reach
 after the READ is on the controller outputs. The default of 5 is one cycle in
 the output register, CAS latency 3, and one cycle in the input register.
 
-The write data of a burst is read from the tile buffer through three
+The write data of a burst is read from the tile buffer through four
 registers. The ring addresses the buffer one fetch ahead, so the address of
 the next word is on its output in the cycle of each ``fetch`` (and the first
 address of a burst in the cycle in which the controller reports it taken).
-Each of the tile buffer's 32 block RAMs (16,384 words of one bit each)
-registers its own copy of that address at the end of the cycle, so that the
-placer can put the copy beside its RAM wherever the RAM goes. The block RAM
-registers the copy one cycle later, and a fabric register beside the RAM takes
-the RAM output one cycle after that. The controller writes the word into its
-prefetch queue in the second cycle after the ``fetch`` that requested it
-(``fetch_pipe[1]``). Before the copies, the address went to every RAM directly
-and the RAM output passed two fabric registers, one beside the RAMs and one
-near the ring, so the number of stages, the look-ahead and the controller's
-prefetch timing are unchanged.
+A register near the ring takes that address at the end of the cycle. Each of
+the tile buffer's 32 block RAMs (16,384 words of one bit each) takes its own
+copy of the registered address one cycle later, so that the placer can put
+the copy beside its RAM wherever the RAM goes. The block RAM registers the
+copy one more cycle later, and a fabric register beside the RAM takes the RAM
+output one cycle after that. The status words of a tile pass their RAM and
+two output registers, from the fetch index of the ``fetch`` cycle itself.
+
+======  ===================================================================
+Cycle   Tile word and status word fetched in cycle ``F``
+======  ===================================================================
+F - 1   tile address on the ring output, at the latest
+F       tile address in the register near the ring, status address on the
+        ring output
+F + 1   tile address in the copy beside each RAM, status word out of its
+        block RAM
+F + 2   tile word out of each block RAM, status word in its first output
+        register
+F + 3   tile word in the fabric register beside each RAM, status word in its
+        second output register
+======  ===================================================================
+
+The controller writes the word into its eight-entry prefetch queue at the end
+of cycle ``F + 3``, when ``fetch_pipe[2]`` is set, so up to four fetches are in
+flight and a burst takes one word per cycle. The long nets from the ring to
+the 32 copies start at the register near the ring, not at the ring's address
+multiplexer. With the earlier queue of four entries and a take two cycles
+after the fetch, the controller fetched four words in every five cycles, and
+a tile write took about 10,570 cycles instead of the 8,422 of the budget
+below.
 
 Bandwidth
 ~~~~~~~~~
