@@ -470,7 +470,8 @@ in mid-access and an access in the first cycle after it, and through a shadow
 write followed by ``APPLY``, with no finding, because every hop and probe
 shares that reset and only one access is outstanding on the bus. Rows C2 to C7
 fail as the text stands, and their last column names what the covering test
-must do.
+must do. Row C9 was found when a faster tile write emptied an interval of the
+top-level ``pri_change`` test.
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +592,14 @@ must do.
        has its own address copy. ``make cosim-sdram`` (10 checks) and every
        test of ``make top-test`` (245 checks at 2ec64a1), whose spectra are
        made from the tile words read back from the SDRAM, passed with the
-       copies. The assertion on the prefetch word is not written
+       copies. A simulation assertion in the corner turn compares every
+       WRITE with the tile buffer word of its own SDRAM address, taken from
+       copies of the buffers and the row of the bank's last ACTIVE. It held
+       over 949,667 WRITEs of ``make cosim-sdram`` with the two-cycle take,
+       and it stops ``make cosim-sdram-fault``, which plants the take one
+       cycle early, at the second WRITE of the first tile. With the
+       three-cycle take of C9 it held through ``make cosim-sdram`` and
+       ``make top-test`` (see the run record of the tile write speed)
    * - C7
      - The cutoff for a mode shadow write (no later than the last cycle of
        pulse ``32 m - 1``) is stated at the unit's strobe, which on a chain
@@ -629,3 +637,38 @@ must do.
        to the model, and both fail with the writer as it was. SDRAM path
        co-simulation, including ``clk_sdram`` held in reset for three
        tiles, and the ring model with the rule. Pass
+   * - C9
+     - The validity tracker closes interval ``m`` of a probe at the first
+       record of interval ``m + 1``, but the pass of ``m`` starts once tile
+       ``2 m + 1`` is in the SDRAM. The store then reads probe ``k``'s
+       verdict before it is closed whenever the tile write and the first
+       ``64 k`` windows take less than a pulse interval, and every spectrum
+       of the probe is invalid with "no history". With the write prefetch
+       taken three cycles after the fetch in eight entries, a tile write
+       takes 84.9 µs instead of 105.6 µs, and in the top-level
+       ``pri_change`` test probe 0 read its verdict 0.8 µs too early from the
+       change to 6,400 cycles on. With the two-cycle take the traced times
+       give the same for probe 0 at pulse intervals above about 7,680
+       cycles (8.3 kHz) and for probe ``k`` above ``7,680 + 8,192 k``, so for
+       all eight probes at 65,535.
+     - serious
+     - The record of pulse ``32 m + 31`` closes interval ``m``, so every
+       verdict of ``m`` is closed before tile ``2 m + 1`` is handed over. A
+       record of a later interval closes the interval before its own only
+       when that pulse never came. The counts are taken at the same pulse as
+       before, with ``S`` as the notch gives it with that record. Cases
+       worked through the change: a reset whose first record is pulse ``32 m
+       + 31`` (closed flagged by that record), a missing last pulse (closed
+       flagged by the next record, which is also the record that hands the
+       tile over), an overrun report after the close (marks the kept
+       verdict as before), a report of a pulse not seen yet (counts for the
+       latest pulse seen, also in the kept verdicts), and ``S`` changed at
+       the boundary (the verdict keeps the ``S`` of its own interval, where
+       the old tracker took the new one).
+     - Top-level ``low_rate`` (pulse interval 9,600 cycles): six checks
+       fail with the tracker as it was and all 19 pass with the fix. The
+       spectra co-simulation, which now runs every pass before the next
+       interval's records: 8,891 mismatches with the old tracker, none with
+       the new. Model tests of the close and of ``S`` at a boundary, three
+       of which fail on the old model. ``pri_change`` with the three-cycle
+       take: five checks fail with the old tracker and pass with the fix

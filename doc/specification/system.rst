@@ -50,7 +50,12 @@ pass, first bin of probe ``p`` at the bank  pass start ``+ 8192 p + 291``
 
 The pass delay ``d`` (``SystemConfig::pass_delay``, default 2) and an extra
 cycle offset stand for the corner turn's SDRAM timing, which its model does
-not give. The
+not give. The verdicts do not depend on them, because the validity tracker
+closes every interval with the record of its own last pulse, before the
+corner turn can hand the interval's last tile over. The wall bins do. The
+RTL's pass starts one tile write after that hand-over, early in pulse
+``32 m + 33`` at 12.5 kHz, so a tracker report that moves a wall bin between
+the RTL's first bin of a probe and the model's counts in one of them only. The
 windows of a pass follow each other back to back, so a pass takes 65,536
 cycles. A probe's context (verdict, settings, wall bins) is taken at its first
 bin, so a tracker report counts for a probe only when it comes before that

@@ -1160,9 +1160,10 @@ void test_compare(const Options &options, const DataPathOptions &setup) {
     check(valid_after && restart, "compare: the first valid spectrum after the mode change restarts the average");
 }
 
-// Normal operation at a pulse interval of 9,600 cycles. The pass of each
-// interval then reaches the spectra store 30 us before the first pulse of the
-// next interval, and 50 us before it with the deeper write prefetch.
+// Normal operation at a pulse interval of 9,600 cycles. The first window of
+// each pass then reaches the spectra store 30 us (two-cycle write take) or
+// 51 us (three-cycle take) before the first record of the next interval, so
+// a verdict that only that record closed would not be there yet.
 void test_low_rate(const Options &options, DataPathOptions setup) {
     setup.pri = 9600;
     DataPathRun run(options, setup, "low_rate");

@@ -32,13 +32,15 @@ make lint          # verilator --lint-only -Wall over the whole design
 make model-test    # unit tests of the C++ model, by each unit's writer
 make spec-test     # second set of model tests, written from the specification alone
 make cosim         # every RTL-against-model co-simulation
-make top-test      # the short top-level testbench, 17 tests through the pins: data path, DAC words,
-                   # audio and capture downloads compared with the model, resets with data, field
-                   # update, ADC lane training, serial control, restart and lane check
+make top-test      # the short top-level testbench, 18 tests through the pins: data path at 12.5 and
+                   # 6.67 kHz, DAC words, audio and capture downloads compared with the model, resets
+                   # with data, field update, ADC lane training, serial control, restart and lane check
 make top-test-full # the same tests with the reset settling count, more host reads, longer
                    # captures and a larger update image, and the image slot on an update build
 make full-length   # full-size runs at the stated rates and a two-second capture, outside CI (hours)
 make faults        # plant each fault of tests/mutation/faults.tsv and expect its check to fail
+make cosim-sdram-fault # the SDRAM co-simulation with each write word taken one cycle early,
+                   # which the WRITE check must stop
 make io-budget     # recompute every interface timing margin, fails on a negative one
 make io-budget-faults # the same on five planted faults, each of which must fail
 make hold-check-fault # route a planted hold violation and expect the pnr summary to fail on it
@@ -81,7 +83,7 @@ CI runs `.ci/run`, which installs any missing base package, checks that the FPGA
 
 ## Status
 
-Every figure below names the commit of the tree it was measured on. The records behind them are in `runs/`: `synth_whole.md`, `pnr_grade8.md` and `pnr_grade7.md` for the whole design, `crossings.md` for the clock crossings, `release_checks.md` for coverage, the netlist smoke test and the four-state run, `top_testbench.md` for the top-level testbench, `full_length.md` for the runs at the stated rates, `new_functions.md` for the serial control, lane check and restart, `flow_accuracy.md` for flow accuracy, `io_budget.md` and `hold_check_fault.md` for the interface budgets and the hold check, `model_check.md` and `model_check_host.md` for the Murphi runs, and one `ooc_*.md` per unit for its out-of-context timing.
+Every figure below names the commit of the tree it was measured on. The records behind them are in `runs/`: `synth_whole.md`, `pnr_grade8.md` and `pnr_grade7.md` for the whole design, `crossings.md` for the clock crossings, `release_checks.md` for coverage, the netlist smoke test and the four-state run, `top_testbench.md` for the top-level testbench, `full_length.md` for the runs at the stated rates, `new_functions.md` for the serial control, lane check and restart, `flow_accuracy.md` for flow accuracy, `io_budget.md` and `hold_check_fault.md` for the interface budgets and the hold check, `tile_write_speed.md` for the validity close and the write prefetch, `model_check.md` and `model_check_host.md` for the Murphi runs, and one `ooc_*.md` per unit for its out-of-context timing.
 
 ### Release 1.0
 
@@ -109,8 +111,9 @@ Release 1.0 is the RTL of commit fba38df. It has the logic of 252d4a0, whose net
 | model unit tests and specification tests | every test passes, no listed miss | 252d4a0 |
 | unit co-simulations against the model | every one matches word for word (ADC with delaying lanes, lane check, front ends, sequencers, notch, FFT, spectra store, profile fit, SDRAM path, host bridge with the restart, event detector, audio) | 252d4a0 |
 | top-level testbench, short run | 17 tests, 425 checks pass, none listed as a known failure: infrastructure 54, compare 19, frame loss (R3) 21, PRI change (R6) 20, lane step (R1) 18, reset of each domain (R2) 18, software resets with data (R2) 26, transmit 16, audio (R4) 11, capture (R5) 21, field update 21, lane training 8, serial control 28, restart 32, lane check 82, lane check window 19, lane check mode 2 11 | e13614e |
+| validity close and write prefetch | `low_rate` at 9,600 cycles fails six checks without the close at pulse `32 m + 31` and passes with it; 18 top-level tests, 444 checks, 17 in `make top-test` and `pri_change` alone after the 30-minute limit under load; the WRITE check held through them and `make cosim-sdram` (951,898 writes) and stopped the planted early take | c9dba85 |
 | register and mode chains of the probes | simulation assertions (one answer per chain access within `2 (j + 1) + 3` cycles, table entries equal to the front ends once settled, no read within eight cycles of a change) held through every top-level test, and stopped the run on a planted mode hop fault | e13614e |
-| Murphi model checks | ring ownership 39,918,288 states with the second hand-over after a `clk_sdram` reset, SDRAM command pipeline 930,092 states, register crossing 97,391 states, no error | c43db55, 596dcce, e8c9339 |
+| Murphi model checks | ring ownership 39,918,288 states with the second hand-over after a `clk_sdram` reset, SDRAM command pipeline 930,092 states (931,948 with the three-cycle write take of c9dba85), register crossing 97,391 states, no error | c43db55, 596dcce, e8c9339 |
 | out-of-context timing, grade 7 | every unit meets its target, among them the corner turn's `clk_sdram` at 134.35 MHz against 133 with the tile buffer copies, the serial control at 129.55 MHz and the ADC receiver's `clk_adc` at 158.96 MHz | d60602e, see `runs/ooc_*.md` |
 | place and route, grade 8 | every clock met on the committed seed and one further seed of the release netlist (release section) | fba38df |
 | interface timing budgets | 22 margins over every external interface, none negative, on assumed device and board figures, 5 of 5 planted faults caught | a99840e |
@@ -153,7 +156,7 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 1. Grade 7 is not closed. The release netlist (fba38df) misses on both seeds it was routed on: seed 2 `clk_sample` at 62.05 MHz, on a path from the ADC register slice into the lane check's counters, and seed 1 `adc_left.clk_adc` at 111.63 MHz against 112.01. The netlist of 252d4a0, with the same logic, met every clock with no hold violation on seed 2 (0.61 MHz to spare on `clk_sdram`) and missed on seeds 1 (`clk_sample` 58.53, `clk_usb` 94.32 MHz) and 4 (`clk_sdram` 87.09 MHz), and seed 3 did not route. Three rounds of structural changes were placed and routed at both grades (`runs/pnr_grade7.md`, runs 17, 19 and 20): the probe chains took the front ends out of the routing congestion, and per-RAM copies took the tile buffer address out of the critical paths, but each round met every clock at grade 7 on one seed only. What limits the other seeds is a register, a decision of up to five LUTs and one or two nets of 5 to 7 ns in the capture ring, the event detector, the command parser or the ADC registers, a different one on every seed, and the 2,306 LUT4 of the serial control, lane check and restart took the routed figures down further (74.4 % of the LUT sites used). A fourth step would register those decisions one cycle earlier or cut the lane check's 1,000 LUT4 of counters and read multiplexers; neither was tried.
 2. Grade 8 meets every clock on the committed seed 2 and on seed 3 of the release netlist. With the same logic, 252d4a0 missed `clk_sdram` on seeds 1 (94.93 MHz) and 4 (98.78 MHz), on the tile address net into a far RAM copy and on the ring's header selection, and the release netlist was not routed on those seeds. The placement estimate differs from the routed figure by up to 10 MHz, so only routed figures are quoted.
 3. The later change of the closure plan is the per-probe switch between two transmit and demodulation frequencies, which is then closed again at grade 7 (it does not change any rate). It has not been built, although its registers and status bit exist.
-4. A deeper write prefetch for the tile buffer (three cycles in eight entries, commit 639ee89) passed the SDRAM co-simulation and the Murphi pipeline model, but emptied interval 5 of the top-level `pri_change` test, the last interval before the PRI change, and closed every pass about 20 µs earlier. It was reverted, and its cause was not traced. It shows that some part of the spectrum path depends on the speed of the tile writes in a way that no test otherwise reaches.
+4. The validity tracker used to close an interval at the first record of the next one, while the pass of the interval starts as soon as its last tile is in the SDRAM. At pulse intervals above about 7,680 cycles (8.3 kHz) the store therefore read probe 0's verdict before it was closed and gave every spectrum of probe 0 "no history", and more probes at longer intervals. The deeper write prefetch of 639ee89, which shortened a tile write from 105.6 to 84.9 µs, brought the limit down to the 6,400 cycles of the `pri_change` test. An interval is now closed by the record of its own last pulse (commit 8705589), the new `low_rate` test at 9,600 cycles fails six checks without that change, and the prefetch is applied again (c9dba85). Its effect on the routed `clk_sdram` was not measured (`runs/tile_write_speed.md`). The store still takes a probe's wall bins at the probe's first bin, so which tracker report a pass uses depends on when the pass starts, in the RTL and not in the model. No test reaches a wall bin that moves in those pulses.
 5. Seven of 40 probes miss 5 % flow accuracy on the model (commit efb91e8, `runs/flow_accuracy.md`). mixed_vessels probe 4 (+8.3 %) and distending_walls probe 6 (+8.9 %) are 10 mm vessels at 60°, whose diastolic blood lies within two bins of the wall frequency, so the wall exclusion that the echo ratio asks for also removes slow blood. mixed_vessels probe 3 (−8.4 %) is a 4 mm vessel at 45°, where the 0.4 mm beam of the generator averages the profile and every mid-lumen gate reads low. The new held-out case held_out_mix, which was run once with the rules fixed, misses on four of eight probes, all reading low: probe 0 (3 mm at 40°) −5.7 %, probe 4 (6.5 mm at 48°, 62 dB of clutter) −7.2 %, probe 5 (3.5 mm at 62°) −7.2 % and probe 7 (5 mm at 68°) −9.0 %. Its traces were not read and the causes are not known. held_out passes on all eight probes. Five attempts on the development cases did not bring more probes within 5 %, so none was kept. The best figures on two-cycle runs were −1.6 % for mixed_vessels probe 3 with a correction of the fit for the sample volume, which also took flat_profile probe 0 to +8.8 %, and +5.8 % and +2.7 % for mixed_vessels probe 4 and distending_walls probe 6 with the CIC outputs rounded and the wall exclusion kept to the gates within 6 of the walls, which moved mixed_vessels probe 6 to −5.2 %. The CIC stages truncate, which leaves a 0 Hz line on every gate, so the exclusion is needed in the middle of the lumen as well as near the walls. The wall exclusion steps were chosen on the three development cases with one seed each.
 6. Several units exceed the requirements' LUT estimates: the clutter notch (4,989 LUT4 out of context against 4,000, because two tracker engines are needed to finish eight probes inside a pulse), the host side (8,232 LUT4 against 5,500), the spectra store (4,765 logic cells against 3,500), the front ends (2,057 logic cells each against 1,500) and the ADC receivers with the lane check (1,744 LUT4 more for the check). The estimates were not used as limits.
 7. The first `clk_sample` cycle after a reset of `clk_sample` cannot be reached through the pins, because the register crossing's `clk_sample` half stays in reset three more cycles. The earliest access is taken in the crossing's first cycle and reaches the units in cycle 9, and an access taken in the crossing's last reset cycle is refused with status 3, as the interface specification says. A `clk_audio` reset loses the request of the first frame, so the second frame after each audio reset is played as zeros and reported as missed (`ERRORS` bit 2), as the host specification now states.
@@ -161,6 +164,6 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 9. The serial control, lane check and restart are built and pass their unit benches (`runs/new_functions.md`) and 172 top-level checks (`runs/top_testbench.md`). Rows of their check tables that no bench makes: void checks from a slip flag or a frame error, the full slip checks of lanes 1, 2, 4, 5 and 7, a host command at every cycle before the window (the short form samples every 25th), the `SCRATCH` reads of review N9, and a reset in the first cycle after the pulse. The device's part of the restart and the fall back (review N8 and N10) has not been run on a board, and its figures are assumed. The flash image of the release was checked for its preamble, next boot address and jump table by the image script only. The data lanes cannot be trained in the field without the lane check's registers and the ADC test pattern, which the serial control now provides, but no host procedure uses them yet. The data path tests other than `soft_reset` and `lane_training` run every lane at skew 0 and tap 0.
 10. The interface timing budgets use assumed device and board figures, marked in their document, because no external part has been chosen. nextpnr does not time I/O paths. The FPGA figures come from the Trellis timing database, which has no fast corner, and the family data sheet's switching table was not read, so the hold margins under 2 ns (SDRAM write, USB input, DAC) wait for it. The smallest margin is the SDRAM read setup at 0.96 ns. The flash read path was negative (-3.0 ns) until commit 8542e5b moved the `flash_miso` sample one `clk_usb` cycle later. That change passed the host bridge co-simulation, `make test` and the grade 8 run on seed 1 (`runs/io_budget.md`), but not seeds 2 to 4 or grade 7.
 11. Parts of the release were run step by step, not as one `make release` from a clean checkout (release section); place and route, the crossing checks and the flash images ran on the shared machine's working copy. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations. `make top-test-full` on the release tree (e35632d) passed 16 of its 17 tests and the image slot test on the update build; `lane_window` failed "spectra bank words equal the model" with 8 slots read across a pass, the same bench pattern that the bench fix of 44208c2 removed from the compare and frame loss tests, and it is not listed in `tb/top/known_failures.txt` because the list applies to the short run too, where the check passes. The cause in the lane window bench was not traced.
-12. Review findings left open: no test strobes a shadow write in the last cycles before a boundary (C7), no register test reads back every register of every probe (C2), and the assertion on the prefetch word of C6 is not written.
+12. Review findings left open: no test strobes a shadow write in the last cycles before a boundary (C7), and no register test reads back every register of every probe (C2).
 13. The full-length runs were made on the tree before the capture ring fix of commit 2e149ba (`runs/full_length.md`). Their listed failure, four intervals without spectra after a capture release, has the cause that 2e149ba removes, so their two lines were taken out of `tb/top/known_failures.txt` (the line of the `capture` run also clashed with the prefix of the top-level `capture` test and failed it in CI); neither run was repeated on the release to show that the gap is gone. The two-second capture of the `capture` run froze at 2.025 s simulated, and its download, the word checks and the release had not finished when the record was written (about 130 µs of simulated time per second of wall time).
 14. Weaknesses found by the unit tests and left open: a bit slip on one ADC data lane alone is found only by the lane check, and only where the gate settings leave a window of 1,024 unused cycles in every pulse. Drift faster than about 17 ps/µs can read as a slip, and a tap moved across its eye edge during use slips that lane without a flag. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only, which gives the same bins in every case so far because the two wall bins never part. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated there. The FFT model keeps one global peak value that parallel models would share. A planted hold violation shows that the hold check fails when nextpnr reports one (`runs/hold_check_fault.md`), but nextpnr 0.11.1 gives the skew between two clocks related through logic the wrong sign, so a hold problem on such a pair would be missed; the design has no such pair. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare. The check "no pulse is shifted without a flag across the ADC domain resets" of `soft_reset` passed on a run with damaged records, which only the model comparisons caught.

@@ -629,3 +629,9 @@ The probe word check and the model comparisons were seen to fail on the old targ
 **Results.** `make top-test` on afa2e02 passed all 17 tests with no listed failure, 425 checks in 716 s wall on 4 cores of a shared machine (15-minute load average 23 at the end). The full run, coverage, the netlist smoke test and the four-state run were not rerun after these changes.
 
 **Weakness.** The check that no pulse is shifted without a flag passed on the damaged run, because the resets had changed the sample-phase count, and the 68 damaged records were counted as shifted after that change. Only the probe word check and the model comparisons caught the damage.
+
+## Low pulse rate
+
+`low_rate` (commit b4fde29) runs the compare sequence at a pulse interval of 9,600 cycles (6.67 kHz) from pulse 32, reads passes 3 to 5 through the pins and checks, besides the model comparisons, that no slot of a pass reads "no history". On the RTL before 8705589 it failed six checks: probe 0's 64 slots had no verdict in every pass, because the validity tracker closed an interval only at the first record of the next one. The cause, the fix and the deeper write prefetch that first showed it are in the tile write speed record. The test simulates 28.8 ms.
+
+`make top-test` on c9dba85 passed 17 of its 18 tests. `pri_change` was stopped by the 30-minute limit of `tb/top/run_tests.sh` at 31.4 of 33.6 ms, with the machine at a load average of about 70 and the tests making 13 to 17 µs per second, and it passed its 20 checks when run alone in 320 s. That gives 444 checks, none listed as a known failure.
