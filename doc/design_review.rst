@@ -598,8 +598,8 @@ top-level ``pri_change`` test.
        over 949,667 WRITEs of ``make cosim-sdram`` with the two-cycle take,
        and it stops ``make cosim-sdram-fault``, which plants the take one
        cycle early, at the second WRITE of the first tile. With the
-       three-cycle take of C9 it held through ``make cosim-sdram`` and
-       ``make top-test`` (see the run record of the tile write speed)
+       three-cycle take of C9 it held through ``make cosim-sdram`` and all
+       18 tests of ``make top-test`` at 7329c7b
    * - C7
      - The cutoff for a mode shadow write (no later than the last cycle of
        pulse ``32 m - 1``) is stated at the unit's strobe, which on a chain

@@ -43,6 +43,7 @@ The spectra co-simulation used to send the records of the first pulse of `m + 1`
 | `low_rate` | c9dba85 (validity fix and three-cycle take) | 19 passed |
 | `pri_change` | c9dba85 | 20 passed |
 | `make top-test` | c9dba85 | 17 of 18 tests passed, `pri_change` stopped by the 30-minute limit at 31.4 of 33.6 ms with the machine at a load average of about 70, and passed alone in 320 s |
+| `make top-test` | 7329c7b (comments and documents after c9dba85) | 18 tests, 444 checks passed in 1,339 s at a load average of 50 to 70 |
 
 ## Prefetch word check and the deeper prefetch
 

@@ -634,4 +634,4 @@ The probe word check and the model comparisons were seen to fail on the old targ
 
 `low_rate` (commit b4fde29) runs the compare sequence at a pulse interval of 9,600 cycles (6.67 kHz) from pulse 32, reads passes 3 to 5 through the pins and checks, besides the model comparisons, that no slot of a pass reads "no history". On the RTL before 8705589 it failed six checks: probe 0's 64 slots had no verdict in every pass, because the validity tracker closed an interval only at the first record of the next one. The cause, the fix and the deeper write prefetch that first showed it are in the tile write speed record. The test simulates 28.8 ms.
 
-`make top-test` on c9dba85 passed 17 of its 18 tests. `pri_change` was stopped by the 30-minute limit of `tb/top/run_tests.sh` at 31.4 of 33.6 ms, with the machine at a load average of about 70 and the tests making 13 to 17 µs per second, and it passed its 20 checks when run alone in 320 s. That gives 444 checks, none listed as a known failure.
+`make top-test` on c9dba85 passed 17 of its 18 tests. `pri_change` was stopped by the 30-minute limit of `tb/top/run_tests.sh` at 31.4 of 33.6 ms, with the machine at a load average of about 70 and the tests making 13 to 17 µs per second, and it passed its 20 checks when run alone in 320 s. `make top-test` on 7329c7b, which changes only comments and documents after c9dba85, passed all 18 tests, 444 checks with none listed as a known failure, in 1,339 s of tests at a load average of 50 to 70. The WRITE check of the corner turn held through every test.
