@@ -127,17 +127,24 @@ module corner_turn #(
     wire [7:0]  status_read_address;
     wire [15:0] status_read_data;
 
-    // The 32 tile RAMs sit in a long row, and the placer spreads them. Each
-    // RAM takes its own copy of the read address a cycle late and drops one
-    // output register in exchange, so the read latency is unchanged and the
-    // copy can sit beside its RAM.
+    // The 32 tile RAMs sit in a long row, and the placer spreads them. The
+    // read address passes one register near the ring and then a copy beside
+    // each RAM, so the long nets to the copies start at a register rather than
+    // at the ring's address multiplexer. The controller takes the word three
+    // cycles after its fetch.
+    wire [13:0] tile_read_address_near;
+
+    fanout_register #(.WIDTH(14)) tile_address_stage (
+        .clk(clk_sdram), .d(tile_read_address), .q(tile_read_address_near)
+    );
+
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : tile_buffers
             wire [13:0] bit_address;
 
             fanout_register #(.WIDTH(14)) address_copy (
-                .clk(clk_sdram), .d(tile_read_address), .q(bit_address)
+                .clk(clk_sdram), .d(tile_read_address_near), .q(bit_address)
             );
 
             dual_clock_ram #(.WIDTH(1), .DEPTH_LOG2(14), .OUTPUT_STAGES(1)) tile_buffer (
@@ -148,7 +155,8 @@ module corner_turn #(
             );
         end
     endgenerate
-    dual_clock_ram #(.WIDTH(16), .DEPTH_LOG2(8)) status_buffers (
+    // The status words take one more output register to match the tile words.
+    dual_clock_ram #(.WIDTH(16), .DEPTH_LOG2(8), .OUTPUT_STAGES(2)) status_buffers (
         .write_clk(clk_sample), .write_en(status_write), .write_address(status_write_address),
         .write_data(status_write_data),
         .read_clk(clk_sdram), .read_address(status_read_address), .read_data(status_read_data)
@@ -346,5 +354,54 @@ module corner_turn #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     assign capture_empty = download_empty || rst_cross_usb;
+
+`ifndef SYNTHESIS
+    // Check that every WRITE carries the tile buffer word of its own SDRAM
+    // address. Copies of both buffers are kept from the writer's side, and
+    // the row of each bank is taken from the ACTIVE commands on the outputs.
+    reg [31:0] tile_copy [0:16383];
+    reg [15:0] status_copy [0:255];
+
+    always @(posedge clk_sample) begin
+        if (tile_write)
+            tile_copy[tile_write_address] <= tile_write_data;
+        if (status_write)
+            status_copy[status_write_address] <= status_write_data;
+    end
+
+    localparam [12:0] CHECK_STATUS_ROW = 13'd8064;
+    reg  [12:0] check_row [0:3];
+    reg         check_hold;
+    reg         check_hold_last;
+    reg  [31:0] check_expected;
+    wire [2:0]  check_command = {sdram_ras_n, sdram_cas_n, sdram_we_n};
+    wire [12:0] check_bank_row = check_row[sdram_ba];
+    wire [12:0] check_index = {check_bank_row[3:0], sdram_a[8:0]};
+    wire [6:0]  check_status_index = sdram_a[6:0];
+
+    always @* begin
+        if (check_bank_row >= CHECK_STATUS_ROW)
+            check_expected = {check_status_index[0] ? {4'd0, ring.job_seq[27:16]} : ring.job_seq[15:0],
+                              ring.job_kept[check_status_index[6:3]] ?
+                                  status_copy[{ring.job_buffer, check_status_index}] : 16'h0010};
+        else
+            check_expected = ring.job_kept[check_index[3:0]] ? tile_copy[{ring.job_buffer, check_index}] : 32'd0;
+    end
+
+    // A crossing reset leaves the burst in progress to finish with words of
+    // a buffer that the writer may already refill, so those WRITEs are skipped.
+    always @(posedge clk_sdram) begin
+        if (!sdram_cs_n && check_command == 3'b011)
+            check_row[sdram_ba] <= sdram_a;
+        check_hold <= rst_sdram || rst_cross_sdram || (check_hold && !controller_idle);
+        check_hold_last <= check_hold;
+        if (!sdram_cs_n && check_command == 3'b100 && !check_hold && !check_hold_last &&
+            sdram_dq_out != check_expected) begin
+            $display("%t tile write: WRITE to bank %0d, row %0d, column %0d carries 0x%08h, its buffer word is 0x%08h",
+                     $time, sdram_ba, check_bank_row, sdram_a[8:0], sdram_dq_out, check_expected);
+            $stop;
+        end
+    end
+`endif
 
 endmodule

@@ -393,19 +393,20 @@ struct Plan {
     std::array<bool, 8> select{false, false, false, false, false, true, false, false};
 };
 
-// send the statuses of every probe up to and including the first pulse of interval m + 1
+// Send the statuses of every probe up to and including the last pulse of
+// interval m, so that the pass of m runs before any record of m + 1 as it
+// can in the system.
 void run_statuses(Bench &bench, Plan &plan, uint32_t m, int bad_probe, int change_probe) {
     auto &random = bench.random();
-    for (; plan.next_pulse <= 32 * (m + 1); ++plan.next_pulse) {
+    for (; plan.next_pulse <= 32 * m + 31; ++plan.next_pulse) {
         uint32_t n = plan.next_pulse;
         for (int p = 0; p < 8; ++p) {
             uint16_t word = 0x0001;
-            bool boundary = n == 32 * (m + 1);
-            bool wrap = p == 0 && m + 1 >= kWrapFirst && m + 1 < kWrapFirst + kWrapLoads;
-            bool change = boundary && (p == change_probe || wrap);
+            bool wrap = p == 0 && m >= kWrapFirst && m < kWrapFirst + kWrapLoads;
+            bool change = n == 32 * m && (p == change_probe || wrap);
             if (change)
                 plan.generation[p] = (plan.generation[p] + 1) & 15;
-            if (change && (p == 2 || (p == 0 && m + 1 == kWrapFirst)))
+            if (change && (p == 2 || (p == 0 && m == kWrapFirst)))
                 plan.select[p] = !plan.select[p];
             if (p == bad_probe && random() % 16 == 0)
                 word = 0x0002;
@@ -530,7 +531,7 @@ int main(int argc, char **argv) {
     const int kIntervals = 34;
     for (uint32_t m = 3; m < 3 + kIntervals; ++m) {
         int bad_probe = m % 5 == 0 ? int(m % 8) : -1;
-        int change_probe = m == 6 || m == 12 ? 2 : -1;
+        int change_probe = m == 7 || m == 13 ? 2 : -1;
         // set the settling counts, again after the reset of pass 10
         if (m == 8 || m == 11)
             for (int p = 0; p < 8; ++p)

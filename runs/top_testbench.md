@@ -641,3 +641,9 @@ The changes of design review rows T11 to T16 (event detector, event register rea
 The changes of the design review's rows T1 to T5 move three latencies that the top level sees: the audio direction split answers one cycle later, the ADC registers answer in the second cycle after the strobe, and the aligner takes a new target offset one `clk_adc` cycle later. No expectation of the top-level bench was changed for them. The unit benches that check them were changed: the serial and lane check bench expects the ADC registers' answer in the second cycle and the serial control's in the first, and the four-state receiver bench reads in the second cycle.
 
 `make top-test` on the tree of 3506f23 passed all 17 tests with no listed failure, 425 checks in 1,741 s wall on a shared machine at a load average of about 55. `make fourstate` passed on the same tree, no unknown control output in 250 µs after reset (584 s wall), and `make lint` passed. The full run, coverage and the netlist smoke test were not rerun.
+
+## Low pulse rate
+
+`low_rate` (commit b4fde29) runs the compare sequence at a pulse interval of 9,600 cycles (6.67 kHz) from pulse 32, reads passes 3 to 5 through the pins and checks, besides the model comparisons, that no slot of a pass reads "no history". On the RTL before 8705589 it failed six checks: probe 0's 64 slots had no verdict in every pass, because the validity tracker closed an interval only at the first record of the next one. The cause, the fix and the deeper write prefetch that first showed it are in the tile write speed record. The test simulates 28.8 ms.
+
+`make top-test` on c9dba85 passed 17 of its 18 tests. `pri_change` was stopped by the 30-minute limit of `tb/top/run_tests.sh` at 31.4 of 33.6 ms, with the machine at a load average of about 70 and the tests making 13 to 17 µs per second, and it passed its 20 checks when run alone in 320 s. `make top-test` on 7329c7b, which changes only comments and documents after c9dba85, passed all 18 tests, 444 checks with none listed as a known failure, in 1,339 s of tests at a load average of 50 to 70. The WRITE check of the corner turn held through every test.
