@@ -2138,6 +2138,8 @@ int run_datapath(int argc, char **argv) {
         test_transmit(options, setup.full);
     else if (test == "audio")
         test_audio(options, setup.full, setup.scenario);
+    else if (test == "freq_switch")
+        test_freq_switch(options, setup.full, setup.scenario);
     else if (test == "capture")
         test_capture(options, setup.scenario, setup.full);
     else if (test == "field_update")

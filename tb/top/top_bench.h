@@ -424,7 +424,7 @@ inline const char *test_prefixes[] = {"compare:", "frame_loss:", "pri_change:", 
                                       "capture:", "field_update:",
                                       "lane_training:",
                                       "serial_control:", "restart:", "lane_check:",
-                                      "lane_window:", "lane_mode2:", "image_slot:",
+                                      "lane_window:", "lane_mode2:", "image_slot:", "freq_switch:",
                                       "rates:", "overlap:"};
 
 inline bool owned_by(const std::string &check_name, const std::string &prefix) {
@@ -454,6 +454,7 @@ int run_datapath(int argc, char **argv);
 // Transmit and audio tests, each in its own source file
 void test_transmit(const Options &options, bool full);
 void test_audio(const Options &options, bool full, const std::string &scenario);
+void test_freq_switch(const Options &options, bool full, const std::string &scenario);
 // Lane delay training, run with --test lane_training
 int run_lane_training(int argc, char **argv);
 
