@@ -76,7 +76,7 @@ constexpr int kSingle = 4;      // switches once, the capture spans it; back wit
 constexpr int kNext = 1;        // switches one interval after it
 constexpr int kRoundTrip = 5;   // switches and switches back at the next boundary
 constexpr int kPriLoad = 3;     // FREQ_SELECT written without APPLY, loaded by the PRI write
-constexpr int kFireCycle = 7;   // FREQ_SELECT strobed in the fire cycle, at the end of its chain
+constexpr int kFireCycle = 7;   // FREQ_SELECT in the fire cycle at the end of its chain, then a clk_usb reset
 constexpr int kDownload = 2;    // switches while the capture is downloaded
 constexpr int kEmbolus = 0;     // triggers the capture
 constexpr std::array<int, 2> kSteady{0, 6};
@@ -580,57 +580,50 @@ public:
     // writes of the old value go out a whole number of 250 ns periods before
     // the real one, in which both clk_usb and clk_sample complete whole
     // cycles, so the real write meets the same clock phases as the last
-    // calibration write and lands a fixed number of cycles after it.
+    // calibration write and lands the same number of periods after it.
     bool aim_write(uint32_t address, uint32_t value, uint32_t old_value, uint32_t pulse, uint32_t cycle, Strobe &landed) {
         constexpr uint64_t kPatternPs = 250000;
-        constexpr uint64_t kPatterns = 40;
         run_to(pulse);
         auto fire = fire_times_.find({epoch_, pulse});
         if (fire == fire_times_.end())
             return false;
         const uint64_t target = fire->second + uint64_t(cycle) * uint64_t(kSamplePeriodPs);
         int64_t latency = aim_latency_ps_;
-        for (int attempt = 0; attempt < 6; ++attempt) {
+        for (uint64_t patterns : {104u, 88u, 72u, 56u, 40u, 24u}) {
             const uint64_t send = target - uint64_t(latency);
-            const uint64_t calibrate = send - kPatterns * kPatternPs;
+            const uint64_t calibrate = send - patterns * kPatternPs;
             if (calibrate < bench_.now() + 1000)
-                break;
+                continue;
             bench_.run_until(calibrate);
             const size_t before = strobes_.size();
             bench_.host().send(flowmon::encode_write(address, {old_value}));
-            bench_.wait_for([&] { return bench_.reader().ready(); }, 20.0);
+            bench_.wait_for([&] { return bench_.reader().ready(); }, 3.0);
             if (bench_.reader().ready())
                 bench_.reader().pop();
             const Strobe *seen = find_strobe(before, address, old_value);
             if (!seen)
                 break;
             latency = int64_t(seen->time_ps) - int64_t(calibrate);
-            const int64_t error = int64_t(target) - int64_t(seen->time_ps + kPatterns * kPatternPs);
-            std::printf("  aim 0x%05x at pulse %u cycle %u: calibration lands in cycle %u, %.0f ps after its send\n",
-                        address, pulse, cycle, seen->cycle, double(latency));
-            if (std::llabs(error) < 2000 && send > bench_.now()) {
-                bench_.run_until(send);
-                const size_t mark = strobes_.size();
-                bench_.host().send(flowmon::encode_write(address, {value}));
-                bench_.wait_for([&] { return bench_.reader().ready(); }, 20.0);
-                if (bench_.reader().ready())
-                    bench_.reader().pop();
-                const Strobe *real = find_strobe(mark, address, value);
-                if (!real)
-                    return false;
-                landed = *real;
-                aim_latency_ps_ = latency;
-                return real->pulse == pulse && real->cycle == cycle;
-            }
+            const int64_t error = int64_t(target) - int64_t(seen->time_ps + patterns * kPatternPs);
+            std::printf("  aim 0x%05x at pulse %u cycle %u: calibration %llu periods ahead lands in cycle %u, %.0f ps "
+                        "after its send\n",
+                        address, pulse, cycle, static_cast<unsigned long long>(patterns), seen->cycle, double(latency));
+            if (std::llabs(error) < 2000)
+                break;
         }
 
-        // out of time: send it as near as the last estimate allows
+        // the real write, with the latency of the last calibration
+        const uint64_t send = target - uint64_t(latency);
+        if (send > bench_.now())
+            bench_.run_until(send);
         const size_t mark = strobes_.size();
         write(address, {value});
         const Strobe *real = find_strobe(mark, address, value);
-        if (real)
-            landed = *real;
-        return false;
+        if (!real)
+            return false;
+        landed = *real;
+        aim_latency_ps_ = latency;
+        return real->pulse == pulse && real->cycle == cycle;
     }
 
     // Cycles of usb_clk from the release of rst_usb to the first read strobe after it
@@ -1053,7 +1046,7 @@ private:
     std::map<uint32_t, std::vector<uint32_t>> expected_;
     std::map<uint32_t, std::vector<int>> pending_reads_;
     std::map<uint32_t, IntervalRead> interval_reads_;
-    int64_t aim_latency_ps_ = 2500000;
+    int64_t aim_latency_ps_ = 250000;
 
     // transmit pins
     bool dac_anchored_ = false;
@@ -1232,7 +1225,8 @@ PulseStatus gate_status(const SwitchRun &run, uint32_t pulse, int probe) {
 }
 
 // Checks F1 to F3: status words, DAC pins and gate records around a switch at pulse c
-void check_switch_pulse(const SwitchRun &run, const char *role, int probe, uint32_t c, bool from, bool to) {
+void check_switch_pulse(const SwitchRun &run, const char *role, int probe, uint32_t c, bool from, bool to,
+                        uint32_t active) {
     const std::string name = std::string("freq_switch: ") + role + " (probe " + std::to_string(probe) + ") ";
     const PulseStatus before = gate_status(run, c - 1, probe), at = gate_status(run, c, probe),
                       after = gate_status(run, c + 1, probe);
@@ -1241,9 +1235,9 @@ void check_switch_pulse(const SwitchRun &run, const char *role, int probe, uint3
     check(before.seen && at.seen && after.seen && select_of(before.status) == from && select_of(at.status) == to &&
               (at.status & flowmon::kStatusChange) && !(at.status & flowmon::kStatusValid) &&
               generation_of(at.status) == ((generation_of(before.status) + 1) & 15) &&
-              select_of(after.status) == to && !(after.status & flowmon::kStatusChange),
+              select_of(after.status) == to && !(after.status & flowmon::kStatusChange) && active == uint32_t(to),
           name + "F1: the status words carry the old select up to the switch, and at its pulse the new select, "
-                 "settings change, valid 0 and the next generation");
+                 "settings change, valid 0 and the next generation, and the active select reads the new one");
 
     // F2: bank words on the DAC pins
     auto head = [&](uint32_t pulse) -> const PinPulse * {
@@ -1277,9 +1271,10 @@ void check_switch_pulse(const SwitchRun &run, const char *role, int probe, uint3
     };
     // the model without any switch demodulates every pulse with FREQ0
     check(records_equal(run.reference(), c - 1) && records_equal(run.reference(), c) &&
-              records_equal(run.plain(), c - 1) == !from && records_equal(run.plain(), c) == !to,
-          name + "F3: the gate records of the pulse before the switch and of its pulse equal the model with the old "
-                 "and the new frequency word");
+              records_equal(run.reference(), c + 1) && records_equal(run.plain(), c - 1) == !from &&
+              records_equal(run.plain(), c) == !to && records_equal(run.plain(), c + 1) == !to,
+          name + "F3: the gate records of the pulse before the switch equal the model with the old frequency word "
+                 "and those of its pulse and the next with the new one");
 }
 
 // Checks F6 to F10 of a probe that switches at interval j and stays
@@ -1403,12 +1398,12 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
     const uint32_t j_single = first_valid + 1;
     const uint32_t j_next = j_single + 1;
     const uint32_t j_download = j_single + 3;
-    const uint32_t j_late = j_single + 5;
     const uint32_t j_pri = j_single + extra + 3;
     const uint32_t new_pri = 6400;
 
-    // an embolus on the trigger probe centred on the single switch, so the
-    // capture holds the switches at j and j + 1
+    // Emboli on the trigger probe and on the single probe, centred on the
+    // single switch. The capture then holds the switches at j and j + 1, and
+    // with the single probe reloading the two rises are no artifact.
     auto scenario = flowmon::scenario::read_scenario(scenario_path);
     flowmon::scenario::Embolus embolus;
     embolus.first_pulse = 32 * j_single - 12;
@@ -1416,12 +1411,13 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
     embolus.level_db = 48.0;
     embolus.radius_fraction = 0.3;
     scenario.probe[size_t(kEmbolus)].emboli.push_back(embolus);
+    scenario.probe[size_t(kSingle)].emboli.push_back(embolus);
 
     std::printf("freq_switch: settling count %u, E = %u; probe %d switches at interval %u, probe %d at %u, probe %d "
-                "at %u and back at %u, probe %d at %u during the download, probe %d in the fire cycle of %u and at "
-                "%u, probe %d with the PRI change at %u\n",
+                "at %u and back at %u, probe %d at %u during the download, probe %d in the fire cycle of %u, "
+                "probes %d and %d with the PRI change at %u\n",
                 settling, extra, kSingle, j_single, kNext, j_next, kRoundTrip, j_single, j_next, kDownload,
-                j_download, kFireCycle, j_download, j_late, kPriLoad, j_pri);
+                j_download, kFireCycle, j_download, kPriLoad, kFireCycle, j_pri);
     SwitchRun run(options, scenario, setup);
     TopBench &bench = run.bench();
     check(run.bring_up(), "freq_switch: the PLLs lock and every domain leaves reset");
@@ -1442,9 +1438,15 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
     const uint32_t shadow = run.read_word(probe_base(kPriLoad) + kFreqSelect);
 
     // switches at j: the single probe and the round trip
+    std::map<std::pair<int, uint32_t>, uint32_t> read_back, active_after;
     auto request = [&](int probe, bool select, uint32_t boundary) {
         run.write(probe_base(probe) + kFreqSelect, {select ? 1u : 0u});
+        read_back[{probe, boundary}] = run.read_word(probe_base(probe) + kFreqSelect);
         run.stimulus().plan_select(probe, boundary, select);
+    };
+    auto confirm = [&](uint32_t boundary, std::vector<int> probes) {
+        for (int probe : probes)
+            active_after[{probe, boundary}] = run.read_word(probe_base(probe) + kActiveSelect);
     };
     run.run_to(32 * j_single - 6);
     request(kSingle, true, 32 * j_single);
@@ -1464,8 +1466,9 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
     };
     read_trackers(32 * j_single - 1, {kSingle, kRoundTrip});
     read_trackers(32 * j_single, {kSingle, kRoundTrip});
+    confirm(32 * j_single, {kSingle, kRoundTrip});
 
-    // D12: a clk_audio reset during the mute of the switch
+    // F25: a clk_audio reset during the mute of the switch
     run.run_to(32 * j_single + 3);
     const uint64_t missed_before = run.audio_missed();
     run.write(kReset, {1u << 5});
@@ -1486,6 +1489,7 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
     run.write(flowmon::kApplyAddress, {1u << kNext | 1u << kRoundTrip});
     read_trackers(32 * j_next - 1, {kNext, kRoundTrip});
     read_trackers(32 * j_next, {kNext, kRoundTrip});
+    confirm(32 * j_next, {kNext, kRoundTrip});
     const uint32_t generations_after = run.read_word(kGeneration);
 
     // the capture around the switches, downloaded while probe 2 switches
@@ -1521,8 +1525,8 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
     const bool aimed = run.aim_write(probe_base(kFireCycle) + kFreqSelect, 1, 0, fire_pulse, fire_cycle, landed);
     std::printf("freq_switch: FREQ_SELECT of probe %d strobed at the decoder in pulse %u cycle %u, aimed at cycle %u%s\n",
                 kFireCycle, landed.pulse, landed.cycle, fire_cycle, aimed ? "" : ", missed");
-    run.stimulus().plan_select(kFireCycle, 32 * j_late, true);
     run.run_to(32 * j_download + 2);
+    confirm(32 * j_download, {kDownload});
     const uint32_t fire_active = run.read_word(probe_base(kFireCycle) + kActiveSelect);
     const uint32_t fire_shadow = run.read_word(probe_base(kFireCycle) + kFreqSelect);
     while (run.downloading())
@@ -1530,41 +1534,54 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
     std::printf("freq_switch: capture downloaded from %.3f to %.3f ms, %zu words\n", run.download_start_ps() * 1e-9,
                 run.download_end_ps() * 1e-9, run.download().size());
 
-    // D12: a clk_usb reset between FREQ_SELECT and APPLY, with APPLY the first access after it
-    run.run_to(32 * (j_late - 1) + 4);
+    // F23: a clk_usb reset with the select in the shadow, read back in the
+    // first cycle after it, and still not loaded after the next boundary
     uint32_t reset_status = 99;
     run.write(kReset, {1u << 4}, &reset_status);
     bench.wait_for([&] { return bench.resets().usb; }, 20.0);
-    flowmon::Response apply_response;
-    bench.host().send(flowmon::encode_write(flowmon::kApplyAddress, {1u << kFireCycle}));
-    const bool apply_answered = bench.wait_for([&] { return bench.reader().ready(); }, 100.0);
-    if (apply_answered)
-        apply_response = bench.reader().pop();
-    std::printf("freq_switch: clk_usb reset in pulse %u, APPLY taken in usb_clk cycle %lld after it, status %u\n",
+    flowmon::Response shadow_response;
+    bench.host().send(flowmon::encode_read(probe_base(kFireCycle) + kFreqSelect, 1));
+    const bool shadow_answered = bench.wait_for([&] { return bench.reader().ready(); }, 100.0);
+    if (shadow_answered)
+        shadow_response = bench.reader().pop();
+    std::printf("freq_switch: clk_usb reset in pulse %u, FREQ_SELECT read in usb_clk cycle %lld after it: status %u, "
+                "0x%x\n",
                 run.current_pulse(), static_cast<long long>(run.first_read_after_usb_reset()),
-                apply_answered ? apply_response.header.status : 99u);
+                shadow_answered ? shadow_response.header.status : 99u,
+                shadow_response.data.empty() ? 0u : shadow_response.data[0]);
     bench.run_for_us(10.0);
+    run.run_to(32 * (j_download + 1) + 2);
+    const uint32_t usb_active = run.read_word(probe_base(kFireCycle) + kActiveSelect);
+    const uint32_t usb_shadow = run.read_word(probe_base(kFireCycle) + kFreqSelect);
 
     // the PRI change, with the single probe back to FREQ0 and the pending select of probe 3
     run.run_to(32 * j_pri - 6);
     run.stimulus().plan_interval(32 * j_pri, new_pri);
     request(kSingle, false, 32 * j_pri);
     run.stimulus().plan_select(kPriLoad, 32 * j_pri, true);
+    run.stimulus().plan_select(kFireCycle, 32 * j_pri, true);
     const uint32_t generations_pri = run.read_word(kGeneration);
     run.write(flowmon::kPriAddress, {new_pri});
     read_trackers(32 * j_pri - 1, {kSingle, kPriLoad});
     read_trackers(32 * j_pri, {kSingle, kPriLoad});
+    confirm(32 * j_pri, {kSingle, kPriLoad, kFireCycle});
     const uint32_t generations_pri_after = run.read_word(kGeneration);
     const uint32_t pri_active = run.read_word(probe_base(kPriLoad) + kActiveSelect);
 
-    // D2: fifteen more loads of probe 3 with no valid spectrum between them
+    // F20: fifteen more loads of probe 3 with no valid spectrum between them
     const uint32_t last_load = full ? j_pri + 15 : j_pri;
     const uint32_t run_end = full ? last_load + extra + 1 : j_pri;
     if (full) {
         for (uint32_t interval = j_pri - 1; interval <= run_end; ++interval)
             run.read_after_pass(interval);
+        const auto &setup = scenario.probe[size_t(kPriLoad)];
+        int shift = 0;
+        while ((1 << shift) < setup.cic_length[3])
+            ++shift;
         for (uint32_t boundary = j_pri + 1; boundary <= last_load; ++boundary) {
             run.run_to(32 * boundary - 6);
+            const uint32_t delay = uint32_t(setup.gate_delay) + (boundary % 2);
+            run.write(probe_base(kPriLoad) + 0x05, {delay | uint32_t(shift) << 16});
             run.write(flowmon::kApplyAddress, {1u << kPriLoad});
         }
         run.run_to(run.results_pulse(run_end) + 1);
@@ -1606,13 +1623,28 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
                               "switch equals a model run without the switches");
 
     // F1 to F3 at every switch
-    check_switch_pulse(run, "single switch", kSingle, 32 * j_single, false, true);
-    check_switch_pulse(run, "next interval", kNext, 32 * j_next, false, true);
-    check_switch_pulse(run, "round trip out", kRoundTrip, 32 * j_single, false, true);
-    check_switch_pulse(run, "round trip back", kRoundTrip, 32 * j_next, true, false);
-    check_switch_pulse(run, "during the download", kDownload, 32 * j_download, false, true);
-    check_switch_pulse(run, "late APPLY", kFireCycle, 32 * j_late, false, true);
-    check_switch_pulse(run, "PRI change", kPriLoad, 32 * j_pri, false, true);
+    auto active = [&](int probe, uint32_t boundary) {
+        auto entry = active_after.find({probe, boundary});
+        return entry == active_after.end() ? 2u : entry->second;
+    };
+    check_switch_pulse(run, "single switch", kSingle, 32 * j_single, false, true, active(kSingle, 32 * j_single));
+    check_switch_pulse(run, "next interval", kNext, 32 * j_next, false, true, active(kNext, 32 * j_next));
+    check_switch_pulse(run, "round trip out", kRoundTrip, 32 * j_single, false, true,
+                       active(kRoundTrip, 32 * j_single));
+    check_switch_pulse(run, "round trip back", kRoundTrip, 32 * j_next, true, false, active(kRoundTrip, 32 * j_next));
+    check_switch_pulse(run, "during the download", kDownload, 32 * j_download, false, true,
+                       active(kDownload, 32 * j_download));
+    check_switch_pulse(run, "clk_usb reset", kFireCycle, 32 * j_pri, false, true, active(kFireCycle, 32 * j_pri));
+    check_switch_pulse(run, "PRI change", kPriLoad, 32 * j_pri, false, true, active(kPriLoad, 32 * j_pri));
+    check_switch_pulse(run, "PRI change back", kSingle, 32 * j_pri, true, false, active(kSingle, 32 * j_pri));
+    bool read_back_right = !read_back.empty();
+    for (const auto &[key, value] : read_back)
+        if (value != (run.stimulus().planned_select(key.first, key.second) ? 1u : 0u)) {
+            read_back_right = false;
+            std::printf("    FREQ_SELECT of probe %d read back 0x%x before the switch at pulse %u\n", key.first,
+                        value, key.second);
+        }
+    check(read_back_right, "freq_switch: F1 FREQ_SELECT reads back the written select before each APPLY");
 
     // F6 trackers and F7 to F11 for the two probes that switch once and stay (F17)
     auto tracker_check = [&](const char *role, int probe, uint32_t c, uint64_t f_new, uint64_t p_new, uint64_t f_old,
@@ -1683,9 +1715,27 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
                               (read->second.fits[kRoundTrip][1] & flowmon::kFlagRestart) &&
                               !(read->second.fits[kRoundTrip][1] & (1u << 9));
         check(restarts, name + "F15: block j + E + 2 is valid at FREQ0 and restarts the flow average");
+
+        // The walls of the scenario move by well under 0.01 cycle per pulse,
+        // so a quarter cycle less that around 0 holds every wall phase of
+        // the stimulus at FREQ0.
+        bool near_wall = true;
+        uint32_t reports = 0;
+        for (uint32_t pulse = 32 * j_next; pulse < run.reference().next_pulse(); ++pulse) {
+            const flowmon::TrackerReport *report = run.reference().tracker_report(kRoundTrip, pulse);
+            if (!report)
+                continue;
+            ++reports;
+            for (uint32_t theta : {report->proximal, report->distal}) {
+                const int32_t phase = int32_t(theta << 8) >> 8;
+                near_wall = near_wall && std::abs(phase) < 0x400000 - 0x28F5C;
+            }
+        }
+        check(near_wall && reports > 64, name + "F19: every tracker phase after the switch back lies within a quarter "
+                                                "cycle per pulse of the wall phase at FREQ0");
     }
 
-    // F4, F5 and the clk_usb reset of D12
+    // F4, F5 and F23
     {
         const std::string name = "freq_switch: fire cycle (probe " + std::to_string(kFireCycle) + ") ";
         const PulseStatus at = gate_status(run, 32 * j_download, kFireCycle);
@@ -1695,12 +1745,14 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
                   fire_shadow == 1,
               name + "F4: FREQ_SELECT strobed at the front end in the fire cycle of a loading boundary leaves the "
                      "select unchanged there, with the settings change and a generation step");
-        check(reset_status == flowmon::status_done && apply_answered &&
-                  apply_response.header.status == flowmon::status_done,
-              name + "D12: APPLY sent during a clk_usb reset is taken as it ends and answered");
-        const PulseStatus late = gate_status(run, 32 * j_late, kFireCycle);
+        check(reset_status == flowmon::status_done && shadow_answered &&
+                  shadow_response.header.status == flowmon::status_done && shadow_response.data.size() == 1 &&
+                  shadow_response.data[0] == 1 && usb_shadow == 1 && usb_active == 0,
+              name + "F23: after a clk_usb reset FREQ_SELECT reads the new select in the first access and the active "
+                     "select the old one after the next boundary");
+        const PulseStatus late = gate_status(run, 32 * j_pri, kFireCycle);
         check(late.seen && select_of(late.status) && (late.status & flowmon::kStatusChange),
-              name + "D12: the select kept in the shadow across the clk_usb reset loads with the next APPLY");
+              name + "F4 and F23: the select kept in the shadow loads with the PRI write");
     }
     {
         const std::string name = "freq_switch: PRI load (probe " + std::to_string(kPriLoad) + ") ";
@@ -1746,7 +1798,7 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
                 restart = (uint8_t(next->second[size_t(kSingle * 64 + gate)].second >> 16) & 0x21) == 0x21;
             check(restart, name + "F14: the invalid run is that of a single switch and the next spectrum restarts");
 
-            // D2: sixteen loads of probe 3 in a row, the first of them a switch
+            // sixteen loads of probe 3 in a row, the first of them a switch
             const std::string wrap = "freq_switch: generation wrap (probe " + std::to_string(kPriLoad) + ") ";
             auto first = run.estimates().find(last_load + extra + 1);
             bool wrapped = first != run.estimates().end();
@@ -1756,7 +1808,7 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
             const bool flow_restart = read != run.interval_reads().end() &&
                                       (read->second.fits[kPriLoad][1] & flowmon::kFlagValid) &&
                                       (read->second.fits[kPriLoad][1] & flowmon::kFlagRestart);
-            check(wrapped && flow_restart, wrap + "D2: after 16 loads the first valid spectrum and result restart "
+            check(wrapped && flow_restart, wrap + "F20: after 16 loads the first valid spectrum and result restart "
                                                   "their averages");
         }
     }
@@ -1831,14 +1883,20 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
         std::printf("; events %u (model %u), artifacts %u (model %u), last probe %u (model %u)\n", events,
                     model.events().counters().events, artifacts, model.events().counters().artifacts, last_probe & 7,
                     model.events().last_event().probe);
+        const flowmon::EventCounters &plain = run.plain().model().events().counters();
+        std::printf("  a model run without the switches counts %u events and %u artifacts\n", plain.events,
+                    plain.artifacts);
         check(events == model.events().counters().events && artifacts == model.events().counters().artifacts &&
                   run.rtl_triggers().size() == run.reference().triggers().size() && events >= 1,
-              "freq_switch: F11 the triggers, event and artifact counts equal the model");
+              "freq_switch: F11 and F13 the triggers, event and artifact counts equal the model with the switches");
+        check(plain.artifacts > model.events().counters().artifacts && plain.events < model.events().counters().events,
+              "freq_switch: F13 a power step on a reloading probe and one other probe triggers a capture where a run "
+              "without the switch counts an artifact");
         check((last_probe >> 31) && (last_probe & 7) == kEmbolus && model.events().last_event().probe == kEmbolus,
               "freq_switch: F11 every event comes from the probe that does not switch");
     }
 
-    // F12 and the clk_audio reset of D12
+    // F12 and F25
     {
         const uint64_t end = run.sample_reset_ps() ? run.sample_reset_ps() : bench.now();
         auto model = [&](const Stamp &stamp) { return run.reference().answer(stamp.pulse, stamp.stamp); };
@@ -1856,7 +1914,7 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
         print_tally("against the audio model with the mute, on the notched records", stream);
         print_tally("against the same without the mute", open);
         check(whole.mismatches == 0 && whole.nonzero > 500,
-              "freq_switch: F12 every I2S frame equals the model, across a clk_audio reset during a mute");
+              "freq_switch: F12 and F25 every I2S frame equals the model, across a clk_audio reset during a mute");
         bool others = true;
         for (int probe : kSteady)
             others = others && without.probe_mismatches[size_t(probe)] == 0;
@@ -1865,10 +1923,10 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
         check(stream.mismatches == 0 && open.probe_mismatches[kSingle] > 0 && run.muted_stream().muted(kSingle) > 0,
               "freq_switch: F12 the audio input of a switching probe is zero for pulses c to c + S");
         check(audio_answered && run.audio_missed() > missed_before,
-              "freq_switch: D12 a clk_audio reset during the mute loses one frame and answers the access after it");
+              "freq_switch: F25 a clk_audio reset during the mute loses one frame and answers the access after it");
     }
 
-    // D12 and F18: a clk_sample reset during the hold, then a switch with the first access after it
+    // F24 and F18: a clk_sample reset during the hold, then a switch with the first access after it
     {
         run.run_to(32 * hold_boundary + 48);
         std::printf("freq_switch: clk_sample reset in pulse %u, during the hold of the switch at pulse %u\n",
@@ -1901,7 +1959,7 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
         check(pins != run.pins().end() && pins->second.head[6] == run.first_word(kNext, 1),
               "freq_switch: F18 the first burst after the switch at pulse 32 plays bank 1");
 
-        // D7: the notch restart after the reset is muted for S + 1 pulses
+        // F22: the notch restart after the reset is muted for S + 1 pulses
         const uint64_t release = run.fire_time(1, 0);
         const uint64_t heard = std::min(run.fire_time(1, std::min(135u + 3u, end_pulse)), bench.now());
         bool silent = release != UINT64_MAX;
@@ -1922,7 +1980,7 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
                     static_cast<unsigned long long>(frames), heard * 1e-9, silent ? "all silent" : "not all silent",
                     static_cast<unsigned long long>(open.mismatches));
         check(silent && frames > 100 && open.mismatches > 0,
-              "freq_switch: D7 the audio stays silent while the notch settles after a clk_sample reset");
+              "freq_switch: F22 the audio stays silent while the notch settles after a clk_sample reset");
     }
 
     check(run.host_errors() == 0, "freq_switch: every host command is answered with status 0");
