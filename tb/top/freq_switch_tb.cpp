@@ -277,8 +277,6 @@ public:
         path_.reset();
         gates_.fill(32);
         gate_shadow_.fill(32);
-        settling_.fill(135);
-        settling_shadow_.fill(135);
         shift_ = shift_shadow_ = 0;
         count_.fill(0);
         after_reset_.fill(true);
@@ -288,25 +286,22 @@ public:
             shift_shadow_ = data & 15;
         else if (address >= 0x01000 && address < 0x01800 && (address & 0xFF) == kAudioGate)
             gate_shadow_[(address >> 8) & 7] = data & 63;
-        else if (address >= 0x01000 && address < 0x01800 && (address & 0xFF) == kSettling)
-            settling_shadow_[(address >> 8) & 7] = data & 255;
     }
     void fire(bool interval_start) {
         if (interval_start) {
             shift_ = shift_shadow_;
             gates_ = gate_shadow_;
-            settling_ = settling_shadow_;
             path_.set_shift(shift_);
             for (unsigned probe = 0; probe < 8; ++probe)
                 path_.set_gate(probe, gates_[probe]);
         }
         path_.fire();
     }
-    void record(unsigned slot, uint16_t status, int16_t i, int16_t q) {
+    void record(unsigned slot, uint16_t status, int16_t i, int16_t q, unsigned settling) {
         const unsigned probe = slot / 64;
         if (mute_ && slot % 64 == gates_[probe]) {
             if ((status & flowmon::kStatusChange) || after_reset_[probe]) {
-                count_[probe] = settling_[probe];
+                count_[probe] = settling;
                 after_reset_[probe] = false;
                 i = q = 0;
                 ++muted_[probe];
@@ -316,7 +311,7 @@ public:
                 ++muted_[probe];
             }
         }
-        path_.record(slot, i, q);
+        path_.record(slot, i, q, uint16_t(status & ~flowmon::kStatusChange), 0);
     }
     void request(uint32_t epoch, uint32_t pulse, uint16_t stamp, uint16_t pri) {
         answers_[{epoch, pulse, stamp}] = path_.request(stamp, pri);
@@ -330,7 +325,7 @@ public:
 private:
     bool mute_;
     flowmon::AudioPath path_;
-    std::array<unsigned, 8> gates_{}, gate_shadow_{}, settling_{}, settling_shadow_{}, count_{};
+    std::array<unsigned, 8> gates_{}, gate_shadow_{}, count_{};
     std::array<bool, 8> after_reset_{};
     std::array<uint64_t, 8> muted_{};
     unsigned shift_ = 0, shift_shadow_ = 0;
@@ -345,6 +340,7 @@ struct Stamp {
 
 struct FrameTally {
     uint64_t frames = 0, words = 0, nonzero = 0, mismatches = 0, pending = 0;
+    uint64_t reset_frames = 0, reset_zero = 0;
     std::array<uint64_t, 8> probe_mismatches{}, probe_nonzero{};
 };
 
@@ -488,7 +484,7 @@ public:
 
             // a burst in each bank that still plays at the next fire
             for (int bank = 0; bank < 2; ++bank) {
-                const int first_word = 1000 + 700 * probe + 3000 * bank;
+                const int first_word = 500 + 600 * probe + 2500 * bank;
                 std::vector<uint32_t> program{flowmon::tx_sample(first_word), flowmon::tx_loop(100, 127)};
                 for (int index = 0; index < 100; ++index)
                     program.push_back(flowmon::tx_sample((bank ? -2500 : 2500) +
@@ -649,6 +645,7 @@ public:
     const StreamAudio &muted_stream() const { return muted_; }
     const StreamAudio &unmuted_stream() const { return unmuted_; }
     uint64_t sample_reset_ps() const { return sample_reset_ps_; }
+    const std::vector<uint64_t> &audio_releases() const { return audio_releases_; }
     uint64_t audio_missed() const { return audio_missed_; }
     uint64_t fire_time(uint32_t epoch, uint32_t pulse) const {
         auto entry = fire_times_.find({epoch, pulse});
@@ -672,6 +669,20 @@ public:
         for (const flowmon_tb::I2sFrame &frame : frames_) {
             if (frame.start_ps < from_ps || frame.start_ps >= to_ps)
                 continue;
+            // the frame that a clk_audio reset cuts and the two after it
+            bool after_reset = false;
+            for (size_t index = 0; index < audio_releases_.size() && index < audio_asserts_.size(); ++index)
+                after_reset = after_reset ||
+                              (double(frame.start_ps) >= double(audio_asserts_[index]) - kFramePeriodPs &&
+                               double(frame.start_ps) < double(audio_releases_[index]) + 3.0 * kFramePeriodPs);
+            if (after_reset) {
+                bool zero = true;
+                for (int probe = 0; probe < 8; ++probe)
+                    zero = zero && frame.left[size_t(probe)] == 0 && frame.right[size_t(probe)] == 0;
+                tally.reset_frames += 1;
+                tally.reset_zero += zero;
+                continue;
+            }
             const double low = double(frame.start_ps) - 1.5 * kFramePeriodPs;
             const double high = double(frame.start_ps) - 0.5 * kFramePeriodPs;
             while (next_stamp < stamps_.size() && double(stamps_[next_stamp].time_ps) <= low)
@@ -805,6 +816,11 @@ private:
         auto &r = bench_.root();
         ++edges_;
         audio_missed_ += r.audio_missed != 0;
+        if (!audio_in_reset_ && r.rst_audio)
+            audio_asserts_.push_back(bench_.now());
+        if (audio_in_reset_ && !r.rst_audio)
+            audio_releases_.push_back(bench_.now());
+        audio_in_reset_ = r.rst_audio;
         watch_pins(r);
         if (r.rst_sample) {
             if (fired_ && !reset_seen_) {
@@ -822,9 +838,11 @@ private:
             in_reset_ = false;
             muted_.reset();
             unmuted_.reset();
-            ++epoch_;
-            current_ = completed_ = 0;
-            cycle_ = 0;
+            if (fired_) {
+                ++epoch_;
+                current_ = completed_ = 0;
+                cycle_ = 0;
+            }
         }
 
         // the stamp of a request served in the cycle before, ahead of this cycle's fire
@@ -883,9 +901,12 @@ private:
             unmuted_.fire(interval_start);
         }
 
+        // the working settling count of the notch, as the audio path takes it
         if (r.notch_valid) {
-            muted_.record(r.notch_slot & 511, uint16_t(r.notch_status), int16_t(r.notch_i), int16_t(r.notch_q));
-            unmuted_.record(r.notch_slot & 511, uint16_t(r.notch_status), int16_t(r.notch_i), int16_t(r.notch_q));
+            const unsigned slot = r.notch_slot & 511;
+            const unsigned settling = unsigned(uint64_t(r.settling_count) >> (8 * (slot >> 6))) & 255;
+            muted_.record(slot, uint16_t(r.notch_status), int16_t(r.notch_i), int16_t(r.notch_q), settling);
+            unmuted_.record(slot, uint16_t(r.notch_status), int16_t(r.notch_i), int16_t(r.notch_q), settling);
         }
 
         // Register writes take effect from the next pulse's fire. A mode
@@ -1027,6 +1048,8 @@ private:
 
     bool fired_ = false, reset_seen_ = false, in_reset_ = false, frozen_ = false;
     uint64_t edges_ = 0, sample_reset_ps_ = 0, audio_missed_ = 0;
+    bool audio_in_reset_ = false;
+    std::vector<uint64_t> audio_asserts_, audio_releases_;
     uint32_t epoch_ = 0, current_ = 0, completed_ = 0, cycle_ = 0, next_report_ = 16;
     std::array<std::vector<AdcCycle>, 2> cycles_;
     std::array<int, 2> target_{3, 3};
@@ -1201,14 +1224,15 @@ void print_tally(const char *what, const FrameTally &tally) {
                 static_cast<unsigned long long>(tally.nonzero), static_cast<unsigned long long>(tally.mismatches));
     for (uint64_t count : tally.probe_mismatches)
         std::printf(" %llu", static_cast<unsigned long long>(count));
-    std::printf("\n");
+    std::printf(", %llu of %llu frames after a clk_audio reset silent\n", static_cast<unsigned long long>(tally.reset_zero),
+                static_cast<unsigned long long>(tally.reset_frames));
 }
 
 // Tracker phase after the rescale rule of the clutter notch
 uint32_t rescaled(uint32_t theta, uint64_t frequency_new, uint64_t pri_new, uint64_t frequency_old, uint64_t pri_old) {
     const uint64_t a = frequency_new * pri_new, b = frequency_old * pri_old;
     const uint64_t q = b == 0 ? 0 : a >= 16 * b ? (1u << 20) - 1 : (a << 16) / b;
-    const int64_t signed_theta = int64_t(theta << 8) >> 8;
+    const int64_t signed_theta = int32_t(theta << 8) >> 8;
     return uint32_t((signed_theta * int64_t(q)) >> 16) & 0xFFFFFF;
 }
 
@@ -1425,7 +1449,7 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
     run.write(kCapturePre, {4, 1});
     run.write(kEventControl, {0x17u << 8 | 1});
     run.write(kErrors, {0xFFFF});
-    for (uint32_t interval = 2; interval <= j_pri - 1; ++interval)
+    for (uint32_t interval = 3; interval <= j_pri - 1; ++interval)
         run.read_after_pass(interval, interval + 1 >= j_single && interval <= j_single + extra + 1
                                           ? std::vector<int>{kSingle, kNext}
                                           : std::vector<int>{});
@@ -1884,14 +1908,15 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
                     model.events().counters().events, artifacts, model.events().counters().artifacts, last_probe & 7,
                     model.events().last_event().probe);
         const flowmon::EventCounters &plain = run.plain().model().events().counters();
-        std::printf("  a model run without the switches counts %u events and %u artifacts\n", plain.events,
-                    plain.artifacts);
+        std::printf("  a model run without the switches counts %u events and %u artifacts, with the echoes of the "
+                    "switching probes at the frequency they were sent\n",
+                    plain.events, plain.artifacts);
         check(events == model.events().counters().events && artifacts == model.events().counters().artifacts &&
                   run.rtl_triggers().size() == run.reference().triggers().size() && events >= 1,
               "freq_switch: F11 and F13 the triggers, event and artifact counts equal the model with the switches");
-        check(plain.artifacts > model.events().counters().artifacts && plain.events < model.events().counters().events,
-              "freq_switch: F13 a power step on a reloading probe and one other probe triggers a capture where a run "
-              "without the switch counts an artifact");
+        check(model.events().counters().artifacts == 0 && events == 1,
+              "freq_switch: F13 a power step on a reloading probe and one other probe in one interval triggers one "
+              "capture and no artifact");
         check((last_probe >> 31) && (last_probe & 7) == kEmbolus && model.events().last_event().probe == kEmbolus,
               "freq_switch: F11 every event comes from the probe that does not switch");
     }
@@ -1922,7 +1947,8 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
               "freq_switch: F13 the audio of the probes that do not switch equals a model run without the switches");
         check(stream.mismatches == 0 && open.probe_mismatches[kSingle] > 0 && run.muted_stream().muted(kSingle) > 0,
               "freq_switch: F12 the audio input of a switching probe is zero for pulses c to c + S");
-        check(audio_answered && run.audio_missed() > missed_before,
+        check(audio_answered && run.audio_missed() > missed_before && whole.reset_frames > 0 &&
+                  whole.reset_zero >= 1,
               "freq_switch: F25 a clk_audio reset during the mute loses one frame and answers the access after it");
     }
 
@@ -1962,31 +1988,28 @@ void test_freq_switch(const Options &options, bool full, const std::string &scen
         // F22: the notch restart after the reset is muted for S + 1 pulses
         const uint64_t release = run.fire_time(1, 0);
         const uint64_t heard = std::min(run.fire_time(1, std::min(135u + 3u, end_pulse)), bench.now());
-        bool silent = release != UINT64_MAX;
-        uint64_t frames = 0;
-        for (const auto &frame : run.frames()) {
-            if (frame.start_ps < release || frame.start_ps >= heard)
-                continue;
-            ++frames;
-            for (int probe = 0; probe < 8; ++probe)
-                silent = silent && frame.left[size_t(probe)] == 0 && frame.right[size_t(probe)] == 0;
-        }
+        auto muted = [&](const Stamp &stamp) { return run.muted_stream().answer(stamp.epoch, stamp.pulse, stamp.stamp); };
         auto unmuted = [&](const Stamp &stamp) {
             return run.unmuted_stream().answer(stamp.epoch, stamp.pulse, stamp.stamp);
         };
-        const FrameTally open = run.tally(unmuted, release, heard, false);
-        std::printf("  %llu frames from the first fire after the reset to %.3f ms, %s; without the mute %llu words "
-                    "would differ\n",
-                    static_cast<unsigned long long>(frames), heard * 1e-9, silent ? "all silent" : "not all silent",
-                    static_cast<unsigned long long>(open.mismatches));
-        check(silent && frames > 100 && open.mismatches > 0,
-              "freq_switch: F22 the audio stays silent while the notch settles after a clk_sample reset");
+        const FrameTally with_mute = release == UINT64_MAX ? FrameTally{} : run.tally(muted, release, heard, true);
+        const FrameTally open = release == UINT64_MAX ? FrameTally{} : run.tally(unmuted, release, heard, false);
+        std::printf("  after the reset to %.3f ms: ", heard * 1e-9);
+        print_tally("against the audio model with the mute", with_mute);
+        std::printf("  ");
+        print_tally("against it without the mute", open);
+        check(with_mute.frames > 100 && with_mute.mismatches == 0 && open.mismatches > 0,
+              "freq_switch: F22 after a clk_sample reset every I2S frame equals the audio model that mutes the first "
+              "S + 1 records of every probe");
     }
 
     check(run.host_errors() == 0, "freq_switch: every host command is answered with status 0");
     check(bench.host().errors().empty() && bench.stray_words() == 0,
           "freq_switch: the FIFO chip model saw no protocol error and no stray word");
-    check(run.receiver().errors().empty(), "freq_switch: every I2S slot is 32 bit clocks long");
+    for (const std::string &error : run.receiver().errors())
+        std::printf("    %s\n", error.c_str());
+    check(run.receiver().errors().size() <= 2 * run.audio_releases().size(),
+          "freq_switch: every I2S slot is 32 bit clocks long, apart from the frame that a clk_audio reset cuts");
     check(bench.sdram().violations().empty(), "freq_switch: the SDRAM model saw no timing or protocol violation");
     std::printf("  %.2f ms simulated in %.0f s\n", bench.now() * 1e-9, run.wall_seconds());
 }
