@@ -109,8 +109,10 @@ First review
        flow held and the trigger blocked.
      - Top-level ``pri_change``: invalid spectra, average restart and flow
        hold. Top-level ``transmit``: the burst bank and the enable change
-       exactly at the boundary that loads them. Both pass. The frequency
-       switch is not built yet
+       exactly at the boundary that loads them. Both pass. Top-level
+       ``freq_switch``: six probes switch at different boundaries, and the
+       status words, DAC pins, records, spectra, results, capture and audio
+       equal the model. The short run passes
    * - R7
      - With 5 mm/s radial wall speed at 5 MHz and 60°, the walls are ±28 Hz
        apart. One tracker sits between them and a first-order notch 56 Hz off

@@ -629,3 +629,57 @@ The probe word check and the model comparisons were seen to fail on the old targ
 **Results.** `make top-test` on afa2e02 passed all 17 tests with no listed failure, 425 checks in 716 s wall on 4 cores of a shared machine (15-minute load average 23 at the end). The full run, coverage, the netlist smoke test and the four-state run were not rerun after these changes.
 
 **Weakness.** The check that no pulse is shifted without a flag passed on the damaged run, because the resets had changed the sample-phase count, and the 68 damaged records were counted as shifted after that change. Only the probe word check and the model comparisons caught the damage.
+
+## Frequency switch
+
+The `freq_switch` test switches six probes at different boundaries with the echoes of `tests/cases/mixed_vessels.scn` at the ADC pins, and compares the design with the system model word for word. For every probe that switches, the echoes of each pulse are rendered at the frequency that the probe transmits in that pulse, from a copy of the scenario with `f0` and `FREQ1` set to the second word, so the fits after a switch see real blood at the new frequency. The same echoes feed a second model run in which every `FREQ_SELECT` write is left out, and the two probes that never switch (0 and 6) are compared with it. The DAC pins are compared with a cycle model of the pulse timer, front ends and sequencers in which a mode shadow write reaches its front end `j + 1` cycles after the decoder strobe. The I2S frames are compared with the model, and with an audio model of the bench that applies the mute of the audio specification to the design's own notched records.
+
+| Probe | Words | Case | Checks |
+|---|---|---|---|
+| 4 | `0x10000000` to `0x0A3D70A4` | switch at `j`, inside the capture, with a power step on the probe and on probe 0 in interval `j`; back with the `PRI` change at `j + E + 3` | F1 to F3, F6 to F12, F13 (artifact rule), F14, F16 |
+| 1 | `0x14000000` to `0x1C28F5C3` | switch at `j + 1` | F1 to F3, F6 to F12 (F17) |
+| 5 | `0x10000000` to `0x20000000` and back | switch at `j` and back at `j + 1` | F1 to F3, F6, F15, F16 (1 to 0), F19 |
+| 2 | `0x20000000` to `0x18000000` | switch at `j + 3` while the capture is downloaded | F1 to F3, F16 |
+| 7 | `0x18000000` to `0x0C000000` | `FREQ_SELECT` landed at the decoder in cycle `P - 4` of pulse `32 (j + 3) - 1`, so it reaches the front end in the fire cycle of a boundary that loads the probe; a `clk_usb` reset; loaded by the `PRI` write | F4, F23, F1 to F3 |
+| 3 | `0x20000000` to `0x14000000` | `FREQ_SELECT` without `APPLY` before `j - 1`, loaded by the `PRI` write; in the full run 15 more loads with the gate delay changed | F5, F14, F20 |
+
+`j` is the second interval after the first valid spectrum of the set-up, 6 in the short run (settling count 20, `E` = 3) and 10 in the full run (135, `E` = 7). A `clk_audio` reset comes in pulse `c + 3` of the switch at `j` (F25), and a `clk_sample` reset 48 pulses after the `PRI` change in the short run and after a last switch of probe 4 in the full run, followed by a switch of probe 1 requested with the first access (F18, F22, F24). The write for F4 is aimed by calibration writes of the old value sent a whole number of 250 ns periods ahead, in which `clk_usb` and `clk_sample` both make whole cycles, so the real write meets the clock phases of the last calibration write:
+
+```
+  aim 0x01702 at pulse 287 cycle 5116: calibration 104 periods ahead lands in cycle 3450, 218750 ps after its send
+  aim 0x01702 at pulse 287 cycle 5116: calibration 88 periods ahead lands in cycle 3708, 218750 ps after its send
+freq_switch: FREQ_SELECT of probe 7 strobed at the decoder in pulse 287 cycle 5116, aimed at cycle 5116
+```
+
+### Results
+
+The short run below is `build/top/tb/Vflow_monitor_top --test freq_switch` on commit 5bce36f, which holds the RTL and model of the switch (273219e) and the fixed specification (e87d96d), on a shared machine with a load average near 80.
+
+| Run | Pulses | Simulated | Wall | Checks | Result |
+|---|---|---|---|---|---|
+| short | 432 and 40 after the reset | 38.7 ms | 508 s | 86 | pass |
+
+| Compared with the model | Words | Nonzero in the model |
+|---|---|---|
+| gate records | 658,944 | 631,727 |
+| notched records | 439,296 | 432,633 |
+| tile data and status | 208,000 | 201,474 |
+| FFT input windows | 655,360 | 641,562 |
+| FFT outputs | 1,310,720 | 1,096,514 |
+| estimator results | 10,240 | 7,066 |
+| wall, fit and flow blocks | 648 | 492 |
+| DAC pins | 18,093,688 | 16,776,552 |
+| capture download | 41,608 | |
+| I2S frames (1,690) | 27,040 | 21,755 |
+
+Probes 0 and 6 equal the run without the switches in every stream (164,736 gate record words, 327,680 FFT output words, 162 block words, every audio frame). Against the same run, the frames of the switching probes differ (4,468 words), and the audio model without the mute differs from the design in 11,296 words, which shows that both comparisons can tell the cases apart. The first valid blocks after the switches carry `FLAGS` 0x001D020D (probe 4, interval 10) and 0x0019020D (probe 1, interval 11): valid, restarted and bit 9 set. The capture of 4 + 1 tiles from tile 10 holds the switches at pulses 192 and 224, whose status words read 0x2060 after 0x1001 (0 to 1) and 0x3020 after 0x2041 (probe 5, 1 to 0).
+
+The full run (`--full`) was started on the same commit and had not ended when this record was written. An earlier full run with the bench before 5bce36f was stopped at pulse 592, and its results are not used.
+
+### Checks seen to fail
+
+The first run of the test, on commit bcd08a1, had the RTL and model from before the switch additions. It failed `est_flags` bit 6 (F8) and `FLAGS` bit 9 (F10) for probes 4 and 1, the restart of the first valid block (F10, F15, `FLAGS` 0x00190009 for probe 1), the mute after the switch (F12, 11,299 frame words against the muting model) and after the reset (F22), all of which the switch RTL adds. It also found five faults of the bench, fixed in 5bce36f: the tracker rule took the 24-bit phase unsigned, a bank word of 8,900 wrapped in the 14-bit DAC word, the reset at bring-up was counted as a `clk_sample` reset, the first aimed write missed by 602 cycles (its initial latency guess was 2.5 µs, and the calibration takes 219 ns), and the frame cut by a `clk_audio` reset was compared. No fault was planted in the switch RTL itself.
+
+### Not checked
+
+F12 at `S` = 255, F21 (the walls taken out for one interval) and F26 (place and route at grade 7) are not in the test, and neither is the growth of the front ends and sequencers. F24 is checked for the select and the audio only, because the model does not follow a `clk_sample` reset: the restart of the averages at the first valid spectrum and result after the reset is not checked. The accesses after the `clk_usb`, `clk_audio` and `clk_sample` resets are sent as the reset ends (the `FREQ_SELECT` read after the `clk_usb` reset was taken in `usb_clk` cycle 6, the first access after the `clk_sample` reset was strobed in cycle 21 of pulse 0), but they are not swept across the release edge as in `soft_reset`. The F13 artifact case could not be shown against the run without the switches, because that run gets the echoes of probe 4 at the frequency of the switched run and sees no power step on it. F19 takes the wall phase of the stimulus as below 0.01 cycle per pulse from the scenario's wall motion, rather than measuring it.
