@@ -1397,6 +1397,16 @@ void check_results(const SwitchRun &run, const char *role, int probe, uint32_t j
           name + "F10: the first valid block after the switch restarts the average with FLAGS bit 9 naming the new "
                  "frequency");
 
+    // the echo block of the switch interval holds the 31 pulses after the change pulse
+    bool echo_right = false;
+    for (const auto &[interval, read] : run.interval_reads()) {
+        auto block = run.reference().echoes().find(read.echo_interval);
+        if (read.echo_interval == j && read.echo_counts.size() == 8 && block != run.reference().echoes().end())
+            echo_right = read.echo_counts[size_t(probe)] == 31 && block->second.count[size_t(probe)] == 31;
+    }
+    check(echo_right, name + "the interval echo power of the switch interval counts the 31 good pulses after the "
+                             "change pulse");
+
     // F11: the probe is reloading until the decision of the first valid interval
     bool reloading = true, read_any = false;
     for (uint32_t interval = j; interval <= invalid_last; ++interval) {
