@@ -653,11 +653,11 @@ freq_switch: FREQ_SELECT of probe 7 strobed at the decoder in pulse 287 cycle 51
 
 ### Results
 
-The short run below is `build/top/tb/Vflow_monitor_top --test freq_switch` on commit 5bce36f, which holds the RTL and model of the switch (273219e) and the fixed specification (e87d96d), on a shared machine with a load average near 80.
+The short run below is `build/top/tb/Vflow_monitor_top --test freq_switch` on commit 0ca559d, which holds the RTL and model of the switch (273219e) and the fixed specification (e87d96d), on a shared machine with a load average near 80.
 
 | Run | Pulses | Simulated | Wall | Checks | Result |
 |---|---|---|---|---|---|
-| short | 432 and 40 after the reset | 38.7 ms | 508 s | 86 | pass |
+| short | 432 and 40 after the reset | 38.7 ms | 497 s | 88 | pass |
 
 | Compared with the model | Words | Nonzero in the model |
 |---|---|---|
@@ -674,7 +674,7 @@ The short run below is `build/top/tb/Vflow_monitor_top --test freq_switch` on co
 
 Probes 0 and 6 equal the run without the switches in every stream (164,736 gate record words, 327,680 FFT output words, 162 block words, every audio frame). Against the same run, the frames of the switching probes differ (4,468 words), and the audio model without the mute differs from the design in 11,296 words, which shows that both comparisons can tell the cases apart. The first valid blocks after the switches carry `FLAGS` 0x001D020D (probe 4, interval 10) and 0x0019020D (probe 1, interval 11): valid, restarted and bit 9 set. The capture of 4 + 1 tiles from tile 10 holds the switches at pulses 192 and 224, whose status words read 0x2060 after 0x1001 (0 to 1) and 0x3020 after 0x2041 (probe 5, 1 to 0).
 
-The full run (`--full`) was started on the same commit and had not ended when this record was written. An earlier full run with the bench before 5bce36f was stopped at pulse 592, and its results are not used.
+The run on 5bce36f, before the echo block check was added, passed its 86 checks in 508 s with the same figures. The full run (`--full`) was started with the bench of 5bce36f and had reached pulse 736 of about 1,600 after 837 s when this record was written, so its result is not recorded. At that rate it needs about 28 minutes, close to the 30-minute limit of `run_tests.sh`. An earlier full run with the bench before 5bce36f was stopped at pulse 592, and its results are not used.
 
 ### Checks seen to fail
 
