@@ -109,7 +109,7 @@ Release 1.0 is the RTL of commit fba38df. It has the logic of 252d4a0, whose net
 | model unit tests and specification tests | every test passes, no listed miss | 252d4a0 |
 | unit co-simulations against the model | every one matches word for word (ADC with delaying lanes, lane check, front ends, sequencers, notch, FFT, spectra store, profile fit, SDRAM path, host bridge with the restart, event detector, audio) | 252d4a0 |
 | top-level testbench, short run | 17 tests, 425 checks pass, none listed as a known failure: infrastructure 54, compare 19, frame loss (R3) 21, PRI change (R6) 20, lane step (R1) 18, reset of each domain (R2) 18, software resets with data (R2) 26, transmit 16, audio (R4) 11, capture (R5) 21, field update 21, lane training 8, serial control 28, restart 32, lane check 82, lane check window 19, lane check mode 2 11 | e13614e |
-| frequency switch at the pins (R6) | `freq_switch` short run: six probes switch at different boundaries, with a `PRI` change, a capture and its download, and resets of `clk_usb`, `clk_audio` and `clk_sample`; 88 checks pass, every stream, DAC pin word, capture word and I2S frame equal to the model. The full run has not been recorded | 0ca559d |
+| frequency switch at the pins (R6) | `freq_switch` short run: six probes switch at different boundaries, with a `PRI` change, a capture and its download, and resets of `clk_usb`, `clk_audio` and `clk_sample`; 88 checks pass, every stream, DAC pin word, capture word and I2S frame equal to the model. The full run (5bce36f) passes 88 checks, among them the 16-load generation wrap, in 2,015 s, more than the 30-minute limit of `make top-test-full` on a loaded machine | 0ca559d |
 | register and mode chains of the probes | simulation assertions (one answer per chain access within `2 (j + 1) + 3` cycles, table entries equal to the front ends once settled, no read within eight cycles of a change) held through every top-level test, and stopped the run on a planted mode hop fault | e13614e |
 | Murphi model checks | ring ownership 39,918,288 states with the second hand-over after a `clk_sdram` reset, SDRAM command pipeline 930,092 states, register crossing 97,391 states, no error | c43db55, 596dcce, e8c9339 |
 | out-of-context timing, grade 7 | every unit meets its target, among them the corner turn's `clk_sdram` at 134.35 MHz against 133 with the tile buffer copies, the serial control at 129.55 MHz and the ADC receiver's `clk_adc` at 158.96 MHz | d60602e, see `runs/ooc_*.md` |
@@ -153,7 +153,7 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 
 1. Grade 7 is not closed. The release netlist (fba38df) misses on both seeds it was routed on: seed 2 `clk_sample` at 62.05 MHz, on a path from the ADC register slice into the lane check's counters, and seed 1 `adc_left.clk_adc` at 111.63 MHz against 112.01. The netlist of 252d4a0, with the same logic, met every clock with no hold violation on seed 2 (0.61 MHz to spare on `clk_sdram`) and missed on seeds 1 (`clk_sample` 58.53, `clk_usb` 94.32 MHz) and 4 (`clk_sdram` 87.09 MHz), and seed 3 did not route. Three rounds of structural changes were placed and routed at both grades (`runs/pnr_grade7.md`, runs 17, 19 and 20): the probe chains took the front ends out of the routing congestion, and per-RAM copies took the tile buffer address out of the critical paths, but each round met every clock at grade 7 on one seed only. What limits the other seeds is a register, a decision of up to five LUTs and one or two nets of 5 to 7 ns in the capture ring, the event detector, the command parser or the ADC registers, a different one on every seed, and the 2,306 LUT4 of the serial control, lane check and restart took the routed figures down further (74.4 % of the LUT sites used). A fourth step would register those decisions one cycle earlier or cut the lane check's 1,000 LUT4 of counters and read multiplexers; neither was tried.
 2. Grade 8 meets every clock on the committed seed 2 and on seed 3 of the release netlist. With the same logic, 252d4a0 missed `clk_sdram` on seeds 1 (94.93 MHz) and 4 (98.78 MHz), on the tile address net into a far RAM copy and on the ring's header selection, and the release netlist was not routed on those seeds. The placement estimate differs from the routed figure by up to 10 MHz, so only routed figures are quoted.
-3. The per-probe switch between two transmit and demodulation frequencies, the later change of the closure plan, is specified in the frequency switch section of the specification. That text was reviewed from the requirements, and the twelve findings and their fixes are in the frequency switch section of the design review. The front ends, sequencers and pulse timer already carry the switch as a mode change. The additions it needs elsewhere (the select in `est_flags` and the fit flags, the restart-pending bits of the spectral and flow averages, and the audio mute after a mode change or reset), and their model are built, and the top-level test `freq_switch` passes its short run (`runs/top_testbench.md`, frequency switch). Its full run has not been recorded, checks F21 (walls taken out for one interval), F26 (grade 7) and F12 at `S` = 255 are not in the test, the growth of the front ends and sequencers has not been measured, and the design has not been closed again at grade 7.
+3. The per-probe switch between two transmit and demodulation frequencies, the later change of the closure plan, is specified in the frequency switch section of the specification. That text was reviewed from the requirements, and the twelve findings and their fixes are in the frequency switch section of the design review. The front ends, sequencers and pulse timer already carry the switch as a mode change. The additions it needs elsewhere (the select in `est_flags` and the fit flags, the restart-pending bits of the spectral and flow averages, and the audio mute after a mode change or reset), and their model are built, and the top-level test `freq_switch` passes its short and full runs (`runs/top_testbench.md`, frequency switch), though the full run took longer than the 30-minute limit of `make top-test-full` on the loaded machine. Checks F21 (walls taken out for one interval), F26 (grade 7) and F12 at `S` = 255 are not in the test, the growth of the front ends and sequencers has not been measured, and the design has not been closed again at grade 7.
 4. A deeper write prefetch for the tile buffer (three cycles in eight entries, commit 639ee89) passed the SDRAM co-simulation and the Murphi pipeline model, but emptied interval 5 of the top-level `pri_change` test, the last interval before the PRI change, and closed every pass about 20 µs earlier. It was reverted, and its cause was not traced. It shows that some part of the spectrum path depends on the speed of the tile writes in a way that no test otherwise reaches.
 5. Seven of 40 probes miss 5 % flow accuracy on the model (commit efb91e8, `runs/flow_accuracy.md`). mixed_vessels probe 4 (+8.3 %) and distending_walls probe 6 (+8.9 %) are 10 mm vessels at 60°, whose diastolic blood lies within two bins of the wall frequency, so the wall exclusion that the echo ratio asks for also removes slow blood. mixed_vessels probe 3 (−8.4 %) is a 4 mm vessel at 45°, where the 0.4 mm beam of the generator averages the profile and every mid-lumen gate reads low. The new held-out case held_out_mix, which was run once with the rules fixed, misses on four of eight probes, all reading low: probe 0 (3 mm at 40°) −5.7 %, probe 4 (6.5 mm at 48°, 62 dB of clutter) −7.2 %, probe 5 (3.5 mm at 62°) −7.2 % and probe 7 (5 mm at 68°) −9.0 %. Its traces were not read and the causes are not known. held_out passes on all eight probes. Five attempts on the development cases did not bring more probes within 5 %, so none was kept. The best figures on two-cycle runs were −1.6 % for mixed_vessels probe 3 with a correction of the fit for the sample volume, which also took flat_profile probe 0 to +8.8 %, and +5.8 % and +2.7 % for mixed_vessels probe 4 and distending_walls probe 6 with the CIC outputs rounded and the wall exclusion kept to the gates within 6 of the walls, which moved mixed_vessels probe 6 to −5.2 %. The CIC stages truncate, which leaves a 0 Hz line on every gate, so the exclusion is needed in the middle of the lumen as well as near the walls. The wall exclusion steps were chosen on the three development cases with one seed each.
 6. Several units exceed the requirements' LUT estimates: the clutter notch (4,989 LUT4 out of context against 4,000, because two tracker engines are needed to finish eight probes inside a pulse), the host side (8,232 LUT4 against 5,500), the spectra store (4,765 logic cells against 3,500), the front ends (2,057 logic cells each against 1,500) and the ADC receivers with the lane check (1,744 LUT4 more for the check). The estimates were not used as limits.

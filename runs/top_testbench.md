@@ -674,7 +674,13 @@ The short run below is `build/top/tb/Vflow_monitor_top --test freq_switch` on co
 
 Probes 0 and 6 equal the run without the switches in every stream (164,736 gate record words, 327,680 FFT output words, 162 block words, every audio frame). Against the same run, the frames of the switching probes differ (4,468 words), and the audio model without the mute differs from the design in 11,296 words, which shows that both comparisons can tell the cases apart. The first valid blocks after the switches carry `FLAGS` 0x001D020D (probe 4, interval 10) and 0x0019020D (probe 1, interval 11): valid, restarted and bit 9 set. The capture of 4 + 1 tiles from tile 10 holds the switches at pulses 192 and 224, whose status words read 0x2060 after 0x1001 (0 to 1) and 0x3020 after 0x2041 (probe 5, 1 to 0).
 
-The run on 5bce36f, before the echo block check was added, passed its 86 checks in 508 s with the same figures. The full run (`--full`) was started with the bench of 5bce36f and had reached pulse 736 of about 1,600 after 837 s when this record was written, so its result is not recorded. At that rate it needs about 28 minutes, close to the 30-minute limit of `run_tests.sh`. An earlier full run with the bench before 5bce36f was stopped at pulse 592, and its results are not used.
+The run on 5bce36f, before the echo block check was added, passed its 86 checks in 508 s with the same figures. The full run (`--full`) used the bench of 5bce36f, alone in its process beside the short runs, and passed its 88 checks: the 86 of the short run, the whole invalid run and restart of F14, and F20, whose first valid spectrum and result after the 16 loads of probe 3 (interval 43) restart their averages.
+
+| Run | Pulses | Simulated | Wall | Checks | Result |
+|---|---|---|---|---|---|
+| full, 5bce36f | 1,488 and 143 after the reset | 147.5 ms | 2,015 s | 88 | pass |
+
+Its comparisons cover 2,280,960 gate record words, 5,636,096 FFT output words, 2,952 block words and 69,534,168 DAC pin words, none different. The 2,015 s on this loaded machine are more than the 30-minute limit that `run_tests.sh` gives each test, so `make top-test-full` would stop it as a failure under the same load. The run was made with the binary directly, not through `make top-test-full`, and the echo block check of 0ca559d has not run in the full form. An earlier full run with the bench before 5bce36f was stopped at pulse 592, and its results are not used.
 
 ### Checks seen to fail
 
