@@ -109,7 +109,7 @@ Release 1.0 is the RTL of commit fba38df. It has the logic of 252d4a0, whose net
 | model unit tests and specification tests | every test passes, no listed miss | 252d4a0 |
 | unit co-simulations against the model | every one matches word for word (ADC with delaying lanes, lane check, front ends, sequencers, notch, FFT, spectra store, profile fit, SDRAM path, host bridge with the restart, event detector, audio) | 252d4a0 |
 | top-level testbench, short run | 17 tests, 425 checks pass, none listed as a known failure: infrastructure 54, compare 19, frame loss (R3) 21, PRI change (R6) 20, lane step (R1) 18, reset of each domain (R2) 18, software resets with data (R2) 26, transmit 16, audio (R4) 11, capture (R5) 21, field update 21, lane training 8, serial control 28, restart 32, lane check 82, lane check window 19, lane check mode 2 11 | e13614e |
-| frequency switch at the pins (R6) | `freq_switch` short run: six probes switch at different boundaries, with a `PRI` change, a capture and its download, and resets of `clk_usb`, `clk_audio` and `clk_sample`; 88 checks pass, every stream, DAC pin word, capture word and I2S frame equal to the model. The full run (5bce36f) passes 88 checks, among them the 16-load generation wrap, in 2,015 s, more than the 30-minute limit of `make top-test-full` on a loaded machine | 0ca559d |
+| frequency switch at the pins (R6) | `freq_switch` short run: six probes switch at different boundaries, with a `PRI` change, a capture and its download, and resets of `clk_usb`, `clk_audio` and `clk_sample`; 88 checks pass, every stream, DAC pin word, capture word and I2S frame equal to the model. The full run (5bce36f) passes 88 checks, among them the 16-load generation wrap, in 2,015 s, more than the 30-minute limit of `make top-test-full` on a loaded machine. The short run passes again on 45f5777 | 0ca559d, 45f5777 |
 | register and mode chains of the probes | simulation assertions (one answer per chain access within `2 (j + 1) + 3` cycles, table entries equal to the front ends once settled, no read within eight cycles of a change) held through every top-level test, and stopped the run on a planted mode hop fault | e13614e |
 | Murphi model checks | ring ownership 39,918,288 states with the second hand-over after a `clk_sdram` reset, SDRAM command pipeline 930,092 states, register crossing 97,391 states, no error | c43db55, 596dcce, e8c9339 |
 | out-of-context timing, grade 7 | every unit meets its target, among them the corner turn's `clk_sdram` at 134.35 MHz against 133 with the tile buffer copies, the serial control at 129.55 MHz and the ADC receiver's `clk_adc` at 158.96 MHz | d60602e, see `runs/ooc_*.md` |

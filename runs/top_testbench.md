@@ -674,7 +674,7 @@ The short run below is `build/top/tb/Vflow_monitor_top --test freq_switch` on co
 
 Probes 0 and 6 equal the run without the switches in every stream (164,736 gate record words, 327,680 FFT output words, 162 block words, every audio frame). Against the same run, the frames of the switching probes differ (4,468 words), and the audio model without the mute differs from the design in 11,296 words, which shows that both comparisons can tell the cases apart. The first valid blocks after the switches carry `FLAGS` 0x001D020D (probe 4, interval 10) and 0x0019020D (probe 1, interval 11): valid, restarted and bit 9 set. The capture of 4 + 1 tiles from tile 10 holds the switches at pulses 192 and 224, whose status words read 0x2060 after 0x1001 (0 to 1) and 0x3020 after 0x2041 (probe 5, 1 to 0).
 
-The run on 5bce36f, before the echo block check was added, passed its 86 checks in 508 s with the same figures. The full run (`--full`) used the bench of 5bce36f, alone in its process beside the short runs, and passed its 88 checks: the 86 of the short run, the whole invalid run and restart of F14, and F20, whose first valid spectrum and result after the 16 loads of probe 3 (interval 43) restart their averages.
+The run on 5bce36f, before the echo block check was added, passed its 86 checks in 508 s with the same figures. After the later averaging changes of the switch RTL were merged (45f5777), the short run passed its 88 checks again in 494 s. The full run (`--full`) used the bench of 5bce36f, alone in its process beside the short runs, and passed its 88 checks: the 86 of the short run, the whole invalid run and restart of F14, and F20, whose first valid spectrum and result after the 16 loads of probe 3 (interval 43) restart their averages.
 
 | Run | Pulses | Simulated | Wall | Checks | Result |
 |---|---|---|---|---|---|
