@@ -647,3 +647,63 @@ The changes of the design review's rows T1 to T5 move three latencies that the t
 `low_rate` (commit b4fde29) runs the compare sequence at a pulse interval of 9,600 cycles (6.67 kHz) from pulse 32, reads passes 3 to 5 through the pins and checks, besides the model comparisons, that no slot of a pass reads "no history". On the RTL before 8705589 it failed six checks: probe 0's 64 slots had no verdict in every pass, because the validity tracker closed an interval only at the first record of the next one. The cause, the fix and the deeper write prefetch that first showed it are in the tile write speed record. The test simulates 28.8 ms.
 
 `make top-test` on c9dba85 passed 17 of its 18 tests. `pri_change` was stopped by the 30-minute limit of `tb/top/run_tests.sh` at 31.4 of 33.6 ms, with the machine at a load average of about 70 and the tests making 13 to 17 µs per second, and it passed its 20 checks when run alone in 320 s. `make top-test` on 7329c7b, which changes only comments and documents after c9dba85, passed all 18 tests, 444 checks with none listed as a known failure, in 1,339 s of tests at a load average of 50 to 70. The WRITE check of the corner turn held through every test.
+
+## Frequency switch
+
+The `freq_switch` test switches six probes at different boundaries with the echoes of `tests/cases/mixed_vessels.scn` at the ADC pins, and compares the design with the system model word for word. For every probe that switches, the echoes of each pulse are rendered at the frequency that the probe transmits in that pulse, from a copy of the scenario with `f0` and `FREQ1` set to the second word, so the fits after a switch see real blood at the new frequency. The same echoes feed a second model run in which every `FREQ_SELECT` write is left out, and the two probes that never switch (0 and 6) are compared with it. The DAC pins are compared with a cycle model of the pulse timer, front ends and sequencers in which a mode shadow write reaches its front end `j + 1` cycles after the decoder strobe. The I2S frames are compared with the model, and with an audio model of the bench that applies the mute of the audio specification to the design's own notched records.
+
+| Probe | Words | Case | Checks |
+|---|---|---|---|
+| 4 | `0x10000000` to `0x0A3D70A4` | switch at `j`, inside the capture, with a power step on the probe and on probe 0 in interval `j`; back with the `PRI` change at `j + E + 3` | F1 to F3, F6 to F12, F13 (artifact rule), F14, F16 |
+| 1 | `0x14000000` to `0x1C28F5C3` | switch at `j + 1` | F1 to F3, F6 to F12 (F17) |
+| 5 | `0x10000000` to `0x20000000` and back | switch at `j` and back at `j + 1` | F1 to F3, F6, F15, F16 (1 to 0), F19 |
+| 2 | `0x20000000` to `0x18000000` | switch at `j + 3` while the capture is downloaded | F1 to F3, F16 |
+| 7 | `0x18000000` to `0x0C000000` | `FREQ_SELECT` landed at the decoder in cycle `P - 4` of pulse `32 (j + 3) - 1`, so it reaches the front end in the fire cycle of a boundary that loads the probe; a `clk_usb` reset; loaded by the `PRI` write | F4, F23, F1 to F3 |
+| 3 | `0x20000000` to `0x14000000` | `FREQ_SELECT` without `APPLY` before `j - 1`, loaded by the `PRI` write; in the full run 15 more loads with the gate delay changed | F5, F14, F20 |
+
+`j` is the second interval after the first valid spectrum of the set-up, 6 in the short run (settling count 20, `E` = 3) and 10 in the full run (135, `E` = 7). A `clk_audio` reset comes in pulse `c + 3` of the switch at `j` (F25), and a `clk_sample` reset 48 pulses after the `PRI` change in the short run and after a last switch of probe 4 in the full run, followed by a switch of probe 1 requested with the first access (F18, F22, F24). The write for F4 is aimed by calibration writes of the old value sent a whole number of 250 ns periods ahead, in which `clk_usb` and `clk_sample` both make whole cycles, so the real write meets the clock phases of the last calibration write:
+
+```
+  aim 0x01702 at pulse 287 cycle 5116: calibration 104 periods ahead lands in cycle 3450, 218750 ps after its send
+  aim 0x01702 at pulse 287 cycle 5116: calibration 88 periods ahead lands in cycle 3708, 218750 ps after its send
+freq_switch: FREQ_SELECT of probe 7 strobed at the decoder in pulse 287 cycle 5116, aimed at cycle 5116
+```
+
+### Results
+
+The short run below is `build/top/tb/Vflow_monitor_top --test freq_switch` on commit 0ca559d, which holds the RTL and model of the switch (273219e) and the fixed specification (e87d96d), on a shared machine with a load average near 80.
+
+| Run | Pulses | Simulated | Wall | Checks | Result |
+|---|---|---|---|---|---|
+| short | 432 and 40 after the reset | 38.7 ms | 497 s | 88 | pass |
+
+| Compared with the model | Words | Nonzero in the model |
+|---|---|---|
+| gate records | 658,944 | 631,727 |
+| notched records | 439,296 | 432,633 |
+| tile data and status | 208,000 | 201,474 |
+| FFT input windows | 655,360 | 641,562 |
+| FFT outputs | 1,310,720 | 1,096,514 |
+| estimator results | 10,240 | 7,066 |
+| wall, fit and flow blocks | 648 | 492 |
+| DAC pins | 18,093,688 | 16,776,552 |
+| capture download | 41,608 | |
+| I2S frames (1,690) | 27,040 | 21,755 |
+
+Probes 0 and 6 equal the run without the switches in every stream (164,736 gate record words, 327,680 FFT output words, 162 block words, every audio frame). Against the same run, the frames of the switching probes differ (4,468 words), and the audio model without the mute differs from the design in 11,296 words, which shows that both comparisons can tell the cases apart. The first valid blocks after the switches carry `FLAGS` 0x001D020D (probe 4, interval 10) and 0x0019020D (probe 1, interval 11): valid, restarted and bit 9 set. The capture of 4 + 1 tiles from tile 10 holds the switches at pulses 192 and 224, whose status words read 0x2060 after 0x1001 (0 to 1) and 0x3020 after 0x2041 (probe 5, 1 to 0).
+
+The run on 5bce36f, before the echo block check was added, passed its 86 checks in 508 s with the same figures. After the later averaging changes of the switch RTL were merged (45f5777), the short run passed its 88 checks again in 494 s. The full run (`--full`) used the bench of 5bce36f, alone in its process beside the short runs, and passed its 88 checks: the 86 of the short run, the whole invalid run and restart of F14, and F20, whose first valid spectrum and result after the 16 loads of probe 3 (interval 43) restart their averages.
+
+| Run | Pulses | Simulated | Wall | Checks | Result |
+|---|---|---|---|---|---|
+| full, 5bce36f | 1,488 and 143 after the reset | 147.5 ms | 2,015 s | 88 | pass |
+
+Its comparisons cover 2,280,960 gate record words, 5,636,096 FFT output words, 2,952 block words and 69,534,168 DAC pin words, none different. The 2,015 s on this loaded machine are more than the 30-minute limit that `run_tests.sh` gives each test, so `make top-test-full` would stop it as a failure under the same load. The run was made with the binary directly, not through `make top-test-full`, and the echo block check of 0ca559d has not run in the full form. An earlier full run with the bench before 5bce36f was stopped at pulse 592, and its results are not used.
+
+### Checks seen to fail
+
+The first run of the test, on commit bcd08a1, had the RTL and model from before the switch additions. It failed `est_flags` bit 6 (F8) and `FLAGS` bit 9 (F10) for probes 4 and 1, the restart of the first valid block (F10, F15, `FLAGS` 0x00190009 for probe 1), the mute after the switch (F12, 11,299 frame words against the muting model) and after the reset (F22), all of which the switch RTL adds. It also found five faults of the bench, fixed in 5bce36f: the tracker rule took the 24-bit phase unsigned, a bank word of 8,900 wrapped in the 14-bit DAC word, the reset at bring-up was counted as a `clk_sample` reset, the first aimed write missed by 602 cycles (its initial latency guess was 2.5 µs, and the calibration takes 219 ns), and the frame cut by a `clk_audio` reset was compared. No fault was planted in the switch RTL itself.
+
+### Not checked
+
+F12 at `S` = 255, F21 (the walls taken out for one interval) and F26 (place and route at grade 7) are not in the test, and neither is the growth of the front ends and sequencers. F24 is checked for the select and the audio only, because the model does not follow a `clk_sample` reset: the restart of the averages at the first valid spectrum and result after the reset is not checked. The accesses after the `clk_usb`, `clk_audio` and `clk_sample` resets are sent as the reset ends (the `FREQ_SELECT` read after the `clk_usb` reset was taken in `usb_clk` cycle 6, the first access after the `clk_sample` reset was strobed in cycle 21 of pulse 0), but they are not swept across the release edge as in `soft_reset`. The F13 artifact case could not be shown against the run without the switches, because that run gets the echoes of probe 4 at the frequency of the switched run and sees no power step on it. F19 takes the wall phase of the stimulus as below 0.01 cycle per pulse from the scenario's wall motion, rather than measuring it.
