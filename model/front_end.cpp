@@ -26,6 +26,16 @@ int32_t wrap(int64_t value, int bits) {
     return int32_t(int64_t(bits_value));
 }
 
+// shift right, rounding an exact half to the even neighbour
+int64_t round_shift(int64_t value, int shift) {
+    if (shift == 0)
+        return value;
+    const int64_t half = int64_t(1) << (shift - 1);
+    const int64_t quotient = value >> shift;
+    const int64_t remainder = value - (quotient << shift);
+    return remainder > half || (remainder == half && (quotient & 1)) ? quotient + 1 : quotient;
+}
+
 int bit_length(int value) {
     int bits = 0;
     while (value > 0) {
@@ -141,12 +151,14 @@ CicStage::Output CicStage::process(int32_t i, int32_t q, bool start, bool clear,
         output.clear = pending_clear_;
         pending_start_ = false;
         pending_clear_ = false;
+        const int64_t rounded_i = round_shift(acc_i_, shift);
+        const int64_t rounded_q = round_shift(acc_q_, shift);
         if (saturate_output) {
-            output.i = saturate(acc_i_ >> shift, 18);
-            output.q = saturate(acc_q_ >> shift, 18);
+            output.i = saturate(rounded_i, 18);
+            output.q = saturate(rounded_q, 18);
         } else {
-            output.i = wrap(acc_i_ >> shift, 18);
-            output.q = wrap(acc_q_ >> shift, 18);
+            output.i = wrap(rounded_i, 18);
+            output.q = wrap(rounded_q, 18);
         }
     } else {
         ++phase_;

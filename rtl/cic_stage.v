@@ -95,8 +95,15 @@ module cic_stage #(
         diff_q_2 <= {new_q_1[17], new_q_1} - {leaving_q[17], leaving_q};
     end
 
+    // Each sum is held with 2^(shift - 1) added, so that the output shift rounds
+    // half up without an adder behind it. The offset is loaded with the new shift
+    // at a clear and in every reset cycle, so a reset must last two cycles. The
+    // sum has one bit more than the moving sum needs, because 64 full-scale words
+    // and the offset of a gate shift of 7 would wrap 24 bits.
+    wire [6:0] half = shift == 3'd0 ? 7'd0 : 7'd1 << (shift - 3'd1);
+
     // accumulate and decimate
-    reg [23:0] acc_i, acc_q;
+    reg [24:0] acc_i, acc_q;
     reg [3:0]  phase;
     reg        pending_start, pending_clear;
     reg        valid_3, start_3, clear_3, parity_3;
@@ -108,8 +115,8 @@ module cic_stage #(
 
     always @(posedge clk) begin
         if (rst) begin
-            acc_i <= 24'd0;
-            acc_q <= 24'd0;
+            acc_i <= {18'd0, half};
+            acc_q <= {18'd0, half};
             phase <= 4'd0;
             pending_start <= 1'b0;
             pending_clear <= 1'b0;
@@ -122,11 +129,11 @@ module cic_stage #(
             // data of the previous pulse, and every later stage clears before
             // using it, so no output changes.
             if (valid_1 && clear_1) begin
-                acc_i <= 24'd0;
-                acc_q <= 24'd0;
+                acc_i <= {18'd0, half};
+                acc_q <= {18'd0, half};
             end else if (valid_2) begin
-                acc_i <= acc_i + {{5{diff_i_2[18]}}, diff_i_2};
-                acc_q <= acc_q + {{5{diff_q_2[18]}}, diff_q_2};
+                acc_i <= acc_i + {{6{diff_i_2[18]}}, diff_i_2};
+                acc_q <= acc_q + {{6{diff_q_2[18]}}, diff_q_2};
             end
 
             if (valid_2) begin
@@ -141,16 +148,24 @@ module cic_stage #(
     end
 
     // shift to 18 bits
-    wire [23:0] shifted_i = $signed(acc_i) >>> shift;
-    wire [23:0] shifted_q = $signed(acc_q) >>> shift;
+    wire [24:0] shifted_i = $signed(acc_i) >>> shift;
+    wire [24:0] shifted_q = $signed(acc_q) >>> shift;
+
+    // An exact half leaves the dropped bits zero after the offset. Clear bit 0
+    // there to round halves to even, because rounding them up leaves a small
+    // bias of its own.
+    wire [6:0] dropped = ~(7'h7F << shift);
+    wire       tie_i   = shift != 3'd0 && (acc_i[6:0] & dropped) == 7'd0;
+    wire       tie_q   = shift != 3'd0 && (acc_q[6:0] & dropped) == 7'd0;
 
     function [17:0] narrow;
-        input [23:0] value;
+        input [24:0] value;
+        input        tie;
         begin
-            if (SATURATE != 0 && value[23:17] != {7{value[23]}})
-                narrow = value[23] ? 18'h20000 : 18'h1FFFF;
+            if (SATURATE != 0 && value[24:17] != {8{value[24]}})
+                narrow = value[24] ? 18'h20000 : 18'h1FFFF;
             else
-                narrow = value[17:0];
+                narrow = {value[17:1], value[0] && !tie};
         end
     endfunction
 
@@ -159,8 +174,8 @@ module cic_stage #(
             out_valid <= 1'b0;
         else
             out_valid <= valid_3;
-        out_i <= narrow(shifted_i);
-        out_q <= narrow(shifted_q);
+        out_i <= narrow(shifted_i, tie_i);
+        out_q <= narrow(shifted_q, tie_q);
         out_start <= start_3;
         out_clear <= clear_3;
         out_parity <= parity_3;

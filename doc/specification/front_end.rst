@@ -87,16 +87,27 @@ input, in order:
    the pending flags and clears them.
 
 A stage emits inputs ``K_s - 1``, ``2 K_s - 1`` and so on of each pulse. The
-output of stages 1 to 3 is ``acc >> h_s`` with ``h_s`` the bit length of
+output of stages 1 to 3 is ``rne(acc, h_s)`` with ``h_s`` the bit length of
 ``N_s - 1`` (0 for ``N_s = 1``, 6 for 33 to 64), which always fits 18 bits.
 Stage 4 uses the gate shift ``G`` (0 to 7) instead, and its output is
-``sat(acc >> G, 18)``. A smaller ``G`` gives up to 64 times more gain than the
-rule of the earlier stages, at the risk of saturation. The I and Q channels
+``sat(rne(acc, G), 18)``. A smaller ``G`` gives up to 64 times more gain than
+the rule of the earlier stages, at the risk of saturation. The I and Q channels
 share every setting and every flag.
 
-Note that the shifts truncate, so every stage output carries a bias of about
-half an output LSB, in I and Q alike. The bias is the same on every pulse, so
-it reaches the spectra as a line at 0 Hz.
+``rne(a, h)`` is ``a / 2^h`` rounded to the nearest integer, with an exact half
+rounded to the even integer, and ``rne(a, 0) = a``. For example ``rne(5, 1) = 2``,
+``rne(7, 1) = 4`` and ``rne(-5, 1) = -2``.
+
+The rounding is unbiased on purpose. A truncating shift leaves a bias of about
+half an output LSB in I and Q, and rounding halves up leaves ``2^-(h+1)``. Either
+bias is the same on every pulse, so it reaches the spectra as a line at 0 Hz,
+and blood leaves the front end at only a few LSB rms in many probes.
+
+In the RTL each moving sum is held with ``2^(h-1)`` added, which is loaded at
+a clear and during reset, so the shift itself rounds halves up. An exact half
+then leaves the dropped bits zero, and bit 0 of the result is cleared there.
+The sum is 25 bits wide for this offset, and a reset must last at least two
+cycles so that the offset is taken from the reset settings.
 
 Output ``k`` of stage 4 in a pulse completes at sample ``(k + 1) D - 1``,
 where ``D = K_1 K_2 K_3 K_4`` is the gate spacing in samples.

@@ -205,13 +205,12 @@ from runs of the development cases at every width, between the echo ratios at
 which the width with the smallest flow error changes: 47.9 and 48.2 dB (0 to
 1 bin), 54.5 and 56.1 dB (1 to 2 bins), 59.6 and 59.9 dB (2 to 3 bins).
 
-The exclusion also removes a line at exactly 0 Hz that every gate carries,
-because the CIC stages truncate their outputs and so leave a bias of about
-half an LSB in I and Q. Blood leaves the front end at only a few LSB rms in
-many probes, so the line is not small (about a fifth of the blood power in
-the middle of the lumen of distending_walls probe 0), and the notch, whose
-zero follows the wall, does not remove it. The exclusion is therefore needed
-in every gate and not only near the walls.
+The steps were placed while the CIC stages truncated their outputs. The bias
+of about half an LSB in I and Q then put a line at exactly 0 Hz in every gate,
+about a fifth of the blood power in the middle of the lumen of
+distending_walls probe 0, which the notch does not remove because its zero
+follows the wall. The exclusion removed that line too. The stages now round
+halves to even and leave no such line.
 
 Note that the echo ratio does not see the blood frequency. A vessel whose
 mid-lumen blood falls to about 2 bins from the wall frequency in diastole (a

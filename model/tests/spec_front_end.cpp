@@ -34,6 +34,18 @@ int32_t saturate(int64_t value, int bits) {
 
 int32_t sample_value(uint16_t word) { return int32_t(word & 0x3FFF) - ((word & 0x2000) ? 0x4000 : 0); }
 
+// acc / 2^shift rounded to the nearest integer, halves to the even one
+int64_t round_half_even(int64_t acc, int shift) {
+    if (shift == 0)
+        return acc;
+    const int64_t unit = int64_t(1) << shift;
+    const int64_t low = acc >= 0 ? acc / unit : -((-acc + unit - 1) / unit);
+    const int64_t remainder = acc - low * unit;
+    if (2 * remainder > unit || (2 * remainder == unit && low % 2 != 0))
+        return low + 1;
+    return low;
+}
+
 // Reference front end
 struct Reference {
     struct Stage {
@@ -81,8 +93,10 @@ struct Reference {
         Output out{false, 0, 0, false, false};
         if (emit) {
             out.valid = true;
-            out.i = last ? saturate(sum_i >> shift, 18) : (sum_i >> shift);
-            out.q = last ? saturate(sum_q >> shift, 18) : (sum_q >> shift);
+            const int64_t rounded_i = round_half_even(sum_i, shift);
+            const int64_t rounded_q = round_half_even(sum_q, shift);
+            out.i = last ? saturate(rounded_i, 18) : rounded_i;
+            out.q = last ? saturate(rounded_q, 18) : rounded_q;
             out.start = stage.pending_start;
             out.clear = stage.pending_clear;
             stage.pending_start = stage.pending_clear = false;

@@ -1,5 +1,6 @@
 // Front end model tests
 
+#include <cmath>
 #include <cstdio>
 #include <fstream>
 #include <random>
@@ -28,6 +29,18 @@ PulseTiming timing_for(uint32_t number, uint32_t pri, uint8_t load) {
     return timing;
 }
 
+// shift right with halves rounded to even, by the definition
+int64_t rounded(int64_t value, int shift) {
+    if (shift == 0)
+        return value;
+    const double exact = double(value) / double(int64_t(1) << shift);
+    const double below = std::floor(exact);
+    const double fraction = exact - below;
+    if (fraction > 0.5 || (fraction == 0.5 && std::fmod(below, 2.0) != 0.0))
+        return int64_t(below) + 1;
+    return int64_t(below);
+}
+
 // Direct moving sums over whole arrays, from zero state at the fire
 std::vector<int64_t> direct_stage(const std::vector<int64_t> &input, int length, int decimation,
                                   int shift, bool last) {
@@ -36,7 +49,7 @@ std::vector<int64_t> direct_stage(const std::vector<int64_t> &input, int length,
         int64_t sum = 0;
         for (int tap = 0; tap < length && int(index) - tap >= 0; ++tap)
             sum += input[index - size_t(tap)];
-        int64_t value = sum >> shift;
+        int64_t value = rounded(sum, shift);
         if (last)
             value = value > 131071 ? 131071 : value < -131072 ? -131072 : value;
         output.push_back(value);
@@ -146,6 +159,116 @@ void check_against_direct_sums() {
     }
 }
 
+// Feed one stage zero-mean noise and compare its outputs with the exact
+// quotients. The mean rounding error must lie within four standard errors,
+// which a truncating shift (about -0.5) or halves rounded up (2^-(h+1)) miss.
+void check_stage_rounding_bias() {
+    std::printf("checking that the stage rounding has no bias\n");
+    std::mt19937 random(2718);
+    std::uniform_int_distribution<int32_t> noise(-3000, 3000);
+    const int lengths[] = {2, 3, 4, 6, 8, 16, 33, 64, 64};
+    const int shifts[] = {1, 2, 2, 3, 3, 4, 6, 6, 7};
+    for (size_t k = 0; k < sizeof lengths / sizeof lengths[0]; ++k) {
+        const int length = lengths[k], shift = shifts[k];
+        const bool last = k + 1 == sizeof lengths / sizeof lengths[0];
+        CicStage stage;
+        stage.reset();
+        std::vector<int32_t> history;
+        int64_t sum = 0;
+        double error_sum = 0, error_square = 0;
+        int count = 0, outside = 0, asymmetric = 0;
+        for (int n = 0; n < 400000; ++n) {
+            const int32_t i = noise(random);
+            history.push_back(i);
+            sum += i;
+            if (int(history.size()) > length)
+                sum -= history[history.size() - size_t(length) - 1];
+            const auto out = stage.process(i, -i, n == 0, n == 0, length, 1, shift, last);
+            if (!out.valid || n < length)
+                continue;
+            const double exact = double(sum) / double(1 << shift);
+            const double error = out.i - exact;
+            error_sum += error;
+            error_square += error * error;
+            outside += std::fabs(error) > 0.5;
+            asymmetric += out.q != -out.i;
+            ++count;
+        }
+        const double mean = error_sum / count;
+        const double bound = 4.0 * std::sqrt(error_square / count / count);
+        std::printf("  length %d, shift %d: mean error %+.5f LSB over %d outputs, bound %.5f\n",
+                    length, shift, mean, count, bound);
+        CHECK(std::fabs(mean) < bound);
+        CHECK_EQ(outside, 0);
+        CHECK_EQ(asymmetric, 0);
+    }
+}
+
+// Run zero-mean noise through the whole front end for many pulses and take
+// the mean of every gate over the pulses, which is what the spectra show at
+// 0 Hz. The mean over all gates must lie within four standard errors of zero,
+// taken from the spread of the per-pulse means.
+void check_no_zero_line() {
+    std::printf("checking that zero-mean noise leaves no 0 Hz line\n");
+    struct Setup {
+        std::array<int, kCicStages> length, decimation;
+        int gate_shift;
+        double sigma;
+    };
+    const Setup setups[] = {
+        {{5, 3, 6, 1}, {2, 2, 6, 1}, 0, 6.0},
+        {{8, 4, 6, 2}, {2, 2, 6, 2}, 1, 4.0},
+        {{16, 8, 4, 2}, {4, 2, 2, 1}, 3, 3.0},
+    };
+    std::mt19937 random(31415);
+    for (const Setup &setup : setups) {
+        FrontEndSettings settings;
+        settings.frequency = {402653184u, 402653184u};
+        settings.length = setup.length;
+        settings.decimation = setup.decimation;
+        settings.gate_shift = setup.gate_shift;
+        settings.gate_delay = 20;
+        const uint32_t pri = 5120;
+        CHECK(settings.fits(pri));
+        std::normal_distribution<double> noise(0.0, setup.sigma);
+
+        FrontEnd front_end;
+        front_end.write_shadow(settings);
+        const int pulses = 3000;
+        std::vector<double> pulse_mean[2];
+        double rms = 0;
+        for (int n = 0; n < pulses; ++n) {
+            std::vector<SampleWord> samples(pri);
+            for (auto &sample : samples)
+                sample.word = uint16_t(int(std::lround(noise(random))) & 0x3FFF);
+            const PulseResult result = front_end.run_pulse(timing_for(uint32_t(n), pri, 1), 0, samples);
+            CHECK_EQ(result.stored, 64);
+            double sum_i = 0, sum_q = 0;
+            for (const Gate &gate : result.gates) {
+                sum_i += gate.i;
+                sum_q += gate.q;
+                rms += double(gate.i) * gate.i + double(gate.q) * gate.q;
+            }
+            pulse_mean[0].push_back(sum_i / kGates);
+            pulse_mean[1].push_back(sum_q / kGates);
+        }
+        rms = std::sqrt(rms / (2.0 * kGates * pulses));
+        for (int part = 0; part < 2; ++part) {
+            double mean = 0, spread = 0;
+            for (double value : pulse_mean[part])
+                mean += value;
+            mean /= pulses;
+            for (double value : pulse_mean[part])
+                spread += (value - mean) * (value - mean);
+            const double bound = 4.0 * std::sqrt(spread / (pulses - 1) / pulses);
+            std::printf("  lengths %d %d %d %d, gate shift %d, %.1f LSB rms: mean %s %+.4f LSB, bound %.4f\n",
+                        setup.length[0], setup.length[1], setup.length[2], setup.length[3],
+                        setup.gate_shift, rms, part ? "Q" : "I", mean, bound);
+            CHECK(std::fabs(mean) < bound);
+        }
+    }
+}
+
 void check_gate_window() {
     std::printf("checking the last cycle at which a gate is stored\n");
     FrontEndSettings settings;
@@ -237,6 +360,8 @@ int main() {
     check_table_file();
     check_dc_gain();
     check_against_direct_sums();
+    check_stage_rounding_bias();
+    check_no_zero_line();
     check_gate_window();
     check_status();
     check_collector_order();

@@ -4,7 +4,7 @@ Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and rout
 
 | Unit | LUT4 (yosys) | CCU2C | TRELLIS_COMB | FF | RAMW | DP16KD | MULT18X18D | Fmax after routing |
 |---|---|---|---|---|---|---|---|---|
-| rx_front_end | 1,301 | 295 | 2,057 | 1,839 | 0 | 6 | 2 | 145.24 MHz |
+| rx_front_end | 1,447 | 297 | 2,207 | 1,842 | 0 | 6 | 2 | 139.22 MHz |
 | tx_sequencer | 45 | 19 | 101 | 143 | 0 | 1 | 0 | 165.37 MHz |
 | gate_collector | 178 | 21 | 230 | 430 | 0 | 0 | 0 | 326.58 MHz |
 
@@ -88,6 +88,30 @@ Info:      setup  0.00  10.91 Source stage[3].cic.out_i_TRELLIS_FF_Q_7.DI
 Info: 3.60 ns logic, 7.31 ns routing
 Info: Max frequency for clock 'clk': 91.65 MHz (PASS at 85.00 MHz)
 ```
+
+## CIC outputs rounded half to even
+
+The CIC stages now round every output half to even (front end specification, "CIC stages"). No adder was added behind the shifter. Each moving sum holds `2^(shift - 1)` more than the sum, loaded in place of the zero at a clear and during reset, so the plain shift already rounds halves up. An exact half leaves the dropped bits of the held sum at zero, and a masked 7-bit zero test clears bit 0 of the shifted word there, which turns half up into half to even. The offset of a gate shift of 7 on a sum of 64 full-scale words would wrap 24 bits, so the sums are 25 bits wide. The stage latency and the gate latency of 23 cycles are unchanged, and the model computes the rounding directly on the exact sum.
+
+`make ooc-front-end` on the changed sources, on a machine with a load of 33 to 58 from other jobs:
+
+| Front end | LUT4 (yosys) | CCU2C | TRELLIS_COMB | FF | DP16KD | Fmax after routing |
+|---|---|---|---|---|---|---|
+| truncating stages, in the table above before this change | 1,301 | 295 | 2,057 | 1,839 | 6 | 145.24 MHz |
+| half up by an adder after the shift (3ba0188) | 1,464 | 380 | 2,422 | not recorded | not recorded | 91.65 MHz |
+| half to even by the offset sum and the zero test | 1,447 | 297 | 2,207 | 1,842 | 6 | 139.22 MHz |
+
+The worst path is no longer in the stages. It runs from the start flag leaving stage 4 through the gate number subtract to the write address of the gate buffer:
+
+```
+Info:   clk-to-q  0.46  0.46 Source stage[3].cic.out_start_TRELLIS_FF_Q.Q
+Info:    routing  0.85  1.31 Net stage_start[4] (64,59) -> (64,60)
+Info:      setup  0.23  7.18 Source gate_buffer.0.0.ADA3
+Info: 2.19 ns logic, 5.00 ns routing
+Info: Max frequency for clock 'clk': 139.22 MHz (PASS at 85.00 MHz)
+```
+
+The sequencer and the collector were run again in the same target and gave 165.37 and 326.58 MHz as before. The change costs 146 LUT4 and 150 logic cells per front end, about 1,170 LUT4 over the eight front ends, which the whole-design synthesis has not yet been run with.
 
 ## Not checked
 
