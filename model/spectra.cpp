@@ -153,10 +153,6 @@ void SpectraStore::write_register(uint32_t address, uint32_t value) {
     case kSpectraAverageShift: s.average_shift = value & 7; break;
     case kSpectraNoiseThreshold: s.noise_threshold = value & 0x3ffff; break;
     case kSpectraWallWidth: s.wall_width = value & 15; break;
-    case kSpectraLumen:
-        s.lumen_first = value & 63;
-        s.lumen_last = (value >> 8) & 63;
-        break;
     default: break;
     }
 }
@@ -169,7 +165,6 @@ uint32_t SpectraStore::read_register(uint32_t address) const {
         case kSpectraAverageShift: return s.average_shift;
         case kSpectraNoiseThreshold: return s.noise_threshold;
         case kSpectraWallWidth: return s.wall_width;
-        case kSpectraLumen: return s.lumen_first | (s.lumen_last << 8);
         default: return 0;
         }
     }
@@ -272,11 +267,9 @@ void SpectraStore::bin(unsigned slot, uint32_t interval, unsigned bin, int32_t r
         power_sum_ = 0;
         moment_ = 0;
     }
-    const unsigned gate = slot & 63;
-    const bool clear = c.settings.lumen_first < gate && gate < c.settings.lumen_last;
     bool included = c.valid && averaged >= c.settings.noise_threshold &&
-                    (clear || (circular_distance(bin, c.wall[0]) >= c.settings.wall_width &&
-                               circular_distance(bin, c.wall[1]) >= c.settings.wall_width));
+                    circular_distance(bin, c.wall[0]) >= c.settings.wall_width &&
+                    circular_distance(bin, c.wall[1]) >= c.settings.wall_width;
     if (included) {
         int f = bin < 64 ? int(bin) : int(bin) - 128;
         power_sum_ += averaged;

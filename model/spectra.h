@@ -23,7 +23,6 @@ enum SpectraRegister : uint32_t {
     kSpectraAverageShift = 0x41,
     kSpectraNoiseThreshold = 0x42,
     kSpectraWallWidth = 0x43,
-    kSpectraLumen = 0x44,
 };
 
 enum EstimatorFlag : uint8_t {
@@ -40,8 +39,6 @@ struct SpectraSettings {
     unsigned average_shift = 3;    // 0 to 7
     uint32_t noise_threshold = 0;  // 18 bits
     unsigned wall_width = 2;       // 0 to 15
-    unsigned lumen_first = 0;      // gates strictly between these two keep
-    unsigned lumen_last = 0;       // the bins near the walls
 };
 
 struct SpectrumVerdict {

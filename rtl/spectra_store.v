@@ -51,14 +51,10 @@ module spectra_store (
     reg [2:0]  shadow_average [0:7];
     reg [17:0] shadow_threshold [0:7];
     reg [3:0]  shadow_width [0:7];
-    reg [5:0]  shadow_first [0:7];
-    reg [5:0]  shadow_last [0:7];
     reg [4:0]  staged_shift [0:7];
     reg [2:0]  staged_average [0:7];
     reg [17:0] staged_threshold [0:7];
     reg [3:0]  staged_width [0:7];
-    reg [5:0]  staged_first [0:7];
-    reg [5:0]  staged_last [0:7];
 
     wire       settings_access = reg_addr[19:11] == 9'd2 && reg_addr[7:4] == 4'h4;
     wire [2:0] settings_probe = reg_addr[10:8];
@@ -73,14 +69,10 @@ module spectra_store (
                 shadow_average[p] <= 3'd3;
                 shadow_threshold[p] <= 18'd0;
                 shadow_width[p] <= 4'd2;
-                shadow_first[p] <= 6'd0;
-                shadow_last[p] <= 6'd0;
                 staged_shift[p] <= 5'd8;
                 staged_average[p] <= 3'd3;
                 staged_threshold[p] <= 18'd0;
                 staged_width[p] <= 4'd2;
-                staged_first[p] <= 6'd0;
-                staged_last[p] <= 6'd0;
             end
         end else begin
             if (interval_start) begin
@@ -89,8 +81,6 @@ module spectra_store (
                     staged_average[p] <= shadow_average[p];
                     staged_threshold[p] <= shadow_threshold[p];
                     staged_width[p] <= shadow_width[p];
-                    staged_first[p] <= shadow_first[p];
-                    staged_last[p] <= shadow_last[p];
                 end
             end
             if (reg_stb && reg_we && settings_access) begin
@@ -99,10 +89,6 @@ module spectra_store (
                     4'h1: shadow_average[settings_probe] <= write_word[2:0];
                     4'h2: shadow_threshold[settings_probe] <= write_word[17:0];
                     4'h3: shadow_width[settings_probe] <= write_word[3:0];
-                    4'h4: begin
-                        shadow_first[settings_probe] <= write_word[5:0];
-                        shadow_last[settings_probe] <= write_word[13:8];
-                    end
                     default: ;
                 endcase
             end
@@ -252,8 +238,6 @@ module spectra_store (
     reg [2:0]  context_average [0:1];
     reg [17:0] context_threshold [0:1];
     reg [3:0]  context_width [0:1];
-    reg [5:0]  context_first [0:1];
-    reg [5:0]  context_last [0:1];
     reg [6:0]  context_wall_proximal [0:1];
     reg [6:0]  context_wall_distal [0:1];
 
@@ -280,8 +264,6 @@ module spectra_store (
             context_average[context_1] <= staged_average[probe_1];
             context_threshold[context_1] <= staged_threshold[probe_1];
             context_width[context_1] <= staged_width[probe_1];
-            context_first[context_1] <= staged_first[probe_1];
-            context_last[context_1] <= staged_last[probe_1];
             context_wall_proximal[context_1] <= wall_proximal[probe_1];
             context_wall_distal[context_1] <= wall_distal[probe_1];
         end
@@ -377,14 +359,6 @@ module spectra_store (
         end
     endfunction
 
-    // mark the gates between the lumen limits, a stage ahead
-    reg        clear_9;
-    wire       context_8 = select_pipe[8];
-    wire [5:0] gate_8 = slot_pipe[8][5:0];
-
-    always @(posedge clk)
-        clear_9 <= gate_8 > context_first[context_8] && gate_8 < context_last[context_8];
-
     reg        include_10;
     reg [17:0] value_10;
     reg [7:0]  flags_10;
@@ -396,9 +370,8 @@ module spectra_store (
         interval_10 <= context_interval[context_9];
         include_10 <= context_valid[context_9] &&
             averaged_9 >= context_threshold[context_9] &&
-            (clear_9 ||
-             (distance(bin_pipe[9], context_wall_proximal[context_9]) >= {3'd0, context_width[context_9]} &&
-              distance(bin_pipe[9], context_wall_distal[context_9]) >= {3'd0, context_width[context_9]}));
+            distance(bin_pipe[9], context_wall_proximal[context_9]) >= {3'd0, context_width[context_9]} &&
+            distance(bin_pipe[9], context_wall_distal[context_9]) >= {3'd0, context_width[context_9]};
     end
 
     estimator estimate (
@@ -462,8 +435,6 @@ module spectra_store (
                             4'h1: reg_rdata <= {29'd0, shadow_average[settings_probe]};
                             4'h2: reg_rdata <= {14'd0, shadow_threshold[settings_probe]};
                             4'h3: reg_rdata <= {28'd0, shadow_width[settings_probe]};
-                            4'h4: reg_rdata <= {18'd0, shadow_last[settings_probe], 2'd0,
-                                                shadow_first[settings_probe]};
                             default: ;
                         endcase
                     end

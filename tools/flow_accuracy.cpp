@@ -28,9 +28,6 @@ struct Options {
     int cycles = 0;       // 0 keeps the case's own count
     int burst = 0;        // 0 keeps the case's own burst length
     bool point_gates = false;
-    double reach = -1.0;        // gates from a located wall, -1 keeps the default
-    double echo_margin = -1.0;  // dB over the lumen echo, -1 keeps the default
-    bool every_gate = false;    // exclude near the wall frequency in every gate
     double floor = 0.0;   // power floor as a fraction of the median lumen power
     int weight_shift = -1;
     int average_shift = -1;
@@ -80,14 +77,6 @@ constexpr uint32_t kEchoShift = 4;
 constexpr double kClutterLow = 48.0;
 constexpr double kClutterHigh = 55.0;
 constexpr double kClutterSevere = 60.0;
-
-// Keep the wall exclusion to the gates within this many gates of the mean
-// located walls. The raw echo falls to the lumen level within 4 gates of a wall
-// in the development cases, and 2 more cover the spread of the located walls.
-// A nonzero echo margin (in dB, tried and not used) counts the reach from the
-// first gate inside each wall whose raw echo is within the margin of the lumen.
-constexpr double kWallReach = 6.0;
-constexpr double kEchoMargin = 0.0;
 
 constexpr uint32_t kGainPulse = 32 * 12;
 constexpr uint32_t kThresholdPulse = 32 * 48;
@@ -195,14 +184,9 @@ public:
                          int32_t(report.proximal << 8) >> 16, int32_t(report.distal << 8) >> 16);
     }
 
-    void walls(int probe, uint32_t interval, const flowmon::WallEntry &entry) override {
+    void walls(int probe, uint32_t, const flowmon::WallEntry &entry) override {
         if (!entry.found)
             return;
-        if (interval >= 2) {
-            wall_sum_[probe][0] += entry.proximal;
-            wall_sum_[probe][1] += entry.distal;
-            ++wall_count_[probe];
-        }
         walls_[probe][0] = entry.proximal;
         walls_[probe][1] = entry.distal;
         have_walls_[probe] = true;
@@ -306,33 +290,8 @@ public:
                                                                 : 3;
                 if (wall_width_ < 0)
                     writes.push_back({pulse, flowmon::probe_register(p, flowmon::kSpectraWallWidth), width});
-
-                // leave the bins near the wall frequency in where no wall echo reaches
-                uint32_t lumen = 0;
-                if (wall_count_[p] > 0) {
-                    const double proximal = wall_sum_[p][0] / wall_count_[p] / 256.0;
-                    const double distal = wall_sum_[p][1] / wall_count_[p] / 256.0;
-                    int first = int(std::floor(proximal + reach_gates_));
-                    int last = int(std::ceil(distal - reach_gates_));
-                    if (echo_margin_ > 0.0) {
-                        const double level = powers[powers.size() / 2] * std::pow(10.0, echo_margin_ / 10.0);
-                        int edge = std::max(0, int(std::lround(proximal)));
-                        while (edge < centre && echo_sum_[size_t(p * 64 + edge)] > level)
-                            ++edge;
-                        first = edge - 1 + int(reach_gates_);
-                        edge = std::min(63, int(std::lround(distal)));
-                        while (edge > centre && echo_sum_[size_t(p * 64 + edge)] > level)
-                            --edge;
-                        last = edge + 1 - int(reach_gates_);
-                    }
-                    if (first >= 0 && last <= 63 && last > first + 1)
-                        lumen = uint32_t(first) | uint32_t(last) << 8;
-                }
-                if (reach_)
-                    writes.push_back({pulse, flowmon::probe_register(p, flowmon::kSpectraLumen), lumen});
                 std::printf("  probe %d: lumen rms %.1f, notch gain %u/256, wall %.1f dB over lumen, "
-                            "wall exclusion %u, lumen limits %u and %u%s\n",
-                            p, rms, gain, ratio, width, lumen & 63, lumen >> 8, reach_ ? "" : " (not used)");
+                            "wall exclusion %u\n", p, rms, gain, ratio, width);
             } else {
                 std::vector<uint32_t> bins;
                 for (int g = first; g <= last; ++g)
@@ -356,11 +315,6 @@ public:
 
     const Scenario &scenario_;
     double floor_ = 0.0;
-    bool reach_ = true;
-    double reach_gates_ = kWallReach;
-    double echo_margin_ = kEchoMargin;
-    double wall_sum_[flowmon::kProbes][2] = {};
-    int wall_count_[flowmon::kProbes] = {};
     int wall_width_ = -1;
     double lumen_power_[flowmon::kProbes] = {};
     std::array<double, 512> echo_sum_{};
@@ -401,12 +355,6 @@ int main(int argc, char **argv) {
             options.floor = std::atof(argv[++k]);
         else if (a == "--point-gates")
             options.point_gates = true;
-        else if (a == "--every-gate")
-            options.every_gate = true;
-        else if (a == "--reach" && k + 1 < argc)
-            options.reach = std::atof(argv[++k]);
-        else if (a == "--echo-margin" && k + 1 < argc)
-            options.echo_margin = std::atof(argv[++k]);
         else if (a == "--weight-shift" && k + 1 < argc)
             options.weight_shift = std::atoi(argv[++k]);
         else if (a == "--average-shift" && k + 1 < argc)
@@ -421,8 +369,7 @@ int main(int argc, char **argv) {
     if (options.cases.empty()) {
         std::fprintf(stderr, "usage: flow_accuracy [--pulses N] [--record FILE] [--dump DIR] "
                              "[--cycles N] [--burst N] [--weight-shift N] [--average-shift N] "
-                             "[--wall-width N] [--floor F] [--point-gates] [--every-gate] [--reach N] "
-                             "[--echo-margin DB] [--threads N] CASE...\n");
+                             "[--wall-width N] [--floor F] [--point-gates] [--threads N] CASE...\n");
         return 2;
     }
     const bool smoke = options.pulses != 0;
@@ -500,11 +447,6 @@ int main(int argc, char **argv) {
         Collector collector(s, residual);
         collector.floor_ = options.floor;
         collector.wall_width_ = options.wall_width;
-        collector.reach_ = !options.every_gate;
-        if (options.reach >= 0.0)
-            collector.reach_gates_ = options.reach;
-        if (options.echo_margin >= 0.0)
-            collector.echo_margin_ = options.echo_margin;
         if (!options.dump.empty()) {
             collector.gate_trace_ = std::fopen((options.dump + "/" + s.name + "_gates.txt").c_str(), "w");
             collector.echo_trace_ = std::fopen((options.dump + "/" + s.name + "_echo.txt").c_str(), "w");

@@ -2,15 +2,15 @@ Spectra store registers and results
 -----------------------------------
 
 You set the power scaling, the averaging and the estimator limits of each probe
-in five registers at offsets 0x40 to 0x44 of the probe's range, and you read
+in four registers at offsets 0x40 to 0x43 of the probe's range, and you read
 the averaged spectra and the estimator results from two read-only ranges.
 Every register is 32 bits wide, unused bits read as 0 and ignore writes, and
-offsets 0x45 to 0x4F read as 0.
+offsets 0x44 to 0x4F read as 0.
 
 Probe settings
 ~~~~~~~~~~~~~~
 
-All five are processing settings. A write lands in a shadow, the shadow is
+All four are processing settings. A write lands in a shadow, the shadow is
 copied at the next ``interval_start``, and a pass takes the copy when it
 reaches the probe's first slot. A write strobed in the same cycle as
 ``interval_start`` misses that copy. Reads return the shadow.
@@ -24,9 +24,6 @@ Address                Field                 Bits   Reset   Access  Effect      
 0x01042 + 0x100 k      ``NOISE_THRESHOLD``   17:0   0       R/W     ``T``, bins below it are left out    interval
 0x01043 + 0x100 k      ``WALL_WIDTH``        3:0    2       R/W     ``E``, bins nearer a wall are left   interval
                                                                     out, 0 keeps every bin
-0x01044 + 0x100 k      ``LUMEN_FIRST``       5:0    0       R/W     ``L1``, gates above it and below     interval
-                                                                    ``L2`` keep the bins near the walls
-0x01044 + 0x100 k      ``LUMEN_LAST``        13:8   0       R/W     ``L2``                               interval
 =====================  ====================  =====  ======  ======  ===================================  ========
 
 Spectra bank

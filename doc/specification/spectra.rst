@@ -68,17 +68,10 @@ spectrum. Bin ``k`` stands for the signed frequency ``f = k`` for ``k < 64``
 and ``f = k - 128`` otherwise. A bin is included when both hold:
 
 * ``Y'(k) >= T``, the probe's noise threshold (18 bits).
-* The gate lies between the probe's lumen limits, or the bin's circular
-  distance to each of the probe's two wall bins is at least ``E``, the probe's
-  wall exclusion width (0 to 15). ``E = 0`` excludes no bin, ``E = 1`` the
-  wall bin alone and ``E = 2`` the wall bin and one on each side.
-
-Gate ``g`` (the slot number mod 64) lies between the lumen limits ``L1`` and
-``L2`` (6 bits each) when ``L1 < g < L2``. Both limits are 0 after reset, so
-that the exclusion applies to every gate until the host sets them. You set
-them to the gates that the wall echo does not reach, so that the slow blood in
-the middle of the lumen is kept and only the gates near the walls lose the
-bins of the wall residual.
+* Its circular distance to each of the probe's two wall bins is at least
+  ``E``, the probe's wall exclusion width (0 to 15). ``E = 0`` excludes no
+  bin, ``E = 1`` the wall bin alone and ``E = 2`` the wall bin and one on each
+  side.
 
 The wall bin of a wall frequency ``v`` (16 bits signed, cycles per pulse ×
 65,536) is ``((v + 256) >> 9) mod 128``, which is bits 7:1 of
@@ -186,8 +179,8 @@ bin of a slot-0 window.
 
 When the first bin of a probe's first slot reaches the bank, the store takes
 that probe's verdict, its staged settings (power shift, averaging shift,
-threshold, exclusion width, lumen limits) and its two wall bins, and uses them
-for every slot of the probe in the pass. A probe's average state (restart pending and
+threshold, exclusion width) and its two wall bins, and uses them for every
+slot of the probe in the pass. A probe's average state (restart pending and
 settings generation) is updated together with the bank write of the last bin
 of its gate 63, so a probe cut short by a reset or an incomplete pass restarts
 at its next valid spectrum.

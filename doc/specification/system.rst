@@ -186,8 +186,6 @@ notch gain               lumen at about 2,000 LSB rms, at most 65,535 (a gain
 wall exclusion           0, 1, 2 or 3 bins for a wall-to-lumen echo ratio
                          below 48 dB, from 48 to 55 dB, from 55 to 60 dB and
                          above, set at interval 12
-lumen limits             6 gates inside the mean located walls of intervals 2
-                         to 11, set at interval 12
 noise threshold          three times the median bin of the lumen spectra, set
                          at interval 48
 =======================  =======================================================
@@ -211,17 +209,8 @@ The steps were placed while the CIC stages truncated their outputs. The bias
 of about half an LSB in I and Q then put a line at exactly 0 Hz in every gate,
 about a fifth of the blood power in the middle of the lumen of
 distending_walls probe 0, which the notch does not remove because its zero
-follows the wall. The exclusion removed that line too, so it had to apply to
-every gate. The stages now round halves to even and leave no such line, and
-the exclusion is kept to the gates that the wall residual reaches.
-
-The host takes the lumen limits from the mean of the located walls over
-intervals 2 to 11, in gates: the first limit is ``floor(proximal + 6)`` and the
-second ``ceil(distal - 6)``, and it writes 0 to both when they do not leave at
-least one gate between them. The gates strictly between the limits, more than 6
-gates from both mean walls, keep every bin. The raw echo of the development
-cases falls to the lumen level within 4 gates inside a located wall, and the 2
-further gates cover the spread of the located walls over the cycle.
+follows the wall. The exclusion removed that line too. The stages now round
+halves to even and leave no such line.
 
 Note that the echo ratio does not see the blood frequency. A vessel whose
 mid-lumen blood falls to about 2 bins from the wall frequency in diastole (a

@@ -154,11 +154,9 @@ struct Store {
                         uint32_t power = power_of(spectra[slot].re[k], spectra[slot].im[k], settings.power_shift);
                         uint32_t &word = bank[slot * 128 + k];
                         word = load ? power : average_of(word, power, settings.average_shift);
-                        bool between = unsigned(gate) > settings.lumen_first &&
-                                       unsigned(gate) < settings.lumen_last;
                         bool included = word >= settings.noise_threshold &&
-                                        (between || (distance(k, walls[probe][0]) >= settings.wall_width &&
-                                                     distance(k, walls[probe][1]) >= settings.wall_width));
+                                        distance(k, walls[probe][0]) >= settings.wall_width &&
+                                        distance(k, walls[probe][1]) >= settings.wall_width;
                         if (!included) continue;
                         int frequency = k < 64 ? int(k) : int(k) - 128;
                         power_sum += word;
@@ -374,10 +372,6 @@ void write_both(SpectraStore &model, Store &reference, int probe, uint32_t offse
     if (offset == 0x41) settings.average_shift = value & 7;
     if (offset == 0x42) settings.noise_threshold = value & 0x3FFFF;
     if (offset == 0x43) settings.wall_width = value & 15;
-    if (offset == 0x44) {
-        settings.lumen_first = value & 63;
-        settings.lumen_last = (value >> 8) & 63;
-    }
 }
 
 void passes() {
@@ -418,12 +412,7 @@ void passes() {
             write_both(model, reference, 6, 0x43, 15);
             write_both(model, reference, 7, 0x43, 1);
             write_both(model, reference, 7, 0x40, 17);
-            write_both(model, reference, 6, 0x44, 10 | 50 << 8);
-            write_both(model, reference, 2, 0x44, 0 | 63 << 8);
-            write_both(model, reference, 1, 0x44, 40 | 20 << 8);
         }
-        if (interval == 20)
-            write_both(model, reference, 6, 0x44, 31 | 33 << 8);
         if (interval % 3 == 0) {
             for (int probe = 0; probe < 8; ++probe) {
                 uint32_t proximal = uint32_t(random()) & 0xFFFFFF, distal = uint32_t(random()) & 0xFFFFFF;
@@ -617,7 +606,7 @@ void register_map() {
     for (const auto &reset : resets) CHECK_EQ(model.read_register(0x01700 + reset[0]), reset[1]);
 
     // write every bit of each field
-    const uint32_t masks[][2] = {{0x40, 31}, {0x41, 7}, {0x42, 0x3FFFF}, {0x43, 15}, {0x44, 0x3F3F}, {0x45, 0}};
+    const uint32_t masks[][2] = {{0x40, 31}, {0x41, 7}, {0x42, 0x3FFFF}, {0x43, 15}, {0x45, 0}};
     for (const auto &mask : masks) {
         model.write_register(0x01200 + mask[0], 0xFFFFFFFFu);
         CHECK_EQ(model.read_register(0x01200 + mask[0]), mask[1]);

@@ -415,10 +415,6 @@ void random_settings(Bench &bench) {
             bench.access(true, base + kSpectraNoiseThreshold, random() % 4 ? random() % 200 : random());
         if (random() % 2)
             bench.access(true, base + kSpectraWallWidth, random() % 16);
-        if (random() % 2) {
-            const uint32_t first = random() % 48, last = first + random() % 24;
-            bench.access(true, base + kSpectraLumen, random() % 4 ? first | (last & 63) << 8 : random());
-        }
         if (random() % 2)
             bench.track(p, random() & 0xffffff, random() & 0xffffff);
     }
