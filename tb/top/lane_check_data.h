@@ -65,8 +65,10 @@ void test_lane_window(Run &run, const Setup &setup) {
     const uint32_t first_check = watch.pulse() + 1;
     const uint32_t first_valid = 1 + 4 + setup.settling / 32;
     const uint32_t last = setup.full ? first_valid + 1 : first_valid;
+    // Start each read as its pass opens, as the compare test does. Started
+    // after the fits, the full read of 2.4 ms ran into the next pass.
     for (uint32_t interval = 3; interval <= last; ++interval) {
-        run.run_to(run.results_pulse(interval));
+        run.run_to(run.pass_pulse(interval));
         run.read_results(interval);
     }
     run.run_to(run.pulse() + 1);
