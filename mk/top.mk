@@ -117,7 +117,7 @@ TOP_TB_MODELS = $(wildcard tb/adc_lane_model.cpp tb/sdram_model.cpp tb/usb_host_
     tb/i2s_receiver_model.cpp tb/spi_flash_model.cpp)
 TOP_TB_SOURCES := tb/top/top_tb.cpp tb/top/datapath_tb.cpp tb/top/reference.cpp tb/top/stimulus.cpp tb/top/lane_training_tb.cpp \
     tb/top/transmit_tb.cpp tb/top/audio_tb.cpp tb/top/capture_tb.cpp tb/top/field_update_tb.cpp \
-    tb/top/serial_control_tb.cpp tb/top/restart_tb.cpp tb/top/lane_check_tb.cpp \
+    tb/top/serial_control_tb.cpp tb/top/restart_tb.cpp tb/top/lane_check_tb.cpp tb/top/register_map_tb.cpp \
     tb/adc_serial_model.cpp tb/programn_model.cpp $(SCENARIO_SOURCES)
 
 $(TOP_TB_DIR)/sources.stamp: FORCE
@@ -158,7 +158,8 @@ $(TOP_TB_UPDATE): $(TOP_TB_UPDATE_DIR)/sources.stamp $(BUILD)/libflowmodel.a
 
 # Infrastructure checks and the data path tests, each in its own process
 TOP_TESTS := infrastructure compare frame_loss pri_change lane_step reset soft_reset transmit audio \
-    capture field_update lane_training serial_control restart lane_check lane_window lane_mode2
+    capture field_update lane_training serial_control restart lane_check lane_window lane_mode2 \
+    register_map
 
 top-test: $(TOP_TB)
 	tb/top/run_tests.sh $(TOP_TB) tb/top/known_failures.txt $(TOP_BUILD)/runs $(TOP_TESTS)

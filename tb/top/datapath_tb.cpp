@@ -2098,6 +2098,7 @@ void test_soft_reset(const Options &options, const DataPathOptions &setup) {
 }
 void test_capture(const Options &options, const std::string &scenario, bool full);
 void test_field_update(const Options &options, bool full);
+void test_register_map(const Options &options, bool full);
 
 int run_datapath(int argc, char **argv) {
     Options options;
@@ -2148,6 +2149,8 @@ int run_datapath(int argc, char **argv) {
         test_restart(options, setup.full);
     else if (test == "image_slot")
         test_image_slot(options, setup.full);
+    else if (test == "register_map")
+        test_register_map(options, setup.full);
     else if (test == "lane_check")
         test_lane_check(options, setup.full);
     else if (test == "lane_window") {

@@ -40,6 +40,16 @@ public_flat_rd -module "flow_monitor_top" -var "notch_q"
 public_flat_rd -module "flow_monitor_top" -var "notch_status"
 public_flat_rd -module "flow_monitor_top" -var "notch_pulse"
 
+// Tracker reports and wall locator results, for the register map test
+public_flat_rd -module "flow_monitor_top" -var "track_valid"
+public_flat_rd -module "flow_monitor_top" -var "track_probe"
+public_flat_rd -module "flow_monitor_top" -var "track_proximal"
+public_flat_rd -module "flow_monitor_top" -var "track_distal"
+public_flat_rd -module "flow_monitor_top" -var "wall_valid"
+public_flat_rd -module "flow_monitor_top" -var "wall_probe"
+public_flat_rd -module "flow_monitor_top" -var "wall_proximal"
+public_flat_rd -module "flow_monitor_top" -var "wall_distal"
+
 public_flat_rd -module "flow_monitor_top" -var "win_valid"
 public_flat_rd -module "flow_monitor_top" -var "win_slot"
 public_flat_rd -module "flow_monitor_top" -var "win_interval"
