@@ -1009,9 +1009,17 @@ private:
             }
         }
 
-        // register writes take effect from the next pulse's fire
-        if (r.unit_stb && r.reg_we)
-            reference_.add_write(fired_ ? pulse + 1 : 0, r.reg_addr, r.reg_wdata);
+        // Register writes take effect from the next pulse's fire. A mode
+        // shadow of probe k reaches its probe j + 1 cycles after the decoder's
+        // strobe (j = k mod 4), so one strobed after cycle P - 2 - j waits
+        // for the fire after that.
+        if (r.unit_stb && r.reg_we) {
+            const uint32_t address = r.reg_addr, offset = address & 0xFF;
+            const bool shadow = address >= 0x01000 && address < 0x01800 && (offset <= 0x05 || offset == 0x20);
+            const int64_t cutoff = int64_t(stimulus_.planned_interval(pulse)) - 2 - int64_t((address >> 8) & 3);
+            const uint32_t late = fired_ && shadow && int64_t(cycle_) > cutoff ? 1 : 0;
+            reference_.add_write(fired_ ? pulse + 1 + late : 0, address, r.reg_wdata);
+        }
         if (!fired_)
             return;
 
