@@ -3,6 +3,8 @@
 #pragma once
 
 #include <algorithm>
+#include <climits>
+#include <cmath>
 #include <cstdio>
 #include <map>
 #include <string>
@@ -107,6 +109,7 @@ public:
         uint32_t pulse;
         int64_t cycle;
         uint32_t address, data;
+        double ps;
     };
     const std::vector<Strobe> &strobes() const { return strobes_; }
     const Strobe *last_strobe(uint32_t address) const {
@@ -118,7 +121,8 @@ public:
 
     // clk_sample edge at which a cycle of a pulse begins, from the last fire
     uint64_t edge_of(uint32_t pulse, int64_t cycle) const {
-        return uint64_t(int64_t(pulses_.at(pulse_).first_edge) + int64_t(pulse - pulse_) * kPulseCycles + cycle);
+        return uint64_t(int64_t(pulses_.at(pulse_).first_edge) + (int64_t(pulse) - int64_t(pulse_)) * kPulseCycles +
+                        cycle);
     }
 
     // Learn the latency of write_at by two writes of SCRATCH
@@ -145,6 +149,45 @@ public:
             }
         return -1;
     }
+
+    // Learn the delay from the FIFO chip's usb_clk edge to the decoder's
+    // strobe with writes of SCRATCH sent at spread phases of the two clocks
+    void calibrate_strobes(int writes = 8) {
+        for (int i = 0; i < writes; ++i) {
+            uint32_t status = 0;
+            send_write(kScratch, 0x5C000000u | uint32_t(i), next_usb_rise(true), status);
+        }
+        std::printf("  delay from the FIFO chip's edge to the strobe: %.0f to %.0f ps\n", strobe_delay_low_,
+                    strobe_delay_high_);
+    }
+
+    // Send a register write so that the decoder strobes it in the given cycle
+    // of a pulse, and return the cycle that it was strobed in. A cycle past the
+    // end of the pulse is one of the next pulse. The strobe comes at the first
+    // clk_sample edge after a fixed delay from the usb_clk edge at which the
+    // FIFO chip offers the command, so the write is sent before the first
+    // usb_clk edge whose delay bounds fall inside the cycle before the target.
+    // Returns INT64_MIN when no usb_clk edge is left for the target.
+    int64_t write_in_cycle(uint32_t address, uint32_t value, uint32_t pulse, int64_t cycle, uint32_t &status) {
+        constexpr double kMarginPs = 400.0;
+        const double target = edge_ps(edge_of(pulse, cycle));
+        const double approach = target - strobe_delay_high_ - 4 * kSamplePeriodPs;
+        if (double(bench_.now()) < approach)
+            bench_.run_until(uint64_t(approach));
+        for (;;) {
+            const double rise = next_usb_rise(false);
+            if (rise + strobe_delay_high_ > target - kMarginPs)
+                return INT64_MIN;
+            if (rise + strobe_delay_low_ >= target - kSamplePeriodPs + kMarginPs)
+                break;
+            bench_.run_until(uint64_t(rise));
+        }
+        const Strobe *strobe = send_write(address, value, next_usb_rise(false), status);
+        return strobe ? int64_t(strobe->edge) - int64_t(edge_of(pulse, 0)) : INT64_MIN;
+    }
+
+    double strobe_delay_low() const { return strobe_delay_low_; }
+    double strobe_delay_high() const { return strobe_delay_high_; }
 
     // Frames whose chip selects fell in a pulse
     std::vector<FrameSeen> frames_in(uint32_t pulse) const {
@@ -188,11 +231,70 @@ public:
     }
 
 private:
+    static constexpr double kSamplePeriodPs = 15625.0;
+
+    double edge_ps(uint64_t edge) const { return edge_ps_ + (double(edge) - double(edge_)) * kSamplePeriodPs; }
+
+    // Time of the next rising edge of the board's usb_clk, optionally spread
+    // by up to 24 edges so that calibration writes meet every phase
+    double next_usb_rise(bool spread) {
+        BoardClock &usb = bench_.usb_clock();
+        if (usb.level())
+            bench_.run_until(usb.next_edge());
+        double rise = double(usb.next_edge());
+        if (spread) {
+            const double middle = 0.5 * (strobe_delay_low_ + strobe_delay_high_);
+            double best = rise, best_distance = 1e18;
+            for (int step = 0; step < 25; ++step) {
+                const double candidate = rise + step * 10000.0;
+                const double phase = std::fmod(candidate + middle - edge_ps_, kSamplePeriodPs);
+                const double distance = std::min(phase, kSamplePeriodPs - phase);
+                if (distance < best_distance) {
+                    best_distance = distance;
+                    best = candidate;
+                }
+            }
+            while (double(usb.next_edge()) < best - 1000.0)
+                bench_.run_until(usb.next_edge());
+            if (usb.level())
+                bench_.run_until(usb.next_edge());
+            rise = double(usb.next_edge());
+        }
+        return rise;
+    }
+
+    // Send a write just before a usb_clk rising edge, wait for its answer and
+    // narrow the delay bounds by the strobe it gave
+    const Strobe *send_write(uint32_t address, uint32_t value, double rise, uint32_t &status) {
+        if (double(bench_.now()) >= rise)
+            return nullptr;
+        bench_.run_until(uint64_t(rise) - 1);
+        const size_t before = strobes_.size();
+        bench_.host().send(flowmon::encode_write(address, {value}));
+        status = 0xFFFFFFFFu;
+        if (bench_.wait_for([&] { return bench_.reader().ready(); }, 300.0))
+            status = bench_.reader().pop().header.status;
+        for (size_t i = before; i < strobes_.size(); ++i)
+            if (strobes_[i].address == address) {
+                const double low = strobes_[i].ps - kSamplePeriodPs - rise, high = strobes_[i].ps - rise;
+                strobe_delay_low_ = std::max(strobe_delay_low_, low);
+                strobe_delay_high_ = std::min(strobe_delay_high_, high);
+                if (strobe_delay_low_ >= strobe_delay_high_) {
+                    std::printf("    strobe delay %.0f to %.0f ps disagrees with the bounds so far\n", low, high);
+                    strobe_delay_low_ = low;
+                    strobe_delay_high_ = high;
+                }
+                return &strobes_[i];
+            }
+        return nullptr;
+    }
+
     void sample_edge() {
         auto &r = bench_.root();
         auto &pins = bench_.pins();
         ++edge_;
         const double now = double(bench_.now());
+        edge_ps_ = now;
 
         // pulse and cycle of the pulse
         if (r.rst_sample) {
@@ -244,7 +346,7 @@ private:
 
         // register strobes of the serial control
         if (r.unit_stb && r.reg_we)
-            strobes_.push_back({edge_, pulse_, cycle_, r.reg_addr, r.reg_wdata});
+            strobes_.push_back({edge_, pulse_, cycle_, r.reg_addr, r.reg_wdata, now});
 
         // probe word flags
         if (fired_) {
@@ -283,6 +385,7 @@ private:
     bool fired_ = false, reader_ready_ = false;
     uint64_t reset_pin_faults_ = 0, last_reset_edge_ = 0;
     int64_t latency_ = 120;
+    double edge_ps_ = 0, strobe_delay_low_ = -1e9, strobe_delay_high_ = 1e9;
     uint64_t mode_switches_ = 0;
     std::vector<FrameSeen> frames_;
     std::vector<Strobe> strobes_;
