@@ -159,7 +159,7 @@ $(TOP_TB_UPDATE): $(TOP_TB_UPDATE_DIR)/sources.stamp $(BUILD)/libflowmodel.a
 # Infrastructure checks and the data path tests, each in its own process
 TOP_TESTS := infrastructure compare frame_loss pri_change lane_step reset soft_reset transmit audio \
     capture field_update lane_training serial_control restart lane_check lane_window lane_mode2 \
-    register_map
+    register_map shadow_cutoff
 
 top-test: $(TOP_TB)
 	tb/top/run_tests.sh $(TOP_TB) tb/top/known_failures.txt $(TOP_BUILD)/runs $(TOP_TESTS)

@@ -20,6 +20,7 @@
 #include "top_bench.h"
 #include "Vflow_monitor_top_adc_receiver_core.h"
 #include "lane_check_data.h"
+#include "shadow_cutoff.h"
 #include "port_watch.h"
 
 namespace flowtb {
@@ -2167,6 +2168,9 @@ int run_datapath(int argc, char **argv) {
     } else if (test == "lane_mode2") {
         DataPathRun run(options, setup, "lane_mode2");
         test_lane_mode2(run, setup);
+    } else if (test == "shadow_cutoff") {
+        DataPathRun run(options, setup, "shadow_cutoff");
+        test_shadow_cutoff(run, setup);
     }
     else {
         std::fprintf(stderr, "datapath_tb: unknown test %s\n", test.c_str());

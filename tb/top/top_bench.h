@@ -425,7 +425,7 @@ inline const char *test_prefixes[] = {"compare:", "frame_loss:", "pri_change:", 
                                       "lane_training:",
                                       "serial_control:", "restart:", "lane_check:",
                                       "lane_window:", "lane_mode2:", "image_slot:",
-                                      "register_map:",
+                                      "register_map:", "shadow_cutoff:",
                                       "rates:", "overlap:"};
 
 inline bool owned_by(const std::string &check_name, const std::string &prefix) {
