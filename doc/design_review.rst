@@ -520,9 +520,12 @@ must do.
        from the chains with no access pending, on both chains answering and
        on an answer later than ``2 (j + 1) + 3`` cycles after the decoder's
        strobe. It held through every ``make top-test`` test at d60602e's
-       successor (see the top-level testbench record). A register test that
-       reads back every register of every probe is not written yet (README
-       known issues)
+       successor (see the top-level testbench record). The top-level
+       ``register_map`` test writes and reads back offsets 0x00 to 0x7F of
+       every probe and every burst program word through the USB pins, reads
+       offsets 0x80 to 0xFF, and compares the read-only registers with the
+       interface specification, with the assertion in force (top-level
+       testbench record)
    * - C3
      - The register bus table says that ``reg_stb`` is already decoded for
        the unit, but every hop strobes its own probe on every access of its
@@ -608,8 +611,12 @@ must do.
        the same rule.
      - Fixed in the pulse timer text of the front end specification: the
        cutoff at the decoder is cycle ``P - 2 - j`` of pulse ``32 m - 1``.
-       No test strobes a shadow write in the last cycles before a boundary
-       (README known issues)
+       The top-level ``shadow_cutoff`` test strobes ``FREQ0`` at the decoder
+       in cycles ``P - 2 - j`` and ``P - 1 - j`` of pulse ``32 m - 1`` for
+       probes at every position of both chains, and checks the boundary that
+       loads it by the active copy, ``GENERATION``, the system model and the
+       gate records. The testbench gives the model the same rule (top-level
+       testbench record)
    * - C8
      - A reset of ``clk_sdram`` alone during a tile write frees the tile's
        buffer. The tile never reaches the SDRAM, none of its pulses is
