@@ -235,8 +235,9 @@ private:
 
     double edge_ps(uint64_t edge) const { return edge_ps_ + (double(edge) - double(edge_)) * kSamplePeriodPs; }
 
-    // Time of the next rising edge of the board's usb_clk, optionally spread
-    // by up to 24 edges so that calibration writes meet every phase
+    // Time of the next rising edge of the board's usb_clk. For a calibration
+    // write, take the one of the next 25 whose strobe the middle of the delay
+    // bounds puts nearest a clk_sample edge, so that its strobe halves them.
     double next_usb_rise(bool spread) {
         BoardClock &usb = bench_.usb_clock();
         if (usb.level())
