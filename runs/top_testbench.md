@@ -629,3 +629,117 @@ The probe word check and the model comparisons were seen to fail on the old targ
 **Results.** `make top-test` on afa2e02 passed all 17 tests with no listed failure, 425 checks in 716 s wall on 4 cores of a shared machine (15-minute load average 23 at the end). The full run, coverage, the netlist smoke test and the four-state run were not rerun after these changes.
 
 **Weakness.** The check that no pulse is shifted without a flag passed on the damaged run, because the resets had changed the sample-phase count, and the 68 damaged records were counted as shifted after that change. Only the probe word check and the model comparisons caught the damage.
+
+## Register map, shadow writes at the boundary and the full lane window
+
+Two tests cover the open review rows C2 and C7, and the full form of `lane_window` now reads the spectra bank only between passes. Both new tests are in `TOP_TESTS`, so `make top-test` runs their short forms and `make top-test-full` their long ones. They were written from the register tables and "Requests that meet" of the interface specification and from the pulse timer text of the front end specification.
+
+**register_map (C2).** The test runs the plain top level with the bench's test tone on every ADC channel and no data path model. After power-up it reads every offset 0x00 to 0xFF of every probe, then writes a pattern to offsets 0x00 to 0x7F of every probe and reads them all back, and does the same with the complement. Each pattern word holds the probe number in every aligned group of three bits, XORed with a hash of the offset, so any field of three bits or more differs between probes and between neighbouring offsets, and every bit is written both ways. The offsets are visited one at a time with single-word commands, and the probes of one offset in ascending order for even offsets and descending order for odd ones, so every probe is accessed right after another probe of its own chain. The status of every single access is checked. The burst programs are written and read in commands of 256 words with the probes interleaved, and the status of each command is checked.
+
+| Offsets | Expected |
+|---|---|
+| read/write registers (front end, `TX_ENABLE`, notch, spectra store, profile fit, `AUDIO_GATE`) | reset value after power-up, then each pattern masked to the field bits |
+| 0x08 to 0x0D, `TX_ENABLE_ACTIVE` | the settings in use: reset values, then the mode loaded at the boundary |
+| `STATUS` | the specification's fields for the last complete pulse (valid or settings change, select, the ADC's sample-phase count read from its `STATUS`, generation), and the word carried by that pulse's gate records |
+| `GATE_OVERRUN` | 1 exactly when `(gd + 64) D + 23 > P` for the loaded mode, kept by a write of 0, cleared by a write of 1 and set again by the next pulse |
+| `ACTIVE_WALLS` | the working walls of the last record boundary, from the host walls, the follow bit and the locator results seen on the `wall_*` port |
+| `TRACK_PROXIMAL`, `TRACK_DISTAL` | the last report of the probe on the `track_*` port |
+| no register in 0x00 to 0x7F | 0 with status 0, writes ignored |
+| 0x80 to 0xFF | status 2 and zero data, each access counted in `UNMAPPED` and `ERRORS` bit 1 set |
+| burst program words | each pattern masked to bits 17:0 |
+
+Reads of `STATUS`, `GATE_OVERRUN`, `ACTIVE_WALLS` and the tracker phases are held until cycle 1,200 to `P` - 400 of a pulse, away from the fire and the tracker updates after gate 63. At the end every probe gets a mode of its own (even probes keep 64 gates at `D` = 16, odd ones lose gates at `D` = 80), `TX_ENABLE` on four probes and follow off, and `APPLY` 0xFF. `GENERATION` must then read 0x11111111 and every read is repeated against the loaded mode. The short form writes the complement pattern to one block of 256 program words per probe and, after the read at power-up, touches four of the offsets 0x80 to 0xFF, and the full form writes every program word with both patterns, every offset 0x80 to 0xFF in every round and a third round with the first pattern again.
+
+**shadow_cutoff (C7).** The test runs the data path of `tests/cases/mixed_vessels.scn` against the system model, as the compare test does. Before each boundary `32 m` one probe is made pending by `APPLY` early in the interval, and its `FREQ0` is then written so that the decoder strobes it in a chosen cycle of pulse `32 m - 1`. The short form takes the last cycle that loads (`P - 2 - j`) and the first that misses (`P - 1 - j`) for each chain position `j`, one on each chain, eight boundaries in all. The full form takes both cycles for every probe, the last cycle `P - 1` for probe 3 and the fire cycle of pulse `32 m` for probe 4, 18 boundaries. A write that misses keeps its probe pending for the next boundary, where its word must load. After each boundary the test reads the active `FREQ0` (offset 0x08) and `GENERATION`, takes the model's active frequency word, and at the end compares every gate record, notched record, tile and FFT window with the model.
+
+To place a strobe in a chosen cycle, `PortWatch::write_in_cycle` sends the write just before a rising edge of the board's `usb_clk`. The decoder strobes it at the first `clk_sample` edge that follows that edge by a fixed delay, which the bench learns from eight `SCRATCH` writes sent at spread phases of the two clocks and narrows with every later write. It then sends each write before the first `usb_clk` edge whose delay bounds fall, with 400 ps to spare, inside the cycle before the target. After calibration the delay was known to 575 ps (212,341 to 212,916 ps), and every write of the short and full forms was strobed in the cycle it was aimed at.
+
+**The bench's model took late writes at the wrong boundary.** The data path bench gave the model every register write at the fire after the pulse in which the decoder strobed it. For a mode shadow of probe `k` the specification moves that cutoff to cycle `P - 2 - j` of pulse `32 m - 1` with `j = k mod 4`, because the strobe reaches the probe `j + 1` cycles after the decoder's. The model therefore loaded every late write one boundary early. The bench now gives such a write to the fire after the next one (commit 378e344), which the system model's interface (writes tagged with the pulse before whose fire they are strobed) allows without a change to the model. No earlier test strobes a shadow write in those cycles. The RTL loads every write at the boundary the specification gives, and no RTL fault was found by either test.
+
+| shadow_cutoff, short form | Bench model at the next fire (as before) | Bench model with the cutoff |
+|---|---|---|
+| model's active `FREQ0` after the four late writes | the late word, at the boundary the probe misses | the old word, as the RTL |
+| gate records | 11,094 of 396,288 words differ | equal |
+| notched records, tiles | 5,879 of 264,192 and 5,773 of 124,800 differ | equal |
+| checks | 8 passed, 4 failed | 12 passed |
+
+**lane_window in the full form.** `make top-test-full` on the release tree failed "spectra bank words equal the model" in `lane_window` with 8 slots read across a pass. The test ran to the pulse of the fits of each interval (`32 m + 49`) before it started its reads, so the echo, estimator and bank reads of 2,430 µs began 15 pulses after the pass had opened and the last bank slot of the full form ran into the pass of the next interval, which opens at pulse `32 m + 66`. The interface specification holds a bank read that meets a pass until the pass closes, so the two header reads around that slot differed and the bench counted the slot as a mismatch, one per interval:
+
+```
+    spectra bank: slot read at 0x98176 across interval 3 to 4
+    ...
+    spectra bank: slot read at 0x89984 across interval 10 to 11
+  spectra bank: 9216 words compared (741 expected nonzero), 8 mismatches
+```
+
+The bench was at fault, with the same pattern that commit 44208c2 removed from the compare and frame loss tests, and the RTL and model were not changed. `lane_window` now starts each read at the pulse at which the pass opens (`32 m + 34`), as the compare test does, so the estimator header read is answered as the pass closes and the bank reads end about 1,140 µs later, before the next pass (commit 79f9a19). The printed slot address is the decimal word address with a `0x` prefix (98176 is 0x17F80, gate 63 of probe 3).
+
+| lane_window, full form | Before (bench of 827ab50) | After (bench of 79f9a19) |
+|---|---|---|
+| reads of each interval | start at pulse `32 m + 49`, 2,430 µs | start at pulse `32 m + 34`, pass closed after 990 µs, bank read by 2,131 µs |
+| bank slots across a pass | 8 | none |
+| spectra bank | 9,216 words compared, 8 mismatches | 10,240 words, equal |
+| checks | 18 passed, 1 failed | 19 passed |
+
+### Results
+
+`make top-test` on d5876b3, with only the document changes of this record uncommitted, passed all 19 tests with no listed failure: 451 checks in 1,136 s of tests (18 min 56 s), with the bench already built. The machine carried a load average of 40 to 80 from other jobs, so each test made only 13 to 30 µs per second. The 17 older tests passed with the same counts as on e13614e (425 checks), none of them affected by the bench rule for late shadow writes. `make top-test-full TOP_TESTS=lane_window` on the same tree passed `image_slot` on the update build (2 checks) and the full `lane_window` (19 checks, 1,085 s). The full forms of the two new tests were run on their own with the bench of 2402d69, not through `make top-test-full`.
+
+| Test | Form | Simulated | Wall | Checks | Result |
+|---|---|---|---|---|---|
+| register_map | short, alone | 14.10 ms | 246 s | 14 | pass |
+| register_map | short, in `make top-test` | 14.10 ms | 810 s | 14 | pass |
+| register_map | full, alone | 29.86 ms | 973 s | 14 | pass |
+| shadow_cutoff | short, alone | 20.74 ms | 209 s | 12 | pass |
+| shadow_cutoff | short, in `make top-test` | 20.74 ms | 985 s | 12 | pass |
+| shadow_cutoff | full, alone | 46.32 ms | 1,201 s | 12 | pass |
+| lane_window | full, alone (bench of 79f9a19) | 30.56 ms | 304 s | 19 | pass |
+| lane_window | full, in `make top-test-full` | 30.56 ms | 1,085 s | 19 | pass |
+
+| Compared, register_map | Short form | Full form |
+|---|---|---|
+| single accesses to offsets 0x00 to 0x7F, status | 6,209 | 8,257 |
+| read/write register values | 896 | 1,120 |
+| offsets with no register | 2,816 | 3,520 |
+| accesses to offsets 0x80 to 0xFF (status, data and `UNMAPPED`) | 1,152 | 7,168 |
+| read-only values (active, `TX_ENABLE_ACTIVE`, `STATUS`, `ACTIVE_WALLS`, tracker phases, `GATE_OVERRUN`) | 416 | 520 |
+| burst program words | 10,240 | 24,576 |
+| strobes into the probe chains | 22,888 | 52,328 |
+
+In both forms `GENERATION` read 0x11111111 after the load, probes 1, 3, 5 and 7 showed `GATE_OVERRUN` with 1 before and after a write of 0, 0 after a write of 1 and 1 again after the next pulse, and probes 0, 2, 4 and 6 showed 0 throughout. The chain assertion of the top level held through every access.
+
+In `shadow_cutoff` every write was strobed in the cycle it was aimed at. The writes strobed in cycle `P - 2 - j` were loaded at their boundary and those strobed in `P - 1 - j`, in `P - 1` and in the fire cycle were not, for every probe that the form takes. A late word was loaded at the next boundary wherever no newer write to the same probe came first (3 cases in the short form, 5 in the full form), and the model agreed with the registers at every boundary. The short form compared 396,288 gate record words, 264,192 notched record words and 124,800 tile words with the model, with no difference.
+
+```
+shadow_cutoff: probe 7 (position 3) FREQ0 0x18700000 aimed at cycle 5115 of pulse 223, strobed in 5115, status 0, loaded at boundary 224
+  probe 7 active FREQ0 0x18700000, model 0x18700000, expected 0x18700000
+  probe 6 active FREQ0 0x18600000, model 0x18600000, expected 0x18600000
+shadow_cutoff: probe 3 (position 3) FREQ0 0x20800000 aimed at cycle 5116 of pulse 255, strobed in 5116, status 0, misses boundary 256
+  probe 3 active FREQ0 0x20000000, model 0x20000000, expected 0x20000000
+```
+
+### Checks seen to fail
+
+Each fault was planted in a copy of the tree of 2402d69 under `build/faults/` and built into its own bench, and the named test was run once in its short form.
+
+| Planted fault | Test | Failing checks |
+|---|---|---|
+| the front end answers a read of `FREQ1` with `FREQ0` | register_map | read/write registers, 32 of 896 (`probe 7 FREQ1, after power-up: got 0x08000000, expected 0x10000000`) |
+| probe 5's receiver also takes the settings of probe 6 | register_map | the chain assertion stopped the run at 263.8 µs (`register chains: an answer with no access pending`), exit 1 with no summary |
+| `TX_ENABLE_ACTIVE` reads the enable shadow | register_map | active values and `TX_ENABLE_ACTIVE`, 8 of 224 (`probe 7 TX_ENABLE_ACTIVE, after pattern 0: got 0x00000001, expected 0x00000000`) |
+| the front end loads a `FREQ0` write strobed in the fire cycle | shadow_cutoff | the active `FREQ0` after the four late writes (`probe 4 active FREQ0 0x10200000, model 0x10000000`), tiles, gate records and notched records (8 passed, 4 failed) |
+| the bench gives the model every write at the next fire, as before 378e344 | shadow_cutoff | the model's boundary, tiles, gate records and notched records (8 passed, 4 failed) |
+
+### Not checked
+
+* The wall locator sent no result in the `register_map` runs, whose ADC input is the bench's test tone, so `ACTIVE_WALLS` was compared with the host walls only, and the follow path with a locator result is not read back.
+* The status of a burst program access is checked per command of 256 words, not per word.
+* `shadow_cutoff` aims `FREQ0` only. The other front end shadows and `TX_ENABLE` take the same chain, but no test aims them at the cutoff, and no DAC word is compared in it. The transmit test's own model applies every write at the decoder's strobe, so it would load a late `TX_ENABLE` or `FREQ_SELECT` one boundary early. No test sends one.
+* The cutoff of `APPLY` and `PRI` (pulse timer, behind its register slice) is not aimed at.
+* `PortWatch::write_in_cycle` needs an idle bus and FIFO chip flags without random gaps, and it was run at PRI 5,120 only.
+
+### Weaknesses found
+
+* The data path bench gave late mode shadow writes to the model one boundary early (above). The transmit test's model has the same rule and is not changed.
+* The interface table of requests that meet gives the cutoff of `APPLY`, `PRI` and the mode shadows as "up to the last cycle of pulse `32 m - 1`" without saying where the strobe is counted. Only the pulse timer text of the front end specification moves it to cycle `P - 2 - j` at the decoder for the shadows.
+* The test tone of the `register_map` runs never makes the wall locator send a result. A test of the follow path needs echoes with walls, as the data path tests have.
