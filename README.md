@@ -32,9 +32,10 @@ make lint          # verilator --lint-only -Wall over the whole design
 make model-test    # unit tests of the C++ model, by each unit's writer
 make spec-test     # second set of model tests, written from the specification alone
 make cosim         # every RTL-against-model co-simulation
-make top-test      # the short top-level testbench, 17 tests through the pins: data path, DAC words,
+make top-test      # the short top-level testbench, 19 tests through the pins: data path, DAC words,
                    # audio and capture downloads compared with the model, resets with data, field
-                   # update, ADC lane training, serial control, restart and lane check
+                   # update, ADC lane training, serial control, restart, lane check, the register
+                   # map of every probe and mode shadow writes at the interval boundary
 make top-test-full # the same tests with the reset settling count, more host reads, longer
                    # captures and a larger update image, and the image slot on an update build
 make full-length   # full-size runs at the stated rates and a two-second capture, outside CI (hours)
@@ -160,7 +161,7 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 8. A `clk_sdram` reset hands the tile whose write it cut, and the tile in collection, over again in the same cycle. The ring writes the older first when both toggles arrive together, but the synchronizers can take them a cycle apart, and the newer tile is then written first. The ring sees a sequence gap and the windows start one interval later, with no tile mixed. The ring model takes both orders, and no top-level test makes the two toggles arrive apart. The changed ring model was run with 4 threads on a loaded machine (947 s, `runs/model_check.md`), not under `make model`.
 9. The serial control, lane check and restart are built and pass their unit benches (`runs/new_functions.md`) and 172 top-level checks (`runs/top_testbench.md`). Rows of their check tables that no bench makes: void checks from a slip flag or a frame error, the full slip checks of lanes 1, 2, 4, 5 and 7, a host command at every cycle before the window (the short form samples every 25th), the `SCRATCH` reads of review N9, and a reset in the first cycle after the pulse. The device's part of the restart and the fall back (review N8 and N10) has not been run on a board, and its figures are assumed. The flash image of the release was checked for its preamble, next boot address and jump table by the image script only. The data lanes cannot be trained in the field without the lane check's registers and the ADC test pattern, which the serial control now provides, but no host procedure uses them yet. The data path tests other than `soft_reset` and `lane_training` run every lane at skew 0 and tap 0.
 10. The interface timing budgets use assumed device and board figures, marked in their document, because no external part has been chosen. nextpnr does not time I/O paths. The FPGA figures come from the Trellis timing database, which has no fast corner, and the family data sheet's switching table was not read, so the hold margins under 2 ns (SDRAM write, USB input, DAC) wait for it. The smallest margin is the SDRAM read setup at 0.96 ns. The flash read path was negative (-3.0 ns) until commit 8542e5b moved the `flash_miso` sample one `clk_usb` cycle later. That change passed the host bridge co-simulation, `make test` and the grade 8 run on seed 1 (`runs/io_budget.md`), but not seeds 2 to 4 or grade 7.
-11. Parts of the release were run step by step, not as one `make release` from a clean checkout (release section); place and route, the crossing checks and the flash images ran on the shared machine's working copy. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations. `make top-test-full` on the release tree (e35632d) passed 16 of its 17 tests and the image slot test on the update build; `lane_window` failed "spectra bank words equal the model" with 8 slots read across a pass, the same bench pattern that the bench fix of 44208c2 removed from the compare and frame loss tests, and it is not listed in `tb/top/known_failures.txt` because the list applies to the short run too, where the check passes. The cause in the lane window bench was not traced.
-12. Review findings left open: no test strobes a shadow write in the last cycles before a boundary (C7), no register test reads back every register of every probe (C2), and the assertion on the prefetch word of C6 is not written.
+11. Parts of the release were run step by step, not as one `make release` from a clean checkout (release section); place and route, the crossing checks and the flash images ran on the shared machine's working copy. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations. `make top-test-full` on the release tree (e35632d) passed 16 of its 17 tests and the image slot test on the update build; `lane_window` failed "spectra bank words equal the model" with 8 slots read across a pass. Its bench started the result reads after the fits of each interval, so the last bank slot of the full form met the next pass, and since 79f9a19 it starts them as the pass opens, as the compare test does (`runs/top_testbench.md`).
+12. Review findings left open: the assertion on the prefetch word of C6 is not written. C2 and C7 are covered by the top-level `register_map` and `shadow_cutoff` tests, whose limits are in `runs/top_testbench.md`.
 13. The full-length runs were made on the tree before the capture ring fix of commit 2e149ba (`runs/full_length.md`). Their listed failure, four intervals without spectra after a capture release, has the cause that 2e149ba removes, so their two lines were taken out of `tb/top/known_failures.txt` (the line of the `capture` run also clashed with the prefix of the top-level `capture` test and failed it in CI); neither run was repeated on the release to show that the gap is gone. The two-second capture of the `capture` run froze at 2.025 s simulated, and its download, the word checks and the release had not finished when the record was written (about 130 µs of simulated time per second of wall time).
 14. Weaknesses found by the unit tests and left open: a bit slip on one ADC data lane alone is found only by the lane check, and only where the gate settings leave a window of 1,024 unused cycles in every pulse. Drift faster than about 17 ps/µs can read as a slip, and a tap moved across its eye edge during use slips that lane without a flag. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only, which gives the same bins in every case so far because the two wall bins never part. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated there. The FFT model keeps one global peak value that parallel models would share. A planted hold violation shows that the hold check fails when nextpnr reports one (`runs/hold_check_fault.md`), but nextpnr 0.11.1 gives the skew between two clocks related through logic the wrong sign, so a hold problem on such a pair would be missed; the design has no such pair. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare. The check "no pulse is shifted without a flag across the ADC domain resets" of `soft_reset` passed on a run with damaged records, which only the model comparisons caught.
