@@ -736,7 +736,7 @@ Each fault was planted in a copy of the tree of 2402d69 under `build/faults/` an
 * The status of a burst program access is checked per command of 256 words, not per word.
 * `shadow_cutoff` aims `FREQ0` only. The other front end shadows and `TX_ENABLE` take the same chain, but no test aims them at the cutoff, and no DAC word is compared in it. The transmit test's own model applies every write at the decoder's strobe, so it would load a late `TX_ENABLE` or `FREQ_SELECT` one boundary early. No test sends one.
 * The cutoff of `APPLY` and `PRI` (pulse timer, behind its register slice) is not aimed at.
-* `PortWatch::write_in_cycle` needs an idle bus and FIFO chip flags without random gaps, and it was run at PRI 5,120 only.
+* `PortWatch::write_in_cycle` needs an idle bus and FIFO chip flags without random gaps, and it counts pulses of 5,120 cycles, as the rest of `PortWatch` does.
 
 ### Weaknesses found
 
