@@ -729,6 +729,11 @@ Each fault was planted in a copy of the tree of 2402d69 under `build/faults/` an
 | `TX_ENABLE_ACTIVE` reads the enable shadow | register_map | active values and `TX_ENABLE_ACTIVE`, 8 of 224 (`probe 7 TX_ENABLE_ACTIVE, after pattern 0: got 0x00000001, expected 0x00000000`) |
 | the front end loads a `FREQ0` write strobed in the fire cycle | shadow_cutoff | the active `FREQ0` after the four late writes (`probe 4 active FREQ0 0x10200000, model 0x10000000`), tiles, gate records and notched records (8 passed, 4 failed) |
 | the bench gives the model every write at the next fire, as before 378e344 | shadow_cutoff | the model's boundary, tiles, gate records and notched records (8 passed, 4 failed) |
+| nine faults in one copy, none of them on another's check: `STATUS` with bit 12 flipped, offset 0x07 reading the gate shadow, `GATE_OVERRUN` cleared by bit 1, the tracker phases swapped, the walls swapped, program bit 17 dropped on reads, `UNMAPPED` not counting writes, `GENERATION` with bit 0 flipped, and the bench's probe order always ascending | register_map | the nine checks of those registers and of the chain order (5 passed, 9 failed), for example `probe 0 STATUS, after power-up: got 0x00001001, expected 0x00000001` and `UNMAPPED 0 before and 1088 after 1152 accesses` |
+| the bench aims every write one cycle early, with `GENERATION` bit 0 flipped | shadow_cutoff | the aimed cycle (`aimed at cycle 5118 of pulse 31, strobed in 5117`), the late load, which no write then needed, and `GENERATION` (9 passed, 3 failed) |
+| the bench leaves the late probe out of the next `APPLY` | shadow_cutoff | the active `FREQ0`, the late load, the model's boundary and `GENERATION` (8 passed, 4 failed) |
+
+The last three rows were planted in copies of a74eb20, whose RTL and bench code are those of 2402d69 apart from a comment. The checks that every access in 0x00 to 0x7F is answered with status 0 and that the FIFO chip model saw no protocol error were not seen to fail here. The second is the infrastructure test's check.
 
 ### Not checked
 
