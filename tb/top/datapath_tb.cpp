@@ -20,6 +20,7 @@
 #include "top_bench.h"
 #include "Vflow_monitor_top_adc_receiver_core.h"
 #include "lane_check_data.h"
+#include "shadow_cutoff.h"
 #include "port_watch.h"
 
 namespace flowtb {
@@ -1011,9 +1012,17 @@ private:
             }
         }
 
-        // register writes take effect from the next pulse's fire
-        if (r.unit_stb && r.reg_we)
-            reference_.add_write(fired_ ? pulse + 1 : 0, r.reg_addr, r.reg_wdata);
+        // Register writes take effect from the next pulse's fire. A mode
+        // shadow of probe k reaches its probe j + 1 cycles after the decoder's
+        // strobe (j = k mod 4), so one strobed after cycle P - 2 - j waits
+        // for the fire after that.
+        if (r.unit_stb && r.reg_we) {
+            const uint32_t address = r.reg_addr, offset = address & 0xFF;
+            const bool shadow = address >= 0x01000 && address < 0x01800 && (offset <= 0x05 || offset == 0x20);
+            const int64_t cutoff = int64_t(stimulus_.planned_interval(pulse)) - 2 - int64_t((address >> 8) & 3);
+            const uint32_t late = fired_ && shadow && int64_t(cycle_) > cutoff ? 1 : 0;
+            reference_.add_write(fired_ ? pulse + 1 + late : 0, address, r.reg_wdata);
+        }
         if (!fired_)
             return;
 
@@ -2143,6 +2152,7 @@ void test_soft_reset(const Options &options, const DataPathOptions &setup) {
 }
 void test_capture(const Options &options, const std::string &scenario, bool full);
 void test_field_update(const Options &options, bool full);
+void test_register_map(const Options &options, bool full);
 
 int run_datapath(int argc, char **argv) {
     Options options;
@@ -2197,6 +2207,8 @@ int run_datapath(int argc, char **argv) {
         test_restart(options, setup.full);
     else if (test == "image_slot")
         test_image_slot(options, setup.full);
+    else if (test == "register_map")
+        test_register_map(options, setup.full);
     else if (test == "lane_check")
         test_lane_check(options, setup.full);
     else if (test == "lane_window") {
@@ -2205,6 +2217,9 @@ int run_datapath(int argc, char **argv) {
     } else if (test == "lane_mode2") {
         DataPathRun run(options, setup, "lane_mode2");
         test_lane_mode2(run, setup);
+    } else if (test == "shadow_cutoff") {
+        DataPathRun run(options, setup, "shadow_cutoff");
+        test_shadow_cutoff(run, setup);
     }
     else {
         std::fprintf(stderr, "datapath_tb: unknown test %s\n", test.c_str());
