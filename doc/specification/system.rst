@@ -210,7 +210,10 @@ of about half an LSB in I and Q then put a line at exactly 0 Hz in every gate,
 about a fifth of the blood power in the middle of the lumen of
 distending_walls probe 0, which the notch does not remove because its zero
 follows the wall. The exclusion removed that line too. The stages now round
-halves to even and leave no such line.
+halves to even and leave no such line, but the exclusion still applies to
+every gate. Keeping it to the gates within 6 of the located walls was tried on
+the rounded stages and left as many probes outside 5% on the full development
+runs, with distending_walls reading 3% to 4% lower, so it was not kept.
 
 Note that the echo ratio does not see the blood frequency. A vessel whose
 mid-lumen blood falls to about 2 bins from the wall frequency in diastole (a

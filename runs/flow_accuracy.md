@@ -1,24 +1,24 @@
 # Flow accuracy runs
 
-These runs put the five cases of `tests/cases/` through the scenario generator and the system model, eight probes each, and compare the mean flow and diameter with the set values over the whole cardiac cycles after the first. The bar is 5% on flow. The processing rules are chosen on mixed_vessels, distending_walls and flat_profile. held_out and held_out_mix are only run with the rules fixed. held_out_mix was written while the attempts below were made, with vessel sizes, angles, a pulse rate and a seed that no other case uses, and it was run once, in the results run, with no choice made on it. You repeat the runs with `make accuracy`, which rewrites the results section below and leaves traces per probe and interval in `build/system/`.
+These runs put the five cases of `tests/cases/` through the scenario generator and the system model, eight probes each, and compare the mean flow and diameter with the set values over the whole cardiac cycles after the first. The bar is 5% on flow. The processing rules are chosen on mixed_vessels, distending_walls and flat_profile. held_out and held_out_mix are only run with the rules fixed. held_out_mix was written while the attempts on the three misses were made, with vessel sizes, angles, a pulse rate and a seed that no other case uses. It has been run three times, each time with the rules fixed, and no choice was made on it and none of its traces was read. You repeat the runs with `make accuracy`, which rewrites the results section below and leaves traces per probe and interval in `build/system/`.
 
 ## Results
 
-Run on commit efb91e825dda774c7ee4e42c92937cd9d616d2ad, with the model, scenario, tool, case and make files clean. Flow and diameter are averaged over the whole cardiac cycles after the first.
+Run on commit 32999f7a18f2e9690636d600715ed1dbbfcf1a19, with the model, scenario, tool, case and make files clean. Flow and diameter are averaged over the whole cardiac cycles after the first. The run used `--every-gate`, which leaves the lumen limits of that commit at 0, so the processing is that of a8bba16. The five cases ran as five processes with `--threads 3`, and their rows were put together here in case order.
 
 | scenario | probe | angle | diameter set (mm) | diameter (mm) | diameter error | flow set (mL/min) | flow (mL/min) | error | held | result |
 |---|---|---|---|---|---|---|---|---|---|---|
-| distending_walls | 0 | 60 | 7.00 | 7.02 | +0.2% | 300.0 | 303.4 | +1.1% | 0 of 1953 | pass |
+| distending_walls | 0 | 60 | 7.00 | 7.02 | +0.2% | 300.0 | 302.2 | +0.7% | 0 of 1953 | pass |
 | distending_walls | 1 | 45 | 7.00 | 6.63 | -5.2% | 300.0 | 291.2 | -2.9% | 0 of 1953 | pass |
-| distending_walls | 2 | 60 | 7.00 | 7.50 | +7.1% | 300.0 | 302.2 | +0.7% | 0 of 1953 | pass |
-| distending_walls | 3 | 45 | 7.00 | 7.33 | +4.8% | 300.0 | 290.6 | -3.1% | 0 of 1953 | pass |
-| distending_walls | 4 | 60 | 10.00 | 10.25 | +2.5% | 450.0 | 436.3 | -3.0% | 0 of 1953 | pass |
-| distending_walls | 5 | 45 | 10.00 | 10.17 | +1.7% | 450.0 | 438.4 | -2.6% | 0 of 1953 | pass |
-| distending_walls | 6 | 60 | 10.00 | 9.87 | -1.3% | 450.0 | 490.2 | +8.9% | 0 of 1953 | miss |
-| distending_walls | 7 | 45 | 10.00 | 10.15 | +1.5% | 450.0 | 449.0 | -0.2% | 0 of 1953 | pass |
-| flat_profile | 0 | 45 | 4.00 | 4.06 | +1.4% | 112.0 | 115.6 | +3.3% | 0 of 937 | pass |
+| distending_walls | 2 | 60 | 7.00 | 7.50 | +7.1% | 300.0 | 303.4 | +1.1% | 0 of 1953 | pass |
+| distending_walls | 3 | 45 | 7.00 | 7.33 | +4.8% | 300.0 | 295.9 | -1.4% | 0 of 1953 | pass |
+| distending_walls | 4 | 60 | 10.00 | 10.25 | +2.5% | 450.0 | 436.6 | -3.0% | 0 of 1953 | pass |
+| distending_walls | 5 | 45 | 10.00 | 10.17 | +1.7% | 450.0 | 437.6 | -2.8% | 0 of 1953 | pass |
+| distending_walls | 6 | 60 | 10.00 | 9.87 | -1.3% | 450.0 | 485.9 | +8.0% | 0 of 1953 | miss |
+| distending_walls | 7 | 45 | 10.00 | 10.15 | +1.5% | 450.0 | 448.4 | -0.4% | 0 of 1953 | pass |
+| flat_profile | 0 | 45 | 4.00 | 4.06 | +1.4% | 112.0 | 115.7 | +3.3% | 0 of 937 | pass |
 | flat_profile | 1 | 60 | 7.00 | 7.39 | +5.6% | 343.0 | 337.9 | -1.5% | 0 of 937 | pass |
-| flat_profile | 2 | 45 | 10.00 | 10.20 | +2.0% | 700.0 | 705.7 | +0.8% | 0 of 937 | pass |
+| flat_profile | 2 | 45 | 10.00 | 10.20 | +2.0% | 700.0 | 705.8 | +0.8% | 0 of 937 | pass |
 | flat_profile | 3 | 60 | 4.00 | 4.39 | +9.8% | 112.0 | 110.6 | -1.3% | 0 of 937 | pass |
 | flat_profile | 4 | 45 | 7.00 | 7.15 | +2.1% | 343.0 | 339.0 | -1.2% | 0 of 937 | pass |
 | flat_profile | 5 | 60 | 10.00 | 10.06 | +0.6% | 700.0 | 690.0 | -1.4% | 0 of 937 | pass |
@@ -26,78 +26,78 @@ Run on commit efb91e825dda774c7ee4e42c92937cd9d616d2ad, with the model, scenario
 | flat_profile | 7 | 60 | 7.00 | 6.99 | -0.2% | 343.0 | 336.2 | -2.0% | 0 of 937 | pass |
 | held_out | 0 | 45 | 5.00 | 4.87 | -2.6% | 150.0 | 148.0 | -1.4% | 0 of 1624 | pass |
 | held_out | 1 | 60 | 5.00 | 4.97 | -0.6% | 150.0 | 144.7 | -3.5% | 0 of 1624 | pass |
-| held_out | 2 | 50 | 8.00 | 8.16 | +2.0% | 420.0 | 422.3 | +0.5% | 0 of 1624 | pass |
+| held_out | 2 | 50 | 8.00 | 8.16 | +2.0% | 420.0 | 422.5 | +0.6% | 0 of 1624 | pass |
 | held_out | 3 | 60 | 8.00 | 8.12 | +1.5% | 420.0 | 414.6 | -1.3% | 0 of 1624 | pass |
-| held_out | 4 | 45 | 6.00 | 6.19 | +3.1% | 200.0 | 191.4 | -4.3% | 0 of 1624 | pass |
+| held_out | 4 | 45 | 6.00 | 6.19 | +3.1% | 200.0 | 191.6 | -4.2% | 0 of 1624 | pass |
 | held_out | 5 | 55 | 6.00 | 6.84 | +14.0% | 200.0 | 204.0 | +2.0% | 0 of 1624 | pass |
-| held_out | 6 | 45 | 9.00 | 9.37 | +4.1% | 600.0 | 609.4 | +1.6% | 0 of 1624 | pass |
+| held_out | 6 | 45 | 9.00 | 9.37 | +4.1% | 600.0 | 609.5 | +1.6% | 0 of 1624 | pass |
 | held_out | 7 | 60 | 9.00 | 8.86 | -1.5% | 600.0 | 613.9 | +2.3% | 0 of 1624 | pass |
-| held_out_mix | 0 | 40 | 3.00 | 2.95 | -1.7% | 45.0 | 42.4 | -5.7% | 0 of 1429 | miss |
+| held_out_mix | 0 | 40 | 3.00 | 2.95 | -1.7% | 45.0 | 42.5 | -5.7% | 0 of 1429 | miss |
 | held_out_mix | 1 | 52 | 5.50 | 5.92 | +7.6% | 180.0 | 176.3 | -2.0% | 0 of 1429 | pass |
 | held_out_mix | 2 | 58 | 8.50 | 8.54 | +0.5% | 400.0 | 396.1 | -1.0% | 0 of 1429 | pass |
 | held_out_mix | 3 | 65 | 11.00 | 11.10 | +0.9% | 650.0 | 653.5 | +0.5% | 0 of 1429 | pass |
 | held_out_mix | 4 | 48 | 6.50 | 6.59 | +1.3% | 240.0 | 222.7 | -7.2% | 0 of 1429 | miss |
 | held_out_mix | 5 | 62 | 3.50 | 3.75 | +7.3% | 60.0 | 55.7 | -7.2% | 0 of 1429 | miss |
-| held_out_mix | 6 | 42 | 9.50 | 9.76 | +2.7% | 520.0 | 529.2 | +1.8% | 0 of 1429 | pass |
-| held_out_mix | 7 | 68 | 5.00 | 5.02 | +0.4% | 140.0 | 127.4 | -9.0% | 0 of 1429 | miss |
+| held_out_mix | 6 | 42 | 9.50 | 9.76 | +2.7% | 520.0 | 530.4 | +2.0% | 0 of 1429 | pass |
+| held_out_mix | 7 | 68 | 5.00 | 5.02 | +0.4% | 140.0 | 127.5 | -9.0% | 0 of 1429 | miss |
 | mixed_vessels | 0 | 60 | 7.00 | 7.00 | -0.0% | 350.0 | 345.3 | -1.3% | 0 of 1628 | pass |
-| mixed_vessels | 1 | 45 | 7.00 | 7.05 | +0.7% | 350.0 | 352.6 | +0.7% | 0 of 1628 | pass |
+| mixed_vessels | 1 | 45 | 7.00 | 7.05 | +0.7% | 350.0 | 352.7 | +0.8% | 0 of 1628 | pass |
 | mixed_vessels | 2 | 60 | 4.00 | 4.12 | +3.0% | 90.0 | 89.3 | -0.8% | 0 of 1628 | pass |
-| mixed_vessels | 3 | 45 | 4.00 | 3.90 | -2.4% | 90.0 | 82.5 | -8.4% | 0 of 1628 | miss |
-| mixed_vessels | 4 | 60 | 10.00 | 9.80 | -2.0% | 500.0 | 541.3 | +8.3% | 0 of 1628 | miss |
+| mixed_vessels | 3 | 45 | 4.00 | 3.90 | -2.4% | 90.0 | 82.5 | -8.3% | 0 of 1628 | miss |
+| mixed_vessels | 4 | 60 | 10.00 | 9.80 | -2.0% | 500.0 | 540.8 | +8.2% | 0 of 1628 | miss |
 | mixed_vessels | 5 | 45 | 10.00 | 10.09 | +0.9% | 500.0 | 500.4 | +0.1% | 0 of 1628 | pass |
-| mixed_vessels | 6 | 60 | 7.00 | 7.09 | +1.3% | 250.0 | 243.2 | -2.7% | 0 of 1628 | pass |
+| mixed_vessels | 6 | 60 | 7.00 | 7.09 | +1.3% | 250.0 | 245.4 | -1.8% | 0 of 1628 | pass |
 | mixed_vessels | 7 | 45 | 4.00 | 4.21 | +5.1% | 60.0 | 58.7 | -2.1% | 0 of 1628 | pass |
 
 Residual wall power after the notch in the distending-wall case, relative to the blood power at mid-lumen, by gate offset from each located wall:
 
 | probe | wall | gate offset | residual, two trackers (dB) | residual, one tracker (dB) |
 |---|---|---|---|---|
-| 0 | proximal | -3 | +11.6 | +11.6 |
-| 0 | proximal | -2 | +10.1 | +10.1 |
-| 0 | proximal | -1 | +16.2 | +16.2 |
-| 0 | proximal | 0 | +13.0 | +13.0 |
-| 0 | proximal | 1 | +15.8 | +15.8 |
-| 0 | proximal | 2 | +8.9 | +8.9 |
-| 0 | proximal | 3 | +10.3 | +10.3 |
-| 0 | distal | -3 | +4.1 | +4.4 |
-| 0 | distal | -2 | +9.7 | +14.8 |
-| 0 | distal | -1 | +22.9 | +32.5 |
-| 0 | distal | 0 | +22.5 | +36.8 |
-| 0 | distal | 1 | +21.1 | +34.7 |
-| 0 | distal | 2 | +12.5 | +29.5 |
-| 0 | distal | 3 | +9.7 | +21.8 |
+| 0 | proximal | -3 | +11.8 | +11.8 |
+| 0 | proximal | -2 | +10.3 | +10.3 |
+| 0 | proximal | -1 | +16.4 | +16.4 |
+| 0 | proximal | 0 | +13.2 | +13.2 |
+| 0 | proximal | 1 | +16.0 | +16.0 |
+| 0 | proximal | 2 | +9.2 | +9.2 |
+| 0 | proximal | 3 | +10.5 | +10.5 |
+| 0 | distal | -3 | +4.7 | +4.6 |
+| 0 | distal | -2 | +9.9 | +15.0 |
+| 0 | distal | -1 | +23.1 | +32.7 |
+| 0 | distal | 0 | +22.7 | +37.0 |
+| 0 | distal | 1 | +21.3 | +34.9 |
+| 0 | distal | 2 | +12.7 | +29.8 |
+| 0 | distal | 3 | +9.9 | +22.0 |
 | 1 | proximal | -3 | +6.3 | +6.3 |
 | 1 | proximal | -2 | +4.4 | +4.4 |
 | 1 | proximal | -1 | +5.6 | +5.6 |
 | 1 | proximal | 0 | +11.7 | +11.7 |
-| 1 | proximal | 1 | +9.7 | +9.7 |
+| 1 | proximal | 1 | +9.8 | +9.8 |
 | 1 | proximal | 2 | +1.8 | +1.8 |
 | 1 | proximal | 3 | +0.4 | +0.4 |
-| 1 | distal | -3 | +8.0 | +21.3 |
+| 1 | distal | -3 | +8.1 | +21.3 |
 | 1 | distal | -2 | +1.7 | +21.2 |
-| 1 | distal | -1 | +9.8 | +24.8 |
+| 1 | distal | -1 | +9.8 | +24.9 |
 | 1 | distal | 0 | +15.8 | +28.3 |
-| 1 | distal | 1 | +6.9 | +26.6 |
+| 1 | distal | 1 | +7.0 | +26.6 |
 | 1 | distal | 2 | +9.1 | +26.7 |
-| 1 | distal | 3 | +11.8 | +25.4 |
-| 2 | proximal | -3 | +4.8 | +4.8 |
+| 1 | distal | 3 | +11.8 | +25.5 |
+| 2 | proximal | -3 | +4.9 | +4.9 |
 | 2 | proximal | -2 | +5.1 | +5.1 |
-| 2 | proximal | -1 | +18.3 | +18.3 |
-| 2 | proximal | 0 | +15.9 | +15.9 |
+| 2 | proximal | -1 | +18.4 | +18.4 |
+| 2 | proximal | 0 | +16.0 | +16.0 |
 | 2 | proximal | 1 | +17.6 | +17.6 |
 | 2 | proximal | 2 | +5.6 | +5.6 |
-| 2 | proximal | 3 | +9.4 | +9.4 |
-| 2 | distal | -3 | +3.6 | +11.2 |
-| 2 | distal | -2 | +5.5 | +24.4 |
+| 2 | proximal | 3 | +9.5 | +9.5 |
+| 2 | distal | -3 | +3.7 | +11.2 |
+| 2 | distal | -2 | +5.5 | +24.5 |
 | 2 | distal | -1 | +12.6 | +28.8 |
-| 2 | distal | 0 | +12.1 | +31.0 |
-| 2 | distal | 1 | +13.1 | +29.4 |
-| 2 | distal | 2 | +8.2 | +23.7 |
-| 2 | distal | 3 | +7.7 | +20.6 |
+| 2 | distal | 0 | +12.2 | +31.0 |
+| 2 | distal | 1 | +13.2 | +29.5 |
+| 2 | distal | 2 | +8.3 | +23.7 |
+| 2 | distal | 3 | +7.8 | +20.7 |
 | 3 | proximal | -3 | +1.1 | +1.1 |
 | 3 | proximal | -2 | +9.4 | +9.4 |
-| 3 | proximal | -1 | +7.1 | +7.1 |
+| 3 | proximal | -1 | +7.2 | +7.2 |
 | 3 | proximal | 0 | +12.4 | +12.4 |
 | 3 | proximal | 1 | +11.8 | +11.8 |
 | 3 | proximal | 2 | +11.9 | +11.9 |
@@ -105,7 +105,7 @@ Residual wall power after the notch in the distending-wall case, relative to the
 | 3 | distal | -3 | +9.3 | +22.5 |
 | 3 | distal | -2 | +9.2 | +23.8 |
 | 3 | distal | -1 | +9.8 | +24.8 |
-| 3 | distal | 0 | +14.5 | +27.1 |
+| 3 | distal | 0 | +14.6 | +27.1 |
 | 3 | distal | 1 | +9.6 | +24.9 |
 | 3 | distal | 2 | +7.0 | +24.4 |
 | 3 | distal | 3 | +8.8 | +22.4 |
@@ -130,45 +130,155 @@ Residual wall power after the notch in the distending-wall case, relative to the
 | 5 | proximal | 1 | +12.9 | +12.9 |
 | 5 | proximal | 2 | +9.3 | +9.3 |
 | 5 | proximal | 3 | +3.6 | +3.6 |
-| 5 | distal | -3 | +2.8 | +4.5 |
+| 5 | distal | -3 | +2.9 | +4.5 |
 | 5 | distal | -2 | +15.3 | +27.1 |
 | 5 | distal | -1 | +11.4 | +30.5 |
 | 5 | distal | 0 | +13.1 | +31.9 |
 | 5 | distal | 1 | +8.5 | +30.0 |
 | 5 | distal | 2 | +10.9 | +28.6 |
-| 5 | distal | 3 | +6.4 | +22.1 |
-| 6 | proximal | -3 | +7.0 | +7.0 |
-| 6 | proximal | -2 | +9.7 | +9.7 |
-| 6 | proximal | -1 | +14.5 | +14.5 |
+| 5 | distal | 3 | +6.3 | +22.1 |
+| 6 | proximal | -3 | +7.1 | +7.1 |
+| 6 | proximal | -2 | +9.8 | +9.8 |
+| 6 | proximal | -1 | +14.6 | +14.6 |
 | 6 | proximal | 0 | +18.3 | +18.3 |
-| 6 | proximal | 1 | +17.1 | +17.1 |
+| 6 | proximal | 1 | +17.2 | +17.2 |
 | 6 | proximal | 2 | +6.9 | +6.9 |
 | 6 | proximal | 3 | +1.9 | +1.9 |
-| 6 | distal | -3 | +1.4 | +1.7 |
-| 6 | distal | -2 | +10.7 | +24.0 |
+| 6 | distal | -3 | +1.7 | +1.7 |
+| 6 | distal | -2 | +10.8 | +24.0 |
 | 6 | distal | -1 | +22.1 | +32.3 |
-| 6 | distal | 0 | +25.1 | +33.9 |
-| 6 | distal | 1 | +21.9 | +32.4 |
-| 6 | distal | 2 | +13.8 | +28.7 |
-| 6 | distal | 3 | +6.3 | +21.1 |
-| 7 | proximal | -3 | +5.8 | +5.8 |
+| 6 | distal | 0 | +25.2 | +34.0 |
+| 6 | distal | 1 | +22.0 | +32.5 |
+| 6 | distal | 2 | +13.9 | +28.8 |
+| 6 | distal | 3 | +6.4 | +21.1 |
+| 7 | proximal | -3 | +5.7 | +5.7 |
 | 7 | proximal | -2 | +7.9 | +7.9 |
 | 7 | proximal | -1 | +14.4 | +14.4 |
 | 7 | proximal | 0 | +9.5 | +9.5 |
 | 7 | proximal | 1 | +11.1 | +11.1 |
-| 7 | proximal | 2 | +5.4 | +5.4 |
+| 7 | proximal | 2 | +5.3 | +5.3 |
 | 7 | proximal | 3 | +1.9 | +1.9 |
 | 7 | distal | -3 | +1.5 | +4.3 |
-| 7 | distal | -2 | +8.6 | +23.1 |
+| 7 | distal | -2 | +8.5 | +23.1 |
 | 7 | distal | -1 | +5.6 | +26.0 |
 | 7 | distal | 0 | +14.0 | +29.8 |
 | 7 | distal | 1 | +10.5 | +24.0 |
 | 7 | distal | 2 | +10.6 | +23.5 |
 | 7 | distal | 3 | +2.3 | +12.1 |
 
-## Before and after
+## Rounded CIC outputs and a narrower wall exclusion
 
-The run above was made on efb91e8 with `--threads 4`, once the sample volume correction had been taken out. The CIC rounding with lumen limits was evaluated on the development cases while it ran and was not kept either, so efb91e8 (and 7afef02, whose model, driver and cases are the same) holds the rules in use. The model, the scenario generator and the driver are those of 1fd8b62 in everything that a case sees, and every probe of the four earlier cases gives the same figures as the run on 1fd8b62. held_out was run for the second time and was not used for any choice. held_out_mix was written in 1cc35d3 and run once, in this run.
+The CIC stages truncated their outputs (`acc >> h`), so every stage output carried a bias of about half an output LSB below the true quotient, in I and Q alike and the same on every pulse. It reached the spectra as a line at exactly 0 Hz in every gate. Blood leaves the front end at only 0.4 to 8 LSB rms in many probes, so the line was a fair part of the blood power, and the wall exclusion had to cover the wall frequency in every gate, where it also took out the slowest blood in the middle of the lumen. The two probes that read high, mixed_vessels 4 and distending_walls 6, are 10 mm vessels at 60° whose diastolic blood lies within two bins of the wall frequency.
+
+Commit 8b33d58 rounds every stage output half to even in the model and the RTL (front end specification, "CIC stages"). Rounding halves up, as 3ba0188 did, still leaves a bias of `2^-(h+1)` LSB. The RTL holds each moving sum with `2^(h-1)` added, loaded at a clear and during reset, so the shift itself rounds halves up, and clears bit 0 of the result where the dropped bits are zero. No adder follows the shifter, and the front end routes at 139.22 MHz out of context at grade 7 (out-of-context front end record, "CIC outputs rounded half to even"). Two model tests show that the 0 Hz line is gone. The first feeds one stage with 400,000 words of uniform zero-mean noise at nine lengths and shifts and compares each output with the exact quotient. The second runs Gaussian noise through the whole front end for 3,000 pulses at three settings and takes the mean of every gate over the pulses, which is what the spectra show at 0 Hz. Both bound the mean by four standard errors. Each was run on the rounding in use, on a truncating shift and on halves rounded up:
+
+| test | half to even | truncating | half up |
+|---|---|---|---|
+| stage, mean error against the exact quotient (LSB), shifts 1 to 7 | -0.00038 to +0.00069, bounds 0.0018 to 0.0022 | -0.250 to -0.496 | +0.0046 to +0.250 |
+| front end, mean of the gates over 3,000 pulses (LSB) | -0.013 to +0.018, bounds 0.019 to 0.046 | -0.76 to -1.31 | +0.18 (first setting) |
+
+```
+checking that zero-mean noise leaves no 0 Hz line
+  lengths 5 3 6 1, gate shift 0, 4.8 LSB rms: mean I -0.0133 LSB, bound 0.0461
+  lengths 8 4 6 2, gate shift 1, 4.8 LSB rms: mean I +0.0181 LSB, bound 0.0446
+  lengths 16 8 4 2, gate shift 3, 1.2 LSB rms: mean I +0.0028 LSB, bound 0.0190
+```
+
+Both tests fail on the truncating and on the half-up model. `make cosim-front-end` passes both runs, and the RTL with the tie clear left out (half up) or with a zero sum at reset fails it at cycle 5,134 of the first run. `make top-test` passes on the kept tree (a8bba16) with all 17 tests and 425 checks, in 1,009 s of tests (21 min 20 s with the build) at a load of 25 to 50. On the tree with the lumen limits below (37b6405) 13 tests passed in the runner, and frame_loss, pri_change, capture and lane_mode2 were stopped by its 30-minute limit with no failed check, at a load of 58 to 90. Run again alone with a two-hour limit, those four passed too.
+
+The rounding changes the raw echo power that the host reads, because the bias power no longer counts as lumen echo. Where the lumen leaves the front end weakest the echo ratio rises, in the two-cycle runs by 5.4 dB on mixed_vessels 6 (0.7 to 0.4 LSB rms, 76.7 to 82.1 dB, 3 bins either way) and by 0.1 dB on distending_walls 3 (59.9 to 60.0 dB), which takes that probe from 2 to 3 bins. No other development probe changed its width.
+
+With the line gone, the exclusion is only needed where the wall residual reaches. Commit 37b6405 gave each probe two lumen limits in the spectra store (offset 0x44), strictly between which the gates keep every bin, and 32999f7 let the host of the runs set them from the mean located walls of intervals 2 to 11. The reach was chosen on two-cycle runs (`--cycles 2`) of the three development cases, among a fixed reach of 5 and 6 gates from the mean walls and a reach counted from the first gate inside each wall whose raw echo is within 3 dB of the lumen median, with and without one more gate. Flow error in %:
+
+| case | probe | vessel | E | in use (827ab50) | rounding, exclusion in every gate | rounding, reach 6 (kept) | rounding, reach 5 | rounding, echo within 3 dB, 1 gate further | rounding, echo within 3 dB |
+|---|---|---|---|---|---|---|---|---|---|
+| mixed_vessels | 0 | 7 mm, 60° | 1 | -1.0 | -1.0 | -1.0 | -1.0 | -1.0 | -1.1 |
+| mixed_vessels | 1 | 7 mm, 45° | 2 | +1.0 | +1.0 | +0.7 | +0.6 | +0.5 | +0.2 |
+| mixed_vessels | 2 | 4 mm, 60° | 1 | -0.9 | -1.0 | -1.0 | -1.0 | -1.0 | -1.0 |
+| mixed_vessels | 3 | 4 mm, 45° | 3 | -7.9 | -7.9 | -8.4 | -8.8 | -8.4 | -8.8 |
+| mixed_vessels | 4 | 10 mm, 60° | 2 | +7.9 | +7.8 | +5.8 | +5.0 | +4.5 | +3.3 |
+| mixed_vessels | 5 | 10 mm, 45° | 0 | +0.2 | +0.3 | +0.3 | +0.3 | +0.3 | +0.3 |
+| mixed_vessels | 6 | 7 mm, 60° | 3 | -0.7 | -0.9 | -2.7 | -3.6 | -2.9 | -7.8 |
+| mixed_vessels | 7 | 4 mm, 45° | 0 | -1.5 | -1.5 | -1.5 | -1.5 | -1.5 | -1.5 |
+| distending_walls | 0 | 7 mm, 60° | 3 | +0.8 | +1.8 | -2.7 | -4.2 | -3.4 | stopped |
+| distending_walls | 1 | 7 mm, 45° | 3 | -2.4 | -2.4 | -3.3 | -3.7 | -4.0 | stopped |
+| distending_walls | 2 | 7 mm, 60° | 3 | +1.6 | +1.5 | -3.4 | -4.7 | -4.7 | stopped |
+| distending_walls | 3 | 7 mm, 45° | 2, 3 with rounding | -2.5 | -0.6 | -2.6 | -3.8 | -4.0 | stopped |
+| distending_walls | 4 | 10 mm, 60° | 1 | -2.6 | -2.6 | -3.2 | -3.5 | -3.9 | stopped |
+| distending_walls | 5 | 10 mm, 45° | 3 | -2.1 | -1.5 | -4.5 | -5.5 | -7.3 | stopped |
+| distending_walls | 6 | 10 mm, 60° | 3 | +11.5 | +9.0 | +2.5 | +0.4 | -3.2 | stopped |
+| distending_walls | 7 | 10 mm, 45° | 2 | +0.3 | +0.1 | -1.1 | -1.5 | -1.7 | stopped |
+| flat_profile | 0 | 4 mm, 45° | 2 | +3.7 | +3.7 | +3.6 | not run | +3.5 | stopped |
+| flat_profile | 1 | 7 mm, 60° | 0 | -0.9 | -0.9 | -0.9 | not run | -0.9 | stopped |
+| flat_profile | 2 | 10 mm, 45° | 1 | +0.6 | +0.7 | +0.6 | not run | +0.6 | stopped |
+| flat_profile | 3 | 4 mm, 60° | 0 | +0.5 | +0.5 | +0.5 | not run | +0.5 | stopped |
+| flat_profile | 4 | 7 mm, 45° | 1 | -0.7 | -0.7 | -0.7 | not run | -0.7 | stopped |
+| flat_profile | 5 | 10 mm, 60° | 1 | -1.2 | -1.2 | -1.2 | not run | -1.3 | stopped |
+| flat_profile | 6 | 4 mm, 45° | 1 | -3.6 | -3.6 | -3.6 | not run | -3.6 | stopped |
+| flat_profile | 7 | 7 mm, 60° | 1 | -1.8 | -1.8 | -1.8 | not run | -1.8 | stopped |
+
+The reach of 6 gates was kept for the full runs. It left mixed_vessels 3 (-8.4%) and 4 (+5.8%) outside 5% against three probes in use, and took distending_walls 6 from +11.5% to +2.5%. A smaller reach or the echo rule brought mixed_vessels 4 nearer but took distending_walls 5 (-5.5% with 5 gates, -7.3% with the echo rule) or mixed_vessels 6 (-7.8%) out. The rounding alone moved no development probe across the bar, and distending_walls 6 by 2.5 points. The reach and the echo rule were run once each, and the echo rule with no further gate was stopped after mixed_vessels, since it had already lost mixed_vessels 6.
+
+The full runs of all five cases on 32999f7 did not keep the gain. distending_walls 6 came in (+8.9% to +1.0%) and mixed_vessels 4 came nearer (+8.3% to +6.2%), but distending_walls 5 went out (-2.6% to -6.2%) and six of the eight distending_walls probes read 3.6% to 4.3% low. The development cases kept three probes outside 5%, and their mean flow error rose from 2.60% to 2.82%. With the limits, the mid-lumen gates of distending_walls keep the bins at the wall frequency, and the low readings suggest that those bins still hold some wall residual there, but the traces were not read for it. The held-out cases read lower too: held_out 4 went from -4.3% to -8.4%, so 8 of 40 probes missed against 7. The five cases ran side by side, so the held-out results were printed before distending_walls had finished, and the decision does not rest on them. On the development cases alone the limits were no better, so they were taken out again (a8bba16). The limits stay in 37b6405 for a later attempt.
+
+The rounding was kept. The full runs of the kept rules were made on 32999f7 with `--every-gate`, which leaves the lumen limits at 0 and so processes exactly as a8bba16 does, and they are the results above. Against 827ab50 no probe crosses the bar, distending_walls 6 moves from +8.9% to +8.0% and distending_walls 3 from -3.1% to -1.4%, and the mean flow error of the development cases falls from 2.60% to 2.46%. The held-out cases move by at most 0.2 point. Seven of 40 probes miss, the same seven as before.
+
+held_out_mix was run twice in this work, in both full runs, and held_out for the third and fourth time. Their traces were not read and no choice was made on them, so both stay held out and no new held-out case was written.
+
+Flow error of every probe in the full runs, before (the results on efb91e8, whose model, driver and cases are those of 827ab50), with the rounding (kept) and with the rounding and the lumen limits (not kept):
+
+| case | probe | vessel | used for | flow error, 827ab50 | flow error, rounding (kept) | flow error, rounding and lumen limits (32999f7) | diameter error, 827ab50 | diameter error, rounding | result, 827ab50 | result, rounding | result, lumen limits |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| distending_walls | 0 | 7 mm, 60° | choices | +1.1% | +0.7% | -4.3% | +0.2% | +0.2% | pass | pass | pass |
+| distending_walls | 1 | 7 mm, 45° | choices | -2.9% | -2.9% | -4.1% | -5.2% | -5.2% | pass | pass | pass |
+| distending_walls | 2 | 7 mm, 60° | choices | +0.7% | +1.1% | -4.2% | +7.1% | +7.1% | pass | pass | pass |
+| distending_walls | 3 | 7 mm, 45° | choices | -3.1% | -1.4% | -3.6% | +4.8% | +4.8% | pass | pass | pass |
+| distending_walls | 4 | 10 mm, 60° | choices | -3.0% | -3.0% | -3.7% | +2.5% | +2.5% | pass | pass | pass |
+| distending_walls | 5 | 10 mm, 45° | choices | -2.6% | -2.8% | -6.2% | +1.7% | +1.7% | pass | pass | miss |
+| distending_walls | 6 | 10 mm, 60° | choices | +8.9% | +8.0% | +1.0% | -1.3% | -1.3% | miss | miss | pass |
+| distending_walls | 7 | 10 mm, 45° | choices | -0.2% | -0.4% | -1.7% | +1.5% | +1.5% | pass | pass | pass |
+| flat_profile | 0 | 4 mm, 45° | choices | +3.3% | +3.3% | +3.1% | +1.4% | +1.4% | pass | pass | pass |
+| flat_profile | 1 | 7 mm, 60° | choices | -1.5% | -1.5% | -1.5% | +5.6% | +5.6% | pass | pass | pass |
+| flat_profile | 2 | 10 mm, 45° | choices | +0.8% | +0.8% | +0.8% | +2.0% | +2.0% | pass | pass | pass |
+| flat_profile | 3 | 4 mm, 60° | choices | -1.3% | -1.3% | -1.3% | +9.8% | +9.8% | pass | pass | pass |
+| flat_profile | 4 | 7 mm, 45° | choices | -1.2% | -1.2% | -1.2% | +2.1% | +2.1% | pass | pass | pass |
+| flat_profile | 5 | 10 mm, 60° | choices | -1.4% | -1.4% | -1.4% | +0.6% | +0.6% | pass | pass | pass |
+| flat_profile | 6 | 4 mm, 45° | choices | -3.9% | -3.9% | -3.9% | +2.9% | +2.9% | pass | pass | pass |
+| flat_profile | 7 | 7 mm, 60° | choices | -2.0% | -2.0% | -2.0% | -0.2% | -0.2% | pass | pass | pass |
+| held_out | 0 | 5 mm, 45° | held out | -1.4% | -1.4% | -1.6% | -2.6% | -2.6% | pass | pass | pass |
+| held_out | 1 | 5 mm, 60° | held out | -3.5% | -3.5% | -3.6% | -0.6% | -0.6% | pass | pass | pass |
+| held_out | 2 | 8 mm, 50° | held out | +0.5% | +0.6% | -0.4% | +2.0% | +2.0% | pass | pass | pass |
+| held_out | 3 | 8 mm, 60° | held out | -1.3% | -1.3% | -1.3% | +1.5% | +1.5% | pass | pass | pass |
+| held_out | 4 | 6 mm, 45° | held out | -4.3% | -4.2% | -8.4% | +3.1% | +3.1% | pass | pass | miss |
+| held_out | 5 | 6 mm, 55° | held out | +2.0% | +2.0% | +2.0% | +14.0% | +14.0% | pass | pass | pass |
+| held_out | 6 | 9 mm, 45° | held out | +1.6% | +1.6% | -0.1% | +4.1% | +4.1% | pass | pass | pass |
+| held_out | 7 | 9 mm, 60° | held out | +2.3% | +2.3% | +0.0% | -1.5% | -1.5% | pass | pass | pass |
+| held_out_mix | 0 | 3 mm, 40° | held out | -5.7% | -5.7% | -5.8% | -1.7% | -1.7% | miss | miss | miss |
+| held_out_mix | 1 | 5.5 mm, 52° | held out | -2.0% | -2.0% | -2.4% | +7.6% | +7.6% | pass | pass | pass |
+| held_out_mix | 2 | 8.5 mm, 58° | held out | -1.0% | -1.0% | -1.0% | +0.5% | +0.5% | pass | pass | pass |
+| held_out_mix | 3 | 11 mm, 65° | held out | +0.5% | +0.5% | -0.3% | +0.9% | +0.9% | pass | pass | pass |
+| held_out_mix | 4 | 6.5 mm, 48° | held out | -7.2% | -7.2% | -8.6% | +1.3% | +1.3% | miss | miss | miss |
+| held_out_mix | 5 | 3.5 mm, 62° | held out | -7.2% | -7.2% | -7.3% | +7.3% | +7.3% | miss | miss | miss |
+| held_out_mix | 6 | 9.5 mm, 42° | held out | +1.8% | +2.0% | -0.5% | +2.7% | +2.7% | pass | pass | pass |
+| held_out_mix | 7 | 5 mm, 68° | held out | -9.0% | -9.0% | -9.1% | +0.4% | +0.4% | miss | miss | miss |
+| mixed_vessels | 0 | 7 mm, 60° | choices | -1.3% | -1.3% | -1.4% | -0.0% | -0.0% | pass | pass | pass |
+| mixed_vessels | 1 | 7 mm, 45° | choices | +0.7% | +0.8% | +0.4% | +0.7% | +0.7% | pass | pass | pass |
+| mixed_vessels | 2 | 4 mm, 60° | choices | -0.8% | -0.8% | -0.8% | +3.0% | +3.0% | pass | pass | pass |
+| mixed_vessels | 3 | 4 mm, 45° | choices | -8.4% | -8.3% | -9.0% | -2.4% | -2.4% | miss | miss | miss |
+| mixed_vessels | 4 | 10 mm, 60° | choices | +8.3% | +8.2% | +6.2% | -2.0% | -2.0% | miss | miss | miss |
+| mixed_vessels | 5 | 10 mm, 45° | choices | +0.1% | +0.1% | +0.1% | +0.9% | +0.9% | pass | pass | pass |
+| mixed_vessels | 6 | 7 mm, 60° | choices | -2.7% | -1.8% | -3.6% | +1.3% | +1.3% | pass | pass | pass |
+| mixed_vessels | 7 | 4 mm, 45° | choices | -2.1% | -2.1% | -2.1% | +5.1% | +5.1% | pass | pass | pass |
+
+The misses left are those of 827ab50, for the causes given below: mixed_vessels 4 and distending_walls 6 lose diastolic blood to the exclusion, which still applies to every gate, and mixed_vessels 3 reads low because the beam averages the profile of a 4 mm vessel.
+
+### Not checked
+
+The choices rest on two-cycle runs with one seed per case, and each alternative was run once. The two-cycle errors of the reach of 6 differ from its full runs by up to 1.7 points (distending_walls 5, -4.5% against -6.2%), as much as the margins that decided between the reaches. The full runs of the five cases ran as five processes side by side with `--threads 3`, each writing its rows to its own copy of this record, and the rows were put together in case order. The kept rules were run as 32999f7 with `--every-gate` and not as a8bba16 itself. The rounding was judged by its model tests and the flow runs, and the spectra of a run were not read again for the 0 Hz line. The spectra store with the limits was not placed and routed out of context again. Its RTL is that of 3ba0188 apart from a comment, and that store gave 112.60 MHz. The front end was routed out of context on the default seed only, and the whole design was neither synthesized nor placed and routed with the rounding.
+
+## Before and after, efb91e8
+
+The results run before the CIC rounding was made on efb91e8 with `--threads 4`, once the sample volume correction had been taken out. The CIC rounding with lumen limits was evaluated on the development cases while it ran and was not kept either, so efb91e8 (and 7afef02, whose model, driver and cases are the same) holds the rules in use. The model, the scenario generator and the driver are those of 1fd8b62 in everything that a case sees, and every probe of the four earlier cases gives the same figures as the run on 1fd8b62. held_out was run for the second time and was not used for any choice. held_out_mix was written in 1cc35d3 and first run in this run.
 
 | case | probe | vessel | used for | flow error, 1fd8b62 | flow error, efb91e8 | diameter error, 1fd8b62 | diameter error, efb91e8 | result |
 |---|---|---|---|---|---|---|---|---|
@@ -217,7 +327,7 @@ held_out_mix misses on four of its eight probes, and all four read low: probe 0 
 
 ## Attempts on the three misses
 
-Five changes were tried on mixed_vessels 3 (4 mm at 45°, -8.4%), mixed_vessels 4 (10 mm at 60°, +8.3%) and distending_walls 6 (10 mm at 60°, +8.9%). None of them brought more probes within 5% than the rules of 1fd8b62, so none was kept. The model and the RTL are those of 6eb3073, and the specification only gained notes on the truncating CIC stages and on the held-out cases. Every choice was made on two-cycle runs (`--cycles 2`) of the three development cases, mixed_vessels, distending_walls and flat_profile, or on offline refits of their traces. held_out was not run during the choices. held_out_mix was written in 1cc35d3 and was first run in the results run above.
+Five changes were tried on mixed_vessels 3 (4 mm at 45°, -8.4%), mixed_vessels 4 (10 mm at 60°, +8.3%) and distending_walls 6 (10 mm at 60°, +8.9%). None of them brought more probes within 5% than the rules of 1fd8b62, so none was kept. The model and the RTL are those of 6eb3073, and the specification only gained notes on the truncating CIC stages and on the held-out cases. Every choice was made on two-cycle runs (`--cycles 2`) of the three development cases, mixed_vessels, distending_walls and flat_profile, or on offline refits of their traces. held_out was not run during the choices. held_out_mix was written in 1cc35d3 and was first run in the results run on efb91e8.
 
 Flow error of the two-cycle runs, in %, with the exclusion width `E` that the echo ratio gives. The first column is the model in use, the second adds the sample volume correction, the third the CIC rounding without it.
 

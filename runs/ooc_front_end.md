@@ -91,7 +91,7 @@ Info: Max frequency for clock 'clk': 91.65 MHz (PASS at 85.00 MHz)
 
 ## CIC outputs rounded half to even
 
-The CIC stages now round every output half to even (front end specification, "CIC stages"). No adder was added behind the shifter. Each moving sum holds `2^(shift - 1)` more than the sum, loaded in place of the zero at a clear and during reset, so the plain shift already rounds halves up. An exact half leaves the dropped bits of the held sum at zero, and a masked 7-bit zero test clears bit 0 of the shifted word there, which turns half up into half to even. The offset of a gate shift of 7 on a sum of 64 full-scale words would wrap 24 bits, so the sums are 25 bits wide. The stage latency and the gate latency of 23 cycles are unchanged, and the model computes the rounding directly on the exact sum.
+The CIC stages now round every output half to even (8b33d58, front end specification, "CIC stages"). No adder was added behind the shifter. Each moving sum holds `2^(shift - 1)` more than the sum, loaded in place of the zero at a clear and during reset, so the plain shift already rounds halves up. An exact half leaves the dropped bits of the held sum at zero, and a masked 7-bit zero test clears bit 0 of the shifted word there, which turns half up into half to even. The offset of a gate shift of 7 on a sum of 64 full-scale words would wrap 24 bits, so the sums are 25 bits wide. The stage latency and the gate latency of 23 cycles are unchanged, and the model computes the rounding directly on the exact sum.
 
 `make ooc-front-end` on the changed sources, on a machine with a load of 33 to 58 from other jobs:
 
