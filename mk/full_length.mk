@@ -2,7 +2,9 @@
 
 FULL_BUILD := $(BUILD)/full_length
 FULL_TB := $(FULL_BUILD)/tb/Vflow_monitor_top
-FULL_TB_SOURCES = tb/top/full_length_tb.cpp tb/top/reference.cpp tb/top/stimulus.cpp $(SCENARIO_SOURCES)
+# The full-length bench compiles the data path bench's file into its own and
+# keeps its own main, so it takes the top-level bench's list without those two.
+FULL_TB_SOURCES = tb/top/full_length_tb.cpp $(filter-out tb/top/top_tb.cpp tb/top/datapath_tb.cpp,$(TOP_TB_SOURCES))
 FULL_JOBS ?= 2
 FULL_TIMEOUT ?= 43200
 
@@ -14,12 +16,13 @@ $(FULL_BUILD)/sources.stamp: FORCE
 	    $(wildcard tb/top/*.h) scenario/scenario.h $(TOP_SOURCES) $(PRIMITIVE_MODELS) $(TOP_TB_MODELS) \
 	    $(wildcard tb/*.h) jobs=$(FULL_JOBS)
 
-# Build with -O3 in Verilator and the compiler and --x-assign fast. The
-# top-level bench's runs are the same at -O2, only slower.
+# Build with -O3 in the compiler. Verilator keeps its default inlining,
+# because its -O3 inlines every module and the data path bench reads the ADC
+# receiver core through that module's own class.
 $(FULL_TB): $(FULL_BUILD)/sources.stamp $(BUILD)/libflowmodel.a
 	@echo "== build full-length testbench"
 	@mkdir -p $(dir $@)
-	$(VERILATOR) --cc --exe --build --timing -O3 --x-assign fast -j $(FULL_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --cc --exe --build --timing -j $(FULL_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ps/1ps --pins-inout-enables -Irtl --top-module $(TOP) -Mdir $(dir $@) -o Vflow_monitor_top \
 	    -CFLAGS "-O3 -I$(CURDIR)/model -I$(CURDIR)/tb -I$(CURDIR)/tb/top -I$(CURDIR)/scenario" \
 	    -LDFLAGS "$(abspath $(BUILD)/libflowmodel.a)" \

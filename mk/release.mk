@@ -135,30 +135,116 @@ netlist-smoke: netlist-primitives $(NETLIST_TB) $(BUILD)/top/tb/Vflow_monitor_to
 	    echo "netlist-smoke: $$(( $$(date +%s) - start )) s wall"
 	python3 tb/release/compare_checks.py $(NETLIST_DIR)/runs/rtl.log $(NETLIST_DIR)/runs/netlist.log
 
-# Every full-size step of a release. The eight place-and-route runs go side
-# by side, because nextpnr places and routes on one core; each step reports
-# its own result and the target fails on the first step that fails.
-.PHONY: release pnr-release
+# Every full-size step of a release. Each step runs in a make of its own,
+# with its output in build/release/steps/STEP.log and its exit code in
+# STEP.status, so a failed step neither stops nor hides the others. The
+# place-and-route runs and the full-length runs start together, and a later
+# step waits only for the runs whose files it reads. A step that does not
+# run counts as failed.
+#
+# This file is read before mk/top.mk, so its targets and prerequisites must
+# not name variables that mk/top.mk sets. Recipes and recursive variables
+# are expanded later and may.
+.PHONY: release release-steps release-prepare release-pnr-seeds release-pnr-table release-flash
 
-pnr-release: $(TOP_BUILD)/$(TOP).json
-	@echo "== place and route at grades 8 and 7 on seeds $(PNR_SEED) $(PNR_SEEDS_MORE)"
-	@status=0; \
-	$(MAKE) --no-print-directory pnr > $(TOP_BUILD)/pnr.out 2>&1 & pnr=$$!; \
-	$(MAKE) --no-print-directory pnr-seeds > $(TOP_BUILD)/pnr-seeds.out 2>&1 & seeds=$$!; \
-	$(MAKE) --no-print-directory pnr7 > $(TOP_BUILD)/pnr7.out 2>&1 & grade7=$$!; \
-	$(MAKE) --no-print-directory pnr7-seeds > $(TOP_BUILD)/pnr7-seeds.out 2>&1 & seeds7=$$!; \
-	wait $$pnr || status=1; wait $$seeds || status=1; wait $$grade7 || status=1; wait $$seeds7 || status=1; \
+RELEASE_STEPS_DIR := $(RELEASE_BUILD)/steps
+RELEASE_JOBS ?= 16
+RELEASE_STEPS := pnr8 pnr8-seeds pnr7 pnr7-seeds pnr-table crossings8 crossings7 flash8 flash7 \
+    coverage netlist-smoke fourstate full-length
+release_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# Goals of each step
+release_pnr8 = pnr
+release_pnr8-seeds = release-pnr-seeds RUN_GRADE=8
+release_pnr7 = pnr7
+release_pnr7-seeds = release-pnr-seeds RUN_GRADE=7
+release_pnr-table = release-pnr-table
+release_crossings8 = crossings-faults CROSSINGS_RUN=$(TOP_BUILD)/seed$(PNR_SEED) CROSSINGS_GRADE=8
+release_crossings7 = crossings CROSSINGS_RUN=$(TOP_BUILD)/grade7 CROSSINGS_GRADE=7 CROSSINGS_BUILD=$(BUILD)/cdc7
+release_flash8 = release-flash FLASH_RUN=$(TOP_BUILD)/seed$(PNR_SEED) FLASH_OUT=$(TOP_BUILD)/flash
+release_flash7 = release-flash FLASH_RUN=$(TOP_BUILD)/grade7 FLASH_OUT=$(TOP_BUILD)/flash7
+release_coverage = coverage
+release_netlist-smoke = netlist-smoke
+release_fourstate = fourstate
+release_full-length = full-length
+
+# Files that the steps read
+release-step-pnr-table: release-step-pnr8 release-step-pnr8-seeds release-step-pnr7 release-step-pnr7-seeds
+release-step-crossings8 release-step-flash8: release-step-pnr8
+release-step-crossings7 release-step-flash7: release-step-pnr7
+
+release:
+	@rm -rf $(RELEASE_STEPS_DIR); mkdir -p $(RELEASE_STEPS_DIR); \
+	echo "== release: $(RELEASE_STEPS)"; \
+	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) release-steps; \
+	failed=0; for step in $(RELEASE_STEPS); do \
+	    status=$$(cat $(RELEASE_STEPS_DIR)/$$step.status 2>/dev/null); \
+	    if [ "$$status" = 0 ]; then result=passed; \
+	    elif [ -z "$$status" ]; then result="FAILED (not run)"; failed=1; \
+	    else result="FAILED (exit $$status)"; failed=1; fi; \
+	    printf "release: %-14s %s\n" $$step "$$result"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "release: every step passed$(if $(release_dry_run), as a dry run)"; \
+	else echo "release: FAIL, logs in $(RELEASE_STEPS_DIR)"; exit 1; fi
+
+release-steps: $(addprefix release-step-,$(RELEASE_STEPS))
+
+# Synthesis and the model library, which several steps would otherwise build at once
+release-prepare:
+	$(MAKE) --no-print-directory synth $(BUILD)/libflowmodel.a
+
+# Run one step, keep its exit code and show the end of its log
+$(addprefix release-step-,$(RELEASE_STEPS)): release-step-%: release-prepare
+	@echo "== release step $*: make $(release_$*)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(release_$*) > $(RELEASE_STEPS_DIR)/$*.log 2>&1; status=$$?; \
+	echo $$status > $(RELEASE_STEPS_DIR)/$*.status; \
+	$(if $(release_dry_run),[ $$status = 0 ] ||) tail -n 15 $(RELEASE_STEPS_DIR)/$*.log | sed "s/^/[$*] /"; \
+	if [ $$status = 0 ]; then result=passed; else result="FAILED (exit $$status)"; fi; \
+	echo "release step $*: $$result in $$(( $$(date +%s) - start )) s, log $(RELEASE_STEPS_DIR)/$*.log"
+
+.PHONY: $(addprefix release-step-,$(RELEASE_STEPS))
+
+# The further seeds of one grade side by side. The committed seed runs as
+# a step of its own, so it is left out of this table, which would otherwise
+# read its run before it ends.
+release_seed_dir = $(TOP_BUILD)/$(if $(filter 7,$(RUN_GRADE)),grade7_seed,seed)$(1)
+
+release-pnr-seeds:
+	@for seed in $(PNR_SEEDS_MORE); do \
+	    dir=$(call release_seed_dir,$$seed); \
+	    FLOORPLAN=$(PNR_FLOORPLAN) flow/pnr.sh $(RUN_GRADE) $$seed $(TOP_BUILD)/$(TOP).json $(LPF) $$dir > $$dir.out 2>&1 & \
+	done; wait
+	python3 flow/pnr_summary.py --table $(foreach seed,$(PNR_SEEDS_MORE),$(call release_seed_dir,$(seed)))
+
+release-pnr-table:
 	python3 flow/pnr_summary.py --table $(TOP_BUILD)/seed$(PNR_SEED) \
 	    $(foreach seed,$(PNR_SEEDS_MORE),$(TOP_BUILD)/seed$(seed)) $(TOP_BUILD)/grade7 \
-	    $(foreach seed,$(PNR_SEEDS_MORE),$(TOP_BUILD)/grade7_seed$(seed)); \
-	exit $$status
+	    $(foreach seed,$(PNR_SEEDS_MORE),$(TOP_BUILD)/grade7_seed$(seed))
 
-release: pnr-release
-	$(MAKE) --no-print-directory crossings-faults CROSSINGS_RUN=$(TOP_BUILD)/seed$(PNR_SEED) CROSSINGS_GRADE=8
-	$(MAKE) --no-print-directory crossings CROSSINGS_RUN=$(TOP_BUILD)/grade7 CROSSINGS_GRADE=7 \
-	    CROSSINGS_BUILD=$(BUILD)/cdc7
-	$(MAKE) --no-print-directory flash-image
-	flow/flash_image.sh $(TOP_BUILD)/grade7/routed.config $(TOP_BUILD)/flash7
-	$(MAKE) --no-print-directory coverage netlist-smoke fourstate
-	$(MAKE) --no-print-directory full-length
-	@echo "release: every step passed"
+# Flash image of a finished run, which is never routed again here
+release-flash:
+	@test -s $(FLASH_RUN)/routed.config || { echo "flash image: FAIL no routed.config in $(FLASH_RUN)"; exit 1; }
+	flow/flash_image.sh $(FLASH_RUN)/routed.config $(FLASH_OUT)
+
+# Dry runs of the release and full-length goals in an empty build folder, as
+# a fresh clone sees them. A make error in any step fails the check.
+RELEASE_PARSE_DIR := $(BUILD)/release-parse
+
+.PHONY: release-parse
+release-parse:
+	@rm -rf $(RELEASE_PARSE_DIR); mkdir -p $(RELEASE_PARSE_DIR)
+	@echo "release-parse: make -n release"
+	@$(MAKE) --no-print-directory -n release BUILD=$(abspath $(RELEASE_PARSE_DIR))/build \
+	    > $(RELEASE_PARSE_DIR)/release.log 2>&1 || \
+	    { tail -20 $(RELEASE_PARSE_DIR)/release.log; echo "release-parse: FAIL make -n release"; exit 1; }
+	@grep "^release: " $(RELEASE_PARSE_DIR)/release.log
+	@echo "release-parse: make -n full-length full-length-tb"
+	@$(MAKE) --no-print-directory -n full-length full-length-tb BUILD=$(abspath $(RELEASE_PARSE_DIR))/build \
+	    > $(RELEASE_PARSE_DIR)/full_length.log 2>&1 || \
+	    { tail -20 $(RELEASE_PARSE_DIR)/full_length.log; echo "release-parse: FAIL make -n full-length"; exit 1; }
+	@grep -q "run_full_length.sh" $(RELEASE_PARSE_DIR)/full_length.log || \
+	    { echo "release-parse: FAIL the dry run of full-length starts no run"; exit 1; }
+	@echo "release-parse: passed"
+
+test: release-parse

@@ -27,7 +27,7 @@ You need the tools listed below on `PATH`. Every target writes under `build/` on
 ```
 make test          # what CI runs: docs, lint, model and specification tests, co-simulations,
                    # the chained-model smoke run, top-level testbench, synthesis, pin check,
-                   # pack and the planted faults
+                   # pack, the planted faults and dry runs of release and full-length
 make lint          # verilator --lint-only -Wall over the whole design
 make model-test    # unit tests of the C++ model, by each unit's writer
 make spec-test     # second set of model tests, written from the specification alone
@@ -59,11 +59,14 @@ make fourstate     # Icarus run of the whole top level, fails on an unknown cont
 make release-checks # coverage, netlist-smoke and fourstate
 make release       # every full-size step: both grades on four seeds, crossings at both grades with
                    # the planted faults, both flash images, the release checks and the full-length runs
+make release-parse # make -n of release and full-length in an empty build folder, fails on a make error
 make pin-table     # regenerate the LPF and the port table from the pin plan
 make cases         # regenerate tests/cases/ from the scenario generator
 ```
 
 CI runs `.ci/run`, which installs any missing base package, checks that the FPGA tools are on `PATH` and calls `make -j8 test`. It passes with `HOME` set to an empty folder. Synthesis, place and route and the checks rerun only when the content of their inputs changes, because each stage depends on a stamp file that holds a SHA-256 of its inputs.
+
+`make release` runs its steps side by side, each in a make of its own, with the log and exit code of each in `build/release/steps/`. The place-and-route runs, the full-length runs, coverage, the netlist smoke test and the four-state run start together. The crossing check and flash image of a grade wait for its committed-seed run only, and they run on a routed design that missed a clock too. At the end every step is listed as passed, failed or not run, and the target fails if any step did not pass. `RELEASE_JOBS` (16) bounds the steps that run at once.
 
 `make pnr` takes 30 to 70 minutes on a shared machine and is not part of CI. It places the 64 block RAMs of the spectra bank with `flow/ram_placement.py` and leaves the rest to the static placer (`PNR_FLOORPLAN=` places without it). The committed seed is 2 and the further seeds are 1, 3 and 4. It fails when a clock misses its target, a hold violation is reported or a section of the report is missing. It never uses `--timing-allow-fail` or `--lpf-allow-unconstrained`. A clock that misses its target makes nextpnr exit with an error after it has written the routed design and the report, so `flow/pnr.sh` keeps both and `flow/pnr_summary.py` reports the miss. `make crossings` reads the routed run of `build/top/seed2`, or the one named by `CROSSINGS_RUN`.
 
