@@ -105,7 +105,14 @@ uint16_t AdcLaneModel::sample(int channel, int64_t index) const {
                 break;
             return uint16_t(mode->pattern[(index - mode->from_index) & 1] >> 2);
         }
-    return source_(channel, index);
+    if (!config_.word_cache)
+        return source_(channel, index);
+    CachedWord &word = cached_[channel][index & 1];
+    if (word.index != index) {
+        word.value = source_(channel, index);
+        word.index = index;
+    }
+    return word.value;
 }
 
 void AdcLaneModel::advance(double time_ps) {

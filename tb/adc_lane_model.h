@@ -48,6 +48,9 @@ public:
         double lane_skew_ps[kLanes] = {};
         double jitter_ps = 0.0;
         uint64_t jitter_seed = 1;
+        // Ask the source once per word and channel rather than for every
+        // bit. Only for a source whose words never change once asked.
+        bool word_cache = false;
     };
 
     AdcLaneModel(const Config &config, SampleSource source);
@@ -137,6 +140,13 @@ private:
     };
     std::vector<Mode> modes_;
     uint16_t sample(int channel, int64_t index) const;
+
+    // last two words asked per channel, since skewed lanes of one channel can be a word apart
+    struct CachedWord {
+        int64_t index = INT64_MIN;
+        uint16_t value = 0;
+    };
+    mutable CachedWord cached_[4][2];
 };
 
 }  // namespace flowmon

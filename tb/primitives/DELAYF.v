@@ -23,6 +23,7 @@ module DELAYF #(
     reg [63:0] due [0:3];
     reg [3:0]  level;
     reg [2:0]  head, tail;
+    event      queued;
 
     // Start low, as every bench drives the pins, so an idle lane is never
     // unknown
@@ -59,18 +60,23 @@ module DELAYF #(
             due[tail[1:0]] = $time + tap * TAP_PS;
             level[tail[1:0]] = A;
             tail = tail + 3'd1;
+            -> queued;
         end
     end
 
-    // Release the queued edges in order
+    // Release the queued edges in order. The process sleeps on an event
+    // rather than on wait (head != tail), because Verilator evaluates a
+    // wait expression again at every time step of the whole design.
     always begin
-        wait (head != tail);
-        /* verilator lint_off ZERODLY */
-        if (due[head[1:0]] > $time)
-            #(due[head[1:0]] - $time);
-        /* verilator lint_on ZERODLY */
-        delayed = level[head[1:0]];
-        head = head + 3'd1;
+        if (head != tail) begin
+            /* verilator lint_off ZERODLY */
+            if (due[head[1:0]] > $time)
+                #(due[head[1:0]] - $time);
+            /* verilator lint_on ZERODLY */
+            delayed = level[head[1:0]];
+            head = head + 3'd1;
+        end else
+            @(queued);
     end
     /* verilator lint_on MULTIDRIVEN */
 

@@ -62,6 +62,7 @@ inline flowmon::AdcLaneModel::Config adc_config(double phase_ps, const std::arra
         config.lane_skew_ps[lane] = skew_ps[size_t(lane)];
     config.jitter_ps = jitter_ps;
     config.jitter_seed = seed;
+    config.word_cache = true;
     return config;
 }
 
@@ -114,8 +115,13 @@ public:
     Vflow_monitor_top_flow_monitor_top &root() { return *top_->rootp->flow_monitor_top; }
     uint64_t now() const { return context_->time(); }
 
-    // Run the event loop until the given time
+    // Run the event loop until the given time. A time point at which no
+    // input moves and the design has no event of its own is not evaluated,
+    // such as an ADC data edge that repeats every lane's bit. The first
+    // point of a call and the one after a hook are always evaluated,
+    // because the caller or the hook may have changed the design's state.
     void run_until(uint64_t end_ps) {
+        bool settled = false;
         while (context_->time() < end_ps) {
             uint64_t next = end_ps;
             if (top_->eventsPending() && top_->nextTimeSlot() < next)
@@ -130,24 +136,36 @@ public:
             }
             if (!sdram_read_data_.empty() && sdram_read_data_.front().first < next)
                 next = sdram_read_data_.front().first;
+            bool moved = !settled || (top_->eventsPending() && top_->nextTimeSlot() <= next);
             context_->time(next);
             while (!sdram_read_data_.empty() && sdram_read_data_.front().first <= next) {
                 top_->sdram_dq = sdram_read_data_.front().second;
                 sdram_read_data_.pop_front();
+                moved = true;
             }
             for (BoardClock *clock : clocks_)
-                if (clock->next_edge() == next)
+                if (clock->next_edge() == next) {
                     drive(*clock, clock->step());
+                    moved = true;
+                }
             adc_left_.advance(static_cast<double>(next));
             adc_right_.advance(static_cast<double>(next));
-            top_->adc_left_bit_clk = adc_left_.pins().bit_clock;
-            top_->adc_left_frame = adc_left_.pins().frame;
-            top_->adc_left_lane = adc_left_.pins().lanes;
-            top_->adc_right_bit_clk = adc_right_.pins().bit_clock;
-            top_->adc_right_frame = adc_right_.pins().frame;
-            top_->adc_right_lane = adc_right_.pins().lanes;
+            const flowmon::AdcPins &left = adc_left_.pins(), &right = adc_right_.pins();
+            moved = moved || top_->adc_left_bit_clk != left.bit_clock || top_->adc_left_frame != left.frame ||
+                    top_->adc_left_lane != left.lanes || top_->adc_right_bit_clk != right.bit_clock ||
+                    top_->adc_right_frame != right.frame || top_->adc_right_lane != right.lanes;
+            if (!moved) {
+                settled = update_flash();
+                continue;
+            }
+            top_->adc_left_bit_clk = left.bit_clock;
+            top_->adc_left_frame = left.frame;
+            top_->adc_left_lane = left.lanes;
+            top_->adc_right_bit_clk = right.bit_clock;
+            top_->adc_right_frame = right.frame;
+            top_->adc_right_lane = right.lanes;
             top_->eval();
-            observe();
+            settled = observe();
         }
     }
 
@@ -273,31 +291,53 @@ private:
         }
     }
 
-    void observe() {
-        if (top_->sdram_clk && !last_sdram_pin_)
-            sdram_rising_edge();
-        last_sdram_pin_ = top_->sdram_clk;
+    // Step the flash model at every time point, evaluated or not, because
+    // it counts its busy time in calls. Returns false when flash_miso moves.
+    bool update_flash() {
         flash_.update(top_->flash_cs_n, root().flash_clock, top_->flash_mosi);
+        const bool same = top_->flash_miso == flash_.miso();
         top_->flash_miso = flash_.miso();
+        return same;
+    }
+
+    // Models and hooks after an evaluation. Returns false when a model or
+    // hook ran or an input changed.
+    bool observe() {
+        bool quiet = true;
+        if (top_->sdram_clk && !last_sdram_pin_) {
+            sdram_rising_edge();
+            quiet = false;
+        }
+        last_sdram_pin_ = top_->sdram_clk;
+        quiet = update_flash() && quiet;
         auto &r = root();
-        if (r.clk_sample && !last_.sample && on_sample_edge)
+        if (r.clk_sample && !last_.sample && on_sample_edge) {
             on_sample_edge();
+            quiet = false;
+        }
         count(r.clk_sample, last_.sample, edges_.sample);
         if (r.clk_sdram && !last_.sdram) {
             sdram_rise_ps_ = context_->time();
-            if (on_sdram_edge)
+            if (on_sdram_edge) {
                 on_sdram_edge();
+                quiet = false;
+            }
         }
-        if (r.clk_usb && !last_.usb && on_usb_edge)
+        if (r.clk_usb && !last_.usb && on_usb_edge) {
             on_usb_edge();
-        if (r.clk_audio && !last_.audio && on_audio_edge)
+            quiet = false;
+        }
+        if (r.clk_audio && !last_.audio && on_audio_edge) {
             on_audio_edge();
+            quiet = false;
+        }
         if (r.clk_sdram_shifted && !last_shifted_ && sdram_rise_ps_)
             shifted_delay_ps_ = context_->time() - sdram_rise_ps_;
         last_shifted_ = r.clk_sdram_shifted;
         count(r.clk_sdram, last_.sdram, edges_.sdram);
         count(r.clk_usb, last_.usb, edges_.usb);
         count(r.clk_audio, last_.audio, edges_.audio);
+        return quiet;
     }
 
     static void count(uint8_t level, uint64_t &last, uint64_t &edges) {
