@@ -1,6 +1,6 @@
 # Full-length runs at the stated rates
 
-`make full-length` builds the whole design into a testbench of its own and runs two tests side by side, each through the pins for as long as the stated rates need. Both drive the echoes of `tests/cases/mixed_vessels.scn` into the ADC pins and set the probes through the USB pins as the top-level data path tests do, so eight probes run with 64 gates each at a pulse interval of 5,120 cycles (12.5 kHz) and a notch settling count of 20.
+`make full-length` builds the whole design into a testbench of its own and runs three tests side by side, each through the pins for as long as the stated rates need. Both drive the echoes of `tests/cases/mixed_vessels.scn` into the ADC pins and set the probes through the USB pins as the top-level data path tests do, so eight probes run with 64 gates each at a pulse interval of 5,120 cycles (12.5 kHz) and a notch settling count of 20.
 
 | Test | Run |
 |---|---|
@@ -8,7 +8,7 @@
 | `overlap` | compares intervals 3 to 20 with the model while a capture of 8 + 8 tiles is downloaded through the passes of intervals 9 to 15, and pauses the download while the results of each pass are read |
 | `capture` | stops the model at pulse 40, triggers after tile 800, waits for the default capture of 782 + 781 tiles (two seconds) to freeze, downloads all of it and releases it |
 
-The bench is `tb/top/full_length_tb.cpp`, with its binary in `build/full_length/tb/` and the logs in `build/full_length/runs/rates.log` and `capture.log`. It compiles the data path bench's file into its own binary, because the run class and its checks have no header, and adds its monitors as hooks on the clock edges of that class. The `rates` and `overlap` tests take about 14 and 7 minutes. The `capture` test needs about 2.9 s of simulated time, which is six hours or more on a shared machine. `FULL_TIMEOUT` (12 hours) stops a run that hangs.
+The bench is `tb/top/full_length_tb.cpp`, with its binary in `build/full_length/tb/` and the logs in `build/full_length/runs/` (`rates.log`, `overlap.log`, `capture.log`). It compiles the data path bench's file into its own binary, because the run class and its checks have no header, and adds its monitors as hooks on the clock edges of that class. On a quiet machine the `rates` and `overlap` tests take about 14 and 7 minutes, and about 19 and 13 minutes at a load average of 65. The `capture` test needs about 2.9 s of simulated time, which is several hours at any speed measured so far (capture run below). `FULL_TIMEOUT` (12 hours) stops a run that hangs.
 
 ## What is measured
 
@@ -23,7 +23,9 @@ The capture is started by flipping the level of the trigger toggle (`memory.trig
 
 ## Build and speed
 
-The full-length bench is built with `--timing -O3 --x-assign fast` and `-O3` for the compiler, on one thread. Verilation and compilation take about 3.5 minutes with two jobs, and a change of the bench alone recompiles in 15 s. The speed was measured on commit 6c93229 with other sessions' jobs on the machine (load average 12 to 49 on 15 cores), so the figures move by about 10 % from run to run.
+The full-length bench is built with `--timing` at Verilator's default inlining and `-O3` for the compiler, on one thread. Verilator's own `-O3` is not used, because it inlines every module, and the data path bench reads the ADC receiver core through that module's class (`Vflow_monitor_top_adc_receiver_core.h`), which the inlined build does not generate. The source list is the top-level bench's (`TOP_TB_SOURCES` and `TOP_TB_MODELS` in `mk/top.mk`) without `top_tb.cpp` and `datapath_tb.cpp`, so every test and pin model that the data path bench calls is linked. With `FULL_PGO=1`, the default, the bench is built twice. The first build is instrumented and runs a short capture (2 + 2 tiles, one interval after the release), and the second is compiled with the branch profile of that run.
+
+The speed below was measured on commit 6c93229 with other sessions' jobs on the machine (load average 12 to 49 on 15 cores), so the figures move by about 10 % from run to run.
 
 | Build and test | Simulated | Wall | Speed |
 |---|---|---|---|
@@ -34,7 +36,49 @@ The full-length bench is built with `--timing -O3 --x-assign fast` and `-O3` for
 | full-length bench, `rates` | 97.20 ms | 820 s | 118.5 µs/s |
 | full-length bench, `capture`, first 2,048 pulses | 163.84 ms | 1,269 s | 129 µs/s |
 
-The optimization flags change nothing measurable and two threads halve the speed, because the time goes into many small evaluations. The bench evaluates the design at every bit-clock edge and data change of both ADCs. A `perf` sample of the `capture` run (15 s, `cpu-clock`) put 23 % of the time in Verilator's active-region evaluation and trigger computation and about 20 % in the scenario stimulus (its lock, map look-ups and echo rendering), which the ADC lane model asks once per lane and bit, so 14 times for every sample. A cache of the sample per word in the lane model would remove most of that share. It was not made, because the lane model is shared with the unit benches.
+The optimization flags change nothing measurable and two threads halve the speed, because the time goes into many small evaluations. The bench evaluates the design at every bit-clock edge and data change of both ADCs, at every edge of the board clocks and at every edge that the PLL models schedule.
+
+### Speed-up of the bench
+
+A `perf` profile (`cpu-clock`, 90 s of the `capture` run after the model had stopped) of the bench of commit 1de0db4 showed three costs outside the design's own logic:
+
+| Share | Where |
+|---|---|
+| 21.4 % | the 18 DELAYF models. Each released its queue after `wait (head != tail)`, and Verilator resumed and suspended that process at every evaluation of the design: 10.1 % in the 18 process bodies, 11.3 % in the trigger scheduler and coroutine handling |
+| 12.3 % | the scenario stimulus (`ScenarioStimulus::code` and `rendered`, the recursive lock, the map look-ups and 1.8 % of echo rendering), which the lane model asked once per lane and bit, 14 times per sample |
+| 8.4 % | the lane model's own event handling |
+
+Verilator's active-region evaluation and trigger computation took 24 %. Three changes remove most of the first two costs and some evaluations, with the same waveform at the pins.
+
+1. The DELAYF model sleeps on a named event, which the queueing process triggers with every edge that it queues (commit 0fa4ead). A process waiting on an event is resumed only when the event fires.
+2. The lane model asks its source once per word and channel when `Config::word_cache` is set, and keeps the last two words of each channel, because two skewed lanes of one channel can be a word apart. The top-level harness sets it. The unit benches leave it off, because the lane check bench changes a word's pattern through its register writes. In the top-level benches a word's stimulus changes only at the alignment on the first fire, and that word is zero before and after it (the first echo sample of `mixed_vessels` lies about 900 samples into the pulse).
+3. The event loop of `tb/top/top_bench.h` does not evaluate a time point at which no input moves and the design has no event of its own, mostly ADC data edges that repeat every lane's bit. It still evaluates the first point of each call and the point after any hook, because the caller or the hook may have changed the design's state. The flash model is stepped at every point, because it counts its busy time in calls.
+
+After these changes the same profile reads:
+
+```
+    15.29%  Vflow_monitor_top___024root___eval_triggers_vec__act
+    15.27%  Vflow_monitor_top___024root___eval_act
+     4.32%  flowmon::AdcLaneModel::advance
+     3.13%  flowmon::AdcLaneModel::lane_bit
+     2.83%  VlTriggerScheduler::resume
+     2.45%  flowmon::scenario::EchoGenerator::render
+```
+
+The DELAYF processes take 0.05 %, and the stimulus with its rendering 5.7 %. The scheduler's remaining share comes from the PLL models. The lane model (11.3 %) and the harness (4.6 %) are now the largest costs of the bench itself.
+
+Speed was measured on one short run, `--test capture --pre 2 --post 2 --trigger-tile 0` (30.884 ms simulated, 386 pulses). Every build gave the same log, line for line apart from the wall-clock figures. Each pair below was run side by side, because the machine carried a load average of 45 to 73 from other sessions and the CPU time of one binary moved between 184 s and 255 s from run to run.
+
+| Before | After | CPU time before | CPU time after | Ratio |
+|---|---|---|---|---|
+| bench of 1de0db4 | bench of 0fa4ead (all three changes) | 363.0 s (887 s wall) | 254.7 s (460 s wall) | 1.43 |
+| word cache and skipped points only | the same with the DELAYF change | 269.4 s | 208.0 s | 1.30 |
+| bench of 0fa4ead | the same with Verilator's `OPT_FAST` at `-O3` for the bench's own files | 184.3 s | 181.2 s | 1.02 |
+| bench of 0fa4ead | the same with profile feedback, built by hand | 243.4 s (1,011 s wall) | 199.1 s (925 s wall) | 1.22 |
+| bench of 0fa4ead (146.9 µs/s) | `make full-length-tb` with `FULL_PGO=1`, bench files at `-Os` | 209.3 s (210 s wall) | 178.9 s (179 s wall, 172.1 µs/s) | 1.17 |
+| the same | `make full-length-tb` with `FULL_PGO=1` and `OPT_FAST=-O3`, as committed | 209.3 s | 168.1 s (169 s wall, 183.1 µs/s) | 1.25 |
+
+The last three rows were run side by side at a load average of about 20, when each run had a core of its own. Together the changes take about 1.8 times less CPU time per simulated millisecond (1.43 × 1.25). Building with profile feedback takes about 8 minutes with two jobs, against 2.5 minutes for one build. The `capture` test needs about 2.9 s simulated, so it finishes within a session only where the bench gets about 230 µs per second of wall time, which the loaded machine did not give (capture run below).
 
 ## Rates run
 
@@ -64,6 +108,17 @@ The SDRAM load by phase of the run, from the pins:
 Refresh ran at 128.2 per ms (every 7.80 µs) in every phase. While tiles and windows alone run, the controller is busy in 38.51 % of its cycles, close to the 37.6 % of the SDRAM path co-simulation. The bandwidth budget of the specification gives 50.2 % with a download at 40 MB/s, and 55.8 % with the 61.86 MB/s measured here, so the measured 52.06 % lies inside it. The download moved 62.56 MB/s at the USB pins, near the 66 MB/s that the host specification gives for 256-word reads. Of the 2,759 capture reads, 1,712 came back empty with status 4, since the bridge ends a read whenever the download FIFO stays empty for 64 `usb_clk` cycles. Where in the SDRAM schedule those gaps come from was not traced.
 
 A clean copy of commit 461945e (made with `git archive`) ran `make full-length FULL_TESTS="rates overlap"` in 15 minutes, of which 3 were the model library and the build, and gave the same figures word for word (`rates` 30 passes with the listed failure, `overlap` 19 passes).
+
+### Rates and overlap on the release RTL
+
+`make full-length` on commit 0fa4ead, whose RTL is that of release 1.0 (fba38df), ran the three tests side by side from 00:42 UTC with the machine at a load average of 55 to 73. Its bench had the speed-up above but not yet the profile feedback.
+
+| Test | Result | Wall |
+|---|---|---|
+| `rates` | 31 passed, no failure and no listed failure: the same compared words as on 6c93229, 17,408 spectra, 34 for every slot in intervals 3 to 36, none skipped after the release, the 266,248 downloaded words equal to the SDRAM, 62.55 MB/s at the USB pins with the SDRAM 50.98 % busy at the pins (52.05 % by the controller's flag) | 1,119 s, 86.9 µs/s |
+| `overlap` | 19 passed, no failure: 18 passes per slot equal to the model, intervals 9 to 15 during the download, 133,128 words equal to the SDRAM | 798 s, 70.7 µs/s |
+
+The `overlap` figures equal those of c200c85 in every row of its table. Those of `rates` differ from 6c93229 by at most 0.01 (62.55 against 62.56 MB/s, 269,013 against 269,007 words at the USB pins), apart from the four intervals after the release (next section), since the capture ring changed in between.
 
 ## Overlap run
 
@@ -109,7 +164,7 @@ The `rates` run counted 30 spectra per slot where 34 intervals had passed. Every
   known rates: the spectra of every probe and gate go on without a gap after the release
 ```
 
-The capture ring starts the windows of interval `m` at the end of the write of tile `2m + 1` only when `history >= 7` (`rtl/capture_ring.v`, window start in the tile write job), and a release sets `history` to 0, because the history also bounds the pre-trigger length of the next capture. The specification asks only that the seven tiles before `2m + 1` be in the tile table, and the table is cleared at a sequence gap alone. The system model reads the table (`CaptureRing::window_slots`) and goes on through a release. The RTL therefore loses the four intervals whose tiles span the release (10.24 ms of spectra of every probe and gate, and with them four estimator results and fits), while the model keeps them. No earlier test compared windows across a release. A fix would count the window history apart from the capture history, or take the window start from the table's valid bits. It was not made here, since it changes the ring and needs its co-simulation and model check again. The check stays in both tests as a listed failure in `tb/top/known_failures.txt`.
+The capture ring starts the windows of interval `m` at the end of the write of tile `2m + 1` only when `history >= 7` (`rtl/capture_ring.v`, window start in the tile write job), and a release sets `history` to 0, because the history also bounds the pre-trigger length of the next capture. The specification asks only that the seven tiles before `2m + 1` be in the tile table, and the table is cleared at a sequence gap alone. The system model reads the table (`CaptureRing::window_slots`) and goes on through a release. The RTL therefore loses the four intervals whose tiles span the release (10.24 ms of spectra of every probe and gate, and with them four estimator results and fits), while the model keeps them. No earlier test compared windows across a release. A fix would count the window history apart from the capture history, or take the window start from the table's valid bits. It was not made on that tree. The ring fix of commit 2e149ba came later, and on the release RTL (0fa4ead) the `rates` run gives every slot a spectrum in each of the 34 intervals with none skipped after the release, so the check passes without its listed failure.
 
 | Interval after the release | 1 to 4 | 5 and later |
 |---|---|---|
