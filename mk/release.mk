@@ -147,7 +147,8 @@ netlist-smoke: netlist-primitives $(NETLIST_TB) $(BUILD)/top/tb/Vflow_monitor_to
 # are expanded later and may.
 .PHONY: release release-steps release-prepare release-pnr-seeds release-pnr-table release-flash
 
-RELEASE_STEPS_DIR := $(RELEASE_BUILD)/steps
+# A dry run keeps its logs apart, so it never replaces those of a real run
+RELEASE_STEPS_DIR = $(RELEASE_BUILD)/steps$(if $(release_dry_run),-dry-run)
 RELEASE_JOBS ?= 16
 RELEASE_STEPS := pnr8 pnr8-seeds pnr7 pnr7-seeds pnr-table crossings8 crossings7 flash8 flash7 \
     coverage netlist-smoke fourstate full-length
