@@ -15,14 +15,16 @@ exec(open("flow/ram_placement.py").read())
 # of its logic sites and 85 % of its free block RAM sites. The corner
 # turn's block RAMs do not fit next to bank 6 beside the spectra bank, so
 # they stay with the placer as in the RAM placement, and only its logic is
-# bound. Its download FIFO and the gates of the FIFO's empty flag and read
-# strobe stay free too, because their clk_usb side talks to the host region
-# in the opposite corner. The shared units of the centre are left free.
+# bound. The read side of its download FIFO (read pointer, write pointer
+# synchronizer, empty flag and storage) and the gates of the capture empty
+# flag and read strobe go with the host region, because the parser decides
+# on the empty flag every clk_usb cycle, while the write side only loads
+# registers across the die. The shared units of the centre are left free.
 regions = [
     ("left_edge", 0, 0, 50, 55, r"^(probes\[[0-3]\]\.receive|adc_left)\.", True),
     ("right_edge", 76, 0, 126, 55, r"^(probes\[[4-7]\]\.receive|adc_right)\.", True),
     ("sdram", 0, 58, 44, 94, r"^memory\.(?!download_fifo\.|sdram_usb_reset\.|capture_empty_|capture_read_)", False),
-    ("host", 88, 56, 126, 94, r"^(host|audio)\.", True),
+    ("host", 88, 56, 126, 94, r"^((host|audio)\.|memory\.download_fifo\.(read_|empty|sync_write_ptr\.|storage\.)|memory\.capture_(empty|read)_)", True),
 ]
 
 # Create the regions
