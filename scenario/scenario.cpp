@@ -84,6 +84,14 @@ std::string format_scenario(const Scenario &s) {
         out << "f0_mhz = " << q.f0_mhz << "\n";
         out << "burst_cycles = " << q.burst_cycles << "\n";
         out << "frequency_word = " << q.frequency_word << "\n";
+        if (q.f1_mhz > 0.0) {
+            out << "f1_mhz = " << q.f1_mhz << "\n";
+            out << "frequency_word_1 = " << q.frequency_word_1 << "\n";
+            out << "switch_pulses =";
+            for (uint32_t pulse : q.switch_pulses)
+                out << " " << pulse;
+            out << "\n";
+        }
         out << "gate_delay = " << q.gate_delay << "\n";
         out << "cic_length = " << q.cic_length[0] << " " << q.cic_length[1] << " "
             << q.cic_length[2] << " " << q.cic_length[3] << "\n";
@@ -148,6 +156,17 @@ Scenario read_scenario(const std::string &path) {
             else if (key == "f0_mhz") v >> q->f0_mhz;
             else if (key == "burst_cycles") v >> q->burst_cycles;
             else if (key == "frequency_word") v >> q->frequency_word;
+            else if (key == "f1_mhz") v >> q->f1_mhz;
+            else if (key == "frequency_word_1") v >> q->frequency_word_1;
+            else if (key == "switch_pulses") {
+                q->switch_pulses.clear();
+                uint32_t pulse = 0;
+                while (v >> pulse)
+                    q->switch_pulses.push_back(pulse);
+                if (!v.eof())
+                    throw std::runtime_error(path + ":" + std::to_string(number) + ": bad value for " + key);
+                v.clear();
+            }
             else if (key == "gate_delay") v >> q->gate_delay;
             else if (key == "cic_length")
                 v >> q->cic_length[0] >> q->cic_length[1] >> q->cic_length[2] >> q->cic_length[3];
@@ -164,6 +183,22 @@ Scenario read_scenario(const std::string &path) {
             throw std::runtime_error(path + ":" + std::to_string(number) + ": unknown key " + key);
         if (v.fail())
             throw std::runtime_error(path + ":" + std::to_string(number) + ": bad value for " + key);
+    }
+
+    // check the switch plan of every probe
+    for (int p = 0; p < kProbes; ++p) {
+        const ProbeSetup &setup = s.probe[p];
+        const std::string where = path + ": probe " + std::to_string(p);
+        if (!setup.switch_pulses.empty() && (setup.f1_mhz <= 0.0 || setup.frequency_word_1 == 0))
+            throw std::runtime_error(where + " switches without a second frequency");
+        for (size_t k = 0; k < setup.switch_pulses.size(); ++k) {
+            const uint32_t pulse = setup.switch_pulses[k];
+            if (pulse == 0 || pulse % 32 != 0)
+                throw std::runtime_error(where + " switches at pulse " + std::to_string(pulse) +
+                                         ", which does not start an interval after the first");
+            if (k > 0 && pulse <= setup.switch_pulses[k - 1])
+                throw std::runtime_error(where + " lists its switch pulses out of order");
+        }
     }
     return s;
 }
@@ -200,6 +235,8 @@ void fit_receiver(Scenario &s, int p) {
 
     q.frequency_word =
         static_cast<uint32_t>(std::lround(q.f0_mhz * 1e6 / kSampleRate * 4294967296.0));
+    q.frequency_word_1 =
+        static_cast<uint32_t>(std::lround(q.f1_mhz * 1e6 / kSampleRate * 4294967296.0));
 
     // centre the vessel axis on gate 32, counting the gate delay in stage 4 outputs
     double axis_samples = 2.0 * q.axis_depth_mm * 1e-3 / kSoundSpeed * kSampleRate;
@@ -210,6 +247,11 @@ void fit_receiver(Scenario &s, int p) {
         (q.gate_delay + 64) * total + 23 > s.pri_cycles)
         throw std::runtime_error(s.name + ": probe " + std::to_string(p) +
                                  " does not fit its 64 gates in the pulse interval");
+}
+
+bool select_in_pulse(const ProbeSetup &q, uint64_t n) {
+    const auto passed = std::upper_bound(q.switch_pulses.begin(), q.switch_pulses.end(), n);
+    return (passed - q.switch_pulses.begin()) % 2 == 1;
 }
 
 double filter_delay(const ProbeSetup &q) {
@@ -355,6 +397,38 @@ std::vector<Scenario> standard_cases() {
         cases.push_back(s);
     }
 
+    // every probe switches frequency during the averaged cycles, up and down, one to three times
+    {
+        Scenario s;
+        s.name = "switching";
+        s.description = "4 to 10 mm vessels at 45 to 60 degrees, each probe switching between two of 3.5 to 8 MHz";
+        s.pri_cycles = 6400;
+        s.heart_rate_bpm = 75;
+        s.seed = 53;
+        s.probe[0] = vessel(60, 7.0, 320, 5.0, 50, 20);
+        s.probe[1] = vessel(45, 7.0, 300, 6.0, 54, 20);
+        s.probe[2] = vessel(60, 4.0, 80, 4.0, 46, 12);
+        s.probe[3] = vessel(45, 5.0, 90, 7.0, 50, 14);
+        s.probe[4] = vessel(50, 10.0, 480, 3.5, 56, 30);
+        s.probe[5] = vessel(45, 9.0, 520, 7.0, 52, 27);
+        s.probe[6] = vessel(55, 6.0, 200, 4.5, 58, 18);
+        s.probe[7] = vessel(50, 5.5, 170, 6.5, 48, 17);
+
+        // The receiver is fitted to FREQ0, so each FREQ1 is one whose 2 f image
+        // the first two stages still take 30 dB or more off.
+        const double second[kProbes] = {6.0, 5.0, 8.0, 5.5, 6.5, 6.0, 8.0, 5.5};
+        const std::vector<uint32_t> intervals[kProbes] = {
+            {330}, {420}, {300, 900}, {640, 641}, {760, 1100, 1300}, {470, 1180}, {1000}, {1380}};
+        for (int p = 0; p < kProbes; ++p) {
+            s.probe[p].f1_mhz = second[p];
+            for (uint32_t interval : intervals[p])
+                s.probe[p].switch_pulses.push_back(32 * interval);
+            s.probe[p].distension = 0.05 + 0.005 * p;
+            s.probe[p].phase_cycles = 0.09 * p;
+        }
+        cases.push_back(s);
+    }
+
     for (Scenario &s : cases)
         for (int p = 0; p < kProbes; ++p)
             if (s.probe[p].enabled)
@@ -364,8 +438,14 @@ std::vector<Scenario> standard_cases() {
 
 // Echo generator
 
-EchoGenerator::EchoGenerator(const Scenario &scenario, int probe)
+EchoGenerator::EchoGenerator(const Scenario &scenario, int probe, bool second)
     : scenario_(scenario), setup_(scenario.probe[probe]) {
+    if (second) {
+        setup_.f0_mhz = setup_.f1_mhz;
+        setup_.switch_pulses.clear();
+    } else if (!setup_.switch_pulses.empty()) {
+        second_ = std::make_unique<EchoGenerator>(scenario, probe, true);
+    }
     rng_state_ = scenario.seed * 0x9E3779B97F4A7C15ull + static_cast<uint64_t>(probe + 1);
     sin_theta_ = std::sin(setup_.angle_deg * kPi / 180.0);
     // flow runs towards the probe, so its Doppler shift is positive
@@ -619,6 +699,30 @@ void EchoGenerator::render_emboli(uint64_t n, double seconds, int first, int cou
 }
 
 void EchoGenerator::pulse(uint64_t n, int first, int count, int16_t *samples) {
+    if (!second_) {
+        render_pulse(n, first, count, samples);
+    } else if (select_in_pulse(setup_, n)) {
+        skip_pulse(n, count);
+        second_->render_pulse(n, first, count, samples);
+    } else {
+        render_pulse(n, first, count, samples);
+        second_->skip_pulse(n, count);
+    }
+}
+
+// Move the blood and draw the noise of a pulse without rendering it, which
+// leaves the generator in the state that rendering would.
+void EchoGenerator::skip_pulse(uint64_t n, int count) {
+    double seconds = static_cast<double>(n) * scenario_.pri_cycles / kSampleRate;
+    if (seconds > last_seconds_) {
+        advance_blood(seconds - last_seconds_, seconds);
+        last_seconds_ = seconds;
+    }
+    for (int k = 0; k < count; ++k)
+        gauss();
+}
+
+void EchoGenerator::render_pulse(uint64_t n, int first, int count, int16_t *samples) {
     double seconds = static_cast<double>(n) * scenario_.pri_cycles / kSampleRate;
     if (seconds > last_seconds_) {
         advance_blood(seconds - last_seconds_, seconds);

@@ -4,6 +4,7 @@
 
 #include <array>
 #include <cstdint>
+#include <memory>
 #include <random>
 #include <string>
 #include <vector>
@@ -47,8 +48,14 @@ struct ProbeSetup {
     double f0_mhz = 5.0;
     int burst_cycles = 4;
 
+    // Second frequency (FREQ1) and the pulses at which the probe changes
+    // select, each the first pulse of an interval. The probe starts on FREQ0.
+    double f1_mhz = 0.0;
+    std::vector<uint32_t> switch_pulses;
+
     // receiver settings that the scenario asks for
     uint32_t frequency_word = 0;
+    uint32_t frequency_word_1 = 0;
     int gate_delay = 0;
     std::array<int, 4> cic_length{{1, 1, 1, 1}};
     std::array<int, 4> cic_decimation{{1, 1, 1, 1}};
@@ -79,6 +86,9 @@ std::string format_scenario(const Scenario &scenario);
 // Choose receiver settings from the geometry
 void fit_receiver(Scenario &scenario, int p);
 
+// Frequency select of a probe in pulse n, 1 for FREQ1
+bool select_in_pulse(const ProbeSetup &setup, uint64_t n);
+
 // CIC group delay and impulse response length, in samples
 double filter_delay(const ProbeSetup &setup);
 int filter_span(const ProbeSetup &setup);
@@ -92,11 +102,15 @@ struct Truth {
     double flow_ml_min;
 };
 
+// A probe with switch pulses keeps a second generator at FREQ1. Both draw
+// from the same seed and step through every pulse, so the blood is the same
+// on both sides of a switch and only the one in use renders.
 class EchoGenerator {
 public:
-    EchoGenerator(const Scenario &scenario, int probe);
+    EchoGenerator(const Scenario &scenario, int probe, bool second = false);
 
-    // ADC codes for sample counts first .. first + count - 1 of pulse n
+    // ADC codes for sample counts first .. first + count - 1 of pulse n,
+    // at the frequency that the probe transmits in that pulse
     void pulse(uint64_t n, int first, int count, int16_t *samples);
 
     Truth truth(double seconds) const;
@@ -111,6 +125,8 @@ private:
         int kind;
     };
 
+    void render_pulse(uint64_t n, int first, int count, int16_t *samples);
+    void skip_pulse(uint64_t n, int count);
     double radius_m(double seconds) const;
     double flow_m3_s(double seconds) const;
     void spawn_blood(Scatterer &s);
@@ -140,6 +156,7 @@ private:
     std::vector<double> buffer_;
     mutable int carrier_first_ = -1;
     mutable std::vector<double> carrier_cos_, carrier_sin_;
+    std::unique_ptr<EchoGenerator> second_;
 };
 
 }  // namespace scenario
