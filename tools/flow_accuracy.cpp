@@ -7,6 +7,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
+#include <map>
 #include <memory>
 #include <sstream>
 #include <string>
@@ -32,7 +33,15 @@ struct Options {
     int weight_shift = -1;
     int average_shift = -1;
     int wall_width = -1;
+    std::string plant;    // fault planted in a switching case
     std::vector<std::string> cases;
+};
+
+// One hold of the flow result across one or more switches that follow each other
+struct Hold {
+    uint32_t start = 0;
+    int length = 0;
+    bool select = false;  // select after the last switch in it
 };
 
 struct Row {
@@ -42,6 +51,14 @@ struct Row {
     double diameter_error = 0;
     int intervals = 0, held = 0, cycles = 0;
     bool pass = false;
+
+    // frequency switches
+    bool switching = false;
+    double f0 = 0, f1 = 0;
+    std::vector<uint32_t> switches;  // intervals
+    std::vector<Hold> specified, seen;
+    int other_held = 0, load_errors = 0;
+    bool holds_pass = true;
 };
 
 struct Residual {
@@ -80,6 +97,7 @@ constexpr double kClutterSevere = 60.0;
 
 constexpr uint32_t kGainPulse = 32 * 12;
 constexpr uint32_t kThresholdPulse = 32 * 48;
+constexpr uint32_t kFreqSelect = 0x02;
 
 // Processing settings chosen per probe from what the operator knows: the
 // angle, the transmit frequency and roughly the vessel size.
@@ -97,7 +115,7 @@ std::vector<flowmon::RegisterWrite> setup_writes(const Scenario &s) {
 
         // set the receiver
         flowmon::FrontEndSettings fe;
-        fe.frequency = {q.frequency_word, q.frequency_word};
+        fe.frequency = {q.frequency_word, q.frequency_word_1 ? q.frequency_word_1 : q.frequency_word};
         fe.select = false;
         for (int k = 0; k < 4; ++k) {
             fe.length[k] = q.cic_length[k];
@@ -131,6 +149,56 @@ std::vector<flowmon::RegisterWrite> setup_writes(const Scenario &s) {
     }
     write(flowmon::kApplyAddress, mask);
     return writes;
+}
+
+// A switch at boundary c is written before the fire of pulse c - 1, a whole
+// pulse ahead of the cutoff (cycle P - 3 of pulse c - 1 at the decoder),
+// FREQ_SELECT first and then APPLY. The late-apply fault writes it in pulse c
+// instead, after the cutoff, so it loads at c + 32.
+std::map<uint64_t, std::vector<flowmon::RegisterWrite>> switch_writes(const Scenario &s,
+                                                                       const std::string &plant) {
+    std::map<uint64_t, std::vector<flowmon::RegisterWrite>> writes;
+    for (int p = 0; p < flowmon::kProbes; ++p) {
+        const auto &q = s.probe[p];
+        if (!q.enabled)
+            continue;
+        for (size_t k = 0; k < q.switch_pulses.size(); ++k) {
+            const uint32_t boundary = q.switch_pulses[k];
+            const uint32_t pulse = plant == "late-apply" ? boundary + 1 : boundary - 1;
+            const uint32_t select = (k % 2 == 0) ? 1 : 0;
+            writes[pulse].push_back({pulse, flowmon::probe_register(p, kFreqSelect), select});
+            writes[pulse].push_back({pulse, flowmon::kApplyAddress, 1u << p});
+        }
+    }
+    return writes;
+}
+
+// Holds that the specification gives for a probe's switches: results j to
+// j + 3 + floor(S / 32), with a later switch at or before j + 4 + floor(S / 32)
+// extending the same hold.
+std::vector<Hold> specified_holds(const std::vector<uint32_t> &intervals, uint32_t settling) {
+    const int extra = 3 + int(settling / 32);
+    std::vector<Hold> holds;
+    bool select = false;
+    for (uint32_t j : intervals) {
+        select = !select;
+        if (!holds.empty() && j <= holds.back().start + uint32_t(holds.back().length)) {
+            holds.back().length = int(j - holds.back().start) + extra + 1;
+            holds.back().select = select;
+        } else {
+            holds.push_back({j, extra + 1, select});
+        }
+    }
+    return holds;
+}
+
+std::string describe(const std::vector<Hold> &holds) {
+    if (holds.empty())
+        return "none";
+    std::string text;
+    for (const Hold &h : holds)
+        text += (text.empty() ? "" : ", ") + std::to_string(h.length) + " at " + std::to_string(h.start);
+    return text;
 }
 
 class Collector : public flowmon::SystemObserver {
@@ -363,13 +431,20 @@ int main(int argc, char **argv) {
             options.wall_width = std::atoi(argv[++k]);
         else if (a == "--threads" && k + 1 < argc)
             options.threads = unsigned(std::atoi(argv[++k]));
+        else if (a == "--plant" && k + 1 < argc)
+            options.plant = argv[++k];
         else
             options.cases.push_back(a);
     }
     if (options.cases.empty()) {
         std::fprintf(stderr, "usage: flow_accuracy [--pulses N] [--record FILE] [--dump DIR] "
                              "[--cycles N] [--burst N] [--weight-shift N] [--average-shift N] "
-                             "[--wall-width N] [--floor F] [--point-gates] [--threads N] CASE...\n");
+                             "[--wall-width N] [--floor F] [--point-gates] [--threads N] "
+                             "[--plant late-apply|long-hold] CASE...\n");
+        return 2;
+    }
+    if (!options.plant.empty() && options.plant != "late-apply" && options.plant != "long-hold") {
+        std::fprintf(stderr, "flow_accuracy: unknown fault %s\n", options.plant.c_str());
         return 2;
     }
     const bool smoke = options.pulses != 0;
@@ -470,16 +545,37 @@ int main(int argc, char **argv) {
                 writes.push_back({0, flowmon::probe_register(p, flowmon::kSpectraWallWidth),
                                   uint32_t(options.wall_width)});
         }
+        const auto switches = switch_writes(s, options.plant);
+        for (const auto &entry : switches)
+            for (const auto &w : entry.second)
+                if (w.address == flowmon::kApplyAddress && entry.first < total)
+                    std::printf("  pulse %llu: FREQ_SELECT and APPLY of probe %d%s\n",
+                                static_cast<unsigned long long>(entry.first), __builtin_ctz(w.data),
+                                options.plant == "late-apply" ? ", planted after the cutoff" : "");
+        std::array<int, flowmon::kProbes> load_errors{};
         const auto start = std::chrono::steady_clock::now();
         const uint64_t step = std::max<uint64_t>(1, total / 10);
         for (uint64_t n = 0; n < total; ++n) {
             collector.follow(model);
+            std::vector<flowmon::RegisterWrite> pulse_writes;
             if (n == 0)
-                model.run_pulse(source, writes);
+                pulse_writes = writes;
             else if (n == kGainPulse || n == kThresholdPulse)
-                model.run_pulse(source, collector.calibrate(model, uint32_t(n)));
-            else
-                model.run_pulse(source);
+                pulse_writes = collector.calibrate(model, uint32_t(n));
+            const auto due = switches.find(n);
+            if (due != switches.end())
+                pulse_writes.insert(pulse_writes.end(), due->second.begin(), due->second.end());
+            model.run_pulse(source, pulse_writes);
+
+            // check that the front end demodulates at the frequency the echoes were rendered at
+            for (int p = 0; p < flowmon::kProbes; ++p) {
+                if (!s.probe[p].enabled)
+                    continue;
+                const bool rendered = flowmon::scenario::select_in_pulse(s.probe[p], n);
+                if (model.front_end(p).active().select != rendered && load_errors[size_t(p)]++ == 0)
+                    std::printf("  pulse %llu: probe %d demodulates with select %d, echoes at select %d\n",
+                                static_cast<unsigned long long>(n), p, int(!rendered), int(rendered));
+            }
             if ((n + 1) % step == 0 || n + 1 == total) {
                 const double seconds =
                     std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
@@ -508,6 +604,81 @@ int main(int argc, char **argv) {
             row.diameter_set = q.diameter_mm;
             row.flow_set = q.mean_flow_ml_min;
             row.cycles = smoke ? 0 : s.cardiac_cycles;
+            std::vector<flowmon::ProfileResult> results = collector.fits_[p];
+
+            // compare the holds with those the specification gives for the switches
+            row.switching = !q.switch_pulses.empty();
+            if (row.switching) {
+                row.f0 = q.f0_mhz;
+                row.f1 = q.f1_mhz;
+                row.load_errors = load_errors[size_t(p)];
+                const uint32_t settling = model.notch().read_register(
+                    flowmon::probe_register(p, flowmon::kNotchSettling));
+                const uint32_t last = results.empty() ? 0 : results.back().interval;
+                for (uint32_t pulse : q.switch_pulses)
+                    if (pulse < total)
+                        row.switches.push_back(pulse / 32);
+                for (const Hold &h : specified_holds(row.switches, settling)) {
+                    if (h.start + uint32_t(h.length) <= last)
+                        row.specified.push_back(h);
+                    else
+                        std::printf("  probe %d: hold at %u not over by the last result\n", p, h.start);
+                }
+                if (options.plant == "long-hold")
+                    for (auto &r : results)
+                        for (const Hold &h : row.specified)
+                            if (r.interval == h.start + uint32_t(h.length))
+                                r.flags = (r.flags & ~uint32_t(flowmon::kFlagValid | flowmon::kFlagRestart)) |
+                                          flowmon::kFlagHold | flowmon::kFlagSpectraInvalid;
+
+                // runs of held results after the first valid one
+                bool started = false;
+                for (size_t k = 0; k < results.size(); ++k) {
+                    const auto &r = results[k];
+                    started = started || (r.flags & flowmon::kFlagValid);
+                    if (!started || !(r.flags & flowmon::kFlagHold))
+                        continue;
+                    if (row.seen.empty() || row.seen.back().start + uint32_t(row.seen.back().length) != r.interval)
+                        row.seen.push_back({r.interval, 0, false});
+                    ++row.seen.back().length;
+                }
+
+                // each specified hold must be seen whole, with the spectra invalid, and the
+                // next result must restart the average at the new frequency
+                auto result_at = [&](uint32_t interval) -> const flowmon::ProfileResult * {
+                    for (const auto &r : results)
+                        if (r.interval == interval)
+                            return &r;
+                    return nullptr;
+                };
+                for (const Hold &h : row.specified) {
+                    std::string fault;
+                    const auto seen = std::find_if(row.seen.begin(), row.seen.end(),
+                                                   [&](const Hold &x) { return x.start == h.start; });
+                    if (seen == row.seen.end()) {
+                        fault = "no hold starts there";
+                    } else if (seen->length != h.length) {
+                        fault = "held " + std::to_string(seen->length) + " results";
+                    } else {
+                        for (uint32_t m = h.start; m < h.start + uint32_t(h.length); ++m) {
+                            const auto *r = result_at(m);
+                            if (!r || !(r->flags & flowmon::kFlagSpectraInvalid))
+                                fault = "result " + std::to_string(m) + " held without invalid spectra";
+                        }
+                        const auto *next = result_at(h.start + uint32_t(h.length));
+                        if (!next || !(next->flags & flowmon::kFlagRestart) ||
+                            bool(next->flags & flowmon::kFlagSelect) != h.select)
+                            fault = "result " + std::to_string(h.start + h.length) +
+                                    " does not restart the average with select " + std::to_string(int(h.select));
+                    }
+                    if (!fault.empty()) {
+                        row.holds_pass = false;
+                        std::printf("  probe %d: hold of %d at %u specified, %s\n", p, h.length, h.start,
+                                    fault.c_str());
+                    }
+                }
+            }
+
             double flow_sum = 0, diameter_sum = 0;
             int flow_count = 0, diameter_count = 0;
             std::FILE *trace = nullptr;
@@ -518,7 +689,7 @@ int main(int argc, char **argv) {
                     std::fprintf(trace, "# interval seconds flags gates proximal distal radius "
                                         "a0 a2 a4 flow set_flow set_diameter\n");
             }
-            for (const auto &r : collector.fits_[p]) {
+            for (const auto &r : results) {
                 const double t = (32.0 * r.interval - 32.0) / s.pulse_rate();
                 if (trace) {
                     const auto truth = generators[p]->truth(t);
@@ -534,11 +705,17 @@ int main(int argc, char **argv) {
                     diameter_sum += 2.0 * r.radius / 1000.0;
                     ++diameter_count;
                 }
-                if (r.flags & flowmon::kFlagValid) {
+                // leave out the held results only
+                if (r.flags & flowmon::kFlagHold) {
+                    ++row.held;
+                    const bool specified = std::any_of(row.specified.begin(), row.specified.end(), [&](const Hold &h) {
+                        return r.interval >= h.start && r.interval < h.start + uint32_t(h.length);
+                    });
+                    if (row.switching && !specified)
+                        ++row.other_held;
+                } else {
                     flow_sum += r.flow / 1000.0;
                     ++flow_count;
-                } else {
-                    ++row.held;
                 }
             }
             if (trace)
@@ -550,12 +727,22 @@ int main(int argc, char **argv) {
             row.pass = flow_count > 0 && std::fabs(row.error) <= 5.0;
             if (smoke)
                 row.pass = flow_count > 0 && diameter_count > 0;
+            if (row.switching) {
+                if (row.other_held || row.load_errors)
+                    row.holds_pass = false;
+                row.pass = row.pass && row.holds_pass;
+            }
             if (!row.pass)
                 ++failures;
             std::printf("  probe %d: %2.0f deg, diameter %.2f/%.2f mm, flow %.1f/%.1f mL/min "
                         "(%+.1f%%), %d intervals, %d held: %s\n",
                         p, row.angle, row.diameter_set, row.diameter, row.flow_set, row.flow,
                         row.error, row.intervals, row.held, row.pass ? "pass" : "FAIL");
+            if (row.switching)
+                std::printf("  probe %d: %zu switches, holds %s against %s specified, %d other held, "
+                            "%d pulses at the wrong select: holds %s\n",
+                            p, row.switches.size(), describe(row.seen).c_str(), describe(row.specified).c_str(),
+                            row.other_held, row.load_errors, row.holds_pass ? "pass" : "miss");
             rows.push_back(row);
         }
 
@@ -591,17 +778,25 @@ int main(int argc, char **argv) {
         std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
     std::printf("flow_accuracy: %zu probes, %d failed, %.0f s\n", rows.size(), failures, seconds);
 
-    // write the results section of the run record
-    if (!options.record.empty()) {
+    // write the results sections of the run record
+    if (!options.record.empty() && !options.plant.empty()) {
+        std::printf("flow_accuracy: a run with a planted fault leaves %s as it is\n", options.record.c_str());
+    } else if (!options.record.empty()) {
+        const std::string state =
+            dirty.empty() ? ", with the model, scenario, tool, case and make files clean"
+                          : ", with these model, scenario, tool, case or make files not committed: " + dirty;
+        const bool plain = std::any_of(rows.begin(), rows.end(), [](const Row &r) { return !r.switching; });
+        const bool switching = std::any_of(rows.begin(), rows.end(), [](const Row &r) { return r.switching; });
+
         std::ostringstream text;
-        text << "## Results\n\nRun on commit " << (commit.empty() ? "unknown" : commit)
-             << (dirty.empty() ? ", with the model, scenario, tool, case and make files clean"
-                               : ", with these model, scenario, tool, case or make files not committed: " + dirty)
+        text << "## Results\n\nRun on commit " << (commit.empty() ? "unknown" : commit) << state
              << ". Flow and diameter are averaged over the whole cardiac cycles after the first.\n\n";
         text << "| scenario | probe | angle | diameter set (mm) | diameter (mm) | diameter error "
                 "| flow set (mL/min) | flow (mL/min) | error | held | result |\n"
                 "|---|---|---|---|---|---|---|---|---|---|---|\n";
         for (const Row &r : rows) {
+            if (r.switching)
+                continue;
             char line[512];
             std::snprintf(line, sizeof line,
                           "| %s | %d | %.0f | %.2f | %.2f | %+.1f%% | %.1f | %.1f | %+.1f%% | %d of %d "
@@ -617,7 +812,35 @@ int main(int argc, char **argv) {
                  << residual_text.str();
         text << "\n";
 
-        // replace the results section and keep the rest of the record
+        // one row per switching probe, with its switches and holds
+        std::ostringstream switch_text;
+        switch_text << "## Results across frequency switches\n\nRun on commit "
+                    << (commit.empty() ? "unknown" : commit) << state
+                    << ". Switches are given by the interval `j` whose first pulse loads them, each "
+                       "hold by its length in results and its first interval. Flow and diameter are "
+                       "averaged over the whole cardiac cycles after the first, leaving out the held "
+                       "results only.\n\n";
+        switch_text << "| scenario | probe | vessel | FREQ0, FREQ1 (MHz) | switches | holds specified "
+                       "| holds seen | other held | flow set (mL/min) | flow (mL/min) | error | diameter error "
+                       "| result |\n|---|---|---|---|---|---|---|---|---|---|---|---|---|\n";
+        for (const Row &r : rows) {
+            if (!r.switching)
+                continue;
+            std::string switches;
+            for (uint32_t j : r.switches)
+                switches += (switches.empty() ? "" : ", ") + std::to_string(j);
+            char line[768];
+            std::snprintf(line, sizeof line,
+                          "| %s | %d | %.3g mm, %.0f° | %.3g, %.3g | %s | %s | %s | %d of %d | %.1f | %.1f "
+                          "| %+.1f%% | %+.1f%% | %s |\n",
+                          r.scenario.c_str(), r.probe, r.diameter_set, r.angle, r.f0, r.f1, switches.c_str(),
+                          describe(r.specified).c_str(), describe(r.seen).c_str(), r.other_held, r.intervals,
+                          r.flow_set, r.flow, r.error, r.diameter_error, r.pass ? "pass" : "miss");
+            switch_text << line;
+        }
+        switch_text << "\n";
+
+        // replace the sections of this run and keep the rest of the record
         std::string old;
         {
             std::ifstream in(options.record);
@@ -625,15 +848,26 @@ int main(int argc, char **argv) {
             buffer << in.rdbuf();
             old = buffer.str();
         }
-        std::string updated;
-        const size_t head = old.find("## Results\n");
-        if (head == std::string::npos) {
-            updated = old + (old.empty() ? "" : "\n") + text.str();
-        } else {
-            size_t tail = old.find("\n## ", head + 1);
-            updated = old.substr(0, head) + text.str() +
-                      (tail == std::string::npos ? "" : old.substr(tail + 1));
-        }
+        auto replace = [](const std::string &record, const std::string &heading, const std::string &section,
+                          const std::string &after) {
+            size_t head = record.find(heading + "\n");
+            if (head == std::string::npos) {
+                const size_t previous = record.find(after + "\n");
+                if (previous == std::string::npos)
+                    return record + (record.empty() ? "" : "\n") + section;
+                head = record.find("\n## ", previous + 1);
+                if (head == std::string::npos)
+                    return record + "\n" + section;
+                return record.substr(0, head + 1) + section + record.substr(head + 1);
+            }
+            const size_t tail = record.find("\n## ", head + 1);
+            return record.substr(0, head) + section + (tail == std::string::npos ? "" : record.substr(tail + 1));
+        };
+        std::string updated = old;
+        if (plain)
+            updated = replace(updated, "## Results", text.str(), "## Results");
+        if (switching)
+            updated = replace(updated, "## Results across frequency switches", switch_text.str(), "## Results");
         std::ofstream out(options.record);
         out << updated;
         std::printf("flow_accuracy: wrote %s\n", options.record.c_str());
