@@ -46,7 +46,11 @@ make cosim-sdram-fault # the SDRAM co-simulation with each write word taken one 
 make io-budget     # recompute every interface timing margin, fails on a negative one
 make io-budget-faults # the same on five planted faults, each of which must fail
 make hold-check-fault # route a planted hold violation and expect the pnr summary to fail on it
-make accuracy      # flow accuracy of every case in tests/cases/ on the model (43 min with 4 threads)
+make accuracy      # flow accuracy of every case in tests/cases/ on the model (43 min with 4 threads
+                   # for the five cases without a frequency switch)
+make accuracy-switch # flow accuracy and the holds of the switching case alone (8 min with 3 threads)
+make accuracy-switch-faults # the switching case with a late APPLY and a long hold planted,
+                   # each of which the hold rules must catch
 make model         # Murphi model checks of the ring, the SDRAM pipeline and the register crossing
 make synth         # whole-design synthesis, utilization in build/top/utilization.txt
 make pack          # nextpnr pack-only with the constraints, and the I/O register check
@@ -158,9 +162,9 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 
 1. Grade 7 is not closed. The release netlist (fba38df) misses on both seeds it was routed on: seed 2 `clk_sample` at 62.05 MHz, on a path from the ADC register slice into the lane check's counters, and seed 1 `adc_left.clk_adc` at 111.63 MHz against 112.01. The netlist of 252d4a0, with the same logic, met every clock with no hold violation on seed 2 (0.61 MHz to spare on `clk_sdram`) and missed on seeds 1 (`clk_sample` 58.53, `clk_usb` 94.32 MHz) and 4 (`clk_sdram` 87.09 MHz), and seed 3 did not route. Three rounds of structural changes were placed and routed at both grades (`runs/pnr_grade7.md`, runs 17, 19 and 20): the probe chains took the front ends out of the routing congestion, and per-RAM copies took the tile buffer address out of the critical paths, but each round met every clock at grade 7 on one seed only. What limits the other seeds is a register, a decision of up to five LUTs and one or two nets of 5 to 7 ns in the capture ring, the event detector, the command parser or the ADC registers, a different one on every seed, and the 2,306 LUT4 of the serial control, lane check and restart took the routed figures down further (74.4 % of the LUT sites used). A fourth step took the paths of the release netlist's misses out in the RTL (design review, rows T1 to T5): the audio direction split is pipelined, the ADC register block registers each access and takes 586 LUT4 less, the aligner's target offset and the ADC domain reset have register copies beside their loads, and the command parser decides its capture flags a cycle ahead. Each changed unit meets its target out of context at grade 7 and `make top-test` passes, but that netlist has not been routed yet.
 2. Grade 8 meets every clock on the committed seed 2 and on seed 3 of the release netlist. With the same logic, 252d4a0 missed `clk_sdram` on seeds 1 (94.93 MHz) and 4 (98.78 MHz), on the tile address net into a far RAM copy and on the ring's header selection, and the release netlist was not routed on those seeds. The placement estimate differs from the routed figure by up to 10 MHz, so only routed figures are quoted.
-3. The per-probe switch between two transmit and demodulation frequencies, the later change of the closure plan, is specified in the frequency switch section of the specification. That text was reviewed from the requirements, and the twelve findings and their fixes are in the frequency switch section of the design review. The front ends, sequencers and pulse timer already carry the switch as a mode change. The additions it needs elsewhere (the select in `est_flags` and the fit flags, the restart-pending bits of the spectral and flow averages, and the audio mute after a mode change or reset), and their model are built, and the top-level test `freq_switch` passes its short and full runs (`runs/top_testbench.md`, frequency switch), though the full run took longer than the 30-minute limit of `make top-test-full` on the loaded machine. Checks F21 (walls taken out for one interval), F26 (grade 7) and F12 at `S` = 255 are not in the test, the growth of the front ends and sequencers has not been measured, and the design has not been closed again at grade 7.
+3. The per-probe switch between two transmit and demodulation frequencies, the later change of the closure plan, is specified in the frequency switch section of the specification. That text was reviewed from the requirements, and the twelve findings and their fixes are in the frequency switch section of the design review. The front ends, sequencers and pulse timer already carry the switch as a mode change. The additions it needs elsewhere (the select in `est_flags` and the fit flags, the restart-pending bits of the spectral and flow averages, and the audio mute after a mode change or reset), and their model are built, and the top-level test `freq_switch` passes its short and full runs (`runs/top_testbench.md`, frequency switch), though the full run took longer than the 30-minute limit of `make top-test-full` on the loaded machine. On the model, the switching flow accuracy case, in which every probe switches one to three times, passes on all eight probes (-4.5% to +1.5%) with every hold of the specified length (`runs/flow_accuracy.md`, frequency switch case). Checks F21 (walls taken out for one interval), F26 (grade 7) and F12 at `S` = 255 are not in the test, the growth of the front ends and sequencers has not been measured, and the design has not been closed again at grade 7.
 4. The validity tracker used to close an interval at the first record of the next one, while the pass of the interval starts as soon as its last tile is in the SDRAM. At pulse intervals above about 7,680 cycles (8.3 kHz) the store therefore read probe 0's verdict before it was closed and gave every spectrum of probe 0 "no history", and more probes at longer intervals. The deeper write prefetch of 639ee89, which shortened a tile write from 105.6 to 84.9 µs, brought the limit down to the 6,400 cycles of the `pri_change` test. An interval is now closed by the record of its own last pulse (commit 8705589), the new `low_rate` test at 9,600 cycles fails six checks without that change, and the prefetch is applied again (c9dba85). Its effect on the routed `clk_sdram` was not measured (`runs/tile_write_speed.md`). The store still takes a probe's wall bins at the probe's first bin, so which tracker report a pass uses depends on when the pass starts, in the RTL and not in the model. No test reaches a wall bin that moves in those pulses.
-5. Seven of 40 probes miss 5 % flow accuracy on the model (rules of a8bba16, `runs/flow_accuracy.md`). mixed_vessels probe 4 (+8.2 %) and distending_walls probe 6 (+8.0 %) are 10 mm vessels at 60° whose diastolic blood lies within two bins of the wall frequency, so the wall exclusion also removes slow blood. mixed_vessels probe 3 (−8.3 %) is a 4 mm vessel at 45°, where the 0.4 mm beam of the generator averages the profile and every mid-lumen gate reads low. The held-out case held_out_mix misses on probes 0, 4, 5 and 7 (−5.7 % to −9.0 %, all low), whose traces were not read, so the causes are not known. The CIC stages now round halves to even (8b33d58), which removes the 0 Hz line that had made the exclusion necessary in every gate, but keeping the exclusion to the gates within 6 of the walls (37b6405, 32999f7) left as many development probes outside 5 % on full runs and read distending_walls 3 % to 4 % low, so it was taken out again (held_out probe 4 also fell to −8.4 % with it). The rules were chosen on two-cycle runs of the three development cases with one seed each.
+5. Seven of 40 probes miss 5 % flow accuracy on the model (rules of a8bba16, `runs/flow_accuracy.md`), and the eight probes of the switching case pass. mixed_vessels probe 4 (+8.2 %) and distending_walls probe 6 (+8.0 %) are 10 mm vessels at 60° whose diastolic blood lies within two bins of the wall frequency, so the wall exclusion also removes slow blood. mixed_vessels probe 3 (−8.3 %) is a 4 mm vessel at 45°, where the 0.4 mm beam of the generator averages the profile and every mid-lumen gate reads low. The held-out case held_out_mix misses on probes 0, 4, 5 and 7 (−5.7 % to −9.0 %, all low), whose traces were not read, so the causes are not known. The CIC stages now round halves to even (8b33d58), which removes the 0 Hz line that had made the exclusion necessary in every gate, but keeping the exclusion to the gates within 6 of the walls (37b6405, 32999f7) left as many development probes outside 5 % on full runs and read distending_walls 3 % to 4 % low, so it was taken out again (held_out probe 4 also fell to −8.4 % with it). The rules were chosen on two-cycle runs of the three development cases with one seed each.
 6. Several units exceed the requirements' LUT estimates: the clutter notch (4,989 LUT4 out of context against 4,000, because two tracker engines are needed to finish eight probes inside a pulse), the host side (8,232 LUT4 against 5,500), the spectra store (4,765 logic cells against 3,500), the front ends (2,057 logic cells each against 1,500) and the ADC receivers with the lane check (1,744 LUT4 more for the check). The estimates were not used as limits.
 7. The first `clk_sample` cycle after a reset of `clk_sample` cannot be reached through the pins, because the register crossing's `clk_sample` half stays in reset three more cycles. The earliest access is taken in the crossing's first cycle and reaches the units in cycle 9, and an access taken in the crossing's last reset cycle is refused with status 3, as the interface specification says. A `clk_audio` reset loses the request of the first frame, so the second frame after each audio reset is played as zeros and reported as missed (`ERRORS` bit 2), as the host specification now states.
 8. A `clk_sdram` reset hands the tile whose write it cut, and the tile in collection, over again in the same cycle. The ring writes the older first when both toggles arrive together, but the synchronizers can take them a cycle apart, and the newer tile is then written first. The ring sees a sequence gap and the windows start one interval later, with no tile mixed. The ring model takes both orders, and no top-level test makes the two toggles arrive apart. The changed ring model was run with 4 threads on a loaded machine (947 s, `runs/model_check.md`), not under `make model`.

@@ -1,6 +1,6 @@
 # Flow accuracy runs
 
-These runs put the five cases of `tests/cases/` through the scenario generator and the system model, eight probes each, and compare the mean flow and diameter with the set values over the whole cardiac cycles after the first. The bar is 5% on flow. The processing rules are chosen on mixed_vessels, distending_walls and flat_profile. held_out and held_out_mix are only run with the rules fixed. held_out_mix was written while the attempts on the three misses were made, with vessel sizes, angles, a pulse rate and a seed that no other case uses. It has been run three times, each time with the rules fixed, and no choice was made on it and none of its traces was read. You repeat the runs with `make accuracy`, which rewrites the results section below and leaves traces per probe and interval in `build/system/`.
+These runs put the five cases of `tests/cases/` through the scenario generator and the system model, eight probes each, and compare the mean flow and diameter with the set values over the whole cardiac cycles after the first. The bar is 5% on flow. The processing rules are chosen on mixed_vessels, distending_walls and flat_profile. held_out and held_out_mix are only run with the rules fixed. held_out_mix was written while the attempts on the three misses were made, with vessel sizes, angles, a pulse rate and a seed that no other case uses. It has been run three times, each time with the rules fixed, and no choice was made on it and none of its traces was read. You repeat the runs with `make accuracy`, which rewrites the results section below and leaves traces per probe and interval in `build/system/`. The switching case, in which every probe changes its transmit frequency during the run, is scored by its own rules and has its own results section, which `make accuracy-switch` rewrites alone.
 
 ## Results
 
@@ -165,6 +165,67 @@ Residual wall power after the notch in the distending-wall case, relative to the
 | 7 | distal | 1 | +10.5 | +24.0 |
 | 7 | distal | 2 | +10.6 | +23.5 |
 | 7 | distal | 3 | +2.3 | +12.1 |
+
+## Results across frequency switches
+
+Run on commit 601c26443f692ae17ebd40b6d04de9483829b0ca, with the model, scenario, tool, case and make files clean. Switches are given by the interval `j` whose first pulse loads them, each hold by its length in results and its first interval. Flow and diameter are averaged over the whole cardiac cycles after the first, leaving out the held results only.
+
+| scenario | probe | vessel | FREQ0, FREQ1 (MHz) | switches | holds specified | holds seen | other held | flow set (mL/min) | flow (mL/min) | error | diameter error | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| switching | 0 | 7 mm, 60° | 5, 6 | 330 | 8 at 330 | 8 at 330 | 0 of 1251 | 320.0 | 316.9 | -1.0% | +3.3% | pass |
+| switching | 1 | 7 mm, 45° | 6, 5 | 420 | 8 at 420 | 8 at 420 | 0 of 1251 | 300.0 | 300.2 | +0.1% | +5.2% | pass |
+| switching | 2 | 4 mm, 60° | 4, 8 | 300, 900 | 8 at 300, 8 at 900 | 8 at 300, 8 at 900 | 0 of 1251 | 80.0 | 78.3 | -2.1% | +1.2% | pass |
+| switching | 3 | 5 mm, 45° | 7, 5.5 | 640, 641 | 9 at 640 | 9 at 640 | 0 of 1251 | 90.0 | 87.2 | -3.2% | +3.3% | pass |
+| switching | 4 | 10 mm, 50° | 3.5, 6.5 | 760, 1100, 1300 | 8 at 760, 8 at 1100, 8 at 1300 | 8 at 760, 8 at 1100, 8 at 1300 | 0 of 1251 | 480.0 | 487.1 | +1.5% | +4.0% | pass |
+| switching | 5 | 9 mm, 45° | 7, 6 | 470, 1180 | 8 at 470, 8 at 1180 | 8 at 470, 8 at 1180 | 0 of 1251 | 520.0 | 496.5 | -4.5% | -0.5% | pass |
+| switching | 6 | 6 mm, 55° | 4.5, 8 | 1000 | 8 at 1000 | 8 at 1000 | 0 of 1251 | 200.0 | 195.8 | -2.1% | +1.7% | pass |
+| switching | 7 | 5.5 mm, 50° | 6.5, 5.5 | 1380 | 8 at 1380 | 8 at 1380 | 0 of 1251 | 170.0 | 169.4 | -0.3% | +4.5% | pass |
+
+## Frequency switch case
+
+The switching case holds eight vessels of 4 to 10 mm at 45° to 60° with 80 to 520 mL/min, at 10 kHz (`PRI` 6,400) and 75 beats per minute for five cycles after the first, with seed 53. Each probe names its two frequencies and the first pulses of the intervals at which it changes select. There are 13 switches at boundaries 300 to 1,380. Probes 0, 1, 6 and 7 switch once, probes 2 and 5 switch and come back several hundred intervals later, probe 3 comes back at the next boundary, and probe 4 switches three times. Four probes go up in frequency at their first switch and four go down. The receiver of each probe is fitted to `FREQ0`, because a switch changes only the select, so each `FREQ1` was chosen before the run as one whose 2f image the first two CIC stages still attenuate by 30 dB or more.
+
+The generator renders every pulse at the frequency that the probe transmits in it, from pulse `c` of a switch on. It keeps a second generator at `FREQ1` on the same seed, as the top-level `freq_switch` test does with its two renderings. Both generators step through every pulse, and the idle one moves the blood and draws the noise without rendering, so the blood is the same on both sides of a switch. The runner writes `FREQ_SELECT` and then `APPLY` of a switch at boundary `c` before the fire of pulse `c - 1`, a whole pulse ahead of the cutoff at cycle `P - 3` of pulse `c - 1`. After every pulse it checks that the front end of each probe demodulates with the select that its echoes were rendered at.
+
+The rules for a switching probe are these:
+
+- Each switch at interval `j` must hold results `j` to `j + 3 + floor(S / 32)`, 8 results with `S` = 135. A further switch at or before `j + 4 + floor(S / 32)` extends the hold, so the switch back of probe 3 gives 9.
+- Every result of a hold must have `FLAGS` bits 1 and 6 set, the results on either side of it must not be held, and the result after it must restart the average (bit 2) with bit 9 equal to the new select.
+- A held result in the averaged cycles that no switch explains fails the probe, and so does a pulse demodulated at the wrong select.
+- The flow is averaged over the results without `FLAGS` bit 1 and must be within 5% of the set value.
+
+Every probe passes, with flow errors from -4.5% (probe 5) to +1.5% (probe 4). All 12 holds were seen at their specified first interval and length, and no other result was held. In a one-cycle run of the same tree, probe 5 read -5.5%, so its margin depends on the length of the average. The flow of the valid results at each frequency, as the ratio of their summed flow to the summed set flow over the averaged cycles, is given below. It was computed from the traces after the run and is not a scored rule, because the segments are not whole cycles. Probe 3 has no valid result at `FREQ1`, since its one interval at `FREQ1` lies inside the hold.
+
+| probe | FREQ0 (MHz) | results at FREQ0 | flow error at FREQ0 | FREQ1 (MHz) | results at FREQ1 | flow error at FREQ1 |
+|---|---|---|---|---|---|---|
+| 0 | 5 | 79 | -3.7% | 6 | 1,163 | -0.4% |
+| 1 | 6 | 169 | +2.9% | 5 | 1,073 | -1.0% |
+| 2 | 4 | 642 | -2.9% | 8 | 592 | -1.9% |
+| 3 | 7 | 1,241 | -3.6% | 5.5 | 0 | |
+| 4 | 3.5 | 701 | +2.1% | 6.5 | 525 | -0.3% |
+| 5 | 7 | 532 | -4.2% | 6 | 702 | -3.8% |
+| 6 | 4.5 | 749 | -1.0% | 8 | 493 | -3.9% |
+| 7 | 6.5 | 1,129 | -0.2% | 5.5 | 113 | +1.6% |
+
+`make accuracy-switch-faults` runs one cardiac cycle after the first with a planted fault and expects the hold rules to miss. With `APPLY` written in pulse `c`, after the cutoff (late-apply), each switch loads 32 pulses late. The result of interval 330 is still valid, because no mode change falls in its window, but the runner reports 32 pulses at the wrong select and a hold at 331 where 330 is specified. With the result after each hold marked as held (long-hold), the runner reports 9 results where 8 are specified. In both runs the four probes that switch within two cycles (0, 1, 2 and 5) miss.
+
+```
+== planted late-apply
+  probe 0: 1 switches, holds 8 at 331 against 8 at 330 specified, 1 other held, 32 pulses at the wrong select: holds miss
+  probe 5: 1 switches, holds 8 at 471 against 8 at 470 specified, 1 other held, 32 pulses at the wrong select: holds miss
+== planted long-hold
+  probe 0: 1 switches, holds 9 at 330 against 8 at 330 specified, 1 other held, 0 pulses at the wrong select: holds miss
+  probe 5: 1 switches, holds 9 at 470 against 8 at 470 specified, 1 other held, 0 pulses at the wrong select: holds miss
+accuracy-switch-faults: both planted faults caught
+```
+
+The planted runs were made on 601c264 and took 310 s together.
+
+`make model-test spec-test accuracy-short` passes on the same tree, with all 25 test programs and the smoke run of 8 probes.
+
+### Not run
+
+The switching case ran alone with `--threads 3` (444 s), and `make accuracy` was not run, so the other five cases keep their results of 32999f7. The case was run with one seed and the reset settling count only. No switch comes with a `PRI` change, and none comes before the host calibration at pulses 384 and 1,536. After a switch the notch gain, the noise threshold and the wall exclusion stay at the values calibrated on `FREQ0`. The model takes a write at any time before a fire, so the cycle of the cutoff itself is not exercised. The case was not run on the RTL, and `make top-test` was not run after the change to the generator, whose echoes are unchanged for a probe without switch pulses.
 
 ## Rounded CIC outputs and a narrower wall exclusion
 
