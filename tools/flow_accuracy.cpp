@@ -679,6 +679,12 @@ int main(int argc, char **argv) {
                 }
             }
 
+            // the results before the first valid one are the hold after reset
+            const auto first_valid = std::find_if(results.begin(), results.end(), [](const flowmon::ProfileResult &r) {
+                return (r.flags & flowmon::kFlagValid) != 0;
+            });
+            const uint32_t settled = first_valid == results.end() ? UINT32_MAX : first_valid->interval;
+
             double flow_sum = 0, diameter_sum = 0;
             int flow_count = 0, diameter_count = 0;
             std::FILE *trace = nullptr;
@@ -711,7 +717,7 @@ int main(int argc, char **argv) {
                     const bool specified = std::any_of(row.specified.begin(), row.specified.end(), [&](const Hold &h) {
                         return r.interval >= h.start && r.interval < h.start + uint32_t(h.length);
                     });
-                    if (row.switching && !specified)
+                    if (row.switching && !specified && r.interval > settled)
                         ++row.other_held;
                 } else {
                     flow_sum += r.flow / 1000.0;
@@ -829,6 +835,8 @@ int main(int argc, char **argv) {
             std::string switches;
             for (uint32_t j : r.switches)
                 switches += (switches.empty() ? "" : ", ") + std::to_string(j);
+            if (switches.empty())
+                switches = "none";
             char line[768];
             std::snprintf(line, sizeof line,
                           "| %s | %d | %.3g mm, %.0f° | %.3g, %.3g | %s | %s | %s | %d of %d | %.1f | %.1f "
