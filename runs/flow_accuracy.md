@@ -168,7 +168,7 @@ Residual wall power after the notch in the distending-wall case, relative to the
 
 ## Results across frequency switches
 
-Run on commit 601c26443f692ae17ebd40b6d04de9483829b0ca, with the model, scenario, tool, case and make files clean. Switches are given by the interval `j` whose first pulse loads them, each hold by its length in results and its first interval. Flow and diameter are averaged over the whole cardiac cycles after the first, leaving out the held results only.
+Run on commit 3141892c75f7aec0896973f2686f06db5abef215, with the model, scenario, tool, case and make files clean. Switches are given by the interval `j` whose first pulse loads them, each hold by its length in results and its first interval. Flow and diameter are averaged over the whole cardiac cycles after the first, leaving out the held results only.
 
 | scenario | probe | vessel | FREQ0, FREQ1 (MHz) | switches | holds specified | holds seen | other held | flow set (mL/min) | flow (mL/min) | error | diameter error | result |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
@@ -219,13 +219,13 @@ Every probe passes, with flow errors from -4.5% (probe 5) to +1.5% (probe 4). Al
 accuracy-switch-faults: both planted faults caught
 ```
 
-The planted runs were made on 601c264 and took 310 s together.
+The planted runs were made on 601c264 and took 310 s together. The one later change to the runner, in 3141892, stops it counting the hold after reset as another hold, which only a smoke run reaches, so the averaged cycles of these runs are scored the same. The scenario reader also refuses a switch pulse that does not start an interval, switch pulses out of order and switch pulses without a second frequency, and each of the three was seen to stop `scenario_gen truth` on an edited copy of the case.
 
-`make model-test spec-test accuracy-short` passes on the same tree, with all 25 test programs and the smoke run of 8 probes.
+`make model-test spec-test accuracy-short` passes on a69c9aa, with all 25 test programs and the smoke run of 8 probes, and a 400-pulse smoke run of distending_walls with the switching case, which writes both results sections into a copy of this record, passes on 3141892.
 
 ### Not run
 
-The switching case ran alone with `--threads 3` (444 s), and `make accuracy` was not run, so the other five cases keep their results of 32999f7. The case was run with one seed and the reset settling count only. No switch comes with a `PRI` change, and none comes before the host calibration at pulses 384 and 1,536. After a switch the notch gain, the noise threshold and the wall exclusion stay at the values calibrated on `FREQ0`. The model takes a write at any time before a fire, so the cycle of the cutoff itself is not exercised. The case was not run on the RTL, and `make top-test` was not run after the change to the generator, whose echoes are unchanged for a probe without switch pulses.
+The switching case ran alone with `--threads 3` (`make accuracy-switch`, 406 s on 3141892, with the same figures as on 601c264), and `make accuracy` was not run, so the other five cases keep their results of 32999f7. The case was run with one seed and the reset settling count only. No switch comes with a `PRI` change, and none comes before the host calibration at pulses 384 and 1,536. After a switch the notch gain, the noise threshold and the wall exclusion stay at the values calibrated on `FREQ0`. The model takes a write at any time before a fire, so the cycle of the cutoff itself is not exercised. The case was not run on the RTL, and `make top-test` was not run after the change to the generator, whose echoes are unchanged for a probe without switch pulses.
 
 ## Rounded CIC outputs and a narrower wall exclusion
 
