@@ -221,7 +221,7 @@ accuracy-switch-faults: both planted faults caught
 
 The planted runs were made on 601c264 and took 310 s together. The one later change to the runner, in 3141892, stops it counting the hold after reset as another hold, which only a smoke run reaches, so the averaged cycles of these runs are scored the same. The scenario reader also refuses a switch pulse that does not start an interval, switch pulses out of order and switch pulses without a second frequency, and each of the three was seen to stop `scenario_gen truth` on an edited copy of the case.
 
-`make model-test spec-test accuracy-short` passes on a69c9aa, with all 25 test programs and the smoke run of 8 probes, and a 400-pulse smoke run of distending_walls with the switching case, which writes both results sections into a copy of this record, passes on 3141892.
+`make model-test spec-test accuracy-short` passes on a69c9aa and again on e08ecf9, with all 25 test programs and the smoke run of 8 probes, and a 400-pulse smoke run of distending_walls with the switching case, which writes both results sections into a copy of this record, passes on 3141892.
 
 ### Not run
 
