@@ -47,6 +47,19 @@ Every unit still meets 85 MHz on grade 7. The host bench had only 5 % to spare b
 
 An intermediate version of the profile fit (b9d9aa5, with the mode-load restart kept beside the new one) reached 91.99 MHz, on a path from the job step decode into the divider width register. The version kept (b044d5b) is back at 104.87 MHz.
 
+## On the tree with the rounded CIC stages
+
+The CIC stages round half to even since commit 8b33d58, which added about 146 LUT4 to each front end whatever the parameter. `make ooc-front-end` and `make ooc-front-end-single` were run again on the merged tree of 9a22811, on a machine with a load average of 20 to 30:
+
+| Unit | Build | LUT4 | CCU2C | TRELLIS_COMB | FF | DP16KD | MULT18X18D | Fmax, grade 7 |
+|---|---|---|---|---|---|---|---|---|
+| rx_front_end | `SECOND_FREQUENCY=1` | 1,434 | 297 | 2,194 | 1,842 | 6 | 2 | 135.24 MHz |
+| rx_front_end | `SECOND_FREQUENCY=0` | 1,371 | 297 | 2,131 | 1,742 | 6 | 2 | 152.56 MHz |
+| tx_sequencer | `SECOND_FREQUENCY=1` | 45 | 19 | 101 | 143 | 1 | 0 | 165.37 MHz |
+| tx_sequencer | `SECOND_FREQUENCY=0` | 45 | 19 | 101 | 141 | 1 | 0 | 160.69 MHz |
+
+The second frequency now costs the front end 63 LUT4 (4.6 %), 100 flip-flops (5.7 %) and 63 logic cells (3.0 %), and the sequencer two flip-flops (1.4 %), each under a tenth. Synthesis shared the step multiplexer with the rounding logic differently, so the LUT4 difference fell from 101 to 63. The lower Fmax of the build with the second frequency is one placement on one seed, and both builds keep more than 50 % above 85 MHz.
+
 ## Not checked
 
 Only the default seed was placed, and nextpnr reports no hold figure in these out-of-context runs. The units were not placed together in the whole design, and the design with the switch has not been placed and routed at grade 7, which the frequency switch checks ask for (F26). The growth was measured on the LUT4 count that yosys reports, as the specification states it, and the counts after packing (TRELLIS_COMB) are given beside it.
