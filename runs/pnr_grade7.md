@@ -162,3 +162,40 @@ The first new regions bound the whole corner turn, its download FIFO included, t
 The region check was seen to fail: with the host region starting at row 64, as in the earlier script, the run stopped before placement with `RuntimeError: floorplan: host has 2 MUL cells for 0 sites`.
 
 Not run: routing of any of these placements, any seed but 2, and grade 8 with the regions. nextpnr gave no path detail with routing left out, so the paths behind the lower estimates were not read.
+
+## Run 22, the grade 7 path changes with and without the regions
+
+The netlist of 06306b4 carries the path changes of design review rows T1 to T5 and T11 to T16 (42,039 LUT4, 6,939 CCU2C, 53,221 flip-flops). It was placed and routed at grade 7 on seed 2 twice, once with the RAM placement alone and once with the regions of `flow/floorplan.py`, on a machine at a load average of 25 to 70. Runs of the same netlist on seeds 1, 3 and 4 and at grade 8 were started and stopped after placement, because the frequency switch and the fixes of the same session were ready by then and run 23 took their place.
+
+| Floorplan | Router2 | `clk_sample` (64) | `clk_sdram` (100) | `clk_usb` (100) | `adc_left` (112) | `adc_right` (112) | `audio_clk` |
+|---|---|---|---|---|---|---|---|
+| RAM placement alone | overuse fell to 2 wires at iteration 173, rose to 3,335 by iteration 327, stopped | | | | | | |
+| regions | converged in 133 iterations | 69.32 | 102.11 | 88.12, missed | 132.26 | 128.52 | 111.30 |
+
+With the regions every `clk_sample` path of the earlier runs was gone (69.32 MHz against 62.05 on the release netlist), and the ADC clocks met with 15 % to spare. The one miss was `clk_usb`, on a path that the regions made: the read side of the download FIFO was left free, the placer put it beside the corner turn at column 80, and its empty flag reached the parser at column 120 through 6.2 ns of routing:
+
+```
+clk-to-q 0.46 memory.download_fifo.read_gray (80,77)
+routing  3.10 -> memory.download_fifo.empty_LUT4_Z_D_LUT4_Z_1_D (80,78)
+routing  0.94 memory.download_fifo.empty -> memory.capture_empty_LUT4_Z (89,78)
+routing  2.11 memory.capture_empty -> host.parser.capture_empty_LUT4_D_1 (120,77)
+```
+
+The read side of the FIFO (read pointer, write pointer synchronizer, empty flag and its storage) and the two corner-turn gates of the capture empty flag and read strobe now belong to the host region, and only the registers of the write side load across the die in `clk_sdram`.
+
+## Run 23, the design with the frequency switch, RAM placement alone
+
+The netlist of ade5494 adds the frequency switch, the validity close and the three-cycle write prefetch, the C2 and C7 test hooks (none in the RTL) and the CIC stages rounded half to even, which cost about 146 LUT4 per front end (44,472 LUT4, 7,008 CCU2C, 53,861 flip-flops, 381 DPR16X4, 179 DP16KD, 57 MULT18X18D). It was placed and routed with the RAM placement alone at both grades on seeds 2, 1, 3 and 4. Router2 diverged on every run, so all eight were stopped:
+
+| Run | Router2 iterations | Least overuse (iteration) | Last overuse |
+|---|---|---|---|
+| grade 7, seed 2 | 50 | 834 (27) | 6,537 |
+| grade 7, seed 1 | 89 | 356 (51) | 5,923 |
+| grade 7, seed 3 | 62 | 543 (29) | 9,644 |
+| grade 7, seed 4 | 65 | 306 (33) | 4,374 |
+| grade 8, seed 2 | 37 | 1,789 (21) | 10,140 |
+| grade 8, seed 1 | 147 | 47 (71) | 1,836 |
+| grade 8, seed 3 | 322 | 21 (128) | 2,250 |
+| grade 8, seed 4 | 15 | 6,013 (15) | 6,013 |
+
+The congestion map of grade 7 seed 1 at its last iteration puts the overuse in the shared units of the centre, the spectra bank (5.5 %), the distal tracker (4.7 %), the estimator (2.9 %), the audio split (1.9 %) and the event detector, where the placer had packed them against the front ends. The 2,400 more LUT4 of this netlist (the rounding and the register copies and stages of the path changes) had made the centre too dense for the placer's spread without regions.
