@@ -67,7 +67,18 @@ module profile_fit (
 
     wire       settings_hit = reg_addr[19:11] == 9'h002 && reg_addr[7:4] == 4'h5;
     wire [2:0] settings_probe = reg_addr[10:8];
-    wire       settings_write = reg_stb && reg_we && settings_hit && !rst;
+    // The settings writes take their reset from a copy beside them, because
+    // the domain reset reaches the unit over a net across the die and the
+    // write decode feeds every shadow and the read-back. The copy releases a
+    // cycle after rst, and the register crossing holds accesses three cycles
+    // longer than that.
+    wire       rst_settings;
+
+    reset_stage settings_reset (
+        .clk(clk), .rst_in(rst), .d(rst), .q(rst_settings)
+    );
+
+    wire       settings_write = reg_stb && reg_we && settings_hit && !rst_settings;
 
     always @(posedge clk) begin
         if (rst) begin
