@@ -199,3 +199,38 @@ The netlist of ade5494 adds the frequency switch, the validity close and the thr
 | grade 8, seed 4 | 15 | 6,013 (15) | 6,013 |
 
 The congestion map of grade 7 seed 1 at its last iteration puts the overuse in the shared units of the centre, the spectra bank (5.5 %), the distal tracker (4.7 %), the estimator (2.9 %), the audio split (1.9 %) and the event detector, where the placer had packed them against the front ends. The 2,400 more LUT4 of this netlist (the rounding and the register copies and stages of the path changes) had made the centre too dense for the placer's spread without regions.
+
+## Run 24, the design with the frequency switch and the regions
+
+The same netlist as run 23 (ade5494) was placed with the regions of `flow/floorplan.py`, the read side of the download FIFO bound to the host region (aa32cb0's script), at grade 7 on seeds 2, 1, 3 and 4 and at grade 8 on the same seeds. Two runs routed; the others were stopped when their overuse had grown for 30 or more iterations, or before routing, to make room for run 25:
+
+| Run | Router2 | `clk_sample` (64) | `clk_sdram` (100) | `clk_usb` (100) | `adc_left` (112) | `adc_right` (112) | `audio_clk` |
+|---|---|---|---|---|---|---|---|
+| grade 7, seed 4 | converged in 149 iterations | 62.46, missed | 100.87 | 110.91 | 119.62 | 112.61 | 119.83 |
+| grade 8, seed 1 | converged in 134 iterations | 63.35, missed | 110.35 | 117.22 | 143.72 | 151.77 | 117.14 |
+| grade 7, seed 2 | overuse 538 at iteration 34, 6,641 at 67, stopped | | | | | | |
+| grade 7, seed 1 | overuse 221 at iteration 59, 5,476 at 100, stopped | | | | | | |
+| grade 8, seeds 3 and 4 | overuse 553 and 463 at iterations 27 and 34, about 3,000 at 49 and 57, stopped | | | | | | |
+| grade 7, seed 3, and grade 8, seed 2 | stopped while placing | | | | | | |
+
+The routed grade 7 run used 64,428 of 83,640 LUT sites (77.0 %). `clk_usb` met with 11 % to spare once the FIFO's read side sat with the parser. The worst paths of the two routed runs:
+
+```
+grade 7, seed 4, clk_sample 16.01 ns:
+clk-to-q 0.46 clocks.sample_reset_copies[24] (45,83)
+routing  5.35 -> profile.settings_write_LUT4_Z (82,64)
+routing  3.32 -> profile.read_default ... (77,74)
+routing  6.47 -> profile.floor_shadow[3] (70,74)
+grade 7, seed 4, clk_sdram 9.91 ns:
+clk-to-q 0.46 memory.sdram_usb_reset.sync_a.rst_out (98,74)
+routing  4.50 -> memory.ring.download_asks_LUT4_C (10,76)
+grade 8, seed 1, clk_sample 15.79 ns:
+clk-to-q 0.40 timer.interval_start (86,55)
+routing  3.90 -> profile.mode_saved_valid ... (70,16)
+routing  2.53 -> profile.job_angle_TRELLIS_FF_Q_CE_LUT4_Z (70,56)
+routing  7.96 -> profile.job_change (78,71)
+```
+
+The congestion of the runs that diverged lay in one of two places, by seed: in the right edge region where the front ends of probes 4 to 7 face the centre (columns 70 to 110, rows 0 to 40, seed 2, where the CIC stage nets carried 30 % of the overuse) or in the shared units below the edge regions (columns 40 to 90, rows 50 to 90, seed 1). The profile fit, which no region holds, was spread from row 16 to row 74 in the grade 8 run, so its job enables crossed half the die.
+
+The settings writes of the profile fit now take their reset from a copy beside them, and each half of the download reset crossing is bound to the region of its own clock (commit 253023f).
