@@ -233,4 +233,6 @@ routing  7.96 -> profile.job_change (78,71)
 
 The congestion of the runs that diverged lay in one of two places, by seed: in the right edge region where the front ends of probes 4 to 7 face the centre (columns 70 to 110, rows 0 to 40, seed 2, where the CIC stage nets carried 30 % of the overuse) or in the shared units below the edge regions (columns 40 to 90, rows 50 to 90, seed 1). The profile fit, which no region holds, was spread from row 16 to row 74 in the grade 8 run, so its job enables crossed half the die.
 
+The placement of the routed grade 7 run (`runs/pnr_grade7_placement_ade5494_regions.png`, drawn by `flow/placement_png.py`) shows the front ends of probes 0 to 3 (red) and 4 to 7 (orange) in their edge regions, the notch (blue) on the left below them, the profile fit (green) in a column down the middle, the spectra store (cyan) along the bottom, the SDRAM side (brown) in the lower left and the host side (yellow) in the lower right.
+
 The settings writes of the profile fit now take their reset from a copy beside them, and each half of the download reset crossing is bound to the region of its own clock (commit 253023f).
