@@ -5,10 +5,10 @@ TOP_BUILD := $(BUILD)/top
 LPF := constraints/flow_monitor.lpf
 PNR_SEED := 2
 PNR_SEEDS_MORE := 1 3 4
-# Runs fix only the spectra bank's block RAMs unless PNR_FLOORPLAN names
-# another script or none. flow/floorplan.py adds the edge regions to the same
-# RAM placement, and no routed run has used it yet.
-PNR_FLOORPLAN ?= flow/ram_placement.py
+# Runs place with the edge regions and the spectra bank's RAM placement
+# unless PNR_FLOORPLAN names another script or none. Without the regions the
+# netlist with the frequency switch did not route.
+PNR_FLOORPLAN ?= flow/floorplan.py
 PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.v))
 
 RTL_SOURCES += rtl/flow_monitor_top.v rtl/probe_mode_table.v rtl/clock_reset.v rtl/io_output_register.v \

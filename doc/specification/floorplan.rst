@@ -75,19 +75,23 @@ Region          Columns, rows        Cells                                      
 
 The corner turn's 35 block RAMs are not bound. Next to bank 6 the rows Y70
 and Y82 have 27 free sites, because the spectra bank takes 16 sites of Y70
-there, and the tile buffer RAMs are left to the placer as before. The
-corner turn's download FIFO, its crossing reset into ``clk_usb`` and the
-gates of its empty flag and read strobe are not bound either, because their
-``clk_usb`` side works with the command parser in the host region, in the
-opposite corner. The host region reaches down to row 56 so that it holds the
-multiplier row at Y58, which the audio output's two multipliers need.
+there, and the tile buffer RAMs are left to the placer as before. The read
+side of the corner turn's download FIFO (read pointer, write pointer
+synchronizer, empty flag and storage), the two gates of the capture empty
+flag and read strobe and the ``clk_usb`` half of the download reset crossing
+belong to the host region, because the command parser decides on the empty
+flag in every ``clk_usb`` cycle. Left free, they were placed beside the
+corner turn and the empty flag reached the parser through 6.2 ns of routing.
+The write side of the FIFO is left free, and the ``clk_sdram`` half of the
+crossing belongs to the SDRAM region. The host region reaches down to row 56
+so that it holds the multiplier row at Y58, which the audio output's two
+multipliers need.
 
-With these regions the static placer legalises the whole design at grade 7
-(grade 7 record, placement with the edge regions). Its estimate before
-routing was lower than that of the same netlist placed with the RAM
-placement alone for ``clk_usb``, ``clk_sample`` and ``adc_right.clk_adc``
-and higher for ``clk_sdram``, so the RAM placement stays the default until
-routed runs compare the two.
+With these regions the static placer legalises the whole design at grade 7,
+and router2 converged on the netlist of the grade 7 path changes where it
+diverged with the RAM placement alone on the same seed. The netlist with the
+frequency switch diverged on all eight runs without the regions, so the
+regions are the default (grade 7 record, runs 22 to 25).
 
 An earlier set of regions (the edge regions 39 columns wide, both lower
 regions from row 64) could not be legalised at 88 % of the LUT sites.
@@ -100,9 +104,10 @@ Choosing a floorplan
 ~~~~~~~~~~~~~~~~~~~~
 
 The make variable ``PNR_FLOORPLAN`` names the script that ``flow/pnr.sh``
-gives to nextpnr through ``--pre-place``. It is ``flow/ram_placement.py`` by
-default. ``make pnr PNR_FLOORPLAN=flow/floorplan.py`` places with the regions
-and the same RAM placement, and ``make pnr PNR_FLOORPLAN=`` places with no script at all. The
+gives to nextpnr through ``--pre-place``. It is ``flow/floorplan.py``, the
+regions with the RAM placement, by default. ``make pnr
+PNR_FLOORPLAN=flow/ram_placement.py`` fixes only the spectra bank's RAMs,
+and ``make pnr PNR_FLOORPLAN=`` places with no script at all. The
 stamp of the place-and-route stage hashes both scripts and the choice, so a
 change of either reruns the stage.
 

@@ -68,6 +68,8 @@ make release-checks # coverage, netlist-smoke and fourstate
 make release       # every full-size step: both grades on four seeds, crossings at both grades with
                    # the planted faults, both flash images, the release checks and the full-length runs
 make release-parse # make -n of release and full-length in an empty build folder, fails on a make error
+make diagnosis     # grade 7 on four seeds against every clock target raised by 10 %, then near-critical
+make near-critical # every same-clock path of a routed run (NEAR_RUN) within 10 % of its target, grouped
 make pin-table     # regenerate the LPF and the port table from the pin plan
 make cases         # regenerate tests/cases/ from the scenario generator
 ```
@@ -76,7 +78,7 @@ CI runs `.ci/run`, which installs any missing base package, checks that the FPGA
 
 `make release` runs its steps side by side, each in a make of its own, with the log and exit code of each in `build/release/steps/`. The place-and-route runs, the full-length runs, coverage, the netlist smoke test and the four-state run start together. The crossing check and flash image of a grade wait for its committed-seed run only, and they run on a routed design that missed a clock too. At the end every step is listed as passed, failed or not run, and the target fails if any step did not pass. `RELEASE_JOBS` (16) bounds the steps that run at once.
 
-`make pnr` takes 30 to 70 minutes on a shared machine and is not part of CI. It places the 64 block RAMs of the spectra bank with `flow/ram_placement.py` and leaves the rest to the static placer (`PNR_FLOORPLAN=` places without it). The committed seed is 2 and the further seeds are 1, 3 and 4. It fails when a clock misses its target, a hold violation is reported or a section of the report is missing. It never uses `--timing-allow-fail` or `--lpf-allow-unconstrained`. A clock that misses its target makes nextpnr exit with an error after it has written the routed design and the report, so `flow/pnr.sh` keeps both and `flow/pnr_summary.py` reports the miss. `make crossings` reads the routed run of `build/top/seed2`, or the one named by `CROSSINGS_RUN`.
+`make pnr` takes 30 to 70 minutes on a shared machine and is not part of CI. It places with `flow/floorplan.py`, which fixes the 64 block RAMs of the spectra bank and binds the front ends and ADC receivers, the SDRAM side and the host side to regions next to their banks, and leaves the rest to the static placer (`PNR_FLOORPLAN=flow/ram_placement.py` fixes the RAMs only, `PNR_FLOORPLAN=` places with no script). The committed seed is 2 and the further seeds are 1, 3 and 4. It fails when a clock misses its target, a hold violation is reported or a section of the report is missing. It never uses `--timing-allow-fail` or `--lpf-allow-unconstrained`. A clock that misses its target makes nextpnr exit with an error after it has written the routed design and the report, so `flow/pnr.sh` keeps both and `flow/pnr_summary.py` reports the miss. `make crossings` reads the routed run of `build/top/seed2`, or the one named by `CROSSINGS_RUN`.
 
 ## Tools
 
@@ -111,15 +113,35 @@ Release 1.0 is the RTL of commit fba38df. It has the logic of 252d4a0, whose net
 | netlist smoke test | the synthesized netlist answers the 54 infrastructure checks as the RTL does, and the block RAM and multiplier models match synthesis over 100,000 edges, also from a clean clone | fba38df, e35632d |
 | full-length runs (`make full-length`, made before the ring fix of 2e149ba) | `rates`: eight probes, 64 gates at 12.5 kHz, a spectrum of every slot in each of intervals 3 to 36 except the four after a capture release (listed failure), 10 passes equal to the model, a 32-tile capture downloaded at 62.56 MB/s at the USB pins with the SDRAM 50.99 % busy; `overlap`: 18 passes equal to the model, 7 of them during a download; `capture`: the two-second capture froze all 782 + 781 tiles at 2.025 s simulated and had downloaded 29.4 of 52.0 MB, with every slot's passes going on and the SDRAM 52.2 % busy, when the release was recorded | 6c93229, c200c85, see `runs/full_length.md` |
 
+### Since release 1.0
+
+The figures in this section come from the trees named in each row, all after release 1.0 and before a release 1.1, which has not been cut. `make release` has not been run from a clean checkout on these trees.
+
+| Work | Result | Commit |
+|---|---|---|
+| frequency switch, specification | the frequency switch section of the specification and the unit and interface edits, reviewed from the requirements and the switch section alone: twelve findings (design review, frequency switch), every one fixed in the text | e87d96d, 1c96b6c |
+| frequency switch, RTL and model | the spectra's frequency select in `est_flags` bit 6 and fit `FLAGS` bit 9, the skipped fit without a mode sample (bit 10), restart-pending bits for the spectral and flow averages in place of the generation compare, and the audio mute after a settings change or a reset, word for word in the model and the unit co-simulations | b044d5b |
+| frequency switch, top-level test | `freq_switch`: six probes switch at different boundaries in both directions with data running, with a `PRI` change, a switch back at the next boundary, a write in the fire cycle, a capture and its download, and resets of `clk_usb`, `clk_audio` and `clk_sample`; 88 checks, every stream, DAC pin word, capture word and I2S frame equal to the model | 9a22811 |
+| frequency switch, growth | front end 1,434 against 1,371 LUT4 without the second frequency (4.6 %), 1,842 against 1,742 flip-flops (5.7 %), no block RAM or multiplier; sequencer 45 and 45 LUT4, 143 and 141 flip-flops (`runs/frequency_switch_growth.md`) | 29bb496 |
+| frequency switch, flow accuracy | the new case `switching`, in which every probe switches one to three times: all eight probes within 5 % (−4.5 % to +1.5 %) outside the holds, and every one of the 12 holds exactly as long as specified; a late `APPLY` and a long hold planted, each caught | 3141892 |
+| CIC rounding | every CIC stage output rounds half to even in the model and the RTL, so no gate carries a 0 Hz line (mean error below 0.02 LSB against 0.76 to 1.31 LSB truncating); accuracy unchanged, 7 of 40 probes outside 5 %; the narrower wall exclusion that it allows was tried and taken out again (`runs/flow_accuracy.md`) | 8b33d58, a8bba16 |
+| validity close | an interval is now closed by the record of its own last pulse, which a faster tile write or a pulse interval above 7,680 cycles had overtaken; the new `low_rate` test fails six checks without it; the three-cycle write prefetch is applied again (`runs/tile_write_speed.md`) | 8705589, c9dba85 |
+| review rows C2, C6 and C7 | `register_map` writes and reads back every offset of every probe and every burst word, `shadow_cutoff` places a mode shadow write in the last loading and the first late cycle of each chain position, and a WRITE check in the corner turn stops `make cosim-sdram-fault` at the second WRITE | 0e66d0e, 133eef0 |
+| `lane_window` full form | passes its 19 checks, 10,240 bank words compared, after the bench reads the results as each pass opens | 79f9a19 |
+| grade 7 path listing | `make near-critical` times every same-clock end point of a routed run from its net delays and reproduces the report's worst path of every clock exactly; 26 groups within 10 % of their targets on the four seeds of the release netlist (`runs/near_critical_grade7.md`) | be5c089 |
+| grade 7 path changes | design review rows T1 to T5 and T11 to T16: audio split and interpolator pipelined, ADC register accesses registered beside the block (586 LUT4 less), the aligner's target and the ADC domain reset copied beside their loads, the parser's capture flags a cycle ahead, the event detector, event register reads, profile fit step decision, notch locator entry and tracker shifts set a cycle ahead, reset copies for the profile fit and the ring; each unit meets its target out of context at grade 7 | 06306b4 |
+| floorplan regions | the regions of `flow/floorplan.py` legalise and are used by every run from run 24 on; on the netlist of the path changes, grade 7 seed 2 converged with them and diverged without them (`runs/pnr_grade7.md`, run 22) | aa32cb0 |
+| make release and full-length | `make release` parses and runs every step side by side with a log and status each, the full-length runs beside place and route; the full-length bench builds from the top-level bench's source list and takes 1.25 times less CPU time on a short capture run (`runs/full_length.md`); `make release-parse` in `make test` fails on a make error | fa74018 |
+
 ### Met
 
 | Check | Result | Commit |
 |---|---|---|
-| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes, `make test` in 608 s (896 s on e35632d) | 5da8c98 |
-| lint of the whole design | clean, with two waivers in `flow/lint.vlt` | fba38df |
-| model unit tests and specification tests | every test passes, no listed miss | 252d4a0 |
-| unit co-simulations against the model | every one matches word for word (ADC with delaying lanes, lane check, front ends, sequencers, notch, FFT, spectra store, profile fit, SDRAM path, host bridge with the restart, event detector, audio) | 252d4a0 |
-| top-level testbench, short run | 17 tests, 425 checks pass, none listed as a known failure: infrastructure 54, compare 19, frame loss (R3) 21, PRI change (R6) 20, lane step (R1) 18, reset of each domain (R2) 18, software resets with data (R2) 26, transmit 16, audio (R4) 11, capture (R5) 21, field update 21, lane training 8, serial control 28, restart 32, lane check 82, lane check window 19, lane check mode 2 11 | e13614e |
+| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes, `make test` in 1,448 s on a machine at a load average of about 25 (608 s on 5da8c98) | 926a2b3 |
+| lint of the whole design | clean, with two waivers in `flow/lint.vlt` | 926a2b3 (in `make test`) |
+| model unit tests and specification tests | every test passes, no listed miss, among them the new tests of the rounded CIC stages, the frequency select, the restart-pending bits, the audio mute and the validity close | 926a2b3 (in `make test`) |
+| unit co-simulations against the model | every one matches word for word (ADC with delaying lanes, lane check, front ends with the rounded stages, sequencers, notch, FFT, spectra store with the select and the restart-pending bit, profile fit with `FLAGS` bits 9 and 10, SDRAM path with the WRITE check and its planted early take, host bridge with the restart, event detector, audio with the mute) | 3aa577e, 926a2b3 |
+| top-level testbench, short run | 21 tests, 558 checks pass, none listed as a known failure: infrastructure 54, compare 19, frame loss (R3) 21, PRI change (R6) 20, low rate 19, lane step (R1) 18, reset of each domain (R2) 18, software resets with data (R2) 26, transmit 16, audio (R4) 11, capture (R5) 21, field update 21, lane training 8, serial control 28, restart 32, lane check 82, lane check window 19, lane check mode 2 11, frequency switch (R6) 88, register map 14, shadow cutoff 12, in 1,489 s on a loaded machine | 9a22811 |
 | validity close and write prefetch | `low_rate` at 9,600 cycles fails six checks without the close at pulse `32 m + 31` and passes with it; `make top-test` passes 18 tests, 444 checks; the WRITE check held through them and `make cosim-sdram` (951,898 writes) and stopped the planted early take | c9dba85, 7329c7b |
 | frequency switch at the pins (R6) | `freq_switch` short run: six probes switch at different boundaries, with a `PRI` change, a capture and its download, and resets of `clk_usb`, `clk_audio` and `clk_sample`; 88 checks pass, every stream, DAC pin word, capture word and I2S frame equal to the model. The full run (5bce36f) passes 88 checks, among them the 16-load generation wrap, in 2,015 s, more than the 30-minute limit of `make top-test-full` on a loaded machine. The short run passes again on 45f5777 | 0ca559d, 45f5777 |
 | register and mode chains of the probes | simulation assertions (one answer per chain access within `2 (j + 1) + 3` cycles, table entries equal to the front ends once settled, no read within eight cycles of a change) held through every top-level test, and stopped the run on a planted mode hop fault | e13614e |
@@ -163,17 +185,17 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 
 ### Known issues
 
-1. Grade 7 is not closed. The release netlist (fba38df) misses on both seeds it was routed on: seed 2 `clk_sample` at 62.05 MHz, on a path from the ADC register slice into the lane check's counters, and seed 1 `adc_left.clk_adc` at 111.63 MHz against 112.01. The netlist of 252d4a0, with the same logic, met every clock with no hold violation on seed 2 (0.61 MHz to spare on `clk_sdram`) and missed on seeds 1 (`clk_sample` 58.53, `clk_usb` 94.32 MHz) and 4 (`clk_sdram` 87.09 MHz), and seed 3 did not route. Three rounds of structural changes were placed and routed at both grades (`runs/pnr_grade7.md`, runs 17, 19 and 20): the probe chains took the front ends out of the routing congestion, and per-RAM copies took the tile buffer address out of the critical paths, but each round met every clock at grade 7 on one seed only. What limits the other seeds is a register, a decision of up to five LUTs and one or two nets of 5 to 7 ns in the capture ring, the event detector, the command parser or the ADC registers, a different one on every seed, and the 2,306 LUT4 of the serial control, lane check and restart took the routed figures down further (74.4 % of the LUT sites used). A fourth step took the paths of the release netlist's misses out in the RTL (design review, rows T1 to T5): the audio direction split is pipelined, the ADC register block registers each access and takes 586 LUT4 less, the aligner's target offset and the ADC domain reset have register copies beside their loads, and the command parser decides its capture flags a cycle ahead. Each changed unit meets its target out of context at grade 7 and `make top-test` passes, but that netlist has not been routed yet.
-2. Grade 8 meets every clock on the committed seed 2 and on seed 3 of the release netlist. With the same logic, 252d4a0 missed `clk_sdram` on seeds 1 (94.93 MHz) and 4 (98.78 MHz), on the tile address net into a far RAM copy and on the ring's header selection, and the release netlist was not routed on those seeds. The placement estimate differs from the routed figure by up to 10 MHz, so only routed figures are quoted.
-3. The per-probe switch between two transmit and demodulation frequencies, the later change of the closure plan, is specified in the frequency switch section of the specification. That text was reviewed from the requirements, and the twelve findings and their fixes are in the frequency switch section of the design review. The front ends, sequencers and pulse timer already carry the switch as a mode change. The additions it needs elsewhere (the select in `est_flags` and the fit flags, the restart-pending bits of the spectral and flow averages, and the audio mute after a mode change or reset), and their model are built, and the top-level test `freq_switch` passes its short and full runs (`runs/top_testbench.md`, frequency switch), though the full run took longer than the 30-minute limit of `make top-test-full` on the loaded machine. On the model, the switching flow accuracy case, in which every probe switches one to three times, passes on all eight probes (-4.5% to +1.5%) with every hold of the specified length (`runs/flow_accuracy.md`, frequency switch case). Checks F21 (walls taken out for one interval), F26 (grade 7) and F12 at `S` = 255 are not in the test, the growth of the front ends and sequencers has not been measured, and the design has not been closed again at grade 7.
-4. The validity tracker used to close an interval at the first record of the next one, while the pass of the interval starts as soon as its last tile is in the SDRAM. At pulse intervals above about 7,680 cycles (8.3 kHz) the store therefore read probe 0's verdict before it was closed and gave every spectrum of probe 0 "no history", and more probes at longer intervals. The deeper write prefetch of 639ee89, which shortened a tile write from 105.6 to 84.9 µs, brought the limit down to the 6,400 cycles of the `pri_change` test. An interval is now closed by the record of its own last pulse (commit 8705589), the new `low_rate` test at 9,600 cycles fails six checks without that change, and the prefetch is applied again (c9dba85). Its effect on the routed `clk_sdram` was not measured (`runs/tile_write_speed.md`). The store still takes a probe's wall bins at the probe's first bin, so which tracker report a pass uses depends on when the pass starts, in the RTL and not in the model. No test reaches a wall bin that moves in those pulses.
+1. Grade 7 is not closed, and since the frequency switch was added grade 8 is not closed either. RUN25_SUMMARY The release netlist (fba38df) missed at grade 7 on all four seeds, each on a different path. `make near-critical` listed every path within 10 % of its target on those four runs, 26 groups in four kinds (`runs/near_critical_grade7.md`), and design review rows T1 to T5 and T11 to T16 took each group out in the RTL. The frequency switch, the validity close, the three-cycle prefetch and the rounded CIC stages then brought the netlist to 44,430 LUT4, about 2,400 more than the release, and with the RAM placement alone router2 diverged on all eight runs of that netlist (run 23), the overuse lying in the shared units of the centre. With the edge regions (run 24) two of eight runs routed, grade 7 seed 4 (`clk_sample` 62.46 MHz) and grade 8 seed 1 (63.35 MHz), both short of `clk_sample` on profile fit paths of 5 to 8 ns nets, and the others diverged in the right edge region or in the centre, at 77 % of the LUT sites. Three well-founded attempts in this round are recorded with their cause: the path changes from the listing, the regions sized to legalise with the FIFO's read side bound to the host region, and the reset copies and crossing halves of run 25. What limits every seed now is routing congestion at this fill, on one side of the die or the other, and the profile fit spread through the centre.
+2. Grade 8 met every clock on the committed seed 2 and on seed 3 of the release netlist (fba38df). The netlist with the frequency switch has not met grade 8 on any seed (runs 23 to 25 of `runs/pnr_grade7.md`).
+3. The per-probe frequency switch, the later change of the requirements, is specified, reviewed (twelve findings, all fixed in the text), built in the RTL and the model and passes its top-level test `freq_switch` (88 checks) in the short and full forms, but the design that carries it is not closed at either grade (known issue 1). The full form took 2,015 s on a loaded machine, more than the 30-minute limit per test of `make top-test-full`. Checks F21 (walls taken out for one interval), F12 at `S` = 255 and F26 (grade 7) are not in the test, and after the `clk_sample` reset of F24 only the active select and the audio are compared, because the model cannot follow the reset. The specification's remaining limit on the tracker rescale is in the weaknesses below.
+4. An interval is now closed by the record of its own last pulse (commit 8705589), after the deeper write prefetch of 639ee89 had shown that the pass could read a probe's verdict before it was closed (design review row C9). The bench has no setting that speeds the tile writes, because the controller never waits on the SDRAM pins during a write, so `low_rate` reaches the same race by a longer pulse interval. The effect of the three-cycle prefetch on the routed `clk_sdram` was not separated from the other changes. The store still takes a probe's wall bins at the probe's first bin, so which tracker report a pass uses depends on when the pass starts, in the RTL and not in the model, and no test reaches a wall bin that moves in those pulses.
 5. Seven of 40 probes miss 5 % flow accuracy on the model (rules of a8bba16, `runs/flow_accuracy.md`), and the eight probes of the switching case pass. mixed_vessels probe 4 (+8.2 %) and distending_walls probe 6 (+8.0 %) are 10 mm vessels at 60° whose diastolic blood lies within two bins of the wall frequency, so the wall exclusion also removes slow blood. mixed_vessels probe 3 (−8.3 %) is a 4 mm vessel at 45°, where the 0.4 mm beam of the generator averages the profile and every mid-lumen gate reads low. The held-out case held_out_mix misses on probes 0, 4, 5 and 7 (−5.7 % to −9.0 %, all low), whose traces were not read, so the causes are not known. The CIC stages now round halves to even (8b33d58), which removes the 0 Hz line that had made the exclusion necessary in every gate, but keeping the exclusion to the gates within 6 of the walls (37b6405, 32999f7) left as many development probes outside 5 % on full runs and read distending_walls 3 % to 4 % low, so it was taken out again (held_out probe 4 also fell to −8.4 % with it). The rules were chosen on two-cycle runs of the three development cases with one seed each.
 6. Several units exceed the requirements' LUT estimates: the clutter notch (4,989 LUT4 out of context against 4,000, because two tracker engines are needed to finish eight probes inside a pulse), the host side (8,232 LUT4 against 5,500), the spectra store (4,765 logic cells against 3,500), the front ends (2,057 logic cells each against 1,500) and the ADC receivers with the lane check (1,744 LUT4 more for the check). The estimates were not used as limits.
 7. The first `clk_sample` cycle after a reset of `clk_sample` cannot be reached through the pins, because the register crossing's `clk_sample` half stays in reset three more cycles. The earliest access is taken in the crossing's first cycle and reaches the units in cycle 9, and an access taken in the crossing's last reset cycle is refused with status 3, as the interface specification says. A `clk_audio` reset loses the request of the first frame, so the second frame after each audio reset is played as zeros and reported as missed (`ERRORS` bit 2), as the host specification now states.
 8. A `clk_sdram` reset hands the tile whose write it cut, and the tile in collection, over again in the same cycle. The ring writes the older first when both toggles arrive together, but the synchronizers can take them a cycle apart, and the newer tile is then written first. The ring sees a sequence gap and the windows start one interval later, with no tile mixed. The ring model takes both orders, and no top-level test makes the two toggles arrive apart. The changed ring model was run with 4 threads on a loaded machine (947 s, `runs/model_check.md`), not under `make model`.
 9. The serial control, lane check and restart are built and pass their unit benches (`runs/new_functions.md`) and 172 top-level checks (`runs/top_testbench.md`). Rows of their check tables that no bench makes: void checks from a slip flag or a frame error, the full slip checks of lanes 1, 2, 4, 5 and 7, a host command at every cycle before the window (the short form samples every 25th), the `SCRATCH` reads of review N9, and a reset in the first cycle after the pulse. The device's part of the restart and the fall back (review N8 and N10) has not been run on a board, and its figures are assumed. The flash image of the release was checked for its preamble, next boot address and jump table by the image script only. The data lanes cannot be trained in the field without the lane check's registers and the ADC test pattern, which the serial control now provides, but no host procedure uses them yet. The data path tests other than `soft_reset` and `lane_training` run every lane at skew 0 and tap 0.
 10. The interface timing budgets use assumed device and board figures, marked in their document, because no external part has been chosen. nextpnr does not time I/O paths. The FPGA figures come from the Trellis timing database, which has no fast corner, and the family data sheet's switching table was not read, so the hold margins under 2 ns (SDRAM write, USB input, DAC) wait for it. The smallest margin is the SDRAM read setup at 0.96 ns. The flash read path was negative (-3.0 ns) until commit 8542e5b moved the `flash_miso` sample one `clk_usb` cycle later. That change passed the host bridge co-simulation, `make test` and the grade 8 run on seed 1 (`runs/io_budget.md`), but not seeds 2 to 4 or grade 7.
-11. Parts of the release were run step by step, not as one `make release` from a clean checkout (release section); place and route, the crossing checks and the flash images ran on the shared machine's working copy. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations. `make top-test-full` on the release tree (e35632d) passed 16 of its 17 tests and the image slot test on the update build; `lane_window` failed "spectra bank words equal the model" with 8 slots read across a pass. Its bench started the result reads after the fits of each interval, so the last bank slot of the full form met the next pass, and since 79f9a19 it starts them as the pass opens, as the compare test does (`runs/top_testbench.md`).
-12. Review findings C2, C6 and C7 are covered: the top-level `register_map` and `shadow_cutoff` tests (limits in `runs/top_testbench.md`) and the WRITE check of the corner turn.
-13. The full-length runs were made on the tree before the capture ring fix of commit 2e149ba (`runs/full_length.md`). Their listed failure, four intervals without spectra after a capture release, has the cause that 2e149ba removes, so their two lines were taken out of `tb/top/known_failures.txt` (the line of the `capture` run also clashed with the prefix of the top-level `capture` test and failed it in CI); neither run was repeated on the release to show that the gap is gone. The two-second capture of the `capture` run froze at 2.025 s simulated, and its download, the word checks and the release had not finished when the record was written (about 130 µs of simulated time per second of wall time).
+11. No release after 1.0 has been cut. `make release` now parses and starts every step side by side, but it has not been run from a clean checkout, and release 1.0's steps were run one by one on the shared machine's working copy. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations, and it was not run on any routed design with the frequency switch. Coverage, the four-state run of the whole top level and the netlist smoke test were not run on the trees after release 1.0, and `make top-test-full` was run only for `lane_window` (passes) and, outside make, for `freq_switch`, `register_map` and `shadow_cutoff`.
+12. Review findings C2, C6 and C7 are covered by the top-level `register_map` and `shadow_cutoff` tests and the WRITE check of the corner turn. Their limits: `register_map` never sees a wall locator result, so `ACTIVE_WALLS` is checked against the host walls only; `shadow_cutoff` aims only `FREQ0`, compares no DAC word and does not aim the `APPLY` cutoff; the access status and FIFO protocol checks of `register_map` were not seen to fail on a planted fault (`runs/top_testbench.md`).
+13. The full-length runs of `runs/full_length.md` that give the rates were made before the capture ring fix of 2e149ba and the frequency switch. FULLLENGTH_SUMMARY The two-second capture needs about 2.9 s of simulated time, which at the measured 125 µs of simulated time per second of wall time is about 6.4 hours, longer than a session that also places and routes, so the whole capture has not been frozen, downloaded, checked and released in one run.
 14. Weaknesses found by the unit tests and the reviews and left open: a bit slip on one ADC data lane alone is found only by the lane check, and only where the gate settings leave a window of 1,024 unused cycles in every pulse. Drift faster than about 17 ps/µs can read as a slip, and a tap moved across its eye edge during use slips that lane without a flag. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only, which gives the same bins in every case so far because the two wall bins never part. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated there. The FFT model keeps one global peak value that parallel models would share. A planted hold violation shows that the hold check fails when nextpnr reports one (`runs/hold_check_fault.md`), but nextpnr 0.11.1 gives the skew between two clocks related through logic the wrong sign, so a hold problem on such a pair would be missed; the design has no such pair. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare. The check "no pulse is shifted without a flag across the ADC domain resets" of `soft_reset` passed on a run with damaged records, which only the model comparisons caught. A frequency switch rescales the wall trackers exactly only while the wall phase per pulse at the higher frequency stays within half a cycle (a quarter cycle at the lower one for a 2:1 ratio). Beyond that, or on a wall line that the tracker acquired aliased, the notch sits off the wall after a down-switch, by half the pulse rate for 2:1, until the tracker pulls in again over about 2^k pulses, and the spectra of that time count as valid. Arterial wall motion (about 10 mm/s, 0.053 cycle per pulse at 4 MHz and the longest pulse interval) lies far inside the range.
