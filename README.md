@@ -102,6 +102,7 @@ Release 1.0 is the RTL of commit fba38df. It has the logic of 252d4a0, whose net
 | four-state run (Icarus) | no unknown control output in 250 µs after reset, also from a clean clone | fba38df, e35632d |
 | netlist smoke test | the synthesized netlist answers the 54 infrastructure checks as the RTL does, and the block RAM and multiplier models match synthesis over 100,000 edges, also from a clean clone | fba38df, e35632d |
 | full-length runs (`make full-length`, made before the ring fix of 2e149ba) | `rates`: eight probes, 64 gates at 12.5 kHz, a spectrum of every slot in each of intervals 3 to 36 except the four after a capture release (listed failure), 10 passes equal to the model, a 32-tile capture downloaded at 62.56 MB/s at the USB pins with the SDRAM 50.99 % busy; `overlap`: 18 passes equal to the model, 7 of them during a download; `capture`: the two-second capture froze all 782 + 781 tiles at 2.025 s simulated and had downloaded 29.4 of 52.0 MB, with every slot's passes going on and the SDRAM 52.2 % busy, when the release was recorded | 6c93229, c200c85, see `runs/full_length.md` |
+| full-length runs on the release RTL | `rates`: 31 checks passed with no listed failure, a spectrum of every slot in each of intervals 3 to 36 with none missing after the release, 62.55 MB/s at the USB pins with the SDRAM 50.98 % busy; `overlap`: 19 checks passed, 18 passes equal to the model; `capture`: triggered at 1.024 s and collecting the post-trigger tiles at 1.556 s simulated, with no pass missing, when the record was written | 0fa4ead, see `runs/full_length.md` |
 
 ### Met
 
@@ -165,5 +166,5 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 10. The interface timing budgets use assumed device and board figures, marked in their document, because no external part has been chosen. nextpnr does not time I/O paths. The FPGA figures come from the Trellis timing database, which has no fast corner, and the family data sheet's switching table was not read, so the hold margins under 2 ns (SDRAM write, USB input, DAC) wait for it. The smallest margin is the SDRAM read setup at 0.96 ns. The flash read path was negative (-3.0 ns) until commit 8542e5b moved the `flash_miso` sample one `clk_usb` cycle later. That change passed the host bridge co-simulation, `make test` and the grade 8 run on seed 1 (`runs/io_budget.md`), but not seeds 2 to 4 or grade 7.
 11. Parts of the release were run step by step, not as one `make release` from a clean checkout (release section); place and route, the crossing checks and the flash images ran on the shared machine's working copy. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations. `make top-test-full` on the release tree (e35632d) passed 16 of its 17 tests and the image slot test on the update build; `lane_window` failed "spectra bank words equal the model" with 8 slots read across a pass, the same bench pattern that the bench fix of 44208c2 removed from the compare and frame loss tests, and it is not listed in `tb/top/known_failures.txt` because the list applies to the short run too, where the check passes. The cause in the lane window bench was not traced.
 12. Review findings left open: no test strobes a shadow write in the last cycles before a boundary (C7), no register test reads back every register of every probe (C2), and the assertion on the prefetch word of C6 is not written.
-13. The full-length runs were made on the tree before the capture ring fix of commit 2e149ba (`runs/full_length.md`). Their listed failure, four intervals without spectra after a capture release, has the cause that 2e149ba removes, so their two lines were taken out of `tb/top/known_failures.txt` (the line of the `capture` run also clashed with the prefix of the top-level `capture` test and failed it in CI); neither run was repeated on the release to show that the gap is gone. The two-second capture of the `capture` run froze at 2.025 s simulated, and its download, the word checks and the release had not finished when the record was written (about 130 µs of simulated time per second of wall time).
+13. The full-length runs were first made on the tree before the capture ring fix of commit 2e149ba, which lost four intervals of spectra after a capture release. `rates` and `overlap` were run again on commit 0fa4ead, whose RTL is the release's, and passed with no interval missing after the release (`runs/full_length.md`). No `capture` run has downloaded its two-second capture yet. The bench now runs about 1.8 times faster in CPU time, but at the 124 to 188 µs of simulated time per second of wall time measured on the shared machine the test takes 4.3 hours or more, and the run on 0fa4ead had reached 1.556 s of its 2.9 s when the record was written.
 14. Weaknesses found by the unit tests and left open: a bit slip on one ADC data lane alone is found only by the lane check, and only where the gate settings leave a window of 1,024 unused cycles in every pulse. Drift faster than about 17 ps/µs can read as a slip, and a tap moved across its eye edge during use slips that lane without a flag. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only, which gives the same bins in every case so far because the two wall bins never part. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated there. The FFT model keeps one global peak value that parallel models would share. A planted hold violation shows that the hold check fails when nextpnr reports one (`runs/hold_check_fault.md`), but nextpnr 0.11.1 gives the skew between two clocks related through logic the wrong sign, so a hold problem on such a pair would be missed; the design has no such pair. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare. The check "no pulse is shifted without a flag across the ADC domain resets" of `soft_reset` passed on a run with damaged records, which only the model comparisons caught.

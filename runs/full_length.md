@@ -153,6 +153,21 @@ Up to pulse 25,600 (2.048 s) every one of the 512 slots had given at least 796 s
 
 Over a second the windows move 102.45 MB/s and the tiles 25.98 MB/s, the 102.4 and 25.6 MB/s of the stated rates (the tile figure includes the status records). The run goes on in the background and writes to `build/full_length/runs/capture.log`, with the summary of `make full-length` in `build/full_length/make.out`. Its download, the checks of the downloaded words against the SDRAM, the load of the whole download and the final counters are therefore not in this record.
 
+### Capture run on the release RTL
+
+The `capture` test of the `make full-length` on commit 0fa4ead (bench without profile feedback) started at 00:42:40 UTC. A second `capture` run of the committed bench with profile feedback (commit c92e0dd, built in `build/fl_pgo2/`) started beside it at 01:55:49 UTC. Neither had finished when this record was written at 04:06 UTC, after the 3.5 hours that the first run was given.
+
+| Step | Simulated | Wall, 0fa4ead bench | Wall, c92e0dd bench | Result |
+|---|---|---|---|---|
+| trigger after tile 800 | 1.024 s (pulse 12,801) | about 8,190 s | about 5,920 s | 800 tiles written, as on 6c93229 |
+| last progress line, 0fa4ead bench | 1.556 s (pulse 19,456) | 11,913 s | | 1,215 tiles, at least 604 passes in every slot, no interval missing and no spectrum short |
+| last progress line, c92e0dd bench | 1.311 s (pulse 16,384) | | 7,686 s | 1,023 tiles, at least 508 passes in every slot, the same |
+| freeze, download, word checks, release | 2.025 to about 2.9 s | | | not reached |
+
+Up to the trigger the SDRAM was 36.34 % busy at the pins (37.42 % by the controller's flag), with tiles at 26.01 MB/s and windows at 101.68 MB/s, the figures of the 6c93229 run.
+
+The 0fa4ead bench ran at 81 µs/s over its first 1,024 pulses, while the rates and overlap runs, the speed pairs, `make top-test` and other sessions' jobs kept the load average between 45 and 73. Over later stretches of 1,024 pulses, with the load average between 10 and 25, it ran at 122 to 161 µs/s (124 µs/s over the last). Over the same stretches the c92e0dd bench ran 1.1 to 1.3 times faster, at 161 to 188 µs/s (161 µs/s over the last), against 1.25 times on the short run. At 161 to 188 µs/s the whole test takes 4.3 to 5.0 hours, so on this machine, shared with other sessions, it still does not finish within the 3.5 hours given here. Its logs are `build/full_length/runs/capture.log` (summary in `build/full_length/make.out`) and `build/fl_pgo2/runs/capture.log` (summary in `build/fl_pgo2/make.out`).
+
 ## No spectra for four intervals after a release
 
 The `rates` run counted 30 spectra per slot where 34 intervals had passed. Every slot skips the same four intervals after the release:
@@ -189,6 +204,6 @@ The pass timing check, the capture freeze check, the status check of the capture
 
 ## Not checked
 
-The `capture` run had downloaded a quarter of its two-second capture when this record was written, so the whole download, its word checks and the load of a download lasting many intervals are not shown yet. Passes that a download runs through were compared with the model only in the `overlap` run, for seven intervals with a download at half rate. Both compared stretches use the short settling count of 20. Every run leaves `ERRORS` bit 2 (audio frame missed) set, which was not traced. DAC words and audio are not compared, as in the top-level bench.
+No `capture` run has yet downloaded its whole two-second capture. The run on 6c93229 had taken 29.4 of 52.0 MB when the release was recorded, and the two runs on the release RTL had not frozen theirs when this record was written (capture run on the release RTL). So the whole download, its word checks, the load of a download lasting many intervals and the release after it are not shown. Passes that a download runs through were compared with the model only in the `overlap` run, for seven intervals with a download at half rate. Both compared stretches use the short settling count of 20. Every run leaves `ERRORS` bit 2 (audio frame missed) set, which was not traced. DAC words and audio are not compared, as in the top-level bench.
 
-At 22:26 UTC, 15,852 s into the run, the `capture` run had reached 2.458 s of simulated time at 155 µs per second: 1,919 tiles written, at least 956 passes in every slot with no interval missing, 7,340,040 of the 13,004,168 words of the download taken by 2.500 s (29.4 of 52.0 MB), and the SDRAM 52.2 % busy at the pins while it downloads. The rest of the download, its word checks and the release were still running when the release was recorded, and their result is not in this record.
+The word cache relies on the stimulus of a word not changing while the word is on the pins. That was argued for the alignment at the first fire and confirmed by `make top-test` and the equal logs of the short run, but not checked bit by bit in a run. The DELAYF change was compared with the former model under Icarus once (20,000 random edges with the tap stepped between 0 and 41, 10,008 output changes, no difference, and the new model without its event trigger failed that comparison), and `make cosim-adc cosim-adc-fourstate cosim-lane-check`, `make fourstate` and `make lint` passed with it. That comparison bench is not in the repository, and the netlist smoke test was not run with the new model.
