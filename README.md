@@ -112,6 +112,7 @@ Release 1.0 is the RTL of commit fba38df. It has the logic of 252d4a0, whose net
 | four-state run (Icarus) | no unknown control output in 250 µs after reset, also from a clean clone | fba38df, e35632d |
 | netlist smoke test | the synthesized netlist answers the 54 infrastructure checks as the RTL does, and the block RAM and multiplier models match synthesis over 100,000 edges, also from a clean clone | fba38df, e35632d |
 | full-length runs (`make full-length`, made before the ring fix of 2e149ba) | `rates`: eight probes, 64 gates at 12.5 kHz, a spectrum of every slot in each of intervals 3 to 36 except the four after a capture release (listed failure), 10 passes equal to the model, a 32-tile capture downloaded at 62.56 MB/s at the USB pins with the SDRAM 50.99 % busy; `overlap`: 18 passes equal to the model, 7 of them during a download; `capture`: the two-second capture froze all 782 + 781 tiles at 2.025 s simulated and had downloaded 29.4 of 52.0 MB, with every slot's passes going on and the SDRAM 52.2 % busy, when the release was recorded | 6c93229, c200c85, see `runs/full_length.md` |
+| full-length runs on the release RTL | `rates`: 31 checks passed with no listed failure, a spectrum of every slot in each of intervals 3 to 36 with none missing after the release, 62.55 MB/s at the USB pins with the SDRAM 50.98 % busy; `overlap`: 19 checks passed, 18 passes equal to the model; `capture`: triggered at 1.024 s and collecting the post-trigger tiles at 1.556 s simulated, with no pass missing, when the record was written | 0fa4ead, see `runs/full_length.md` |
 
 ### Since release 1.0
 
@@ -197,5 +198,5 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 10. The interface timing budgets use assumed device and board figures, marked in their document, because no external part has been chosen. nextpnr does not time I/O paths. The FPGA figures come from the Trellis timing database, which has no fast corner, and the family data sheet's switching table was not read, so the hold margins under 2 ns (SDRAM write, USB input, DAC) wait for it. The smallest margin is the SDRAM read setup at 0.96 ns. The flash read path was negative (-3.0 ns) until commit 8542e5b moved the `flash_miso` sample one `clk_usb` cycle later. That change passed the host bridge co-simulation, `make test` and the grade 8 run on seed 1 (`runs/io_budget.md`), but not seeds 2 to 4 or grade 7.
 11. No release after 1.0 has been cut. `make release` now parses and starts every step side by side, but it has not been run from a clean checkout, and release 1.0's steps were run one by one on the shared machine's working copy. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations, and it was not run on any routed design with the frequency switch. Coverage, the four-state run of the whole top level and the netlist smoke test were not run on the trees after release 1.0, and `make top-test-full` was run only for `lane_window` (passes) and, outside make, for `freq_switch`, `register_map` and `shadow_cutoff`.
 12. Review findings C2, C6 and C7 are covered by the top-level `register_map` and `shadow_cutoff` tests and the WRITE check of the corner turn. Their limits: `register_map` never sees a wall locator result, so `ACTIVE_WALLS` is checked against the host walls only; `shadow_cutoff` aims only `FREQ0`, compares no DAC word and does not aim the `APPLY` cutoff; the access status and FIFO protocol checks of `register_map` were not seen to fail on a planted fault (`runs/top_testbench.md`).
-13. The full-length runs of `runs/full_length.md` that give the rates were made before the capture ring fix of 2e149ba and the frequency switch. FULLLENGTH_SUMMARY The two-second capture needs about 2.9 s of simulated time, which at the measured 125 µs of simulated time per second of wall time is about 6.4 hours, longer than a session that also places and routes, so the whole capture has not been frozen, downloaded, checked and released in one run.
+13. The full-length runs were first made on the tree before the capture ring fix of 2e149ba, which lost four intervals of spectra after a capture release. `rates` and `overlap` were run again on 0fa4ead, whose RTL is release 1.0's, and passed with no interval missing after the release (`runs/full_length.md`), but not on any tree with the frequency switch. No `capture` run has downloaded its two-second capture. The bench now takes about 1.8 times less CPU time, but at the 124 to 188 µs of simulated time per second of wall time measured on the shared machine the 2.9 s of the test take 4.3 hours or more, and the run on 0fa4ead had reached 1.556 s when it was stopped. Cutting the bench's own share further would gain little, because about 84 % of the time is Verilator's evaluation of the design.
 14. Weaknesses found by the unit tests and the reviews and left open: a bit slip on one ADC data lane alone is found only by the lane check, and only where the gate settings leave a window of 1,024 unused cycles in every pulse. Drift faster than about 17 ps/µs can read as a slip, and a tap moved across its eye edge during use slips that lane without a flag. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only, which gives the same bins in every case so far because the two wall bins never part. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated there. The FFT model keeps one global peak value that parallel models would share. A planted hold violation shows that the hold check fails when nextpnr reports one (`runs/hold_check_fault.md`), but nextpnr 0.11.1 gives the skew between two clocks related through logic the wrong sign, so a hold problem on such a pair would be missed; the design has no such pair. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare. The check "no pulse is shifted without a flag across the ADC domain resets" of `soft_reset` passed on a run with damaged records, which only the model comparisons caught. A frequency switch rescales the wall trackers exactly only while the wall phase per pulse at the higher frequency stays within half a cycle (a quarter cycle at the lower one for a 2:1 ratio). Beyond that, or on a wall line that the tracker acquired aliased, the notch sits off the wall after a down-switch, by half the pulse rate for 2:1, until the tracker pulls in again over about 2^k pulses, and the spectra of that time count as valid. Arterial wall motion (about 10 mm/s, 0.053 cycle per pulse at 4 MHz and the longest pulse interval) lies far inside the range.
