@@ -132,7 +132,7 @@ The figures in this section come from the trees named in each row, all after rel
 | grade 7 path listing | `make near-critical` times every same-clock end point of a routed run from its net delays and reproduces the report's worst path of every clock exactly; 26 groups within 10 % of their targets on the four seeds of the release netlist (`runs/near_critical_grade7.md`) | be5c089 |
 | grade 7 path changes | design review rows T1 to T5 and T11 to T16: audio split and interpolator pipelined, ADC register accesses registered beside the block (586 LUT4 less), the aligner's target and the ADC domain reset copied beside their loads, the parser's capture flags a cycle ahead, the event detector, event register reads, profile fit step decision, notch locator entry and tracker shifts set a cycle ahead, reset copies for the profile fit and the ring; each unit meets its target out of context at grade 7 | 06306b4 |
 | floorplan regions | the regions of `flow/floorplan.py` legalise and are used by every run from run 24 on; on the netlist of the path changes, grade 7 seed 2 converged with them and diverged without them (`runs/pnr_grade7.md`, run 22) | aa32cb0 |
-| make release and full-length | `make release` parses and runs every step side by side with a log and status each, the full-length runs beside place and route; the full-length bench builds from the top-level bench's source list and takes 1.25 times less CPU time on a short capture run (`runs/full_length.md`); `make release-parse` in `make test` fails on a make error | fa74018 |
+| make release and full-length | `make release` parses and runs every step side by side with a log and status each, the full-length runs beside place and route; the full-length bench builds from the top-level bench's source list and takes about 1.8 times less CPU time per simulated millisecond (`runs/full_length.md`); `rates` and `overlap` pass again on release 1.0's RTL (0fa4ead); `make release-parse` in `make test` fails on a make error | fa74018 |
 
 ### Met
 
