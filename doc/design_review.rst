@@ -669,9 +669,9 @@ SDRAM load (167.6 of 280 MB/s) with 51.2 MB for two seconds of I/Q, the first
 access after a ``clk_sample`` reset, and the 2 to 4 MHz rescale with
 ``q = 2^17``. The cases below fail as the text stood, and every fix is now in
 the specification and the interface. The check numbers are those of the
-check list in the frequency switch section. The top-level test
-``freq_switch`` that makes those checks and the RTL additions are being
-written, so no covering test below has been run yet.
+check list in the frequency switch section. The rows were written before
+the RTL additions and the top-level test ``freq_switch`` existed, and their
+last column now gives what has been run since.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +702,7 @@ written, so no covering test below has been run yet.
        pulls in again, which the README lists as a weakness.
      - ``freq_switch`` F19: 2 to 4 to 2 MHz at two successive boundaries
        with a moving wall inside the range, every word compared with the
-       model. To be run
+       model. Passes in the short form of ``make top-test`` at 253023f
    * - F-R2
      - With ``S = 135``, a switch at ``j`` and 15 more loads of the probe at
        ``j + 1`` to ``j + 15`` (gate delay writes with ``APPLY``) end the
@@ -718,8 +718,9 @@ written, so no covering test below has been run yet.
        cleared by the next valid spectrum, which restarts the average
        (``est_flags`` bit 5).
      - ``freq_switch`` F20: the 16-load sequence, ``est_flags`` bit 5 of
-       spectrum ``j + 23`` and ``FLAGS`` bit 2 of block ``j + 23``. To be
-       run
+       spectrum ``j + 23`` and ``FLAGS`` bit 2 of block ``j + 23``. Passes
+       in the full form, run outside make at 5bce36f, and in the co-simulation
+       of the spectra store with 16 loads of one probe
    * - F-R3
      - With ``S = 135``, spectrum ``j + 8`` is the first valid one and
        restarts the spectral average. If result ``j + 8`` is invalid for
@@ -737,7 +738,9 @@ written, so no covering test below has been run yet.
        case, but the switch text did not state it.
      - ``freq_switch`` F21: the walls taken out for interval ``j + E + 1``,
        block ``j + E + 2`` with ``FLAGS`` bit 2 and an average equal to its
-       flow. To be run
+       flow. Not in the top-level test. The profile fit co-simulation makes
+       the case (spectra with the mode change reason, a result without walls,
+       then the restart) and passes
    * - F-R4
      - The transmit text read the select and enable at the fire, and the
        switch text in cycle 1. A sequencer built to the older text would
@@ -756,10 +759,10 @@ written, so no covering test below has been run yet.
        by the requirement's bound: each front end and sequencer, synthesized
        out of context with and without the second frequency, grows by under
        a tenth.
-     - ``freq_switch`` F2, to be run. The top-level ``transmit`` test
+     - ``freq_switch`` F2, which passes in the short form at 253023f. The top-level ``transmit`` test
        already changes enables and banks at boundaries and compares every
        DAC word with the sequencer model, and passes in ``make top-test``
-       (top-level testbench record). The growth measurement is to be run
+       (top-level testbench record). The growth is measured in the growth record
    * - F-R5
      - The requirement asks for the change to be closed again on grade 7,
        but the checks held only a top-level test and a size claim. The
@@ -772,8 +775,8 @@ written, so no covering test below has been run yet.
        on the committed seed and the three further seeds, all four
        reported, with every clock and hold met on the committed seed and on
        at least one other. Its record goes in ``runs/``.
-     - Grade 7 place and route, F26. To be run once the RTL additions are
-       in
+     - Grade 7 place and route, F26. Not met: no run of a netlist with the
+       switch has met every clock at grade 7 (grade 7 record, runs 23 to 25)
    * - F-R6
      - The timeline mixed every sample of pulse ``c`` with
        ``θ = (c F_b) mod 2^32``, where ``c`` is a pulse number. Read
@@ -789,7 +792,7 @@ written, so no covering test below has been run yet.
        Pulse ``c`` is mixed with ``F_b`` from its first sample.
      - ``freq_switch`` F3 with an ``F_b`` whose ``P F_b mod 2^32`` is not 0
        (0x0A3D70A4), pulses ``c - 1``, ``c`` and ``c + 1`` compared with the
-       model. To be run
+       model. Passes in the short form of ``make top-test`` at 253023f
    * - F-R7
      - A reset of ``clk_sample`` alone in mid-traffic clears the notch, but
        the text left it out of the mute, because the first pulse after a
@@ -798,7 +801,7 @@ written, so no covering test below has been run yet.
      - minor
      - The first record of every probe after a reset of ``clk_sample`` loads
        the mute count with ``S``, as a settings change does.
-     - ``freq_switch`` F22. To be run
+     - ``freq_switch`` F22. Passes in the short form of ``make top-test`` at 253023f
    * - F-R8
      - The mute count is 8 bits wide and the text gave no bound on ``S``.
        The validity count, which saturates at 511 against ``127 + S``, would
@@ -809,7 +812,9 @@ written, so no covering test below has been run yet.
      - Not a fault of the design. ``SETTLING`` is an 8-bit register (0 to
        255), so ``S`` cannot exceed 255, and the mute count is as wide as
        the register. The host section now says so.
-     - ``freq_switch`` F12 at the reset ``S`` and at ``S`` = 255. To be run
+     - ``freq_switch`` F12 at the reset ``S`` passes in the short form at
+       253023f. ``S`` = 255 is made only by the audio model test, not at the
+       top level
    * - F-R9
      - The timer's cutoff was given only at the timer. With the front end
        cutoff at decoder cycle ``P - 2 - p`` and a timer path shorter than a
@@ -831,7 +836,7 @@ written, so no covering test below has been run yet.
        now says that any load of the probe, a ``PRI`` write included, takes
        the shadow.
      - ``freq_switch`` F1 (procedure and active select), F4 (the pending
-       case) and F5. To be run
+       case) and F5. Passes in the short form of ``make top-test`` at 253023f
    * - F-R10
      - The text said that a probe in RELOAD cannot take part in an artifact
        decision and that the other probes see no change. When a movement
@@ -847,7 +852,9 @@ written, so no covering test below has been run yet.
        RTL and model already count only IDLE probes against ``A``.
      - ``freq_switch`` F13: triggers, event and artifact counts compared
        with the model, with a power step on probe ``k`` and one other probe
-       during the hold. To be run
+       during the hold. Passes in the short form of ``make top-test`` at 253023f. The run without the switch
+       cannot show the artifact case, because it renders that probe's echoes
+       at the switched frequency too
    * - F-R11
      - (1) The text said that the first pulse at the new frequency carries
        bits 5 and 6, which holds only for a switch to select 1. A dropped
@@ -862,7 +869,7 @@ written, so no covering test below has been run yet.
        is split into a switch with a ``PRI`` change, which loads every
        probe, and switches of two probes.
      - ``freq_switch`` F16 with a switch from 1 to 0, and F14 with the
-       invalid runs of the other probes. To be run
+       invalid runs of the other probes. Passes in the short form of ``make top-test`` at 253023f
    * - F-R12
      - The checks held only the first access after a ``clk_sample`` reset,
        while the requirement asks for each reset alone in mid-traffic and an
@@ -880,7 +887,9 @@ written, so no covering test below has been run yet.
        by an access in the first cycle after it.
      - ``freq_switch`` F23 (``clk_usb`` between the writes, then a ``PRI``
        write), F24 (``clk_sample`` at ``c + 40``), F25 (``clk_audio``
-       during the mute) and F22. To be run
+       during the mute) and F22. Passes in the short form of ``make top-test`` at 253023f. After the
+       ``clk_sample`` reset only the active select and the audio are
+       compared, because the model cannot follow the reset
 
 Timing at grade 7
 -----------------
