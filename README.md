@@ -159,6 +159,8 @@ The figures in this section come from the trees named in each row, all after rel
 |---|---|---|
 | synthesis | 42,302 LUT4, 6,915 CCU2C, 411 DPR16X4, 52,448 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL | 252d4a0 |
 | placed at grade 7, seed 2 | 62,224 of 83,640 LUT sites (74.4 %), 52,084 flip-flops, 411 distributed RAMs, 179 of 208 block RAMs, 57 of 156 multipliers, 3 of 4 PLLs, 260 I/O cells | 252d4a0 |
+| synthesis with the frequency switch and the path changes | 44,430 LUT4, 7,008 CCU2C, 381 DPR16X4, 53,870 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL | 253023f |
+| placed at grade 7, seed 4, with the regions | 64,428 of 83,640 LUT sites (77.0 %), 53,497 flip-flops, 381 distributed RAMs, 179 of 208 block RAMs, 57 of 156 multipliers, 3 of 4 PLLs, 260 I/O cells | ade5494 |
 
 Routed, in MHz, with no hold violation reported in any run. The netlist of 252d4a0 on every seed (grade 7 record, run 20):
 
