@@ -647,6 +647,42 @@ top-level ``pri_change`` test.
        co-simulation, including ``clk_sdram`` held in reset for three
        tiles, and the ring model with the rule. Pass
 
+   * - C9
+     - The validity tracker closes interval ``m`` of a probe at the first
+       record of interval ``m + 1``, but the pass of ``m`` starts once tile
+       ``2 m + 1`` is in the SDRAM. The store then reads probe ``k``'s
+       verdict before it is closed whenever the tile write and the first
+       ``64 k`` windows take less than a pulse interval, and every spectrum
+       of the probe is invalid with "no history". With the write prefetch
+       taken three cycles after the fetch in eight entries, a tile write
+       takes 84.9 µs instead of 105.6 µs, and in the top-level
+       ``pri_change`` test probe 0 read its verdict 0.8 µs too early from the
+       change to 6,400 cycles on. With the two-cycle take the traced times
+       give the same for probe 0 at pulse intervals above about 7,680
+       cycles (8.3 kHz) and for probe ``k`` above ``7,680 + 8,192 k``, so for
+       all eight probes at 65,535.
+     - serious
+     - The record of pulse ``32 m + 31`` closes interval ``m``, so every
+       verdict of ``m`` is closed before tile ``2 m + 1`` is handed over. A
+       record of a later interval closes the interval before its own only
+       when that pulse never came. The counts are taken at the same pulse as
+       before, with ``S`` as the notch gives it with that record. Cases
+       worked through the change: a reset whose first record is pulse ``32 m
+       + 31`` (closed flagged by that record), a missing last pulse (closed
+       flagged by the next record, which is also the record that hands the
+       tile over), an overrun report after the close (marks the kept
+       verdict as before), a report of a pulse not seen yet (counts for the
+       latest pulse seen, also in the kept verdicts), and ``S`` changed at
+       the boundary (the verdict keeps the ``S`` of its own interval, where
+       the old tracker took the new one).
+     - Top-level ``low_rate`` (pulse interval 9,600 cycles): six checks
+       fail with the tracker as it was and all 19 pass with the fix. The
+       spectra co-simulation, which now runs every pass before the next
+       interval's records: 8,891 mismatches with the old tracker, none with
+       the new. Model tests of the close and of ``S`` at a boundary, three
+       of which fail on the old model. ``pri_change`` with the three-cycle
+       take: five checks fail with the old tracker and pass with the fix
+
 Frequency switch
 ----------------
 
@@ -1103,38 +1139,20 @@ the change, and the figures are in its out-of-context record.
      - ``make cosim-profile-fit``, ``make cosim-sdram`` (ten phases), and
        the ``reset`` test of ``make top-test`` with resets of
        ``clk_sample`` and ``clk_sdram`` in mid-stream. Pass
-   * - C9
-     - The validity tracker closes interval ``m`` of a probe at the first
-       record of interval ``m + 1``, but the pass of ``m`` starts once tile
-       ``2 m + 1`` is in the SDRAM. The store then reads probe ``k``'s
-       verdict before it is closed whenever the tile write and the first
-       ``64 k`` windows take less than a pulse interval, and every spectrum
-       of the probe is invalid with "no history". With the write prefetch
-       taken three cycles after the fetch in eight entries, a tile write
-       takes 84.9 µs instead of 105.6 µs, and in the top-level
-       ``pri_change`` test probe 0 read its verdict 0.8 µs too early from the
-       change to 6,400 cycles on. With the two-cycle take the traced times
-       give the same for probe 0 at pulse intervals above about 7,680
-       cycles (8.3 kHz) and for probe ``k`` above ``7,680 + 8,192 k``, so for
-       all eight probes at 65,535.
-     - serious
-     - The record of pulse ``32 m + 31`` closes interval ``m``, so every
-       verdict of ``m`` is closed before tile ``2 m + 1`` is handed over. A
-       record of a later interval closes the interval before its own only
-       when that pulse never came. The counts are taken at the same pulse as
-       before, with ``S`` as the notch gives it with that record. Cases
-       worked through the change: a reset whose first record is pulse ``32 m
-       + 31`` (closed flagged by that record), a missing last pulse (closed
-       flagged by the next record, which is also the record that hands the
-       tile over), an overrun report after the close (marks the kept
-       verdict as before), a report of a pulse not seen yet (counts for the
-       latest pulse seen, also in the kept verdicts), and ``S`` changed at
-       the boundary (the verdict keeps the ``S`` of its own interval, where
-       the old tracker took the new one).
-     - Top-level ``low_rate`` (pulse interval 9,600 cycles): six checks
-       fail with the tracker as it was and all 19 pass with the fix. The
-       spectra co-simulation, which now runs every pass before the next
-       interval's records: 8,891 mismatches with the old tracker, none with
-       the new. Model tests of the close and of ``S`` at a boundary, three
-       of which fail on the old model. ``pri_change`` with the three-cycle
-       take: five checks fail with the old tracker and pass with the fix
+   * - T17
+     - With the regions, grade 7 seed 4 missed ``clk_sample`` (62.46 MHz) on
+       the profile fit's settings write decode, which gated the host strobe
+       with ``rst``: a reset copy placed at (45,83) reached it over 5.35 ns
+       and the decode fed the shadows and the read-back. A first fix took
+       the reset from a copy beside the decode, released one edge after
+       ``rst``. Its review showed that a write strobed in that edge was
+       acknowledged and reached the shadow, whose decode had no reset term,
+       but not the read-back, so a read returned the default while the fit
+       used the written value.
+     - moderate
+     - The write decode carries no reset term at all. A write strobed in
+       reset can reach only the read-back RAM, whose written bits the reset
+       clears, and the acknowledge and the shadows keep their own reset.
+       The copy was taken out again.
+     - ``make cosim-profile-fit`` and the top-level reset tests of ``make
+       top-test``. No place and route has been run with the final form

@@ -67,18 +67,10 @@ module profile_fit (
 
     wire       settings_hit = reg_addr[19:11] == 9'h002 && reg_addr[7:4] == 4'h5;
     wire [2:0] settings_probe = reg_addr[10:8];
-    // The settings writes take their reset from a copy beside them, because
-    // the domain reset reaches the unit over a net across the die and the
-    // write decode feeds every shadow and the read-back. The copy releases a
-    // cycle after rst, and the register crossing holds accesses three cycles
-    // longer than that.
-    wire       rst_settings;
-
-    reset_stage settings_reset (
-        .clk(clk), .rst_in(rst), .d(rst), .q(rst_settings)
-    );
-
-    wire       settings_write = reg_stb && reg_we && settings_hit && !rst_settings;
+    // The write decode carries no reset term, because the domain reset
+    // reaches the unit over a net across the die. A write strobed in reset
+    // can reach only the read-back RAM, whose written bits the reset clears.
+    wire       settings_write = reg_stb && reg_we && settings_hit;
 
     always @(posedge clk) begin
         if (rst) begin
