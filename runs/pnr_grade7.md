@@ -236,3 +236,23 @@ The congestion of the runs that diverged lay in one of two places, by seed: in t
 The placement of the routed grade 7 run (`runs/pnr_grade7_placement_ade5494_regions.png`, drawn by `flow/placement_png.py`) shows the front ends of probes 0 to 3 (red) and 4 to 7 (orange) in their edge regions, the notch (blue) on the left below them, the profile fit (green) in a column down the middle, the spectra store (cyan) along the bottom, the SDRAM side (brown) in the lower left and the host side (yellow) in the lower right.
 
 The settings writes of the profile fit now take their reset from a copy beside them, and each half of the download reset crossing is bound to the region of its own clock (commit 253023f).
+
+## Run 25, reset copies beside the settings writes and the crossing halves bound
+
+The netlist of 253023f (44,430 LUT4, 53,870 flip-flops) gave the profile fit's settings write decode a reset copy of its own and bound each half of the download reset crossing to the region of its own clock, the two causes of the worst paths of run 24's grade 7 run. It was placed with the regions at both grades on seeds 2, 1, 3 and 4, at a load average of 13 to 25. None routed. Every run was stopped after its overuse had grown for 30 or more iterations; grade 8 seed 1 was still legalising after 55 minutes.
+
+| Run | Router2 iterations | Least overuse (iteration) | Last overuse |
+|---|---|---|---|
+| grade 7, seed 2 | 39 | 1,472 (26) | 4,276 |
+| grade 7, seed 1 | 162 | 44 (107) | 6,484 |
+| grade 7, seed 3 | 64 | 723 (33) | 8,786 |
+| grade 7, seed 4 | 70 | 526 (36) | 9,347 |
+| grade 8, seed 2 | 57 | 718 (29) | 10,610 |
+| grade 8, seed 3 | 79 | 424 (43) | 8,237 |
+| grade 8, seed 4 | 75 | 540 (43) | 11,059 |
+
+The congestion maps of the last iteration place the overuse of grade 7 seed 1 in the right edge region (columns 80 to 120, rows 0 to 40, 84 % of it) and that of seed 4 in the centre below the edge regions (columns 40 to 80, rows 40 to 80, 77 %), the same two places as in run 24. Seed 4, which routed in run 24, diverged here, so the two changes did not decide routability. The congestion follows the fill: at 77 % of the LUT sites the placer's spread leaves too few wires either beside the right front ends or in the shared units, a different one by seed.
+
+The review of the settings reset copy found that a write strobed in its extra cycle reached the shadow but not the read-back (design review row T17), so the decode now carries no reset term at all (1f7bee3). That netlist has not been placed and routed.
+
+Three approaches of this round each missed grade 7: the path changes from the listing (run 22, and with the switch run 23), the regions sized to legalise with the FIFO's read side next to the parser (run 24), and the reset copy and crossing halves (run 25). The best grade 7 figures are those of run 22 with the regions, on the netlist without the switch and the rounding (every clock met on seed 2 but `clk_usb` at 88.12 MHz, whose cause run 24 removed), and of run 24 seed 4 on the netlist with the switch (every clock met but `clk_sample` at 62.46 MHz).
