@@ -188,7 +188,7 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 
 ### Known issues
 
-1. Grade 7 is not closed, and since the frequency switch was added grade 8 is not closed either. RUN25_SUMMARY The release netlist (fba38df) missed at grade 7 on all four seeds, each on a different path. `make near-critical` listed every path within 10 % of its target on those four runs, 26 groups in four kinds (`runs/near_critical_grade7.md`), and design review rows T1 to T5 and T11 to T16 took each group out in the RTL. The frequency switch, the validity close, the three-cycle prefetch and the rounded CIC stages then brought the netlist to 44,430 LUT4, about 2,400 more than the release, and with the RAM placement alone router2 diverged on all eight runs of that netlist (run 23), the overuse lying in the shared units of the centre. With the edge regions (run 24) two of eight runs routed, grade 7 seed 4 (`clk_sample` 62.46 MHz) and grade 8 seed 1 (63.35 MHz), both short of `clk_sample` on profile fit paths of 5 to 8 ns nets, and the others diverged in the right edge region or in the centre, at 77 % of the LUT sites. Three well-founded attempts in this round are recorded with their cause: the path changes from the listing, the regions sized to legalise with the FIFO's read side bound to the host region, and the reset copies and crossing halves of run 25. What limits every seed now is routing congestion at this fill, on one side of the die or the other, and the profile fit spread through the centre.
+1. Grade 7 is not closed, and since the frequency switch was added grade 8 is not closed either. The best grade 7 figures are every clock met but `clk_usb` (88.12 MHz) on seed 2 of the netlist of the path changes without the switch and the rounding, with the regions (`runs/pnr_grade7.md`, run 22), and every clock met but `clk_sample` (62.46 MHz) on seed 4 of the netlist with the switch, with the regions (run 24). The release netlist (fba38df) missed at grade 7 on all four seeds, each on a different path. `make near-critical` listed every path within 10 % of its target on those four runs, 26 groups in four kinds (`runs/near_critical_grade7.md`), and design review rows T1 to T5 and T11 to T16 took each group out in the RTL. The frequency switch, the validity close, the three-cycle prefetch and the rounded CIC stages then brought the netlist to 44,430 LUT4, about 2,400 more than the release, and with the RAM placement alone router2 diverged on all eight runs of that netlist (run 23), the overuse lying in the shared units of the centre. With the edge regions (run 24) two of eight runs routed, grade 7 seed 4 (`clk_sample` 62.46 MHz) and grade 8 seed 1 (63.35 MHz), both short of `clk_sample` on profile fit paths of 5 to 8 ns nets, and the others diverged in the right edge region or in the centre, at 77 % of the LUT sites. Three approaches of this round each missed: the path changes from the listing (runs 22 and 23), the regions sized to legalise with the FIFO's read side bound to the host region (run 24), and a reset copy for the profile fit's settings writes with the download reset crossing's halves bound to their regions (run 25, where none of the eight runs routed and seed 4 of run 24 diverged). What limits every seed now is routing congestion at 77 % of the LUT sites, beside the right front ends or in the shared units of the centre depending on the seed, and the profile fit, which no region holds, spread through the centre. The final netlist (1f7bee3, the settings decode with no reset term after review row T17) has not been placed and routed.
 2. Grade 8 met every clock on the committed seed 2 and on seed 3 of the release netlist (fba38df). The netlist with the frequency switch has not met grade 8 on any seed (runs 23 to 25 of `runs/pnr_grade7.md`).
 3. The per-probe frequency switch, the later change of the requirements, is specified, reviewed (twelve findings, all fixed in the text), built in the RTL and the model and passes its top-level test `freq_switch` (88 checks) in the short and full forms, but the design that carries it is not closed at either grade (known issue 1). The full form took 2,015 s on a loaded machine, more than the 30-minute limit per test of `make top-test-full`. Checks F21 (walls taken out for one interval), F12 at `S` = 255 and F26 (grade 7) are not in the test, and after the `clk_sample` reset of F24 only the active select and the audio are compared, because the model cannot follow the reset. The specification's remaining limit on the tracker rescale is in the weaknesses below.
 4. An interval is now closed by the record of its own last pulse (commit 8705589), after the deeper write prefetch of 639ee89 had shown that the pass could read a probe's verdict before it was closed (design review row C9). The bench has no setting that speeds the tile writes, because the controller never waits on the SDRAM pins during a write, so `low_rate` reaches the same race by a longer pulse interval. The effect of the three-cycle prefetch on the routed `clk_sdram` was not separated from the other changes. The store still takes a probe's wall bins at the probe's first bin, so which tracker report a pass uses depends on when the pass starts, in the RTL and not in the model, and no test reaches a wall bin that moves in those pulses.
