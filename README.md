@@ -94,7 +94,7 @@ CI runs `.ci/run`, which installs any missing base package, checks that the FPGA
 
 ## Status
 
-Every figure below names the commit of the tree it was measured on. The records behind them are in `runs/`: `synth_whole.md`, `pnr_grade8.md` and `pnr_grade7.md` for the whole design, `crossings.md` for the clock crossings, `release_checks.md` for coverage, the netlist smoke test and the four-state run, `top_testbench.md` for the top-level testbench, `full_length.md` for the runs at the stated rates, `new_functions.md` for the serial control, lane check and restart, `flow_accuracy.md` for flow accuracy, `io_budget.md` and `hold_check_fault.md` for the interface budgets and the hold check, `tile_write_speed.md` for the validity close and the write prefetch, `model_check.md` and `model_check_host.md` for the Murphi runs, and one `ooc_*.md` per unit for its out-of-context timing.
+Every figure below names the commit of the tree it was measured on. The records behind them are in `runs/`: `synth_whole.md`, `pnr_grade8.md` and `pnr_grade7.md` for the whole design, `crossings.md` for the clock crossings, `release_checks.md` for coverage, the netlist smoke test and the four-state run, `top_testbench.md` for the top-level testbench, `full_length.md` for the runs at the stated rates, `new_functions.md` for the serial control, lane check and restart, `flow_accuracy.md` for flow accuracy, `io_budget.md` and `hold_check_fault.md` for the interface budgets and the hold check, `tile_write_speed.md` for the validity close and the write prefetch, `near_critical_grade7.md` for every grade 7 path within 10 % of its target, `frequency_switch_growth.md` for the growth of the units with the second frequency, `model_check.md` and `model_check_host.md` for the Murphi runs, and one `ooc_*.md` per unit for its out-of-context timing.
 
 ### Release 1.0
 
