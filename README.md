@@ -132,17 +132,18 @@ The figures in this section come from the trees named in each row, all after rel
 | grade 7 path listing | `make near-critical` times every same-clock end point of a routed run from its net delays and reproduces the report's worst path of every clock exactly; 26 groups within 10 % of their targets on the four seeds of the release netlist (`runs/near_critical_grade7.md`) | be5c089 |
 | grade 7 path changes | design review rows T1 to T5 and T11 to T16: audio split and interpolator pipelined, ADC register accesses registered beside the block (586 LUT4 less), the aligner's target and the ADC domain reset copied beside their loads, the parser's capture flags a cycle ahead, the event detector, event register reads, profile fit step decision, notch locator entry and tracker shifts set a cycle ahead, reset copies for the profile fit and the ring; each unit meets its target out of context at grade 7 | 06306b4 |
 | floorplan regions | the regions of `flow/floorplan.py` legalise and are used by every run from run 24 on; on the netlist of the path changes, grade 7 seed 2 converged with them and diverged without them (`runs/pnr_grade7.md`, run 22) | aa32cb0 |
+| release checks on the final tree | line coverage of `rtl/` by the 21 short top-level tests 97.77 % of 6,101 lines (threshold 90 %); four-state run of the whole top level, no unknown control output in 250 µs after reset; the netlist smoke test was not run | 1f7bee3 |
 | make release and full-length | `make release` parses and runs every step side by side with a log and status each, the full-length runs beside place and route; the full-length bench builds from the top-level bench's source list and takes about 1.8 times less CPU time per simulated millisecond (`runs/full_length.md`); `rates` and `overlap` pass again on release 1.0's RTL (0fa4ead); `make release-parse` in `make test` fails on a make error | fa74018 |
 
 ### Met
 
 | Check | Result | Commit |
 |---|---|---|
-| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes, `make test` in 1,448 s on a machine at a load average of about 25 (608 s on 5da8c98) | 926a2b3 |
+| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes, `make test` in 707 s (1,310 s on 7257d4e and 1,448 s on 926a2b3 with other jobs on the machine) | ae302bf |
 | lint of the whole design | clean, with two waivers in `flow/lint.vlt` | 926a2b3 (in `make test`) |
 | model unit tests and specification tests | every test passes, no listed miss, among them the new tests of the rounded CIC stages, the frequency select, the restart-pending bits, the audio mute and the validity close | 926a2b3 (in `make test`) |
 | unit co-simulations against the model | every one matches word for word (ADC with delaying lanes, lane check, front ends with the rounded stages, sequencers, notch, FFT, spectra store with the select and the restart-pending bit, profile fit with `FLAGS` bits 9 and 10, SDRAM path with the WRITE check and its planted early take, host bridge with the restart, event detector, audio with the mute) | 3aa577e, 926a2b3 |
-| top-level testbench, short run | 21 tests, 558 checks pass, none listed as a known failure: infrastructure 54, compare 19, frame loss (R3) 21, PRI change (R6) 20, low rate 19, lane step (R1) 18, reset of each domain (R2) 18, software resets with data (R2) 26, transmit 16, audio (R4) 11, capture (R5) 21, field update 21, lane training 8, serial control 28, restart 32, lane check 82, lane check window 19, lane check mode 2 11, frequency switch (R6) 88, register map 14, shadow cutoff 12, in 600 s | 253023f (and 9a22811) |
+| top-level testbench, short run | 21 tests, 558 checks pass, none listed as a known failure: infrastructure 54, compare 19, frame loss (R3) 21, PRI change (R6) 20, low rate 19, lane step (R1) 18, reset of each domain (R2) 18, software resets with data (R2) 26, transmit 16, audio (R4) 11, capture (R5) 21, field update 21, lane training 8, serial control 28, restart 32, lane check 82, lane check window 19, lane check mode 2 11, frequency switch (R6) 88, register map 14, shadow cutoff 12, in 343 s | 1f7bee3 (also 253023f and 9a22811) |
 | validity close and write prefetch | `low_rate` at 9,600 cycles fails six checks without the close at pulse `32 m + 31` and passes with it; `make top-test` passes 18 tests, 444 checks; the WRITE check held through them and `make cosim-sdram` (951,898 writes) and stopped the planted early take | c9dba85, 7329c7b |
 | frequency switch at the pins (R6) | `freq_switch` short run: six probes switch at different boundaries, with a `PRI` change, a capture and its download, and resets of `clk_usb`, `clk_audio` and `clk_sample`; 88 checks pass, every stream, DAC pin word, capture word and I2S frame equal to the model. The full run (5bce36f) passes 88 checks, among them the 16-load generation wrap, in 2,015 s, more than the 30-minute limit of `make top-test-full` on a loaded machine. The short run passes again on 45f5777 | 0ca559d, 45f5777 |
 | register and mode chains of the probes | simulation assertions (one answer per chain access within `2 (j + 1) + 3` cycles, table entries equal to the front ends once settled, no read within eight cycles of a change) held through every top-level test, and stopped the run on a planted mode hop fault | e13614e |
@@ -198,7 +199,7 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 8. A `clk_sdram` reset hands the tile whose write it cut, and the tile in collection, over again in the same cycle. The ring writes the older first when both toggles arrive together, but the synchronizers can take them a cycle apart, and the newer tile is then written first. The ring sees a sequence gap and the windows start one interval later, with no tile mixed. The ring model takes both orders, and no top-level test makes the two toggles arrive apart. The changed ring model was run with 4 threads on a loaded machine (947 s, `runs/model_check.md`), not under `make model`.
 9. The serial control, lane check and restart are built and pass their unit benches (`runs/new_functions.md`) and 172 top-level checks (`runs/top_testbench.md`). Rows of their check tables that no bench makes: void checks from a slip flag or a frame error, the full slip checks of lanes 1, 2, 4, 5 and 7, a host command at every cycle before the window (the short form samples every 25th), the `SCRATCH` reads of review N9, and a reset in the first cycle after the pulse. The device's part of the restart and the fall back (review N8 and N10) has not been run on a board, and its figures are assumed. The flash image of the release was checked for its preamble, next boot address and jump table by the image script only. The data lanes cannot be trained in the field without the lane check's registers and the ADC test pattern, which the serial control now provides, but no host procedure uses them yet. The data path tests other than `soft_reset` and `lane_training` run every lane at skew 0 and tap 0.
 10. The interface timing budgets use assumed device and board figures, marked in their document, because no external part has been chosen. nextpnr does not time I/O paths. The FPGA figures come from the Trellis timing database, which has no fast corner, and the family data sheet's switching table was not read, so the hold margins under 2 ns (SDRAM write, USB input, DAC) wait for it. The smallest margin is the SDRAM read setup at 0.96 ns. The flash read path was negative (-3.0 ns) until commit 8542e5b moved the `flash_miso` sample one `clk_usb` cycle later. That change passed the host bridge co-simulation, `make test` and the grade 8 run on seed 1 (`runs/io_budget.md`), but not seeds 2 to 4 or grade 7.
-11. No release after 1.0 has been cut. `make release` now parses and starts every step side by side, but it has not been run from a clean checkout, and release 1.0's steps were run one by one on the shared machine's working copy. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations, and it was not run on any routed design with the frequency switch. Coverage, the four-state run of the whole top level and the netlist smoke test were not run on the trees after release 1.0, and `make top-test-full` was run only for `lane_window` (passes) and, outside make, for `freq_switch`, `register_map` and `shadow_cutoff`.
+11. No release after 1.0 has been cut. `make release` now parses and starts every step side by side, but it has not been run from a clean checkout, and release 1.0's steps were run one by one on the shared machine's working copy. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations, and it was not run on any routed design with the frequency switch. The four-state run of the whole top level passed on 1f7bee3 (no unknown control output in 250 µs after reset). Line coverage of `rtl/` by the 21 short top-level tests was 97.77 % of 6,101 lines on 1f7bee3. The netlist smoke test was not run on the trees after release 1.0, and `make top-test-full` was run only for `lane_window` (passes) and, outside make, for `freq_switch`, `register_map` and `shadow_cutoff`.
 12. Review findings C2, C6 and C7 are covered by the top-level `register_map` and `shadow_cutoff` tests and the WRITE check of the corner turn. Their limits: `register_map` never sees a wall locator result, so `ACTIVE_WALLS` is checked against the host walls only; `shadow_cutoff` aims only `FREQ0`, compares no DAC word and does not aim the `APPLY` cutoff; the access status and FIFO protocol checks of `register_map` were not seen to fail on a planted fault (`runs/top_testbench.md`).
 13. The full-length runs were first made on the tree before the capture ring fix of 2e149ba, which lost four intervals of spectra after a capture release. `rates` and `overlap` were run again on 0fa4ead, whose RTL is release 1.0's, and passed with no interval missing after the release (`runs/full_length.md`), but not on any tree with the frequency switch. No `capture` run has downloaded its two-second capture. The bench now takes about 1.8 times less CPU time, but at the 124 to 188 µs of simulated time per second of wall time measured on the shared machine the 2.9 s of the test take 4.3 hours or more, and the run on 0fa4ead had reached 1.556 s when it was stopped. Cutting the bench's own share further would gain little, because about 84 % of the time is Verilator's evaluation of the design.
 14. Weaknesses found by the unit tests and the reviews and left open: a bit slip on one ADC data lane alone is found only by the lane check, and only where the gate settings leave a window of 1,024 unused cycles in every pulse. Drift faster than about 17 ps/µs can read as a slip, and a tap moved across its eye edge during use slips that lane without a flag. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only, which gives the same bins in every case so far because the two wall bins never part. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated there. The FFT model keeps one global peak value that parallel models would share. A planted hold violation shows that the hold check fails when nextpnr reports one (`runs/hold_check_fault.md`), but nextpnr 0.11.1 gives the skew between two clocks related through logic the wrong sign, so a hold problem on such a pair would be missed; the design has no such pair. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare. The check "no pulse is shifted without a flag across the ADC domain resets" of `soft_reset` passed on a run with damaged records, which only the model comparisons caught. A frequency switch rescales the wall trackers exactly only while the wall phase per pulse at the higher frequency stays within half a cycle (a quarter cycle at the lower one for a 2:1 ratio). Beyond that, or on a wall line that the tracker acquired aliased, the notch sits off the wall after a down-switch, by half the pulse rate for 2:1, until the tracker pulls in again over about 2^k pulses, and the spectra of that time count as valid. Arterial wall motion (about 10 mm/s, 0.053 cycle per pulse at 4 MHz and the longest pulse interval) lies far inside the range.
