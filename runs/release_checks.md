@@ -146,3 +146,19 @@ With the declarations moved up (fba38df) it ran and failed on `reconfig_n`, whic
 Moving the two declarations changes no logic, but synthesis of fba38df maps the probes' strobe decode differently: the top module has 507 cells against 506 in 252d4a0, and ten decode LUTs of probes 2, 4 and 5 are named and split differently, while the other 189 modules of the netlist are equal once the source attributes are removed. The netlist of fba38df was placed and routed again on seed 2 at both grades, on seed 3 at grade 8 and on seed 1 at grade 7 (grade 7 record, run 21); the other routed runs of the release (run 20) are of 252d4a0's netlist. Declaring the wires on lines that kept every other source line in place gave 507 top-level cells again, so the order of the declarations itself steers the mapping.
 
 The three checks were run once more from a clean clone of e35632d, whose RTL is that of fba38df, with `make -j3 coverage fourstate netlist-smoke`: coverage passed with 97.38 % of 5,906 lines, the four-state run passed with no unknown control output in 250 µs, and the netlist answered the 54 infrastructure checks as the RTL does.
+
+## Coverage and four-state run after the frequency switch
+
+`make coverage` and `make fourstate` were run on the tree of 1f7bee3, which carries the frequency switch, the validity close, the rounded CIC stages and the grade 7 path changes, on a machine with a load average of about 15. The netlist smoke test was not run on it.
+
+```
+coverage: 21 counter files from 21 tests
+coverage: passed, 97.77 % of 6101 lines in rtl/, threshold 90.0 %
+   82.5 %  rtl/host_registers.v (17 of 97 lines missed)
+   82.7 %  rtl/spectrum_validity.v (26 of 150 lines missed)
+   84.5 %  rtl/tile_writer.v (11 of 71 lines missed)
+fourstate: 250.0 us checked, 0 unknown control events
+fourstate: passed, no unknown control output in 250.0 us after 64 cycles of settling
+```
+
+The least covered files are the same three as at release 1.0. The spectrum validity tracker gained the close at its own last pulse, whose fallback for a missing pulse ``32 m + 31`` no top-level test reaches.

@@ -826,3 +826,7 @@ The last three rows were planted in copies of a74eb20, whose RTL and bench code 
 * The data path bench gave late mode shadow writes to the model one boundary early (above). The transmit test's model has the same rule and is not changed.
 * The interface table of requests that meet gives the cutoff of `APPLY`, `PRI` and the mode shadows as "up to the last cycle of pulse `32 m - 1`" without saying where the strobe is counted. Only the pulse timer text of the front end specification moves it to cycle `P - 2 - j` at the decoder for the shadows.
 * The test tone of the `register_map` runs never makes the wall locator send a result. A test of the follow path needs echoes with walls, as the data path tests have.
+
+## All 21 tests on the final tree of the session
+
+`make top-test` on 1f7bee3 (the settings write decode of the profile fit with no reset term, design review row T17) passed all 21 tests, 558 checks, in 343 s wall with no listed failure. The same 21 tests had passed on 9a22811 (1,489 s at a load average of about 55) and on 253023f (600 s), and `make test` passed from clean clones of 926a2b3, 7257d4e and ae302bf.
