@@ -161,4 +161,4 @@ fourstate: 250.0 us checked, 0 unknown control events
 fourstate: passed, no unknown control output in 250.0 us after 64 cycles of settling
 ```
 
-The least covered files are the same three as at release 1.0. In the spectrum validity tracker no top-level test reaches the late close for a missing pulse `32 m + 31`, which came with the close at the interval's own last pulse, nor the path of an overrun report, because no short test overruns a tile buffer.
+The least covered files are the same three as at release 1.0. In the spectrum validity tracker no top-level test reaches the late close for a missing pulse `32 m + 31`, which came with the close at the interval's own last pulse, nor the path of an overrun report, so no short top-level test makes an overrun report reach the tracker.
