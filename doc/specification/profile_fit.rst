@@ -26,6 +26,8 @@ Signal                 Bits  Meaning
 =====================  ====  ====================================================
 ``interval_start``     1     pulse timing bus, loads the processing settings
 ``mode_load``          8     pulse timing bus, probes whose mode changes now
+                             (not used since the flow average restarts from
+                             its restart-pending bit)
 ``pulse_number``       32    pulse timing bus, ``pulse_number[31:5]`` is the
                              number of the interval that starts
 ``echo_valid``         1     one echo power word
@@ -359,9 +361,8 @@ the averages of all eight probes. A system model calls
 complete and ``fit(probe, estimates, settings, mode, weights)`` when its
 estimator block is complete, in the order in which the unit runs the jobs, with
 ``mode`` chosen as the unit chooses it (above), with a flag that says
-whether it is the sample of the interval, and
-``mode_change(probe, interval)`` and ``reset()`` as the pulse timing bus and the
-reset dictate. ``fit`` returns the result block, and ``words()`` gives the nine
+whether it is the sample of the interval, and ``reset()`` as the reset
+dictates. ``fit`` returns the result block, and ``words()`` gives the nine
 host words. ``weights`` are the settings that were active when the estimator
 words arrived. The helper functions (``divq``, ``cos_q16``, ``wall_radius``,
 ``velocity_scale``, ``gate_velocity``, ``gate_weight`` and ``volume_flow``)
