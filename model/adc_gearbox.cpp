@@ -234,9 +234,12 @@ AdcAlignerOutput AdcAligner::clock(const AdcCapture &capture, int target_offset,
     return out;
 }
 
+void AdcFillCheck::fill(int level) {
+    levels_ = {level, levels_[0], levels_[1], levels_[2]};
+    sum_ = levels_[0] + levels_[1] + levels_[2] + levels_[3];
+}
+
 void AdcFillCheck::start() {
-    levels_ = {};
-    sum_ = 0;
     sum_slip_ = false;
     reference_ = 0;
     cycles_ = 0;
@@ -250,9 +253,12 @@ bool AdcFillCheck::clock(int level) {
     sum_slip_ = false;
     const bool level_slip = level == 0 || level >= kAdcNearFullLevel;
 
+    // take the reference from the levels up to the start, arm on reading levels
     if (!armed_) {
-        if (++cycles_ == kAdcReferenceDelay) {
-            reference_ = sum_;
+        ++cycles_;
+        if (cycles_ == kAdcReferenceCycle)
+            reference_ = sum_ + kAdcReadSumOffset;
+        if (cycles_ == kAdcArmCycle) {
             armed_ = true;
             window_count_ = 0;
             window_min_ = sum_;

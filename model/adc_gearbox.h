@@ -18,7 +18,9 @@ constexpr int kAdcAcceptSlots = 4;
 constexpr int kAdcSettleSlots = 4;
 constexpr uint8_t kAdcFramePattern = 0x78;  // 1111000, MSB first
 
-constexpr int kAdcReferenceDelay = 16;
+constexpr int kAdcReferenceCycle = 2;   // reading cycle whose sum covers the last four fill levels
+constexpr int kAdcArmCycle = 6;         // first reading cycle whose sum covers reading levels only
+constexpr int kAdcReadSumOffset = 10;   // 1 + 2 + 3 + 4, the reads of the four phases
 constexpr int kAdcSlipThreshold = 3;
 constexpr int kAdcTrackWindow = 4096;
 constexpr int kAdcNearFullLevel = 14;
@@ -106,12 +108,14 @@ private:
     uint8_t training_count_ = 0;
 };
 
-// Fill check of the read side. Call start() in the first cycle of reading and
-// clock() in every cycle of reading with the registered fill level. clock()
-// returns the slip decision of the cycle, by the sum of the last four levels
-// or by an empty or nearly full FIFO. sum_slip() is the sum part alone.
+// Fill check of the read side. Call fill() in every cycle before reading with
+// the registered fill level, start() in the first cycle of reading and clock()
+// in every cycle of reading. clock() returns the slip decision of the cycle, by
+// the sum of the last four levels or by an empty or nearly full FIFO.
+// sum_slip() is the sum part alone.
 class AdcFillCheck {
 public:
+    void fill(int level);
     void start();
     bool clock(int level);
 

@@ -90,7 +90,9 @@ module adc_lane_check (
         end
     end
 
-    // apply the result, a decision wins over a clear in the same cycle
+    // apply the result
+    // A clear in the cycle of check_done is held off, because the register
+    // block takes the result in that cycle and keeps it over the clear.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             lane_fault <= 8'd0;
@@ -105,7 +107,7 @@ module adc_lane_check (
                     check_rotation[3*lane +: 3] <= failed[lane] ? rotation[lane] : 3'd0;
                 if (!void_seen)
                     lane_fault <= failed;
-            end else if (check_clear) begin
+            end else if (check_clear && !check_done) begin
                 lane_fault <= 8'd0;
             end
         end

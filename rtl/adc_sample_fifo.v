@@ -214,9 +214,17 @@ module adc_sample_fifo (
             run_cycles <= 5'd0;
         end else if (!armed) begin
             run_cycles <= run_cycles + 5'd1;
-            if (run_cycles == 5'd15) begin
+
+            // Take the reference from the levels up to the start
+            // The four fill levels ending in the start cycle give the sum that
+            // the same write pattern must show once a slot is read every cycle,
+            // so a slot lost at any time after the start is a slip.
+            if (run_cycles == 5'd1)
+                reference <= sum + 7'd10;
+
+            // Arm on the first sum of levels taken while reading
+            if (run_cycles == 5'd5) begin
                 armed <= 1'b1;
-                reference <= sum;
                 window_count <= 12'd0;
                 window_min <= sum;
                 window_max <= sum;

@@ -184,8 +184,9 @@ When requests meet
 * A command whose length field (bits 22:21) is not 00 is refused.
 * A check setting changed while a check runs takes effect at the next fire.
   The off frame of a check whose on frame was sent is always sent.
-* A clear of the checks in the same cycle as a check result leaves that
-  result, its fault and its counts in force.
+* A clear of the checks in the same cycle as a check result (cycle
+  ``e - 129``) or earlier leaves that result, its fault and its counts in
+  force. A clear in a later cycle clears them.
 * A pulse in which both ADCs are checked sends one on frame and one off frame,
   each to both ADCs at once.
 

@@ -179,9 +179,15 @@ pointer) every cycle and sums the last four registered levels. Because seven
 every phase of the 7:4 pattern and is constant while no slot is lost. The sum
 is checked in every cycle, which is more often than once per pulse.
 
-Sixteen cycles after a start, the sum is taken as the reference. From then on,
-a sum that differs from the reference by 3 or more is a slip. The reference
-follows slow phase drift: at the end of every window of 4,096 cycles, it is
+The reference is taken from the four levels registered up to and including
+the start cycle, while the read pointer is still at 0. Their sum plus 10 is
+the sum that the same write pattern gives once one slot is read in every
+cycle, because the reads of the four phases take 1, 2, 3 and 4 slots off
+those levels. The check is armed six cycles after the start, with the first
+sum of levels that were all registered while reading. From then on, a sum
+that differs from the reference by 3 or more is a slip, so a slot lost at any
+time after the start is found, and the latency stays as given under
+"Latency". The reference follows slow phase drift: at the end of every window of 4,096 cycles, it is
 raised by one when every sum of the window was above it, and lowered by one
 when every sum was below it.
 
@@ -326,7 +332,8 @@ slots not checked after an acceptance     4
 FIFO depth                                16 slots
 write cycles before a flush acknowledge   16
 start level                               10 slots
-cycles from start to reference            16
+offset of the reference on the fill sum   10
+cycles from start to arming               6
 slip threshold on the fill sum            3
 tracking window                           4,096 cycles
 empty and near-full levels                0 and 14

@@ -295,10 +295,21 @@ void test_rebase_shift() {
 // Levels of the four read phases with one phase marginal
 std::array<int, 4> phase_levels = {8, 9, 8, 7};
 
+// Start reading after the fill levels that lead to the given pattern. The
+// levels reach the check two cycles late through the level registers, so the
+// first two reading cycles still carry fill levels.
+void start_reading(AdcFillCheck &check, const std::array<int, 4> &pattern) {
+    check.fill(pattern[0] - 4);
+    check.fill(pattern[1] - 3);
+    check.start();
+    check.clock(pattern[2] - 2);
+    check.clock(pattern[3] - 1);
+}
+
 void test_fill_marginal_edge() {
     std::printf("fill check with a marginal edge\n");
     AdcFillCheck check;
-    check.start();
+    start_reading(check, phase_levels);
     unsigned seed = 12345;
     int slips = 0;
     for (int cycle = 0; cycle < 100000; ++cycle) {
@@ -314,7 +325,7 @@ void test_fill_marginal_edge() {
 void test_fill_lost_word() {
     std::printf("fill check with a lost word\n");
     AdcFillCheck check;
-    check.start();
+    start_reading(check, phase_levels);
     int cycle = 0;
     for (; cycle < 1000; ++cycle)
         CHECK(!check.clock(phase_levels[cycle % 4]));
@@ -325,11 +336,32 @@ void test_fill_lost_word() {
     CHECK(detected >= 0 && detected <= 3);
 }
 
+void test_fill_loss_after_start() {
+    std::printf("fill check with slots lost between the start and the arming\n");
+    for (int lost : {1, 2, 4})
+        for (int at = 0; at < 12; ++at) {
+            AdcFillCheck check;
+            start_reading(check, phase_levels);
+            int slips = 0;
+            for (int cycle = 0; cycle < 200; ++cycle)
+                slips += check.clock(phase_levels[cycle % 4] - (cycle >= at ? lost : 0));
+            CHECK(slips > 0);
+        }
+
+    // a clean start takes the sum of reading as its reference
+    AdcFillCheck check;
+    start_reading(check, phase_levels);
+    for (int cycle = 0; cycle < 20; ++cycle)
+        CHECK(!check.clock(phase_levels[cycle % 4]));
+    CHECK(check.armed());
+    CHECK_EQ(check.reference(), 32);
+}
+
 void test_fill_levels() {
     std::printf("fill check with an empty or nearly full FIFO\n");
     for (int level : {0, 1, 13, 14}) {
         AdcFillCheck check;
-        check.start();
+        start_reading(check, {level, level, level, level});
         bool slip = false;
         for (int cycle = 0; cycle < 40; ++cycle)
             slip = check.clock(level) || slip;
@@ -341,7 +373,7 @@ void test_fill_levels() {
 void test_fill_drift() {
     std::printf("fill check following drift\n");
     AdcFillCheck check;
-    check.start();
+    start_reading(check, phase_levels);
     unsigned seed = 99;
     int slips = 0;
     int cycle = 0;
@@ -377,6 +409,7 @@ int main() {
     test_rebase_shift();
     test_fill_marginal_edge();
     test_fill_lost_word();
+    test_fill_loss_after_start();
     test_fill_levels();
     test_fill_drift();
     return check::finish("test_adc_gearbox");

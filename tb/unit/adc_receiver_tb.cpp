@@ -343,6 +343,8 @@ struct Bench {
     }
 
     void compare_fill(Side &d) {
+        if (*d.state != kRun)
+            d.fill_model.fill(d.previous_level);
         if (*d.state == kRun) {
             if (d.previous_state != kRun)
                 d.fill_model.start();
