@@ -210,9 +210,10 @@ Because the write side starts on a marked slot, the time from the pins to the
 probe words depends only on the arrival time of the ADC words against
 ``clk_sample`` and on the active target offset ``t``, never on the history of
 restarts. Let ``A`` be the delay from the sampling instant of sample ``k`` to
-the first bit of its word at the pins. The word at offset ``t`` ends ``7 - t``
-bits before its window does, so a marked window ends ``A + (14 - t)`` bit
-periods after the sampling instant. The tenth slot from the marked one is
+the start of the first bit of its word at the pins, which is half a bit period
+before the bit-clock edge in the middle of that bit. The word at offset ``t``
+ends ``7 - t`` bits before its window does, so a marked window ends
+``A + (14 - t)`` bit periods after the sampling instant. The tenth slot from the marked one is
 written 92.5 bit periods later (23 ``clk_adc`` cycles and half a bit, counted
 with ``IDDRX2F`` handing over four bits at the ``clk_adc`` edge half a bit
 after the last of them, as the testbench model does). The read side needs two
@@ -235,11 +236,11 @@ sample periods otherwise (down to ``t - 8.5`` bit periods). The testbench
 delay is 3.0 ns plus the phase of its ADC model, which drifts within 0.70 to
 1.15 ns, so ``A`` lies 3.70 to 4.15 ns after the sampling instant.
 
-``A`` is counted from the bit clock, whose edges fall in the middle of the
-bits that leave the ADC. A ``DELAYF`` setting that keeps the frame lane in the
-bit that the clock centres leaves the latency as stated. Each whole bit by
-which the skew and delay of the frame lane make it sample a later bit adds
-one bit period to ``A``, and each earlier bit takes one off.
+``A`` is taken from the bit clock and not from the edges of a data lane. A
+``DELAYF`` setting that keeps the frame lane in the bit that the clock centres
+leaves the latency as stated. Each whole bit by which the skew and delay of
+the frame lane make it sample a later bit adds one bit period to ``A``, and
+each earlier bit takes one off.
 
 ======  ==============================  ======================  =============
 Offset  Instant less ``A``              Latency is 19 periods   Testbench
