@@ -64,9 +64,17 @@ Bit    ``STATUS``                          Bits   ``FILL``
 18:16  cause of the last slip (below)
 =====  ==================================  =====  =================================
 
-The slip causes are: 0 none since the reset of ``clk_sample``, 1 realignment
-that moved the word, 2 change of the fill sum, 3 FIFO empty or nearly full,
-4 restart request, 5 reset of the ADC domain or of ``clk_sample``.
+The slip causes are: 1 realignment that moved the word, 2 change of the fill
+sum, 3 FIFO empty or nearly full, 4 restart request, 5 reset of the ADC domain
+or of ``clk_sample``. The FIFO read side stays in reset for at least three
+cycles after ``clk_sample`` leaves reset, so the cause reads 5 after
+configuration and after every reset of ``clk_sample``, with ``SLIP_COUNT``
+at 0.
+
+While the ADC domain is in reset, and until the first status word after that
+reset has crossed, bits 10:0 of ``STATUS`` read 0, so the active target offset
+reads 0 and not 3. Of the fields kept in ``clk_sample``, the sample-phase
+count keeps its value and the slip cause reads 5.
 
 A read of ``DELAYn`` returns the target in bits 6:0, the tap in use in bits
 14:8 and the ``DELAYF`` limit flag in bit 16. The ADC domain moves the tap by
