@@ -344,9 +344,12 @@ The flash is a 128 Mbit SPI NOR flash with 256-byte pages and 4 KiB sectors,
 on bank 8. After configuration its clock reaches the pin only through the
 ``USRMCLK`` primitive, which the top level instantiates with ``USRMCLKTS`` low
 and ``spi_clock`` on ``USRMCLKI``. The programmer runs in ``clk_usb`` and makes
-a 25 MHz SPI mode-0 clock (four ``clk_usb`` cycles per bit). It drives
-``spi_mosi`` at the falling edge and samples ``spi_miso`` one ``clk_usb`` cycle
-after the rising edge.
+a 25 MHz SPI mode-0 clock (four ``clk_usb`` cycles per bit). It changes
+``spi_mosi`` one ``clk_usb`` cycle before each rising edge and samples
+``spi_miso`` one ``clk_usb`` cycle after it. The clock stays low for two more
+cycles after every byte, so a byte takes 34 cycles and the select lasts 34, 68
+and 136 cycles for one, two and four bytes. In a page program the pause after every fourth data
+byte is six cycles, while the next word is read from the response buffer.
 
 ==================  ===========================  ================================
 Addresses           Contents                     Access through the flash command
