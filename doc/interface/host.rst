@@ -37,7 +37,10 @@ earlier pulse is waiting or running is ignored. Wait 10 µs before the next
 command after a reset of ``clk_sample`` or ``clk_usb``, and resynchronise after
 a reset of ``clk_usb`` as described in the specification. A reset of
 ``clk_audio`` sets ``ERRORS`` bit 2, because the second frame after it is
-played without an answer.
+played without an answer. The bit is also set after configuration, whenever
+the sample PLL locks, because the first frame that the audio crossing can
+report is played without an answer. It is set by the time ``AUDIO_REQUESTS``
+reads 1, so clear it after that.
 
 =====  =====================================  =====  ====================================
 Bit    ``STATUS`` (level)                     Bit    ``ERRORS`` (sticky)
