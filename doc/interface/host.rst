@@ -92,7 +92,7 @@ that load and is used from the next boundary.
 ===========  ======================  =====  ==========  ======  =================================  ========
 Address      Field                   Bits   Reset       Access  Effect                             When
 ===========  ======================  =====  ==========  ======  =================================  ========
-0x00300      ``EVENT_ENABLE``        0      0           R/W     trigger enable                     interval
+0x00300      ``EVENT_ENABLE``        0      0           R/W     trigger enable (decision rule 2)   interval
 0x00300      ``EVENT_PROBES``        15:8   0xFF        R/W     probes taken into account          interval
 0x00301      ``EVENT_RATIO``         7:0    64          R/W     ``T``, in sixteenths               interval
 0x00302      ``EVENT_MIN_POWER``     31:0   1024        R/W     ``Pmin``                           interval

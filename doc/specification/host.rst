@@ -199,6 +199,12 @@ intervals):
    part in the artifact decision. A movement that raises ``A`` probes, one of
    them reloading, is therefore decided as ``A - 1`` rises, and its candidates
    trigger a capture. The model decides the same way.
+   With the trigger enable (``EVENT_ENABLE``) at 0 the detector decides in the
+   same way but triggers nothing. Its candidates then stay in IDLE and are not
+   quiet, so their hit gates are not tracked, and the event counter and the
+   last event keep their values. Artifacts, rise lengths and forced ends go on
+   as with the enable set, and a rise that began while the enable was 0 can
+   trigger at a later decision with the enable set.
 3. An EVENT probe with no hit goes back to IDLE and is quiet.
 4. The rise length of a probe counts the consecutive valid intervals in which
    it rose in IDLE or had a hit in EVENT, and returns to 0 otherwise. When it
