@@ -253,8 +253,9 @@ takes ``fire``, ``pulse_number``, ``sample_count``, ``pulse_interval``, the
 eight ``gates_done`` and, for each side, ``aligned`` and ``sample_started``.
 It drives the check ports of both receivers, ``check_skipped`` (one cycle per
 side at a skipped check) to ``adc_registers``, ``check_hold`` (a level from
-216 cycles before a check frame until the off frame has ended) to the flash
-programmer, and the pin registers
+216 cycles before a check frame until the off frame has ended, or until
+cycle ``s`` for a check that is skipped, and while the restore frame is sent)
+to the flash programmer, and the pin registers
 ``spi_clock``, ``spi_select_n[1:0]``, ``spi_data_out`` and
 ``spi_data_drive``, and takes ``spi_data_in`` from the input register of
 ``adc_spi_sdio``. ``check_compare`` selects the probe words of the same cycle. ``adc_registers``

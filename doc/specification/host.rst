@@ -448,9 +448,11 @@ command of the flash command, so it cannot meet another flash command.
    command word.
 #. Once the bridge has handed the response header to the FIFO chip, the
    programmer waits 1,024 cycles of ``clk_usb``. It then waits while the
-   ADC serial control holds the restart (``check_hold``, from 216 cycles of
-   ``clk_sample`` before a lane check frame until its off frame has ended),
-   drives ``reconfig_n`` low for 128 cycles (1.28 µs) and then releases it.
+   ADC serial control holds the restart with ``check_hold``, drives
+   ``reconfig_n`` low for 128 cycles (1.28 µs) and then releases it.
+   ``check_hold`` is high from 216 cycles of ``clk_sample`` before a lane
+   check frame until its off frame has ended, or until the window start of a
+   check that is skipped, and while the restore frame is sent.
    A restart that has not reached the pulse within 1,000,000 cycles (10 ms)
    of its answer, for example because ``usb_txe_n`` stays high, is abandoned,
    the restart-missed flag is set and the parser takes commands again. On the board the device takes
