@@ -198,8 +198,11 @@ that probe's verdict, its staged settings (power shift, averaging shift,
 threshold, exclusion width) and its two wall bins, and uses them for every
 slot of the probe in the pass. A probe's restart-pending bit is updated in
 the cycle of the bank write of the last bin of its gate 63, whether that
-spectrum writes the bank or not, so a probe cut short by a reset or an
-incomplete pass restarts at its next valid spectrum.
+spectrum writes the bank or not, so a cut never uses up a pending restart. A
+probe that an incomplete pass cuts short, for example after a reset of
+``clk_sdram``, keeps its bit as it was. When no restart was pending, its
+gates before the cut then hold one more averaged spectrum than those after
+it.
 
 The wall bins follow the tracker stream of the clutter notch. Each report
 replaces both wall frequencies of its probe, and the frequency is bits 23:8 of
