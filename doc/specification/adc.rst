@@ -538,7 +538,8 @@ each interval (pulse number ``32 m + 31``). In a pulse that is checked:
 3. At cycle ``e - 336``, the unit sends ``CHECK_OFF`` to the same ADCs.
 4. The result takes effect on the probe words from cycle ``e - 128``.
 
-A mismatched word also counts in the lane's error counter.
+A mismatched word also counts in the lane's error counter, whatever its
+flags, so the counters count the mismatches of a void check as well.
 
 The margins follow from the frame timing, the assumed test mode latency of 64
 sample periods, and the 17.2 to 19.2 periods that a word takes from the pins
