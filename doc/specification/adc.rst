@@ -213,13 +213,13 @@ restarts. Let ``A`` be the delay from the sampling instant of sample ``k`` to
 the start of the first bit of its word at the pins, which is half a bit period
 before the bit-clock edge in the middle of that bit. The word at offset ``t``
 ends ``7 - t`` bits before its window does, so a marked window ends
-``A + (14 - t)`` bit periods after the sampling instant. The tenth slot from the marked one is
-written 92.5 bit periods later (23 ``clk_adc`` cycles and half a bit, counted
-with ``IDDRX2F`` handing over four bits at the ``clk_adc`` edge half a bit
-after the last of them, as the testbench model does). The read side needs two
-synchronizer cycles, one cycle to start and one output register, so sample
-``k`` is on the probe words from the fourth ``clk_sample`` edge after the
-instant
+``A + (14 - t)`` bit periods after the sampling instant. The tenth slot from
+the marked one is written 92.5 bit periods later (23 ``clk_adc`` cycles and
+half a bit, counted with ``IDDRX2F`` handing over four bits at the
+``clk_adc`` edge half a bit after the last of them, as the testbench model
+does). The read side needs two synchronizer cycles, one cycle to start and
+one output register, so sample ``k`` is on the probe words from the fourth
+``clk_sample`` edge after the instant
 
     ``A + (106.5 - t)`` bit periods after its sampling instant.
 

@@ -377,8 +377,9 @@ a 25 MHz SPI mode-0 clock (four ``clk_usb`` cycles per bit). It changes
 ``spi_mosi`` one ``clk_usb`` cycle before each rising edge and samples
 ``spi_miso`` one ``clk_usb`` cycle after it. The clock stays low for two more
 cycles after every byte, so a byte takes 34 cycles and the select lasts 34, 68
-and 136 cycles for one, two and four bytes. In a page program the pause after every fourth data
-byte is six cycles, while the next word is read from the response buffer.
+and 136 cycles for one, two and four bytes. In a page program the pause after
+every fourth data byte is six cycles, while the next word is read from the
+response buffer.
 
 ==================  ===========================  ================================
 Addresses           Contents                     Access through the flash command
