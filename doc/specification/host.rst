@@ -118,11 +118,12 @@ Reset                       Effect on the host side
                             ``clk_audio``, and the frame that it served is
                             reported as missed (``ERRORS`` bit 2) once
                             ``clk_sample`` is out of reset. A reset longer
-                            than one frame (20.8 µs), such as after a loss of
-                            the board clock, therefore always sets the bit,
-                            within one frame of its end. The 16-cycle reset of
-                            ``RESET`` bit 0 sets it only when it falls between
-                            a request and its answer.
+                            than one frame (20.8 µs), such as the one that
+                            follows a longer stop of the board clock,
+                            therefore always sets the bit, within one frame of
+                            its end. The 16-cycle reset of ``RESET`` bit 0
+                            sets it only when it falls between a request and
+                            its answer.
 ``clk_audio`` alone         The I2S master restarts a frame from the left
                             channel. Requests in flight are abandoned and the
                             toggle receivers reload, so no request or answer
