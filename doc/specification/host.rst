@@ -66,15 +66,13 @@ next access.
 The timeout counts cycles of ``clk_sample``, which stop when the board clock
 stops. An access that waits at that moment is answered with status 3 only
 once ``clk_sample`` is in reset, within one ``clk_usb`` cycle of the sample
-PLL dropping its lock output, so only the time that the PLL takes to report
-the loss bounds the wait. The PLL model of the testbench drops the lock
-within 130 ns of the last input edge, and in the top-level testbench the
-answer reaches the host 0.17 to 0.25 µs after the stop. No figure is known
-for the device. Lattice states for the PLLs of LatticeECP2, LatticeECP3 and
-LatticeSC that the lock output is registered on the input clock and keeps
-its last level when that clock stops (knowledge base article 793). If the
-ECP5 PLL does the same, the access waits for as long as the board clock is
-stopped and is answered only once the clock returns.
+PLL dropping its lock output, so the time that the PLL takes to report the
+loss bounds the wait. The PLL model of the testbench drops the lock within
+130 ns of the last input edge, and in the top-level testbench the answer
+reaches the host 0.17 to 0.25 µs after the stop. No figure for the device was
+found in the documents read. A PLL whose lock output keeps its last level
+while its input clock is stopped would leave the access waiting until the
+board clock returns, so a host time-out must allow for that.
 
 Global registers
 ~~~~~~~~~~~~~~~~
