@@ -473,7 +473,9 @@ write followed by ``APPLY``, with no finding, because every hop and probe
 shares that reset and only one access is outstanding on the bus. Rows C2 to C7
 fail as the text stands, and their last column names what the covering test
 must do. Row C9 was found when a faster tile write emptied an interval of the
-top-level ``pri_change`` test.
+top-level ``pri_change`` test. Rows C10 and C11 were found by driving
+bit-clock dropouts and lane check clears through the pins of the top-level
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -682,6 +684,40 @@ top-level ``pri_change`` test.
        the new. Model tests of the close and of ``S`` at a boundary, three
        of which fail on the old model. ``pri_change`` with the three-cycle
        take: five checks fail with the old tracker and pass with the fix
+   * - C10
+     - The fill check took its reference from the sum 16 cycles after a
+       FIFO start and compared that sum with nothing. A slot lost between
+       the start of reading and that cycle, for example in a second
+       bit-clock dropout of 14 or 28 bits 31 to 42 cycles after the end of
+       the first, became part of the reference. The probe words of that
+       ADC then arrived 2 or 4 samples early in pulses marked valid, with
+       no slip, no flag and no step of the sample-phase count. Every kind
+       of start opens the window.
+     - serious
+     - The reference is the sum of the four fill levels registered up to
+       the start cycle plus 10, which is the sum that the same write
+       pattern gives once a slot is read in every cycle, and the check arms
+       six cycles after the start, with the first sum of reading levels. A
+       slot lost at any time after a start is then a fill slip, which
+       restarts the FIFO, steps the count and flags the pulses. Cases worked
+       through the change: a loss in the last four fill cycles (the start
+       comes later and the reference is high, so the FIFO restarts once
+       more), the marginal write edge (moves the sum by one against the
+       reference, within the threshold), slow drift (tracked from the
+       arming as before) and both ADCs, whose FIFOs share the module.
+     - TBD_C10
+   * - C11
+     - A clear of the lane checks in the cycle of ``check_done`` (cycle
+       ``e - 129``) cleared ``lane_fault`` in the lane check, while the
+       register block kept the result, its rotation and counts over the
+       clear. ``CHECK_STATUS`` then showed a failed lane with no fault, and
+       the channel was not flagged until the next check.
+     - moderate
+     - The lane check holds off a clear of ``lane_fault`` in the cycle of
+       ``check_done``, as the register block does, so a clear in the result
+       cycle or earlier leaves the whole result in force, and a clear one
+       cycle later clears all of it.
+     - TBD_C11
 
 Frequency switch
 ----------------

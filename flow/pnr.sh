@@ -10,22 +10,27 @@ lpf=$4
 out=$5
 
 placer=${PLACER:-static}
+router=${ROUTER:-router2}
 floorplan=${FLOORPLAN-flow/floorplan.py}
 threads=${THREADS:-8}
 
 mkdir -p "$out"
-echo "pnr: grade $grade, seed $seed, $placer placer, floorplan ${floorplan:-none}, $threads threads, writing $out"
+echo "pnr: grade $grade, seed $seed, $placer placer, $router, floorplan ${floorplan:-none}, $threads threads, writing $out"
 
 # Place and route with the floorplan
 # A missed clock makes nextpnr exit with an error after it has written the
 # routed design and the report, so the exit status is kept and the report is
 # judged by flow/pnr_summary.py, which fails on every miss.
 rm -f "$out/report.json"
+heatmap=()
+if [ "$router" = router2 ]; then
+    heatmap=(--router2-heatmap "$out/heat")
+fi
 status=0
 PLACEMENT_DUMP="$out/placement.txt" nextpnr-ecp5 --85k --package CABGA756 --speed "$grade" \
     --json "$netlist" --lpf "$lpf" \
-    --placer "$placer" --router router2 --threads "$threads" --seed "$seed" \
-    --router2-heatmap "$out/heat" \
+    --placer "$placer" --router "$router" --threads "$threads" --seed "$seed" \
+    "${heatmap[@]}" \
     ${floorplan:+--pre-place "$floorplan"} \
     --pre-route flow/placement_dump.py \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/routed.config" \

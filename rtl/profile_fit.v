@@ -764,10 +764,13 @@ module profile_fit (
     (* ram_style = "logic" *) reg [31:0] mode_saved_interval [0:1];
     reg [1:0]  mode_saved_valid;
     reg [6:0]  mode_countdown;
+    reg        mode_window;
     reg [31:0] mode_interval;
 
+    // The fit job start waits on mode_sampling through a wide clock enable, so
+    // the count window is registered rather than decoded from the count.
     wire [2:0] mode_probe = mode_countdown[2:0] - 3'd1;
-    wire       mode_sampling = !interval_start && mode_countdown != 7'd0 && mode_countdown <= 7'd8;
+    wire       mode_sampling = !interval_start && mode_window;
 
     // Share one probe selection of the mode inputs with the fit job start, which waits for the sampling
     reg  [2:0]  job_probe;
@@ -778,13 +781,16 @@ module profile_fit (
     always @(posedge clk) begin
         if (rst) begin
             mode_countdown <= 7'd0;
+            mode_window <= 1'b0;
             mode_saved_valid <= 2'b00;
         end else if (interval_start) begin
             mode_countdown <= MODE_SAMPLE_DELAY;
+            mode_window <= (MODE_SAMPLE_DELAY <= 7'd8);
             mode_interval <= {5'd0, pulse_number[31:5]};
             mode_saved_valid[pulse_number[5]] <= 1'b0;
         end else if (mode_countdown != 7'd0) begin
             mode_countdown <= mode_countdown - 7'd1;
+            mode_window <= (mode_countdown >= 7'd2 && mode_countdown <= 7'd9);
             if (mode_countdown == 7'd1) begin
                 mode_saved_pri[mode_interval[0]] <= pulse_interval;
                 mode_saved_interval[mode_interval[0]] <= mode_interval;
