@@ -160,7 +160,7 @@ $(TOP_TB_UPDATE): $(TOP_TB_UPDATE_DIR)/sources.stamp $(BUILD)/libflowmodel.a
 # Infrastructure checks and the data path tests, each in its own process
 TOP_TESTS := infrastructure compare frame_loss pri_change low_rate lane_step reset soft_reset transmit audio \
     capture field_update lane_training serial_control restart lane_check lane_window lane_mode2 freq_switch \
-    register_map shadow_cutoff
+    register_map shadow_cutoff fill_restart check_clear
 
 top-test: $(TOP_TB)
 	tb/top/run_tests.sh $(TOP_TB) tb/top/known_failures.txt $(TOP_BUILD)/runs $(TOP_TESTS)

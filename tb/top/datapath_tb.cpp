@@ -22,6 +22,7 @@
 #include "lane_check_data.h"
 #include "shadow_cutoff.h"
 #include "port_watch.h"
+#include "fill_restart.h"
 
 namespace flowtb {
 
@@ -310,6 +311,7 @@ public:
     ScenarioStimulus &stimulus() { return stimulus_; }
     Reference &reference() { return reference_; }
     uint32_t pulse() const { return completed_; }
+    uint32_t cycle() const { return cycle_; }
     bool reset_seen() const { return reset_seen_; }
     const BankHazardCheck &hazards() const { return hazards_; }
     uint64_t word_errors(int side) const { return word_errors_[side]; }
@@ -782,6 +784,39 @@ public:
         return classes;
     }
 
+    // Gate records of one probe and pulse against the model: 1 when all 64
+    // equal it, 0 when any differs, -1 when either side lacks the pulse.
+    // The status is that of the RTL's first record.
+    int gates_against_model(uint32_t pulse, int probe, uint16_t &status) const {
+        auto found = gates_.find(pulse);
+        auto expected = reference_.gates().find(pulse);
+        if (found == gates_.end() || expected == reference_.gates().end() || found->second.size() != 512)
+            return -1;
+        status = uint16_t(found->second[size_t(probe * 64)] >> 36);
+        for (int gate = 0; gate < 64; ++gate)
+            if (found->second[size_t(probe * 64 + gate)] != expected->second[size_t(probe * 64 + gate)])
+                return 0;
+        return 1;
+    }
+
+    // Times of the clk_sample edges at which an ADC's FIFO started reading
+    uint64_t start_ps(int side) const { return starts_[size_t(side)].empty() ? 0 : starts_[size_t(side)].back(); }
+    uint64_t first_start_after(int side, uint64_t ps) const {
+        for (uint64_t start : starts_[size_t(side)])
+            if (start > ps)
+                return start;
+        return 0;
+    }
+    // Probe words of one ADC and pulse that differ from the driven sample
+    struct WordErrors {
+        uint64_t count = 0;
+        uint32_t first_cycle = 0, last_cycle = 0;
+    };
+    WordErrors word_errors_in(uint32_t pulse, int side) const {
+        auto found = errors_by_pulse_.find(pulse);
+        return found == errors_by_pulse_.end() ? WordErrors() : found->second[size_t(side)];
+    }
+
     // Status word of the RTL for a pulse and probe, from its SDRAM write
     bool rtl_status(uint32_t pulse, int probe, uint16_t &status) const {
         for (const auto &[slot, tile] : reference_.tiles()) {
@@ -954,6 +989,7 @@ private:
             const bool started = side ? r.right_started : r.left_started;
             if (started && !was_started_[size_t(side)]) {
                 const double edge = double(bench_.now());
+                starts_[size_t(side)].push_back(bench_.now());
                 const int64_t index = adc_sample_on_words(edge, arrival_ps(side), target_[size_t(side)]);
                 anchor_[size_t(side)] = index - int64_t(edges_);
                 std::printf("  %s ADC starts at %.3f us, target offset %d, arrival %.0f ps: sample %lld, "
@@ -1042,9 +1078,15 @@ private:
                 if (cycle.started && !(word >> 14)) {
                     const uint16_t driven = uint16_t(stimulus_.code(4 * side + channel, index) & 0x3FFF);
                     ++words_checked_[side];
-                    if ((word & 0x3FFF) != driven && word_errors_[side]++ < 2)
-                        std::printf("    pulse %u cycle %u probe %d: sample 0x%04x, driven 0x%04x\n",
-                                    current_, cycle_, 4 * side + channel, word & 0x3FFF, driven);
+                    if ((word & 0x3FFF) != driven) {
+                        WordErrors &errors = errors_by_pulse_[current_][size_t(side)];
+                        if (!errors.count++)
+                            errors.first_cycle = cycle_;
+                        errors.last_cycle = cycle_;
+                        if (word_errors_[side]++ < 2)
+                            std::printf("    pulse %u cycle %u probe %d: sample 0x%04x, driven 0x%04x\n",
+                                        current_, cycle_, 4 * side + channel, word & 0x3FFF, driven);
+                    }
                 }
             }
             cycles_[size_t(side)].push_back(cycle);
@@ -1101,6 +1143,8 @@ private:
     std::array<int, 2> target_{3, 3};
     std::array<bool, 2> was_started_{false, false};
     std::array<int64_t, 2> anchor_{0, 0};
+    std::array<std::vector<uint64_t>, 2> starts_;
+    std::map<uint32_t, std::array<WordErrors, 2>> errors_by_pulse_;
     std::vector<std::pair<uint32_t, uint32_t>> writes_;
     std::vector<ResultRead> reads_;
     std::map<uint32_t, std::vector<uint64_t>> gates_, notched_;
@@ -2211,6 +2255,12 @@ int run_datapath(int argc, char **argv) {
         test_register_map(options, setup.full);
     else if (test == "lane_check")
         test_lane_check(options, setup.full);
+    else if (test == "check_clear")
+        test_check_clear(options, setup.full);
+    else if (test == "fill_restart") {
+        DataPathRun run(options, setup, "fill_restart");
+        test_fill_restart(run, setup);
+    }
     else if (test == "lane_window") {
         DataPathRun run(options, setup, "lane_window");
         test_lane_window(run, setup);

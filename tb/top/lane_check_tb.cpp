@@ -525,4 +525,163 @@ void test_lane_check(const Options &options, bool full) {
                 slips_right ? "as specified" : "not as specified");
 }
 
+
+// A clear of the checks strobed cycle by cycle across the result of a check
+// that fails for one late lane
+void test_check_clear(const Options &options, bool full) {
+    TopBench bench(options);
+    PortWatch watch(bench);
+    check(bring_up_ports(bench, "check_clear"),
+          "check_clear: the PLLs lock, the domains leave reset and both ADCs align");
+    wait_spi_idle(bench);
+    check(write_user_pattern(bench, 3, kResetPattern), "check_clear: the user pattern is written into both ADCs");
+    watch.calibrate_strobes();
+
+    // cycles in which the clear and each check result are presented
+    struct Mark {
+        uint32_t pulse;
+        int64_t cycle;
+    };
+    std::vector<Mark> clears, results[2];
+    const auto chained = bench.on_sample_edge;
+    bench.on_sample_edge = [&, chained] {
+        chained();
+        auto &r = bench.root();
+        if (r.check_clear)
+            clears.push_back({watch.pulse(), watch.cycle()});
+        if (r.left_check_done)
+            results[0].push_back({watch.pulse(), watch.cycle()});
+        if (r.right_check_done)
+            results[1].push_back({watch.pulse(), watch.cycle()});
+    };
+    auto mark_in = [](const std::vector<Mark> &marks, uint32_t pulse) {
+        for (auto mark = marks.rbegin(); mark != marks.rend(); ++mark)
+            if (mark->pulse == pulse)
+                return mark->cycle;
+        return INT64_MIN;
+    };
+
+    write_word(bench, kCheckControl, 0x31);
+    watch.run_to(watch.pulse() + 2, 0);
+
+    // delay from the strobe of CHECK_CONTROL to the clear
+    uint32_t status = 0;
+    uint32_t pulse = watch.pulse() + 1;
+    watch.run_to(pulse, 500);
+    const int64_t strobed = watch.write_in_cycle(kCheckControl, 0x131, pulse, 1000, status);
+    watch.run_to(pulse, 1200);
+    const int64_t presented = mark_in(clears, pulse);
+    const int64_t delay = presented - strobed;
+    std::printf("check_clear: CHECK_CONTROL strobed in cycle %lld presents the clear in cycle %lld\n",
+                static_cast<long long>(strobed), static_cast<long long>(presented));
+    check(strobed != INT64_MIN && presented != INT64_MIN && delay >= 0 && delay < 8,
+          "check_clear: a write of CHECK_CONTROL with the clear bit presents the clear once, within 8 cycles");
+
+    struct Case {
+        int side, lane, bits, reach;
+    };
+    std::vector<Case> cases = {{0, 7, 6, full ? 20 : 8}};
+    if (full)
+        cases.push_back({1, 0, 1, 4});
+    const int64_t result_cycle = int64_t(kResetEnd) - 129, flag_cycle = int64_t(kResetEnd) - 128;
+    bool results_right = true, landed_right = true;
+
+    for (const Case &slip : cases) {
+        const int side = slip.side, other = 1 - side, channel = slip.lane / 2;
+        const std::string name = std::string(side ? "right" : "left") + " lane " + std::to_string(slip.lane) + " " +
+                                 std::to_string(slip.bits) + (slip.bits == 1 ? " bit late" : " bits late");
+        const uint32_t fault = 1u << slip.lane, rotation = uint32_t(slip.bits) << (3 * slip.lane);
+        const uint32_t failed_status = 2u << 16 | fault << 8 | fault;
+
+        // every check fails with the lane's rotation before the sweep
+        bench.adc(side).slip_bits(slip.bits, uint16_t(fault));
+        watch.run_to(watch.pulse() + 3, 0);
+        const CheckState failing = read_check(bench, side);
+        print_check(name.c_str(), side, failing);
+        check(failing.status == failed_status && failing.rotation == rotation && failing.fails > 0,
+              "check_clear: " + name + " fails every check, at fault with rotation " + std::to_string(slip.bits));
+
+        struct Point {
+            int offset;
+            uint32_t pulse;
+            int64_t strobed, landed, result;
+            CheckState state[2];
+        };
+        std::vector<Point> points;
+        std::printf("check_clear: %s, clear swept from e - 129 %+d to %+d\n", name.c_str(), -slip.reach, slip.reach);
+        for (int offset = -slip.reach; offset <= slip.reach; ++offset) {
+            Point point;
+            point.offset = offset;
+            point.pulse = pulse = watch.pulse() + 1;
+            watch.run_to(pulse, 1000);
+            point.strobed = watch.write_in_cycle(kCheckControl, 0x131, pulse, result_cycle + offset - delay, status);
+            watch.run_to(pulse, result_cycle + slip.reach + 8);
+            point.landed = mark_in(clears, pulse);
+            point.result = mark_in(results[side], pulse);
+            for (int reading = 0; reading < 2; ++reading)
+                point.state[reading] = read_check(bench, reading);
+            std::printf("  clear in e - 129 %+d (cycle %lld of pulse %u, result in %lld): CHECK_STATUS 0x%05x, "
+                        "rotation 0x%06x, count %u, failed %u, skipped %u; other ADC 0x%05x, count %u\n",
+                        offset, static_cast<long long>(point.landed), pulse, static_cast<long long>(point.result),
+                        point.state[side].status, point.state[side].rotation, point.state[side].count,
+                        point.state[side].fails, point.state[side].skips, point.state[other].status,
+                        point.state[other].count);
+            std::fflush(stdout);
+            points.push_back(point);
+        }
+        watch.run_to(watch.pulse() + 2, 0);
+
+        // registers and flags by where the clear fell against the result
+        bool kept_right = true, cleared_right = true, other_right = true, flags_right = true, quiet = true;
+        int kept = 0, cleared = 0;
+        for (const Point &point : points) {
+            landed_right = landed_right && point.landed == result_cycle + point.offset;
+            results_right = results_right && point.result == result_cycle;
+            const bool keeps = point.landed <= point.result;
+            const CheckState &own = point.state[side], &passing = point.state[other];
+            const int64_t next_flagged = watch.flagged_cycles(point.pulse + 1, side, channel, 0, flag_cycle);
+            const int64_t from = watch.flagged_from(point.pulse, side, channel);
+            if (keeps) {
+                ++kept;
+                kept_right = kept_right && own.status == failed_status && own.rotation == rotation && own.count == 1 &&
+                             own.fails == 1 && own.skips == 0;
+                other_right = other_right && passing.status == 1u << 16 && passing.rotation == 0 &&
+                              passing.count == 1 && passing.fails == 0 && passing.skips == 0;
+                flags_right = flags_right && from >= 0 && from <= flag_cycle && next_flagged == flag_cycle;
+            } else {
+                ++cleared;
+                cleared_right = cleared_right && own.status == 0 && own.rotation == 0 && own.count == 0 &&
+                                own.fails == 0 && own.skips == 0;
+                other_right = other_right && passing.status == 0 && passing.count == 0 && passing.skips == 0;
+                flags_right = flags_right && from == -1 && next_flagged == 0;
+            }
+            flags_right = flags_right && watch.flagged_from(point.pulse + 1, side, channel) == flag_cycle;
+            for (int probe = 0; probe < 8; ++probe)
+                if (probe != 4 * side + channel)
+                    for (uint32_t seen : {point.pulse, point.pulse + 1})
+                        quiet = quiet && watch.flagged_cycles(seen, probe / 4, probe % 4, 0, kPulseCycles) == 0;
+            if (point.offset >= -1 && point.offset <= 1)
+                std::printf("  clear in e - 129 %+d: channel %d flagged from cycle %lld, and in %lld of cycles 0 to "
+                            "e - 129 of the next pulse\n",
+                            point.offset, channel, static_cast<long long>(from), static_cast<long long>(next_flagged));
+        }
+        std::printf("  %d clears kept the result, %d cleared it\n", kept, cleared);
+        check(kept_right && kept > 0,
+              "check_clear: " + name + ": a clear up to the result cycle e - 129 leaves the failed result, the fault, "
+                                   "the rotation and the counts of that check");
+        check(cleared_right && cleared > 0,
+              "check_clear: " + name + ": a clear after the result cycle clears the status, the rotation and the "
+                                   "counts");
+        check(other_right, "check_clear: " + name + ": the passing ADC keeps its result up to e - 129 and loses it after");
+        check(flags_right, "check_clear: " + name + ": the late lane's channel stays flagged into the next pulse when the "
+                                                 "fault is kept, and is clear until the next check when it is not");
+        check(quiet, "check_clear: " + name + ": no other channel is flagged");
+        bench.adc(side).slip_bits(-slip.bits, uint16_t(fault));
+    }
+    check(landed_right, "check_clear: every clear is presented in the cycle it was aimed at");
+    check(results_right, "check_clear: every check result is presented in cycle e - 129");
+    bench.on_sample_edge = chained;
+    std::printf("  %.2f ms simulated\n", bench.now() * 1e-9);
+}
+
 }  // namespace flowtb

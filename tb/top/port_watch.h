@@ -451,5 +451,6 @@ void test_serial_control(const Options &options, bool full);
 void test_restart(const Options &options, bool full);
 void test_image_slot(const Options &options, bool full);
 void test_lane_check(const Options &options, bool full);
+void test_check_clear(const Options &options, bool full);
 
 }  // namespace flowtb

@@ -112,5 +112,10 @@ public_flat_rd -module "flow_monitor_top" -var "est_power"
 public_flat_rd -module "flow_monitor_top" -var "est_freq"
 public_flat_rd -module "flow_monitor_top" -var "est_flags"
 
+// Lane check clear and result cycles
+public_flat_rd -module "flow_monitor_top" -var "check_clear"
+public_flat_rd -module "flow_monitor_top" -var "left_check_done"
+public_flat_rd -module "flow_monitor_top" -var "right_check_done"
+
 // Restart pin, whose tristate the top-level port does not show
 public_flat_rd -module "io_open_drain" -var "tristate"

@@ -463,7 +463,7 @@ inline const char *test_prefixes[] = {"compare:", "frame_loss:", "pri_change:", 
                                       "transmit:", "audio:",
                                       "capture:", "field_update:",
                                       "lane_training:",
-                                      "serial_control:", "restart:", "lane_check:",
+                                      "serial_control:", "restart:", "lane_check:", "check_clear:", "fill_restart:",
                                       "lane_window:", "lane_mode2:", "image_slot:", "freq_switch:",
                                       "register_map:", "shadow_cutoff:",
                                       "rates:", "overlap:"};

@@ -32,11 +32,11 @@ make lint          # verilator --lint-only -Wall over the whole design
 make model-test    # unit tests of the C++ model, by each unit's writer
 make spec-test     # second set of model tests, written from the specification alone
 make cosim         # every RTL-against-model co-simulation
-make top-test      # the short top-level testbench, 21 tests through the pins: data path at 12.5 and
+make top-test      # the short top-level testbench, 23 tests through the pins: data path at 12.5 and
                    # 6.67 kHz, DAC words, audio and capture downloads compared with the model, resets
-                   # with data, field update, ADC lane training, serial control, restart, lane check,
-                   # the frequency switch, the register map of every probe and mode shadow writes at
-                   # the interval boundary
+                   # with data, field update, ADC lane training, serial control, restart, lane check
+                   # and its clear, two bit-clock dropouts across a FIFO restart, the frequency switch,
+                   # the register map of every probe and mode shadow writes at the interval boundary
 make top-test-full # the same tests with the reset settling count, more host reads, longer
                    # captures and a larger update image, and the image slot on an update build
 make full-length   # full-size runs at the stated rates and a two-second capture, outside CI (hours)
