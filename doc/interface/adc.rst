@@ -64,9 +64,17 @@ Bit    ``STATUS``                          Bits   ``FILL``
 18:16  cause of the last slip (below)
 =====  ==================================  =====  =================================
 
-The slip causes are: 0 none since the reset of ``clk_sample``, 1 realignment
-that moved the word, 2 change of the fill sum, 3 FIFO empty or nearly full,
-4 restart request, 5 reset of the ADC domain or of ``clk_sample``.
+The slip causes are: 1 realignment that moved the word, 2 change of the fill
+sum, 3 FIFO empty or nearly full, 4 restart request, 5 reset of the ADC domain
+or of ``clk_sample``. The FIFO read side stays in reset for at least three
+cycles after ``clk_sample`` leaves reset, so the cause reads 5 after
+configuration and after every reset of ``clk_sample``, with ``SLIP_COUNT``
+at 0.
+
+While the ADC domain is in reset, and until the first status word after that
+reset has crossed, bits 10:0 of ``STATUS`` read 0, so the active target offset
+reads 0 and not 3. Of the fields kept in ``clk_sample``, the sample-phase
+count keeps its value and the slip cause reads 5.
 
 A read of ``DELAYn`` returns the target in bits 6:0, the tap in use in bits
 14:8 and the ``DELAYF`` limit flag in bit 16. The ADC domain moves the tap by
@@ -184,8 +192,9 @@ When requests meet
 * A command whose length field (bits 22:21) is not 00 is refused.
 * A check setting changed while a check runs takes effect at the next fire.
   The off frame of a check whose on frame was sent is always sent.
-* A clear of the checks in the same cycle as a check result leaves that
-  result, its fault and its counts in force.
+* A clear of the checks in the same cycle as a check result (cycle
+  ``e - 129``) or earlier leaves that result, its fault and its counts in
+  force. A clear in a later cycle clears them.
 * A pulse in which both ADCs are checked sends one on frame and one off frame,
   each to both ADCs at once.
 
@@ -244,8 +253,9 @@ takes ``fire``, ``pulse_number``, ``sample_count``, ``pulse_interval``, the
 eight ``gates_done`` and, for each side, ``aligned`` and ``sample_started``.
 It drives the check ports of both receivers, ``check_skipped`` (one cycle per
 side at a skipped check) to ``adc_registers``, ``check_hold`` (a level from
-216 cycles before a check frame until the off frame has ended) to the flash
-programmer, and the pin registers
+216 cycles before a check frame until the off frame has ended, or until
+cycle ``s`` for a check that is skipped, and while the restore frame is sent)
+to the flash programmer, and the pin registers
 ``spi_clock``, ``spi_select_n[1:0]``, ``spi_data_out`` and
 ``spi_data_drive``, and takes ``spi_data_in`` from the input register of
 ``adc_spi_sdio``. ``check_compare`` selects the probe words of the same cycle. ``adc_registers``

@@ -179,9 +179,15 @@ pointer) every cycle and sums the last four registered levels. Because seven
 every phase of the 7:4 pattern and is constant while no slot is lost. The sum
 is checked in every cycle, which is more often than once per pulse.
 
-Sixteen cycles after a start, the sum is taken as the reference. From then on,
-a sum that differs from the reference by 3 or more is a slip. The reference
-follows slow phase drift: at the end of every window of 4,096 cycles, it is
+The reference is taken from the four levels registered up to and including
+the start cycle, while the read pointer is still at 0. Their sum plus 10 is
+the sum that the same write pattern gives once one slot is read in every
+cycle, because the reads of the four phases take 1, 2, 3 and 4 slots off
+those levels. The check is armed six cycles after the start, with the first
+sum of levels that were all registered while reading. From then on, a sum
+that differs from the reference by 3 or more is a slip, so a slot lost at any
+time after the start is found, and the latency stays as given under
+"Latency". The reference follows slow phase drift: at the end of every window of 4,096 cycles, it is
 raised by one when every sum of the window was above it, and lowered by one
 when every sum was below it.
 
@@ -204,15 +210,16 @@ Because the write side starts on a marked slot, the time from the pins to the
 probe words depends only on the arrival time of the ADC words against
 ``clk_sample`` and on the active target offset ``t``, never on the history of
 restarts. Let ``A`` be the delay from the sampling instant of sample ``k`` to
-the first bit of its word at the pins. The word at offset ``t`` ends ``7 - t``
-bits before its window does, so a marked window ends ``A + (14 - t)`` bit
-periods after the sampling instant. The tenth slot from the marked one is
-written 92.5 bit periods later (23 ``clk_adc`` cycles and half a bit, counted
-with ``IDDRX2F`` handing over four bits at the ``clk_adc`` edge half a bit
-after the last of them, as the testbench model does). The read side needs two
-synchronizer cycles, one cycle to start and one output register, so sample
-``k`` is on the probe words from the fourth ``clk_sample`` edge after the
-instant
+the start of the first bit of its word at the pins, which is half a bit period
+before the bit-clock edge in the middle of that bit. The word at offset ``t``
+ends ``7 - t`` bits before its window does, so a marked window ends
+``A + (14 - t)`` bit periods after the sampling instant. The tenth slot from
+the marked one is written 92.5 bit periods later (23 ``clk_adc`` cycles and
+half a bit, counted with ``IDDRX2F`` handing over four bits at the
+``clk_adc`` edge half a bit after the last of them, as the testbench model
+does). The read side needs two synchronizer cycles, one cycle to start and
+one output register, so sample ``k`` is on the probe words from the fourth
+``clk_sample`` edge after the instant
 
     ``A + (106.5 - t)`` bit periods after its sampling instant.
 
@@ -229,11 +236,11 @@ sample periods otherwise (down to ``t - 8.5`` bit periods). The testbench
 delay is 3.0 ns plus the phase of its ADC model, which drifts within 0.70 to
 1.15 ns, so ``A`` lies 3.70 to 4.15 ns after the sampling instant.
 
-``A`` is counted from the bit clock, whose edges fall in the middle of the
-bits that leave the ADC. A ``DELAYF`` setting that keeps the frame lane in the
-bit that the clock centres leaves the latency as stated. Each whole bit by
-which the skew and delay of the frame lane make it sample a later bit adds
-one bit period to ``A``, and each earlier bit takes one off.
+``A`` is taken from the bit clock and not from the edges of a data lane. A
+``DELAYF`` setting that keeps the frame lane in the bit that the clock centres
+leaves the latency as stated. Each whole bit by which the skew and delay of
+the frame lane make it sample a later bit adds one bit period to ``A``, and
+each earlier bit takes one off.
 
 ======  ==============================  ======================  =============
 Offset  Instant less ``A``              Latency is 19 periods   Testbench
@@ -326,7 +333,8 @@ slots not checked after an acceptance     4
 FIFO depth                                16 slots
 write cycles before a flush acknowledge   16
 start level                               10 slots
-cycles from start to reference            16
+offset of the reference on the fill sum   10
+cycles from start to arming               6
 slip threshold on the fill sum            3
 tracking window                           4,096 cycles
 empty and near-full levels                0 and 14
@@ -530,7 +538,8 @@ each interval (pulse number ``32 m + 31``). In a pulse that is checked:
 3. At cycle ``e - 336``, the unit sends ``CHECK_OFF`` to the same ADCs.
 4. The result takes effect on the probe words from cycle ``e - 128``.
 
-A mismatched word also counts in the lane's error counter.
+A mismatched word also counts in the lane's error counter, whatever its
+flags, so the counters count the mismatches of a void check as well.
 
 The margins follow from the frame timing, the assumed test mode latency of 64
 sample periods, and the 17.2 to 19.2 periods that a word takes from the pins

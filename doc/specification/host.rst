@@ -63,6 +63,17 @@ answer if it comes before the next strobe. A unit must answer before that
 bound, because the decoder cannot tell a late answer from an answer to the
 next access.
 
+The timeout counts cycles of ``clk_sample``, which stop when the board clock
+stops. An access that waits at that moment is answered with status 3 only
+once ``clk_sample`` is in reset, within one ``clk_usb`` cycle of the sample
+PLL dropping its lock output, so the time that the PLL takes to report the
+loss bounds the wait. The PLL model of the testbench drops the lock within
+130 ns of the last input edge, and in the top-level testbench the answer
+reaches the host 0.17 to 0.25 µs after the stop. No figure for the device was
+found in the documents read. A PLL whose lock output keeps its last level
+while its input clock is stopped would leave the access waiting until the
+board clock returns, so a host time-out must allow for that.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
@@ -100,6 +111,17 @@ Reset                       Effect on the host side
                             during the reset is answered with status 3 and zero
                             read data. The rest of the command is then carried
                             out normally. The I2S master plays zero frames.
+                            A request made or answered while the audio
+                            crossing is in reset is lost, as after a reset of
+                            ``clk_audio``, and the frame that it served is
+                            reported as missed (``ERRORS`` bit 2) once
+                            ``clk_sample`` is out of reset. A reset longer
+                            than one frame (20.8 µs), such as the one that
+                            follows a longer stop of the board clock,
+                            therefore always sets the bit, within one frame of
+                            its end. The 16-cycle reset of ``RESET`` bit 0
+                            sets it only when it falls between a request and
+                            its answer.
 ``clk_audio`` alone         The I2S master restarts a frame from the left
                             channel. Requests in flight are abandoned and the
                             toggle receivers reload, so no request or answer
@@ -199,6 +221,12 @@ intervals):
    part in the artifact decision. A movement that raises ``A`` probes, one of
    them reloading, is therefore decided as ``A - 1`` rises, and its candidates
    trigger a capture. The model decides the same way.
+   With the trigger enable (``EVENT_ENABLE``) at 0 the detector decides in the
+   same way but triggers nothing. Its candidates then stay in IDLE and are not
+   quiet, so their hit gates are not tracked, and the event counter and the
+   last event keep their values. Artifacts, rise lengths and forced ends go on
+   as with the enable set, and a rise that began while the enable was 0 can
+   trigger at a later decision with the enable set.
 3. An EVENT probe with no hit goes back to IDLE and is quiet.
 4. The rise length of a probe counts the consecutive valid intervals in which
    it rose in IDLE or had a hit in EVENT, and returns to 0 otherwise. When it
@@ -344,9 +372,13 @@ The flash is a 128 Mbit SPI NOR flash with 256-byte pages and 4 KiB sectors,
 on bank 8. After configuration its clock reaches the pin only through the
 ``USRMCLK`` primitive, which the top level instantiates with ``USRMCLKTS`` low
 and ``spi_clock`` on ``USRMCLKI``. The programmer runs in ``clk_usb`` and makes
-a 25 MHz SPI mode-0 clock (four ``clk_usb`` cycles per bit). It drives
-``spi_mosi`` at the falling edge and samples ``spi_miso`` one ``clk_usb`` cycle
-after the rising edge.
+a 25 MHz SPI mode-0 clock (four ``clk_usb`` cycles per bit). It changes
+``spi_mosi`` one ``clk_usb`` cycle before each rising edge and samples
+``spi_miso`` one ``clk_usb`` cycle after it. The clock stays low for two more
+cycles after every byte, so a byte takes 34 cycles and the select lasts 34, 68
+and 136 cycles for one, two and four bytes. In a page program the pause after
+every fourth data byte is six cycles, while the next word is read from the
+response buffer.
 
 ==================  ===========================  ================================
 Addresses           Contents                     Access through the flash command
@@ -439,9 +471,11 @@ command of the flash command, so it cannot meet another flash command.
    command word.
 #. Once the bridge has handed the response header to the FIFO chip, the
    programmer waits 1,024 cycles of ``clk_usb``. It then waits while the
-   ADC serial control holds the restart (``check_hold``, from 216 cycles of
-   ``clk_sample`` before a lane check frame until its off frame has ended),
-   drives ``reconfig_n`` low for 128 cycles (1.28 µs) and then releases it.
+   ADC serial control holds the restart with ``check_hold``, drives
+   ``reconfig_n`` low for 128 cycles (1.28 µs) and then releases it.
+   ``check_hold`` is high from 216 cycles of ``clk_sample`` before a lane
+   check frame until its off frame has ended, or until the window start of a
+   check that is skipped, and while the restore frame is sent.
    A restart that has not reached the pulse within 1,000,000 cycles (10 ms)
    of its answer, for example because ``usb_txe_n`` stays high, is abandoned,
    the restart-missed flag is set and the parser takes commands again. On the board the device takes
