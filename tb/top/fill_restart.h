@@ -2,6 +2,7 @@
 
 #pragma once
 
+#include <climits>
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
@@ -78,8 +79,24 @@ struct DropoutPair {
     ReceiverState before, after;
 };
 
+inline std::string shift_text(int shift) {
+    if (shift == INT_MIN)
+        return "no nearby sample";
+    if (shift == 0)
+        return "the expected sample";
+    const std::string count = std::abs(shift) == 1 ? "1 sample" : std::to_string(std::abs(shift)) + " samples";
+    return count + (shift < 0 ? " late" : " early");
+}
+
+// Probe words that broke the latency rule in the pulse of the dropouts,
+// kept apart from the other checks of a sweep
+struct LatencyBreaks {
+    uint64_t words = 0;
+    int pairs = 0;
+};
+
 template <class Run>
-void fill_sweep(Run &run, const DropoutSweep &sweep, const FillFields &power_up) {
+void fill_sweep(Run &run, const DropoutSweep &sweep, const FillFields &power_up, LatencyBreaks &breaks) {
     const int side = sweep.side;
     const std::string name = std::string(side ? "right" : "left") + " ADC, " + std::to_string(2 * sweep.periods) +
                              "-bit dropouts";
@@ -141,7 +158,7 @@ void fill_sweep(Run &run, const DropoutSweep &sweep, const FillFields &power_up)
     run.run_to(run.pulse() + 3);
     run.progress();
     int reading = 0;
-    bool counted = true, stepped = true, fill_right = true, words_in = true, words_after = true;
+    bool counted = true, stepped = true, fill_right = true, words_after = true;
     bool flagged = true, recovered = true;
     for (const DropoutPair &pair : pairs) {
         const uint32_t slips = pair.after.slips - pair.before.slips;
@@ -155,7 +172,8 @@ void fill_sweep(Run &run, const DropoutSweep &sweep, const FillFields &power_up)
                      std::abs(int(pair.after.fill.reference) - int(pair.after.fill.sum)) <= 1;
         const auto wrong = run.word_errors_in(pair.pulse, side), wrong_after = run.word_errors_in(pair.pulse + 1, side);
         const uint64_t wrong_in = wrong.count - pair.errors_before;
-        words_in = words_in && wrong_in == 0;
+        breaks.words += wrong_in;
+        breaks.pairs += wrong_in > 0;
         words_after = words_after && wrong_after.count == 0;
         bool marked = true, clean_next = true;
         uint16_t status = 0, next_status = 0;
@@ -167,10 +185,11 @@ void fill_sweep(Run &run, const DropoutSweep &sweep, const FillFields &power_up)
             clean_next = clean_next && next == 1 && (next_status & flowmon::kStatusValid);
         }
         if (wrong_in || wrong_after.count || !marked || !clean_next)
-            std::printf("    offset %+d: %llu probe words wrong from cycle %u of pulse %u up to cycle %u, %llu in pulse "
-                        "%u, status 0x%04x%s, then 0x%04x %s\n",
+            std::printf("    offset %+d: %llu probe words wrong from cycle %u of pulse %u up to cycle %u (the first %s), "
+                        "%llu in pulse %u, status 0x%04x%s, then 0x%04x %s\n",
                         pair.offset, static_cast<unsigned long long>(wrong_in), pair.cycle, pair.pulse,
-                        wrong.last_cycle, static_cast<unsigned long long>(wrong_after.count), pair.pulse + 1, status,
+                        wrong.last_cycle, shift_text(wrong.shift).c_str(),
+                        static_cast<unsigned long long>(wrong_after.count), pair.pulse + 1, status,
                         marked ? "" : " not flagged", next_status,
                         clean_next ? "valid and equal to the model" : "not both valid and equal to the model");
         flagged = flagged && marked;
@@ -181,8 +200,6 @@ void fill_sweep(Run &run, const DropoutSweep &sweep, const FillFields &power_up)
     check(counted && reading > 0, prefix + "a second dropout after the FIFO reads again is a second slip with cause 2");
     check(stepped, prefix + "every pair leaves one or two slips, each with a step of the sample-phase count");
     check(fill_right, prefix + "FILL reads the sum of a clean start, with the reference on it, after every pair");
-    check(words_in, prefix + "in the pulse of the dropouts, every unflagged probe word carries the driven sample at "
-                             "the documented latency");
     check(words_after, prefix + "in the pulse after the dropouts, every unflagged probe word carries the driven "
                                 "sample at the documented latency");
     check(flagged, prefix + "the pulse of the dropouts carries the slip flag and no valid bit on every probe of "
@@ -203,7 +220,7 @@ void test_fill_restart(Run &run, const Setup &setup) {
                 "reference %u\n",
                 left.fill.level, left.fill.sum, left.fill.reference, right.fill.level, right.fill.sum,
                 right.fill.reference);
-    check((left.status & 5) == 5 && (right.status & 5) == 5 && left.slips == 0 && right.slips == 0,
+    check((left.status & 0x705) == 0x305 && (right.status & 0x705) == 0x305 && left.slips == 0 && right.slips == 0,
           "fill_restart: both ADCs are aligned and reading at target offset 3 with no slip");
 
     std::vector<DropoutSweep> sweeps;
@@ -215,8 +232,13 @@ void test_fill_restart(Run &run, const Setup &setup) {
         sweeps.push_back({0, 7, -10, 20, 1});
         sweeps.push_back({1, 14, -10, 20, 3});
     }
+    LatencyBreaks breaks;
     for (const DropoutSweep &sweep : sweeps)
-        fill_sweep(run, sweep, sweep.side ? right.fill : left.fill);
+        fill_sweep(run, sweep, sweep.side ? right.fill : left.fill, breaks);
+    std::printf("fill_restart: %llu probe words off the latency rule in the pulses of %d pairs\n",
+                static_cast<unsigned long long>(breaks.words), breaks.pairs);
+    check(breaks.words == 0, "fill_restart: in the pulse of the dropouts, every unflagged probe word carries the driven "
+                             "sample at the documented latency");
 
     check(run.word_errors(0) + run.word_errors(1) == 0 && run.words_checked(0) > 0 && run.words_checked(1) > 0,
           "fill_restart: every unflagged probe word of both ADCs carries the driven sample at the documented latency");

@@ -572,9 +572,12 @@ void test_check_clear(const Options &options, bool full) {
     watch.run_to(pulse, 1200);
     const int64_t presented = mark_in(clears, pulse);
     const int64_t delay = presented - strobed;
+    size_t presentations = 0;
+    for (const Mark &mark : clears)
+        presentations += mark.pulse == pulse;
     std::printf("check_clear: CHECK_CONTROL strobed in cycle %lld presents the clear in cycle %lld\n",
                 static_cast<long long>(strobed), static_cast<long long>(presented));
-    check(strobed != INT64_MIN && presented != INT64_MIN && delay >= 0 && delay < 8,
+    check(strobed != INT64_MIN && presented != INT64_MIN && presentations == 1 && delay >= 0 && delay < 8,
           "check_clear: a write of CHECK_CONTROL with the clear bit presents the clear once, within 8 cycles");
 
     struct Case {
@@ -655,15 +658,17 @@ void test_check_clear(const Options &options, bool full) {
                 other_right = other_right && passing.status == 0 && passing.count == 0 && passing.skips == 0;
                 flags_right = flags_right && from == -1 && next_flagged == 0;
             }
-            flags_right = flags_right && watch.flagged_from(point.pulse + 1, side, channel) == flag_cycle;
+            flags_right = flags_right && watch.flagged_cycles(point.pulse + 1, side, channel, flag_cycle, kPulseCycles) ==
+                                             kPulseCycles - flag_cycle;
             for (int probe = 0; probe < 8; ++probe)
                 if (probe != 4 * side + channel)
                     for (uint32_t seen : {point.pulse, point.pulse + 1})
                         quiet = quiet && watch.flagged_cycles(seen, probe / 4, probe % 4, 0, kPulseCycles) == 0;
-            if (point.offset >= -1 && point.offset <= 1)
-                std::printf("  clear in e - 129 %+d: channel %d flagged from cycle %lld, and in %lld of cycles 0 to "
-                            "e - 129 of the next pulse\n",
-                            point.offset, channel, static_cast<long long>(from), static_cast<long long>(next_flagged));
+            std::printf("  clear in e - 129 %+d: channel %d %s, flagged in %lld of cycles 0 to e - 129 of the next\n",
+                        point.offset, channel,
+                        from < 0 ? "unflagged at the end of the pulse"
+                                 : ("flagged from cycle " + std::to_string(from) + " to the end of the pulse").c_str(),
+                        static_cast<long long>(next_flagged));
         }
         std::printf("  %d clears kept the result, %d cleared it\n", kept, cleared);
         check(kept_right && kept > 0,
