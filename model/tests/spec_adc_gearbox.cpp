@@ -321,66 +321,190 @@ void adc_reset() {
     CHECK_EQ(sequence.frame_errors, 0);
 }
 
-// Feed a 7:4 level pattern summing to 44
-const int kPattern[4] = {10, 11, 11, 12};
+// Read side of the sample FIFO. The write pointer as the read side sees it
+// moves by a 7:4 pattern of four increments that sum to 4. The start falls in
+// the first cycle whose level is 10 or more, and the read pointer moves at the
+// end of every cycle after it, so the reads of the four phases take 1, 2, 3
+// and 4 slots off the levels of one pattern later. The check sees each level
+// registered, one cycle late.
+struct FillStream {
+    std::array<int, 4> increments{1, 1, 1, 1};
+    int phase = 0;
+    int written = 0;
+    int lost = 0;               // slots still to be lost
+    int reading_cycle = -1;     // 0 in the start cycle
+    std::array<int, 4> bias{};  // marginal edge, added to the level of each phase
+    std::vector<int> levels;    // level of every cycle, before registering
+    int start_index = -1;
+    int registered = 0;
 
-int run_fill(AdcFillCheck &check, int cycles, int offset, int phase_offset_mask = 0) {
-    int slips = 0;
-    static int phase = 0;
-    for (int cycle = 0; cycle < cycles; ++cycle, phase = (phase + 1) % 4) {
-        int level = kPattern[phase] + offset + ((phase_offset_mask >> phase) & 1);
-        if (check.clock(level)) ++slips;
+    // One cycle: the registered level it shows, and whether it is the start
+    int next(bool &starts) {
+        if (reading_cycle >= 0) ++reading_cycle;
+        int step = increments[size_t(phase)];
+        while (step > 0 && lost > 0) {
+            --step;
+            --lost;
+        }
+        written += step;
+        const int level = written - std::max(reading_cycle - 1, 0) + bias[size_t(phase)];
+        phase = (phase + 1) % 4;
+        starts = reading_cycle < 0 && level >= 10;
+        if (starts) {
+            reading_cycle = 0;
+            start_index = int(levels.size());
+        }
+        levels.push_back(level);
+        const int shown = registered;
+        registered = level;
+        return shown;
     }
-    return slips;
+
+    // sum of the four levels up to and including the start cycle
+    int start_sum() const {
+        int sum = 0;
+        for (int index = start_index - 3; index <= start_index; ++index) sum += levels[size_t(index)];
+        return sum;
+    }
+};
+
+// Run the check on a stream for some cycles, counting the slips; the cycles
+// before reading go to fill() and the start cycle to start() and clock()
+struct FillRun {
+    AdcFillCheck check;
+    FillStream stream;
+    int slips = 0;
+    int first_slip = -1;  // reading cycle of the first slip
+
+    void go(int cycles) {
+        for (int step = 0; step < cycles; ++step) {
+            bool starts = false;
+            const int level = stream.next(starts);
+            if (starts) check.start();
+            if (stream.reading_cycle < 0) {
+                check.fill(level);
+            } else if (check.clock(level)) {
+                if (first_slip < 0) first_slip = stream.reading_cycle;
+                ++slips;
+            }
+        }
+    }
+
+    // run until the start cycle has been clocked
+    void to_start() {
+        for (int guard = 0; guard < 100 && stream.reading_cycle < 0; ++guard) go(1);
+    }
+};
+
+const std::array<std::array<int, 4>, 4> kWritePatterns = {{{1, 1, 1, 1}, {2, 0, 1, 1}, {1, 2, 0, 1}, {0, 1, 2, 1}}};
+
+// The reference is the sum of the four levels up to and including the start
+// cycle plus 10, it equals the sum while reading, and the check arms six
+// cycles after the start
+void fill_reference() {
+    for (const auto &pattern : kWritePatterns) {
+        for (int phase = 0; phase < 4; ++phase) {
+            FillRun run;
+            run.stream.increments = pattern;
+            run.stream.phase = phase;
+            run.to_start();
+            CHECK(!run.check.armed());
+            run.go(4);
+            CHECK(!run.check.armed());
+            run.go(1);
+            CHECK(run.check.armed());
+            CHECK_EQ(run.check.reference(), run.stream.start_sum() + 10);
+            run.go(400);
+            CHECK_EQ(run.check.sum(), run.check.reference());
+            CHECK_EQ(run.slips, 0);
+        }
+    }
+
+    // a marginal write edge moves one or two phases by one
+    FillRun run;
+    run.stream.increments = kWritePatterns[1];
+    run.to_start();
+    run.go(40);
+    const int reference = run.check.reference();
+    run.stream.bias = {1, 0, 0, 0};
+    run.go(400);
+    CHECK_EQ(run.slips, 0);
+    run.stream.bias = {1, 0, 1, 0};
+    run.go(400);
+    CHECK_EQ(run.slips, 0);
+    CHECK_EQ(run.check.reference(), reference);
+
+    // a lost slot moves every phase
+    run.stream.bias = {};
+    run.stream.lost = 1;
+    run.go(12);
+    CHECK(run.slips > 0);
 }
 
-void fill_reference() {
-    AdcFillCheck check;
-    check.start();
-    int slips = run_fill(check, 15, 0);
-    CHECK(!check.armed());
-    slips += run_fill(check, 1, 0);
-    CHECK(check.armed());
-    slips += run_fill(check, 9, 0);
-    CHECK_EQ(check.reference(), 44);
-    CHECK_EQ(check.sum(), 44);
-    CHECK_EQ(slips, 0);
-
-    // move one or two phases by one
-    CHECK_EQ(run_fill(check, 400, 0, 0x1), 0);
-    CHECK_EQ(run_fill(check, 400, 0, 0x3), 0);
-
-    // lose a slot
-    CHECK(run_fill(check, 8, -1) > 0);
+// Slots lost at every cycle from the start to past the arming are slips,
+// found from the arming on
+void fill_loss_after_start() {
+    for (int lost : {1, 2, 4}) {
+        for (int at = 0; at <= 10; ++at) {
+            FillRun run;
+            run.stream.increments = kWritePatterns[2];
+            run.to_start();
+            run.go(at);
+            run.stream.lost = lost;
+            run.go(20);
+            CHECK(run.slips > 0);
+            CHECK(run.first_slip >= 5 && run.first_slip <= std::max(at, 5) + 8);
+        }
+    }
 }
 
 // Take clock() as the whole read-side slip decision, since the slip rule lists
-// the level rule beside the sum rule.
+// the level rule beside the sum rule. Before the check arms, only the level
+// rule can act.
 void fill_levels() {
-    // try the empty and near-full levels
-    for (int level : {0, 13, 14, 15}) {
-        AdcFillCheck check;
-        check.start();
-        for (int cycle = 0; cycle < 40; ++cycle) check.clock(level);
-        bool slip = check.clock(level) || check.clock(level);
+    for (int level : {0, 1, 13, 14, 15}) {
+        FillRun run;
+        run.to_start();
+        run.go(1);
+        bool slip = run.check.clock(level) || run.check.clock(level);
+        CHECK(!run.check.armed());
         CHECK_EQ(slip, level == 0 || level >= 14);
     }
 }
 
+// The reference follows slow drift by one at the end of each window of 4,096
+// cycles whose sums were all above or all below it
 void fill_tracking() {
-    AdcFillCheck check;
-    check.start();
-    run_fill(check, 40, 0);
-    CHECK_EQ(check.reference(), 44);
+    FillRun run;
+    run.stream.increments = kWritePatterns[3];
+    run.to_start();
+    run.go(40);
+    const int reference = run.check.reference();
+    CHECK_EQ(run.check.sum(), reference);
 
     // drift two phases up and track
-    int slips = run_fill(check, 3 * 4096 + 100, 0, 0x5);
-    CHECK_EQ(slips, 0);
-    CHECK_EQ(check.reference(), 46);
+    run.stream.bias = {1, 0, 1, 0};
+    run.go(3 * 4096 + 100);
+    CHECK_EQ(run.slips, 0);
+    CHECK_EQ(run.check.reference(), reference + 2);
 
     // step against the new reference
-    CHECK_EQ(run_fill(check, 300, 1, 0x0), 0);
-    CHECK(run_fill(check, 20, 1, 0x5) > 0);
+    run.stream.bias = {1, 1, 1, 1};
+    run.go(300);
+    CHECK_EQ(run.slips, 0);
+    run.stream.bias = {2, 1, 2, 1};
+    run.go(20);
+    CHECK(run.slips > 0);
+
+    // and down, below the start's reference
+    FillRun low;
+    low.stream.increments = kWritePatterns[3];
+    low.to_start();
+    low.go(40);
+    low.stream.bias = {-1, 0, 0, -1};
+    low.go(3 * 4096 + 100);
+    CHECK_EQ(low.slips, 0);
+    CHECK_EQ(low.check.reference(), reference - 2);
 }
 
 // Lose the frame on the fourth bad slot, not the third
@@ -416,6 +540,7 @@ int main(int argc, char **argv) {
                          {"target_change", target_change},
                          {"adc_reset", adc_reset},
                          {"fill_reference", fill_reference},
+                         {"fill_loss_after_start", fill_loss_after_start},
                          {"fill_levels", fill_levels},
                          {"fill_tracking", fill_tracking},
                      },
