@@ -1,5 +1,6 @@
 // ADC gearbox, aligner and fill check tests from the specification
 
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <cstdio>
@@ -399,8 +400,9 @@ struct FillRun {
 const std::array<std::array<int, 4>, 4> kWritePatterns = {{{1, 1, 1, 1}, {2, 0, 1, 1}, {1, 2, 0, 1}, {0, 1, 2, 1}}};
 
 // The reference is the sum of the four levels up to and including the start
-// cycle plus 10, it equals the sum while reading, and the check arms six
-// cycles after the start
+// cycle plus 10 and equals the sum while reading. The check arms in the sixth
+// cycle counted from the start cycle, as the earlier reference was taken in
+// the sixteenth.
 void fill_reference() {
     for (const auto &pattern : kWritePatterns) {
         for (int phase = 0; phase < 4; ++phase) {
@@ -444,6 +446,12 @@ void fill_reference() {
 // Slots lost at every cycle from the start to past the arming are slips,
 // found from the arming on
 void fill_loss_after_start() {
+    FillRun clean;
+    clean.stream.increments = kWritePatterns[2];
+    clean.to_start();
+    clean.go(30);
+    CHECK_EQ(clean.slips, 0);
+
     for (int lost : {1, 2, 4}) {
         for (int at = 0; at <= 10; ++at) {
             FillRun run;
