@@ -811,7 +811,19 @@ public:
     struct WordErrors {
         uint64_t count = 0;
         uint32_t first_cycle = 0, last_cycle = 0;
-        int shift = INT_MIN;  // driven index less the expected one, of the first wrong word
+        std::map<int, uint64_t> shifts;  // driven index less the expected one, nearest match of each word
+
+        // the shift that most wrong words carry, INT_MIN when none matched
+        int usual_shift() const {
+            int best = INT_MIN;
+            uint64_t most = 0;
+            for (const auto &[shift, words] : shifts)
+                if (shift != INT_MIN && words > most) {
+                    best = shift;
+                    most = words;
+                }
+            return best;
+        }
     };
     WordErrors word_errors_in(uint32_t pulse, int side) const {
         auto found = errors_by_pulse_.find(pulse);
@@ -1081,15 +1093,16 @@ private:
                     ++words_checked_[side];
                     if ((word & 0x3FFF) != driven) {
                         WordErrors &errors = errors_by_pulse_[current_][size_t(side)];
-                        if (!errors.count++) {
+                        if (!errors.count++)
                             errors.first_cycle = cycle_;
-                            for (int step = 1; step <= 16 && errors.shift == INT_MIN; ++step) {
-                                const int shift = step & 1 ? -(step + 1) / 2 : step / 2;
-                                if ((word & 0x3FFF) == (stimulus_.code(4 * side + channel, index + shift) & 0x3FFF))
-                                    errors.shift = shift;
-                            }
-                        }
                         errors.last_cycle = cycle_;
+                        int nearest = INT_MIN;
+                        for (int step = 1; step <= 16 && nearest == INT_MIN; ++step) {
+                            const int shift = step & 1 ? -(step + 1) / 2 : step / 2;
+                            if ((word & 0x3FFF) == (stimulus_.code(4 * side + channel, index + shift) & 0x3FFF))
+                                nearest = shift;
+                        }
+                        ++errors.shifts[nearest];
                         if (word_errors_[side]++ < 2)
                             std::printf("    pulse %u cycle %u probe %d: sample 0x%04x, driven 0x%04x\n",
                                         current_, cycle_, 4 * side + channel, word & 0x3FFF, driven);

@@ -185,10 +185,10 @@ void fill_sweep(Run &run, const DropoutSweep &sweep, const FillFields &power_up,
             clean_next = clean_next && next == 1 && (next_status & flowmon::kStatusValid);
         }
         if (wrong_in || wrong_after.count || !marked || !clean_next)
-            std::printf("    offset %+d: %llu probe words wrong from cycle %u of pulse %u up to cycle %u (the first %s), "
+            std::printf("    offset %+d: %llu probe words wrong from cycle %u of pulse %u up to cycle %u (most %s), "
                         "%llu in pulse %u, status 0x%04x%s, then 0x%04x %s\n",
                         pair.offset, static_cast<unsigned long long>(wrong_in), pair.cycle, pair.pulse,
-                        wrong.last_cycle, shift_text(wrong.shift).c_str(),
+                        wrong.last_cycle, shift_text(wrong.usual_shift()).c_str(),
                         static_cast<unsigned long long>(wrong_after.count), pair.pulse + 1, status,
                         marked ? "" : " not flagged", next_status,
                         clean_next ? "valid and equal to the model" : "not both valid and equal to the model");

@@ -830,3 +830,84 @@ The last three rows were planted in copies of a74eb20, whose RTL and bench code 
 ## All 21 tests on the final tree of the session
 
 `make top-test` on 1f7bee3 (the settings write decode of the profile fit with no reset term, design review row T17) passed all 21 tests, 558 checks, in 343 s wall with no listed failure. The same 21 tests had passed on 9a22811 (1,489 s at a load average of about 55) and on 253023f (600 s), and `make test` passed from clean clones of 926a2b3, 7257d4e and ae302bf.
+
+## Bit-clock dropouts across a FIFO restart and the lane check clear
+
+Two tests were added for the defects that commit 8de20f1 fixed in the ADC receive path. They were written on the tree before the fix (edace29) from "Sample FIFO", "Fill check" and "Latency" of the ADC specification and "When requests meet" of the interface, and run there before the fix was merged.
+
+`fill_restart` runs the data path of `tests/cases/mixed_vessels.scn` against the system model, as `lane_step` does. From pulse 35 it stops one bit clock for whole words and stops it again in the same pulse, the second time swept one `clk_sample` cycle at a time across the FIFO restart that the first dropout starts. The sweep is placed by a lone dropout first, which gives the time from the end of the dropout to the start of reading (30 to 35 cycles). The short form takes the left ADC with 14-bit dropouts at every cycle from 10 before that start to 20 after it, and the right ADC with 28-bit dropouts at every third cycle of the same range. The full form takes both ADCs with both lengths at every cycle from 14 before to 24 after. For each pair the test reads `STATUS`, `SLIP_COUNT` and `FILL` before and after, counts the probe words that break the latency rule in the pulse of the pair and in the next, and compares the gate records of both pulses with the model.
+
+`check_clear` runs from power-up with the reset check settings (mode 1, `s` = 2,304, `e` = 5,120) and left lane 7 six bits late, so every check fails. The clear of `CHECK_CONTROL` (0x131) is aimed cycle by cycle from 8 cycles before the result cycle `e` - 129 to 8 after it, one pulse in two. The bench reads `check_clear` and both `check_done` at the top level (`tb/top/top.vlt`), so each point is judged by where the clear fell against the result it met. After each point it reads `CHECK_STATUS` to `CHECK_SKIP_COUNT` of both ADCs and follows the flag of channel 3 into the next pulse. The full form sweeps 20 cycles either way and adds right lane 0 one bit late at 4 either way.
+
+### Results
+
+The short forms ran both at once through `tb/top/run_tests.sh`. "Before" is the bench of this record on the RTL of edace29, built in a copy of the tree, with an empty known-failure list. "After" is the same bench on the merged tree.
+
+| Test | Form | Simulated | Wall | Before the fix | After the fix |
+|---|---|---|---|---|---|
+| fill_restart | short | 10.25 ms | 65 to 92 s | 14 passed, 13 failed | 24 passed, 3 listed |
+| check_clear | short | 3.36 ms | about 25 s | 9 passed, 2 failed | 11 passed |
+| fill_restart | full | 29.29 ms | 230 s | not run | 40 passed, 3 listed |
+| check_clear | full | 9.04 ms | under 230 s | not run | 17 passed |
+
+Before the fix, the second dropout was missed wherever it began between 3.1 cycles before and 7.8 cycles after the start of reading (left, 14 bits, 13 points) or between 0 and 5.2 cycles after it (right, 28 bits, 3 points). The ADC counted one slip, `FILL` read the lost slots in its reference, and every later probe word of that ADC came 2 (or 4) samples early in valid pulses, until the next restart. The next points (9.8 and 10.3 cycles after the start) were caught, after 17 and 15 wrong words of the four channels.
+
+```
+pulse 57, cycle 502, offset +0: second dropout 35.3 cycles after the first and +0.3 from the start of reading at 35.0: 1 slips, phase 11 to 12, cause 2, FILL level 9, sum 38, reference 38
+  offset +0: 5316 probe words wrong from cycle 502 of pulse 57 up to cycle 2687, 5634 in pulse 58, status 0x1c0a, then 0x1c01 not both valid and equal to the model
+pulse 112, cycle 258, offset +2: second dropout 32.1 cycles after the first and +0.0 from the start of reading at 32.1: 1 slips, phase 5 to 6, cause 2, FILL level 7, sum 30, reference 30
+```
+
+After the fix, every second dropout that began after the start of reading was a second slip with cause 2 and a second step of the sample-phase count, `FILL` read a sum of 46 with the reference on it after every pair, as after power-up, and the pulse after every pair was valid and equal to the model on all four probes.
+
+```
+pulse 57, cycle 502, offset +0: second dropout 35.3 cycles after the first and +0.3 from the start of reading at 35.0: 2 slips, phase 0 to 2, cause 2, FILL level 11, sum 46, reference 46
+```
+
+`check_clear` on edace29 read `CHECK_STATUS` 0x28000 for a clear in the result cycle, with the rotation 0xC00000 and both counts at 1, and channel 3 unflagged in the next pulse until its check. After the fix the same point reads 0x28080 with the channel flagged, every clear up to `e` - 129 kept the result (9 points), and every later clear (8 points) left the status, rotation and counts at 0. The clean right ADC kept its own result (0x10000, count 1) up to the same cycle. A clear in `e` - 130 or `e` - 129 leaves the flag of channel 3 on through the pulse, because the result of that check sets the same fault.
+
+### Loss during the FIFO fill
+
+Three checks of `fill_restart` still fail on the merged tree and are listed in `tb/top/known_failures.txt`. A second dropout that loses slots after the write side has started on its marked slot and before reading starts is not a slip, and nothing in the specification makes it one. It delays the start of reading by the lost slots. The words read ahead of the gap come out that many samples late with no slip flag, and the words after the gap are at the latency of the rule again.
+
+```
+offset -9: 41 probe words wrong from cycle 1027 of pulse 39 up to cycle 1075 (most 2 samples late), 0 in pulse 40, status 0x130a, then 0x1301 valid and equal to the model
+offset -4: 36 probe words wrong from cycle 1083 of pulse 108 up to cycle 1135 (most 4 samples late), 0 in pulse 109, status 0x140a, then 0x1401 valid and equal to the model
+```
+
+The short form found 246 such words in 9 of 42 pairs and the full form 772 in 38 of 156. Every one lay in a pulse that the restart had already flagged (status 0x..0a, no valid bit), and the next pulse was valid and equal to the model, so no valid gate took them. They still break "Latency", which gives the time from the pins for every word without the slip flag whatever the history of restarts. The RTL of edace29 behaves the same way here, so this is not part of the fixed defect. The design, or the specification's promise, needs a decision.
+
+| Listed check | Failures, short form |
+|---|---|
+| in the pulse of the dropouts, every unflagged probe word carries the driven sample at the documented latency | 246 words in 9 pairs |
+| every unflagged probe word of both ADCs carries the driven sample at the documented latency | the same words |
+| every gate record equals the model | 71 of 195,072 words, in the flagged pulses of those pairs |
+
+### Other ADC tests on the merged tree
+
+`lane_step`, `soft_reset` and `lane_training` ran at once (50 s wall), then `restart`, `lane_check` and `lane_window` (124 s wall), in their short forms on the merged tree: 18, 26, 8, 32, 82 and 19 checks, all passed with none listed.
+
+### Specification tests of the fill check
+
+After the merge `spec_adc_gearbox` failed in `fill_reference`, `fill_levels` and `fill_tracking` (10 checks), because they started the check with `start()` alone and expected the reference sixteen cycles later. The three were rewritten from the new "Fill check" text. A stream of the 7:4 write pattern fills the FIFO to level 10, gives the fill levels to `fill()` and the reading levels to `clock()`, and shows each level one cycle late, as the read side registers it. `fill_reference` expects the reference to be the sum of the four levels up to and including the start cycle plus 10, equal to the sum while reading, for four write patterns at four phases, and the arming in the sixth cycle counted from the start cycle. `fill_levels` gives levels 0, 1, 13, 14 and 15 before the arming, when only the level rule can act. `fill_tracking` drifts two phases up and two down and expects the reference two higher or lower after three windows. A new case, `fill_loss_after_start`, loses 1, 2 or 4 slots at every cycle from the start to four cycles past the arming, and expects a slip from the arming on within 8 cycles, and none on a clean start. All 14 cases pass.
+
+### Checks seen to fail
+
+Each fault was planted in a copy of the tree under `build/faults/`, whose bench was built and run on its own with an empty known-failure list.
+
+| Planted fault | Failing checks |
+|---|---|
+| RTL of edace29 in `adc_sample_fifo.v` and `adc_lane_check.v` | `fill_restart` 13 of 27 (above), `check_clear` 2 of 11 (above) |
+| sample-phase count never stepped, fill reference offset 8 instead of 10, front end slip bit never set, lane check result one cycle late | `fill_restart` 12 of 27: the lone dropout and every pair (no step), `FILL` after the left pairs, the slip bit of the pulse of the pair, the words and the model comparisons; `check_clear` 2 of 11: the result cycle and the flag into the next pulse |
+| clear held for two cycles, a fault of lane 7 flagging every channel of its ADC, a clear in the result cycle winning in the register block | `check_clear` 4 of 11: one clear per write, the kept result, the passing ADC's result and the other channels |
+| check count not cleared, bench aiming every clear one cycle early | `check_clear` 4 of 11: the kept and cleared results, the passing ADC and the aimed cycle |
+| model: reference from the reading sum 15 cycles after the start, no offset | `fill_reference` and `fill_loss_after_start` (28 of 33 losses never found) |
+| model: tracking window of 8,192 cycles, near-full level 15 | `fill_levels` (level 14) and `fill_tracking` |
+
+### Not checked
+
+* The precondition checks of both tests (alignment at power-up, the failing lane before the sweep) and the check that the restart after a lone dropout reads the fill sum of power-up were not seen to fail. A reference offset of 8 was raised to 45 by the drift tracking before `FILL` was read, within the tolerance of one that a marginal write edge needs.
+* "No pulse is shifted without a flag or a change of the sample-phase count" passed on the RTL of edace29 as well, because the first dropout of each pair steps the count, so it cannot see this defect. The comparison of the next pulse with the model does.
+* The sweep places the second dropout by the measured start of the lone restart, which moves by up to 4 cycles with the phase of the marked slot. Which pairs fell into the fill is read from the results, not aimed at.
+* The short form reaches both ADCs and both lengths, but the left 28-bit and right 14-bit dropouts only in the full form. No dropout other than 14 and 28 bits was made.
+* `check_clear` sweeps a failing check only. A clear across a passing, skipped or void result is not swept.
