@@ -700,12 +700,20 @@ testbench.
        six cycles after the start, with the first sum of reading levels. A
        slot lost at any time after a start is then a fill slip, which
        restarts the FIFO, steps the count and flags the pulses. Cases worked
-       through the change: a loss in the last four fill cycles (the start
-       comes later and the reference is high, so the FIFO restarts once
-       more), the marginal write edge (moves the sum by one against the
+       through the change: a loss in the fill, which would only delay the
+       start and read the slots before the gap late, is found by a check of
+       the start window against the first written window (4 per cycle of
+       growth, threshold 2), the marginal write edge (moves the sum by one against the
        reference, within the threshold), slow drift (tracked from the
        arming as before) and both ADCs, whose FIFOs share the module.
-     - TBD_C10
+     - Top-level ``fill_restart``: two dropouts of one bit clock, the second
+       swept cycle by cycle across the restart of the first, both ADCs,
+       14 and 28 bits. On the old FIFO 13 of 27 checks fail (words 2 or 4
+       samples early in valid pulses); with the fix the pulse after every
+       pair is valid and equal to the model. Losses in the fill, which the
+       start check finds, are listed there. Model tests
+       ``fill_loss_after_start`` and ``fill_loss_before_start`` and the
+       rewritten specification tests of the fill check
    * - C11
      - A clear of the lane checks in the cycle of ``check_done`` (cycle
        ``e - 129``) cleared ``lane_fault`` in the lane check, while the
@@ -717,7 +725,11 @@ testbench.
        ``check_done``, as the register block does, so a clear in the result
        cycle or earlier leaves the whole result in force, and a clear one
        cycle later clears all of it.
-     - TBD_C11
+     - Top-level ``check_clear``: the clear swept from 8 cycles before to
+       8 after the result cycle of a failing check. On the old lane check 2
+       of 11 checks fail (``CHECK_STATUS`` 0x28000 and the channel not
+       flagged); with the fix a clear up to ``e - 129`` keeps the result
+       (0x28080) and a later one clears it
 
 Frequency switch
 ----------------

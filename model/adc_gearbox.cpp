@@ -234,9 +234,23 @@ AdcAlignerOutput AdcAligner::clock(const AdcCapture &capture, int target_offset,
     return out;
 }
 
+// Update the first written window for the next cycle
+void AdcFillCheck::track_first(bool reading) {
+    if (levels_[0] == 0) {
+        first_taken_ = false;
+    } else if (!reading && !first_taken_ && levels_[3] != 0) {
+        first_taken_ = true;
+        first_sum_ = sum_;
+        window_gap_ = 1;
+    } else if (first_taken_ && window_gap_ != kAdcWindowGapLimit) {
+        ++window_gap_;
+    }
+}
+
 void AdcFillCheck::fill(int level) {
     levels_ = {level, levels_[0], levels_[1], levels_[2]};
     sum_ = levels_[0] + levels_[1] + levels_[2] + levels_[3];
+    track_first(false);
 }
 
 void AdcFillCheck::start() {
@@ -251,22 +265,29 @@ bool AdcFillCheck::clock(int level) {
     levels_ = {level, levels_[0], levels_[1], levels_[2]};
     sum_ = levels_[0] + levels_[1] + levels_[2] + levels_[3];
     sum_slip_ = false;
+    start_slip_ = false;
     const bool level_slip = level == 0 || level >= kAdcNearFullLevel;
 
     // take the reference from the levels up to the start, arm on reading levels
     if (!armed_) {
         ++cycles_;
-        if (cycles_ == kAdcReferenceCycle)
+        if (cycles_ == kAdcReferenceCycle) {
+            const int growth = sum_ - first_sum_ - 4 * window_gap_;
+            start_slip_ = !first_taken_ || window_gap_ == kAdcWindowGapLimit ||
+                          growth >= kAdcStartThreshold || growth <= -kAdcStartThreshold;
             reference_ = sum_ + kAdcReadSumOffset;
+        }
         if (cycles_ == kAdcArmCycle) {
             armed_ = true;
             window_count_ = 0;
             window_min_ = sum_;
             window_max_ = sum_;
         }
-        return level_slip;
+        track_first(true);
+        return level_slip || start_slip_;
     }
 
+    track_first(true);
     const int deviation = sum_ - reference_;
     sum_slip_ = deviation >= kAdcSlipThreshold || deviation <= -kAdcSlipThreshold;
 

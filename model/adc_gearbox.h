@@ -21,6 +21,8 @@ constexpr uint8_t kAdcFramePattern = 0x78;  // 1111000, MSB first
 constexpr int kAdcReferenceCycle = 2;   // reading cycle whose sum covers the last four fill levels
 constexpr int kAdcArmCycle = 6;         // first reading cycle whose sum covers reading levels only
 constexpr int kAdcReadSumOffset = 10;   // 1 + 2 + 3 + 4, the reads of the four phases
+constexpr int kAdcStartThreshold = 2;   // on the growth from the first written window
+constexpr int kAdcWindowGapLimit = 15;
 constexpr int kAdcSlipThreshold = 3;
 constexpr int kAdcTrackWindow = 4096;
 constexpr int kAdcNearFullLevel = 14;
@@ -112,7 +114,8 @@ private:
 // the registered fill level, start() in the first cycle of reading and clock()
 // in every cycle of reading. clock() returns the slip decision of the cycle, by
 // the sum of the last four levels or by an empty or nearly full FIFO.
-// sum_slip() is the sum part alone.
+// sum_slip() is the sum part alone, start_slip() the check of the start
+// window against the first written window.
 class AdcFillCheck {
 public:
     void fill(int level);
@@ -123,11 +126,18 @@ public:
     int reference() const { return reference_; }
     bool armed() const { return armed_; }
     bool sum_slip() const { return sum_slip_; }
+    bool start_slip() const { return start_slip_; }
 
 private:
+    void track_first(bool reading);
+
     std::array<int, 4> levels_{};
     int sum_ = 0;
     bool sum_slip_ = false;
+    bool start_slip_ = false;
+    bool first_taken_ = false;
+    int first_sum_ = 0;
+    int window_gap_ = 0;
     int reference_ = 0;
     int cycles_ = 0;
     bool armed_ = false;

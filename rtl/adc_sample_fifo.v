@@ -155,7 +155,20 @@ module adc_sample_fifo (
     wire fill_slip = armed && (deviation >= SLIP_THRESHOLD || deviation <= -SLIP_THRESHOLD);
     wire level_slip = (level_now == 5'd0) || (level_now >= NEAR_FULL_LEVEL);
 
-    wire run_slip = write_slip_event || restart_request || fill_slip || level_slip;
+    // Compare the start window with the first written window
+    // Every four cycles of steady writing raise the sum by 16, so a slot lost
+    // between the first write and the start shows here, where it would
+    // otherwise only delay the start and read the earlier slots late.
+    reg        sum_written, first_taken;
+    reg [6:0]  first_sum;
+    reg [3:0]  window_gap;
+
+    wire signed [7:0] growth = $signed({1'b0, sum}) - $signed({1'b0, first_sum}) -
+                               $signed({2'b00, window_gap, 2'b00});
+    wire start_slip = (state == RUN) && !armed && (run_cycles == 5'd1) &&
+                      (!first_taken || window_gap == 4'd15 || growth >= 8'sd2 || growth <= -8'sd2);
+
+    wire run_slip = write_slip_event || restart_request || fill_slip || level_slip || start_slip;
     wire fill_restart = write_slip_event || restart_request;
     wire start_now = (state == FILL) && !fill_restart && (level_now >= START_LEVEL);
     wire read_now = (state == RUN) && !run_slip;
@@ -194,6 +207,27 @@ module adc_sample_fifo (
                     read_bin <= read_bin + 5'd1;
                 end
             endcase
+        end
+    end
+
+    // Take the first window whose oldest level was written
+    always @(posedge read_clk or posedge read_rst) begin
+        if (read_rst) begin
+            sum_written <= 1'b0;
+            first_taken <= 1'b0;
+            first_sum <= 7'd0;
+            window_gap <= 4'd0;
+        end else begin
+            sum_written <= level_3 != 5'd0;
+            if (level_1 == 5'd0) begin
+                first_taken <= 1'b0;
+            end else if (state != RUN && !first_taken && sum_written) begin
+                first_taken <= 1'b1;
+                first_sum <= sum;
+                window_gap <= 4'd1;
+            end else if (first_taken && window_gap != 4'd15) begin
+                window_gap <= window_gap + 4'd1;
+            end
         end
     end
 
@@ -293,7 +327,7 @@ module adc_sample_fifo (
             else if (flush_now)
                 slip_cause <= write_slip_event ? CAUSE_ALIGNMENT :
                               restart_request  ? CAUSE_REQUEST :
-                              fill_slip        ? CAUSE_FILL : CAUSE_LEVEL;
+                              fill_slip || start_slip ? CAUSE_FILL : CAUSE_LEVEL;
         end
     end
 

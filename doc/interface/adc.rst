@@ -65,7 +65,7 @@ Bit    ``STATUS``                          Bits   ``FILL``
 =====  ==================================  =====  =================================
 
 The slip causes are: 1 realignment that moved the word, 2 change of the fill
-sum, 3 FIFO empty or nearly full, 4 restart request, 5 reset of the ADC domain
+sum or a start check that failed, 3 FIFO empty or nearly full, 4 restart request, 5 reset of the ADC domain
 or of ``clk_sample``. The FIFO read side stays in reset for at least three
 cycles after ``clk_sample`` leaves reset, so the cause reads 5 after
 configuration and after every reset of ``clk_sample``, with ``SLIP_COUNT``

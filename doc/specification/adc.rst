@@ -122,6 +122,8 @@ FIFO:
   rebase shift or with a new target offset, after the first alignment since
   the reset of the ADC domain,
 * a change of the fill sum by 3 or more (see "Fill check"),
+* a start at which the fill sum has not grown by 4 per cycle since the first
+  written window (see "Fill check"),
 * a fill level of 0 or of 14 or more while the FIFO is reading,
 * a restart request from the registers,
 * a reset of either side of the FIFO.
@@ -190,6 +192,18 @@ time after the start is found, and the latency stays as given under
 "Latency". The reference follows slow phase drift: at the end of every window of 4,096 cycles, it is
 raised by one when every sum of the window was above it, and lowered by one
 when every sum was below it.
+
+A slot lost while the FIFO fills would only delay the start, so the slots
+written before it would be read late. The start is therefore checked too.
+While the FIFO is not reading, the first sum whose oldest level is not 0
+(the first written window) is kept. Steady writing raises the sum by exactly
+4 in every cycle, so two cycles after the start, when the sum covers the last
+four fill levels, it must exceed the first written window by 4 per cycle
+between the two windows. A difference of 2 or more is a slip, and so is a
+start with no written window or one more than 14 cycles after it. A single
+slot lost in the second cycle after the first write moves the difference by
+one only and is not found, and the one or two slots written before it are
+read a sample late, the first of them with the slip flag.
 
 A write edge that falls on the sampling edge of the pointer synchronizer can be
 seen in either of two ``clk_sample`` cycles, so one phase of the pattern reads
@@ -335,6 +349,7 @@ write cycles before a flush acknowledge   16
 start level                               10 slots
 offset of the reference on the fill sum   10
 cycles from start to arming               6
+start check threshold                     2
 slip threshold on the fill sum            3
 tracking window                           4,096 cycles
 empty and near-full levels                0 and 14

@@ -1,5 +1,6 @@
 // ADC gearbox model tests
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <vector>
@@ -295,15 +296,34 @@ void test_rebase_shift() {
 // Levels of the four read phases with one phase marginal
 std::array<int, 4> phase_levels = {8, 9, 8, 7};
 
-// Start reading after the fill levels that lead to the given pattern. The
-// levels reach the check two cycles late through the level registers, so the
-// first two reading cycles still carry fill levels.
-void start_reading(AdcFillCheck &check, const std::array<int, 4> &pattern) {
-    check.fill(pattern[0] - 4);
-    check.fill(pattern[1] - 3);
+// Fill levels of the cycles up to a start that reads the given pattern from
+// its first reading cycle on, oldest first, with the writes beginning from a
+// level of 0 and, when lost is nonzero, that many slots lost from entry at on
+std::vector<int> fill_history(const std::array<int, 4> &pattern, int lost = 0, int at = 0) {
+    std::vector<int> levels;
+    for (int back = 15; back >= 0; --back) {
+        int level = std::max(0, pattern[(3 - back) & 3] - back - 1);
+        levels.push_back(level);
+    }
+    for (size_t entry = size_t(at); lost != 0 && entry < levels.size(); ++entry)
+        levels[entry] = std::max(0, levels[entry] - lost);
+    return levels;
+}
+
+// Start reading after the fill levels. The levels reach the check two cycles
+// late through the level registers, so the first two reading cycles still
+// carry fill levels. Returns the slip decision of the start check.
+bool start_reading(AdcFillCheck &check, const std::vector<int> &levels) {
+    for (size_t entry = 0; entry + 2 < levels.size(); ++entry)
+        check.fill(levels[entry]);
     check.start();
-    check.clock(pattern[2] - 2);
-    check.clock(pattern[3] - 1);
+    bool slip = check.clock(levels[levels.size() - 2]);
+    slip = check.clock(levels.back()) || slip;
+    return slip;
+}
+
+bool start_reading(AdcFillCheck &check, const std::array<int, 4> &pattern) {
+    return start_reading(check, fill_history(pattern));
 }
 
 void test_fill_marginal_edge() {
@@ -357,16 +377,40 @@ void test_fill_loss_after_start() {
     CHECK_EQ(check.reference(), 32);
 }
 
+void test_fill_loss_before_start() {
+    std::printf("fill check with slots lost between the first write and the start\n");
+    std::vector<int> clean = fill_history(phase_levels);
+    size_t first = 0;
+    while (clean[first] == 0)
+        ++first;
+
+    AdcFillCheck check;
+    CHECK(!start_reading(check, clean));
+    CHECK(!check.start_slip());
+
+    // Lose slots after the first write and read on. A single slot lost in the
+    // second written cycle moves the growth by one only.
+    for (int lost : {1, 2, 4})
+        for (size_t at = first + 1; at < clean.size(); ++at) {
+            if (lost == 1 && at == first + 1)
+                continue;
+            AdcFillCheck lossy;
+            bool slip = start_reading(lossy, fill_history(phase_levels, lost, int(at)));
+            for (int cycle = 0; cycle < 40; ++cycle)
+                slip = lossy.clock(phase_levels[cycle % 4] - lost) || slip;
+            CHECK(slip);
+        }
+}
+
 void test_fill_levels() {
     std::printf("fill check with an empty or nearly full FIFO\n");
     for (int level : {0, 1, 13, 14}) {
         AdcFillCheck check;
-        start_reading(check, {level, level, level, level});
-        bool slip = false;
+        start_reading(check, phase_levels);
+        bool level_slip = false;
         for (int cycle = 0; cycle < 40; ++cycle)
-            slip = check.clock(level) || slip;
-        CHECK_EQ(slip, level == 0 || level >= kAdcNearFullLevel);
-        CHECK(!check.sum_slip());
+            level_slip = (check.clock(level) && !check.sum_slip()) || level_slip;
+        CHECK_EQ(level_slip, level == 0 || level >= kAdcNearFullLevel);
     }
 }
 
@@ -410,6 +454,7 @@ int main() {
     test_fill_marginal_edge();
     test_fill_lost_word();
     test_fill_loss_after_start();
+    test_fill_loss_before_start();
     test_fill_levels();
     test_fill_drift();
     return check::finish("test_adc_gearbox");

@@ -203,4 +203,4 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 12. Review findings C2, C6 and C7 are covered by the top-level `register_map` and `shadow_cutoff` tests and the WRITE check of the corner turn. Their limits: `register_map` never sees a wall locator result, so `ACTIVE_WALLS` is checked against the host walls only; `shadow_cutoff` aims only `FREQ0`, compares no DAC word and does not aim the `APPLY` cutoff; the access status and FIFO protocol checks of `register_map` were not seen to fail on a planted fault (`runs/top_testbench.md`).
 13. The full-length runs were first made on the tree before the capture ring fix of 2e149ba, which lost four intervals of spectra after a capture release. `rates` and `overlap` were run again on 0fa4ead, whose RTL is release 1.0's, and passed with no interval missing after the release (`runs/full_length.md`), but not on any tree with the frequency switch. No `capture` run has downloaded its two-second capture. The bench now takes about 1.8 times less CPU time, but at the 124 to 188 µs of simulated time per second of wall time measured on the shared machine the 2.9 s of the test take 4.3 hours or more, and the run on 0fa4ead had reached 1.556 s when it was stopped. Cutting the bench's own share further would gain little, because about 84 % of the time is Verilator's evaluation of the design.
 14. Weaknesses found by the unit tests and the reviews and left open: a bit slip on one ADC data lane alone is found only by the lane check, and only where the gate settings leave a window of 1,024 unused cycles in every pulse. Drift faster than about 17 ps/µs can read as a slip, and a tap moved across its eye edge during use slips that lane without a flag. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only, which gives the same bins in every case so far because the two wall bins never part. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated there. The FFT model keeps one global peak value that parallel models would share. A planted hold violation shows that the hold check fails when nextpnr reports one (`runs/hold_check_fault.md`), but nextpnr 0.11.1 gives the skew between two clocks related through logic the wrong sign, so a hold problem on such a pair would be missed; the design has no such pair. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare. The check "no pulse is shifted without a flag across the ADC domain resets" of `soft_reset` passed on a run with damaged records, which only the model comparisons caught. A frequency switch rescales the wall trackers exactly only while the wall phase per pulse at the higher frequency stays within half a cycle (a quarter cycle at the lower one for a 2:1 ratio). Beyond that, or on a wall line that the tracker acquired aliased, the notch sits off the wall after a down-switch, by half the pulse rate for 2:1, until the tracker pulls in again over about 2^k pulses, and the spectra of that time count as valid. Arterial wall motion (about 10 mm/s, 0.053 cycle per pulse at 4 MHz and the longest pulse interval) lies far inside the range. Found in this round: the floorplan keeps two corner-turn gates with the host region by matching names that synthesis makes (`capture_empty_LUT4_Z`, `capture_read_LUT4_C`), so a renaming would silently leave them free; the ADC register counters now clear synchronously, so only while `clk_sample` runs; the profile fit's `mode_load` input is no longer used; the growth build with `SECOND_FREQUENCY` at 0 aliases the host addresses of burst bank 1 onto bank 0; in the switching accuracy case probe 5 lies at −4.5 % (−5.5 % on a one-cycle run) and the host does not recalibrate the notch gain, noise threshold or wall exclusion after a switch, so the case uses frequency pairs whose second harmonic the first two CIC stages cut by 30 dB or more; the full forms of `freq_switch` (2,015 s) and `shadow_cutoff` (1,201 s) come near or above the 30-minute limit per test on a loaded machine.
-15. A whole-word loss on one ADC that falls after the FIFO's write side has started on its marked slot and before reading starts is not a slip. It delays the start of reading by the lost slots, so the words read ahead of the gap (at most 41 of the four channels in one pulse of the short run) come out that many samples late without the slip flag, in a pulse that the restart has already flagged. The fill reference of 8de20f1 finds every loss after the start of reading. `fill_restart` lists its three checks of those words as known failures (`runs/top_testbench.md`).
+15. The FIFO's start check finds a slot lost between the first write and the start of reading, except a single slot lost in the second written cycle, which moves the sum by one only; the one or two slots written before it are then read a sample late, the first with the slip flag. In `fill_restart` the check "every gate record equals the model" still fails on 28 of 195,072 words, all in three flagged pulses where the start check restarted the FIFO after one slip-flagged word; the reference takes that word's sample at the documented latency, and the cause was not traced word by word (`runs/top_testbench.md`).

@@ -868,7 +868,7 @@ pulse 57, cycle 502, offset +0: second dropout 35.3 cycles after the first and +
 
 ### Loss during the FIFO fill
 
-Three checks of `fill_restart` still fail on the merged tree and are listed in `tb/top/known_failures.txt`. A second dropout that loses slots after the write side has started on its marked slot and before reading starts is not a slip, and nothing in the specification makes it one. It delays the start of reading by the lost slots. The words read ahead of the gap come out that many samples late with no slip flag, and the words after the gap are at the latency of the rule again.
+Before the start check (next section), three checks of `fill_restart` failed on the merged tree and are listed in `tb/top/known_failures.txt`. A second dropout that loses slots after the write side has started on its marked slot and before reading starts is not a slip, and nothing in the specification makes it one. It delays the start of reading by the lost slots. The words read ahead of the gap come out that many samples late with no slip flag, and the words after the gap are at the latency of the rule again.
 
 ```
 offset -9: 41 probe words wrong from cycle 1027 of pulse 39 up to cycle 1075 (most 2 samples late), 0 in pulse 40, status 0x130a, then 0x1301 valid and equal to the model
@@ -882,6 +882,18 @@ The short form found 246 such words in 9 of 42 pairs and the full form 772 in 38
 | in the pulse of the dropouts, every unflagged probe word carries the driven sample at the documented latency | 246 words in 9 pairs |
 | every unflagged probe word of both ADCs carries the driven sample at the documented latency | the same words |
 | every gate record equals the model | 71 of 195,072 words, in the flagged pulses of those pairs |
+
+### Start check
+
+The FIFO now also checks each start against the first written window of the fill (specification, ADC receive path, "Fill check"): two cycles after the start, the sum of the last four fill levels must exceed that window's sum by 4 per cycle between them, within 1. The model test `fill_loss_before_start` loses 1, 2 or 4 slots at every fill cycle after the first write and expects a slip; with the check taken out of the model 10 of its checks fail. `cosim-adc` and `cosim-lane-check` pass with the model's start check beside the RTL's.
+
+The short forms of `fill_restart`, `check_clear`, `lane_step`, `soft_reset`, `restart`, `lane_training`, `lane_check`, `lane_window` and `infrastructure` ran on the tree with the start check. The two latency checks listed above passed (so their lines were taken out of the known-failure list), and every sweep point whose second dropout fell in the fill now counts two slips with cause 2:
+
+```
+pulse 39, cycle 1027, offset -9: second dropout 26.1 cycles after the first and -9.4 from the start of reading at 35.5: 2 slips, phase 3 to 5, cause 2, FILL level 11, sum 46, reference 46
+```
+
+`fill_restart` gave 24 passed, 2 failed (the two listed checks that now pass) and 1 listed: every gate record equals the model still fails on 28 of 195,072 words, all in pulses 37, 39 and 41, the points whose second dropout fell 8 to 10 cycles before reading started. There the start check restarts the FIFO after one word, which carries the slip flag and so promises nothing about its sample, while the reference takes the sample at the documented latency. That cause was read from where the mismatches lie and not traced word by word. The other tests passed with their earlier counts (11, 18, 26, 32, 8, 82, 19 and 54 checks).
 
 ### Other ADC tests on the merged tree
 
