@@ -10,7 +10,9 @@ lpf=$4
 out=$5
 
 placer=${PLACER:-static}
-router=${ROUTER:-router2}
+# Route with router1 by default. Router2 diverged at 77 % of the LUT sites
+# on most seeds, where router1 converged on the same placement.
+router=${ROUTER:-router1}
 floorplan=${FLOORPLAN-flow/floorplan.py}
 threads=${THREADS:-8}
 

@@ -256,3 +256,48 @@ The congestion maps of the last iteration place the overuse of grade 7 seed 1 in
 The review of the settings reset copy found that a write strobed in its extra cycle reached the shadow but not the read-back (design review row T17), so the decode now carries no reset term at all (1f7bee3). That netlist has not been placed and routed.
 
 Three approaches of this round each missed grade 7: the path changes from the listing (run 22, and with the switch run 23), the regions sized to legalise with the FIFO's read side next to the parser (run 24), and the reset copy and crossing halves (run 25). The best grade 7 figures are those of run 22 with the regions, on the netlist without the switch and the rounding (every clock met on seed 2 but `clk_usb` at 88.12 MHz, whose cause run 24 removed), and of run 24 seed 4 on the netlist with the switch (every clock met but `clk_sample` at 62.46 MHz).
+
+## Run 26, the profile fit in a region of its own
+
+The netlist of 8de20f1 (the ADC fill reference and lane check clear fixes on top of 1f7bee3; 44,429 LUT4, 7,012 CCU2C, 53,867 flip-flops) was placed with the regions of `flow/floorplan.py` and a fifth region for the profile fit (columns 56 to 86, rows 28 to 80, its block RAMs left free), because the routed runs of run 24 had missed `clk_sample` on profile fit paths whose nets crossed half the die. The region held the profile fit at 57 % of its LUT sites:
+
+```
+floorplan: profile: LUT 6925 of 12152, FF 5977 of 12152, RAMW 57 of 1519, EBR 7 of 0, MUL 4 of 24
+```
+
+The first attempt bound the profile fit's block RAMs too and stopped on that line (7 EBR cells for no free site, the spectra bank's fixed RAMs taking them), so the check of the region script was seen to fail once more. With the RAMs left free:
+
+| Run | Outcome |
+|---|---|
+| grade 7, seeds 1 and 2; grade 8, seeds 1 and 2 | router2 fell to 2,873, 4,180, 2,142 and 1,756 overused wires by iterations 19 to 26 and then rose, stopped |
+| grade 7, seeds 3 and 4 | the static placer ran to its 527th iteration with 10 % of the logic overlapping and then stayed in strict legalisation for over 30 minutes, stopped |
+| grade 7 and 8, seed 2, heap placer | no iteration of the analytical placer reported in 45 minutes, stopped |
+
+The profile fit sat in the lower half of its region (`runs/pnr_grade7_placement_8de20f1_profile_region.png`, green), and its own nets carried 49 % to 56 % of the overuse at the last iteration of each routed attempt, the spectra store 19 % to 22 %:
+
+```
+grade 7 seed 2, iteration 20: overuse 8,939, of it x 64 to 80, y 56 to 88: 4,237
+by net: profile 50 %, spectra 15 %, notch 5 %, events 4 %, probes 4 %
+```
+
+Held together, the profile fit's selection logic needs more wires than its own area gives, so the region was dropped.
+
+## Run 27, router1 against router2
+
+The netlist of 7bf5466 (run 26's netlist with the profile fit's mode window registered) was placed with the committed regions on seeds 2 and 4 at grade 7 and 1 and 2 at grade 8, each placement routed once by router2 and once by router1 (`flow/pnr.sh` now takes `ROUTER`). The placer gives the same placement for the same seed and thread count, so each pair differs in the router alone.
+
+| Run | router2 | router1 |
+|---|---|---|
+| grade 7, seed 2 | least overuse 227, 1,662 at iteration 85, stopped | routed in 1,808 s, every clock met, no hold violation |
+| grade 8, seed 2 | least overuse 10 at iteration 52, 1,598 at iteration 205, stopped | routed in 1,681 s, every clock met, no hold violation |
+| grade 7, seed 4 | no progress reported for 35 minutes in the placer's refinement, stopped | the same placement, stopped with it |
+| grade 8, seed 1 | strict legalisation for over 40 minutes, stopped | the same placement, stopped with it |
+
+| Grade, seed (router1) | `clk_sample` (64) | `clk_sdram` (100) | `clk_usb` (100) | `adc_left` (112) | `adc_right` (112) | `audio_clk` (12.288) |
+|---|---|---|---|---|---|---|
+| 7, 2 | 83.97 | 124.70 | 128.14 | 146.41 | 141.74 | 132.49 |
+| 8, 2 | 99.97 | 154.92 | 121.52 | 172.95 | 169.81 | 160.90 |
+
+Router1 works through the overused nets one at a time with their rip-up history and never stalled on these placements (arcs left on grade 7: 291,062 at 1,000 iterations, 43,118 at 380,000, none at 481,697), where router2 oscillated around the same few hundred wires. Every `clk_sample` path of the earlier runs, on the same placements, is inside its target by 24 % or more, so the misses of runs 24 and 25 were as much router2's detours around congestion as placement. `flow/pnr.sh` now routes with router1 (`ROUTER=router2` keeps the old router). The placement of grade 7 seed 2 is `runs/pnr_grade7_placement_7bf5466_router1.png`.
+
+Not run on this netlist: seeds 1, 3 and 4 with router1, crossings and flash images (the ADC start check changed the netlist before they could be made). The stalls in the placer's legalisation and refinement on some seeds were not traced.
