@@ -87,11 +87,19 @@ crossing belongs to the SDRAM region. The host region reaches down to row 56
 so that it holds the multiplier row at Y58, which the audio output's two
 multipliers need.
 
-With these regions the static placer legalises the whole design at grade 7,
-and router2 converged on the netlist of the grade 7 path changes where it
-diverged with the RAM placement alone on the same seed. The netlist with the
-frequency switch diverged on all eight runs without the regions, so the
-regions are the default (grade 7 record, runs 22 to 25).
+With these regions the static placer legalises the whole design at both
+grades, and router1 routes it with every clock met on most seeds. Router2
+converged on the netlist of the grade 7 path changes only with the regions,
+and on the netlist with the frequency switch it diverged on most seeds with
+or without them, where router1 converged on the same placements, so router1
+is the default (grade 7 record, runs 22 to 28). On some seeds the strict
+legalisation of the whole design stalls for over an hour, and a run on
+another seed is the remedy.
+
+The OR of the two resets of the download reset crossing lies in the SDRAM
+region with the ``clk_sdram`` half. On one grade 7 seed the ``clk_usb``
+reset reached it and returned to the host region in 9.15 ns of routing,
+which missed ``clk_usb`` by 1.7 %.
 
 An earlier set of regions (the edge regions 39 columns wide, both lower
 regions from row 64) could not be legalised at 88 % of the LUT sites.

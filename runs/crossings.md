@@ -144,3 +144,21 @@ crossings_faults: 6 of 6 planted faults caught
 ```
 
 The release netlist of fba38df (grade 7 record, run 21) gave the same result on its seed 2 runs: `make crossings-faults` at grade 8 and `make crossings` at grade 7 both passed with 4,113 crossing inputs in 93 groups, and 6 of 6 planted faults were caught.
+
+## Netlist of d32744e, router1
+
+`make crossings-faults` ran on the routed runs of `runs/pnr_grade7.md`, run 28, at grade 8 seed 4 and grade 7 seeds 4 and 2 (`CROSSINGS_RUN` and `CROSSINGS_BUILD` set per run).
+
+| Run | Crossing inputs | Groups | Result |
+|---|---|---|---|
+| grade 8, seed 4 | 4,125 | 101 | every group passes, 6 of 6 planted faults caught |
+| grade 7, seed 4 | 4,125 | 101 | 3 groups over their bound, the planted faults not run |
+| grade 7, seed 2 | 4,125 | 101 | the same 3 groups over their bound, the planted faults not run |
+
+```
+adc_right.core.adc_reset        PLL lock  clk_adc_right  2  reset synchronizer  9.80  -  8.93  FAIL
+adc_right.core.adc_reset_main   PLL lock  clk_adc_right  1  reset synchronizer  9.84  -  8.93  FAIL
+adc_right.lane_reset[*].stage   PLL lock  clk_adc_right  3  reset synchronizer  9.84  -  8.93  FAIL
+```
+
+The three groups take their release from the lock output of the sample PLL (`clocks.sample_pll`) on the asynchronous reset of the right ADC's reset synchronizer and its two kinds of copies. At grade 7 the route to the right edge region takes 9.80 to 9.84 ns on seed 4 and 9.78 ns on seed 2, against the bound of one `clk_adc` period (8.93 ns) that the specification gives so that the release reaches every stage in the same cycle. The spread over the stages of each group is 0.04 ns or less. At grade 8 the same groups pass at 7.55 to 8.12 ns, and the left ADC's, nearer the PLL, at 4.91 to 5.86 ns. The check's rule was not changed, so grade 7 fails it. Because the crossing check stops before the planted faults when the design fails, `crossings-faults` was seen to catch its six faults on the grade 8 run only.

@@ -301,3 +301,30 @@ The netlist of 7bf5466 (run 26's netlist with the profile fit's mode window regi
 Router1 works through the overused nets one at a time with their rip-up history and never stalled on these placements (arcs left on grade 7: 291,062 at 1,000 iterations, 43,118 at 380,000, none at 481,697), where router2 oscillated around the same few hundred wires. Every `clk_sample` path of the earlier runs, on the same placements, is inside its target by 24 % or more, so the misses of runs 24 and 25 were as much router2's detours around congestion as placement. `flow/pnr.sh` now routes with router1 (`ROUTER=router2` keeps the old router). The placement of grade 7 seed 2 is `runs/pnr_grade7_placement_7bf5466_router1.png`.
 
 Not run on this netlist: seeds 1, 3 and 4 with router1, crossings and flash images (the ADC start check changed the netlist before they could be made). The stalls in the placer's legalisation and refinement on some seeds were not traced.
+
+## Run 28, the netlist with the ADC start check, router1
+
+The netlist of d32744e (the ADC fill reference and start check, the lane check clear and the profile fit's mode window; 44,454 LUT4, 7,031 CCU2C, 53,893 flip-flops, 179 DP16KD, 57 MULT18X18D) was placed with the committed regions and routed with router1, the flow of aac739b, on seeds 1 to 5. The load average was 4 to 20.
+
+| Grade, seed | `clk_sample` (64) | `clk_sdram` (100) | `clk_usb` (100) | `adc_left` (112) | `adc_right` (112) | `audio_clk` (12.288) | Router1 time |
+|---|---|---|---|---|---|---|---|
+| 8, 3 | 93.39 | 144.53 | 126.09 | 161.0 | 176.15 | 156.40 | 1,510 s |
+| 8, 4 | 95.89 | 150.22 | 123.32 | 165.6 | 169.20 | 151.72 | 1,541 s |
+| 8, 1 | 99.69 | 129.74 | 131.32 | 167.48 | 162.76 | 155.11 | 1,389 s |
+| 7, 4 | 86.67 | 119.12 | 103.21 | 149.90 | 143.37 | 126.65 | |
+| 7, 2 | 84.18 | 121.88 | 109.77 | 146.26 | 149.75 | 128.67 | 5,783 s |
+| 7, 1 | 85.60 | 119.26 | 98.28, missed | 145.29 | 145.69 | 137.59 | |
+
+No hold violation was reported in any of them. Grade 7 seed 4 used 64,488 of 83,640 LUT sites (77.1 %) and 53,529 flip-flops (`runs/pnr_grade7_placement_d32744e_seed4.png`). Grade 7 seeds 3 and 5 and grade 8 seed 2 stayed in the static placer's strict legalisation of all 77,780 cells for 40 minutes to over an hour and were stopped, as grade 8 seed 1 had on run 27's netlist, and the cause of these stalls was not traced. Seed 4 became the committed seed, because seed 2 did not place at grade 8. Router1 took 1,389 to 1,541 s at grade 8 and 5,783 s on grade 7 seed 2. The folders of grade 7 seed 4 and grade 8 seed 1 were shared with router2 runs of the same seeds, started by mistake and stopped before they wrote a result. The report, routed design and log of each were checked to be router1's (the log names router1, and its frequencies equal the report's).
+
+The one miss of grade 7 seed 1 is the clk_usb half of the download reset crossing:
+
+```
+clk-to-q 0.46 clocks.usb_reset.rst_out (106,68)
+routing  5.56 rst_usb -> memory.sdram_usb_reset.rst_any_LUT4_Z (18,87)
+routing  3.59 memory.sdram_usb_reset.rst_any -> memory.sdram_usb_reset.sync_b.rst_out LSR (90,87)
+```
+
+The single OR of both resets belonged to the SDRAM region, while run 25 had bound the clk_usb synchronizer to the host region, so the reset crossed the die twice. Each half of a crossing reset now joins the two resets in a `reset_join` of its own, kept as a hierarchy so that synthesis cannot merge the two, and the floorplan binds the clk_usb half's join to the host region (8161bf4).
+
+The crossing check of grade 8 seed 4 passed (101 groups, 4,125 crossing inputs) and caught all six planted faults, and its multi-boot flash image was packed (next boot address 0x400000). These results are of d32744e's netlist, which the reset join then replaced.
