@@ -1204,3 +1204,26 @@ the change, and the figures are in its out-of-context record.
        The copy was taken out again.
      - ``make cosim-profile-fit`` and the top-level reset tests of ``make
        top-test``. No place and route has been run with the final form
+   * - T18
+     - At grade 7 seed 1 of the netlist with the ADC start check,
+       ``clk_usb`` missed (98.28 MHz) on the download reset crossing: its
+       one OR of both resets sat in the SDRAM region with the ``clk_sdram``
+       half, and ``rst_usb`` ran 5.56 ns to it and 3.59 ns back to the
+       ``clk_usb`` synchronizer in the host region.
+     - moderate
+     - Open. Giving each half a join of its own, bound with its
+       synchronizer, was written and passed the short top-level tests, but
+       no layout run of it finished, so it is not in the design.
+     - Grade 7 seed 1 of run 28. Seeds 4 and 2 met ``clk_usb`` (103.21
+       and 109.77 MHz)
+   * - T19
+     - At grade 7 the sample PLL's lock output reaches the reset
+       synchronizers of the right ADC in 9.78 to 9.84 ns, over the crossing
+       check's bound of one ``clk_adc`` period (8.93 ns), on both seeds that
+       routed. The stages of each group release within 0.04 ns of each
+       other.
+     - moderate
+     - Open. The lock must be synchronized into ``clk_adc_right`` near the
+       PLL and carried to the right edge region through registered stages.
+     - ``make crossings`` on grade 7 seeds 4 and 2 of run 28, failing.
+       Grade 8 seed 4 passes (8.12 ns)
