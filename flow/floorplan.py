@@ -25,8 +25,8 @@ exec(open("flow/ram_placement.py").read())
 regions = [
     ("left_edge", 0, 0, 50, 55, r"^(probes\[[0-3]\]\.receive|adc_left)\.", True),
     ("right_edge", 76, 0, 126, 55, r"^(probes\[[4-7]\]\.receive|adc_right)\.", True),
-    ("sdram", 0, 58, 44, 94, r"^memory\.(?!download_fifo\.|sdram_usb_reset\.sync_b\.|capture_empty_|capture_read_)", False),
-    ("host", 88, 56, 126, 94, r"^((host|audio)\.|memory\.download_fifo\.(read_|empty|sync_write_ptr\.|storage\.)|memory\.capture_(empty|read)_|memory\.sdram_usb_reset\.sync_b\.)", True),
+    ("sdram", 0, 58, 44, 94, r"^memory\.(?!download_fifo\.|sdram_usb_reset\.(sync_b|join_b)\.|capture_empty_|capture_read_)", False),
+    ("host", 88, 56, 126, 94, r"^((host|audio)\.|memory\.download_fifo\.(read_|empty|sync_write_ptr\.|storage\.)|memory\.capture_(empty|read)_|memory\.sdram_usb_reset\.(sync_b|join_b)\.)", True),
 ]
 
 # Create the regions

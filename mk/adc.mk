@@ -69,7 +69,7 @@ cosim-adc-fourstate: $(ADC_BUILD)/fourstate.vvp
 # left to the full-chip run.
 ADC_OOC := $(ADC_BUILD)/ooc
 ADC_CORE_RTL := rtl/adc_receiver_core.v rtl/adc_aligner.v rtl/adc_sample_fifo.v rtl/adc_handshake.v rtl/adc_lane_check.v \
-	rtl/common/sync_bits.v rtl/common/reset_sync.v rtl/common/reset_stage.v rtl/common/crossing_reset.v \
+	rtl/common/sync_bits.v rtl/common/reset_sync.v rtl/common/reset_stage.v rtl/common/crossing_reset.v rtl/common/reset_join.v \
 	rtl/common/toggle_send.v rtl/common/toggle_receive.v
 
 ooc-adc: $(ADC_CORE_RTL) rtl/adc_registers.v rtl/adc_serial_control.v
