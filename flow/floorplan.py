@@ -20,11 +20,11 @@ exec(open("flow/ram_placement.py").read())
 # flag and read strobe go with the host region, because the parser decides
 # on the empty flag every clk_usb cycle, while the write side only loads
 # registers across the die. Each half of the download reset crossing goes
-# with the logic of its own clock. The shared units of the centre are left
-# free.
+# with the logic of its own clock, and the reset request of each ADC with its
+# edge region. The shared units of the centre are left free.
 regions = [
-    ("left_edge", 0, 0, 50, 55, r"^(probes\[[0-3]\]\.receive|adc_left)\.", True),
-    ("right_edge", 76, 0, 126, 55, r"^(probes\[[4-7]\]\.receive|adc_right)\.", True),
+    ("left_edge", 0, 0, 50, 55, r"^(probes\[[0-3]\]\.receive|adc_left|clocks\.adc_left_request(_stage)?)\.", True),
+    ("right_edge", 76, 0, 126, 55, r"^(probes\[[4-7]\]\.receive|adc_right|clocks\.adc_right_request(_stage)?)\.", True),
     ("sdram", 0, 58, 44, 94, r"^memory\.(?!download_fifo\.|sdram_usb_reset\.(sync_b|join_b)\.|capture_empty_|capture_read_)", False),
     ("host", 88, 56, 126, 94, r"^((host|audio)\.|memory\.download_fifo\.(read_|empty|sync_write_ptr\.|storage\.)|memory\.capture_(empty|read)_|memory\.sdram_usb_reset\.(sync_b|join_b)\.)", True),
 ]

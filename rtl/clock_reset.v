@@ -286,10 +286,32 @@ module clock_reset #(
         .clk(clk_audio), .rst_in(!audio_powered || request_active[3]), .rst_out(rst_audio_pins)
     );
 
-    // The ADC bit clocks are divided inside the receivers, so their resets
-    // leave here as asynchronous requests and are released there.
-    assign rst_adc_left_request  = !lock_sample || request_active[4];
-    assign rst_adc_right_request = !lock_sample || request_active[5];
+    // Register the ADC reset requests
+    // The ADC bit clocks are divided inside the receivers, so their resets are
+    // released there. Each request leaves here from a clk_sample stage that is
+    // placed in its ADC's edge region, because the lock output routed to the
+    // right edge took longer than one clk_adc period at grade 7.
+    wire adc_left_reset_request  = !lock_sample || request_active[4];
+    wire adc_right_reset_request = !lock_sample || request_active[5];
+    wire adc_left_request_early, adc_right_request_early;
+
+    reset_sync #(.STAGES(2)) adc_left_request (
+        .clk(clk_sample), .rst_in(adc_left_reset_request), .rst_out(adc_left_request_early)
+    );
+
+    reset_stage adc_left_request_stage (
+        .clk(clk_sample), .rst_in(adc_left_reset_request), .d(adc_left_request_early),
+        .q(rst_adc_left_request)
+    );
+
+    reset_sync #(.STAGES(2)) adc_right_request (
+        .clk(clk_sample), .rst_in(adc_right_reset_request), .rst_out(adc_right_request_early)
+    );
+
+    reset_stage adc_right_request_stage (
+        .clk(clk_sample), .rst_in(adc_right_reset_request), .d(adc_right_request_early),
+        .q(rst_adc_right_request)
+    );
 
     // Report lock
     sync_bits #(.WIDTH(3)) lock_sync (

@@ -84,6 +84,14 @@ Domain              Reset asserted by
 ``clk_adc_right``   sample PLL out of lock, or ``RESET`` bit 2 (likewise)
 ==================  ================================================================
 
+The reset requests of the two ADC domains leave the controller from a
+``clk_sample`` stage of their own, which is placed in the edge region of its
+ADC. A request asserts with the lock loss or the ``RESET`` bit and releases
+three ``clk_sample`` edges after both have ended, and the receiver then
+releases its domain on ``clk_adc``. The lock output of the sample PLL
+reaches the far edge in more than one ``clk_adc`` period at grade 7, which
+is why the release is taken from a register beside the receiver.
+
 The sequencer of the profile fit (``clk_sample``) and the capture ring
 (``clk_sdram``) lie far from their domain reset, so each takes its reset from a
 copy placed beside it. A copy asserts with the domain reset and releases one
@@ -104,7 +112,8 @@ A software reset arrives from the global registers as a pulse in
 Every crossing between two domains is owned by one unit, which makes a pair of
 crossing resets from the two domain resets with ``crossing_reset``. Both
 halves are asserted while either domain is in reset and released on their own
-clocks once both are out of it. The top level therefore hands every unit its
+clocks once both are out of it. Each half joins the two resets with an OR of its own,
+so the join can be placed beside its synchronizer. The top level therefore hands every unit its
 domain resets only.
 
 ================  ===========================================================  ==================

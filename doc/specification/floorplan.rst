@@ -96,10 +96,11 @@ is the default (grade 7 record, runs 22 to 28). On some seeds the strict
 legalisation of the whole design stalls for over an hour, and a run on
 another seed is the remedy.
 
-The OR of the two resets of the download reset crossing lies in the SDRAM
-region with the ``clk_sdram`` half. On one grade 7 seed the ``clk_usb``
-reset reached it and returned to the host region in 9.15 ns of routing,
-which missed ``clk_usb`` by 1.7 %.
+Each half of the download reset crossing joins the two resets with an OR of
+its own, which lies in the region of that half, so neither reset runs to the
+other region and back. The reset request of each ADC (``clocks.adc_left_request``
+and ``clocks.adc_right_request`` with their last stages) belongs to the edge
+region of that ADC.
 
 An earlier set of regions (the edge regions 39 columns wide, both lower
 regions from row 64) could not be legalised at 88 % of the LUT sites.
