@@ -1211,11 +1211,12 @@ the change, and the figures are in its out-of-context record.
        half, and ``rst_usb`` ran 5.56 ns to it and 3.59 ns back to the
        ``clk_usb`` synchronizer in the host region.
      - moderate
-     - Open. Giving each half a join of its own, bound with its
-       synchronizer, was written and passed the short top-level tests, but
-       no layout run of it finished, so it is not in the design.
-     - Grade 7 seed 1 of run 28. Seeds 4 and 2 met ``clk_usb`` (103.21
-       and 109.77 MHz)
+     - Each half of a crossing reset joins the two resets in a
+       ``reset_join`` of its own, kept as a hierarchy, and the floorplan
+       binds the ``clk_usb`` half's join to the host region.
+     - Grade 7 seed 1 of the netlist of 1052ce0 meets ``clk_usb`` at
+       120.83 MHz, with the join beside its synchronizer, and the crossing
+       check passes at both grades (grade 7 record, run 29)
    * - T19
      - At grade 7 the sample PLL's lock output reaches the reset
        synchronizers of the right ADC in 9.78 to 9.84 ns, over the crossing
@@ -1223,7 +1224,11 @@ the change, and the figures are in its out-of-context record.
        routed. The stages of each group release within 0.04 ns of each
        other.
      - moderate
-     - Open. The lock must be synchronized into ``clk_adc_right`` near the
-       PLL and carried to the right edge region through registered stages.
-     - ``make crossings`` on grade 7 seeds 4 and 2 of run 28, failing.
-       Grade 8 seed 4 passes (8.12 ns)
+     - Each ADC reset request passes a two-stage reset synchronizer and a
+       last stage in ``clk_sample``, bound to the edge region of its ADC,
+       so the ``clk_adc`` release comes from a register beside the
+       receiver and the lock has one ``clk_sample`` period to reach it.
+     - ``make crossings-faults`` on grade 7 and grade 8 seed 1 of 1052ce0:
+       both pass, the right ADC's synchronizers released in 1.31 and
+       0.91 ns from the stage, the lock reaching the stage in 9.88 and
+       8.44 ns of 15.62 ns (grade 7 record, run 29)

@@ -3,8 +3,8 @@
 TOP := flow_monitor_top
 TOP_BUILD := $(BUILD)/top
 LPF := constraints/flow_monitor.lpf
-PNR_SEED := 4
-PNR_SEEDS_MORE := 1 2 3
+PNR_SEED := 1
+PNR_SEEDS_MORE := 9 3 5
 # Runs place with the edge regions and the spectra bank's RAM placement
 # unless PNR_FLOORPLAN names another script or none. Without the regions the
 # netlist with the frequency switch did not route.

@@ -78,7 +78,7 @@ CI runs `.ci/run`, which installs any missing base package, checks that the FPGA
 
 `make release` runs its steps side by side, each in a make of its own, with the log and exit code of each in `build/release/steps/`. The place-and-route runs, the full-length runs, coverage, the netlist smoke test and the four-state run start together. The crossing check and flash image of a grade wait for its committed-seed run only, and they run on a routed design that missed a clock too. At the end every step is listed as passed, failed or not run, and the target fails if any step did not pass. `RELEASE_JOBS` (16) bounds the steps that run at once.
 
-`make pnr` takes 50 minutes to 2 hours on a shared machine and is not part of CI. It places with `flow/floorplan.py`, which fixes the 64 block RAMs of the spectra bank and binds the front ends and ADC receivers, the SDRAM side and the host side to regions next to their banks, and leaves the rest to the static placer (`PNR_FLOORPLAN=flow/ram_placement.py` fixes the RAMs only, `PNR_FLOORPLAN=` places with no script). It routes with router1, which took 23 to 96 minutes of the run (`ROUTER=router2` selects the other router). The committed seed is 4 and the further seeds are 1, 2 and 3. On some seeds the placer's strict legalisation stalls for over an hour, and such a run must be stopped by hand. It fails when a clock misses its target, a hold violation is reported or a section of the report is missing. It never uses `--timing-allow-fail` or `--lpf-allow-unconstrained`. A clock that misses its target makes nextpnr exit with an error after it has written the routed design and the report, so `flow/pnr.sh` keeps both and `flow/pnr_summary.py` reports the miss. `make crossings` reads the routed run of `build/top/seed4`, or the one named by `CROSSINGS_RUN`.
+`make pnr` takes 50 minutes to 2 hours on a shared machine and is not part of CI. It places with `flow/floorplan.py`, which fixes the 64 block RAMs of the spectra bank and binds the front ends and ADC receivers, the SDRAM side and the host side to regions next to their banks, and leaves the rest to the static placer (`PNR_FLOORPLAN=flow/ram_placement.py` fixes the RAMs only, `PNR_FLOORPLAN=` places with no script). It routes with router1, which took 23 to 96 minutes of the run (`ROUTER=router2` selects the other router). The committed seed is 1 and the further seeds are 9, 3 and 5. On many seeds the placer's strict legalisation stalls for over an hour (at grade 7 on seeds 3 and 5 of the further seeds), and such a run must be stopped by hand. It fails when a clock misses its target, a hold violation is reported or a section of the report is missing. It never uses `--timing-allow-fail` or `--lpf-allow-unconstrained`. A clock that misses its target makes nextpnr exit with an error after it has written the routed design and the report, so `flow/pnr.sh` keeps both and `flow/pnr_summary.py` reports the miss. `make crossings` reads the routed run of `build/top/seed1`, or the one named by `CROSSINGS_RUN`.
 
 ## Tools
 
@@ -98,28 +98,31 @@ Every figure below names the commit of the tree it was measured on. The records 
 
 ### This tree
 
-The RTL of this tree is that of d32744e: release 1.0 with the frequency switch and the changes listed under "Since release 1.0", the ADC FIFO's fill reference and start check and the lane check's clear (design review rows C10 and C11), and the profile fit's registered mode window. Its netlist (44,454 LUT4, 7,031 CCU2C, 381 DPR16X4, 53,893 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL) was placed with the committed regions and routed with router1 (`runs/pnr_grade7.md`, run 28). The steps were run one by one on the shared machine, not as one `make release` from a clean checkout.
+The RTL of this tree is that of 1052ce0: release 1.0 with the frequency switch and the changes listed under "Since release 1.0", the last of them a reset join for each half of a crossing reset and the ADC reset requests released from `clk_sample` stages beside the receivers (design review rows T18 and T19). Its netlist (44,459 LUT4, 7,031 CCU2C, 381 DPR16X4, 53,899 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL) was placed with the committed regions and routed with router1 (`runs/pnr_grade7.md`, run 29). The steps were run one by one on this machine's working copy, not as one `make release` from a clean checkout.
 
 | Step | Result | Commit |
 |---|---|---|
-| grade 8 | every clock met with no hold violation on the committed seed 4 and on seeds 1 and 3; seed 2 stalled in the placer's strict legalisation for over an hour and was stopped | d32744e |
-| grade 7 | every clock met with no hold violation on the committed seed 4 (`clk_sample` 86.67 MHz, `clk_usb` 103.21 MHz); seed 1 misses `clk_usb` (98.28 MHz) on the download reset crossing (known issue 1); every clock met with no hold violation on seed 2 as well; seeds 3 and 5 stalled in strict legalisation and were stopped | d32744e |
-| clock crossings | grade 8 seed 4: 4,125 crossing inputs in 101 groups, all pass, 6 of 6 planted faults caught; grade 7 seeds 4 and 2: fail on three groups, the right ADC's reset synchronizers released by the sample PLL's lock (9.84 and 9.78 ns routed against the bound of one `clk_adc` period, 8.93 ns), every other group passes (known issue 1) | d32744e |
-| bitstream and multi-boot flash image, seed 4 at both grades and grade 7 seed 2 | both images packed with next boot address 0x400000, placed at 0 and 0x400000, jump table at 0xFFFF00 naming address 0 | d32744e |
-| pin check, I/O register check, interface budgets | every port with a ball and a standard and the registered I/O cells (`make check-pins pack` in `make test`); 22 margins, none negative, 5 of 5 planted faults caught (`make io-budget io-budget-faults`) | aac739b |
-| line coverage of `rtl/` (23 short top-level tests) | 97.78 % of 6,121 lines, threshold 90 % | aac739b |
-| four-state run (Icarus) | no unknown control output in 250 µs after reset | d32744e |
-| netlist smoke test | the synthesized netlist answers the 54 infrastructure checks as the RTL does, and the block RAM and multiplier models match synthesis over 100,000 edges | d32744e |
-| top-level testbench, short run | 23 tests, 595 checks pass, one listed known failure (`fill_restart`, known issue 15), in 431 s within `.ci/run` | aac739b |
+| grade 8 | every clock met with no hold violation on the committed seed 1 and on seeds 3, 5 and 11; seeds 2, 4, 8 and 10 stalled in the placer's strict legalisation and were stopped; seed 9 was still routing when this was written | 1052ce0 |
+| grade 7 | every clock met with no hold violation on the committed seed 1 (`clk_sample` 82.71 MHz, `clk_usb` 120.83 MHz) and on seed 9; seeds 2 to 8 and 11 stalled in strict legalisation and were stopped; seed 10 was still routing when this was written | 1052ce0 |
+| clock crossings | grade 8 and grade 7 seed 1: 4,119 crossing inputs in 99 groups, all pass, 6 of 6 planted faults caught at each grade; grade 7 seed 9: all 99 groups pass | 1052ce0 |
+| bitstream and multi-boot flash image, seed 1 at both grades | both images packed with next boot address 0x400000, placed at 0 and 0x400000, jump table at 0xFFFF00 naming address 0 | 1052ce0 |
+| pin check, I/O register check, interface budgets | every port with a ball and a standard and the registered I/O cells (`make check-pins pack` in `make test`); 22 margins, none negative, 5 of 5 planted faults caught (`make io-budget io-budget-faults`) | 1052ce0 |
+| line coverage of `rtl/` (23 short top-level tests) | 97.78 % of 6,121 lines, threshold 90 % | 1052ce0 |
+| four-state run (Icarus) | no unknown control output in 250 µs after reset | 1052ce0 |
+| netlist smoke test | the synthesized netlist answers the 54 infrastructure checks as the RTL does, and the block RAM and multiplier models match synthesis over 100,000 edges | 1052ce0 |
+| top-level testbench, short run | 23 tests, 595 checks pass, one listed known failure (`fill_restart`, known issue 15), in 397 s (`make top-test`) | 1052ce0 |
+| full-length runs | `rates`: 31 checks pass, a spectrum of every slot in each of intervals 3 to 36 with none missing after the capture release, the 32-tile download at 63.92 MB/s at the USB pins with the SDRAM 52.19 % busy; `overlap`: 19 checks pass, 133,128 words downloaded during compared passes with no mismatch; `capture`: past its trigger at 1.024 s simulated and still running when this was written (known issue 13) | 1052ce0 |
 
 | Grade, seed | `clk_sample` (64) | `clk_sdram` (100) | `clk_usb` (100) | `adc_left.clk_adc` (112) | `adc_right.clk_adc` (112) | `audio_clk` (12.288) |
 |---|---|---|---|---|---|---|
-| 8, 4 (committed) | 95.89 | 150.22 | 123.32 | 165.65 | 169.20 | 151.72 |
-| 8, 1 | 99.69 | 129.74 | 131.32 | 167.48 | 162.76 | 155.11 |
-| 8, 3 | 93.39 | 144.53 | 126.09 | 160.95 | 176.15 | 156.40 |
-| 7, 4 (committed) | 86.67 | 119.12 | 103.21 | 149.90 | 143.37 | 126.65 |
-| 7, 1 | 85.60 | 119.26 | 98.28, missed | 145.29 | 145.69 | 137.59 |
-| 7, 2 | 84.18 | 121.88 | 109.77 | 146.26 | 149.75 | 128.67 |
+| 8, 1 (committed) | 88.40 | 146.58 | 148.10 | 160.64 | 167.28 | 163.00 |
+| 8, 3 | 91.79 | 129.30 | 143.91 | 167.95 | 155.69 | 156.47 |
+| 8, 5 | 97.16 | 155.09 | 153.80 | 160.82 | 168.44 | 162.02 |
+| 8, 11 | 95.70 | 144.91 | 152.81 | 164.02 | 164.45 | 163.40 |
+| 7, 1 (committed) | 82.71 | 121.86 | 120.83 | 139.37 | 147.75 | 136.72 |
+| 7, 9 | 83.12 | 117.72 | 135.72 | 145.26 | 145.12 | 124.64 |
+
+The netlist of d32744e, one step earlier, met every clock and hold at both grades on seed 4 and at grade 7 on seed 2 but failed the crossing check at grade 7 on the right ADC's reset release (run 28), which the request stages of this tree remove.
 
 ### Release 1.0
 
@@ -163,6 +166,8 @@ The figures in this section come from the trees named in each row, all after rel
 | lane check clear (review C11) | a clear in the cycle of a check result keeps the fault with the result; `check_clear` sweeps the clear across a failing result: 2 of 11 checks fail on the old lane check, 11 pass | 8de20f1 |
 | documents | eleven places in the specification and the interface corrected or completed against the RTL (arrival time `A`, slip cause after a reset, flash byte timing, `ERRORS` bit 2 after configuration, `EVENT_ENABLE`, `check_hold` of a skipped check, ADC `STATUS` in reset, the restart of a cut average, missed frames across a `clk_sample` reset, lane error counts in a void check, the bound on an access wait) | 863454e, fa2c621 |
 | router1 | the same placements routed by both routers: router2 diverged on grade 7 and grade 8 seed 2, router1 routed both with every clock met (`runs/pnr_grade7.md`, run 27); router1 is the default of `flow/pnr.sh` | aac739b |
+| reset joins and ADC reset requests (review T18 and T19) | each half of a crossing reset joins the two resets beside its own synchronizer, and each ADC reset request is released from a `clk_sample` stage in the edge region of its ADC; grade 7 seed 1 meets `clk_usb` at 120.83 MHz where it missed at 98.28 MHz, and the right ADC's reset synchronizers are released 1.31 ns from their stage where the lock took 9.80 ns (`runs/pnr_grade7.md`, run 29, and `runs/crossings.md`) | 7c2aaac, 1052ce0 |
+| full-length runs with the frequency switch | `rates` (31 checks) and `overlap` (19 checks) pass on the RTL of this tree (section "This tree") | 1052ce0 |
 
 ### Met
 
@@ -172,13 +177,13 @@ The figures in this section come from the trees named in each row, all after rel
 | lint of the whole design | clean, with two waivers in `flow/lint.vlt` | 926a2b3 (in `make test`) |
 | model unit tests and specification tests | every test passes, no listed miss, among them the new tests of the rounded CIC stages, the frequency select, the restart-pending bits, the audio mute and the validity close | 926a2b3 (in `make test`) |
 | unit co-simulations against the model | every one matches word for word (ADC with delaying lanes, lane check, front ends with the rounded stages, sequencers, notch, FFT, spectra store with the select and the restart-pending bit, profile fit with `FLAGS` bits 9 and 10, SDRAM path with the WRITE check and its planted early take, host bridge with the restart, event detector, audio with the mute) | 3aa577e, 926a2b3 |
-| top-level testbench, short run | 23 tests, 595 checks pass, one listed known failure: infrastructure 54, compare 19, frame loss (R3) 21, PRI change (R6) 20, low rate 19, lane step (R1) 18, reset of each domain (R2) 18, software resets with data (R2) 26, transmit 16, audio (R4) 11, capture (R5) 21, field update 21, lane training 8, serial control 28, restart 32, lane check 82, lane check window 19, lane check mode 2 11, frequency switch (R6) 88, register map 14, shadow cutoff 12, fill restart 26 and one listed, check clear 11, in 431 s | aac739b |
+| top-level testbench, short run | 23 tests, 595 checks pass, one listed known failure: infrastructure 54, compare 19, frame loss (R3) 21, PRI change (R6) 20, low rate 19, lane step (R1) 18, reset of each domain (R2) 18, software resets with data (R2) 26, transmit 16, audio (R4) 11, capture (R5) 21, field update 21, lane training 8, serial control 28, restart 32, lane check 82, lane check window 19, lane check mode 2 11, frequency switch (R6) 88, register map 14, shadow cutoff 12, fill restart 26 and one listed, check clear 11, in 397 s | 1052ce0 |
 | validity close and write prefetch | `low_rate` at 9,600 cycles fails six checks without the close at pulse `32 m + 31` and passes with it; `make top-test` passes 18 tests, 444 checks; the WRITE check held through them and `make cosim-sdram` (951,898 writes) and stopped the planted early take | c9dba85, 7329c7b |
 | frequency switch at the pins (R6) | `freq_switch` short run: six probes switch at different boundaries, with a `PRI` change, a capture and its download, and resets of `clk_usb`, `clk_audio` and `clk_sample`; 88 checks pass, every stream, DAC pin word, capture word and I2S frame equal to the model. The full run (5bce36f) passes 88 checks, among them the 16-load generation wrap, in 2,015 s, more than the 30-minute limit of `make top-test-full` on a loaded machine. The short run passes again on 45f5777 | 0ca559d, 45f5777 |
 | register and mode chains of the probes | simulation assertions (one answer per chain access within `2 (j + 1) + 3` cycles, table entries equal to the front ends once settled, no read within eight cycles of a change) held through every top-level test, and stopped the run on a planted mode hop fault | e13614e |
 | Murphi model checks | ring ownership 39,918,288 states with the second hand-over after a `clk_sdram` reset, SDRAM command pipeline 930,092 states (931,948 with the three-cycle write take of c9dba85), register crossing 97,391 states, no error | c43db55, 596dcce, e8c9339 |
 | out-of-context timing, grade 7 | every unit meets its target, among them the corner turn's `clk_sdram` at 134.35 MHz against 133 with the tile buffer copies, the serial control at 129.55 MHz and the ADC receiver's `clk_adc` at 158.96 MHz | d60602e, see `runs/ooc_*.md` |
-| place and route, both grades | every clock met with no hold violation on the committed seed 4 at both grades and on seeds 1 and 3 at grade 8 (section "This tree") | d32744e |
+| place and route, both grades | every clock met with no hold violation on the committed seed 1 at both grades, on seeds 3, 5 and 11 at grade 8 and on seed 9 at grade 7, and the crossing check passes at both grades (section "This tree") | 1052ce0 |
 | interface timing budgets | 22 margins over every external interface, none negative, on assumed device and board figures, 5 of 5 planted faults caught | a99840e |
 | hold check of the place-and-route summary | fails on a routed design with 4 planted hold violations and passes its clean twin | 81634fc |
 | pin check and I/O register check | every port with a ball and a standard, the ADC serial pins and `reconfig_n` registered in their I/O cells | 252d4a0 |
@@ -191,8 +196,10 @@ The figures in this section come from the trees named in each row, all after rel
 | placed at grade 7, seed 2 | 62,224 of 83,640 LUT sites (74.4 %), 52,084 flip-flops, 411 distributed RAMs, 179 of 208 block RAMs, 57 of 156 multipliers, 3 of 4 PLLs, 260 I/O cells | 252d4a0 |
 | synthesis with the frequency switch and the path changes | 44,430 LUT4, 7,008 CCU2C, 381 DPR16X4, 53,870 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL | 253023f |
 | placed at grade 7, seed 4, with the regions | 64,428 of 83,640 LUT sites (77.0 %), 53,497 flip-flops, 381 distributed RAMs, 179 of 208 block RAMs, 57 of 156 multipliers, 3 of 4 PLLs, 260 I/O cells | ade5494 |
-| synthesis of this tree | 44,454 LUT4, 7,031 CCU2C, 381 DPR16X4, 53,893 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL | d32744e |
+| synthesis with the ADC start check | 44,454 LUT4, 7,031 CCU2C, 381 DPR16X4, 53,893 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL | d32744e |
 | placed at grade 7, seed 4 | 64,488 of 83,640 LUT sites (77.1 %), 53,529 flip-flops, 381 distributed RAMs, 179 of 208 block RAMs, 57 of 156 multipliers, 3 of 4 PLLs, 260 I/O cells | d32744e |
+| synthesis of this tree | 44,459 LUT4, 7,031 CCU2C, 381 DPR16X4, 53,899 flip-flops, 179 DP16KD, 57 MULT18X18D, 3 EHXPLLL | 1052ce0 |
+| placed at grade 7, seed 1 | 64,493 of 83,640 LUT sites (77.1 %), 53,535 flip-flops, 381 distributed RAMs, 179 of 208 block RAMs, 57 of 156 multipliers, 3 of 4 PLLs, 260 I/O cells | 1052ce0 |
 
 Routed, in MHz, with no hold violation reported in any run. The netlist of 252d4a0 on every seed (grade 7 record, run 20):
 
@@ -220,9 +227,9 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 
 ### Known issues
 
-1. Grade 8 is signed off on this tree: every clock and hold met on the committed seed 4 and on seeds 1 and 3, and the crossing check passes on seed 4. Grade 7 is not: every clock and hold is met on the committed seed 4 and on seed 2, but the crossing check fails on both. The release of the right ADC's reset synchronizers comes from the sample PLL's lock output through 9.78 to 9.84 ns of routing, which is more than the specification's bound of one destination period (8.93 ns at 112 MHz) for a reset synchronizer. The spread of that delay over the stages of each group is under 0.05 ns, so the stages release together, but the check bounds the delay itself, and it was left as it is. At grade 8 the same path is 7.55 to 8.12 ns. A fix would synchronize the lock into `clk_adc_right` near the PLL and carry it to the right edge region through registered stages, each within the clock period. It was not made, because no layout run was left for it. At grade 7 seed 1 misses `clk_usb` (98.28 MHz): the OR of the two resets of the download reset crossing lies in the SDRAM region with the `clk_sdram` half, and the `clk_usb` reset ran 5.56 ns to it and 3.59 ns back to the `clk_usb` synchronizer in the host region (`runs/pnr_grade7.md`, run 28). A join of its own for each half, bound with its synchronizer, was written and passed the 23 short top-level tests, but its layout runs were stopped unfinished, so it is not in this tree. On grade 8 seed 2 and grade 7 seeds 3 and 5 the static placer's strict legalisation ran for over an hour without finishing and the runs were stopped, and the cause of these stalls was not traced. Router2, the router of all earlier runs, diverged on most seeds of the netlists with the frequency switch, where router1 routed the same placements with every clock met (run 27), so the misses of runs 23 to 25 are not a measure of the design. Router1 is now the default of `flow/pnr.sh`. The earlier approaches and their figures are in runs 22 to 26, among them a region of its own for the profile fit, which put half of the routing overuse on its own nets.
+1. Both grades are signed off on this tree: every clock and hold met on the committed seed 1 and on further seeds at each grade, and the crossing check passes with its planted faults caught at both grades on seed 1 (section "This tree"). What is left is the placer: the static placer's strict legalisation of the logic cells, which takes 2 to 7 minutes where it finishes, ran for 40 to 70 minutes without finishing on 12 of the 20 runs of run 29 (grade 8 seeds 2, 4, 8 and 10, grade 7 seeds 2 to 8 and 11), against 3 of 9 on the netlist before it, and those runs were stopped by hand. The loop was not named, because the nextpnr binary has no symbols, and nothing in `flow/pnr.sh` stops such a run on its own, so `make pnr7-seeds` waits on seeds 3 and 5 until they are stopped. Router2, the router of all earlier runs, diverged on most seeds of the netlists with the frequency switch, where router1 routed the same placements with every clock met (`runs/pnr_grade7.md`, run 27), so the misses of runs 23 to 25 are not a measure of the design. The earlier approaches and their figures are in runs 22 to 28, among them a region of its own for the profile fit, which put half of the routing overuse on its own nets.
 2. The release 1.0 netlist (fba38df) met grade 8 on seeds 2 and 3 and missed grade 7 on every seed with router2. Those runs were not repeated with router1.
-3. The per-probe frequency switch, the later change of the requirements, is specified, reviewed (twelve findings, all fixed in the text), built in the RTL and the model and passes its top-level test `freq_switch` (88 checks) in the short and full forms, and the design that carries it meets every clock and hold at both grades on the committed seed, with the grade 7 crossing check failing (known issue 1). The full form took 2,015 s on a loaded machine, more than the 30-minute limit per test of `make top-test-full`. Checks F21 (walls taken out for one interval), F12 at `S` = 255 and F26 (grade 7) are not in the test, and after the `clk_sample` reset of F24 only the active select and the audio are compared, because the model cannot follow the reset. The specification's remaining limit on the tracker rescale is in the weaknesses below.
+3. The per-probe frequency switch, the later change of the requirements, is specified, reviewed (twelve findings, all fixed in the text), built in the RTL and the model and passes its top-level test `freq_switch` (88 checks) in the short and full forms, and the design that carries it meets every clock and hold at both grades on the committed seed and passes the crossing check at both grades. The full form took 2,015 s on a loaded machine, more than the 30-minute limit per test of `make top-test-full`. Checks F21 (walls taken out for one interval), F12 at `S` = 255 and F26 (grade 7) are not in the test, and after the `clk_sample` reset of F24 only the active select and the audio are compared, because the model cannot follow the reset. The specification's remaining limit on the tracker rescale is in the weaknesses below.
 4. An interval is now closed by the record of its own last pulse (commit 8705589), after the deeper write prefetch of 639ee89 had shown that the pass could read a probe's verdict before it was closed (design review row C9). The bench has no setting that speeds the tile writes, because the controller never waits on the SDRAM pins during a write, so `low_rate` reaches the same race by a longer pulse interval. The effect of the three-cycle prefetch on the routed `clk_sdram` was not separated from the other changes. The store still takes a probe's wall bins at the probe's first bin, so which tracker report a pass uses depends on when the pass starts, in the RTL and not in the model, and no test reaches a wall bin that moves in those pulses.
 5. Seven of 40 probes miss 5 % flow accuracy on the model (rules of a8bba16, `runs/flow_accuracy.md`), and the eight probes of the switching case pass. mixed_vessels probe 4 (+8.2 %) and distending_walls probe 6 (+8.0 %) are 10 mm vessels at 60° whose diastolic blood lies within two bins of the wall frequency, so the wall exclusion also removes slow blood. mixed_vessels probe 3 (−8.3 %) is a 4 mm vessel at 45°, where the 0.4 mm beam of the generator averages the profile and every mid-lumen gate reads low. The held-out case held_out_mix misses on probes 0, 4, 5 and 7 (−5.7 % to −9.0 %, all low), whose traces were not read, so the causes are not known. The CIC stages now round halves to even (8b33d58), which removes the 0 Hz line that had made the exclusion necessary in every gate, but keeping the exclusion to the gates within 6 of the walls (37b6405, 32999f7) left as many development probes outside 5 % on full runs and read distending_walls 3 % to 4 % low, so it was taken out again (held_out probe 4 also fell to −8.4 % with it). The rules were chosen on two-cycle runs of the three development cases with one seed each.
 6. Several units exceed the requirements' LUT estimates: the clutter notch (4,989 LUT4 out of context against 4,000, because two tracker engines are needed to finish eight probes inside a pulse), the host side (8,232 LUT4 against 5,500), the spectra store (4,765 logic cells against 3,500), the front ends (2,057 logic cells each against 1,500) and the ADC receivers with the lane check (1,744 LUT4 more for the check). The estimates were not used as limits.
@@ -230,9 +237,9 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 8. A `clk_sdram` reset hands the tile whose write it cut, and the tile in collection, over again in the same cycle. The ring writes the older first when both toggles arrive together, but the synchronizers can take them a cycle apart, and the newer tile is then written first. The ring sees a sequence gap and the windows start one interval later, with no tile mixed. The ring model takes both orders, and no top-level test makes the two toggles arrive apart. The changed ring model was run with 4 threads on a loaded machine (947 s, `runs/model_check.md`), not under `make model`.
 9. The serial control, lane check and restart are built and pass their unit benches (`runs/new_functions.md`) and 172 top-level checks (`runs/top_testbench.md`). Rows of their check tables that no bench makes: void checks from a slip flag or a frame error, the full slip checks of lanes 1, 2, 4, 5 and 7, a host command at every cycle before the window (the short form samples every 25th), the `SCRATCH` reads of review N9, and a reset in the first cycle after the pulse. The device's part of the restart and the fall back (review N8 and N10) has not been run on a board, and its figures are assumed. The flash image of the release was checked for its preamble, next boot address and jump table by the image script only. The data lanes cannot be trained in the field without the lane check's registers and the ADC test pattern, which the serial control now provides, but no host procedure uses them yet. The data path tests other than `soft_reset` and `lane_training` run every lane at skew 0 and tap 0.
 10. The interface timing budgets use assumed device and board figures, marked in their document, because no external part has been chosen. nextpnr does not time I/O paths. The FPGA figures come from the Trellis timing database, which has no fast corner, and the family data sheet's switching table was not read, so the hold margins under 2 ns (SDRAM write, USB input, DAC) wait for it. The smallest margin is the SDRAM read setup at 0.96 ns. The flash read path was negative (-3.0 ns) until commit 8542e5b moved the `flash_miso` sample one `clk_usb` cycle later. That change passed the host bridge co-simulation, `make test` and the grade 8 run on seed 1 (`runs/io_budget.md`), but not seeds 2 to 4 or grade 7.
-11. No release after 1.0 has been cut. The sign-off steps of this tree (section "This tree") were run one by one on the shared machine's working copy, and `make release` has not been run from a clean checkout, because its eight place-and-route runs and the full-length runs take longer than a working session, and two of the four seeds stall in legalisation. The full-length runs were not repeated on this tree (known issue 13), and `make top-test-full` was run only for `lane_window` (passes), `fill_restart` and `check_clear` (pass, one listed check) and, outside make, for `freq_switch`, `register_map` and `shadow_cutoff`. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations.
+11. No release after 1.0 has been cut. The sign-off steps of this tree (section "This tree") were run one by one on this machine's working copy, and `make release` has not been run from a clean checkout, because its eight place-and-route runs and the full-length `capture` run take longer than a working session, and at grade 7 two of its three further seeds stall in legalisation (known issue 1). `make top-test-full` was run only for `lane_window` (passes), `fill_restart` and `check_clear` (pass, one listed check) and, outside make, for `freq_switch`, `register_map` and `shadow_cutoff`, on earlier trees. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations.
 12. Review findings C2, C6 and C7 are covered by the top-level `register_map` and `shadow_cutoff` tests and the WRITE check of the corner turn. Their limits: `register_map` never sees a wall locator result, so `ACTIVE_WALLS` is checked against the host walls only; `shadow_cutoff` aims only `FREQ0`, compares no DAC word and does not aim the `APPLY` cutoff; the access status and FIFO protocol checks of `register_map` were not seen to fail on a planted fault (`runs/top_testbench.md`).
-13. The full-length runs were first made on the tree before the capture ring fix of 2e149ba, which lost four intervals of spectra after a capture release. `rates` and `overlap` were run again on 0fa4ead, whose RTL is release 1.0's, and passed with no interval missing after the release (`runs/full_length.md`), but not on any tree with the frequency switch. No `capture` run has downloaded its two-second capture. The bench now takes about 1.8 times less CPU time, but at the 124 to 188 µs of simulated time per second of wall time measured on the shared machine the 2.9 s of the test take 4.3 hours or more, and the run on 0fa4ead had reached 1.556 s when it was stopped. Cutting the bench's own share further would gain little, because about 84 % of the time is Verilator's evaluation of the design.
+13. No `capture` run of the full-length bench has downloaded its two-second capture. At the 124 to 188 µs of simulated time per second of wall time measured on this machine the 2.9 s of the test take 4.3 hours or more. The run on this tree (1052ce0) had passed its trigger at 1.024 s simulated when this was written, with every slot's passes going on, and the run on 0fa4ead had reached 1.556 s when it was stopped. `rates` and `overlap` pass on this tree. Cutting the bench's own share of the time further would gain little, because about 84 % of it is Verilator's evaluation of the design (`runs/full_length.md`).
 14. Weaknesses found by the unit tests and the reviews and left open: a bit slip on one ADC data lane alone is found only by the lane check, and only where the gate settings leave a window of 1,024 unused cycles in every pulse. Drift faster than about 17 ps/µs can read as a slip, and a tap moved across its eye edge during use slips that lane without a flag. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only, which gives the same bins in every case so far because the two wall bins never part. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated there. The FFT model keeps one global peak value that parallel models would share. A planted hold violation shows that the hold check fails when nextpnr reports one (`runs/hold_check_fault.md`), but nextpnr 0.11.1 gives the skew between two clocks related through logic the wrong sign, so a hold problem on such a pair would be missed; the design has no such pair. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare. The check "no pulse is shifted without a flag across the ADC domain resets" of `soft_reset` passed on a run with damaged records, which only the model comparisons caught. A frequency switch rescales the wall trackers exactly only while the wall phase per pulse at the higher frequency stays within half a cycle (a quarter cycle at the lower one for a 2:1 ratio). Beyond that, or on a wall line that the tracker acquired aliased, the notch sits off the wall after a down-switch, by half the pulse rate for 2:1, until the tracker pulls in again over about 2^k pulses, and the spectra of that time count as valid. Arterial wall motion (about 10 mm/s, 0.053 cycle per pulse at 4 MHz and the longest pulse interval) lies far inside the range. Found in this round: the floorplan keeps two corner-turn gates with the host region by matching names that synthesis makes (`capture_empty_LUT4_Z`, `capture_read_LUT4_C`), so a renaming would silently leave them free; the ADC register counters now clear synchronously, so only while `clk_sample` runs; the profile fit's `mode_load` input is no longer used; the growth build with `SECOND_FREQUENCY` at 0 aliases the host addresses of burst bank 1 onto bank 0; in the switching accuracy case probe 5 lies at −4.5 % (−5.5 % on a one-cycle run) and the host does not recalibrate the notch gain, noise threshold or wall exclusion after a switch, so the case uses frequency pairs whose second harmonic the first two CIC stages cut by 30 dB or more; the full forms of `freq_switch` (2,015 s) and `shadow_cutoff` (1,201 s) come near or above the 30-minute limit per test on a loaded machine.
 15. The FIFO's start check finds a slot lost between the first write and the start of reading, except a single slot lost in the second written cycle, which moves the sum by one only; the one or two slots written before it are then read a sample late, the first with the slip flag. In `fill_restart` the check "every gate record equals the model" still fails on 28 of 195,072 words, all in three flagged pulses where the start check restarted the FIFO after one slip-flagged word; the reference takes that word's sample at the documented latency, and the cause was not traced word by word (`runs/top_testbench.md`).
 16. No document read gives the time that the ECP5 sample PLL takes to drop its lock output when the board clock stops. A register access that waits at that moment is answered with status 3 only once `clk_sample` is in reset, so that time bounds the wait (0.17 to 0.25 µs in the top-level testbench with its PLL model). A PLL whose lock output holds while its input is stopped would leave the access waiting until the board clock returns, and the specification says so (host side, Register bus crossing).

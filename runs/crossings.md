@@ -162,3 +162,33 @@ adc_right.lane_reset[*].stage   PLL lock  clk_adc_right  3  reset synchronizer  
 ```
 
 The three groups take their release from the lock output of the sample PLL (`clocks.sample_pll`) on the asynchronous reset of the right ADC's reset synchronizer and its two kinds of copies. At grade 7 the route to the right edge region takes 9.80 to 9.84 ns on seed 4 and 9.78 ns on seed 2, against the bound of one `clk_adc` period (8.93 ns) that the specification gives so that the release reaches every stage in the same cycle. The spread over the stages of each group is 0.04 ns or less. At grade 8 the same groups pass at 7.55 to 8.12 ns, and the left ADC's, nearer the PLL, at 4.91 to 5.86 ns. The check's rule was not changed, so grade 7 fails it. Because the crossing check stops before the planted faults when the design fails, `crossings-faults` was seen to catch its six faults on the grade 8 run only.
+
+## Netlist of 1052ce0, the ADC reset requests from clk_sample stages
+
+Each ADC's reset request now leaves `clock_reset` through a two-stage reset synchronizer and a last stage in `clk_sample` (`clocks.adc_left_request`, `clocks.adc_right_request` and their `_stage` copies), which the floorplan binds to the edge region of the ADC. The receiver's reset synchronizers are therefore released from a `clk_sample` register beside them, and the lock output has one `clk_sample` period to reach that register. `make crossings-faults` ran on grade 8 and grade 7 seed 1 of `runs/pnr_grade7.md`, run 29 (`CROSSINGS_RUN` and `CROSSINGS_BUILD` set per run).
+
+| Run | Crossing inputs | Groups | Result |
+|---|---|---|---|
+| grade 8, seed 1 | 4,119 | 99 | every group passes, 6 of 6 planted faults caught |
+| grade 7, seed 1 | 4,119 | 99 | every group passes, 6 of 6 planted faults caught |
+
+The groups of run 28 that failed at grade 7 and the new request stages, grade 7 seed 1:
+
+```
+adc_right.core.adc_reset              clk_sample  clk_adc_right  2  reset synchronizer   1.31  -   8.93  pass
+adc_right.core.adc_reset_main         clk_sample  clk_adc_right  1  reset synchronizer   1.31  -   8.93  pass
+adc_right.lane_reset[*].stage         clk_sample  clk_adc_right  3  reset synchronizer   1.31  -   8.93  pass
+clocks.adc_right_request              PLL lock    clk_sample     2  reset synchronizer   9.88  -  15.62  pass
+clocks.adc_right_request_stage        PLL lock    clk_sample     1  reset synchronizer   9.88  -  15.62  pass
+crossings: PASS, 99 groups, 4119 crossing inputs
+```
+
+| Group | Run 28, grade 7 seed 4 (ns) | Run 29, grade 7 seed 1 (ns) | Run 29, grade 8 seed 1 (ns) | Bound (ns) |
+|---|---|---|---|---|
+| right ADC reset synchronizers, from the lock | 9.80 to 9.84, fail | no such path | no such path | 8.93 |
+| right ADC reset synchronizers, from `clk_sample` | | 1.31 | 0.91 | 8.93 |
+| lock into `clocks.adc_right_request` | | 9.88 | 8.44 | 15.62 |
+| lock into `clocks.adc_left_request` | | 4.14 | 6.97 | 15.62 |
+| `memory.sdram_usb_reset`, `clk_sdram` into `clk_usb` | | 5.27 | 5.22 | 10.00 |
+
+Against run 28, the six groups from the lock into the ADC synchronizers are gone and the four request groups are new. The lock into the 31 copies of the `clk_sample` reset is the nearest to its bound at grade 7 (11.03 of 15.62 ns). The other seeds of run 29 were not checked.

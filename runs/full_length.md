@@ -168,6 +168,18 @@ Up to the trigger the SDRAM was 36.34 % busy at the pins (37.42 % by the control
 
 The 0fa4ead bench ran at 81 µs/s over its first 1,024 pulses, while the rates and overlap runs, the speed pairs, `make top-test` and other sessions' jobs kept the load average between 45 and 73. Over later stretches of 1,024 pulses, with the load average between 10 and 25, it ran at 122 to 161 µs/s (124 µs/s over the last). Over the same stretches the c92e0dd bench ran 1.1 to 1.3 times faster, at 161 to 188 µs/s (161 µs/s over the last), against 1.25 times on the short run. At 161 to 188 µs/s the whole test takes 4.3 to 5.0 hours, so on this machine, shared with other sessions, it still does not finish within the 3.5 hours given here. Its logs are `build/full_length/runs/capture.log` (summary in `build/full_length/make.out`) and `build/fl_pgo2/runs/capture.log` (summary in `build/fl_pgo2/make.out`).
 
+## Runs on the tree with the frequency switch
+
+`make full-length` on commit 1052ce0, the RTL signed off in `runs/pnr_grade7.md`, run 29, started at 04:52 UTC with the bench built with profile feedback, beside up to twelve place-and-route runs (load average 9 to 21).
+
+| Test | Result | Wall |
+|---|---|---|
+| `rates` | 31 passed, no failure and no listed failure: 17,408 spectra, 34 for every slot in intervals 3 to 36, none skipped after the release; 268,411 words at the USB pins at 63.92 MB/s, with the SDRAM 52.19 % busy at the pins during the download (51.70 % by the controller's flag) | 601 s, 161.0 µs/s |
+| `overlap` | 19 passed, no failure: passes of intervals 3 to 20 equal to the model, intervals 9 to 15 during the download, 133,128 words equal to the SDRAM, 1,081,344 gate record words and 357,760 SDRAM tile words with no mismatch | 376 s, 150.2 µs/s |
+| `capture` | trigger after tile 800 at 1.024 s (pulse 12,801), with at least 412 passes in every slot at 1.065 s; still running when this was written | 5,959 s to 1.065 s, 179 µs/s |
+
+Up to the trigger the SDRAM was 36.34 % busy at the pins, with tiles at 26.01 MB/s and windows at 101.69 MB/s, as on the earlier trees. The `rates` download is faster than on release 1.0 (62.55 MB/s). No probe of `mixed_vessels` switches its frequency, so these tests run the switch logic only in its idle state.
+
 ## No spectra for four intervals after a release
 
 The `rates` run counted 30 spectra per slot where 34 intervals had passed. Every slot skips the same four intervals after the release:

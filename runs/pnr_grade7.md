@@ -325,6 +325,25 @@ routing  5.56 rst_usb -> memory.sdram_usb_reset.rst_any_LUT4_Z (18,87)
 routing  3.59 memory.sdram_usb_reset.rst_any -> memory.sdram_usb_reset.sync_b.rst_out LSR (90,87)
 ```
 
-The single OR of both resets belonged to the SDRAM region, while run 25 had bound the clk_usb synchronizer to the host region, so the reset crossed the die twice. Each half of a crossing reset now joins the two resets in a `reset_join` of its own, kept as a hierarchy so that synthesis cannot merge the two, and the floorplan binds the clk_usb half's join to the host region (8161bf4).
+The single OR of both resets belonged to the SDRAM region, while run 25 had bound the clk_usb synchronizer to the host region, so the reset crossed the die twice. Each half of a crossing reset now joins the two resets in a `reset_join` of its own, kept as a hierarchy so that synthesis cannot merge the two, and the floorplan binds the clk_usb half's join to the host region (7c2aaac).
 
 The crossing check of grade 8 seed 4 passed (101 groups, 4,125 crossing inputs) and caught all six planted faults, and its multi-boot flash image was packed (next boot address 0x400000). These results are of d32744e's netlist, which the reset join then replaced.
+
+## Run 29, a reset join per crossing half and the ADC requests from clk_sample stages
+
+The netlist of 1052ce0 carries two changes against run 28. Each half of a crossing reset joins the two domain resets in a `reset_join` of its own (design review row T18), and each ADC reset request leaves `clock_reset` through a two-stage reset synchronizer and a last stage in `clk_sample`, which the floorplan binds to the edge region of its ADC (row T19). Synthesis gave 44,459 LUT4, 7,031 CCU2C, 381 DPR16X4, 53,899 flip-flops, 179 DP16KD and 57 MULT18X18D (5 LUT4 and 6 flip-flops more). It was placed with the committed regions and routed with router1, the flow of 1052ce0, on grade 8 seeds 1 to 5 and 8 to 11 and grade 7 seeds 1 to 11. The load average was 9 to 21, with up to twelve runs side by side.
+
+| Grade, seed | `clk_sample` (64) | `clk_sdram` (100) | `clk_usb` (100) | `adc_left` (112) | `adc_right` (112) | `audio_clk` (12.288) | Router1 time |
+|---|---|---|---|---|---|---|---|
+| 8, 1 | 88.40 | 146.58 | 148.10 | 160.64 | 167.28 | 163.00 | 1,837 s |
+| 8, 3 | 91.79 | 129.30 | 143.91 | 167.95 | 155.69 | 156.47 | 3,296 s |
+| 8, 5 | 97.16 | 155.09 | 153.80 | 160.82 | 168.44 | 162.02 | 1,457 s |
+| 8, 11 | 95.70 | 144.91 | 152.81 | 164.02 | 164.45 | 163.40 | 1,725 s |
+| 7, 1 | 82.71 | 121.86 | 120.83 | 139.37 | 147.75 | 136.72 | 1,676 s |
+| 7, 9 | 83.12 | 117.72 | 135.72 | 145.26 | 145.12 | 124.64 | 1,824 s |
+
+No hold violation was reported in any of them. Grade 7 seed 1 used 64,493 of 83,640 LUT sites (77.1 %) and 53,535 flip-flops (`runs/pnr_grade7_placement_1052ce0_seed1.png`). The request stages were placed at (6,43) for the left ADC and (122,47) for the right one, and the two joins of the download reset crossing beside their synchronizers, at (40,69) in the SDRAM region and (88,79) in the host region.
+
+On grade 7 seed 1, which missed `clk_usb` at 98.28 MHz in run 28, `clk_usb` now reaches 120.83 MHz, and its worst path is the download FIFO's empty flag into the command parser, with no reset net in it. The crossing check passes at both grades on seed 1 and at grade 7 on seed 9 (`runs/crossings.md`).
+
+The placer's strict legalisation of the 77,791 logic cells, which took 2 to 7 minutes on the runs that went on, ran for 40 to 70 minutes without finishing on grade 8 seeds 2, 4, 8 and 10 and grade 7 seeds 2 to 8 and 11, and those runs were stopped. That is 12 of 20 runs, against 3 of 9 in run 28. A stack sample of one stalled process showed the main thread in nextpnr's own code and the two worker threads idle, and the binary has no symbols, so the loop was not named. Seed 1 became the committed seed, as the first seed that met every clock and hold at both grades. Grade 8 seed 9 and grade 7 seed 10 were still in router1's last congested phase when this record was written.

@@ -162,3 +162,17 @@ fourstate: passed, no unknown control output in 250.0 us after 64 cycles of sett
 ```
 
 The least covered files are the same three as at release 1.0. In the spectrum validity tracker no top-level test reaches the late close for a missing pulse `32 m + 31`, which came with the close at the interval's own last pulse, nor the path of an overrun report, so no short top-level test makes an overrun report reach the tracker.
+
+## Release checks of 1052ce0
+
+`make release-checks` ran on commit 1052ce0, the tree signed off in the grade 7 record, run 29, beside the place-and-route runs. All three checks passed:
+
+```
+coverage: 23 counter files from 23 tests
+coverage: passed, 97.78 % of 6121 lines in rtl/, threshold 90.0 %
+primitive_check: passed, 100000 edges equal
+netlist-smoke: passed, the netlist answers the 54 checks as the RTL does
+fourstate: passed, no unknown control output in 250.0 us after 64 cycles of settling
+```
+
+The netlist was that of the place-and-route runs. The least covered files are the same three as before, and `rtl/clock_reset.v` is covered in full with its new request stages. The new `reset_join` holds one continuous assignment, which Verilator's line coverage does not count.
