@@ -28,7 +28,7 @@ heatmap=()
 if [ "$router" = router2 ]; then
     heatmap=(--router2-heatmap "$out/heat")
 fi
-status=0
+rm -f "$out/nextpnr.log"
 PLACEMENT_DUMP="$out/placement.txt" nextpnr-ecp5 --85k --package CABGA756 --speed "$grade" \
     --json "$netlist" --lpf "$lpf" \
     --placer "$placer" --router "$router" --threads "$threads" --seed "$seed" \
@@ -36,7 +36,30 @@ PLACEMENT_DUMP="$out/placement.txt" nextpnr-ecp5 --85k --package CABGA756 --spee
     ${floorplan:+--pre-place "$floorplan"} \
     --pre-route flow/placement_dump.py \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/routed.config" \
-    --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
+    --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 &
+nextpnr=$!
+
+# Stop a stalled legalisation
+# With the regions, the static placer's strict legalisation of the logic
+# cells never ends on many seeds, where it takes minutes on the others, so a
+# log that has ended in it for LEGALISE_LIMIT minutes stops the run.
+legalise_limit=${LEGALISE_LIMIT:-30}
+stalled=0
+while kill -0 "$nextpnr" 2>/dev/null; do
+    sleep 15
+    if [ -f "$out/nextpnr.log" ] && tail -n 1 "$out/nextpnr.log" | grep -q "Strict legalising" &&
+        [ $(( $(date +%s) - $(stat -c %Y "$out/nextpnr.log") )) -ge $(( legalise_limit * 60 )) ]; then
+        stalled=1
+        kill "$nextpnr" 2>/dev/null || true
+        break
+    fi
+done
+status=0
+wait "$nextpnr" || status=$?
+if [ "$stalled" = 1 ]; then
+    echo "pnr: FAIL strict legalisation stalled for $legalise_limit minutes on seed $seed, run stopped" >&2
+    exit 1
+fi
 
 grep "^floorplan:" "$out/nextpnr.out" || true
 grep "^ERROR" "$out/nextpnr.out" || true

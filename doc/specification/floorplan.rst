@@ -92,9 +92,11 @@ grades, and router1 routes it with every clock met on most seeds. Router2
 converged on the netlist of the grade 7 path changes only with the regions,
 and on the netlist with the frequency switch it diverged on most seeds with
 or without them, where router1 converged on the same placements, so router1
-is the default (grade 7 record, runs 22 to 28). On some seeds the strict
-legalisation of the whole design stalls for over an hour, and a run on
-another seed is the remedy.
+is the default (grade 7 record, runs 22 to 28). On many seeds the strict
+legalisation of the logic cells never ends, mostly because of the audio
+output's cells in the host region (grade 7 record, run 29), so
+``flow/pnr.sh`` stops and fails a run that has stayed in it for
+``LEGALISE_LIMIT`` minutes (30), and a run on another seed is the remedy.
 
 Each half of the download reset crossing joins the two resets with an OR of
 its own, which lies in the region of that half, so neither reset runs to the

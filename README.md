@@ -78,7 +78,7 @@ CI runs `.ci/run`, which installs any missing base package, checks that the FPGA
 
 `make release` runs its steps side by side, each in a make of its own, with the log and exit code of each in `build/release/steps/`. The place-and-route runs, the full-length runs, coverage, the netlist smoke test and the four-state run start together. The crossing check and flash image of a grade wait for its committed-seed run only, and they run on a routed design that missed a clock too. At the end every step is listed as passed, failed or not run, and the target fails if any step did not pass. `RELEASE_JOBS` (16) bounds the steps that run at once.
 
-`make pnr` takes 50 minutes to 2 hours on a shared machine and is not part of CI. It places with `flow/floorplan.py`, which fixes the 64 block RAMs of the spectra bank and binds the front ends and ADC receivers, the SDRAM side and the host side to regions next to their banks, and leaves the rest to the static placer (`PNR_FLOORPLAN=flow/ram_placement.py` fixes the RAMs only, `PNR_FLOORPLAN=` places with no script). It routes with router1, which took 23 to 96 minutes of the run (`ROUTER=router2` selects the other router). The committed seed is 1 and the further seeds are 9, 3 and 5. On many seeds the placer's strict legalisation stalls for over an hour (at grade 7 on seeds 3 and 5 of the further seeds), and such a run must be stopped by hand. It fails when a clock misses its target, a hold violation is reported or a section of the report is missing. It never uses `--timing-allow-fail` or `--lpf-allow-unconstrained`. A clock that misses its target makes nextpnr exit with an error after it has written the routed design and the report, so `flow/pnr.sh` keeps both and `flow/pnr_summary.py` reports the miss. `make crossings` reads the routed run of `build/top/seed1`, or the one named by `CROSSINGS_RUN`.
+`make pnr` takes 50 minutes to 2 hours on a shared machine and is not part of CI. It places with `flow/floorplan.py`, which fixes the 64 block RAMs of the spectra bank and binds the front ends and ADC receivers, the SDRAM side and the host side to regions next to their banks, and leaves the rest to the static placer (`PNR_FLOORPLAN=flow/ram_placement.py` fixes the RAMs only, `PNR_FLOORPLAN=` places with no script). It routes with router1, which took 23 to 96 minutes of the run (`ROUTER=router2` selects the other router). The committed seed is 1 and the further seeds are 9, 3 and 5. On many seeds the placer's strict legalisation never ends (at grade 7 on seeds 3 and 5 of the further seeds), and `flow/pnr.sh` stops and fails a run whose log has ended in it for `LEGALISE_LIMIT` minutes (30). It fails when a clock misses its target, a hold violation is reported or a section of the report is missing. It never uses `--timing-allow-fail` or `--lpf-allow-unconstrained`. A clock that misses its target makes nextpnr exit with an error after it has written the routed design and the report, so `flow/pnr.sh` keeps both and `flow/pnr_summary.py` reports the miss. `make crossings` reads the routed run of `build/top/seed1`, or the one named by `CROSSINGS_RUN`.
 
 ## Tools
 
@@ -102,8 +102,8 @@ The RTL of this tree is that of 1052ce0: release 1.0 with the frequency switch a
 
 | Step | Result | Commit |
 |---|---|---|
-| grade 8 | every clock met with no hold violation on the committed seed 1 and on seeds 3, 5 and 11; seeds 2, 4, 8 and 10 stalled in the placer's strict legalisation and were stopped; seed 9 was still routing when this was written | 1052ce0 |
-| grade 7 | every clock met with no hold violation on the committed seed 1 (`clk_sample` 82.71 MHz, `clk_usb` 120.83 MHz) and on seed 9; seeds 2 to 8 and 11 stalled in strict legalisation and were stopped; seed 10 was still routing when this was written | 1052ce0 |
+| grade 8 | every clock met with no hold violation on the committed seed 1 and on seeds 3, 5, 9 and 11; seeds 2, 4, 8 and 10 stalled in the placer's strict legalisation and were stopped | 1052ce0 |
+| grade 7 | every clock met with no hold violation on the committed seed 1 (`clk_sample` 82.71 MHz, `clk_usb` 120.83 MHz) and on seeds 9 and 10; seeds 2 to 8 and 11 stalled in strict legalisation and were stopped | 1052ce0 |
 | clock crossings | grade 8 and grade 7 seed 1: 4,119 crossing inputs in 99 groups, all pass, 6 of 6 planted faults caught at each grade; grade 7 seed 9: all 99 groups pass | 1052ce0 |
 | bitstream and multi-boot flash image, seed 1 at both grades | both images packed with next boot address 0x400000, placed at 0 and 0x400000, jump table at 0xFFFF00 naming address 0 | 1052ce0 |
 | pin check, I/O register check, interface budgets | every port with a ball and a standard and the registered I/O cells (`make check-pins pack` in `make test`); 22 margins, none negative, 5 of 5 planted faults caught (`make io-budget io-budget-faults`) | 1052ce0 |
@@ -118,9 +118,11 @@ The RTL of this tree is that of 1052ce0: release 1.0 with the frequency switch a
 | 8, 1 (committed) | 88.40 | 146.58 | 148.10 | 160.64 | 167.28 | 163.00 |
 | 8, 3 | 91.79 | 129.30 | 143.91 | 167.95 | 155.69 | 156.47 |
 | 8, 5 | 97.16 | 155.09 | 153.80 | 160.82 | 168.44 | 162.02 |
+| 8, 9 | 99.57 | 147.36 | 143.55 | 175.78 | 173.25 | 159.64 |
 | 8, 11 | 95.70 | 144.91 | 152.81 | 164.02 | 164.45 | 163.40 |
 | 7, 1 (committed) | 82.71 | 121.86 | 120.83 | 139.37 | 147.75 | 136.72 |
 | 7, 9 | 83.12 | 117.72 | 135.72 | 145.26 | 145.12 | 124.64 |
+| 7, 10 | 83.38 | 114.65 | 119.29 | 143.82 | 155.26 | 138.01 |
 
 The netlist of d32744e, one step earlier, met every clock and hold at both grades on seed 4 and at grade 7 on seed 2 but failed the crossing check at grade 7 on the right ADC's reset release (run 28), which the request stages of this tree remove.
 
@@ -173,7 +175,7 @@ The figures in this section come from the trees named in each row, all after rel
 
 | Check | Result | Commit |
 |---|---|---|
-| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes, `make test` in 694 s (707 s on ae302bf) | aac739b |
+| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes, `make test` in 635 s (694 s on aac739b) | 9f28a04 |
 | lint of the whole design | clean, with two waivers in `flow/lint.vlt` | 926a2b3 (in `make test`) |
 | model unit tests and specification tests | every test passes, no listed miss, among them the new tests of the rounded CIC stages, the frequency select, the restart-pending bits, the audio mute and the validity close | 926a2b3 (in `make test`) |
 | unit co-simulations against the model | every one matches word for word (ADC with delaying lanes, lane check, front ends with the rounded stages, sequencers, notch, FFT, spectra store with the select and the restart-pending bit, profile fit with `FLAGS` bits 9 and 10, SDRAM path with the WRITE check and its planted early take, host bridge with the restart, event detector, audio with the mute) | 3aa577e, 926a2b3 |
@@ -183,7 +185,7 @@ The figures in this section come from the trees named in each row, all after rel
 | register and mode chains of the probes | simulation assertions (one answer per chain access within `2 (j + 1) + 3` cycles, table entries equal to the front ends once settled, no read within eight cycles of a change) held through every top-level test, and stopped the run on a planted mode hop fault | e13614e |
 | Murphi model checks | ring ownership 39,918,288 states with the second hand-over after a `clk_sdram` reset, SDRAM command pipeline 930,092 states (931,948 with the three-cycle write take of c9dba85), register crossing 97,391 states, no error | c43db55, 596dcce, e8c9339 |
 | out-of-context timing, grade 7 | every unit meets its target, among them the corner turn's `clk_sdram` at 134.35 MHz against 133 with the tile buffer copies, the serial control at 129.55 MHz and the ADC receiver's `clk_adc` at 158.96 MHz | d60602e, see `runs/ooc_*.md` |
-| place and route, both grades | every clock met with no hold violation on the committed seed 1 at both grades, on seeds 3, 5 and 11 at grade 8 and on seed 9 at grade 7, and the crossing check passes at both grades (section "This tree") | 1052ce0 |
+| place and route, both grades | every clock met with no hold violation on the committed seed 1 at both grades, on seeds 3, 5, 9 and 11 at grade 8 and on seeds 9 and 10 at grade 7, and the crossing check passes at both grades (section "This tree") | 1052ce0 |
 | interface timing budgets | 22 margins over every external interface, none negative, on assumed device and board figures, 5 of 5 planted faults caught | a99840e |
 | hold check of the place-and-route summary | fails on a routed design with 4 planted hold violations and passes its clean twin | 81634fc |
 | pin check and I/O register check | every port with a ball and a standard, the ADC serial pins and `reconfig_n` registered in their I/O cells | 252d4a0 |
@@ -227,7 +229,7 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 
 ### Known issues
 
-1. Both grades are signed off on this tree: every clock and hold met on the committed seed 1 and on further seeds at each grade, and the crossing check passes with its planted faults caught at both grades on seed 1 (section "This tree"). What is left is the placer: the static placer's strict legalisation of the logic cells, which takes 2 to 7 minutes where it finishes, ran for 40 to 70 minutes without finishing on 12 of the 20 runs of run 29 (grade 8 seeds 2, 4, 8 and 10, grade 7 seeds 2 to 8 and 11), against 3 of 9 on the netlist before it, and those runs were stopped by hand. The loop was not named, because the nextpnr binary has no symbols, and nothing in `flow/pnr.sh` stops such a run on its own, so `make pnr7-seeds` waits on seeds 3 and 5 until they are stopped. Router2, the router of all earlier runs, diverged on most seeds of the netlists with the frequency switch, where router1 routed the same placements with every clock met (`runs/pnr_grade7.md`, run 27), so the misses of runs 23 to 25 are not a measure of the design. The earlier approaches and their figures are in runs 22 to 28, among them a region of its own for the profile fit, which put half of the routing overuse on its own nets.
+1. Both grades are signed off on this tree: every clock and hold met on the committed seed 1 and on further seeds at each grade, and the crossing check passes with its planted faults caught at both grades on seed 1 (section "This tree"). What is left is the placer: the static placer's strict legalisation of the logic cells, which takes 2 to 7 minutes where it finishes, ran for 40 to 70 minutes without finishing on 12 of the 20 runs of run 29 (grade 8 seeds 2, 4, 8 and 10, grade 7 seeds 2 to 8 and 11), against 3 of 9 on the netlist before it, and those runs were stopped by hand. Placing grade 7 seeds 2 to 5 again with parts of the floorplan showed that the stalls come mostly from binding the audio output to the host region (3 of 4 seeds stalled with that alone, none with the host units or the SDRAM region alone, 1 of 4 with the edge regions alone, none with no region), but the loop inside the legaliser was not named, because the nextpnr binary has no symbols. Without any region, grade 7 seeds 2, 4 and 5 met every clock and the crossing check passed on seed 4, so a floorplan without the audio output in the host region, or without regions, is the next step; it needs sign-off runs of its own and was not made. `flow/pnr.sh` now stops and fails a run that has stayed in strict legalisation for 30 minutes, so `make pnr7-seeds` fails on seeds 3 and 5 instead of waiting on them; run 29 itself used the flow of 1052ce0, without that limit, and its stalled runs were stopped by hand. Router2, the router of all earlier runs, diverged on most seeds of the netlists with the frequency switch, where router1 routed the same placements with every clock met (`runs/pnr_grade7.md`, run 27), so the misses of runs 23 to 25 are not a measure of the design. The earlier approaches and their figures are in runs 22 to 28, among them a region of its own for the profile fit, which put half of the routing overuse on its own nets.
 2. The release 1.0 netlist (fba38df) met grade 8 on seeds 2 and 3 and missed grade 7 on every seed with router2. Those runs were not repeated with router1.
 3. The per-probe frequency switch, the later change of the requirements, is specified, reviewed (twelve findings, all fixed in the text), built in the RTL and the model and passes its top-level test `freq_switch` (88 checks) in the short and full forms, and the design that carries it meets every clock and hold at both grades on the committed seed and passes the crossing check at both grades. The full form took 2,015 s on a loaded machine, more than the 30-minute limit per test of `make top-test-full`. Checks F21 (walls taken out for one interval), F12 at `S` = 255 and F26 (grade 7) are not in the test, and after the `clk_sample` reset of F24 only the active select and the audio are compared, because the model cannot follow the reset. The specification's remaining limit on the tracker rescale is in the weaknesses below.
 4. An interval is now closed by the record of its own last pulse (commit 8705589), after the deeper write prefetch of 639ee89 had shown that the pass could read a probe's verdict before it was closed (design review row C9). The bench has no setting that speeds the tile writes, because the controller never waits on the SDRAM pins during a write, so `low_rate` reaches the same race by a longer pulse interval. The effect of the three-cycle prefetch on the routed `clk_sdram` was not separated from the other changes. The store still takes a probe's wall bins at the probe's first bin, so which tracker report a pass uses depends on when the pass starts, in the RTL and not in the model, and no test reaches a wall bin that moves in those pulses.

@@ -338,12 +338,41 @@ The netlist of 1052ce0 carries two changes against run 28. Each half of a crossi
 | 8, 1 | 88.40 | 146.58 | 148.10 | 160.64 | 167.28 | 163.00 | 1,837 s |
 | 8, 3 | 91.79 | 129.30 | 143.91 | 167.95 | 155.69 | 156.47 | 3,296 s |
 | 8, 5 | 97.16 | 155.09 | 153.80 | 160.82 | 168.44 | 162.02 | 1,457 s |
+| 8, 9 | 99.57 | 147.36 | 143.55 | 175.78 | 173.25 | 159.64 | 4,950 s |
 | 8, 11 | 95.70 | 144.91 | 152.81 | 164.02 | 164.45 | 163.40 | 1,725 s |
 | 7, 1 | 82.71 | 121.86 | 120.83 | 139.37 | 147.75 | 136.72 | 1,676 s |
 | 7, 9 | 83.12 | 117.72 | 135.72 | 145.26 | 145.12 | 124.64 | 1,824 s |
+| 7, 10 | 83.38 | 114.65 | 119.29 | 143.82 | 155.26 | 138.01 | 3,785 s |
 
 No hold violation was reported in any of them. Grade 7 seed 1 used 64,493 of 83,640 LUT sites (77.1 %) and 53,535 flip-flops (`runs/pnr_grade7_placement_1052ce0_seed1.png`). The request stages were placed at (6,43) for the left ADC and (122,47) for the right one, and the two joins of the download reset crossing beside their synchronizers, at (40,69) in the SDRAM region and (88,79) in the host region.
 
 On grade 7 seed 1, which missed `clk_usb` at 98.28 MHz in run 28, `clk_usb` now reaches 120.83 MHz, and its worst path is the download FIFO's empty flag into the command parser, with no reset net in it. The crossing check passes at both grades on seed 1 and at grade 7 on seed 9 (`runs/crossings.md`).
 
-The placer's strict legalisation of the 77,791 logic cells, which took 2 to 7 minutes on the runs that went on, ran for 40 to 70 minutes without finishing on grade 8 seeds 2, 4, 8 and 10 and grade 7 seeds 2 to 8 and 11, and those runs were stopped. That is 12 of 20 runs, against 3 of 9 in run 28. A stack sample of one stalled process showed the main thread in nextpnr's own code and the two worker threads idle, and the binary has no symbols, so the loop was not named. Seed 1 became the committed seed, as the first seed that met every clock and hold at both grades. Grade 8 seed 9 and grade 7 seed 10 were still in router1's last congested phase when this record was written.
+The placer's strict legalisation of the 77,791 logic cells, which took 2 to 7 minutes on the runs that went on, ran for 40 to 70 minutes without finishing on grade 8 seeds 2, 4, 8 and 10 and grade 7 seeds 2 to 8 and 11, and those runs were stopped. That is 12 of 20 runs, against 3 of 9 in run 28. A stack sample of one stalled process showed the main thread in nextpnr's own code and the two worker threads idle, and the binary has no symbols, so the loop was not named. Seed 1 became the committed seed, as the first seed that met every clock and hold at both grades.
+
+### Which region stalls the legalisation
+
+Grade 7 seeds 2 to 5, which had all stalled with the committed regions, were placed again with parts of the floorplan, each set of four side by side, and a set was read 8 to 20 minutes after its runs had entered the strict legalisation of the logic cells:
+
+| Regions bound | Seeds that finished strict legalisation | Seeds still in it |
+|---|---|---|
+| all four (run 29 above) | none | 2, 3, 4, 5 |
+| none, the RAM placement alone | 2, 3, 4, 5 | none |
+| both edge regions alone | 3, 4, 5 | 2 |
+| SDRAM and host regions | none | 2, 3, 4, 5 |
+| SDRAM region alone | 2, 3, 4, 5 | none |
+| host region alone | none | 2, 3, 4, 5 |
+| host region with the corner turn's cells of its pattern alone | 2, 3, 4, 5 | none |
+| host region with `host.*` alone | 2, 3, 4, 5 | none |
+| host region with `audio.*` alone | 2 | 3, 4, 5 |
+
+The stalls come mostly from binding the audio output to the host region, with a smaller share from the edge regions. On grade 7 seed 1 of run 29, which finished, one cell of the audio output's mute (`audio.muting.notch_change_..._LUT4_Z`) lies at column 87, outside the region's columns 88 to 126 that bind it, so the placer does not hold every cell of the audio output inside its region. Why the legaliser loops on it was not traced.
+
+Without any region, the three of the four seeds that were routed (seeds 2, 4 and 5) met every clock at grade 7 with no hold violation (`clk_sample` 76.31, 86.56 and 70.16 MHz, `clk_usb` 133.92, 110.20 and 141.84 MHz, router1 1,697 to 2,585 s), and the crossing check passed on seed 4 (99 groups, the right ADC's reset synchronizers 2.90 ns from their request stage). These runs were made to find the cause and are not part of the sign-off. The floorplan was not changed, because a changed floorplan needs its own sign-off runs at both grades.
+
+`flow/pnr.sh` now stops a run whose log has ended in strict legalisation for `LEGALISE_LIMIT` minutes (30 by default) and fails it. Run with `LEGALISE_LIMIT=1` on grade 7 seed 2, it stopped the run and failed:
+
+```
+pnr: grade 7, seed 2, static placer, router1, floorplan flow/floorplan.py, 1 threads, writing g7s2
+pnr: FAIL strict legalisation stalled for 1 minutes on seed 2, run stopped
+```
