@@ -9,7 +9,7 @@ The documents are in `doc/`: `specification.rst` and `specification/*.rst` state
 | Path | Contents |
 |---|---|
 | `rtl/` | Verilog 2005 of every unit, the top level `flow_monitor_top.v` and `clock_reset.v` |
-| `rtl/common/` | shared primitives (synchronizers, reset synchronizers and reset stage copies, toggles, dual-clock FIFO, register bus slices, fan-out registers) |
+| `rtl/common/` | shared primitives (synchronizers, reset synchronizers, reset stage copies and joins, toggles, dual-clock FIFO, register bus slices, fan-out registers) |
 | `rtl/stubs/` | placeholders for units whose RTL is not yet in the repository (none at present) |
 | `model/` | bit-exact C++17 model (namespace `flowmon`), built as `build/libflowmodel.a`, with unit tests in `model/tests/` |
 | `tb/` | Verilator testbenches: `tb/unit/` per unit, `tb/top/` for the whole design, pin models of the ADC, USB FIFO, SPI flash and I2S, behavioural ECP5 primitives in `tb/primitives/`, the release benches (coverage dump, netlist smoke test, four-state run) in `tb/release/` |
@@ -124,7 +124,7 @@ The RTL of this tree is that of 1052ce0: release 1.0 with the frequency switch a
 | 7, 9 | 83.12 | 117.72 | 135.72 | 145.26 | 145.12 | 124.64 |
 | 7, 10 | 83.38 | 114.65 | 119.29 | 143.82 | 155.26 | 138.01 |
 
-The netlist of d32744e, one step earlier, met every clock and hold at both grades on seed 4 and at grade 7 on seed 2 but failed the crossing check at grade 7 on the right ADC's reset release (run 28), which the request stages of this tree remove.
+The netlist of d32744e, one step earlier, met every clock and hold at both grades on seed 4 and at grade 7 on seed 2 but failed the crossing check at grade 7 on the right ADC's reset release (run 28), which the request stages of this tree remove. No layout of this or an earlier tree was changed by an ECO script or patch, so none is kept.
 
 ### Release 1.0
 
@@ -175,7 +175,7 @@ The figures in this section come from the trees named in each row, all after rel
 
 | Check | Result | Commit |
 |---|---|---|
-| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes, `make test` in 635 s (694 s on aac739b) | 9f28a04 |
+| `.ci/run` (`make -j8 test`) on a clean checkout with an empty `HOME` | passes, `make test` in 633 s (635 s on 9f28a04, 694 s on aac739b) | 911dd4d |
 | lint of the whole design | clean, with two waivers in `flow/lint.vlt` | 926a2b3 (in `make test`) |
 | model unit tests and specification tests | every test passes, no listed miss, among them the new tests of the rounded CIC stages, the frequency select, the restart-pending bits, the audio mute and the validity close | 926a2b3 (in `make test`) |
 | unit co-simulations against the model | every one matches word for word (ADC with delaying lanes, lane check, front ends with the rounded stages, sequencers, notch, FFT, spectra store with the select and the restart-pending bit, profile fit with `FLAGS` bits 9 and 10, SDRAM path with the WRITE check and its planted early take, host bridge with the restart, event detector, audio with the mute) | 3aa577e, 926a2b3 |
