@@ -111,7 +111,7 @@ The RTL of this tree is that of 1052ce0: release 1.0 with the frequency switch a
 | four-state run (Icarus) | no unknown control output in 250 µs after reset | 1052ce0 |
 | netlist smoke test | the synthesized netlist answers the 54 infrastructure checks as the RTL does, and the block RAM and multiplier models match synthesis over 100,000 edges | 1052ce0 |
 | top-level testbench, short run | 23 tests, 595 checks pass, one listed known failure (`fill_restart`, known issue 15), in 397 s (`make top-test`) | 1052ce0 |
-| full-length runs | `rates`: 31 checks pass, a spectrum of every slot in each of intervals 3 to 36 with none missing after the capture release, the 32-tile download at 63.92 MB/s at the USB pins with the SDRAM 52.19 % busy; `overlap`: 19 checks pass, 133,128 words downloaded during compared passes with no mismatch; `capture`: past its trigger at 1.024 s simulated and still running when this was written (known issue 13) | 1052ce0 |
+| full-length runs | `rates`: 31 checks pass, a spectrum of every slot in each of intervals 3 to 36 with none missing after the capture release, the 32-tile download at 63.92 MB/s at the USB pins with the SDRAM 52.19 % busy; `overlap`: 19 checks pass, 133,128 words downloaded during compared passes with no mismatch; `capture`: 16 checks pass, the two-second capture (782 + 781 tiles, 13,004,168 words) frozen and downloaded whole at 63.89 MB/s with every word equal to the SDRAM and the SDRAM 52.64 % busy, and every slot's spectra going on without a gap through the download and after the release, in 4.5 hours | 1052ce0 |
 
 | Grade, seed | `clk_sample` (64) | `clk_sdram` (100) | `clk_usb` (100) | `adc_left.clk_adc` (112) | `adc_right.clk_adc` (112) | `audio_clk` (12.288) |
 |---|---|---|---|---|---|---|
@@ -169,7 +169,7 @@ The figures in this section come from the trees named in each row, all after rel
 | documents | eleven places in the specification and the interface corrected or completed against the RTL (arrival time `A`, slip cause after a reset, flash byte timing, `ERRORS` bit 2 after configuration, `EVENT_ENABLE`, `check_hold` of a skipped check, ADC `STATUS` in reset, the restart of a cut average, missed frames across a `clk_sample` reset, lane error counts in a void check, the bound on an access wait) | 863454e, fa2c621 |
 | router1 | the same placements routed by both routers: router2 diverged on grade 7 and grade 8 seed 2, router1 routed both with every clock met (`runs/pnr_grade7.md`, run 27); router1 is the default of `flow/pnr.sh` | aac739b |
 | reset joins and ADC reset requests (review T18 and T19) | each half of a crossing reset joins the two resets beside its own synchronizer, and each ADC reset request is released from a `clk_sample` stage in the edge region of its ADC; grade 7 seed 1 meets `clk_usb` at 120.83 MHz where it missed at 98.28 MHz, and the right ADC's reset synchronizers are released 1.31 ns from their stage where the lock took 9.80 ns (`runs/pnr_grade7.md`, run 29, and `runs/crossings.md`) | 7c2aaac, 1052ce0 |
-| full-length runs with the frequency switch | `rates` (31 checks) and `overlap` (19 checks) pass on the RTL of this tree (section "This tree") | 1052ce0 |
+| full-length runs with the frequency switch | `rates` (31 checks), `overlap` (19 checks) and, for the first time to its end, `capture` (16 checks, the whole two-second capture downloaded) pass on the RTL of this tree (section "This tree") | 1052ce0 |
 
 ### Met
 
@@ -239,9 +239,9 @@ The LUT, RAM and multiplier counts of the requirements are estimates, and the de
 8. A `clk_sdram` reset hands the tile whose write it cut, and the tile in collection, over again in the same cycle. The ring writes the older first when both toggles arrive together, but the synchronizers can take them a cycle apart, and the newer tile is then written first. The ring sees a sequence gap and the windows start one interval later, with no tile mixed. The ring model takes both orders, and no top-level test makes the two toggles arrive apart. The changed ring model was run with 4 threads on a loaded machine (947 s, `runs/model_check.md`), not under `make model`.
 9. The serial control, lane check and restart are built and pass their unit benches (`runs/new_functions.md`) and 172 top-level checks (`runs/top_testbench.md`). Rows of their check tables that no bench makes: void checks from a slip flag or a frame error, the full slip checks of lanes 1, 2, 4, 5 and 7, a host command at every cycle before the window (the short form samples every 25th), the `SCRATCH` reads of review N9, and a reset in the first cycle after the pulse. The device's part of the restart and the fall back (review N8 and N10) has not been run on a board, and its figures are assumed. The flash image of the release was checked for its preamble, next boot address and jump table by the image script only. The data lanes cannot be trained in the field without the lane check's registers and the ADC test pattern, which the serial control now provides, but no host procedure uses them yet. The data path tests other than `soft_reset` and `lane_training` run every lane at skew 0 and tap 0.
 10. The interface timing budgets use assumed device and board figures, marked in their document, because no external part has been chosen. nextpnr does not time I/O paths. The FPGA figures come from the Trellis timing database, which has no fast corner, and the family data sheet's switching table was not read, so the hold margins under 2 ns (SDRAM write, USB input, DAC) wait for it. The smallest margin is the SDRAM read setup at 0.96 ns. The flash read path was negative (-3.0 ns) until commit 8542e5b moved the `flash_miso` sample one `clk_usb` cycle later. That change passed the host bridge co-simulation, `make test` and the grade 8 run on seed 1 (`runs/io_budget.md`), but not seeds 2 to 4 or grade 7.
-11. No release after 1.0 has been cut. The sign-off steps of this tree (section "This tree") were run one by one on this machine's working copy, and `make release` has not been run from a clean checkout, because its eight place-and-route runs and the full-length `capture` run take longer than a working session, and at grade 7 two of its three further seeds stall in legalisation (known issue 1). `make top-test-full` was run only for `lane_window` (passes), `fill_restart` and `check_clear` (pass, one listed check) and, outside make, for `freq_switch`, `register_map` and `shadow_cutoff`, on earlier trees. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations.
+11. No release after 1.0 has been cut. The sign-off steps of this tree (section "This tree") were run one by one on this machine's working copy, and `make release` has not been run from a clean checkout, because its eight place-and-route runs and the full-length `capture` run (4.5 hours) take about a working session together, and at grade 7 two of its three further seeds stall in legalisation (known issue 1). `make top-test-full` was run only for `lane_window` (passes), `fill_restart` and `check_clear` (pass, one listed check) and, outside make, for `freq_switch`, `register_map` and `shadow_cutoff`, on earlier trees. The netlist smoke test runs the infrastructure test only, because the data path tests read internal streams that the netlist does not keep. The crossing check proves the structure and the routed delay of every crossing, but it takes the Gray coding of a pointer and the holding of a handshake word from declarations.
 12. Review findings C2, C6 and C7 are covered by the top-level `register_map` and `shadow_cutoff` tests and the WRITE check of the corner turn. Their limits: `register_map` never sees a wall locator result, so `ACTIVE_WALLS` is checked against the host walls only; `shadow_cutoff` aims only `FREQ0`, compares no DAC word and does not aim the `APPLY` cutoff; the access status and FIFO protocol checks of `register_map` were not seen to fail on a planted fault (`runs/top_testbench.md`).
-13. No `capture` run of the full-length bench has downloaded its two-second capture. At the 124 to 188 µs of simulated time per second of wall time measured on this machine the 2.9 s of the test take 4.3 hours or more. The run on this tree (1052ce0) had passed its trigger at 1.024 s simulated when this was written, with every slot's passes going on, and the run on 0fa4ead had reached 1.556 s when it was stopped. `rates` and `overlap` pass on this tree. Cutting the bench's own share of the time further would gain little, because about 84 % of it is Verilator's evaluation of the design (`runs/full_length.md`).
+13. The full-length runs take hours, so they are outside CI and `make test`. On this tree the `capture` test took 16,241 s of wall time for its 2.87 s of simulated time (176 µs/s), and the three tests pass; they run no frequency switch, because no probe of `mixed_vessels` switches. Cutting the bench's own share of the time further would gain little, because about 84 % of it is Verilator's evaluation of the design (`runs/full_length.md`).
 14. Weaknesses found by the unit tests and the reviews and left open: a bit slip on one ADC data lane alone is found only by the lane check, and only where the gate settings leave a window of 1,024 unused cycles in every pulse. Drift faster than about 17 ps/µs can read as a slip, and a tap moved across its eye edge during use slips that lane without a flag. The notch settling count of 135 clears blood by only 0.6 dB in its model test. The spectra store excludes the bins around both walls for every gate rather than the nearer wall only, which gives the same bins in every case so far because the two wall bins never part. The profile fit's saturated-coefficient path is never reached in its co-simulation. The SDRAM co-simulation uses a 20-slot ring, so the full 2,016-slot wrap is not simulated there. The FFT model keeps one global peak value that parallel models would share. A planted hold violation shows that the hold check fails when nextpnr reports one (`runs/hold_check_fault.md`), but nextpnr 0.11.1 gives the skew between two clocks related through logic the wrong sign, so a hold problem on such a pair would be missed; the design has no such pair. In the notch's out-of-context run router2 met 85 MHz with 1.4 % to spare. The check "no pulse is shifted without a flag across the ADC domain resets" of `soft_reset` passed on a run with damaged records, which only the model comparisons caught. A frequency switch rescales the wall trackers exactly only while the wall phase per pulse at the higher frequency stays within half a cycle (a quarter cycle at the lower one for a 2:1 ratio). Beyond that, or on a wall line that the tracker acquired aliased, the notch sits off the wall after a down-switch, by half the pulse rate for 2:1, until the tracker pulls in again over about 2^k pulses, and the spectra of that time count as valid. Arterial wall motion (about 10 mm/s, 0.053 cycle per pulse at 4 MHz and the longest pulse interval) lies far inside the range. Found in this round: the floorplan keeps two corner-turn gates with the host region by matching names that synthesis makes (`capture_empty_LUT4_Z`, `capture_read_LUT4_C`), so a renaming would silently leave them free; the ADC register counters now clear synchronously, so only while `clk_sample` runs; the profile fit's `mode_load` input is no longer used; the growth build with `SECOND_FREQUENCY` at 0 aliases the host addresses of burst bank 1 onto bank 0; in the switching accuracy case probe 5 lies at −4.5 % (−5.5 % on a one-cycle run) and the host does not recalibrate the notch gain, noise threshold or wall exclusion after a switch, so the case uses frequency pairs whose second harmonic the first two CIC stages cut by 30 dB or more; the full forms of `freq_switch` (2,015 s) and `shadow_cutoff` (1,201 s) come near or above the 30-minute limit per test on a loaded machine.
 15. The FIFO's start check finds a slot lost between the first write and the start of reading, except a single slot lost in the second written cycle, which moves the sum by one only; the one or two slots written before it are then read a sample late, the first with the slip flag. In `fill_restart` the check "every gate record equals the model" still fails on 28 of 195,072 words, all in three flagged pulses where the start check restarted the FIFO after one slip-flagged word; the reference takes that word's sample at the documented latency, and the cause was not traced word by word (`runs/top_testbench.md`).
 16. No document read gives the time that the ECP5 sample PLL takes to drop its lock output when the board clock stops. A register access that waits at that moment is answered with status 3 only once `clk_sample` is in reset, so that time bounds the wait (0.17 to 0.25 µs in the top-level testbench with its PLL model). A PLL whose lock output holds while its input is stopped would leave the access waiting until the board clock returns, and the specification says so (host side, Register bus crossing).

@@ -176,7 +176,7 @@ The 0fa4ead bench ran at 81 µs/s over its first 1,024 pulses, while the rates a
 |---|---|---|
 | `rates` | 31 passed, no failure and no listed failure: 17,408 spectra, 34 for every slot in intervals 3 to 36, none skipped after the release; 268,411 words at the USB pins at 63.92 MB/s, with the SDRAM 52.19 % busy at the pins during the download (51.70 % by the controller's flag) | 601 s, 161.0 µs/s |
 | `overlap` | 19 passed, no failure: passes of intervals 3 to 20 equal to the model, intervals 9 to 15 during the download, 133,128 words equal to the SDRAM, 1,081,344 gate record words and 357,760 SDRAM tile words with no mismatch | 376 s, 150.2 µs/s |
-| `capture` | trigger after tile 800 at 1.024 s (pulse 12,801), with at least 412 passes in every slot at 1.065 s; still running when this was written | 5,959 s to 1.065 s, 179 µs/s |
+| `capture` | 16 passed, no failure: triggered after tile 800 at 1.024 s, frozen after the post-trigger tiles, and the whole capture downloaded (13,004,168 words in 106,091 responses, none different from the SDRAM contents of its ring slot, sequence numbers consecutive) from 2.025 to 2.845 s at 63.89 MB/s at the USB pins, with the SDRAM 52.64 % busy; released, then eight more intervals; 571,388 spectra, none short and no interval skipped in any slot before or after the release | 16,241 s to 2.866 s, 176.4 µs/s |
 
 Up to the trigger the SDRAM was 36.34 % busy at the pins, with tiles at 26.01 MB/s and windows at 101.69 MB/s, as on the earlier trees. The `rates` download is faster than on release 1.0 (62.55 MB/s). No probe of `mixed_vessels` switches its frequency, so these tests run the switch logic only in its idle state.
 
@@ -216,6 +216,6 @@ The pass timing check, the capture freeze check, the status check of the capture
 
 ## Not checked
 
-No `capture` run has yet downloaded its whole two-second capture. The run on 6c93229 had taken 29.4 of 52.0 MB when the release was recorded, and the two runs on the release RTL had not frozen theirs when this record was written (capture run on the release RTL). So the whole download, its word checks, the load of a download lasting many intervals and the release after it are not shown. Passes that a download runs through were compared with the model only in the `overlap` run, for seven intervals with a download at half rate. Both compared stretches use the short settling count of 20. Every run leaves `ERRORS` bit 2 (audio frame missed) set, which was not traced. DAC words and audio are not compared, as in the top-level bench.
+The `capture` run on 1052ce0 (section "Runs on the tree with the frequency switch") is the first to have downloaded its whole two-second capture; the earlier trees' runs did not. The run on 6c93229 had taken 29.4 of 52.0 MB when the release was recorded, and the two runs on the release RTL had not frozen theirs when this record was written (capture run on the release RTL). On those trees the whole download, its word checks, the load of a download lasting many intervals and the release after it were not shown. The `capture` run stops the model at pulse 40, so none of its passes is compared with the model. Passes that a download runs through were compared with the model only in the `overlap` run, for seven intervals with a download at half rate. Both compared stretches use the short settling count of 20. Every run leaves `ERRORS` bit 2 (audio frame missed) set, which was not traced. DAC words and audio are not compared, as in the top-level bench.
 
 The word cache relies on the stimulus of a word not changing while the word is on the pins. That was argued for the alignment at the first fire and confirmed by `make top-test` and the equal logs of the short run, but not checked bit by bit in a run. The DELAYF change was compared with the former model under Icarus once (20,000 random edges with the tap stepped between 0 and 41, 10,008 output changes, no difference, and the new model without its event trigger failed that comparison), and `make cosim-adc cosim-adc-fourstate cosim-lane-check`, `make fourstate` and `make lint` passed with it. That comparison bench is not in the repository, and the netlist smoke test was not run with the new model.
